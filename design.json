@@ -1,0 +1,83 @@
+{
+  "top": "mtf_core",
+  "files": [
+    "rtl/mtf_pkg.sv",
+    "rtl/mtf_apb.sv",
+    "rtl/mtf_candbuild.sv",
+    "rtl/mtf_clock_gate.sv",
+    "rtl/mtf_core.sv",
+    "rtl/mtf_dispatch.sv",
+    "rtl/mtf_drift.sv",
+    "rtl/mtf_fit.sv",
+    "rtl/mtf_frontend.sv",
+    "rtl/mtf_hitbuf.sv",
+    "rtl/mtf_linker.sv",
+    "rtl/mtf_linker_lane.sv",
+    "rtl/mtf_momentum.sv",
+    "rtl/mtf_regfile.sv",
+    "rtl/mtf_reset_sync.sv",
+    "rtl/mtf_segstore.sv",
+    "rtl/mtf_sram_512x32.sv",
+    "rtl/mtf_sync.sv",
+    "rtl/mtf_timebase.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.316,
+      "target_ns": 8.316
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mtf_core_tb",
+    "files": [
+      "tb/mtf_core_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mtf_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mtf_core_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_candidate_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

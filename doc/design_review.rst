@@ -1,0 +1,91 @@
+==========================================
+mtf_core Design Review
+==========================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case.
+The fix is in the specification, and the last column names the testbench
+run, model case or flow run that covers it. Testbench runs are named by
+their plusargs and model cases by their folder under ``tests/cases``.
+
+The findings of the first review are listed in the table below.
+
+====  =========================================  ========  ===========================================  ===========================================
+No.   Failing case                               Severity  Fix                                          Covered by
+====  =========================================  ========  ===========================================  ===========================================
+R1    Two muons in one crossing give station     high      Window and momentum SRAMs read in phases 0   case ``two_muons`` (every station pair)
+      segments A0, B0, A1, B1; one lookup a                and 1, APB in phase 2, two station segments
+      crossing links only one, one track leaves            a lane per crossing
+R2    Hits L1, L3, L2, L4 stored at c, c+1,      high      Partners of a candidate are marked used and  case ``one_candidate``, ``FIGURE
+      c+6, c+7 give a 4-hit candidate and a                form no group                                candidate_cycles`` of the workload run
+      3-hit candidate from L3, 6.0 cycles a
+      candidate
+R3    Hits stored in crossings 1002 and 1010     high      Builder rebases each partner to the anchor's case ``drift_spans``
+      are referred to different crossings, 264             reference time, fit converts with a
+      counts become 8                                      programmable inverse velocity
+R4    A 3-hit group has zero chi-square for six  medium    Combinations with drift outside the cell     case ``three_hit`` (every left/right
+      combinations, a wrong one shifts the time            rejected, the fitted time nearest the        pattern)
+      by about 10 crossings                                programmed crossing boundary kept
+R5    Second track word 10 cycles after the      medium    Best word 8 cycles and second 9 cycles       exact-cycle comparison of every track
+      segment, over the limit of 9                         after the station segment of phase 1         word in every replayed case; SVA in
+                                                                                                        ``mtf_momentum``
+R6    Three hits of a station with equal         high      Hits ordered by port cycle, one anchor a     case ``one_candidate`` (hits in
+      arrival crossing give no candidate or                cycle in its own phase, partners are later   consecutive cycles of one crossing)
+      three                                                hits
+R7    A reset of one domain in mid-transfer      high      Level request, APB-side held registers       runs ``+test=reset_apb``,
+      writes word 0 or replays an access                   without reset, copy at first sight,          ``+test=reset_core``, ``+test=reset_both``
+      answered with an error                               withdrawal after ``apb_slverr``, resets of
+                                                           at least 200 ns
+R8    Scan data in the reset synchronizers       high      Reset taken from the port through a          scan shift simulation through every chain
+      resets the chains in ``shift``                       multiplexer after the synchronizer while     (0011 pattern)
+                                                           ``test_mode`` is 1
+R9    A leaf gate with 48 flops drives 1.0 ns,   high      Base tree built and repaired to 0.8 ns on    clock-net transition in the base run
+      which the frozen ECO tree cannot fix                 every clock net, at most about 32 flops a    record
+                                                           leaf gate
+R10   Counters run 1000 crossings off after a    medium    Aligned flag cleared by reset, no hits or    run ``+test=reset_core`` (mid-orbit reset,
+      core reset in mid-orbit                              tracks until the first ``bx_sync``           no output until the next pulse)
+R11   A hit stored in phase 2 reaches its        high      Anchor delay counts the link register and    case ``drift_spans`` (maximum drift
+      anchor before a partner with 15.9                    drift stages, partner window covers every    difference in every arrival phase)
+      crossings more drift arrives                         phase
+R12   An outline at exactly 52% leaves no room   medium    Outline set so that the routed base reads    utilization script on both revisions
+      for the ECO's 4% of added instances                  52%, ECO keeps the outline
+R13   The sizing rule could only add fit units   medium    Not accepted as stated: 3 to 6 units are     first synthesis count in ``runs/``
+                                                           allowed, ``FIT_UNITS`` set within 4 to 6
+                                                           nearest 31,000 cells, nothing padded
+R14   The APB group has 85 pins, not 86          low       Pin count corrected, south edge 108 pins     floorplan rule check (pin sides and
+                                                                                                        counts)
+====  =========================================  ========  ===========================================  ===========================================
+
+2 Second Review
+===============
+
+A second reading of the plan gave the cases below. Each was settled in the
+specification before the RTL was written, so the design never carried the
+fault. The cases are listed in the table below.
+
+====  =========================================  ========  ===========================================  ===========================================
+No.   Failing case                               Severity  Fix                                          Covered by
+====  =========================================  ========  ===========================================  ===========================================
+S1    One muon gives eight candidates at once;   high      Deadline derived from a burst of 16          case ``single_muon_all_stations``, case
+      with a deadline of the anchor's crossing             candidates: 60 cycles from the anchor slot,  ``two_muons``
+      plus 24, three are dropped and no track              builder queues of 4, readout D = 80
+      leaves
+S2    Fitted times of X + 1/32 and X - 1/32 in   high      Fitted time less the programmable phase is   case ``boundary_phase``
+      the two superlayers of one muon are                  rounded to the nearest crossing for every
+      stored under X and X - 1 and never pair              group before storage
+S3    Eight simultaneous hits at drift 0 and     high      Partner window of 65 port cycles covers 48   case ``link_queue``
+      eight at maximum drift queue on the                  cycles of drift, one of rounding and 16 of
+      link; the anchor is processed before the             link queueing, anchor 22 crossings after
+      last four arrive                                     its port cycle
+S4    ``rst_core_n`` falls just before the       high      Every flop that drives an SRAM pin or the    run ``+test=reset_core`` (reset in every
+      macro's clock edge during a table write;             enable of the SRAM's clock gate is reset     cycle of a table access, no other word
+      address and write enable clear at                    synchronously from the synchronized core     changed)
+      different times and another word is                  reset
+      overwritten
+S5    A noise hit adjacent to the oldest hit     medium    Hits are marked used only when their group   case ``noise_partner``
+      forms a 2-layer group, marks it used, and            has three layers or more
+      the muon's 3-hit group is lost
+====  =========================================  ========  ===========================================  ===========================================

@@ -1,0 +1,226 @@
+==========================================
+mtf_core Interface
+==========================================
+
+1 Ports
+=======
+
+The ports are grouped by edge, following the data flow from west to east.
+Every port is synchronous to the clock given, except the resets. ``N`` is
+the station, 0 to 3.
+
+=====================  =====  ===  ===========  ===========================================
+Port                   Width  Dir  Clock        Function
+=====================  =====  ===  ===========  ===========================================
+``hitN_data``          32     in   clk_core     hit word of station N (west, station 0
+                                                northmost)
+``hitN_valid``         1      in   clk_core     hit word present
+``trk_data``           64     out  clk_core     track word (east)
+``trk_valid``          1      out  clk_core     track word present
+``clk_core``           1      in   --           core clock, 120.24 MHz (south)
+``clk_apb``            1      in   --           APB clock, 50 MHz, asynchronous
+``rst_core_n``         1      in   async        core reset, active low
+``rst_apb_n``          1      in   async        APB reset, active low
+``bx_sync``            1      in   clk_core     one-cycle pulse, phase 0 of crossing 0
+``apb_addr``           16     in   clk_apb      byte address
+``apb_sel``            1      in   clk_apb      select
+``apb_enable``         1      in   clk_apb      access phase
+``apb_write``          1      in   clk_apb      1 for a write
+``apb_wdata``          32     in   clk_apb      write data
+``apb_rdata``          32     out  clk_apb      read data, valid with ``apb_ready``
+``apb_ready``          1      out  clk_apb      transfer done
+``apb_slverr``         1      out  clk_apb      transfer failed, valid with ``apb_ready``
+``scan_en``            1      in   --           scan shift enable
+``test_mode``          1      in   --           test mode, reset bypass
+``scan_in``            8      in   clk_core,    chain inputs, chain 7 in clk_apb
+                                   clk_apb
+``scan_out``           8      out  clk_core,    chain outputs, chain 7 in clk_apb
+                                   clk_apb
+=====================  =====  ===  ===========  ===========================================
+
+In functional use ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is
+ignored.
+
+2 Hit Word
+==========
+
+A hit word is sampled in every ``clk_core`` cycle in which ``hitN_valid`` is
+1. Its fields are listed in the table below.
+
+=======  ==========  ==============================================
+Bits     Field       Meaning
+=======  ==========  ==============================================
+31:27    reserved    must be 0
+26       superlayer  superlayer in the station, 0 or 1
+25:24    layer       layer in the superlayer, 0 to 3
+23:17    cell        cell, 0 to 95
+16:0     tdc         hit time in 1/32 of a crossing within the orbit,
+                     0 to 114047
+=======  ==========  ==============================================
+
+A word with reserved bits set, a cell above 95 or a time of 114048 or more
+is malformed. It is dropped and counted in ``CNT_MALFORMED``. A word whose
+time lies more than 22 crossings before its arrival crossing, or after it,
+is dropped and counted in ``CNT_WINDOW``. Hit words are discarded, and not
+counted, while ``CONTROL.ENABLE`` is 0, while the timebase is not aligned
+and while the core is in reset.
+
+The link must deliver each hit within 16 core cycles of its TDC time. A hit
+delivered later than that can miss its group.
+
+3 Track Word
+============
+
+A track word is sent in a cycle in which ``trk_valid`` is 1. Its fields are
+listed in the table below.
+
+=======  ============  ===================================================
+Bits     Field         Meaning
+=======  ============  ===================================================
+63:52    crossing      bunch crossing of the track, 0 to 3563
+51:50    station       innermost station, the lane that found the track
+49:46    mask          stations in the track, bit N for station N
+45:37    pt            transverse momentum code from the momentum table
+36       charge        charge from the momentum table
+35:32    quality       quality from the momentum table
+31:13    position      position of the innermost station segment
+12:0     slope         slope of the innermost station segment, signed,
+                       clamped to -4096 to 4095
+=======  ============  ===================================================
+
+The best track of crossing X leaves in phase 0 of crossing X + 84 and the
+second in phase 1 of the same crossing. A crossing with one track sends only
+the first word, and a crossing with none sends nothing. ``trk_valid`` is 0
+in phase 2 and while the timebase is not aligned.
+
+4 Registers
+===========
+
+4.1 Access
+----------
+
+All registers and tables are 32 bits wide and lie in the ``clk_core``
+domain. An access crosses the clocks (Section 5) and takes about 12 APB
+cycles. Addresses are byte addresses and must be word-aligned. An access to
+an address not listed, or with ``apb_addr[1:0]`` not zero, completes with
+``apb_slverr`` and has no effect. Undefined bits read 0 and ignore writes.
+
+4.2 Register map
+----------------
+
+The registers are listed in the table below.
+
+=======  ====================  ======  =========  =============================================
+Offset   Name                  Access  Reset      Function
+=======  ====================  ======  =========  =============================================
+0x000    ``ID``                RO      0x4D544601 block identifier; writes ignored
+0x004    ``CONTROL``           RW      0          bit 0 ``ENABLE``: hit words are taken
+0x008    ``STATUS``            RO/W1C  0          bit 0 ``ALIGNED`` (RO), bit 1
+                                                  ``SYNC_MISPLACED``, bit 2 ``SYNC_MISSING``
+                                                  (sticky, write 1 to clear)
+0x00C    ``DRIFT_VELOCITY``    RW      256        bits 9:0 ``VDRIFT``, Q4.6 position units a
+                                                  TDC count
+0x010    ``INVERSE_VELOCITY``  RW      256        bits 11:0 ``VINV``, TDC counts a position
+                                                  unit times 1024
+0x014    ``FIT_PHASE``         RW      0          bits 4:0 ``PHASE``, crossing boundary in TDC
+                                                  counts
+0x020    ``CNT_MALFORMED``     RC      0          malformed hit words
+0x024    ``CNT_WINDOW``        RC      0          hit words outside the time window
+0x028    ``CNT_BUFFER_FULL``   RC      0          hits dropped at a full hit buffer
+0x02C    ``CNT_QUEUE_FULL``    RC      0          candidates dropped at a full builder queue
+0x030    ``CNT_DEADLINE``      RC      0          candidates that missed the fit deadline
+0x034    ``CNT_FIT_REJECT``    RC      0          candidates with no valid combination
+0x038    ``CNT_STORE_DROP``    RC      0          segments dropped by the segment store
+0x03C    ``CNT_TRACKS``        RC      0          track words sent
+0x040    ``CNT_FITS``          RC      0          candidates issued to fit units
+=======  ====================  ======  =========  =============================================
+
+Counters (RC) are 16 bits in bits 15:0 and stop at 65535. A write of any
+value clears the counter. An event in the same cycle as the clearing write
+is lost. Configuration written while hits flow takes effect for words that
+reach the changed step after the write, so software changes it only while
+``CONTROL.ENABLE`` is 0 and the pipeline is empty (84 crossings).
+
+4.3 Tables
+----------
+
+The eight tables are mapped as listed in the table below. Word w of a table
+lies at its base plus 4w, for w from 0 to 511.
+
+==============  ==========================================  ===========
+Base            Table                                       Reset
+==============  ==========================================  ===========
+0x8000 + 0x800s window table of station s, s = 0 to 3       undefined
+0xA000 + 0x800s momentum table of station s, s = 0 to 3     undefined
+==============  ==========================================  ===========
+
+Table contents are kept through a core reset and are undefined at power-up.
+Software loads every word that the pipeline can read before it sets
+``CONTROL.ENABLE``. The word formats are those of the specification,
+Sections 9.1 and 9.2.
+
+5 Timing of an Access
+=====================
+
+An access follows APB3. ``apb_ready`` is 0 in the access phase until the
+core has answered. The APB side then lowers its request and waits for the
+acknowledge to fall before it launches the next access, during which
+``apb_ready`` stays 0 in the access phase of the next transfer.
+
+A table access is carried out in phase 2 of the crossing after the core
+takes the request. A register write takes effect in the cycle after the core
+takes the request.
+
+6 Outcomes Where Requests Meet
+==============================
+
+The outcome wherever two requests meet on one address or resource is given
+in the table below.
+
+============================================  ================================================
+Case                                          Outcome
+============================================  ================================================
+APB table write and pipeline read of the      The pipeline reads in phases 0 and 1, the APB in
+same word in one crossing                     phase 2, so the pipeline sees the old word. It
+                                              sees the new word from the next crossing on.
+APB table read and pipeline read of one       Both complete. The APB read returns the word as
+SRAM                                          it is in phase 2.
+Counter event and clearing write in one       The counter reads 0 after the write and the
+cycle                                         event is lost.
+``rst_core_n`` in any cycle of an access      The access completes with ``apb_slverr``. It may
+                                              have been carried out in full, never in part.
+                                              Software repeats it after the reset.
+``rst_apb_n`` in any cycle of an access       The access is lost on the APB side. If the core
+                                              had taken the request it is carried out in full,
+                                              otherwise not at all.
+Access in the first cycle after               Completes with ``apb_slverr`` until the APB side
+``rst_core_n`` ends                           has seen the core leave reset, within three APB
+                                              cycles. Later accesses complete normally.
+Access in the first cycle after               ``apb_ready`` stays 0 until the APB reset
+``rst_apb_n`` ends                            synchronizer has released, two APB cycles, then
+                                              the access completes normally.
+Hit word during ``rst_core_n``, before the    Discarded, not counted.
+first ``bx_sync`` or with ``ENABLE`` 0
+Hit buffer full                               The new hit is dropped, ``CNT_BUFFER_FULL``.
+Builder queue full                            The new candidate is dropped, ``CNT_QUEUE_FULL``.
+Candidate past its deadline                   Dropped at the head of the dispatch queue,
+                                              ``CNT_DEADLINE``.
+Segment store full or segment late            Dropped, ``CNT_STORE_DROP``.
+More than two segments of one superlayer      The two in the lowest slots are used, the rest
+and crossing at readout                       are dropped, ``CNT_STORE_DROP``.
+More than two tracks in a crossing            The best two are sent, the rest are not counted.
+Two hits of a station in one cycle            Impossible: one link carries one word a cycle.
+``bx_sync`` misplaced                         The counters realign and ``SYNC_MISPLACED`` is
+                                              set. Track words of the next 84 crossings may
+                                              be lost or misnumbered.
+``bx_sync`` missing                           The counters keep running and ``SYNC_MISSING``
+                                              is set.
+Malformed hit word                            Dropped, ``CNT_MALFORMED``.
+============================================  ================================================
+
+7 Resets
+========
+
+Each reset must be held for at least 200 ns. The effect of each reset alone
+is given in the specification, Section 11.2. Both resets may be asserted
+and released in any order and in any cycle.

@@ -1,0 +1,570 @@
+==========================================
+mtf_core Segment and Track Finder
+==========================================
+
+.. Section numbers are referenced by the testbench and the reference model.
+
+1 Design
+========
+
+``mtf_core`` is the processing core of one sector of the Level-1 muon trigger.
+It receives drift-tube hits on four station links, forms superlayer segments,
+links them across stations into tracks, assigns momentum, and sends the best
+two tracks of every bunch crossing. It is built in IHP SG13G2 with the kit's
+standard cells and eight ``RM_IHPSG13_1P_512x32_c2_bm_bist`` SRAMs, and is
+implemented flat as one level.
+
+The core clock runs at 120.24 MHz, so one 40.08 MHz bunch crossing lasts
+exactly three core cycles, called phases 0, 1 and 2. Every unit works on a
+fixed schedule. No unit waits for another, and work that misses its schedule
+is dropped and counted. The trigger latency is therefore the same at every
+occupancy: every track word of crossing X leaves in crossing X + 84.
+
+Ports, word formats and registers are given in the interface specification
+(``doc/interface.rst``). This document gives the function, the schedule and
+the implementation plan. The reference model in ``model/`` follows it bit for
+bit.
+
+1.1 Notation
+------------
+
+All arithmetic is on integers. ``>>`` is a shift towards minus infinity
+(floor) on signed values. ``mod`` gives a result in ``[0, m)``.
+``clamp(v, lo, hi)`` limits v to the closed range. A crossing number is
+taken modulo the orbit length of 3564 crossings.
+
+A *port cycle* is the core cycle in which a word is sampled at an input
+port. Every timing rule below is stated in port cycles and crossings of the
+timebase (Section 3), so that it does not depend on the depth of a pipeline.
+
+2 Pipeline Overview
+===================
+
+The units and their counts are listed in the table below.
+
+=================  ============  ==============================================
+Unit               Count         Function
+=================  ============  ==============================================
+``mtf_timebase``   1             phase and crossing counters, alignment
+``mtf_drift``      4             link register, format and window checks,
+                                 drift position (3 stages)
+``mtf_hitbuf``     8             16 hits of one superlayer, in flops
+``mtf_candbuild``  4             one anchor a cycle, 3- and 4-hit groups,
+                                 rebasing, output queue of 4
+``mtf_dispatch``   1             candidate queue of 8, rotation over
+                                 stations, deadline, candidate bus
+``mtf_fit``        ``FIT_UNITS`` one left/right combination a cycle, running
+                                 best, segment
+``mtf_segstore``   1             32 superlayer segments keyed by crossing,
+                                 station segments at readout
+``mtf_linker``     1             four lanes, window and momentum lookups,
+                                 ghost removal
+``mtf_momentum``   1             best two of up to eight tracks, track words
+``mtf_apb``        1             APB slave, crossing of the clocks
+``mtf_regfile``    1             registers, counters and table access in the
+                                 core domain
+=================  ============  ==============================================
+
+``FIT_UNITS`` is 4. The sustained rate is one 4-hit candidate every
+16 / ``FIT_UNITS`` cycles, which is 4.0 cycles with four units, 3.2 with five
+and 2.67 with six. The size at the first synthesis is recorded in
+``runs/``.
+
+3 Timebase
+==========
+
+The timebase holds the phase (0 to 2), the crossing (0 to 3563) and an
+*aligned* flag. ``bx_sync`` marks phase 0 of crossing 0: the port cycle in
+which ``bx_sync`` is 1 is phase 0 of crossing 0.
+
+The counters are registers that advance by one phase every cycle and wrap
+at the end of the orbit without help. In each port cycle they are compared
+with ``bx_sync`` as the table below gives. An alignment takes effect from the
+next cycle, which is phase 1 of crossing 0, so hit words sampled with the
+pulse itself are taken under the state that the counters had.
+
+===============================  ====================================================
+Condition in a port cycle        Action
+===============================  ====================================================
+not aligned, ``bx_sync`` = 1     align: the next cycle is phase 1 of crossing 0 and
+                                 is aligned, no error
+aligned, ``bx_sync`` = 1 where   realign as above and set ``SYNC_MISPLACED``
+the counters do not read
+phase 0 of crossing 0
+aligned, ``bx_sync`` = 0 where   keep counting and set ``SYNC_MISSING``
+the counters read phase 0 of
+crossing 0
+===============================  ====================================================
+
+After a realignment, track words for crossings already in the pipeline
+(84 crossings) may be lost or carry crossing numbers of the old alignment.
+Core reset clears the aligned flag. While it is clear, hit words are
+discarded uncounted and ``trk_valid`` stays 0.
+
+4 Drift Conversion
+==================
+
+Each link has one ``mtf_drift`` unit. A word is taken when ``hitN_valid`` is
+1, ``CONTROL.ENABLE`` is 1 and the timebase is aligned. Let C be the crossing
+of the port cycle and T the word's TDC time (1/32 of a crossing within the
+orbit). The word is checked in the order below.
+
+1. Malformed: reserved bits not zero, cell above 95, or T of 114048 or more.
+   Dropped and counted in ``CNT_MALFORMED``.
+2. Window: the age ``A = (C - floor(T / 32)) mod 3564`` must be 0 to 22.
+   Otherwise the word is dropped and counted in ``CNT_WINDOW``.
+3. Drift time ``dt = (T - 32 * (C - 38)) mod 114048``, which lies in
+   ``[512, 1248)``.
+4. Drift position ``p = (dt * VDRIFT) >> 6``, where ``VDRIFT`` is the
+   unsigned Q4.6 register ``DRIFT_VELOCITY`` (reset value 256, which is 4.0
+   position units a TDC count). p has 15 bits.
+
+A hit is thereby referred to the *reference time* 32 (C - 38) of its own
+arrival crossing. The position unit is 1/2048 of a half cell, so the
+half-cell width, which is the longest drift, is 2048 units.
+
+A hit carries its superlayer b, layer l, cell c, position p, and its port
+cycle (crossing C and phase). Its *wire index* is ``X = 2c + (l mod 2)`` in
+half cells, since odd layers are staggered by half a cell.
+
+5 Hit Buffers and Candidate Builder
+===================================
+
+5.1 Storage
+-----------
+
+Each superlayer has a buffer of 16 entries. A hit with port cycle j is
+stored when fewer than 16 stored hits of its superlayer have port cycles in
+``[j - 66, j - 1]``. Otherwise it is dropped and counted in
+``CNT_BUFFER_FULL``. A stored hit takes the lowest-numbered free entry, and
+an entry freed in a cycle can be taken from the next cycle on.
+
+5.2 Anchors
+-----------
+
+Every stored hit becomes an *anchor* once, 22 crossings after its port cycle
+(the anchor slot, in the same phase). A station has at most one hit a port
+cycle, so each builder has at most one anchor a cycle, shared by its two
+superlayers. At the anchor slot of a hit with port cycle n, the hits of its
+superlayer that can be partners are the stored hits with port cycles in
+``[n + 1, n + 65]`` that are not marked *used*. The anchor's entry is freed
+at its slot.
+
+* If the anchor is marked used, nothing else happens.
+* Otherwise, for each other layer, the partner is the qualifying hit of that
+  layer with ``|X - X_anchor| <= 2``. Where several qualify, the one in the
+  lowest-numbered buffer entry is taken.
+* The group is the anchor and its partners. With three or four layers it
+  becomes a candidate and its partners are marked used. With fewer, no
+  candidate is formed and no hit is marked.
+
+The 65-cycle window is the spread of one muon's hits on one link: 48 cycles
+of drift, one cycle of rounding, and 16 cycles of queueing on the link for
+two muons (16 hits) in one station. The block requires the link to deliver
+every hit within 16 cycles of its TDC time.
+
+5.3 Rebasing
+------------
+
+Each partner's position is referred to the anchor's reference time:
+``p' = p + ((k * VDRIFT) >> 1)``, where ``k = (C_partner - C_anchor) mod
+3564`` is the difference of arrival crossings (0 to 22). The anchor keeps
+``p' = p``. p' has 15 bits (at most 31,201 at the largest ``VDRIFT``).
+
+5.4 Candidate
+-------------
+
+A candidate holds the anchor's arrival crossing ``C_a``, station, superlayer,
+anchor wire index ``X_a``, the layer mask, and for each present layer the
+wire offset ``dx = X - X_a`` (-2 to 2) and p'. It also carries the cycle of
+its anchor slot, for the deadline.
+
+Each builder has an output queue of four candidates, which is the burst of
+two muons in both superlayers of its station. A candidate that finds the
+queue full is dropped and counted in ``CNT_QUEUE_FULL``.
+
+6 Dispatch
+==========
+
+6.1 Queues
+----------
+
+The dispatcher has a first-in first-out queue of 8 candidates. In every
+cycle it does each of the following once.
+
+1. Moves one candidate from the head of a builder queue into its queue, if
+   its queue held fewer than 8 at the start of the cycle. The station served
+   is the first non-empty one after the station last served, in the order 0,
+   1, 2, 3, 0. After reset the last served is station 3.
+2. Looks at its own head. If the head has waited more than 60 cycles since
+   its anchor slot, it is dropped and counted in ``CNT_DEADLINE``. Otherwise,
+   if a fit unit is free, the head is issued to the lowest-numbered free unit
+   over one registered candidate bus.
+
+A unit issued a 4-hit candidate in cycle c is free again from cycle c + 16
+(c + 8 for a 3-hit candidate). The deadline follows from a burst of 16
+candidates, two muons in every superlayer: four units start them in four
+rounds of 16 cycles, so the last starts 48 cycles after the first, and 12
+cycles cover the queues and the bus.
+
+6.2 Schedule
+------------
+
+The cycle of every step is fixed, and the reference model follows it. For
+an anchor hit with port cycle n, the steps are listed in the table below.
+
+=======================================================  =================
+Step                                                     Cycle
+=======================================================  =================
+Word at the port                                         n
+Link register                                            n + 1
+Drift stages, written into the buffer at the end         n + 2 to n + 4
+Anchor slot: partner selection and used marks (a)        a = n + 70
+Candidate enters the builder queue, at the end           a + 2
+Earliest move into the dispatch queue                    a + 3
+Earliest issue (head of the dispatch queue)              a + 4
+Deadline: dropped at the head in cycle c when            c - a > 60
+Segment offered to the store, for issue in cycle c       c + 16 + combinations
+=======================================================  =================
+
+A builder queue is full when it holds four candidates at the start of the
+cycle in which a new one enters, even if the dispatcher moves one out in
+that cycle.
+
+7 Fit
+=====
+
+7.1 Combinations
+----------------
+
+A fit unit evaluates one left/right combination a cycle, 16 for a 4-hit
+candidate and 8 for a 3-hit candidate, in the order of the combination index
+i. For the present layers taken in increasing order, bit j of i gives the
+sign of the j-th hit: 0 gives ``s = +1`` (hit right of the wire) and 1 gives
+``s = -1``.
+
+With the layer index as the coordinate z, hit j is measured at
+``y_j = 2048 * dx_j + s_j * p'_j``. A straight track ``x = x0 + m z`` with
+an unknown time offset δ in position units gives
+``y_j = x0 + m z_j + s_j δ``. The least-squares solution for δ is
+``δ = N / D`` with ``N = Σ A_j y_j``. The integer coefficients A, the
+denominator D and, for 4-hit groups, the residual vector n are constants of
+the layer pattern and the combination, given in the tables below. The
+combinations in which all signs are equal are singular and never valid.
+
+The 4-hit coefficients (layers 0 to 3) are listed in the table below.
+
+====  =====  ====  ================  ===============  ======
+i     signs  D     A                 n                RSQ
+====  =====  ====  ================  ===============  ======
+0     ++++   --    singular          --               --
+1     -+++   6     -3, 4, 1, -2      0, 1, -2, 1      105
+2     +-++   14    4, -7, 2, 1       1, 0, -3, 2      68
+3     --++   4     1, -3, 3, -1      1, -1, -1, 1     128
+4     ++-+   14    1, 2, -7, 4       2, -3, 0, 1      68
+5     -+-+   8     -1, 3, -3, 1      1, -1, -1, 1     128
+6     +--+   4     1, -1, -1, 1      1, -3, 3, -1     57
+7     ---+   6     2, -1, -4, 3      1, -2, 1, 0      105
+8     +++-   6     -2, 1, 4, -3      1, -2, 1, 0      105
+9     -++-   4     -1, 1, 1, -1      1, -3, 3, -1     57
+10    +-+-   8     1, -3, 3, -1      1, -1, -1, 1     128
+11    --+-   14    -1, -2, 7, -4     2, -3, 0, 1      68
+12    ++--   4     -1, 3, -3, 1      1, -1, -1, 1     128
+13    -+--   14    -4, 7, -2, -1     1, 0, -3, 2      68
+14    +---   6     3, -4, -1, 2      0, 1, -2, 1      105
+15    ----   --    singular          --               --
+====  =====  ====  ================  ===============  ======
+
+The 3-hit coefficients are listed in the table below by missing layer. The
+numerators A for combination i are ``σ_i * B``, where B is the pattern's
+vector and σ_i the sign given.
+
+==============  ============  ===========================================
+Layers          B             D and σ for i = 1 to 6 (0 and 7 singular)
+==============  ============  ===========================================
+1, 2, 3         1, -2, 1      2 -, 4 +, 2 +, 2 -, 4 -, 2 +
+0, 2, 3         1, -3, 2      2 -, 6 +, 4 +, 4 -, 6 -, 2 +
+0, 1, 3         2, -3, 1      4 -, 6 +, 2 +, 2 -, 6 -, 4 +
+0, 1, 2         1, -2, 1      2 -, 4 +, 2 +, 2 -, 4 -, 2 +
+==============  ============  ===========================================
+
+7.2 Quantities of one combination
+---------------------------------
+
+Each combination gives the following, in this order.
+
+1. ``δ = (N * R_D) >> 16`` with ``R_D = round(65536 / D)``: 32768, 16384,
+   10923, 8192 and 4681 for D = 2, 4, 6, 8 and 14.
+2. The drift of each hit ``d_j = p'_j - δ``.
+3. Valid when the combination is not singular, ``δ >= 0``, and every
+   ``d_j`` lies in ``[0, DMAX]`` with ``DMAX = min(2048, 8 * VDRIFT)``: the
+   drift is inside the cell and within 16 crossings.
+4. The fitted time ``t = (δ * VINV) >> 10`` in TDC counts after the
+   reference time, with ``VINV`` from ``INVERSE_VELOCITY`` (reset 256,
+   nominally 65536 / ``VDRIFT``).
+5. The compare key. A 4-hit group uses the normalized residual
+   ``key = (|Σ n_j y_j| * RSQ) >> 8``, which orders combinations as the
+   chi-square does (chi-square is ``key²`` in position units squared). A
+   3-hit group has zero chi-square and uses the distance to a crossing
+   boundary, ``f = (t - PHASE) mod 32`` and ``key = min(f, 32 - f)``, with
+   ``PHASE`` from ``FIT_PHASE``.
+
+The unit keeps the first valid combination with the smallest key: a later
+one replaces the best only with a strictly smaller key. The key is
+registered before the compare, so the compare and update form a one-cycle
+loop with nothing else in it.
+
+7.3 Segment
+-----------
+
+A candidate with no valid combination gives no segment and is counted in
+``CNT_FIT_REJECT``. Otherwise the best combination gives a superlayer
+segment.
+
+* Fitted crossing: ``X = (C_a - 38 + ((t - PHASE + 16) >> 5)) mod 3564``.
+  The fitted time, less the programmable phase, is rounded to the nearest
+  crossing, for 3-hit and 4-hit groups alike, so that two superlayers of one
+  muon with fit errors of a few counts either side of a boundary get the same
+  crossing.
+* Hit positions relative to the anchor's wire: ``x_j = 2048 * dx_j + s_j *
+  d_j``. With ``x_f`` and ``x_l`` the first and last present layers,
+  ``z_f`` and ``z_l`` their layer numbers and ``span = z_l - z_f`` (2 or 3):
+* Position: ``pos = clamp(2048 * X_a + ((x_f + x_l) >> 1), 0, 524287)``
+  (19 bits, unsigned).
+* Slope over three layers: ``slope = x_l - x_f`` for a span of 3, and
+  ``(3 * (x_l - x_f)) >> 1`` for a span of 2 (signed, 15 bits).
+* Hit count: 3 or 4.
+
+The segment is offered to the store in cycle c + 16 + 16 for a 4-hit
+candidate issued in cycle c, and c + 16 + 8 for a 3-hit one.
+
+8 Segment Store
+===============
+
+8.1 Writing
+-----------
+
+The store holds four segments for each superlayer, 32 in all, each keyed by
+its fitted crossing. A segment offered in a cycle of crossing C is accepted
+when ``(C - X) mod 3564 < 80`` and a slot of its superlayer was free at the
+start of the cycle. Otherwise it is dropped and counted in
+``CNT_STORE_DROP``. Several segments can arrive in one cycle: they take free
+slots, lowest first, in the order of their fit units. A slot freed in a cycle
+can be taken from the next cycle on.
+
+8.2 Readout
+-----------
+
+Crossing K is read out in phase 0 of crossing ``K + 80``, so D = 80, from
+the slots that were filled before that cycle. For
+every station the store takes the segments with key K in each superlayer,
+at most two a superlayer (the lowest slots), and orders each pair by
+position, lowest first. Every slot with key K is freed. A third or fourth
+segment of one superlayer is dropped and counted in ``CNT_STORE_DROP``.
+
+Station segment j (0 and 1) of a station is formed from segment j of each
+superlayer.
+
+* Both present: position ``(pos0 + pos1) >> 1``, slope
+  ``(slope0 + slope1) >> 1``, quality ``hits0 + hits1``.
+* One present: its position and slope, quality its hit count.
+
+Positions of the two station segments are thus ascending within each
+superlayer, so two muons pair consistently.
+
+8.3 Latency budget
+------------------
+
+The readout crossing follows from the latest segment of crossing X, counted
+in core cycles from the start of crossing X, as the table below shows.
+
+=====================================================  ============
+Step                                                   Cycle, at most
+=====================================================  ============
+Last hit's TDC time (drift under 16 crossings)         48
+First hit of the group on the port, with 16 cycles
+of link queueing and one of rounding                   66
+Anchor slot, 22 crossings later                        132
+Anchor processed after link register and drift stages  136
+Fit issued (deadline 60 cycles)                        196
+Last combination                                       212
+Segment offered to the store                           228
+Readout, phase 0 of crossing X + 80                    240
+Station segments in the linker, crossing X + 81        243
+Best track word, phase 0 of crossing X + 84            252
+=====================================================  ============
+
+9 Linker
+========
+
+9.1 Lanes
+---------
+
+The linker has four lanes, one for each source station s. Station segment 0
+of every station is presented to all lanes in phase 0 of crossing K + 81
+and segment 1 in phase 1. Lane s takes the segments of its station in
+those phases and, for each, reads window table s in the same phase.
+
+* Window address: ``{slope_bin[3:0], pos_bin[4:0]}`` with
+  ``pos_bin = pos >> 14`` and ``slope_bin = clamp((slope >> 10) + 8, 0,
+  15)``.
+* Window word: for the three other stations in increasing order, a, b and c,
+  bits [4:0] and [9:5] are the lowest and highest position bin of a, [14:10]
+  and [19:15] those of b, [24:20] and [29:25] those of c. Bits [31:30] are
+  ignored.
+* Match: in each other station t, the first of its station segments (0, then
+  1) whose position bin lies in the window of t.
+* Station mask: s and every matched station.
+
+A track needs at least two stations. It is reported only by the lane of its
+innermost station, so lane s drops it when a station below s matched. This
+removes the copies that other lanes find for the same muon.
+
+9.2 Momentum
+------------
+
+The partner of lane s is the lowest matched station above s. The momentum
+table s is read in phase 0 (segment 0) or 1 (segment 1) of the next crossing
+at ``{class[2:0], bend[5:0]}`` with ``class = mask >> (s + 1)`` (three bits)
+and ``bend = clamp((slope_partner - slope_s) >> 8, -32, 31)``. The momentum
+word holds pT in bits [8:0], the charge in bit 9 and the quality in bits
+[13:10].
+
+9.3 Track words
+---------------
+
+A crossing gives up to eight tracks. The best two are sent: the highest
+quality, then the highest pT, then the lowest lane, then segment 0 before 1.
+The best leaves in phase 0 of crossing K + 84 and the second in phase 1.
+These are 8 and 9 cycles after the station segment of phase 1 in the linker,
+and the RTL asserts this. The word format is in the interface specification.
+
+10 Memories
+===========
+
+Each SRAM has one reader in the pipeline, at fixed phases. The roles are
+listed in the table below.
+
+==================  ===========================  ================  =============
+SRAM                Address                      Pipeline reads    APB access
+==================  ===========================  ================  =============
+window s            slope bin, position bin      phases 0 and 1    phase 2
+momentum s          class, bend                  phases 0 and 1    phase 2
+==================  ===========================  ================  =============
+
+An APB table access is carried out in phase 2 of the first crossing after
+the core takes the request, so a pipeline read in the same crossing sees the
+table as it was before the write. Every SRAM sits behind
+``mtf_sram_512x32``, which ties the BIST inputs to 0, ``A_DLY`` to 1 and the
+bit mask to all ones, and holds the macro disabled while ``scan_en`` is 1.
+Read data is captured in a register next to the macro's pins with no logic
+in between. The slow-corner clock-to-output of about 6.4 ns leaves under
+1 ns of the 8.316 ns period for wire and skew.
+
+Every flop that drives an SRAM pin, and the enable of the SRAM's clock
+gate, is reset synchronously from the synchronized core reset. An
+asynchronous clear of these flops would change the macro's address and
+enable at an untimed moment, and a write in flight could then land on
+another word.
+
+11 Clocks, Resets and Modes
+===========================
+
+11.1 Clocks
+-----------
+
+The clocks are listed in the table below.
+
+===========  ==============================  ===============
+Clock        Functional (``func``)           Scan (``shift``)
+===========  ==============================  ===============
+``clk_core`` 120.24 MHz, 8.316 ns            25 MHz
+``clk_apb``  50 MHz, asynchronous            25 MHz
+===========  ==============================  ===============
+
+11.2 Resets
+-----------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. The minimum length of each reset is 200 ns,
+which covers both synchronizers and the withdrawal of an APB request. The
+effect of each reset alone is given in the table below.
+
+================  ============================================================
+Reset             Effect
+================  ============================================================
+``rst_core_n``    Clears the core: registers, counters, buffers, queues,
+                  alignment. Hit words are discarded and ``trk_valid`` is 0.
+                  An APB access to any register or table completes at once
+                  with ``apb_slverr``. Table contents are kept.
+``rst_apb_n``     Clears the APB interface. ``apb_ready`` is 0 while it is
+                  active. The core keeps running with its configuration.
+================  ============================================================
+
+11.3 Register access across the clocks
+--------------------------------------
+
+An access crosses the clocks by a level (four-phase) request. The APB side
+holds address, data and direction in registers without reset that change
+only when an access is launched, and raises the request. The core side
+copies them when it first sees the request, carries out the access, and
+raises the acknowledge with the read data and error. The APB side completes
+the access, lowers the request, and launches no new access until it has seen
+the acknowledge fall.
+
+While the core is in reset, as seen through a synchronizer in the APB
+domain, an access completes with ``apb_slverr`` and any request standing is
+withdrawn. An access is thus done in full or not at all, whichever reset
+falls in whichever cycle of it. An access that ends with ``apb_slverr``
+because of a core reset may have been carried out in full, and software
+repeats it.
+
+11.4 Modes
+----------
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1, both clocks run at 40 ns, and every clock gate is open
+through its test enable. While ``test_mode`` is 1, each domain's reset is
+taken from its port through a multiplexer after the synchronizer, so scan
+data in the synchronizer flops cannot reset the chains.
+
+12 Clock Gating and Power
+=========================
+
+Flops are gated at two levels. Leaf gates (``sg13g2_slgcp_1``) come from the
+register enables at synthesis. A unit gate near the root stops each hit
+buffer, builder, fit unit and linker lane while it has no work. A unit
+gate's enable comes straight from a flop and is computed one cycle ahead,
+because the gate's clock arrives a full insertion delay before the enable's
+own register clock. A lane's unit gate also opens for every APB access to
+its SRAMs, so the capture register is clocked. With no hits every unit gate
+is closed.
+
+13 Scan
+=======
+
+There are eight chains, seven in ``clk_core`` and one in ``clk_apb``,
+balanced within each domain, with ``scan_in[i]`` and ``scan_out[i]``. Chain 7
+is the APB chain. No chain ends on a synchronizer's first stage. The RTL
+ties ``scan_out`` low and the flow stitches the chains after global
+placement.
+
+14 Floorplan
+============
+
+The outline is a rectangle of 1.5:1, wider than tall. The SRAMs stand in two
+rows along the long edges with their pins facing the logic between them:
+window SRAMs 0 to 3 in the north row in orientation R0 and momentum SRAMs 0
+to 3 in the south row mirrored (MX), each row in station order from west to
+east. Macros keep at least 60 um between them, with placement blockages over
+the channels, and a 20 um halo. The south row leaves a gap of at least 150 um
+in its middle for the south pins.
+
+Hit links enter on the west edge, station 0 northmost, tracks leave on the
+east edge, and clocks, APB, ``bx_sync`` and scan are on the south edge.
+Signals use Metal2 to Metal5. The power grid uses Metal1 rails, Metal5
+straps that cross the SRAMs' Metal4 supply pins, and TopMetal1 straps that
+carry the block's supply pins. TopMetal2 is left to the chip.
+
+The outline derivation and the measured utilization are recorded in
+``runs/``.
