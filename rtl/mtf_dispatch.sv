@@ -1,0 +1,187 @@
+// ============================================================================
+// mtf_dispatch.sv
+// Candidate queue, deadline and fit unit issue
+// ============================================================================
+
+module mtf_dispatch #(
+  parameter int FIT_UNITS = 4
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic [6:0]                     stamp,
+  input  logic [3:0]                     builder_valid,
+  input  mtf_pkg::candidate_t [3:0]      builder_head,
+  input  logic [3:0]                     builder_expired,
+  output logic [3:0]                     builder_pop,
+  output logic [FIT_UNITS-1:0]           issue,
+  output logic [FIT_UNITS-1:0]           bus_valid,
+  output mtf_pkg::candidate_t            bus_candidate,
+  output logic                           deadline_drop
+);
+
+  localparam int DEPTH = mtf_pkg::DISPATCH_QUEUE;
+
+  // ==========================================================================
+  // Station rotation
+  // ==========================================================================
+
+  logic [1:0] last_served;
+  logic [1:0] serve;
+  logic       serve_any;
+
+  always_comb begin
+    serve     = last_served;
+    serve_any = 1'b0;
+    for (int step = 4; step >= 1; step--) begin
+      logic [1:0] station;
+      station = last_served + 2'(step);
+      if (builder_valid[station]) begin
+        serve     = station;
+        serve_any = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Queue
+  // ==========================================================================
+
+  mtf_pkg::candidate_t queue       [DEPTH];
+  logic [6:0]          queue_stamp [DEPTH];
+  logic [DEPTH-1:0]    queue_valid;
+  logic [DEPTH-1:0]    queue_expired;
+  logic [2:0]          write_pointer;
+  logic [2:0]          read_pointer;
+  logic                move;
+  logic                pop;
+
+  // Room is judged on the queue at the start of the cycle
+  assign move = serve_any & ~(&queue_valid);
+
+  always_comb begin
+    builder_pop = '0;
+    if (move) begin
+      builder_pop[serve] = 1'b1;
+    end
+  end
+
+  logic [6:0]       expire_stamp;
+  logic [DEPTH-1:0] expire_now;
+
+  // A sticky flag keeps the deadline once the 7-bit stamp difference wraps
+  assign expire_stamp = stamp - 7'(mtf_pkg::FIT_DEADLINE + 1);
+
+  always_comb begin
+    for (int q = 0; q < DEPTH; q++) begin
+      expire_now[q] = queue_valid[q] & (queue_stamp[q] == expire_stamp);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid   <= '0;
+      queue_expired <= '0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      last_served   <= 2'd3;
+    end else begin
+      for (int q = 0; q < DEPTH; q++) begin
+        if (move && write_pointer == 3'(q)) begin
+          queue_valid[q]   <= 1'b1;
+          queue_expired[q] <= builder_expired[serve];
+        end else begin
+          queue_valid[q]   <= queue_valid[q] & ~(pop && read_pointer == 3'(q));
+          queue_expired[q] <= queue_expired[q] | expire_now[q];
+        end
+      end
+      if (move) begin
+        write_pointer <= write_pointer + 3'd1;
+        last_served   <= serve;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+    end
+  end
+
+  mtf_pkg::candidate_t serve_head;
+
+  always_comb begin
+    case (serve)
+      2'd0:    serve_head = builder_head[0];
+      2'd1:    serve_head = builder_head[1];
+      2'd2:    serve_head = builder_head[2];
+      default: serve_head = builder_head[3];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      queue[write_pointer]       <= serve_head;
+      queue_stamp[write_pointer] <= serve_head.stamp;
+    end
+  end
+
+  // ==========================================================================
+  // Deadline and issue
+  // ==========================================================================
+
+  mtf_pkg::candidate_t  head;
+  logic                 head_valid;
+  logic [6:0]           head_age;
+  logic                 late;
+  logic [FIT_UNITS-1:0] unit_free;
+  logic [FIT_UNITS-1:0] target;
+  logic [3:0]           busy_count [FIT_UNITS];
+
+  assign head       = queue[read_pointer];
+  assign head_valid = queue_valid[read_pointer];
+  assign head_age   = stamp - head.stamp;
+  assign late       = queue_expired[read_pointer] | (head_age > 7'(mtf_pkg::FIT_DEADLINE));
+
+  always_comb begin
+    for (int u = 0; u < FIT_UNITS; u++) begin
+      unit_free[u] = busy_count[u] == 4'd0;
+    end
+  end
+
+  always_comb begin
+    target = '0;
+    for (int u = FIT_UNITS - 1; u >= 0; u--) begin
+      if (unit_free[u]) begin
+        target    = '0;
+        target[u] = 1'b1;
+      end
+    end
+  end
+
+  assign deadline_drop = head_valid & late;
+  assign issue         = (head_valid && !late) ? target : '0;
+  assign pop           = deadline_drop | (|issue);
+
+  // A unit is free again 16 cycles after a 4-hit issue, 8 after a 3-hit one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int u = 0; u < FIT_UNITS; u++) begin
+        busy_count[u] <= '0;
+      end
+      bus_valid <= '0;
+    end else begin
+      for (int u = 0; u < FIT_UNITS; u++) begin
+        if (issue[u]) begin
+          busy_count[u] <= (&head.mask) ? 4'd15 : 4'd7;
+        end else if (busy_count[u] != 4'd0) begin
+          busy_count[u] <= busy_count[u] - 4'd1;
+        end
+      end
+      bus_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|issue) begin
+      bus_candidate <= head;
+    end
+  end
+
+endmodule
