@@ -196,10 +196,15 @@ cycle it does each of the following once.
    its queue held fewer than 8 at the start of the cycle. The station served
    is the first non-empty one after the station last served, in the order 0,
    1, 2, 3, 0. After reset the last served is station 3.
-2. Looks at its own head. If the head has waited more than 60 cycles since
-   its anchor slot, it is dropped and counted in ``CNT_DEADLINE``. Otherwise,
-   if a fit unit is free, the head is issued to the lowest-numbered free unit
-   over one registered candidate bus.
+2. Drops every candidate at the front of its queue that has waited more
+   than 60 cycles since its anchor slot, counting each in ``CNT_DEADLINE``.
+   If a fit unit is free, the first candidate that has not expired is issued
+   to the lowest-numbered free unit over one registered candidate bus.
+
+Expired candidates are dropped in the same cycle in which a fresh one is
+issued, so a free unit never waits behind them. With a single drop a cycle
+the units were idle in 1% of the cycles of the saturated workload (4.065
+cycles a candidate in the reference model), against the goal of 4.0.
 
 A unit issued a 4-hit candidate in cycle c is free again from cycle c + 16
 (c + 8 for a 3-hit candidate). The deadline follows from a burst of 16

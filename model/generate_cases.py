@@ -1,0 +1,844 @@
+#!/usr/bin/env python3
+# ============================================================================
+# generate_cases.py
+# Test case generator for the mtf_core testbench
+# ============================================================================
+"""Writes every directory under tests/cases. The files there are generated
+by this script and must not be edited by hand. Run it from the project root:
+
+    python3 model/generate_cases.py [--trace CASE] [CASE ...]
+
+Each case directory holds five files, read by the testbench with $readmemh.
+
+=============  ===============================================================
+File           Lines
+=============  ===============================================================
+config.hex     one APB write each, {address[15:0], data[31:0]}, in order,
+               CONTROL.ENABLE last, then FFFFFFFFFFFF
+stim.hex       {cycle[23:0], kind[3:0], station[3:0], data[31:0]}, kind 1 a
+               hit word, kind 2 a bx_sync pulse, then 16 F
+expect.hex     {cycle[31:0], data[63:0]} for every cycle with trk_valid = 1,
+               then 24 F
+counters.hex   CNT_MALFORMED to CNT_FITS (0x020 to 0x040), then STATUS
+meta.hex       number of stimulus cycles
+=============  ===============================================================
+
+Cycle 0 is the first stimulus cycle. Every case writes the table words that
+its pipeline reads and no others, and the model run that produces the
+expected files fails on a read of any other word. All randomness comes from
+generators seeded by name, so the output is the same on every run.
+"""
+
+import argparse
+import os
+import random
+import shutil
+import sys
+from dataclasses import dataclass, field
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from mtf_model import (  # noqa: E402
+    ADDRESS_CONTROL,
+    ADDRESS_DRIFT_VELOCITY,
+    ADDRESS_FIT_PHASE,
+    ADDRESS_INVERSE_VELOCITY,
+    COUNTER_NAMES,
+    MOMENTUM_BASE,
+    ORBIT_CROSSINGS,
+    TABLE_STRIDE,
+    WINDOW_BASE,
+    MtfCore,
+)
+from muon import (  # noqa: E402
+    HALF_CELL,
+    Muon,
+    bin_centre,
+    momentum_word,
+    nearest_wire,
+    window_word,
+)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+ORBIT_CYCLES = 3 * ORBIT_CROSSINGS
+LINK_LIMIT = 16
+MAX_LINES = 65536
+
+SEEDS = {
+    "workload":                 1101,
+    "idle":                     1102,
+    "two_muons":                1103,
+    "single_muon_all_stations": 1104,
+    "drift_spans":              1105,
+    "one_candidate":            1106,
+    "three_hit":                1107,
+    "boundary_phase":           1108,
+    "link_queue":               1109,
+    "noise_partner":            1110,
+    "drops":                    1111,
+    "sync_errors":              1112,
+    "malformed":                1113,
+}
+
+
+# ----------------------------------------------------------------------------
+# Case description
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Result:
+    tracks: list
+    counters: dict
+    status: int
+    length: int
+    core: MtfCore
+    writes: list
+    events: dict = None
+
+
+@dataclass
+class Case:
+    name: str
+    vdrift: int = 256
+    vinv: int = 256
+    phase: int = 0
+    minimum_length: int = 0
+    syncs: list = field(default_factory=list)
+    hits: list = field(default_factory=list)
+    words: dict = field(default_factory=dict)
+    late_links: bool = False
+
+    def sync(self, cycle):
+        self.syncs.append(cycle)
+
+    def muon(self, muon, frame):
+        for hit in muon.hits():
+            hit.frame = frame
+            self.hits.append(hit)
+
+    def word(self, cycle, station, data):
+        assert (cycle, station) not in self.words
+        self.words[(cycle, station)] = data
+
+    @staticmethod
+    def limits(hit):
+        """First cycle of the hit's TDC time, and the last within the link limit."""
+        earliest = hit.frame + (3 * hit.tdc) // 32
+        latest = hit.frame + -((-3 * hit.tdc) // 32) + LINK_LIMIT
+        return earliest, latest
+
+    def ready(self, hit):
+        """A negative delay counts back from the latest cycle the link allows."""
+        earliest, latest = self.limits(hit)
+        return latest + 1 + hit.delay if hit.delay < 0 else earliest + hit.delay
+
+    def schedule(self):
+        """Places every hit on its link: one word a cycle, oldest ready first."""
+        events = {key: data for key, data in self.words.items()}
+        taken = {(cycle, station) for cycle, station in self.words}
+        ordered = sorted(
+            enumerate(self.hits),
+            key=lambda item: (self.ready(item[1]), item[1].priority, item[0]),
+        )
+        for _, hit in ordered:
+            earliest, latest = self.limits(hit)
+            cycle = self.ready(hit)
+            while (cycle, hit.station) in taken:
+                cycle += 1
+            if cycle > latest and not self.late_links:
+                raise ValueError(f"{self.name}: hit queued {cycle - earliest} cycles on link {hit.station}")
+            taken.add((cycle, hit.station))
+            events[(cycle, hit.station)] = hit.word()
+        return events
+
+
+def register_writes(case):
+    return [
+        (ADDRESS_DRIFT_VELOCITY, case.vdrift),
+        (ADDRESS_INVERSE_VELOCITY, case.vinv),
+        (ADDRESS_FIT_PHASE, case.phase),
+    ]
+
+
+def run_model(case, writes, events, sources=False, trace=False):
+    inputs = {}
+    for (cycle, station), data in events.items():
+        inputs.setdefault(cycle, {})[station] = data
+    syncs = set(case.syncs)
+    last = max(list(inputs) + list(syncs))
+
+    core = MtfCore(
+        writes,
+        window_source=window_word if sources else None,
+        momentum_source=momentum_word if sources else None,
+        trace=trace,
+    )
+    tracks = []
+    cycle = 0
+    while cycle <= last or not core.idle() or cycle < case.minimum_length:
+        words = inputs.get(cycle, {})
+        valid = [int(s in words) for s in range(4)]
+        data = [words.get(s, 0) for s in range(4)]
+        trk_valid, trk_data = core.step(valid, data, int(cycle in syncs))
+        if trk_valid:
+            tracks.append((cycle, trk_data))
+        cycle += 1
+    length = cycle + 16
+    for _ in range(16):
+        trk_valid, trk_data = core.step([0] * 4, [0] * 4, 0)
+        assert not trk_valid
+    if core.unsafe_realign:
+        raise ValueError(f"{case.name}: realignment with work in flight")
+    if any(core.unspecified.values()):
+        raise ValueError(f"{case.name}: depends on behaviour the specification leaves open {core.unspecified}")
+    return Result(
+        tracks=tracks,
+        counters=dict(zip(COUNTER_NAMES, core.counters())),
+        status=core.status(),
+        length=length,
+        core=core,
+        writes=writes,
+    )
+
+
+def build(case, trace=False):
+    """Runs the model twice: once to find the table words read, once strictly."""
+    events = case.schedule()
+    first = run_model(case, register_writes(case) + [(ADDRESS_CONTROL, 1)], events, sources=True)
+    tables = []
+    for station in range(4):
+        for address, data in sorted(first.core.window[station].recorded.items()):
+            tables.append((WINDOW_BASE + TABLE_STRIDE * station + 4 * address, data))
+    for station in range(4):
+        for address, data in sorted(first.core.momentum[station].recorded.items()):
+            tables.append((MOMENTUM_BASE + TABLE_STRIDE * station + 4 * address, data))
+    writes = register_writes(case) + tables + [(ADDRESS_CONTROL, 1)]
+    result = run_model(case, writes, events, trace=trace)
+    assert result.tracks == first.tracks
+    result.events = events
+    return result
+
+
+def write_case(case, result):
+    directory = os.path.join(CASE_DIR, case.name)
+    if os.path.isdir(directory):
+        shutil.rmtree(directory)
+    os.makedirs(directory)
+
+    stim = [(cycle, 1, station, data) for (cycle, station), data in result.events.items()]
+    stim += [(cycle, 2, 0, 0) for cycle in case.syncs]
+    stim.sort()
+    files = {
+        "config.hex": [f"{address:04X}{data:08X}" for address, data in result.writes] + ["F" * 12],
+        "stim.hex": [f"{c:06X}{k:01X}{s:01X}{d:08X}" for c, k, s, d in stim] + ["F" * 16],
+        "expect.hex": [f"{c:08X}{d:016X}" for c, d in result.tracks] + ["F" * 24],
+        "counters.hex": [f"{result.counters[n]:08X}" for n in COUNTER_NAMES] + [f"{result.status:08X}"],
+        "meta.hex": [f"{result.length:08X}"],
+    }
+    for name, lines in files.items():
+        assert len(lines) <= MAX_LINES, f"{case.name}/{name} has {len(lines)} lines"
+        with open(os.path.join(directory, name), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Geometry helpers
+# ----------------------------------------------------------------------------
+
+def layer_drifts(position, slope):
+    drifts = []
+    wires = []
+    for layer in range(4):
+        x = position + slope * layer
+        wire = nearest_wire(x, layer)
+        wires.append(wire)
+        drifts.append(abs(x - HALF_CELL * wire))
+    return drifts, wires
+
+
+def random_track(rng, position_bin, low=96, high=1952, slope_range=100, slope=None):
+    """Line in one station whose segment lies in the given position bin."""
+    while True:
+        line_slope = slope if slope is not None else 4 * rng.randint(-slope_range, slope_range)
+        position = bin_centre(position_bin, line_slope) + 4 * rng.randint(-450, 450)
+        drifts, wires = layer_drifts(position, line_slope)
+        if all(low <= d <= high for d in drifts) and max(wires) - min(wires) <= 2:
+            return position, line_slope
+
+
+def rounded(time, phase):
+    """Crossing that a fit at this TDC time rounds to."""
+    return (time - phase + 16) >> 5
+
+
+def track_of(result, crossing):
+    return [data for _, data in result.tracks if data >> 52 == crossing % ORBIT_CROSSINGS]
+
+
+def track_fields(word):
+    return {
+        "crossing": word >> 52,
+        "station": (word >> 50) & 3,
+        "mask": (word >> 46) & 0xF,
+        "quality": (word >> 32) & 0xF,
+    }
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+CASES = {}
+
+
+def case(function):
+    CASES[function.__name__] = function
+    return function
+
+
+@case
+def workload(rng):
+    """Candidates in every superlayer at 0.4 a cycle, every fourth event a
+    muon through all stations."""
+    c = Case("workload")
+    frame = 12
+    c.sync(frame)
+    period = 20
+    events = 430
+    muons = 0
+    for k in range(events):
+        cycle = frame + 60 + period * k
+        crossing = cycle // 3 - frame // 3 - 10
+        time = 32 * crossing + rng.randint(-12, 12)
+        base = 1 + (7 * k) % 22
+        real = k % 4 == 0
+        tracks = {}
+        for station in range(4):
+            position_bin = base if real else 1 + (base - 1 + 6 * station) % 22
+            tracks[station] = random_track(rng, position_bin, low=400, high=1650, slope_range=90)
+        c.muon(Muon(time, tracks), frame)
+        muons += real
+    c.load = (frame + 60, frame + 60 + period * events)
+    c.real_muons = muons
+    return c
+
+
+def check_workload(c, result):
+    core = result.core
+    start = c.load[0] + 400
+    end = c.load[1]
+    issued = [cycle for cycle, _, _ in core.issued if start <= cycle < end]
+    four_hit = sum(1 for cycle, _, hits in core.issued if start <= cycle < end and hits == 4)
+    busy = sum(1 for cycle in range(start, end) if core.busy_history[cycle] == core.fit_units)
+    print(
+        f"  workload: {result.counters['fits']} candidates issued in all, "
+        f"{len(issued)} ({four_hit} of 4 hits) in the saturated cycles {start} to {end}, "
+        f"{(end - start) / len(issued):.3f} cycles a candidate, "
+        f"all fit units busy in {busy} of {end - start} cycles"
+    )
+    assert result.tracks and result.counters["buffer_full"] < 20
+
+
+@case
+def idle(rng):
+    """Aligned timebase and no hits."""
+    c = Case("idle", minimum_length=2000)
+    c.sync(20)
+    return c
+
+
+def check_idle(c, result):
+    assert not result.tracks and not any(result.counters.values()) and result.status == 1
+
+
+@case
+def two_muons(rng):
+    """Two muons in one crossing in each station pair."""
+    c = Case("two_muons", phase=9)
+    frame = 15
+    c.sync(frame)
+    pairs = [(s, t) for s in range(4) for t in range(s + 1, 4)]
+    c.expected = []
+    for index, (s, t) in enumerate(pairs):
+        crossing = 30 + 40 * index
+        for position_bin in (3 + index, 12 + index):
+            tracks = {station: random_track(rng, position_bin) for station in (s, t)}
+            c.muon(Muon(32 * crossing + 9 + rng.randint(-6, 6), tracks), frame)
+        c.expected.append((crossing, s, (1 << s) | (1 << t)))
+    return c
+
+
+def check_two_muons(c, result):
+    for crossing, station, mask in c.expected:
+        words = track_of(result, crossing)
+        assert len(words) == 2, (crossing, words)
+        for word in words:
+            f = track_fields(word)
+            assert f["station"] == station and f["mask"] == mask, f
+
+
+@case
+def single_muon_all_stations(rng):
+    """Muons through all eight superlayers at a drift velocity of 4.25, and
+    two muons at once as the largest burst that meets the fit deadline."""
+    c = Case("single_muon_all_stations", vdrift=272, vinv=241, phase=20)
+    frame = 9
+    c.sync(frame)
+    c.expected = []
+    for index in range(6):
+        crossing = 25 + 30 * index
+        tracks = {s: random_track(rng, 2 + 3 * index, low=150, high=1900) for s in range(4)}
+        c.muon(Muon(32 * crossing + 20 + rng.randint(-8, 8), tracks, velocity=4.25), frame)
+        c.expected.append((crossing, 1))
+    crossing = 25 + 30 * 6
+    for position_bin in (4, 17):
+        tracks = {s: random_track(rng, position_bin, low=150, high=1900) for s in range(4)}
+        c.muon(Muon(32 * crossing + 20 + rng.randint(-3, 3), tracks, velocity=4.25), frame)
+    c.expected.append((crossing, 2))
+    return c
+
+
+def check_single_muon_all_stations(c, result):
+    for crossing, count in c.expected:
+        words = track_of(result, crossing)
+        assert len(words) == count, (crossing, words)
+        for word in words:
+            f = track_fields(word)
+            assert f["station"] == 0 and f["mask"] == 0xF, f
+    assert result.counters["deadline"] == 0
+
+
+@case
+def drift_spans(rng):
+    """Hits from zero to sixteen crossings of drift in one superlayer, with
+    the earliest and latest hits in every arrival phase."""
+    c = Case("drift_spans")
+    frame = 11
+    c.sync(frame)
+    c.expected = []
+    shapes = (0, 4, HALF_CELL - 4)
+    for index in range(18):
+        crossing = 30 + 22 * index
+        fine = (index * 7) % 32
+        station = index % 4
+        partner = (station + 1 + index // 4) % 4
+        if partner == station:
+            partner = (station + 1) % 4
+        position_bin = 2 + (index * 5) % 20
+        wire = 8 * position_bin + 4
+        extreme = (HALF_CELL * wire + shapes[index % 3], 0)
+        tracks = {station: extreme, partner: random_track(rng, position_bin)}
+        late = {(station, superlayer, layer): (index // 3) % 3 for superlayer in range(2) for layer in (1, 3)}
+        c.muon(Muon(32 * crossing + fine, tracks, delays=late), frame)
+        c.expected.append((rounded(32 * crossing + fine, c.phase), min(station, partner)))
+    return c
+
+
+def check_drift_spans(c, result):
+    for crossing, station in c.expected:
+        words = track_of(result, crossing)
+        assert len(words) == 1 and track_fields(words[0])["station"] == station, (crossing, words)
+    assert result.counters["fits"] == 4 * len(c.expected)
+    phases = {
+        (phase, (phase + ports[-1] - ports[0]) % 3)
+        for _, _, phase, ports in result.core.groups
+        if ports[-1] - ports[0] >= 48
+    }
+    assert len(phases) == 9, phases
+
+
+@case
+def one_candidate(rng):
+    """Tracks parallel to the wires, near the middle of the cell, so that the
+    four hits of a superlayer come in consecutive cycles."""
+    c = Case("one_candidate")
+    frame = 14
+    c.sync(frame)
+    c.expected = []
+    groups = 0
+    for index in range(9):
+        crossing = 30 + 25 * index
+        station = index % 4
+        partner = (station + 2) % 4
+        position_bin = 3 + 2 * index
+        wire = 8 * position_bin + 4
+        line = (HALF_CELL * wire + 1000, 0)
+        tracks = {station: line, partner: random_track(rng, position_bin)}
+        time = 32 * crossing + 3 + 10 * (index % 3)
+        delays = {(station, 1, layer): 4 for layer in range(4)}
+        c.muon(Muon(time, tracks, delays=delays), frame)
+        c.expected.append((rounded(time, c.phase), min(station, partner)))
+        groups += 4
+    # A single superlayer crossing, no track
+    line = (HALF_CELL * 100 + 1000, 0)
+    c.muon(Muon(32 * 300 + 5, {1: line}, superlayers=(1,)), frame)
+    c.groups = groups + 1
+    return c
+
+
+def check_one_candidate(c, result):
+    for crossing, station in c.expected:
+        words = track_of(result, crossing)
+        assert len(words) == 1 and track_fields(words[0])["station"] == station, (crossing, words)
+    assert result.counters["fits"] == c.groups
+    assert result.counters["fit_reject"] == 0
+    consecutive = [
+        (phase, ports) for _, _, phase, ports in result.core.groups
+        if ports == list(range(ports[0], ports[0] + 4))
+    ]
+    assert any(phase == 0 for phase, _ in consecutive)
+    assert len({phase for phase, _ in consecutive}) == 3
+
+
+def three_hit_track(rng, missing, pattern):
+    """Line with the given hit sides (bit j set: hit j left of its wire) in
+    the three present layers."""
+    layers = [l for l in range(4) if l != missing]
+    choices = [(4 * s, 16 * p) for s in range(-650, 651, 10) for p in range(0, 256)]
+    rng.shuffle(choices)
+    for slope, offset in choices:
+        position = HALF_CELL * 40 + offset
+        ok = True
+        wires = []
+        for j, layer in enumerate(layers):
+            x = position + slope * layer
+            wire = nearest_wire(x, layer)
+            wires.append(wire)
+            drift = x - HALF_CELL * wire
+            side = 1 if pattern >> j & 1 else 0
+            if (drift < 0) != bool(side) or not 160 <= abs(drift) <= 1880:
+                ok = False
+                break
+        if ok and max(wires) - min(wires) <= 2:
+            return position - HALF_CELL * 40, slope
+    raise ValueError(f"no line for layers {layers} and sides {pattern}")
+
+
+@case
+def three_hit(rng):
+    """3-hit superlayers for every missing layer and every set of hit sides."""
+    c = Case("three_hit", phase=5)
+    frame = 16
+    c.sync(frame)
+    c.patterns = []
+    index = 0
+    for missing in range(4):
+        for pattern in range(8):
+            crossing = 30 + 25 * index
+            station = index % 4
+            partner = (station + 1) % 4
+            superlayer = (index // 4) % 2
+            position_bin = 3 + (index * 5) % 18
+            offset, slope = three_hit_track(rng, missing, pattern)
+            position = position_bin * 16384 + offset - (offset // 4096) * 4096
+            three = Muon(
+                32 * crossing + 5,
+                {station: (position, slope)},
+                superlayers=(superlayer,),
+                missing={(station, superlayer): missing},
+            )
+            four = Muon(32 * crossing + 5, {partner: random_track(rng, position >> 14 if position >> 14 < 23 else 22)})
+            c.muon(three, frame)
+            c.muon(four, frame)
+            c.patterns.append((crossing, missing, pattern))
+            index += 1
+    return c
+
+
+def check_three_hit(c, result):
+    right = sum(1 for crossing, _, _ in c.patterns if track_of(result, crossing))
+    print(f"  three_hit: {right} of {len(c.patterns)} 3-hit superlayers paired into a track")
+    assert right >= len(c.patterns) // 2
+
+
+@case
+def boundary_phase(rng):
+    """FIT_PHASE 0 and the two superlayers of one muon fitted one or two
+    counts either side of a crossing boundary."""
+    c = Case("boundary_phase", phase=0)
+    frame = 13
+    c.sync(frame)
+    c.expected = []
+    offsets = [(-1, 1), (-2, 2), (-2, 1), (-1, 2), (1, -1), (2, -2), (1, -2), (2, -1), (0, -2), (-1, 0)]
+    for index, (first, second) in enumerate(offsets):
+        crossing = 30 + 25 * index
+        station = index % 4
+        partner = (station + 3) % 4
+        position_bin = 2 + (index * 3) % 20
+        tracks = {s: random_track(rng, position_bin) for s in (station, partner)}
+        shifts = {}
+        for s in (station, partner):
+            shifts[(s, 0)] = first
+            shifts[(s, 1)] = second
+        c.muon(Muon(32 * crossing, tracks, offsets=shifts), frame)
+        c.expected.append((crossing, min(station, partner)))
+    return c
+
+
+def check_boundary_phase(c, result):
+    for crossing, station in c.expected:
+        words = track_of(result, crossing)
+        assert len(words) == 1, (crossing, words)
+        assert track_fields(words[0])["station"] == station
+
+
+@case
+def link_queue(rng):
+    """Two muons in one station with the even layers at zero drift and the
+    odd layers at the maximum, late hits queued up to 16 cycles."""
+    c = Case("link_queue")
+    frame = 10
+    c.sync(frame)
+    c.expected = []
+    for index in range(12):
+        crossing = 30 + 50 * index
+        station = index % 4
+        partner = (station + 1) % 4
+        fine = 1 + 11 * (index // 4)
+        edge = 0 if index % 2 == 0 else 4
+        for muon, position_bin in enumerate((4, 15)):
+            wire = 8 * position_bin + 4
+            tracks = {station: (HALF_CELL * wire + edge, 0), partner: random_track(rng, position_bin)}
+            delays = {}
+            for superlayer in range(2):
+                for layer in (1, 3):
+                    delays[(station, superlayer, layer)] = -1 - 4 * muon - 2 * superlayer - layer // 2
+            c.muon(Muon(32 * crossing + fine, tracks, delays=delays, priority=muon), frame)
+        c.expected.append((rounded(32 * crossing + fine, c.phase), min(station, partner)))
+    return c
+
+
+def check_link_queue(c, result):
+    for crossing, station in c.expected:
+        words = track_of(result, crossing)
+        assert len(words) == 2, (crossing, words)
+    assert all(hits == 4 for _, _, hits in result.core.issued)
+    spread = max(ports[-1] - ports[0] for _, _, _, ports in result.core.groups)
+    print(f"  link_queue: largest port-cycle spread of a group {spread}")
+    assert spread == 65
+
+
+@case
+def noise_partner(rng):
+    """A noise hit that anchors a two-layer group with one hit of a muon,
+    which must still give its own 3-hit (or 4-hit) candidate."""
+    c = Case("noise_partner")
+    frame = 17
+    c.sync(frame)
+    c.expected = []
+    for index in range(8):
+        crossing = 30 + 30 * index
+        station = index % 4
+        partner = (station + 2) % 4
+        superlayer = index % 2
+        position_bin = 3 + 2 * index
+        wire = 8 * position_bin + 4
+        missing = {} if index >= 6 else {(station, superlayer): 3}
+        tracks = {station: (HALF_CELL * wire + 600, 0)}
+        c.muon(Muon(32 * crossing + 4, tracks, superlayers=(superlayer,), missing=missing), frame)
+        c.muon(Muon(32 * crossing + 4, {partner: random_track(rng, position_bin)}), frame)
+
+        # Noise in layer 3, two half cells from the muon's layer-1 wire
+        noise = Muon(32 * crossing - 60, {station: (HALF_CELL * (wire + 3) + 300, 0)}, superlayers=(superlayer,))
+        for hit in noise.hits():
+            if hit.layer == 3:
+                hit.frame = frame
+                c.hits.append(hit)
+        c.expected.append((crossing, min(station, partner)))
+    return c
+
+
+def check_noise_partner(c, result):
+    for crossing, station in c.expected:
+        words = track_of(result, crossing)
+        assert len(words) == 1 and track_fields(words[0])["station"] == station, (crossing, words)
+    pairs = [group for group in result.core.small_groups if group[2:] == (3, 2)]
+    assert len(pairs) == len(c.expected)
+    assert sorted(hits for _, _, hits in result.core.issued) == [3] * 6 + [4] * 18
+
+
+def drops_case(rng, late_shift, late_delay):
+    c = Case("drops", late_links=True)
+    frame = 12
+    c.sync(frame)
+
+    # Buffer overflow: five muons in one superlayer within 12 crossings
+    for index in range(5):
+        tracks = {2: random_track(rng, 2 + 4 * index, low=700, high=1350)}
+        c.muon(Muon(32 * (30 + 3 * index), tracks, superlayers=(0,)), frame)
+
+    # Store readout: three muons of one crossing in both superlayers of station 1
+    for position_bin in (3, 11, 19):
+        c.muon(Muon(32 * 120 + 8, {1: random_track(rng, position_bin)}), frame)
+
+    # Store full: five muons eight crossings apart in one superlayer
+    for index in range(5):
+        tracks = {3: random_track(rng, 2 + 5 * index, low=850, high=1200, slope_range=20)}
+        c.muon(Muon(32 * (200 + 8 * index) + 6, tracks, superlayers=(1,)), frame)
+
+    # Burst: four muons in seven superlayers, which overflows the queues
+    burst = 400
+    for index in range(4):
+        tracks = {s: random_track(rng, 2 + 6 * index, low=500, high=1500) for s in range(4)}
+        muon = Muon(32 * (burst + 2 * index) + 10, tracks)
+        for hit in muon.hits():
+            if (hit.station, hit.superlayer) != (0, 1):
+                hit.frame = frame
+                c.hits.append(hit)
+
+    # Late muon behind the burst, its hits delivered about 21 crossings late
+    wire = 8 * 9 + 4
+    late = Muon(32 * (burst + late_shift) + 15, {0: (HALF_CELL * wire + 1000, 0)}, superlayers=(1,))
+    for hit in late.hits():
+        hit.frame = frame
+        hit.delay = late_delay
+        c.hits.append(hit)
+    return c
+
+
+@case
+def drops(rng):
+    """Buffer overflow, builder queue full, deadline and segment store drops."""
+    state = rng.getstate()
+    for late_shift in range(-20, -8):
+        for late_delay in range(60, 67):
+            rng.setstate(state)
+            c = drops_case(rng, late_shift, late_delay)
+            result = build(c)
+            if result.core.store_drops["late"]:
+                rng.setstate(state)
+                return drops_case(rng, late_shift, late_delay)
+    raise ValueError("drops: no late segment found")
+
+
+def check_drops(c, result):
+    core = result.core
+    print(f"  drops: store drops {core.store_drops}, counters {result.counters}")
+    for name in ("buffer_full", "queue_full", "deadline", "store_drop"):
+        assert result.counters[name] > 0, name
+    assert all(core.store_drops.values())
+
+
+def sync_muon(rng, c, crossing, frame, position_bin, stations):
+    tracks = {s: random_track(rng, position_bin) for s in stations}
+    c.muon(Muon(32 * crossing + rng.randint(-8, 8), tracks), frame)
+    c.expected.append((crossing % ORBIT_CROSSINGS, min(stations)))
+
+
+@case
+def sync_errors(rng):
+    """Tracks across an orbit boundary with bx_sync in place, a misplaced
+    bx_sync, and tracks across a boundary with bx_sync missing."""
+    c = Case("sync_errors")
+    c.expected = []
+    first = 20
+    c.sync(first)
+    c.sync(first + ORBIT_CYCLES)
+    pairs = [(0, 1), (2, 3), (0, 2), (1, 3), (0, 3), (1, 2)]
+    for index, crossing in enumerate(range(3550, 3576, 5)):
+        sync_muon(rng, c, crossing, first, 2 + (index * 7) % 20, pairs[index % 6])
+
+    # Misplaced pulse, in phase 1 of a crossing
+    second = first + ORBIT_CYCLES + 601
+    c.sync(second)
+    for index, crossing in enumerate(range(20, 70, 10)):
+        sync_muon(rng, c, crossing, second, 3 + (index * 7) % 18, (0, 1 + index % 3))
+
+    # Missing pulse at the next orbit boundary
+    for index, crossing in enumerate(range(3551, 3577, 5)):
+        sync_muon(rng, c, crossing, second, 4 + (index * 7) % 18, pairs[(index + 3) % 6])
+    return c
+
+
+def check_sync_errors(c, result):
+    for crossing, station in c.expected:
+        words = track_of(result, crossing)
+        assert len(words) >= 1 and track_fields(words[0])["station"] == station, (crossing, words)
+    assert result.status == 7
+
+
+@case
+def malformed(rng):
+    """Malformed words, words outside the 22-crossing window, and words
+    before alignment."""
+    c = Case("malformed")
+    frame = 40
+    c.sync(frame)
+
+    # Before alignment and in the aligning cycle: discarded, not counted
+    for cycle in (3, 11, 25, frame):
+        c.word(cycle, cycle % 4, (1 << 24) | (10 << 17) | 100)
+
+    # Format errors
+    good = (0 << 26) | (2 << 24) | (30 << 17)
+    bad = []
+    for bit in range(27, 32):
+        bad.append(good | (1 << bit) | 1000)
+    bad.append((1 << 24) | (96 << 17) | 1000)
+    bad.append((1 << 24) | (127 << 17) | 1000)
+    bad.append(good | 114048)
+    bad.append(good | 131071)
+    bad.append(good | (1 << 30) | 114050)
+    for index, word in enumerate(bad):
+        c.word(frame + 100 + 5 * index, index % 4, word)
+    c.malformed_words = len(bad)
+
+    # Window errors and the window edges, by age in crossings
+    ages = [23, 24, 40, 1000, -1, -5, -300, 22, 0, 21, 1]
+    c.window_words = sum(1 for age in ages if not 0 <= age <= 22)
+    for index, age in enumerate(ages):
+        cycle = frame + 200 + 7 * index
+        crossing = (cycle - frame) // 3
+        tdc = (32 * (crossing - age) + 17) % 114048
+        c.word(cycle, index % 4, (1 << 26) | (3 << 24) | ((60 + index) << 17) | tdc)
+
+    # Normal operation alongside
+    for index in range(3):
+        crossing = 60 + 30 * index
+        tracks = {s: random_track(rng, 3 + 6 * index) for s in (index, 3)}
+        c.muon(Muon(32 * crossing + 2, tracks), frame)
+    c.track_crossings = [60, 90, 120]
+    return c
+
+
+def check_malformed(c, result):
+    assert result.counters["malformed"] == c.malformed_words
+    assert result.counters["window"] == c.window_words
+    for crossing in c.track_crossings:
+        assert len(track_of(result, crossing)) == 1, crossing
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="write the mtf_core test cases")
+    parser.add_argument("cases", nargs="*", help="cases to write, all by default")
+    parser.add_argument("--trace", help="print the model trace of one case")
+    arguments = parser.parse_args()
+
+    names = arguments.cases or list(CASES)
+    if arguments.trace:
+        names = [arguments.trace]
+    total = 0
+    for name in names:
+        c = CASES[name](random.Random(SEEDS[name]))
+        result = build(c, trace=bool(arguments.trace))
+        globals()["check_" + name](c, result)
+        if arguments.trace:
+            print("\n".join(result.core.trace))
+            continue
+        write_case(c, result)
+        total += result.length
+        counters = " ".join(f"{n}={v}" for n, v in result.counters.items() if v)
+        print(
+            f"{name:26s} {result.length:6d} cycles {len(result.tracks):4d} tracks "
+            f"{len(result.writes):5d} writes  {counters}"
+        )
+    print(f"{'total':26s} {total:6d} cycles")
+
+
+if __name__ == "__main__":
+    main()
