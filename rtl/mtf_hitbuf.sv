@@ -118,10 +118,20 @@ module mtf_hitbuf #(
   logic [ENTRIES-1:0] near_d;
   logic [ENTRIES-1:0] near_q;
 
-  function automatic logic wire_close(input logic [7:0] index, input logic [7:0] reference);
-    logic signed [8:0] distance;
-    distance = $signed({1'b0, index}) - $signed({1'b0, reference});
-    return (distance >= -9'sd2) && (distance <= 9'sd2);
+  // |X - X_anchor| <= 2 is X - (X_anchor - 2) in 0..4 modulo 512. The
+  // difference is split at bit 2, so each entry needs two 7-bit equalities
+  // against shared bounds instead of a subtraction.
+  logic [8:0] window_low;
+  logic [6:0] window_next;
+
+  assign window_low  = {1'b0, due_wire} - 9'd2;
+  assign window_next = window_low[8:2] + 7'd1;
+
+  function automatic logic wire_close(input logic [7:0] index, input logic [8:0] low, input logic [6:0] next);
+    logic [8:0] extended;
+    extended = {1'b0, index};
+    return ((extended[8:2] == low[8:2]) && (extended[1:0] >= low[1:0]))
+        || ((extended[8:2] == next) && (extended[1:0] <= low[1:0]));
   endfunction
 
   always_comb begin
@@ -132,12 +142,16 @@ module mtf_hitbuf #(
   end
 
   // An entry written in this cycle is compared with the incoming hit
+  logic near_write;
+
+  assign near_write = wire_close(write_wire, window_low, window_next);
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (store && write_select[e]) begin
-        near_d[e] = wire_close(write_wire, due_wire);
+        near_d[e] = near_write;
       end else begin
-        near_d[e] = wire_close({entry_cell[e], entry_layer[e][0]}, due_wire);
+        near_d[e] = wire_close({entry_cell[e], entry_layer[e][0]}, window_low, window_next);
       end
     end
   end

@@ -50,41 +50,79 @@ module mtf_linker (
   // Station segments of the crossing
   // ==========================================================================
 
-  // Numbered 2 * station + index
+  // Numbered 2 * station + index. Station 3 is never a source, so only its
+  // position bins are kept.
   logic [7:0]       held_valid;
-  logic [7:0][18:0] held_position;
+  logic [5:0][18:0] held_position;
+  logic [1:0][4:0]  held_outer_bin;
   logic [7:0][14:0] held_slope;
-  logic [7:0]       bin_present;
-  logic [7:0][4:0]  bin_position;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_valid    <= '0;
-      held_position <= '0;
-      held_slope    <= '0;
+      held_valid     <= '0;
+      held_position  <= '0;
+      held_outer_bin <= '0;
+      held_slope     <= '0;
     end else begin
       for (int n = 0; n < 8; n++) begin
         if (schedule[n%2]) begin
           held_valid[n] <= station_segment[n/2].valid;
           if (station_segment[n/2].valid) begin
-            held_position[n] <= station_segment[n/2].position;
-            held_slope[n]    <= station_segment[n/2].slope;
+            held_slope[n] <= station_segment[n/2].slope;
           end
+        end
+      end
+      for (int n = 0; n < 6; n++) begin
+        if (schedule[n%2] && station_segment[n/2].valid) begin
+          held_position[n] <= station_segment[n/2].position;
+        end
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (schedule[i] && station_segment[3].valid) begin
+          held_outer_bin[i] <= 5'(station_segment[3].position >> 14);
         end
       end
     end
   end
 
-  // Position bins outlive segment 0 of the next crossing, for the second match
+  // Segment 0 of the next crossing overwrites its held entries before the
+  // second match, so the bins and the partner slopes of segment 0 are copied.
+  logic [7:0]       bin_present;
+  logic [7:0][4:0]  bin_position;
+  logic [3:1][14:0] first_slope;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_present  <= '0;
       bin_position <= '0;
+      first_slope  <= '0;
     end else if (schedule[2]) begin
       bin_present <= held_valid;
-      for (int n = 0; n < 8; n++) begin
+      for (int n = 0; n < 6; n++) begin
         bin_position[n] <= 5'(held_position[n] >> 14);
       end
+      bin_position[7:6] <= held_outer_bin;
+      for (int t = 1; t < 4; t++) begin
+        first_slope[t] <= held_slope[2*t];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Window addresses, phases 0 and 1
+  // ==========================================================================
+
+  logic [3:0]       window_read;
+  logic [3:0][8:0]  window_address;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic signed [5:0] slope_bin_raw;
+      logic [3:0]        slope_bin;
+      slope_bin_raw     = 6'(signed'(station_segment[s].slope[14:10])) + 6'sd8;
+      slope_bin         = slope_bin_raw[5] ? 4'd0 : slope_bin_raw[4] ? 4'd15 : slope_bin_raw[3:0];
+      window_read[s]    = (schedule[0] | schedule[1]) & station_segment[s].valid;
+      window_address[s] = {slope_bin, station_segment[s].position[18:14]};
     end
   end
 
@@ -130,99 +168,61 @@ module mtf_linker (
   // Lanes
   // ==========================================================================
 
-  logic [3:0]       window_read;
-  logic [3:0][8:0]  window_address;
+  // Lane 3 reads its window table but has no match logic, because a track is
+  // reported by its innermost station and needs a station above it.
   logic [3:0][31:0] window_data;
   logic [3:0]       momentum_read;
   logic [3:0][8:0]  momentum_address;
+  logic [2:0]       track_found;
 
-  mtf_linker_lane #(.STATION(0)) u_lane0 (
-    .clk                   (lane_clk[0]),
-    .rst_n                 (rst_n),
-    .schedule              (schedule[4:0]),
-    .incoming_valid        (station_segment[0].valid),
-    .incoming_position_bin (station_segment[0].position[18:14]),
-    .incoming_slope_coarse (station_segment[0].slope[14:10]),
-    .held_position         (held_position),
-    .held_slope            (held_slope),
-    .bin_present           (bin_present),
-    .bin_position          (bin_position),
-    .window_data           (window_data[0]),
-    .window_read           (window_read[0]),
-    .window_address        (window_address[0]),
-    .momentum_read         (momentum_read[0]),
-    .momentum_address      (momentum_address[0]),
-    .track_valid           (track_valid[1:0]),
-    .track_mask            (track_mask[1:0]),
-    .track_position        (track_position[1:0]),
-    .track_slope           (track_slope[1:0])
-  );
+  for (genvar s = 0; s < 3; s++) begin : g_lane
+    mtf_linker_lane #(.STATION(s)) u_lane (
+      .clk              (lane_clk[s]),
+      .rst_n            (rst_n),
+      .match_schedule   (schedule[4:3]),
+      .held_position    (held_position),
+      .held_slope       (held_slope),
+      .first_slope      (first_slope),
+      .bin_present      (bin_present),
+      .bin_position     (bin_position),
+      .window_data      (window_data[s]),
+      .momentum_read    (momentum_read[s]),
+      .momentum_address (momentum_address[s]),
+      .track_found      (track_found[s]),
+      .track_mask       (track_mask[2*s+1:2*s]),
+      .track_position   (track_position[2*s+1:2*s]),
+      .track_slope      (track_slope[2*s+1:2*s])
+    );
+  end
 
-  mtf_linker_lane #(.STATION(1)) u_lane1 (
-    .clk                   (lane_clk[1]),
-    .rst_n                 (rst_n),
-    .schedule              (schedule[4:0]),
-    .incoming_valid        (station_segment[1].valid),
-    .incoming_position_bin (station_segment[1].position[18:14]),
-    .incoming_slope_coarse (station_segment[1].slope[14:10]),
-    .held_position         (held_position),
-    .held_slope            (held_slope),
-    .bin_present           (bin_present),
-    .bin_position          (bin_position),
-    .window_data           (window_data[1]),
-    .window_read           (window_read[1]),
-    .window_address        (window_address[1]),
-    .momentum_read         (momentum_read[1]),
-    .momentum_address      (momentum_address[1]),
-    .track_valid           (track_valid[3:2]),
-    .track_mask            (track_mask[3:2]),
-    .track_position        (track_position[3:2]),
-    .track_slope           (track_slope[3:2])
-  );
+  assign momentum_read[3]    = 1'b0;
+  assign momentum_address[3] = '0;
+  assign track_mask[7:6]     = '0;
+  assign track_position[7:6] = '0;
+  assign track_slope[7:6]    = '0;
 
-  mtf_linker_lane #(.STATION(2)) u_lane2 (
-    .clk                   (lane_clk[2]),
-    .rst_n                 (rst_n),
-    .schedule              (schedule[4:0]),
-    .incoming_valid        (station_segment[2].valid),
-    .incoming_position_bin (station_segment[2].position[18:14]),
-    .incoming_slope_coarse (station_segment[2].slope[14:10]),
-    .held_position         (held_position),
-    .held_slope            (held_slope),
-    .bin_present           (bin_present),
-    .bin_position          (bin_position),
-    .window_data           (window_data[2]),
-    .window_read           (window_read[2]),
-    .window_address        (window_address[2]),
-    .momentum_read         (momentum_read[2]),
-    .momentum_address      (momentum_address[2]),
-    .track_valid           (track_valid[5:4]),
-    .track_mask            (track_mask[5:4]),
-    .track_position        (track_position[5:4]),
-    .track_slope           (track_slope[5:4])
-  );
+  // ==========================================================================
+  // Track flags
+  // ==========================================================================
 
-  mtf_linker_lane #(.STATION(3)) u_lane3 (
-    .clk                   (lane_clk[3]),
-    .rst_n                 (rst_n),
-    .schedule              (schedule[4:0]),
-    .incoming_valid        (station_segment[3].valid),
-    .incoming_position_bin (station_segment[3].position[18:14]),
-    .incoming_slope_coarse (station_segment[3].slope[14:10]),
-    .held_position         (held_position),
-    .held_slope            (held_slope),
-    .bin_present           (bin_present),
-    .bin_position          (bin_position),
-    .window_data           (window_data[3]),
-    .window_read           (window_read[3]),
-    .window_address        (window_address[3]),
-    .momentum_read         (momentum_read[3]),
-    .momentum_address      (momentum_address[3]),
-    .track_valid           (track_valid[7:6]),
-    .track_mask            (track_mask[7:6]),
-    .track_position        (track_position[7:6]),
-    .track_slope           (track_slope[7:6])
-  );
+  // The flags run on the free clock and are written at both matches of every
+  // crossing with segments. A lane whose gate stays closed for a crossing
+  // would otherwise still show the track of its last busy crossing.
+  logic [5:0] track_flag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_flag <= '0;
+    end else begin
+      for (int n = 0; n < 6; n++) begin
+        if (schedule[3 + n % 2]) begin
+          track_flag[n] <= track_found[n/2];
+        end
+      end
+    end
+  end
+
+  assign track_valid = {2'b00, track_flag};
 
   // ==========================================================================
   // Tables

@@ -1,110 +1,51 @@
 // ============================================================================
 // mtf_linker_lane.sv
-// Linker lane of one source station
+// Match and momentum address of one source station
 // ============================================================================
 
 module mtf_linker_lane #(
   parameter int STATION = 0
 ) (
-  input  logic                            clk,
-  input  logic                            rst_n,
-  input  logic [4:0]                      schedule,
-  input  logic                            incoming_valid,
-  input  logic [4:0]                      incoming_position_bin,
-  input  logic [4:0]                      incoming_slope_coarse,
-  input  logic [7:0][18:0]                held_position,
-  input  logic [7:0][14:0]                held_slope,
-  input  logic [7:0]                      bin_present,
-  input  logic [7:0][4:0]                 bin_position,
-  input  logic [31:0]                     window_data,
-  output logic                            window_read,
-  output logic [8:0]                      window_address,
-  output logic                            momentum_read,
-  output logic [8:0]                      momentum_address,
-  output logic [1:0]                      track_valid,
-  output logic [1:0][3:0]                 track_mask,
-  output logic [1:0][18:0]                track_position,
-  output logic [1:0][12:0]                track_slope
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [1:0]             match_schedule,
+  input  logic [5:0][18:0]       held_position,
+  input  logic [7:0][14:0]       held_slope,
+  input  logic [3:1][14:0]       first_slope,
+  input  logic [7:0]             bin_present,
+  input  logic [7:0][4:0]        bin_position,
+  input  logic [31:0]            window_data,
+  output logic                   momentum_read,
+  output logic [8:0]             momentum_address,
+  output logic                   track_found,
+  output logic [1:0][3:0]        track_mask,
+  output logic [1:0][18:0]       track_position,
+  output logic [1:0][12:0]       track_slope
 );
-
-  // ==========================================================================
-  // Window address, phases 0 and 1
-  // ==========================================================================
-
-  logic signed [5:0] slope_bin_raw;
-  logic [3:0]        slope_bin;
-
-  assign slope_bin_raw = 6'(signed'(incoming_slope_coarse)) + 6'sd8;
-  assign slope_bin     = slope_bin_raw[5] ? 4'd0 :
-                         slope_bin_raw[4] ? 4'd15 :
-                                            slope_bin_raw[3:0];
-
-  assign window_read    = (schedule[0] | schedule[1]) & incoming_valid;
-  assign window_address = {slope_bin, incoming_position_bin};
-
-  // ==========================================================================
-  // Bend candidates, one cycle before each match
-  // ==========================================================================
-
-  // Candidates are numbered 2 * station + index like the held segments
-  logic [7:0][5:0] bend;
-  logic [7:0][5:0] bend_next;
-  logic [14:0]     source_slope;
-
-  assign source_slope = schedule[3] ? held_slope[2*STATION+1] : held_slope[2*STATION];
-
-  always_comb begin
-    bend_next = '0;
-    for (int n = 2 * STATION + 2; n < 8; n++) begin
-      logic [14:0] partner_slope;
-      partner_slope = held_slope[n];
-      bend_next[n]  = clamp_bend({partner_slope[14], partner_slope} - {source_slope[14], source_slope});
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bend <= '0;
-    end else if (schedule[2] || schedule[3]) begin
-      bend <= bend_next;
-    end
-  end
-
-  function automatic logic [5:0] clamp_bend(input logic [15:0] difference);
-    logic signed [7:0] scaled;
-    scaled = 8'(signed'(difference) >>> 8);
-    if (scaled < -8'sd32) begin
-      return 6'b100000;
-    end
-    if (scaled > 8'sd31) begin
-      return 6'b011111;
-    end
-    return scaled[5:0];
-  endfunction
 
   // ==========================================================================
   // Match and ghost removal
   // ==========================================================================
 
+  // Segments are numbered 2 * station + index
   logic        match_active;
   logic        match_index;
   logic [3:0]  matched;
   logic [3:0]  use_second;
   logic        matched_below;
   logic        matched_above;
-  logic        track_found;
-  logic [3:0]  mask;
-  logic [5:0]  partner_bend;
+  logic [2:0]  track_class;
+  logic [14:0] source_slope;
+  logic [14:0] partner_slope;
 
-  assign match_active = schedule[3] | schedule[4];
-  assign match_index  = schedule[4];
+  assign match_active = match_schedule[0] | match_schedule[1];
+  assign match_index  = match_schedule[1];
 
   always_comb begin
     matched       = '0;
     use_second    = '0;
     matched_below = 1'b0;
     matched_above = 1'b0;
-    partner_bend  = '0;
     for (int t = 0; t < 4; t++) begin
       if (t != STATION) begin
         int          field;
@@ -126,36 +67,65 @@ module mtf_linker_lane #(
         end
       end
     end
+  end
+
+  assign track_found = match_active && bin_present[2*STATION+(match_index ? 1 : 0)] && matched_above && !matched_below;
+  assign track_class = 3'(matched >> (STATION + 1));
+
+  // ==========================================================================
+  // Bend to the partner
+  // ==========================================================================
+
+  // The partner is the lowest matched station above the source
+  always_comb begin
+    partner_slope = '0;
     for (int t = 3; t > STATION; t--) begin
       if (matched[t]) begin
-        partner_bend = bend[2*t+(use_second[t] ? 1 : 0)];
+        partner_slope = use_second[t] ? held_slope[2*t+1] : first_slope[t];
       end
     end
   end
 
-  assign track_found = match_active && bin_present[2*STATION+(match_index ? 1 : 0)] && matched_above && !matched_below;
-  assign mask        = matched | 4'(1 << STATION);
+  assign source_slope = held_slope[2*STATION+(match_index ? 1 : 0)];
 
   assign momentum_read    = track_found;
-  assign momentum_address = {3'(mask >> (STATION + 1)), partner_bend};
+  assign momentum_address = {track_class, clamp_bend({partner_slope[14], partner_slope} - {source_slope[14], source_slope})};
+
+  function automatic logic [5:0] clamp_bend(input logic [15:0] difference);
+    logic signed [7:0] scaled;
+    scaled = 8'(signed'(difference) >>> 8);
+    if (scaled < -8'sd32) begin
+      return 6'b100000;
+    end
+    if (scaled > 8'sd31) begin
+      return 6'b011111;
+    end
+    return scaled[5:0];
+  endfunction
 
   // ==========================================================================
   // Track record per station segment index
   // ==========================================================================
 
+  // The mask is kept as its class, since the source is always in it and no
+  // station below it is.
+  logic [1:0][2:0] stored_class;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      track_valid    <= '0;
-      track_mask     <= '0;
+      stored_class   <= '0;
       track_position <= '0;
       track_slope    <= '0;
-    end else if (match_active) begin
-      track_valid[match_index] <= track_found;
-      if (track_found) begin
-        track_mask[match_index]     <= mask;
-        track_position[match_index] <= held_position[2*STATION+(match_index ? 1 : 0)];
-        track_slope[match_index]    <= clamp_slope(held_slope[2*STATION+(match_index ? 1 : 0)]);
-      end
+    end else if (track_found) begin
+      stored_class[match_index]   <= track_class;
+      track_position[match_index] <= held_position[2*STATION+(match_index ? 1 : 0)];
+      track_slope[match_index]    <= clamp_slope(source_slope);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      track_mask[i] = 4'({stored_class[i], 1'b1} << STATION);
     end
   end
 

@@ -23,93 +23,102 @@ module mtf_segstore #(
 
   import mtf_pkg::*;
 
+  // The key keeps the whole crossing. A shorter key would alias the slots
+  // left behind by a realignment before their crossing comes round again.
+  localparam int KEY_BITS  = 12;
   localparam int UNIT_BITS = $clog2(FIT_UNITS + 1);
 
   // ==========================================================================
   // Slots, numbered 4 * superlayer + slot
   // ==========================================================================
 
-  logic [31:0]       slot_valid;
-  logic [31:0][11:0] slot_crossing;
-  logic [31:0][18:0] slot_position;
-  logic [31:0][14:0] slot_slope;
-  logic [31:0][2:0]  slot_hits;
+  logic [31:0]               slot_valid;
+  logic [31:0][KEY_BITS-1:0] slot_key;
+  logic [31:0][18:0]         slot_position;
+  logic [31:0][14:0]         slot_slope;
 
   // ==========================================================================
-  // Acceptance and slot allocation
+  // Acceptance
   // ==========================================================================
 
-  logic [FIT_UNITS-1:0][2:0]            target;
-  logic [FIT_UNITS-1:0]                 request;
-  logic [FIT_UNITS-1:0][UNIT_BITS-1:0]  earlier;
-  logic [31:0][1:0]                     free_rank;
-  logic [31:0]                          write_slot;
-  logic [31:0][11:0]                    write_crossing;
-  logic [31:0][18:0]                    write_position;
-  logic [31:0][14:0]                    write_slope;
-  logic [31:0][2:0]                     write_hits;
-  logic [FIT_UNITS-1:0]                 accepted;
-  logic [FIT_UNITS-1:0]                 write_drop;
+  logic [FIT_UNITS-1:0] request;
 
-  // Crossing window
   always_comb begin
     for (int u = 0; u < FIT_UNITS; u++) begin
-      logic [11:0] offered;
-      logic        not_older;
-      logic        not_newer;
-      offered    = segment[u].crossing;
-      target[u]  = {segment[u].station, segment[u].superlayer};
-      not_older  = offered >= oldest_crossing;
-      not_newer  = offered <= crossing;
+      logic not_older;
+      logic not_newer;
+      not_older  = segment[u].crossing >= oldest_crossing;
+      not_newer  = segment[u].crossing <= crossing;
       request[u] = segment_valid[u] & (window_wraps ? (not_older | not_newer) : (not_older & not_newer));
     end
   end
 
-  // Rank of each writer among earlier writers of its superlayer
+  // ==========================================================================
+  // Write ports
+  // ==========================================================================
+
+  // Fit units are issued one a cycle and finish 24 or 32 cycles later, so at
+  // most two segments arrive together. They are steered onto two ports in
+  // unit order.
+  logic [1:0]       port_valid;
+  logic [1:0][2:0]  port_target;
+  logic [1:0][11:0] port_crossing;
+  logic [1:0][18:0] port_position;
+  logic [1:0][14:0] port_slope;
+
   always_comb begin
+    logic found;
+    port_valid[0]   = 1'b0;
+    port_valid[1]   = 1'b0;
+    port_target     = '0;
+    port_crossing   = '0;
+    port_position   = '0;
+    port_slope      = '0;
+    found           = 1'b0;
     for (int u = 0; u < FIT_UNITS; u++) begin
-      earlier[u] = '0;
-      for (int v = 0; v < FIT_UNITS; v++) begin
-        if ((v < u) && request[v] && (target[v] == target[u])) begin
-          earlier[u] = earlier[u] + 1'b1;
-        end
+      if (request[u] && found && !port_valid[1]) begin
+        port_valid[1]   = 1'b1;
+        port_target[1]   = {segment[u].station, segment[u].superlayer};
+        port_crossing[1] = segment[u].crossing;
+        port_position[1] = segment[u].position;
+        port_slope[1]    = segment[u].slope;
+      end
+      if (request[u] && !found) begin
+        port_valid[0]   = 1'b1;
+        port_target[0]   = {segment[u].station, segment[u].superlayer};
+        port_crossing[0] = segment[u].crossing;
+        port_position[0] = segment[u].position;
+        port_slope[0]    = segment[u].slope;
+        found           = 1'b1;
       end
     end
   end
 
-  // Free slots of the superlayer below each slot
+  // Slot allocation, lowest free slot first
+  logic [31:0] write_first;
+  logic [31:0] write_second;
+  logic [1:0]  written;
+
   always_comb begin
-    for (int n = 0; n < 32; n++) begin
-      free_rank[n] = '0;
-      for (int t = 0; t < 3; t++) begin
-        if (4 * (n / 4) + t < n) begin
-          free_rank[n] = free_rank[n] + {1'b0, ~slot_valid[4*(n/4)+t]};
+    for (int g = 0; g < 8; g++) begin
+      logic [3:0] free;
+      logic       first_here;
+      logic       second_here;
+      logic [1:0] below;
+      free        = ~slot_valid[4*g +: 4];
+      first_here  = port_valid[0] && (port_target[0] == 3'(g));
+      second_here = port_valid[1] && (port_target[1] == 3'(g));
+      below       = '0;
+      for (int t = 0; t < 4; t++) begin
+        write_first[4*g+t]  = first_here && free[t] && (below == 2'd0);
+        write_second[4*g+t] = second_here && free[t] && (below == (first_here ? 2'd1 : 2'd0));
+        if (free[t] && (below != 2'd2)) begin
+          below = below + 2'd1;
         end
       end
     end
-  end
-
-  // Slot selection and write data
-  always_comb begin
-    accepted = '0;
-    for (int n = 0; n < 32; n++) begin
-      logic [FIT_UNITS-1:0] selects;
-      write_crossing[n] = '0;
-      write_position[n] = '0;
-      write_slope[n]    = '0;
-      write_hits[n]     = '0;
-      for (int u = 0; u < FIT_UNITS; u++) begin
-        selects[u] = request[u] && (target[u] == 3'(n / 4)) && !slot_valid[n] &&
-                     (earlier[u] == UNIT_BITS'(free_rank[n]));
-        write_crossing[n] = write_crossing[n] | ({12{selects[u]}} & segment[u].crossing);
-        write_position[n] = write_position[n] | ({19{selects[u]}} & segment[u].position);
-        write_slope[n]    = write_slope[n]    | ({15{selects[u]}} & segment[u].slope);
-        write_hits[n]     = write_hits[n]     | ({3{selects[u]}}  & segment[u].hits);
-      end
-      accepted      = accepted | selects;
-      write_slot[n] = |selects;
-    end
-    write_drop = segment_valid & ~accepted;
+    written[0] = |write_first;
+    written[1] = |write_second;
   end
 
   // ==========================================================================
@@ -118,59 +127,35 @@ module mtf_segstore #(
 
   logic        readout_now;
   logic [31:0] match;
-  logic [31:0] select_first;
-  logic [31:0] select_second;
-  logic [15:0] select_valid;
-  logic [7:0][1:0] extra_drop;
 
   assign readout_now = (phase == 2'd0);
 
   always_comb begin
     for (int n = 0; n < 32; n++) begin
-      match[n] = readout_now && slot_valid[n] && (slot_crossing[n] == readout_crossing);
-    end
-  end
-
-  // Two lowest matching slots of each superlayer
-  always_comb begin
-    select_first  = '0;
-    select_second = '0;
-    for (int g = 0; g < 8; g++) begin
-      logic [2:0] found;
-      found = '0;
-      for (int s = 0; s < 4; s++) begin
-        if (match[4*g+s]) begin
-          select_first[4*g+s]  = (found == 3'd0);
-          select_second[4*g+s] = (found == 3'd1);
-          found                = found + 3'd1;
-        end
-      end
-      select_valid[2*g]   = found != 3'd0;
-      select_valid[2*g+1] = found > 3'd1;
-      extra_drop[g]       = (found > 3'd2) ? 2'(found - 3'd2) : 2'd0;
+      match[n] = readout_now && slot_valid[n] && (slot_key[n] == readout_crossing[KEY_BITS-1:0]);
     end
   end
 
   // Slot update
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid    <= '0;
-      slot_crossing <= '0;
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= (slot_valid & ~match) | write_first | write_second;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_key      <= '0;
       slot_position <= '0;
       slot_slope    <= '0;
-      slot_hits     <= '0;
     end else begin
       for (int n = 0; n < 32; n++) begin
-        if (match[n]) begin
-          slot_valid[n] <= 1'b0;
-        end else if (write_slot[n]) begin
-          slot_valid[n] <= 1'b1;
-        end
-        if (write_slot[n]) begin
-          slot_crossing[n] <= write_crossing[n];
-          slot_position[n] <= write_position[n];
-          slot_slope[n]    <= write_slope[n];
-          slot_hits[n]     <= write_hits[n];
+        if (write_first[n] || write_second[n]) begin
+          slot_key[n]      <= write_second[n] ? port_crossing[1][KEY_BITS-1:0] : port_crossing[0][KEY_BITS-1:0];
+          slot_position[n] <= write_second[n] ? port_position[1] : port_position[0];
+          slot_slope[n]    <= write_second[n] ? port_slope[1] : port_slope[0];
         end
       end
     end
@@ -180,50 +165,74 @@ module mtf_segstore #(
   // Pairs, numbered 2 * superlayer + index
   // ==========================================================================
 
+  // The two lowest matching slots of each superlayer
+  logic [15:0]      select_valid;
+  logic [15:0][1:0] select_slot;
+  logic [7:0][1:0]  extra_drop;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      logic [3:0] found;
+      logic [3:0] rest;
+      found = match[4*g +: 4];
+      select_valid[2*g] = |found;
+      select_slot[2*g]  = found[0] ? 2'd0 : found[1] ? 2'd1 : found[2] ? 2'd2 : 2'd3;
+      rest              = found & ~(4'd1 << select_slot[2*g]);
+      select_valid[2*g+1] = |rest;
+      select_slot[2*g+1]  = rest[1] ? 2'd1 : rest[2] ? 2'd2 : 2'd3;
+      case (found)
+        4'b0111, 4'b1011, 4'b1101, 4'b1110: extra_drop[g] = 2'd1;
+        4'b1111:                            extra_drop[g] = 2'd2;
+        default:                            extra_drop[g] = 2'd0;
+      endcase
+    end
+  end
+
   logic              pair_loaded;
   logic [15:0]       pair_valid;
   logic [15:0][18:0] pair_position;
   logic [15:0][14:0] pair_slope;
-  logic [15:0][2:0]  pair_hits;
-  logic [15:0][18:0] select_position;
-  logic [15:0][14:0] select_slope;
-  logic [15:0][2:0]  select_hits;
-
-  always_comb begin
-    for (int p = 0; p < 16; p++) begin
-      logic [31:0] chosen;
-      chosen             = (p % 2 == 0) ? select_first : select_second;
-      select_position[p] = '0;
-      select_slope[p]    = '0;
-      select_hits[p]     = '0;
-      for (int s = 0; s < 4; s++) begin
-        int n;
-        n = 4 * (p / 2) + s;
-        select_position[p] = select_position[p] | ({19{chosen[n]}} & slot_position[n]);
-        select_slope[p]    = select_slope[p]    | ({15{chosen[n]}} & slot_slope[n]);
-        select_hits[p]     = select_hits[p]     | ({3{chosen[n]}}  & slot_hits[n]);
-      end
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_loaded   <= 1'b0;
-      pair_valid    <= '0;
-      pair_position <= '0;
-      pair_slope    <= '0;
-      pair_hits     <= '0;
+      pair_loaded <= 1'b0;
+      pair_valid  <= '0;
     end else begin
       pair_loaded <= readout_now;
       if (readout_now) begin
         pair_valid <= select_valid;
       end
-      for (int p = 0; p < 16; p++) begin
-        if (select_valid[p]) begin
-          pair_position[p] <= select_position[p];
-          pair_slope[p]    <= select_slope[p];
-          pair_hits[p]     <= select_hits[p];
-        end
+    end
+  end
+
+  for (genvar p = 0; p < 16; p++) begin : g_pair
+    localparam int BASE = 4 * (p / 2);
+
+    logic [18:0] chosen_position;
+    logic [14:0] chosen_slope;
+
+    always_comb begin
+      case (select_slot[p])
+        2'd0:    chosen_position = slot_position[BASE];
+        2'd1:    chosen_position = slot_position[BASE+1];
+        2'd2:    chosen_position = slot_position[BASE+2];
+        default: chosen_position = slot_position[BASE+3];
+      endcase
+      case (select_slot[p])
+        2'd0:    chosen_slope = slot_slope[BASE];
+        2'd1:    chosen_slope = slot_slope[BASE+1];
+        2'd2:    chosen_slope = slot_slope[BASE+2];
+        default: chosen_slope = slot_slope[BASE+3];
+      endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_position[p] <= '0;
+        pair_slope[p]    <= '0;
+      end else if (select_valid[p]) begin
+        pair_position[p] <= chosen_position;
+        pair_slope[p]    <= chosen_slope;
       end
     end
   end
@@ -266,63 +275,81 @@ module mtf_segstore #(
   // Station segments, index 0 then 1
   // ==========================================================================
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      station_segment_t formed;
-      logic        valid_inner;
-      logic        valid_outer;
-      logic [18:0] position_inner;
-      logic [18:0] position_outer;
-      logic [14:0] slope_inner;
-      logic [14:0] slope_outer;
-      logic [2:0]  hits_inner;
-      logic [2:0]  hits_outer;
-      logic [19:0] position_sum;
-      logic [15:0] slope_sum;
-      logic [18:0] position_mean;
-      logic [14:0] slope_mean;
-      int          inner;
-      int          outer;
+  // A lone superlayer segment is averaged with itself, so one adder serves
+  // both cases.
+  for (genvar s = 0; s < 4; s++) begin : g_station
+    logic        valid_inner;
+    logic        valid_outer;
+    logic [1:0]  inner;
+    logic [1:0]  outer;
+    logic [1:0]  left;
+    logic [1:0]  right;
+    logic [18:0] position_left;
+    logic [18:0] position_right;
+    logic [14:0] slope_left;
+    logic [14:0] slope_right;
+    logic [19:0] position_sum;
+    logic [15:0] slope_sum;
 
-      inner          = 4 * s + ((swap[2*s] ^ present_second) ? 1 : 0);
-      outer          = 4 * s + 2 + ((swap[2*s+1] ^ present_second) ? 1 : 0);
-      valid_inner    = present_second ? pair_valid[4*s+1] : pair_valid[4*s];
-      valid_outer    = present_second ? pair_valid[4*s+3] : pair_valid[4*s+2];
-      position_inner = pair_position[inner];
-      position_outer = pair_position[outer];
-      slope_inner    = pair_slope[inner];
-      slope_outer    = pair_slope[outer];
-      hits_inner     = pair_hits[inner];
-      hits_outer     = pair_hits[outer];
-      position_sum   = {1'b0, position_inner} + {1'b0, position_outer};
-      slope_sum      = {slope_inner[14], slope_inner} + {slope_outer[14], slope_outer};
-      position_mean  = 19'(position_sum >> 1);
-      slope_mean     = 15'(slope_sum >> 1);
+    assign inner       = {1'b0, swap[2*s] ^ present_second};
+    assign outer       = {1'b1, swap[2*s+1] ^ present_second};
+    assign valid_inner = present_second ? pair_valid[4*s+1] : pair_valid[4*s];
+    assign valid_outer = present_second ? pair_valid[4*s+3] : pair_valid[4*s+2];
+    assign left        = valid_inner ? inner : outer;
+    assign right       = valid_outer ? outer : inner;
 
-      formed.valid = (present_first | present_second) & (valid_inner | valid_outer);
-      if (valid_inner && valid_outer) begin
-        formed.position = position_mean;
-        formed.slope    = slope_mean;
-        formed.quality  = {1'b0, hits_inner} + {1'b0, hits_outer};
-      end else if (valid_inner) begin
-        formed.position = position_inner;
-        formed.slope    = slope_inner;
-        formed.quality  = {1'b0, hits_inner};
-      end else begin
-        formed.position = position_outer;
-        formed.slope    = slope_outer;
-        formed.quality  = {1'b0, hits_outer};
-      end
-      station_segment[s] = formed;
+    always_comb begin
+      case (left)
+        2'd0:    position_left = pair_position[4*s];
+        2'd1:    position_left = pair_position[4*s+1];
+        2'd2:    position_left = pair_position[4*s+2];
+        default: position_left = pair_position[4*s+3];
+      endcase
+      case (right)
+        2'd0:    position_right = pair_position[4*s];
+        2'd1:    position_right = pair_position[4*s+1];
+        2'd2:    position_right = pair_position[4*s+2];
+        default: position_right = pair_position[4*s+3];
+      endcase
+      case (left)
+        2'd0:    slope_left = pair_slope[4*s];
+        2'd1:    slope_left = pair_slope[4*s+1];
+        2'd2:    slope_left = pair_slope[4*s+2];
+        default: slope_left = pair_slope[4*s+3];
+      endcase
+      case (right)
+        2'd0:    slope_right = pair_slope[4*s];
+        2'd1:    slope_right = pair_slope[4*s+1];
+        2'd2:    slope_right = pair_slope[4*s+2];
+        default: slope_right = pair_slope[4*s+3];
+      endcase
     end
+
+    assign position_sum = {1'b0, position_left} + {1'b0, position_right};
+    assign slope_sum    = {slope_left[14], slope_left} + {slope_right[14], slope_right};
+
+    assign station_segment[s].valid    = (present_first | present_second) & (valid_inner | valid_outer);
+    assign station_segment[s].position = 19'(position_sum >> 1);
+    assign station_segment[s].slope    = 15'(slope_sum >> 1);
+    assign station_segment[s].quality  = '0;
   end
 
   // ==========================================================================
   // Drop events
   // ==========================================================================
 
-  logic [FIT_UNITS-1:0] write_drop_q;
+  logic [UNIT_BITS-1:0] offered_count;
+  logic [UNIT_BITS-1:0] write_drop;
+  logic [UNIT_BITS-1:0] write_drop_q;
   logic [7:0][1:0]      extra_drop_q;
+
+  always_comb begin
+    offered_count = '0;
+    for (int u = 0; u < FIT_UNITS; u++) begin
+      offered_count = offered_count + UNIT_BITS'(segment_valid[u]);
+    end
+    write_drop = offered_count - UNIT_BITS'(written[0]) - UNIT_BITS'(written[1]);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -332,21 +359,20 @@ module mtf_segstore #(
     end else begin
       write_drop_q <= write_drop;
       extra_drop_q <= extra_drop;
-      drop_count   <= drop_count_sum(write_drop_q, extra_drop_q);
+      drop_count   <= 5'(write_drop_q) + 5'(extra_drop_q[0]) + 5'(extra_drop_q[1]) + 5'(extra_drop_q[2]) +
+                      5'(extra_drop_q[3]) + 5'(extra_drop_q[4]) + 5'(extra_drop_q[5]) +
+                      5'(extra_drop_q[6]) + 5'(extra_drop_q[7]);
     end
   end
 
-  function automatic logic [4:0] drop_count_sum(input logic [FIT_UNITS-1:0] writes,
-                                                input logic [7:0][1:0]      extras);
-    logic [4:0] total;
-    total = '0;
-    for (int u = 0; u < FIT_UNITS; u++) begin
-      total = total + {4'd0, writes[u]};
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ($countones(request) <= 2);
     end
-    for (int g = 0; g < 8; g++) begin
-      total = total + {3'd0, extras[g]};
-    end
-    return total;
-  endfunction
+  end
 
 endmodule
