@@ -57,7 +57,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle +cases=idle",
+      "+test=replay +cases=two_muons,single_muon_all_stations,drift_spans,one_candidate,three_hit",
+      "+test=replay +cases=boundary_phase,link_queue,noise_partner",
+      "+test=replay +cases=drops,sync_errors,malformed",
+      "+test=registers",
+      "+test=tables +cases=workload,two_muons",
+      "+test=reset_sweep_apb",
+      "+test=reset_sweep_core",
+      "+test=reset_traffic +cases=two_muons",
+      "+test=reset_traffic +cases=drift_spans +seed=2",
+      "+test=core_reset_orbit +cases=two_muons,single_muon_all_stations"
     ]
   },
   "spec": "doc/spec.rst",
