@@ -228,7 +228,7 @@ Anchor slot: partner selection and used marks (a)        a = n + 70
 Candidate enters the builder queue, at the end           a + 2
 Earliest move into the dispatch queue                    a + 3
 Earliest issue (head of the dispatch queue)              a + 4
-Deadline: dropped at the head in cycle c when            c - a > 60
+Deadline: dropped at the front of the queue in cycle c   c - a > 60
 Segment offered to the store, for issue in cycle c       c + 16 + combinations
 =======================================================  =================
 

@@ -99,7 +99,7 @@ module mtf_core #(
   logic [2:0]                buffer_full_count;
   logic [2:0]                queue_full_count;
   logic [2:0]                fit_reject_count;
-  logic                      deadline_event;
+  logic [3:0]                deadline_count;
   logic                      fit_issued_event;
 
   mtf_frontend #(.FIT_UNITS(FIT_UNITS)) u_frontend (
@@ -117,7 +117,7 @@ module mtf_core #(
     .buffer_full_count (buffer_full_count),
     .queue_full_count  (queue_full_count),
     .fit_reject_count  (fit_reject_count),
-    .deadline_event    (deadline_event),
+    .deadline_count    (deadline_count),
     .fit_issued_event  (fit_issued_event)
   );
 
@@ -255,7 +255,7 @@ module mtf_core #(
     .window_count      (window_count),
     .buffer_full_count (buffer_full_count),
     .queue_full_count  (queue_full_count),
-    .deadline_event    (deadline_event),
+    .deadline_count    (deadline_count),
     .fit_reject_count  (fit_reject_count),
     .store_drop_count  (store_drop_count),
     .track_event       (track_event),

@@ -16,7 +16,7 @@ module mtf_dispatch #(
   output logic [FIT_UNITS-1:0]           issue,
   output logic [FIT_UNITS-1:0]           bus_valid,
   output mtf_pkg::candidate_t            bus_candidate,
-  output logic                           deadline_drop
+  output logic [3:0]                     deadline_count
 );
 
   localparam int DEPTH = mtf_pkg::DISPATCH_QUEUE;
@@ -53,7 +53,10 @@ module mtf_dispatch #(
   logic [2:0]          write_pointer;
   logic [2:0]          read_pointer;
   logic                move;
-  logic                pop;
+  logic [DEPTH-1:0]    drop;
+  logic [DEPTH-1:0]    select;
+  logic                issued;
+  logic [2:0]          pop_count;
 
   // Room is judged on the queue at the start of the cycle
   assign move = serve_any & ~(&queue_valid);
@@ -62,45 +65,6 @@ module mtf_dispatch #(
     builder_pop = '0;
     if (move) begin
       builder_pop[serve] = 1'b1;
-    end
-  end
-
-  logic [6:0]       expire_stamp;
-  logic [DEPTH-1:0] expire_now;
-
-  // A sticky flag keeps the deadline once the 7-bit stamp difference wraps
-  assign expire_stamp = stamp - 7'(mtf_pkg::FIT_DEADLINE + 1);
-
-  always_comb begin
-    for (int q = 0; q < DEPTH; q++) begin
-      expire_now[q] = queue_valid[q] & (queue_stamp[q] == expire_stamp);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_valid   <= '0;
-      queue_expired <= '0;
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      last_served   <= 2'd3;
-    end else begin
-      for (int q = 0; q < DEPTH; q++) begin
-        if (move && write_pointer == 3'(q)) begin
-          queue_valid[q]   <= 1'b1;
-          queue_expired[q] <= builder_expired[serve];
-        end else begin
-          queue_valid[q]   <= queue_valid[q] & ~(pop && read_pointer == 3'(q));
-          queue_expired[q] <= queue_expired[q] | expire_now[q];
-        end
-      end
-      if (move) begin
-        write_pointer <= write_pointer + 3'd1;
-        last_served   <= serve;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
-      end
     end
   end
 
@@ -115,6 +79,50 @@ module mtf_dispatch #(
     endcase
   end
 
+  // Expiry one cycle ahead
+  //
+  // queue_expired is 1 in every cycle in which the entry has waited more than
+  // FIT_DEADLINE cycles since its anchor slot. It is set at the end of the
+  // cycle in which the age reaches FIT_DEADLINE and then held, because the
+  // 7-bit stamp difference wraps. The builder flag covers older arrivals.
+  logic [6:0]       expire_stamp;
+  logic [DEPTH-1:0] expire_next;
+  logic             arrive_expired;
+
+  assign expire_stamp   = stamp - 7'(mtf_pkg::FIT_DEADLINE);
+  assign arrive_expired = builder_expired[serve] | (serve_head.stamp == expire_stamp);
+
+  always_comb begin
+    for (int q = 0; q < DEPTH; q++) begin
+      expire_next[q] = queue_expired[q] | (queue_stamp[q] == expire_stamp);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid   <= '0;
+      queue_expired <= '0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      last_served   <= 2'd3;
+    end else begin
+      for (int q = 0; q < DEPTH; q++) begin
+        if (move && write_pointer == 3'(q)) begin
+          queue_valid[q]   <= 1'b1;
+          queue_expired[q] <= arrive_expired;
+        end else begin
+          queue_valid[q]   <= queue_valid[q] & ~drop[q] & ~(select[q] & issued);
+          queue_expired[q] <= queue_valid[q] & expire_next[q];
+        end
+      end
+      if (move) begin
+        write_pointer <= write_pointer + 3'd1;
+        last_served   <= serve;
+      end
+      read_pointer <= read_pointer + pop_count;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (move) begin
       queue[write_pointer]       <= serve_head;
@@ -126,18 +134,62 @@ module mtf_dispatch #(
   // Deadline and issue
   // ==========================================================================
 
-  mtf_pkg::candidate_t  head;
-  logic                 head_valid;
-  logic [6:0]           head_age;
-  logic                 late;
+  // Front run of expired entries
+  //
+  // A stop is an empty or fresh entry. Every expired entry with no stop
+  // between it and the read pointer is dropped, and a valid stop that is
+  // reached is the one issued. The circular search is split at the read
+  // pointer into two prefix ORs to keep it shallow.
+  logic [DEPTH-1:0] stop;
+  logic [DEPTH-1:0] from_head;
+  logic [DEPTH-1:0] stop_from_head;
+  logic [DEPTH-1:0] run;
+
+  always_comb begin
+    for (int q = 0; q < DEPTH; q++) begin
+      stop[q]      = ~queue_valid[q] | ~queue_expired[q];
+      from_head[q] = 3'(q) >= read_pointer;
+    end
+    stop_from_head = stop & from_head;
+  end
+
+  always_comb begin
+    logic [DEPTH-1:0] below;
+    for (int q = 0; q < DEPTH; q++) begin
+      below = DEPTH'((1 << q) - 1);
+      if (from_head[q]) begin
+        run[q] = ~|(stop_from_head & below);
+      end else begin
+        run[q] = ~|stop_from_head & ~|(stop & below);
+      end
+    end
+  end
+
+  assign drop   = run & ~stop;
+  assign select = run & stop & queue_valid;
+
+  logic [3:0] drop_count;
+
+  always_comb begin
+    drop_count = '0;
+    for (int q = 0; q < DEPTH; q++) begin
+      drop_count = drop_count + 4'(drop[q]);
+    end
+  end
+
+  // Entry select as an AND-OR mux
+  mtf_pkg::candidate_t head;
+
+  always_comb begin
+    head = '0;
+    for (int q = 0; q < DEPTH; q++) begin
+      head = head | (select[q] ? queue[q] : '0);
+    end
+  end
+
   logic [FIT_UNITS-1:0] unit_free;
   logic [FIT_UNITS-1:0] target;
   logic [3:0]           busy_count [FIT_UNITS];
-
-  assign head       = queue[read_pointer];
-  assign head_valid = queue_valid[read_pointer];
-  assign head_age   = stamp - head.stamp;
-  assign late       = queue_expired[read_pointer] | (head_age > 7'(mtf_pkg::FIT_DEADLINE));
 
   always_comb begin
     for (int u = 0; u < FIT_UNITS; u++) begin
@@ -155,9 +207,10 @@ module mtf_dispatch #(
     end
   end
 
-  assign deadline_drop = head_valid & late;
-  assign issue         = (head_valid && !late) ? target : '0;
-  assign pop           = deadline_drop | (|issue);
+  assign issued        = (|select) & (|unit_free);
+  assign issue         = issued ? target : '0;
+  assign pop_count     = drop_count[2:0] + 3'(issued);
+  assign deadline_count = drop_count;
 
   // A unit is free again 16 cycles after a 4-hit issue, 8 after a 3-hit one
   always_ff @(posedge clk or negedge rst_n) begin
@@ -179,7 +232,7 @@ module mtf_dispatch #(
   end
 
   always_ff @(posedge clk) begin
-    if (|issue) begin
+    if (issued) begin
       bus_candidate <= head;
     end
   end

@@ -20,7 +20,7 @@ module mtf_frontend #(
   output logic [2:0]                        buffer_full_count,
   output logic [2:0]                        queue_full_count,
   output logic [2:0]                        fit_reject_count,
-  output logic                              deadline_event,
+  output logic [3:0]                        deadline_count,
   output logic                              fit_issued_event
 );
 
@@ -165,7 +165,7 @@ module mtf_frontend #(
   logic [FIT_UNITS-1:0] issue;
   logic [FIT_UNITS-1:0] bus_valid;
   mtf_pkg::candidate_t  bus_candidate;
-  logic                 deadline_drop;
+  logic [3:0]           deadline_drop;
 
   mtf_dispatch #(
     .FIT_UNITS (FIT_UNITS)
@@ -180,7 +180,7 @@ module mtf_frontend #(
     .issue           (issue),
     .bus_valid       (bus_valid),
     .bus_candidate   (bus_candidate),
-    .deadline_drop   (deadline_drop)
+    .deadline_count  (deadline_drop)
   );
 
   // ==========================================================================
@@ -224,7 +224,7 @@ module mtf_frontend #(
       buffer_full_count <= '0;
       queue_full_count  <= '0;
       fit_reject_count  <= '0;
-      deadline_event    <= 1'b0;
+      deadline_count    <= '0;
       fit_issued_event  <= 1'b0;
     end else begin
       malformed_count   <= ones(8'(malformed));
@@ -232,7 +232,7 @@ module mtf_frontend #(
       buffer_full_count <= ones(full_drop);
       queue_full_count  <= ones(8'(queue_full));
       fit_reject_count  <= ones(8'(fit_reject));
-      deadline_event    <= deadline_drop;
+      deadline_count    <= deadline_drop;
       fit_issued_event  <= |issue;
     end
   end

@@ -17,7 +17,7 @@ module mtf_regfile (
   input  logic [2:0]         window_count,
   input  logic [2:0]         buffer_full_count,
   input  logic [2:0]         queue_full_count,
-  input  logic               deadline_event,
+  input  logic [3:0]         deadline_count,
   input  logic [2:0]         fit_reject_count,
   input  logic [4:0]         store_drop_count,
   input  logic               track_event,
@@ -153,7 +153,7 @@ module mtf_regfile (
   assign increment[1] = {2'd0, window_count};
   assign increment[2] = {2'd0, buffer_full_count};
   assign increment[3] = {2'd0, queue_full_count};
-  assign increment[4] = {4'd0, deadline_event};
+  assign increment[4] = {1'd0, deadline_count};
   assign increment[5] = {2'd0, fit_reject_count};
   assign increment[6] = store_drop_count;
   assign increment[7] = {4'd0, track_event};
