@@ -31,10 +31,14 @@ module mtf_apb (
   logic core_running;
   logic acknowledge_seen;
 
+  // Core state, cleared by the core reset alone
+  // The APB reset leaves it as it is, so an access in the first cycle after
+  // that reset sees the core correctly. The core reset clears it at once, so
+  // an access during which the core reset falls ends with apb_slverr.
   mtf_sync u_core_running (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     (core_reset_n),
+    .rst_n (core_reset_n),
+    .d     (1'b1),
     .q     (core_running)
   );
 

@@ -43,9 +43,11 @@ module mtf_candbuild #(
   logic             gate_enable;
   logic             unit_clk;
 
+  // The gate stands open while the reset is held, so every flop behind it
+  // is clocked in reset even where the reset arrives without an edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_enable <= 1'b0;
+      gate_enable <= 1'b1;
     end else begin
       gate_enable <= (|anchor_next) | (|anchor_valid) | select_valid | rebase_valid | (|slot_valid);
     end

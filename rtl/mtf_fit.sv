@@ -235,9 +235,11 @@ module mtf_fit (
   logic       gate_enable;
   logic       unit_clk;
 
+  // The gate stands open while the reset is held, so every flop behind it
+  // is clocked in reset even where the reset arrives without an edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_enable <= 1'b0;
+      gate_enable <= 1'b1;
     end else begin
       gate_enable <= issue | bus_valid | active | (|stage_valid) | (|finish) | segment_valid | fit_reject;
     end

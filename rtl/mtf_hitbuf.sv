@@ -59,9 +59,11 @@ module mtf_hitbuf #(
 
   assign write_enable = write_valid & (write_superlayer == SUPERLAYER);
 
+  // The gate stands open while the reset is held, so every flop behind it
+  // is clocked in reset even where the reset arrives without an edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_enable <= 1'b0;
+      gate_enable <= 1'b1;
     end else begin
       gate_enable <= (|entry_valid) | write_enable | (next_valid & (next_superlayer == SUPERLAYER));
     end

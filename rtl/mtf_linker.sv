@@ -131,7 +131,9 @@ module mtf_linker (
   // ==========================================================================
 
   // Pins and gate enables take a fully synchronous reset, so the reset is
-  // registered once more here before it reaches them.
+  // registered once more here before it reaches them. The gates stand open
+  // while it is held, so the pin registers behind them are clocked into
+  // their reset state.
   logic       memory_reset_n;
   logic [3:0] gate_open;
   logic [3:0] lane_clk;
@@ -145,7 +147,7 @@ module mtf_linker (
   // edges: two window reads, two momentum reads and their captures.
   always_ff @(posedge clk) begin
     if (!memory_reset_n) begin
-      gate_open      <= '0;
+      gate_open      <= '1;
       gate_remaining <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin

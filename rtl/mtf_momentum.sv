@@ -191,10 +191,10 @@ module mtf_momentum (
   end
 
   always @(posedge clk) begin
-    if (trk_valid && second_strobe) begin
+    if (rst_n && trk_valid && second_strobe) begin
       assert (entry_history[7]);
     end
-    if (trk_valid && !second_strobe) begin
+    if (rst_n && trk_valid && !second_strobe) begin
       assert (entry_history[8]);
     end
   end

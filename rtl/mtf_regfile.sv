@@ -190,13 +190,17 @@ module mtf_regfile (
   assign table_start  = (state == TABLE_WAIT) && (phase == 2'd0);
   assign table_enable = (state == TABLE_RUN) && (table_step == 2'd0);
 
+  logic register_answer;
+  logic table_answer;
+
+  assign register_answer = (state == REGISTER);
+  assign table_answer    = (state == TABLE_RUN) && (table_step == 2'd3);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= IDLE;
-      table_step     <= 2'd0;
-      acknowledge    <= 1'b0;
-      response_data  <= '0;
-      response_error <= 1'b0;
+      state       <= IDLE;
+      table_step  <= 2'd0;
+      acknowledge <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -207,10 +211,8 @@ module mtf_regfile (
           end
         end
         REGISTER: begin
-          acknowledge    <= 1'b1;
-          response_error <= !register_hit;
-          response_data  <= (register_hit && !access_write) ? register_value : 32'd0;
-          state          <= DONE;
+          acknowledge <= 1'b1;
+          state       <= DONE;
         end
         TABLE_WAIT: begin
           if (table_start) begin
@@ -220,11 +222,9 @@ module mtf_regfile (
         end
         TABLE_RUN: begin
           table_step <= table_step + 2'd1;
-          if (table_step == 2'd3) begin
-            acknowledge    <= 1'b1;
-            response_error <= 1'b0;
-            response_data  <= access_write ? 32'd0 : table_read_data;
-            state          <= DONE;
+          if (table_answer) begin
+            acknowledge <= 1'b1;
+            state       <= DONE;
           end
         end
         default: begin
@@ -234,6 +234,20 @@ module mtf_regfile (
           end
         end
       endcase
+    end
+  end
+
+  // Response word, no reset
+  // The APB side samples it in its own clock while the acknowledge is seen.
+  // It changes only when an answer is loaded, so a core reset falling in
+  // the sampling cycle cannot hand over a cleared word.
+  always_ff @(posedge clk) begin
+    if (register_answer) begin
+      response_error <= !register_hit;
+      response_data  <= (register_hit && !access_write) ? register_value : 32'd0;
+    end else if (table_answer) begin
+      response_error <= 1'b0;
+      response_data  <= access_write ? 32'd0 : table_read_data;
     end
   end
 
