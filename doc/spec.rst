@@ -517,9 +517,12 @@ raises the acknowledge with the read data and error. The APB side completes
 the access, lowers the request, and launches no new access until it has seen
 the acknowledge fall.
 
-While the core is in reset, as seen through a synchronizer in the APB
-domain, an access completes with ``apb_slverr`` and any request standing is
-withdrawn. An access is thus done in full or not at all, whichever reset
+While the core is in reset, an access completes with ``apb_slverr`` and any
+request standing is withdrawn. The APB side's view of the core reset is a
+flop pair that the core reset clears at once and that is released through
+two ``clk_apb`` stages, and the APB reset leaves it alone. The core's answer
+(read data and error) is held without reset and changes only when an answer
+is loaded, so it crosses with the acknowledge as one word. An access is thus done in full or not at all, whichever reset
 falls in whichever cycle of it. An access that ends with ``apb_slverr``
 because of a core reset may have been carried out in full, and software
 repeats it.
@@ -543,7 +546,9 @@ gate's enable comes straight from a flop and is computed one cycle ahead,
 because the gate's clock arrives a full insertion delay before the enable's
 own register clock. A lane's unit gate also opens for every APB access to
 its SRAMs, so the capture register is clocked. With no hits every unit gate
-is closed.
+is closed. While the core reset is held every unit gate stands open, so the
+flops behind it are clocked and take their reset, and the gates close in the
+first cycle after release.
 
 13 Scan
 =======
