@@ -536,6 +536,11 @@ through its test enable. While ``test_mode`` is 1, each domain's reset is
 taken from its port through a multiplexer after the synchronizer, so scan
 data in the synchronizer flops cannot reset the chains.
 
+The scan ports are timed against the clock of their chain. Their budgets
+are 10 ns for input and output delay in ``shift``, a quarter of the 40 ns
+shift period, and 2 ns in ``func``, where they carry no data. The other
+ports keep their ``func`` budgets in ``shift``.
+
 12 Clock Gating and Power
 =========================
 

@@ -1,0 +1,72 @@
+# ============================================================================
+# Makefile
+# Build targets for mtf_core
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+WORK_HOME ?= $(CURDIR)/build/mtf_core
+
+export NUM_CORES
+
+RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/mtf_core/base
+DATABASE ?= $(firstword $(wildcard $(RESULTS)/3_place.odb) $(RESULTS)/3_3_place_gp.odb)
+IMAGE    ?= $(WORK_HOME)/layout.png
+ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME)
+
+.PHONY: synth floorplan place ci-place check-floorplan check-floorplan-bad layout-image clean-flow
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+# ----------------------------------------------------------------------------
+# CI: through global placement, then the placed design's own checks
+# ----------------------------------------------------------------------------
+
+ci-place:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	for mode in flow func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode \
+	    MODE=$$mode DATABASE=$(RESULTS)/3_3_place_gp.odb PROJECT_DIR=$(CURDIR) || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan DATABASE=$(RESULTS)/3_3_place_gp.odb
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  DATABASE=$(DATABASE) PROJECT_DIR=$(CURDIR)
+
+# The check must fail on a copy with a window SRAM turned to MX and a hit
+# pin moved to the east edge.
+check-floorplan-bad:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_damage.tcl RUN_LOG_NAME_STEM=check_floorplan_damage \
+	  DATABASE=$(DATABASE) DAMAGED=$(WORK_HOME)/damaged.odb
+	if $(MAKE) --no-print-directory check-floorplan DATABASE=$(WORK_HOME)/damaged.odb; then \
+	  echo "check_floorplan passed a damaged floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan failed on the damaged floorplan, as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Layout picture and clean-up
+# ----------------------------------------------------------------------------
+
+layout-image:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/layout_image.tcl RUN_LOG_NAME_STEM=layout_image \
+	  DATABASE=$(DATABASE) DEF=$(WORK_HOME)/layout.def
+	DEF=$(WORK_HOME)/layout.def IMAGE=$(IMAGE) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  SRAM_LEF=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	  klayout -zz -r flow/layout_image.py
+
+clean-flow:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,86 @@
+# ============================================================================
+# config.mk
+# Flow settings for mtf_core on IHP SG13G2
+# ============================================================================
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = mtf_core
+export DESIGN_NICKNAME = mtf_core
+export PLATFORM        = ihp-sg13g2
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+# RTL in the order of design.json: the package first, then every module
+RTL_LIST := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))" 2>/dev/null)
+ifeq ($(strip $(RTL_LIST)),)
+RTL_LIST := rtl/mtf_pkg.sv $(filter-out rtl/mtf_pkg.sv,$(sort $(patsubst $(PROJECT_DIR)/%,%,$(wildcard $(PROJECT_DIR)/rtl/*.sv))))
+endif
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(RTL_LIST))
+export SDC_FILE      = $(PROJECT_DIR)/constraints/mtf_core_func.sdc
+
+# ----------------------------------------------------------------------------
+# SRAM and corners
+# ----------------------------------------------------------------------------
+
+SRAM     = RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS              = slow fast
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8316
+export REMOVE_ABC_BUFFERS     = 1
+export CLOCK_GATE_MIN_FLOPS   = 4
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline from the first synthesis: 1.816 mm2 of cells without buffers,
+# 0.280 mm2 more for the scan flops (63.5 um2 against 49.0), 0.111 mm2 of
+# ties on the reset pins of flops without reset, 18% for the tree and repair,
+# and 0.638 mm2 of SRAM, at 52% of the core, give 6.24 mm2. At 1.5:1 that is
+# 6372 sites by 540 rows (3058.56 x 2041.20 um), with a margin of 21 sites
+# and 3 rows for the pins. The outline is fixed at RTL freeze.
+export DIE_AREA  = 0 0 3078.72 2063.88
+export CORE_AREA = 10.08 11.34 3068.64 2052.54
+
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 20 20
+export TAPCELL_TCL         = $(FLOW_DIR)/keepouts.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H                   = Metal3
+export IO_PLACER_V                   = Metal2
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/supplies.tcl
+export POST_RESIZE_TCL               = $(FLOW_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/supplies.tcl
+export PLACE_DENSITY                 = 0.55
+export GPL_TIMING_DRIVEN             = 0
+export GPL_ROUTABILITY_DRIVEN        = 1
