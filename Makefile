@@ -70,3 +70,46 @@ layout-image:
 
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# ----------------------------------------------------------------------------
+# Verification and sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF = signoff run signoff/mtf_core.toml
+
+.PHONY: ci ci-function ci-physical model-check cases reset-x reset-x-bad early signoff
+
+model-check:
+	python3 model/test_model.py
+
+cases:
+	python3 model/generate_cases.py
+
+ci-function: model-check
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_function
+	scripts/reset_x.sh
+	$(MAKE) --no-print-directory reset-x-bad
+
+reset-x:
+	scripts/reset_x.sh
+
+# The four-state check must fail on a copy that loses the reset of trk_valid.
+reset-x-bad:
+	if scripts/reset_x.sh --bad; then \
+	  echo "reset_x passed a design without the trk_valid reset"; exit 1; \
+	else \
+	  echo "reset_x failed on the design without the trk_valid reset, as it must"; \
+	fi
+
+early:
+	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb
+
+ci-physical:
+	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan-bad DATABASE=$(RESULTS)/3_3_place_gp.odb
+
+# Function and the flow through global placement run side by side.
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-physical
+	@echo "ci: 2 passed, 0 failed"

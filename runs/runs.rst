@@ -1,0 +1,17 @@
+==========================================
+mtf_core Runs
+==========================================
+
+Every run that decided something is listed in the table below, with its
+record. Timing is setup at the slow corner in ``func``, hold at the fast
+corner, both before repair unless stated.
+
+===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
+Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    Area
+===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
+01   c9efce1    synthesis    --         --           --        --        --     125,248 cells, 2.05 mm2
+02   1097b05    placement    -8.41      -11,626      -0.47     5.11%     --     1.757 mm2 cells, 46.8%
+===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
+
+Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``. Overflow
+is the share of global-placement tiles that overflowed.

@@ -1,0 +1,96 @@
+# mtf_core
+
+`mtf_core` is the muon drift-tube segment and track finder of one sector of a
+Level-1 trigger ASIC. It takes hit words from four station links, fits
+superlayer segments, links them across stations, assigns momentum from
+lookup tables and sends the best two tracks of every bunch crossing, at a
+fixed latency of 84 crossings. It runs at 120.24 MHz (three cycles a
+40.08 MHz crossing) in IHP SG13G2 with eight 512x32 SRAMs, and has an APB3
+port for registers and tables.
+
+![Placed mtf_core, run 02](runs/mtf_core_run02_placed.png)
+
+The block is **not signed off**. It is placed but not yet routed, and its
+timing and size are open (see below).
+
+## Targets and results
+
+The table gives each target against the latest measurement. Figures come
+from the runs named, on commit `1097b05` unless stated; the runs are
+recorded in `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner | 8.316 ns, WNS >= 0 | WNS -8.41 ns after placement, no repair | run 02 |
+| Sustained fit rate | <= 4.0 cycles a candidate | 3.998 | bench `+test=workload` |
+| Cells | about 31,000 (ceiling 62,000, synthesized <= 93,000) | 104,619 without buffers (incl. 8 SRAMs) | run 02 |
+| Utilization, routed base | 52% | 46.8% placed, before tree and repair | run 02 |
+| Flops behind clock gates | >= 90% | 98.8% placed | run 02, `scripts/gate_coverage.tcl` |
+| Hold buffers | < 8% of cell area | not yet run (no hold repair) | |
+| Idle power | <= 15% of full load | not yet run (no routed netlist) | |
+| Max transition | 1.2 ns base, 0.8 ns clock nets | not yet run (no clock tree) | |
+| Static IR drop | 3% per rail | not yet run | |
+| Setup uncertainty | 0.25 ns core, 0.6 ns APB | in the SDC | |
+| Port budgets | hit 3.3, bx_sync 4.5, APB 9/8, tracks 3.7 ns | in the SDC, early sign-off | |
+| Scan chains | 8, 7 core + 1 APB, balanced | 7 x 2,730 to 2,731 and 1 x 91 | run 02 |
+
+## Status
+
+Closed:
+- Specification, interface, review table and integration notes in `doc/`.
+- Bit-true, cycle-exact reference model (`model/`) and thirteen replay cases
+  that it generates (`tests/cases/`).
+- Full RTL of every unit with `FIT_UNITS` = 4 (`rtl/`).
+- Self-checking testbench of twelve runs (`tb/`), all passing on the RTL,
+  also from twelve random start states and all ones.
+- SDC for `func` and `shift` (`constraints/`), and the flow through detailed
+  placement on a designed floorplan (`flow/`, `Makefile`).
+- Own checks: four-state reset simulation, scan shift through every chain,
+  floorplan and scan rules, utilization, hold-buffer share, clock-gate
+  coverage, skew, clock transition and idle power (`scripts/`).
+
+Open:
+- Timing: setup misses by 8.41 ns at placement (run 02). RTL pipelining at
+  the causes is in progress.
+- Size: the synthesized netlist is above the sign-off ceiling of 93,000
+  logic cells, so the sign-off check `size` fails.
+- Clock tree, routing, GDS, the full sign-off run, coverage and the ECO
+  revision have not been run.
+- Mutants: 23 of 30 caught in the last run, against 26 needed.
+
+## Layout
+
+| Path | Contents |
+|---|---|
+| `rtl/` | RTL, one module per file |
+| `tb/` | top-level testbench |
+| `model/` | reference model and case generator |
+| `tests/cases/` | generated replay cases |
+| `tests/reset_x/`, `tests/scan_shift/` | benches of the own checks |
+| `constraints/` | SDC by mode |
+| `flow/` | flow settings and hook scripts |
+| `scripts/` | own checks and measurements |
+| `signoff/` | sign-off configuration, locked limits, pending list |
+| `doc/` | specification, interface, review, integration |
+| `runs/` | run table, run records, layout picture |
+
+## Use
+
+Tools: the installed `signoff` command (the project's sign-off), Yosys with
+`read_slang`, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator,
+Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 kit in
+`$PDK_ROOT`.
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the model's self-checks, `signoff run signoff/mtf_core.toml --only
+lock,design,bench,mutants`, the four-state reset simulation and its failing
+case, and side by side the flow through global placement with its checks,
+`signoff run --early` on the placed database and the floorplan check's
+failing case.
+
+Other targets: `make synth`, `make floorplan`, `make place`,
+`make check-floorplan`, `make layout-image`, `make cases` (regenerates
+`tests/cases` from the model).
