@@ -13,7 +13,6 @@ module mtf_candbuild #(
   input  logic [9:0]                 vdrift,
   input  logic [1:0]                 anchor_next,
   input  logic [1:0]                 anchor_valid,
-  input  logic [1:0]                 anchor_used,
   input  logic [1:0][1:0]            anchor_layer,
   input  logic [1:0][7:0]            anchor_wire,
   input  logic [1:0][14:0]           anchor_position,
@@ -66,35 +65,35 @@ module mtf_candbuild #(
 
   logic             side;
   logic             anchor_any;
-  logic             anchor_marked;
   logic [1:0]       anchor_layer_sel;
   logic [3:0][15:0] partner_pick;
   logic [3:0]       partner_found;
   logic [2:0]       partner_count;
   logic             form;
 
+  // Only the buffer that holds the anchor has eligible entries, and its own
+  // layer and used mark are already applied there.
   assign side             = anchor_valid[1];
   assign anchor_any       = |anchor_valid;
-  assign anchor_marked    = side ? anchor_used[1] : anchor_used[0];
-  assign anchor_layer_sel = side ? anchor_layer[1] : anchor_layer[0];
+  assign anchor_layer_sel = anchor_layer[0] | anchor_layer[1];
 
   // Lowest-numbered qualifying entry of every other layer
   for (genvar l = 0; l < 4; l++) begin : g_pick
     logic [15:0] qualify;
 
-    assign qualify          = (anchor_layer_sel == 2'(l)) ? 16'd0 : (side ? eligible[1][l] : eligible[0][l]);
+    assign qualify          = eligible[0][l] | eligible[1][l];
     assign partner_pick[l]  = qualify & (~qualify + 16'd1);
     assign partner_found[l] = |qualify;
   end
 
   assign partner_count = 3'(partner_found[0]) + 3'(partner_found[1]) + 3'(partner_found[2]) + 3'(partner_found[3]);
-  assign form          = anchor_any & ~anchor_marked & (partner_count >= 3'd2);
+  assign form          = partner_count >= 3'd2;
 
   logic [15:0] mark_all;
 
   assign mark_all = partner_pick[0] | partner_pick[1] | partner_pick[2] | partner_pick[3];
-  assign mark[0]  = (form && !side) ? mark_all : 16'd0;
-  assign mark[1]  = (form && side) ? mark_all : 16'd0;
+  assign mark[0]  = (form && anchor_valid[0]) ? mark_all : 16'd0;
+  assign mark[1]  = (form && anchor_valid[1]) ? mark_all : 16'd0;
 
   logic             select_side;
   logic [3:0][15:0] select_pick;
@@ -114,15 +113,16 @@ module mtf_candbuild #(
     end
   end
 
+  // Captured for every anchor, so the wide enable does not wait for form
   always_ff @(posedge unit_clk) begin
-    if (form) begin
+    if (anchor_any) begin
       select_side     <= side;
       select_pick     <= partner_pick;
       select_mask     <= partner_found | (4'd1 << anchor_layer_sel);
       select_layer    <= anchor_layer_sel;
-      select_wire     <= side ? anchor_wire[1] : anchor_wire[0];
-      select_position <= side ? anchor_position[1] : anchor_position[0];
-      select_crossing <= side ? anchor_crossing[1] : anchor_crossing[0];
+      select_wire     <= anchor_wire[0] | anchor_wire[1];
+      select_position <= anchor_position[0] | anchor_position[1];
+      select_crossing <= anchor_crossing[0] | anchor_crossing[1];
       select_stamp    <= stamp;
     end
   end
@@ -199,6 +199,14 @@ module mtf_candbuild #(
   // Rebasing to the anchor crossing, cycle a + 2
   // ==========================================================================
 
+  // Local copy of the drift velocity to keep the shared register off the
+  // multiplier path. A write reaches the rebasing one cycle later.
+  logic [9:0] rebase_vdrift;
+
+  always_ff @(posedge unit_clk) begin
+    rebase_vdrift <= vdrift;
+  end
+
   mtf_pkg::candidate_t built;
 
   logic [3:0][14:0]    rebased;
@@ -206,7 +214,7 @@ module mtf_candbuild #(
   for (genvar l = 0; l < 4; l++) begin : g_rebase
     logic [14:0] shift;
 
-    assign shift      = 15'(({10'd0, rebase_age[l]} * {5'd0, vdrift}) >> 1);
+    assign shift      = 15'(({10'd0, rebase_age[l]} * {5'd0, rebase_vdrift}) >> 1);
     assign rebased[l] = rebase_position[l] + shift;
   end
 

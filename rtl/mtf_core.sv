@@ -67,8 +67,9 @@ module mtf_core #(
   logic        sync_missing;
   logic        clear_misplaced;
   logic        clear_missing;
+  logic [11:0] store_crossing;
   logic [11:0] oldest_crossing;
-  logic [11:0] readout_crossing;
+  logic        readout_phase;
   logic [11:0] output_crossing;
   logic        window_wraps;
 
@@ -81,8 +82,9 @@ module mtf_core #(
     .timebase         (timebase),
     .sync_misplaced   (sync_misplaced),
     .sync_missing     (sync_missing),
+    .store_crossing   (store_crossing),
     .oldest_crossing  (oldest_crossing),
-    .readout_crossing (readout_crossing),
+    .readout_phase    (readout_phase),
     .output_crossing  (output_crossing),
     .window_wraps     (window_wraps)
   );
@@ -133,11 +135,10 @@ module mtf_core #(
   mtf_segstore #(.FIT_UNITS(FIT_UNITS)) u_segstore (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
-    .crossing         (timebase.crossing),
-    .phase            (timebase.phase),
+    .crossing         (store_crossing),
     .oldest_crossing  (oldest_crossing),
-    .readout_crossing (readout_crossing),
     .window_wraps     (window_wraps),
+    .readout_phase    (readout_phase),
     .segment_valid    (segment_valid),
     .segment          (segment),
     .station_busy     (station_busy),

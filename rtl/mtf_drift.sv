@@ -139,13 +139,21 @@ module mtf_drift (
     end
   end
 
+  // Local copy of the drift velocity to keep the shared register off the
+  // multiplier path. A write reaches the scaling one cycle later.
+  logic [9:0] scale_vdrift;
+
+  always_ff @(posedge clk) begin
+    scale_vdrift <= cfg.vdrift;
+  end
+
   always_ff @(posedge clk) begin
     if (check_valid) begin
       scale_superlayer <= check_superlayer;
       scale_layer      <= check_layer;
       scale_cell       <= check_cell;
-      scale_low        <= check_time * cfg.vdrift[4:0];
-      scale_high       <= check_time * cfg.vdrift[9:5];
+      scale_low        <= check_time * scale_vdrift[4:0];
+      scale_high       <= check_time * scale_vdrift[9:5];
       scale_crossing   <= check_crossing;
       scale_stamp      <= check_stamp;
     end

@@ -230,8 +230,8 @@ module mtf_fit (
   // ==========================================================================
 
   logic       active;
-  logic [7:0] stage_valid;
-  logic [5:0] finish;
+  logic [6:0] stage_valid;
+  logic [6:0] finish;
   logic       gate_enable;
   logic       unit_clk;
 
@@ -360,6 +360,22 @@ module mtf_fit (
   end
 
   // ==========================================================================
+  // Local configuration
+  // ==========================================================================
+
+  // The copies load on every edge of the unit clock, so they follow the
+  // registers one cycle late and are fresh before the first combination.
+  logic [12:0] drift_limit;
+  logic [11:0] vinv;
+  logic [4:0]  phase;
+
+  always_ff @(posedge unit_clk) begin
+    drift_limit <= (cfg.vdrift >= 10'd256) ? 13'd2048 : {cfg.vdrift, 3'd0};
+    vinv        <= cfg.vinv;
+    phase       <= cfg.phase;
+  end
+
+  // ==========================================================================
   // Stage 0: signs, measurements and coefficients
   // ==========================================================================
 
@@ -451,11 +467,8 @@ module mtf_fit (
   logic signed [21:0]      pair_residual [2];
   logic signed [17:0]      measure_first;
   logic signed [17:0]      measure_last;
-  logic signed [22:0]      position_term;
+  logic signed [18:0]      position_term;
   logic signed [18:0]      slope_term;
-  logic [7:0]              anchor_wire;
-
-  assign anchor_wire = stage1_parity ? context_odd.anchor_wire : context_even.anchor_wire;
 
   for (genvar h = 0; h < 2; h++) begin : g_pair_sum
     assign pair_numerator[h] = $signed(stage1_coefficient.a[2 * h]) * stage1_measure[2 * h]
@@ -464,10 +477,11 @@ module mtf_fit (
                              + $signed(stage1_coefficient.n[2 * h + 1]) * stage1_measure[2 * h + 1];
   end
 
+  // The anchor wire is added to the position after the running best
   assign measure_first = stage1_first_layer ? stage1_measure[1] : stage1_measure[0];
   assign measure_last  = stage1_last_layer ? stage1_measure[3] : stage1_measure[2];
-  assign position_term = $signed({3'd0, anchor_wire, 12'd0}) + 23'(measure_first) + 23'(measure_last);
-  assign slope_term    = measure_last - measure_first;
+  assign position_term = 19'(measure_first) + 19'(measure_last);
+  assign slope_term    = 19'(measure_last) - 19'(measure_first);
 
   logic                    stage2_first;
   logic                    stage2_last;
@@ -479,7 +493,7 @@ module mtf_fit (
   logic [7:0]              stage2_rsq;
   logic                    stage2_sign_first;
   logic                    stage2_sign_last;
-  logic signed [22:0]      stage2_position;
+  logic signed [18:0]      stage2_position;
   logic signed [18:0]      stage2_slope;
 
   always_ff @(posedge unit_clk) begin
@@ -502,8 +516,23 @@ module mtf_fit (
   end
 
   // ==========================================================================
-  // Stage 2: numerator and residual
+  // Stage 2: numerator, residual and reciprocal select
   // ==========================================================================
+
+  // Reciprocal select, one-hot: D = 2, 4, 8, 6, 14
+  logic [4:0] reciprocal_select;
+
+  always_comb begin
+    reciprocal_select = '0;
+    case (stage2_denominator)
+      4'd2:    reciprocal_select[0] = 1'b1;
+      4'd4:    reciprocal_select[1] = 1'b1;
+      4'd8:    reciprocal_select[2] = 1'b1;
+      4'd6:    reciprocal_select[3] = 1'b1;
+      4'd14:   reciprocal_select[4] = 1'b1;
+      default: reciprocal_select = '0;
+    endcase
+  end
 
   logic                stage3_first;
   logic                stage3_last;
@@ -511,27 +540,27 @@ module mtf_fit (
   logic signed [21:0]  stage3_numerator;
   logic signed [21:0]  stage3_residual;
   logic                stage3_singular;
-  logic [3:0]          stage3_denominator;
+  logic [4:0]          stage3_select;
   logic [7:0]          stage3_rsq;
   logic                stage3_sign_first;
   logic                stage3_sign_last;
-  logic signed [22:0]  stage3_position;
+  logic signed [18:0]  stage3_position;
   logic signed [18:0]  stage3_slope;
 
   always_ff @(posedge unit_clk) begin
     if (stage_valid[1]) begin
-      stage3_first       <= stage2_first;
-      stage3_last        <= stage2_last;
-      stage3_parity      <= stage2_parity;
-      stage3_numerator   <= stage2_numerator[0] + stage2_numerator[1];
-      stage3_residual    <= stage2_residual[0] + stage2_residual[1];
-      stage3_singular    <= stage2_singular;
-      stage3_denominator <= stage2_denominator;
-      stage3_rsq         <= stage2_rsq;
-      stage3_sign_first  <= stage2_sign_first;
-      stage3_sign_last   <= stage2_sign_last;
-      stage3_position    <= stage2_position;
-      stage3_slope       <= stage2_slope;
+      stage3_first      <= stage2_first;
+      stage3_last       <= stage2_last;
+      stage3_parity     <= stage2_parity;
+      stage3_numerator  <= stage2_numerator[0] + stage2_numerator[1];
+      stage3_residual   <= stage2_residual[0] + stage2_residual[1];
+      stage3_singular   <= stage2_singular;
+      stage3_select     <= reciprocal_select;
+      stage3_rsq        <= stage2_rsq;
+      stage3_sign_first <= stage2_sign_first;
+      stage3_sign_last  <= stage2_sign_last;
+      stage3_position   <= stage2_position;
+      stage3_slope      <= stage2_slope;
     end
   end
 
@@ -539,14 +568,38 @@ module mtf_fit (
   // Stage 3: reciprocal product, first half
   // ==========================================================================
 
-  logic [15:0]        scale;
+  // R_D split in bytes: 32768, 16384 and 8192 are shifts, 10923 is
+  // 42 * 256 + 171 and 4681 is 18 * 256 + 73, each a short shift-add.
+  logic signed [30:0] numerator_wide;
   logic signed [30:0] scale_high;
   logic signed [30:0] scale_low;
   logic [19:0]        residual_magnitude;
 
-  assign scale              = reciprocal(stage3_denominator);
-  assign scale_high         = stage3_numerator * $signed({1'b0, scale[15:8]});
-  assign scale_low          = stage3_numerator * $signed({1'b0, scale[7:0]});
+  assign numerator_wide = 31'(stage3_numerator);
+
+  always_comb begin
+    scale_high = '0;
+    scale_low  = '0;
+    if (stage3_select[0]) begin
+      scale_high = numerator_wide <<< 7;
+    end
+    if (stage3_select[1]) begin
+      scale_high = numerator_wide <<< 6;
+    end
+    if (stage3_select[2]) begin
+      scale_high = numerator_wide <<< 5;
+    end
+    if (stage3_select[3]) begin
+      scale_high = (numerator_wide <<< 5) + (numerator_wide <<< 3) + (numerator_wide <<< 1);
+      scale_low  = (numerator_wide <<< 7) + (numerator_wide <<< 5) + (numerator_wide <<< 3)
+                 + (numerator_wide <<< 1) + numerator_wide;
+    end
+    if (stage3_select[4]) begin
+      scale_high = (numerator_wide <<< 4) + (numerator_wide <<< 1);
+      scale_low  = (numerator_wide <<< 6) + (numerator_wide <<< 3) + numerator_wide;
+    end
+  end
+
   assign residual_magnitude = stage3_residual[21] ? 20'(-stage3_residual) : stage3_residual[19:0];
 
   logic                stage4_first;
@@ -559,7 +612,7 @@ module mtf_fit (
   logic [7:0]          stage4_rsq;
   logic                stage4_sign_first;
   logic                stage4_sign_last;
-  logic signed [22:0]  stage4_position;
+  logic signed [18:0]  stage4_position;
   logic signed [18:0]  stage4_slope;
 
   always_ff @(posedge unit_clk) begin
@@ -588,8 +641,8 @@ module mtf_fit (
   logic [27:0]        residual_product;
   logic [17:0]        key_four;
 
-  assign scaled        = (39'(stage4_scale_high) <<< 8) + 39'(stage4_scale_low);
-  assign delta         = 23'(scaled >>> 16);
+  assign scaled = (39'(stage4_scale_high) <<< 8) + 39'(stage4_scale_low);
+  assign delta  = 23'(scaled >>> 16);
 
   // The four RSQ values are constants, so each product is a short shift-add
   always_comb begin
@@ -611,40 +664,35 @@ module mtf_fit (
   logic                stage5_singular;
   logic                stage5_sign_first;
   logic                stage5_sign_last;
-  logic signed [22:0]  stage5_position;
+  logic signed [18:0]  stage5_position;
   logic signed [18:0]  stage5_slope;
 
   always_ff @(posedge unit_clk) begin
     if (stage_valid[3]) begin
-      stage5_first         <= stage4_first;
-      stage5_last          <= stage4_last;
-      stage5_parity        <= stage4_parity;
-      stage5_delta         <= delta;
-      stage5_key           <= key_four;
-      stage5_singular      <= stage4_singular;
-      stage5_sign_first    <= stage4_sign_first;
-      stage5_sign_last     <= stage4_sign_last;
-      stage5_position      <= stage4_position;
-      stage5_slope         <= stage4_slope;
+      stage5_first      <= stage4_first;
+      stage5_last       <= stage4_last;
+      stage5_parity     <= stage4_parity;
+      stage5_delta      <= delta;
+      stage5_key        <= key_four;
+      stage5_singular   <= stage4_singular;
+      stage5_sign_first <= stage4_sign_first;
+      stage5_sign_last  <= stage4_sign_last;
+      stage5_position   <= stage4_position;
+      stage5_slope      <= stage4_slope;
     end
   end
 
   // ==========================================================================
-  // Stage 5: validity, time product first half, hit positions
+  // Stage 5: validity and low bits of the time product
   // ==========================================================================
 
-  logic [12:0]        drift_limit;
-  logic [14:0]        position_min;
-  logic [14:0]        position_max;
-  logic               delta_fits;
-  logic               combination_ok;
-  logic [20:0]        time_low;
-  logic [20:0]        time_high;
-  logic signed [23:0] position_sum;
-  logic signed [23:0] slope_difference;
+  logic [14:0] position_min;
+  logic [14:0] position_max;
+  logic        delta_fits;
+  logic        combination_ok;
+  logic [14:0] time_low;
+  logic [8:0]  time_high;
 
-  // DMAX = min(2048, 8 * VDRIFT)
-  assign drift_limit = (cfg.vdrift >= 10'd256) ? 13'd2048 : {cfg.vdrift, 3'd0};
   assign position_min = stage5_parity ? context_odd.position_min : context_even.position_min;
   assign position_max = stage5_parity ? context_odd.position_max : context_even.position_max;
 
@@ -653,118 +701,56 @@ module mtf_fit (
                         && (stage5_delta[14:0] <= position_min)
                         && ({1'b0, stage5_delta[14:0]} + {3'd0, drift_limit} >= {1'b0, position_max});
   assign combination_ok = ~stage5_singular & delta_fits;
-  assign time_low       = stage5_delta[14:0] * cfg.vinv[5:0];
-  assign time_high      = stage5_delta[14:0] * cfg.vinv[11:6];
 
-  // x_first + x_last and x_last - x_first from the measurements and the offset
-  always_comb begin
-    case ({stage5_sign_first, stage5_sign_last})
-      2'b00:   position_sum = 24'(stage5_position) - (24'(stage5_delta) <<< 1);
-      2'b11:   position_sum = 24'(stage5_position) + (24'(stage5_delta) <<< 1);
-      default: position_sum = 24'(stage5_position);
-    endcase
-    case ({stage5_sign_first, stage5_sign_last})
-      2'b10:   slope_difference = 24'(stage5_slope) - (24'(stage5_delta) <<< 1);
-      2'b01:   slope_difference = 24'(stage5_slope) + (24'(stage5_delta) <<< 1);
-      default: slope_difference = 24'(stage5_slope);
-    endcase
-  end
+  // Only the fitted time modulo 32 enters the key, so the product is cut to 15 bits
+  assign time_low  = 15'(stage5_delta[14:0] * vinv[5:0]);
+  assign time_high = 9'(stage5_delta[8:0] * vinv[11:6]);
 
-
-  logic               stage6_first;
-  logic               stage6_last;
-  logic               stage6_parity;
-  logic               stage6_ok;
-  logic [20:0]        stage6_time_low;
-  logic [20:0]        stage6_time_high;
-  logic signed [23:0] stage6_position;
-  logic signed [23:0] stage6_slope;
-  logic [17:0]        stage6_key;
+  logic                stage6_first;
+  logic                stage6_last;
+  logic                stage6_parity;
+  logic                stage6_ok;
+  logic [14:0]         stage6_time_low;
+  logic [8:0]          stage6_time_high;
+  logic [17:0]         stage6_key;
+  logic [14:0]         stage6_delta;
+  logic                stage6_sign_first;
+  logic                stage6_sign_last;
+  logic signed [18:0]  stage6_position;
+  logic signed [18:0]  stage6_slope;
 
   always_ff @(posedge unit_clk) begin
     if (stage_valid[4]) begin
-      stage6_first     <= stage5_first;
-      stage6_last      <= stage5_last;
-      stage6_parity    <= stage5_parity;
-      stage6_ok        <= combination_ok;
-      stage6_time_low  <= time_low;
-      stage6_time_high <= time_high;
-      stage6_position  <= position_sum;
-      stage6_slope     <= slope_difference;
-      stage6_key       <= stage5_key;
+      stage6_first      <= stage5_first;
+      stage6_last       <= stage5_last;
+      stage6_parity     <= stage5_parity;
+      stage6_ok         <= combination_ok;
+      stage6_time_low   <= time_low;
+      stage6_time_high  <= time_high;
+      stage6_key        <= stage5_key;
+      stage6_delta      <= stage5_delta[14:0];
+      stage6_sign_first <= stage5_sign_first;
+      stage6_sign_last  <= stage5_sign_last;
+      stage6_position   <= stage5_position;
+      stage6_slope      <= stage5_slope;
     end
   end
 
   // ==========================================================================
-  // Stage 6: fitted time, position and slope
+  // Stage 6: compare key
   // ==========================================================================
 
-  logic [16:0]        fitted_time;
-  logic signed [22:0] position_half;
-  logic [18:0]        position;
-  logic [14:0]        slope;
-  logic               span_three;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [14:0] time_modulo;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [4:0]  boundary;
+  logic [4:0]  key_three;
+  logic        context_four;
+  logic [17:0] key;
 
-  assign span_three    = stage6_parity ? context_odd.span_three : context_even.span_three;
-  assign fitted_time   = 17'(({7'd0, stage6_time_low} + {1'b0, stage6_time_high, 6'd0}) >> 10);
-  assign position_half = 23'(stage6_position >>> 1);
-
-  always_comb begin
-    if (position_half < 0) begin
-      position = '0;
-    end else if (position_half > 23'sd524287) begin
-      position = 19'd524287;
-    end else begin
-      position = position_half[18:0];
-    end
-  end
-
-  // A span of two layers is scaled to three, 3 * difference >> 1
-  always_comb begin
-    if (span_three) begin
-      slope = 15'(stage6_slope);
-    end else begin
-      slope = 15'((26'(stage6_slope) + (26'(stage6_slope) <<< 1)) >>> 1);
-    end
-  end
-
-  logic               stage7_first;
-  logic               stage7_last;
-  logic               stage7_parity;
-  logic               stage7_ok;
-  logic [16:0]        stage7_time;
-  logic [18:0]        stage7_position;
-  logic [14:0]        stage7_slope;
-  logic [17:0]        stage7_key;
-
-  always_ff @(posedge unit_clk) begin
-    if (stage_valid[5]) begin
-      stage7_first    <= stage6_first;
-      stage7_last     <= stage6_last;
-      stage7_parity   <= stage6_parity;
-      stage7_ok       <= stage6_ok;
-      stage7_time     <= fitted_time;
-      stage7_position <= position;
-      stage7_slope    <= slope;
-      stage7_key      <= stage6_key;
-    end
-  end
-
-  // ==========================================================================
-  // Stage 7: compare key and crossing sum
-  // ==========================================================================
-
-  logic               context_four;
-  logic [12:0]        crossing_base;
-  logic [4:0]         boundary;
-  logic [4:0]         key_three;
-  logic [17:0]        key;
-  logic signed [18:0] rounded;
-  logic [13:0]        crossing_sum;
-
-  assign context_four  = stage7_parity ? context_odd.four : context_even.four;
-  assign crossing_base = stage7_parity ? context_odd.crossing_base : context_even.crossing_base;
-  assign boundary = stage7_time[4:0] - cfg.phase;
+  assign time_modulo  = stage6_time_low + {stage6_time_high, 6'd0};
+  assign boundary     = time_modulo[14:10] - phase;
+  assign context_four = stage6_parity ? context_odd.four : context_even.four;
 
   always_comb begin
     if (boundary <= 5'd16) begin
@@ -774,72 +760,100 @@ module mtf_fit (
     end
   end
 
-  assign key          = context_four ? stage7_key : {13'd0, key_three};
-  assign rounded      = $signed({2'b00, stage7_time}) + 19'sd16 - $signed({14'd0, cfg.phase});
-  assign crossing_sum = {1'b0, crossing_base} + 14'(rounded >>> 5);
+  assign key = context_four ? stage6_key : {13'd0, key_three};
 
-  logic               stage8_first;
-  logic               stage8_last;
-  logic               stage8_ok;
-  logic [17:0]        stage8_key;
-  logic [18:0]        stage8_position;
-  logic [14:0]        stage8_slope;
-  logic [13:0]        stage8_crossing;
-  logic [1:0]         stage8_station;
-  logic               stage8_superlayer;
-  logic               stage8_four;
+  logic                stage7_first;
+  logic                stage7_last;
+  logic                stage7_parity;
+  logic                stage7_ok;
+  logic [17:0]         stage7_key;
+  logic [14:0]         stage7_delta;
+  logic                stage7_sign_first;
+  logic                stage7_sign_last;
+  logic signed [18:0]  stage7_position;
+  logic signed [18:0]  stage7_slope;
 
   always_ff @(posedge unit_clk) begin
-    if (stage_valid[6]) begin
-      stage8_first      <= stage7_first;
-      stage8_last       <= stage7_last;
-      stage8_ok         <= stage7_ok;
-      stage8_key        <= key;
-      stage8_position   <= stage7_position;
-      stage8_slope      <= stage7_slope;
-      stage8_crossing   <= crossing_sum;
-      stage8_station    <= stage7_parity ? context_odd.station : context_even.station;
-      stage8_superlayer <= stage7_parity ? context_odd.superlayer : context_even.superlayer;
-      stage8_four       <= context_four;
+    if (stage_valid[5]) begin
+      stage7_first      <= stage6_first;
+      stage7_last       <= stage6_last;
+      stage7_parity     <= stage6_parity;
+      stage7_ok         <= stage6_ok;
+      stage7_key        <= key;
+      stage7_delta      <= stage6_delta;
+      stage7_sign_first <= stage6_sign_first;
+      stage7_sign_last  <= stage6_sign_last;
+      stage7_position   <= stage6_position;
+      stage7_slope      <= stage6_slope;
     end
   end
 
   // ==========================================================================
-  // Stage 8: running best
+  // Stage 7: running best
   // ==========================================================================
 
   logic        best_found;
   logic [17:0] best_key;
-  logic [18:0] best_position;
-  logic [14:0] best_slope;
-  logic [13:0] best_crossing;
-  logic [1:0]  best_station;
-  logic        best_superlayer;
-  logic        best_four;
   logic        better;
   logic        take_best;
 
   // The compare and update form a loop of one cycle with nothing else in it
-  assign better    = stage8_ok & (~best_found | (stage8_key < best_key));
-  assign take_best = stage_valid[7] & (stage8_first | better);
+  assign better    = stage7_ok & (~best_found | (stage7_key < best_key));
+  assign take_best = stage_valid[6] & (stage7_first | better);
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_found <= 1'b0;
     end else if (take_best) begin
-      best_found <= stage8_ok;
+      best_found <= stage7_ok;
     end
   end
 
   always_ff @(posedge unit_clk) begin
     if (take_best) begin
-      best_key        <= stage8_key;
+      best_key <= stage7_key;
+    end
+  end
+
+  // The rest of the best combination follows a cycle later, to keep the
+  // wide load out of the compare loop.
+  logic               take_payload;
+  logic [14:0]        stage8_delta;
+  logic               stage8_sign_first;
+  logic               stage8_sign_last;
+  logic signed [18:0] stage8_position;
+  logic signed [18:0] stage8_slope;
+  logic [14:0]        best_delta;
+  logic               best_sign_first;
+  logic               best_sign_last;
+  logic signed [18:0] best_position;
+  logic signed [18:0] best_slope;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_payload <= 1'b0;
+    end else begin
+      take_payload <= take_best;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (stage_valid[6]) begin
+      stage8_delta      <= stage7_delta;
+      stage8_sign_first <= stage7_sign_first;
+      stage8_sign_last  <= stage7_sign_last;
+      stage8_position   <= stage7_position;
+      stage8_slope      <= stage7_slope;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (take_payload) begin
+      best_delta      <= stage8_delta;
+      best_sign_first <= stage8_sign_first;
+      best_sign_last  <= stage8_sign_last;
       best_position   <= stage8_position;
       best_slope      <= stage8_slope;
-      best_crossing   <= stage8_crossing;
-      best_station    <= stage8_station;
-      best_superlayer <= stage8_superlayer;
-      best_four       <= stage8_four;
     end
   end
 
@@ -851,7 +865,7 @@ module mtf_fit (
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[6:0], active};
+      stage_valid <= {stage_valid[5:0], active};
       if (bus_valid) begin
         assert (!(stage_valid[0] && stage1_parity != parity));
         assert (!(stage_valid[1] && stage2_parity != parity));
@@ -867,48 +881,162 @@ module mtf_fit (
   // Segment
   // ==========================================================================
 
-  // The segment waits in the result register until 15 cycles after the last
-  // combination. The next result is at least 8 cycles behind.
+  // The segment fields are worked out from the best combination in the free
+  // cycles between the last compare and the offer. The next candidate
+  // finishes at least 8 cycles later, so one set of registers is enough,
+  // but its first compare can come in the cycle after the last one here.
 
-  logic [11:0] crossing_wrapped;
+  logic        result_parity;
   logic        result_found;
-
-  always_comb begin
-    if (best_crossing >= 14'd10692) begin
-      crossing_wrapped = 12'(best_crossing - 14'd10692);
-    end else if (best_crossing >= 14'd7128) begin
-      crossing_wrapped = 12'(best_crossing - 14'd7128);
-    end else if (best_crossing >= 14'd3564) begin
-      crossing_wrapped = 12'(best_crossing - 14'd3564);
-    end else begin
-      crossing_wrapped = 12'(best_crossing);
-    end
-  end
+  logic        result_four;
+  logic        result_span_three;
+  logic [14:0] result_delta;
+  logic [12:0] crossing_base;
+  logic [7:0]  anchor_wire;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       finish        <= '0;
+      result_parity <= 1'b0;
       result_found  <= 1'b0;
       segment_valid <= 1'b0;
       fit_reject    <= 1'b0;
     end else begin
-      finish        <= {finish[4:0], stage_valid[7] & stage8_last};
-      segment_valid <= finish[5] & result_found;
-      fit_reject    <= finish[5] & ~result_found;
+      finish        <= {finish[5:0], stage_valid[6] & stage7_last};
+      segment_valid <= finish[6] & result_found;
+      fit_reject    <= finish[6] & ~result_found;
+      if (stage_valid[6] & stage7_last) begin
+        result_parity <= stage7_parity;
+      end
       if (finish[0]) begin
         result_found <= best_found;
       end
     end
   end
 
+  // Best combination and candidate context
+  logic signed [23:0] position_sum;
+  logic signed [23:0] slope_difference;
+
+  always_comb begin
+    case ({best_sign_first, best_sign_last})
+      2'b00:   position_sum = 24'(best_position) - 24'({best_delta, 1'b0});
+      2'b11:   position_sum = 24'(best_position) + 24'({best_delta, 1'b0});
+      default: position_sum = 24'(best_position);
+    endcase
+    case ({best_sign_first, best_sign_last})
+      2'b10:   slope_difference = 24'(best_slope) - 24'({best_delta, 1'b0});
+      2'b01:   slope_difference = 24'(best_slope) + 24'({best_delta, 1'b0});
+      default: slope_difference = 24'(best_slope);
+    endcase
+  end
+
+  logic signed [23:0] result_position;
+  logic signed [23:0] result_slope;
+  logic [1:0]         result_station;
+  logic               result_superlayer;
+
+  // The context is taken first, because the candidate after next may
+  // overwrite it from the next cycle on.
   always_ff @(posedge unit_clk) begin
     if (finish[0]) begin
+      result_four       <= result_parity ? context_odd.four : context_even.four;
+      result_span_three <= result_parity ? context_odd.span_three : context_even.span_three;
+      result_station    <= result_parity ? context_odd.station : context_even.station;
+      result_superlayer <= result_parity ? context_odd.superlayer : context_even.superlayer;
+      crossing_base     <= result_parity ? context_odd.crossing_base : context_even.crossing_base;
+      anchor_wire       <= result_parity ? context_odd.anchor_wire : context_even.anchor_wire;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (finish[1]) begin
+      result_delta    <= best_delta;
+      result_position <= position_sum;
+      result_slope    <= slope_difference;
+    end
+  end
+
+  // Fitted time products, position and slope
+  logic [20:0]        time_product_low;
+  logic [20:0]        time_product_high;
+  logic signed [23:0] position_half;
+  logic [14:0]        slope_scaled;
+
+  always_ff @(posedge unit_clk) begin
+    if (finish[2]) begin
+      time_product_low  <= result_delta * vinv[5:0];
+      time_product_high <= result_delta * vinv[11:6];
+    end
+  end
+
+  assign position_half = (result_position >>> 1) + $signed({5'd0, anchor_wire, 11'd0});
+
+  // A span of two layers is scaled to three, 3 * difference >> 1
+  always_comb begin
+    if (result_span_three) begin
+      slope_scaled = 15'(result_slope);
+    end else begin
+      slope_scaled = 15'((26'(result_slope) + (26'(result_slope) <<< 1)) >>> 1);
+    end
+  end
+
+  logic [18:0] position_clamped;
+
+  always_ff @(posedge unit_clk) begin
+    if (finish[2]) begin
+      if (position_half < 0) begin
+        position_clamped <= '0;
+      end else if (position_half > 24'sd524287) begin
+        position_clamped <= 19'd524287;
+      end else begin
+        position_clamped <= position_half[18:0];
+      end
+    end
+  end
+
+  // Fitted time and rounded crossing
+  logic [16:0] fitted_time;
+
+  always_ff @(posedge unit_clk) begin
+    if (finish[3]) begin
+      fitted_time <= 17'(({7'd0, time_product_low} + {1'b0, time_product_high, 6'd0}) >> 10);
+    end
+  end
+
+  logic signed [18:0] rounded;
+  logic [13:0]        crossing_sum;
+
+  assign rounded = $signed({2'b00, fitted_time}) + 19'sd16 - $signed({14'd0, phase});
+
+  always_ff @(posedge unit_clk) begin
+    if (finish[4]) begin
+      crossing_sum <= {1'b0, crossing_base} + 14'(rounded >>> 5);
+    end
+  end
+
+  logic [11:0] crossing_wrapped;
+
+  always_comb begin
+    if (crossing_sum >= 14'd10692) begin
+      crossing_wrapped = 12'(crossing_sum - 14'd10692);
+    end else if (crossing_sum >= 14'd7128) begin
+      crossing_wrapped = 12'(crossing_sum - 14'd7128);
+    end else if (crossing_sum >= 14'd3564) begin
+      crossing_wrapped = 12'(crossing_sum - 14'd3564);
+    end else begin
+      crossing_wrapped = 12'(crossing_sum);
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (finish[5]) begin
       segment.crossing   <= crossing_wrapped;
-      segment.station    <= best_station;
-      segment.superlayer <= best_superlayer;
-      segment.position   <= best_position;
-      segment.slope      <= best_slope;
-      segment.hits       <= best_four ? 3'd4 : 3'd3;
+      segment.station    <= result_station;
+      segment.superlayer <= result_superlayer;
+      segment.position   <= position_clamped;
+      segment.slope      <= slope_scaled;
+      segment.hits       <= result_four ? 3'd4 : 3'd3;
     end
   end
 

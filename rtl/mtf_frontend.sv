@@ -72,7 +72,6 @@ module mtf_frontend #(
   logic [SUPERLAYERS-1:0]     full_drop;
   logic [SUPERLAYERS-1:0]     anchor_next;
   logic [SUPERLAYERS-1:0]     anchor_valid;
-  logic [SUPERLAYERS-1:0]     anchor_used;
   logic [SUPERLAYERS-1:0][1:0]  anchor_layer;
   logic [SUPERLAYERS-1:0][7:0]  anchor_wire;
   logic [SUPERLAYERS-1:0][14:0] anchor_position;
@@ -104,7 +103,6 @@ module mtf_frontend #(
       .full_drop       (full_drop[b]),
       .anchor_next     (anchor_next[b]),
       .anchor_valid    (anchor_valid[b]),
-      .anchor_used     (anchor_used[b]),
       .anchor_layer    (anchor_layer[b]),
       .anchor_wire     (anchor_wire[b]),
       .anchor_position (anchor_position[b]),
@@ -139,7 +137,6 @@ module mtf_frontend #(
       .vdrift          (cfg.vdrift),
       .anchor_next     (anchor_next[2 * s +: 2]),
       .anchor_valid    (anchor_valid[2 * s +: 2]),
-      .anchor_used     (anchor_used[2 * s +: 2]),
       .anchor_layer    (anchor_layer[2 * s +: 2]),
       .anchor_wire     (anchor_wire[2 * s +: 2]),
       .anchor_position (anchor_position[2 * s +: 2]),

@@ -22,7 +22,6 @@ module mtf_hitbuf #(
   output logic                  full_drop,
   output logic                  anchor_next,
   output logic                  anchor_valid,
-  output logic                  anchor_used,
   output logic [1:0]            anchor_layer,
   output logic [7:0]            anchor_wire,
   output logic [14:0]           anchor_position,
@@ -118,7 +117,6 @@ module mtf_hitbuf #(
   // Wire window against the coming anchor
   logic [7:0]         due_wire;
   logic [ENTRIES-1:0] near_d;
-  logic [ENTRIES-1:0] near_q;
 
   // |X - X_anchor| <= 2 is X - (X_anchor - 2) in 0..4 modulo 512. The
   // difference is split at bit 2, so each entry needs two 7-bit equalities
@@ -158,37 +156,85 @@ module mtf_hitbuf #(
     end
   end
 
+  // Entry state of the next cycle
+  logic [ENTRIES-1:0] release_select;
+  logic [ENTRIES-1:0] valid_next;
+  logic [ENTRIES-1:0] used_next;
+  logic [1:0]         layer_next [ENTRIES];
+
+  assign release_select = anchor_valid ? anchor_select : '0;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (store && write_select[e]) begin
+        valid_next[e] = 1'b1;
+        used_next[e]  = 1'b0;
+        layer_next[e] = write_layer;
+      end else begin
+        valid_next[e] = entry_valid[e] & ~release_select[e];
+        used_next[e]  = entry_used[e] | mark[e];
+        layer_next[e] = entry_layer[e];
+      end
+    end
+  end
+
+  // Partner qualification for the coming anchor
+  //
+  // Every term is taken from the entry state of the next cycle, so used
+  // marks set by the current anchor already count. The anchor cycle is left
+  // with the priority pick only.
+  logic [1:0]              due_layer;
+  logic                    due_used;
+  logic [3:0][ENTRIES-1:0] eligible_d;
+
+  always_comb begin
+    due_layer = '0;
+    due_used  = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      due_layer = due_layer | ({2{due_q[e]}} & entry_layer[e]);
+      due_used  = due_used | (due_q[e] & used_next[e]);
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_eligible
+    logic [ENTRIES-1:0] layer_match;
+
+    always_comb begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        layer_match[e] = layer_next[e] == 2'(l);
+      end
+    end
+
+    assign eligible_d[l] = {ENTRIES{(|due_q) & ~due_used & (due_layer != 2'(l))}}
+                         & valid_next & ~used_next & near_d & layer_match;
+  end
+
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       due_q         <= '0;
       anchor_select <= '0;
       anchor_valid  <= 1'b0;
+      eligible      <= '0;
     end else begin
       due_q         <= due_d;
       anchor_select <= due_q;
       anchor_valid  <= |due_q;
+      eligible      <= eligible_d;
       assert ((due_q & (due_q - 1'b1)) == '0);
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    if (|due_q) begin
-      near_q <= near_d;
-    end
-  end
 
   // ==========================================================================
   // Anchor and partner view for the builder
   // ==========================================================================
 
   always_comb begin
-    anchor_used     = 1'b0;
     anchor_layer    = '0;
     anchor_wire     = '0;
     anchor_position = '0;
     anchor_crossing = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      anchor_used     = anchor_used | (anchor_select[e] & entry_used[e]);
       anchor_layer    = anchor_layer | ({2{anchor_select[e]}} & entry_layer[e]);
       anchor_wire     = anchor_wire | ({8{anchor_select[e]}} & {entry_cell[e], entry_layer[e][0]});
       anchor_position = anchor_position | ({15{anchor_select[e]}} & entry_position[e]);
@@ -212,7 +258,6 @@ module mtf_hitbuf #(
       wire_low     = '0;
       crossing_low = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        eligible[l][e] = entry_valid[e] & ~entry_used[e] & near_q[e] & (entry_layer[e] == 2'(l));
         position       = position | ({15{select[e]}} & entry_position[e]);
         wire_low       = wire_low | ({3{select[e]}} & {entry_cell[e][1:0], entry_layer[e][0]});
         crossing_low   = crossing_low | ({6{select[e]}} & entry_crossing[e][5:0]);
@@ -228,24 +273,14 @@ module mtf_hitbuf #(
   // Entry state
   // ==========================================================================
 
-  logic [ENTRIES-1:0] release_select;
-
-  assign release_select = anchor_valid ? anchor_select : '0;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry_used  <= '0;
     end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (store && write_select[e]) begin
-          entry_valid[e] <= 1'b1;
-          entry_used[e]  <= 1'b0;
-        end else begin
-          entry_valid[e] <= entry_valid[e] & ~release_select[e];
-          entry_used[e]  <= entry_used[e] | mark[e];
-        end
-      end
+      entry_valid <= valid_next;
+      entry_used  <= used_next;
       assert ((mark & ~entry_valid) == '0);
       assert ((mark & release_select) == '0);
     end

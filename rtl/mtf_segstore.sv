@@ -9,10 +9,9 @@ module mtf_segstore #(
   input  logic                                      clk,
   input  logic                                      rst_n,
   input  logic [11:0]                               crossing,
-  input  logic [1:0]                                phase,
   input  logic [11:0]                               oldest_crossing,
-  input  logic [11:0]                               readout_crossing,
   input  logic                                      window_wraps,
+  input  logic                                      readout_phase,
   input  logic [FIT_UNITS-1:0]                      segment_valid,
   input  mtf_pkg::segment_t [FIT_UNITS-1:0]         segment,
   output logic [3:0]                                station_busy,
@@ -38,76 +37,135 @@ module mtf_segstore #(
   logic [31:0][14:0]         slot_slope;
 
   // ==========================================================================
-  // Acceptance
+  // Acceptance, in the cycle of the offer
   // ==========================================================================
 
+  // The store works one cycle behind the offer. Acceptance and the steering
+  // onto two write ports are registered, and slots are allocated in the next
+  // cycle with the slots freed by the last readout still counted as taken.
   logic [FIT_UNITS-1:0] request;
+  logic [FIT_UNITS-1:0] unit_due;
 
   always_comb begin
     for (int u = 0; u < FIT_UNITS; u++) begin
       logic not_older;
       logic not_newer;
-      not_older  = segment[u].crossing >= oldest_crossing;
-      not_newer  = segment[u].crossing <= crossing;
-      request[u] = segment_valid[u] & (window_wraps ? (not_older | not_newer) : (not_older & not_newer));
+      not_older   = segment[u].crossing >= oldest_crossing;
+      not_newer   = segment[u].crossing <= crossing;
+      request[u]  = segment_valid[u] & (window_wraps ? (not_older | not_newer) : (not_older & not_newer));
+      unit_due[u] = segment[u].crossing[KEY_BITS-1:0] == oldest_crossing[KEY_BITS-1:0];
     end
   end
 
-  // ==========================================================================
   // Write ports
-  // ==========================================================================
-
   // Fit units are issued one a cycle and finish 24 or 32 cycles later, so at
   // most two segments arrive together. They are steered onto two ports in
   // unit order.
-  logic [1:0]       port_valid;
-  logic [1:0][2:0]  port_target;
-  logic [1:0][11:0] port_crossing;
-  logic [1:0][18:0] port_position;
-  logic [1:0][14:0] port_slope;
+  logic [1:0]                port_valid;
+  logic [1:0]                port_due;
+  logic [1:0][2:0]           port_target;
+  logic [1:0][KEY_BITS-1:0]  port_key;
+  logic [1:0][18:0]          port_position;
+  logic [1:0][14:0]          port_slope;
 
   always_comb begin
     logic found;
-    port_valid[0]   = 1'b0;
-    port_valid[1]   = 1'b0;
-    port_target     = '0;
-    port_crossing   = '0;
-    port_position   = '0;
-    port_slope      = '0;
-    found           = 1'b0;
+    port_valid    = '0;
+    port_due      = '0;
+    port_target   = '0;
+    port_key      = '0;
+    port_position = '0;
+    port_slope    = '0;
+    found         = 1'b0;
     for (int u = 0; u < FIT_UNITS; u++) begin
       if (request[u] && found && !port_valid[1]) begin
-        port_valid[1]   = 1'b1;
+        port_valid[1]    = 1'b1;
+        port_due[1]      = unit_due[u];
         port_target[1]   = {segment[u].station, segment[u].superlayer};
-        port_crossing[1] = segment[u].crossing;
+        port_key[1]      = segment[u].crossing[KEY_BITS-1:0];
         port_position[1] = segment[u].position;
         port_slope[1]    = segment[u].slope;
       end
       if (request[u] && !found) begin
-        port_valid[0]   = 1'b1;
+        port_valid[0]    = 1'b1;
+        port_due[0]      = unit_due[u];
         port_target[0]   = {segment[u].station, segment[u].superlayer};
-        port_crossing[0] = segment[u].crossing;
+        port_key[0]      = segment[u].crossing[KEY_BITS-1:0];
         port_position[0] = segment[u].position;
         port_slope[0]    = segment[u].slope;
-        found           = 1'b1;
+        found            = 1'b1;
       end
     end
   end
 
-  // Slot allocation, lowest free slot first
+  logic [UNIT_BITS-1:0] offered_count;
+
+  always_comb begin
+    offered_count = '0;
+    for (int u = 0; u < FIT_UNITS; u++) begin
+      offered_count = offered_count + UNIT_BITS'(segment_valid[u]);
+    end
+  end
+
+  // Staged offer
+  logic [1:0]                staged_valid;
+  logic [1:0]                staged_due;
+  logic [1:0][2:0]           staged_target;
+  logic [1:0][KEY_BITS-1:0]  staged_key;
+  logic [1:0][18:0]          staged_position;
+  logic [1:0][14:0]          staged_slope;
+  logic [UNIT_BITS-1:0]      staged_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_valid <= '0;
+      staged_count <= '0;
+    end else begin
+      staged_valid <= port_valid;
+      staged_count <= offered_count;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_due      <= '0;
+      staged_target   <= '0;
+      staged_key      <= '0;
+      staged_position <= '0;
+      staged_slope    <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (port_valid[p]) begin
+          staged_due[p]      <= port_due[p];
+          staged_target[p]   <= port_target[p];
+          staged_key[p]      <= port_key[p];
+          staged_position[p] <= port_position[p];
+          staged_slope[p]    <= port_slope[p];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Slot allocation, one cycle after the offer
+  // ==========================================================================
+
+  logic [31:0] match;
+  logic [31:0] freed;
   logic [31:0] write_first;
   logic [31:0] write_second;
   logic [1:0]  written;
 
+  // Lowest free slot first
   always_comb begin
     for (int g = 0; g < 8; g++) begin
       logic [3:0] free;
       logic       first_here;
       logic       second_here;
       logic [1:0] below;
-      free        = ~slot_valid[4*g +: 4];
-      first_here  = port_valid[0] && (port_target[0] == 3'(g));
-      second_here = port_valid[1] && (port_target[1] == 3'(g));
+      free        = ~slot_valid[4*g +: 4] & ~freed[4*g +: 4];
+      first_here  = staged_valid[0] && (staged_target[0] == 3'(g));
+      second_here = staged_valid[1] && (staged_target[1] == 3'(g));
       below       = '0;
       for (int t = 0; t < 4; t++) begin
         write_first[4*g+t]  = first_here && free[t] && (below == 2'd0);
@@ -117,22 +175,50 @@ module mtf_segstore #(
         end
       end
     end
-    written[0] = |write_first;
-    written[1] = |write_second;
+  end
+
+  // Write flags from the free count, kept off the allocation for the drop
+  // counter
+  always_comb begin
+    logic [1:0] free_first;
+    logic [1:0] free_second;
+    logic       shared;
+    free_first  = '0;
+    free_second = '0;
+    for (int g = 0; g < 8; g++) begin
+      logic [3:0] free;
+      logic [1:0] count;
+      free  = ~slot_valid[4*g +: 4] & ~freed[4*g +: 4];
+      count = (free == 4'd0) ? 2'd0 : ($countones(free) == 1) ? 2'd1 : 2'd2;
+      if (staged_target[0] == 3'(g)) begin
+        free_first = count;
+      end
+      if (staged_target[1] == 3'(g)) begin
+        free_second = count;
+      end
+    end
+    shared     = staged_valid[0] && (staged_target[0] == staged_target[1]);
+    written[0] = staged_valid[0] && (free_first != 2'd0);
+    written[1] = staged_valid[1] && (shared ? (free_second == 2'd2) : (free_second != 2'd0));
   end
 
   // ==========================================================================
   // Readout match, phase 0
   // ==========================================================================
 
-  logic        readout_now;
-  logic [31:0] match;
-
-  assign readout_now = (phase == 2'd0);
+  // Each slot carries a flag for a key equal to the oldest crossing. In
+  // phase 2 that is the crossing read out in the next cycle, so the readout
+  // needs no compare. A segment staged in phase 2 is written in the readout
+  // cycle and is matched from its staged flag.
+  logic [31:0] slot_due;
 
   always_comb begin
     for (int n = 0; n < 32; n++) begin
-      match[n] = readout_now && slot_valid[n] && (slot_key[n] == readout_crossing[KEY_BITS-1:0]);
+      logic due;
+      due      = (slot_valid[n] & slot_due[n]) |
+                 (write_first[n] & staged_due[0]) |
+                 (write_second[n] & staged_due[1]);
+      match[n] = readout_phase & due;
     end
   end
 
@@ -140,8 +226,32 @@ module mtf_segstore #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
+      freed      <= '0;
     end else begin
-      slot_valid <= (slot_valid & ~match) | write_first | write_second;
+      slot_valid <= (slot_valid | write_first | write_second) & ~match;
+      freed      <= match;
+    end
+  end
+
+  logic [31:0][KEY_BITS-1:0] key_next;
+  logic [31:0][18:0]         position_next;
+  logic [31:0][14:0]         slope_next;
+
+  always_comb begin
+    for (int n = 0; n < 32; n++) begin
+      key_next[n]      = slot_key[n];
+      position_next[n] = slot_position[n];
+      slope_next[n]    = slot_slope[n];
+      if (write_first[n]) begin
+        key_next[n]      = staged_key[0];
+        position_next[n] = staged_position[0];
+        slope_next[n]    = staged_slope[0];
+      end
+      if (write_second[n]) begin
+        key_next[n]      = staged_key[1];
+        position_next[n] = staged_position[1];
+        slope_next[n]    = staged_slope[1];
+      end
     end
   end
 
@@ -150,12 +260,18 @@ module mtf_segstore #(
       slot_key      <= '0;
       slot_position <= '0;
       slot_slope    <= '0;
+      slot_due      <= '0;
     end else begin
       for (int n = 0; n < 32; n++) begin
-        if (write_first[n] || write_second[n]) begin
-          slot_key[n]      <= write_second[n] ? port_crossing[1][KEY_BITS-1:0] : port_crossing[0][KEY_BITS-1:0];
-          slot_position[n] <= write_second[n] ? port_position[1] : port_position[0];
-          slot_slope[n]    <= write_second[n] ? port_slope[1] : port_slope[0];
+        slot_key[n]      <= key_next[n];
+        slot_position[n] <= position_next[n];
+        slot_slope[n]    <= slope_next[n];
+        if (write_first[n]) begin
+          slot_due[n] <= staged_due[0];
+        end else if (write_second[n]) begin
+          slot_due[n] <= staged_due[1];
+        end else begin
+          slot_due[n] <= slot_key[n] == oldest_crossing[KEY_BITS-1:0];
         end
       end
     end
@@ -198,8 +314,8 @@ module mtf_segstore #(
       pair_loaded <= 1'b0;
       pair_valid  <= '0;
     end else begin
-      pair_loaded <= readout_now;
-      if (readout_now) begin
+      pair_loaded <= readout_phase;
+      if (readout_phase) begin
         pair_valid <= select_valid;
       end
     end
@@ -213,16 +329,16 @@ module mtf_segstore #(
 
     always_comb begin
       case (select_slot[p])
-        2'd0:    chosen_position = slot_position[BASE];
-        2'd1:    chosen_position = slot_position[BASE+1];
-        2'd2:    chosen_position = slot_position[BASE+2];
-        default: chosen_position = slot_position[BASE+3];
+        2'd0:    chosen_position = position_next[BASE];
+        2'd1:    chosen_position = position_next[BASE+1];
+        2'd2:    chosen_position = position_next[BASE+2];
+        default: chosen_position = position_next[BASE+3];
       endcase
       case (select_slot[p])
-        2'd0:    chosen_slope = slot_slope[BASE];
-        2'd1:    chosen_slope = slot_slope[BASE+1];
-        2'd2:    chosen_slope = slot_slope[BASE+2];
-        default: chosen_slope = slot_slope[BASE+3];
+        2'd0:    chosen_slope = slope_next[BASE];
+        2'd1:    chosen_slope = slope_next[BASE+1];
+        2'd2:    chosen_slope = slope_next[BASE+2];
+        default: chosen_slope = slope_next[BASE+3];
       endcase
     end
 
@@ -338,30 +454,28 @@ module mtf_segstore #(
   // Drop events
   // ==========================================================================
 
-  logic [UNIT_BITS-1:0] offered_count;
+  // The staged offer already lags by one cycle, so its drops skip the
+  // register that the readout drops take.
   logic [UNIT_BITS-1:0] write_drop;
-  logic [UNIT_BITS-1:0] write_drop_q;
   logic [7:0][1:0]      extra_drop_q;
+  logic [4:0]           extra_total;
+
+  assign write_drop = staged_count - UNIT_BITS'(written[0]) - UNIT_BITS'(written[1]);
 
   always_comb begin
-    offered_count = '0;
-    for (int u = 0; u < FIT_UNITS; u++) begin
-      offered_count = offered_count + UNIT_BITS'(segment_valid[u]);
+    extra_total = '0;
+    for (int g = 0; g < 8; g++) begin
+      extra_total = extra_total + 5'(extra_drop_q[g]);
     end
-    write_drop = offered_count - UNIT_BITS'(written[0]) - UNIT_BITS'(written[1]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_drop_q <= '0;
       extra_drop_q <= '0;
       drop_count   <= '0;
     end else begin
-      write_drop_q <= write_drop;
       extra_drop_q <= extra_drop;
-      drop_count   <= 5'(write_drop_q) + 5'(extra_drop_q[0]) + 5'(extra_drop_q[1]) + 5'(extra_drop_q[2]) +
-                      5'(extra_drop_q[3]) + 5'(extra_drop_q[4]) + 5'(extra_drop_q[5]) +
-                      5'(extra_drop_q[6]) + 5'(extra_drop_q[7]);
+      drop_count   <= 5'(write_drop) + extra_total;
     end
   end
 

@@ -12,8 +12,9 @@ module mtf_timebase (
   output mtf_pkg::timebase_t  timebase,
   output logic                sync_misplaced,
   output logic                sync_missing,
+  output logic [11:0]         store_crossing,
   output logic [11:0]         oldest_crossing,
-  output logic [11:0]         readout_crossing,
+  output logic                readout_phase,
   output logic [11:0]         output_crossing,
   output logic                window_wraps
 );
@@ -23,7 +24,6 @@ module mtf_timebase (
   // Offsets of the derived crossing counters
   localparam logic [11:0] LAST_CROSSING  = 12'(ORBIT_CROSSINGS - 1);
   localparam logic [11:0] OLDEST_ORIGIN  = 12'(ORBIT_CROSSINGS - (READOUT_DELAY - 1));
-  localparam logic [11:0] READOUT_ORIGIN = 12'(ORBIT_CROSSINGS - READOUT_DELAY);
   localparam logic [11:0] OUTPUT_ORIGIN  = 12'(ORBIT_CROSSINGS - 83);
 
   function automatic logic [11:0] next_crossing(input logic [11:0] value);
@@ -70,23 +70,38 @@ module mtf_timebase (
   // output stage compare against registers instead of subtracting.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      oldest_crossing  <= OLDEST_ORIGIN;
-      readout_crossing <= READOUT_ORIGIN;
-      output_crossing  <= OUTPUT_ORIGIN;
-      window_wraps     <= 1'b1;
+      oldest_crossing <= OLDEST_ORIGIN;
+      output_crossing <= OUTPUT_ORIGIN;
+      window_wraps    <= 1'b1;
+      readout_phase   <= 1'b1;
     end else begin
       if (bx_sync) begin
-        oldest_crossing  <= OLDEST_ORIGIN;
-        readout_crossing <= READOUT_ORIGIN;
-        output_crossing  <= OUTPUT_ORIGIN;
+        oldest_crossing <= OLDEST_ORIGIN;
+        output_crossing <= OUTPUT_ORIGIN;
       end else if (crossing_ends) begin
-        oldest_crossing  <= next_crossing(oldest_crossing);
-        readout_crossing <= next_crossing(readout_crossing);
-        output_crossing  <= next_crossing(output_crossing);
+        oldest_crossing <= next_crossing(oldest_crossing);
+        output_crossing <= next_crossing(output_crossing);
       end
-      window_wraps <= (crossing_next < 12'(READOUT_DELAY - 1));
+      window_wraps  <= (crossing_next < 12'(READOUT_DELAY - 1));
+      readout_phase <= crossing_ends & ~bx_sync;
     end
   end
+
+  // Store copy of the crossing
+  // The store compares every offered segment against the crossing, so it
+  // gets its own register next to it. The keep attribute stops synthesis
+  // from merging it back into the shared counter.
+  (* keep *) logic [11:0] store_copy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_copy <= 12'd0;
+    end else begin
+      store_copy <= crossing_next;
+    end
+  end
+
+  assign store_crossing = store_copy;
 
   // Sticky sync errors
   always_ff @(posedge clk or negedge rst_n) begin
