@@ -23,9 +23,9 @@ R2    Hits L1, L3, L2, L4 stored at c, c+1,      high      Partners of a candida
       c+6, c+7 give a 4-hit candidate and a                form no group                                candidate_cycles`` of the workload run
       3-hit candidate from L3, 6.0 cycles a
       candidate
-R3    Hits stored in crossings 1002 and 1010     high      Builder rebases each partner to the anchor's case ``drift_spans``
-      are referred to different crossings, 264             reference time, fit converts with a
-      counts become 8                                      programmable inverse velocity
+R3    Hits stored in crossings 1002 and 1010     high      Builder rebases each partner to the          case ``drift_spans``
+      are referred to different crossings, 264             anchor's reference time, fit converts with
+      counts become 8                                      a programmable inverse velocity
 R4    A 3-hit group has zero chi-square for six  medium    Combinations with drift outside the cell     case ``three_hit`` (every left/right
       combinations, a wrong one shifts the time            rejected, the fitted time nearest the        pattern)
       by about 10 crossings                                programmed crossing boundary kept
@@ -35,8 +35,8 @@ R5    Second track word 10 cycles after the      medium    Best word 8 cycles an
 R6    Three hits of a station with equal         high      Hits ordered by port cycle, one anchor a     case ``one_candidate`` (hits in
       arrival crossing give no candidate or                cycle in its own phase, partners are later   consecutive cycles of one crossing)
       three                                                hits
-R7    A reset of one domain in mid-transfer      high      Level request, APB-side held registers       runs ``+test=reset_apb``,
-      writes word 0 or replays an access                   without reset, copy at first sight,          ``+test=reset_core``, ``+test=reset_both``
+R7    A reset of one domain in mid-transfer      high      Level request, APB-side held registers       runs ``+test=reset_sweep_apb``,
+      writes word 0 or replays an access                   without reset, copy at first sight,          ``+test=reset_sweep_core``, ``+test=reset_traffic``
       answered with an error                               withdrawal after ``apb_slverr``, resets of
                                                            at least 200 ns
 R8    Scan data in the reset synchronizers       high      Reset taken from the port through a          scan shift simulation through every chain
@@ -45,7 +45,7 @@ R8    Scan data in the reset synchronizers       high      Reset taken from the 
 R9    A leaf gate with 48 flops drives 1.0 ns,   high      Base tree built and repaired to 0.8 ns on    clock-net transition in the base run
       which the frozen ECO tree cannot fix                 every clock net, at most about 32 flops a    record
                                                            leaf gate
-R10   Counters run 1000 crossings off after a    medium    Aligned flag cleared by reset, no hits or    run ``+test=reset_core`` (mid-orbit reset,
+R10   Counters run 1000 crossings off after a    medium    Aligned flag cleared by reset, no hits or    run ``+test=core_reset_orbit`` (mid-orbit
       core reset in mid-orbit                              tracks until the first ``bx_sync``           no output until the next pulse)
 R11   A hit stored in phase 2 reaches its        high      Anchor delay counts the link register and    case ``drift_spans`` (maximum drift
       anchor before a partner with 15.9                    drift stages, partner window covers every    difference in every arrival phase)
@@ -80,7 +80,7 @@ S3    Eight simultaneous hits at drift 0 and     high      Partner window of 65 
       eight at maximum drift queue on the                  cycles of drift, one of rounding and 16 of
       link; the anchor is processed before the             link queueing, anchor 22 crossings after
       last four arrive                                     its port cycle
-S4    ``rst_core_n`` falls just before the       high      Every flop that drives an SRAM pin or the    run ``+test=reset_core`` (reset in every
+S4    ``rst_core_n`` falls just before the       high      Every flop that drives an SRAM pin or the    run ``+test=reset_sweep_core`` (reset in
       macro's clock edge during a table write;             enable of the SRAM's clock gate is reset     cycle of a table access, no other word
       address and write enable clear at                    synchronously from the synchronized core     changed)
       different times and another word is                  reset

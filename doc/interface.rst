@@ -110,30 +110,30 @@ an address not listed, or with ``apb_addr[1:0]`` not zero, completes with
 
 The registers are listed in the table below.
 
-=======  ====================  ======  =========  =============================================
-Offset   Name                  Access  Reset      Function
-=======  ====================  ======  =========  =============================================
-0x000    ``ID``                RO      0x4D544601 block identifier; writes ignored
-0x004    ``CONTROL``           RW      0          bit 0 ``ENABLE``: hit words are taken
-0x008    ``STATUS``            RO/W1C  0          bit 0 ``ALIGNED`` (RO), bit 1
-                                                  ``SYNC_MISPLACED``, bit 2 ``SYNC_MISSING``
-                                                  (sticky, write 1 to clear)
-0x00C    ``DRIFT_VELOCITY``    RW      256        bits 9:0 ``VDRIFT``, Q4.6 position units a
-                                                  TDC count
-0x010    ``INVERSE_VELOCITY``  RW      256        bits 11:0 ``VINV``, TDC counts a position
-                                                  unit times 1024
-0x014    ``FIT_PHASE``         RW      0          bits 4:0 ``PHASE``, crossing boundary in TDC
-                                                  counts
-0x020    ``CNT_MALFORMED``     RC      0          malformed hit words
-0x024    ``CNT_WINDOW``        RC      0          hit words outside the time window
-0x028    ``CNT_BUFFER_FULL``   RC      0          hits dropped at a full hit buffer
-0x02C    ``CNT_QUEUE_FULL``    RC      0          candidates dropped at a full builder queue
-0x030    ``CNT_DEADLINE``      RC      0          candidates that missed the fit deadline
-0x034    ``CNT_FIT_REJECT``    RC      0          candidates with no valid combination
-0x038    ``CNT_STORE_DROP``    RC      0          segments dropped by the segment store
-0x03C    ``CNT_TRACKS``        RC      0          track words sent
-0x040    ``CNT_FITS``          RC      0          candidates issued to fit units
-=======  ====================  ======  =========  =============================================
+=======  ====================  ======  ==========  =============================================
+Offset   Name                  Access  Reset       Function
+=======  ====================  ======  ==========  =============================================
+0x000    ``ID``                RO      0x4D544601  block identifier; writes ignored
+0x004    ``CONTROL``           RW      0           bit 0 ``ENABLE``: hit words are taken
+0x008    ``STATUS``            RO/W1C  0           bit 0 ``ALIGNED`` (RO), bit 1
+                                                   ``SYNC_MISPLACED``, bit 2 ``SYNC_MISSING``
+                                                   (sticky, write 1 to clear)
+0x00C    ``DRIFT_VELOCITY``    RW      256         bits 9:0 ``VDRIFT``, Q4.6 position units a
+                                                   TDC count
+0x010    ``INVERSE_VELOCITY``  RW      256         bits 11:0 ``VINV``, TDC counts a position
+                                                   unit times 1024
+0x014    ``FIT_PHASE``         RW      0           bits 4:0 ``PHASE``, crossing boundary in TDC
+                                                   counts
+0x020    ``CNT_MALFORMED``     RC      0           malformed hit words
+0x024    ``CNT_WINDOW``        RC      0           hit words outside the time window
+0x028    ``CNT_BUFFER_FULL``   RC      0           hits dropped at a full hit buffer
+0x02C    ``CNT_QUEUE_FULL``    RC      0           candidates dropped at a full builder queue
+0x030    ``CNT_DEADLINE``      RC      0           candidates that missed the fit deadline
+0x034    ``CNT_FIT_REJECT``    RC      0           candidates with no valid combination
+0x038    ``CNT_STORE_DROP``    RC      0           segments dropped by the segment store
+0x03C    ``CNT_TRACKS``        RC      0           track words sent
+0x040    ``CNT_FITS``          RC      0           candidates issued to fit units
+=======  ====================  ======  ==========  =============================================
 
 Counters (RC) are 16 bits in bits 15:0 and stop at 65535. A write of any
 value clears the counter. An event in the same cycle as the clearing write
@@ -147,12 +147,12 @@ reach the changed step after the write, so software changes it only while
 The eight tables are mapped as listed in the table below. Word w of a table
 lies at its base plus 4w, for w from 0 to 511.
 
-==============  ==========================================  ===========
-Base            Table                                       Reset
-==============  ==========================================  ===========
-0x8000 + 0x800s window table of station s, s = 0 to 3       undefined
-0xA000 + 0x800s momentum table of station s, s = 0 to 3     undefined
-==============  ==========================================  ===========
+===============  ==========================================  ===========
+Base             Table                                       Reset
+===============  ==========================================  ===========
+0x8000 + 0x800s  window table of station s, s = 0 to 3       undefined
+0xA000 + 0x800s  momentum table of station s, s = 0 to 3     undefined
+===============  ==========================================  ===========
 
 Table contents are kept through a core reset and are undefined at power-up.
 Software loads every word that the pipeline can read before it sets

@@ -42,33 +42,36 @@ timebase (Section 3), so that it does not depend on the depth of a pipeline.
 
 The units and their counts are listed in the table below.
 
-=================  ============  ==============================================
-Unit               Count         Function
-=================  ============  ==============================================
-``mtf_timebase``   1             phase and crossing counters, alignment
-``mtf_drift``      4             link register, format and window checks,
-                                 drift position (3 stages)
-``mtf_hitbuf``     8             16 hits of one superlayer, in flops
-``mtf_candbuild``  4             one anchor a cycle, 3- and 4-hit groups,
-                                 rebasing, output queue of 4
-``mtf_dispatch``   1             candidate queue of 8, rotation over
-                                 stations, deadline, candidate bus
-``mtf_fit``        ``FIT_UNITS`` one left/right combination a cycle, running
-                                 best, segment
-``mtf_segstore``   1             32 superlayer segments keyed by crossing,
-                                 station segments at readout
-``mtf_linker``     1             four lanes, window and momentum lookups,
-                                 ghost removal
-``mtf_momentum``   1             best two of up to eight tracks, track words
-``mtf_apb``        1             APB slave, crossing of the clocks
-``mtf_regfile``    1             registers, counters and table access in the
-                                 core domain
-=================  ============  ==============================================
+=================  =============  ==============================================
+Unit               Count          Function
+=================  =============  ==============================================
+``mtf_timebase``   1              phase and crossing counters, alignment
+``mtf_drift``      4              link register, format and window checks,
+                                  drift position (3 stages)
+``mtf_hitbuf``     8              16 hits of one superlayer, in flops
+``mtf_candbuild``  4              one anchor a cycle, 3- and 4-hit groups,
+                                  rebasing, output queue of 4
+``mtf_dispatch``   1              candidate queue of 8, rotation over
+                                  stations, deadline, candidate bus
+``mtf_fit``        ``FIT_UNITS``  one left/right combination a cycle, running
+                                  best, segment
+``mtf_segstore``   1              32 superlayer segments keyed by crossing,
+                                  station segments at readout
+``mtf_linker``     1              four lanes, window and momentum lookups,
+                                  ghost removal
+``mtf_momentum``   1              best two of up to eight tracks, track words
+``mtf_apb``        1              APB slave, crossing of the clocks
+``mtf_regfile``    1              registers, counters and table access in the
+                                  core domain
+=================  =============  ==============================================
 
 ``FIT_UNITS`` is 4. The sustained rate is one 4-hit candidate every
 16 / ``FIT_UNITS`` cycles, which is 4.0 cycles with four units, 3.2 with five
-and 2.67 with six. The size at the first synthesis is recorded in
-``runs/``.
+and 2.67 with six. The first synthesis gave 125,248 cells, four times the
+estimate of 31,000, so ``FIT_UNITS`` stays at the smallest value that meets
+the rate goal and the planned size is corrected to the measured one. After
+the area pass the synthesized netlist holds about 104,600 cells without
+buffers and 19,200 flops (run 02).
 
 3 Timebase
 ==========
@@ -259,26 +262,26 @@ combinations in which all signs are equal are singular and never valid.
 
 The 4-hit coefficients (layers 0 to 3) are listed in the table below.
 
-====  =====  ====  ================  ===============  ======
-i     signs  D     A                 n                RSQ
-====  =====  ====  ================  ===============  ======
-0     ++++   --    singular          --               --
-1     -+++   6     -3, 4, 1, -2      0, 1, -2, 1      105
-2     +-++   14    4, -7, 2, 1       1, 0, -3, 2      68
-3     --++   4     1, -3, 3, -1      1, -1, -1, 1     128
-4     ++-+   14    1, 2, -7, 4       2, -3, 0, 1      68
-5     -+-+   8     -1, 3, -3, 1      1, -1, -1, 1     128
-6     +--+   4     1, -1, -1, 1      1, -3, 3, -1     57
-7     ---+   6     2, -1, -4, 3      1, -2, 1, 0      105
-8     +++-   6     -2, 1, 4, -3      1, -2, 1, 0      105
-9     -++-   4     -1, 1, 1, -1      1, -3, 3, -1     57
-10    +-+-   8     1, -3, 3, -1      1, -1, -1, 1     128
-11    --+-   14    -1, -2, 7, -4     2, -3, 0, 1      68
-12    ++--   4     -1, 3, -3, 1      1, -1, -1, 1     128
-13    -+--   14    -4, 7, -2, -1     1, 0, -3, 2      68
-14    +---   6     3, -4, -1, 2      0, 1, -2, 1      105
-15    ----   --    singular          --               --
-====  =====  ====  ================  ===============  ======
+====  =========  ====  ================  ===============  ======
+i     signs      D     A                 n                RSQ
+====  =========  ====  ================  ===============  ======
+0     ``++++``   --    singular          --               --
+1     ``-+++``   6     -3, 4, 1, -2      0, 1, -2, 1      105
+2     ``+-++``   14    4, -7, 2, 1       1, 0, -3, 2      68
+3     ``--++``   4     1, -3, 3, -1      1, -1, -1, 1     128
+4     ``++-+``   14    1, 2, -7, 4       2, -3, 0, 1      68
+5     ``-+-+``   8     -1, 3, -3, 1      1, -1, -1, 1     128
+6     ``+--+``   4     1, -1, -1, 1      1, -3, 3, -1     57
+7     ``---+``   6     2, -1, -4, 3      1, -2, 1, 0      105
+8     ``+++-``   6     -2, 1, 4, -3      1, -2, 1, 0      105
+9     ``-++-``   4     -1, 1, 1, -1      1, -3, 3, -1     57
+10    ``+-+-``   8     1, -3, 3, -1      1, -1, -1, 1     128
+11    ``--+-``   14    -1, -2, 7, -4     2, -3, 0, 1      68
+12    ``++--``   4     -1, 3, -3, 1      1, -1, -1, 1     128
+13    ``-+--``   14    -4, 7, -2, -1     1, 0, -3, 2      68
+14    ``+---``   6     3, -4, -1, 2      0, 1, -2, 1      105
+15    ``----``   --    singular          --               --
+====  =========  ====  ================  ===============  ======
 
 The 3-hit coefficients are listed in the table below by missing layer. The
 numerators A for combination i are ``σ_i * B``, where B is the pattern's
@@ -480,12 +483,12 @@ another word.
 
 The clocks are listed in the table below.
 
-===========  ==============================  ===============
-Clock        Functional (``func``)           Scan (``shift``)
-===========  ==============================  ===============
-``clk_core`` 120.24 MHz, 8.316 ns            25 MHz
-``clk_apb``  50 MHz, asynchronous            25 MHz
-===========  ==============================  ===============
+============  ==============================  ================
+Clock         Functional (``func``)           Scan (``shift``)
+============  ==============================  ================
+``clk_core``  120.24 MHz, 8.316 ns            25 MHz
+``clk_apb``   50 MHz, asynchronous            25 MHz
+============  ==============================  ================
 
 11.2 Resets
 -----------
@@ -581,5 +584,21 @@ Signals use Metal2 to Metal5. The power grid uses Metal1 rails, Metal5
 straps that cross the SRAMs' Metal4 supply pins, and TopMetal1 straps that
 carry the block's supply pins. TopMetal2 is left to the chip.
 
-The outline derivation and the measured utilization are recorded in
-``runs/``.
+The outline follows from the synthesized size of run 02, as the table
+below derives. It is 3058.56 by 2041.20 um of core (6.24 mm2), 1.5:1, inside
+a die of 3078.72 by 2063.88 um that leaves a margin for the pins.
+
+=============================================  ==========
+Item                                           mm2
+=============================================  ==========
+Standard cells after synthesis, no buffers     1.816
+Scan flops (63.5 against 49.0 um2 a flop)      0.280
+Tie cells on flops without reset               0.111
+Clock tree and repair, 18% of the above        0.396
+SRAMs, 8 x 416.64 x 191.34 um                  0.638
+Total                                          3.241
+Core at 52%                                    6.24
+=============================================  ==========
+
+The outline is fixed at RTL freeze. Run 02 measured 46.8% after detailed
+placement, before the tree and repair.

@@ -79,6 +79,7 @@ SEEDS = {
     "drops":                    1111,
     "sync_errors":              1112,
     "malformed":                1113,
+    "fit_limits":               1114,
 }
 
 
@@ -807,6 +808,85 @@ def check_malformed(c, result):
     assert result.counters["window"] == c.window_words
     for crossing in c.track_crossings:
         assert len(track_of(result, crossing)) == 1, crossing
+
+
+def late_layers(muon, frame, late, rng):
+    """Hits of a muon with the given layers moved later than the drift limit."""
+    hits = muon.hits()
+    for station in muon.tracks:
+        for superlayer in muon.superlayers:
+            layers = late.get((station, superlayer), ())
+            group = [h for h in hits if (h.station, h.superlayer) == (station, superlayer)]
+            first = min(h.tdc for h in group if h.layer not in layers)
+            for index, layer in enumerate(layers):
+                for hit in group:
+                    if hit.layer == layer:
+                        hit.tdc = first + rng.randint(525, 560) - 40 * index - rng.randint(0, 20) * index
+    for hit in hits:
+        hit.frame = frame
+    return hits
+
+
+@case
+def fit_limits(rng):
+    """Groups whose latest hit lies beyond the drift limit, in bursts that
+    fill every fit unit, and steep tracks of mixed 3-hit and 4-hit
+    superlayers whose segments reach the store together."""
+    c = Case("fit_limits", vdrift=266, vinv=246, phase=3)
+    velocity = 266 / 64
+    frame = 18
+    c.sync(frame)
+
+    # Late layer 3, or late layers 0 and 1, in every superlayer of a burst
+    c.rejects = 0
+    for index in range(12):
+        crossing = 30 + 45 * index
+        tracks = {s: random_track(rng, 2 + (index * 5 + 3 * s) % 20) for s in range(4)}
+        muon = Muon(32 * crossing + rng.randint(0, 31), tracks, velocity=velocity)
+        late = {}
+        for s in range(4):
+            for superlayer in range(2):
+                late[(s, superlayer)] = (3,) if (index + s + superlayer) % 2 == 0 else (0, 1)
+        c.hits.extend(late_layers(muon, frame, late, rng))
+        c.rejects += 8
+
+    # A 3-hit group anchored 8 cycles after a 4-hit one in the same station
+    # finishes its fit in the same cycle, so both segments reach the store
+    # together, the 3-hit one on the higher fit unit.
+    c.expected = []
+    for index in range(24):
+        crossing = 600 + 40 * index
+        station = index % 3
+        partner = station + 1 + index % (3 - station)
+        position_bin = 3 + (index * 3) % 17
+        slope = 4 * rng.randint(-300, -40) if index % 4 else 4 * rng.randint(40, 300)
+        track = random_track(rng, position_bin, slope=slope)
+        other = random_track(rng, position_bin)
+        time = 32 * crossing + rng.randint(0, 31)
+        missing = {(station, 1): rng.randint(0, 3)}
+        four = Muon(time, {station: track}, superlayers=(0,), velocity=velocity)
+        three = Muon(time, {station: track}, superlayers=(1,), missing=missing, velocity=velocity)
+        shift = min(h.tdc for h in four.hits()) + 85 + rng.randint(0, 2) - min(h.tdc for h in three.hits())
+        three = Muon(time + shift, {station: track}, superlayers=(1,), missing=missing, velocity=velocity)
+        c.muon(four, frame)
+        c.muon(three, frame)
+        c.muon(Muon(time + shift, {partner: other}, superlayers=(1,), velocity=velocity), frame)
+        c.expected.append(rounded(time + shift, c.phase))
+    return c
+
+
+def check_fit_limits(c, result):
+    core = result.core
+    offers = {}
+    for cycle, unit, hits in core.issued:
+        offers.setdefault(cycle + 16 + (16 if hits == 4 else 8), []).append(unit)
+    together = sum(1 for units in offers.values() if len(units) > 1)
+    units = sorted({unit for _, unit, _ in core.issued})
+    print(f"  fit_limits: {result.counters['fit_reject']} rejected, {together} cycles with two segments offered, "
+          f"units used {units}")
+    assert result.counters["fit_reject"] >= c.rejects // 2
+    assert together >= 4 and units == [0, 1, 2, 3]
+    assert sum(1 for crossing in c.expected if track_of(result, crossing)) >= len(c.expected) // 2
 
 
 # ----------------------------------------------------------------------------

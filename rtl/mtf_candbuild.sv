@@ -231,63 +231,75 @@ module mtf_candbuild #(
   // Output queue
   // ==========================================================================
 
+  // The queue shifts towards slot 0 on every pop, so the head, its valid bit
+  // and its expiry leave the builder straight from flops.
   mtf_pkg::candidate_t slot       [DEPTH];
   logic [6:0]          slot_stamp [DEPTH];
-  logic [DEPTH-1:0]    slot_expired;
-  logic [1:0]          write_pointer;
-  logic [1:0]          read_pointer;
+  logic [DEPTH-1:0]    slot_old;
   logic                push;
-  logic [6:0]          expire_stamp;
-  logic [DEPTH-1:0]    expire_now;
+  logic [6:0]          old_stamp;
+  logic [DEPTH-1:0]    old_now;
+  logic [DEPTH-1:0]    shifted_valid;
+  logic [DEPTH-1:0]    shifted_old;
+  logic [DEPTH-1:0]    target;
 
   // Fullness is judged on the queue at the start of the cycle
   assign push       = rebase_valid & ~(&slot_valid);
   assign queue_full = rebase_valid & (&slot_valid);
 
-  assign head_valid = slot_valid[read_pointer];
-  assign head       = slot[read_pointer];
+  assign head_valid   = slot_valid[0];
+  assign head         = slot[0];
+  assign head_expired = slot_old[0];
 
-  // A sticky flag keeps the deadline once the 7-bit stamp difference wraps
-  assign expire_stamp = stamp - 7'(mtf_pkg::FIT_DEADLINE + 1);
+  // Age flags
+  //
+  // slot_old is 1 when the entry has waited at least FIT_DEADLINE cycles since
+  // its anchor slot, which is the expiry that the dispatcher gives an arrival.
+  // The flag is sticky because the 7-bit stamp difference wraps.
+  assign old_stamp = stamp - 7'(mtf_pkg::FIT_DEADLINE - 1);
 
   always_comb begin
     for (int q = 0; q < DEPTH; q++) begin
-      expire_now[q] = slot_valid[q] & (slot_stamp[q] == expire_stamp);
+      old_now[q] = slot_valid[q] & (slot_old[q] | (slot_stamp[q] == old_stamp));
     end
   end
 
-  assign head_expired = slot_expired[read_pointer] | expire_now[read_pointer];
+  // Shift on pop, append behind the last valid entry
+  always_comb begin
+    for (int q = 0; q < DEPTH; q++) begin
+      if (pop) begin
+        shifted_valid[q] = (q < DEPTH - 1) ? slot_valid[(q + 1) % DEPTH] : 1'b0;
+        shifted_old[q]   = (q < DEPTH - 1) ? old_now[(q + 1) % DEPTH] : 1'b0;
+      end else begin
+        shifted_valid[q] = slot_valid[q];
+        shifted_old[q]   = old_now[q];
+      end
+    end
+    for (int q = 0; q < DEPTH; q++) begin
+      target[q] = push & ~shifted_valid[q] & ((q == 0) | shifted_valid[(q + DEPTH - 1) % DEPTH]);
+    end
+  end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid    <= '0;
-      slot_expired  <= '0;
-      write_pointer <= '0;
-      read_pointer  <= '0;
+      slot_valid <= '0;
+      slot_old   <= '0;
     end else begin
-      for (int q = 0; q < DEPTH; q++) begin
-        if (push && write_pointer == 2'(q)) begin
-          slot_valid[q]   <= 1'b1;
-          slot_expired[q] <= 1'b0;
-        end else begin
-          slot_valid[q]   <= slot_valid[q] & ~(pop && read_pointer == 2'(q));
-          slot_expired[q] <= slot_expired[q] | expire_now[q];
-        end
-      end
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
+      slot_valid <= shifted_valid | target;
+      slot_old   <= shifted_old & ~target;
       assert (!pop || head_valid);
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    if (push) begin
-      slot[write_pointer]       <= built;
-      slot_stamp[write_pointer] <= rebase_stamp;
+    for (int q = 0; q < DEPTH; q++) begin
+      if (target[q]) begin
+        slot[q]       <= built;
+        slot_stamp[q] <= rebase_stamp;
+      end else if (pop && q < DEPTH - 1) begin
+        slot[q]       <= slot[(q + 1) % DEPTH];
+        slot_stamp[q] <= slot_stamp[(q + 1) % DEPTH];
+      end
     end
   end
 

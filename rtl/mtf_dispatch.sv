@@ -84,13 +84,14 @@ module mtf_dispatch #(
   // queue_expired is 1 in every cycle in which the entry has waited more than
   // FIT_DEADLINE cycles since its anchor slot. It is set at the end of the
   // cycle in which the age reaches FIT_DEADLINE and then held, because the
-  // 7-bit stamp difference wraps. The builder flag covers older arrivals.
+  // 7-bit stamp difference wraps. An arrival takes the builder's flag, which
+  // already covers an age of FIT_DEADLINE.
   logic [6:0]       expire_stamp;
   logic [DEPTH-1:0] expire_next;
   logic             arrive_expired;
 
   assign expire_stamp   = stamp - 7'(mtf_pkg::FIT_DEADLINE);
-  assign arrive_expired = builder_expired[serve] | (serve_head.stamp == expire_stamp);
+  assign arrive_expired = builder_expired[serve];
 
   always_comb begin
     for (int q = 0; q < DEPTH; q++) begin

@@ -63,6 +63,7 @@ module mtf_core_tb;
   logic             apb_ready;
   logic             apb_slverr;
   logic [7:0]       scan_out;
+  logic             test_mode;
 
   mtf_core dut (
     .clk_core   (clk_core),
@@ -89,7 +90,7 @@ module mtf_core_tb;
     .apb_ready  (apb_ready),
     .apb_slverr (apb_slverr),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (8'h00),
     .scan_out   (scan_out)
   );
@@ -1647,6 +1648,7 @@ module mtf_core_tb;
   // ==========================================================================
 
   string test_name;
+  string test_mode_case;
   string case_list;
   string cases [$];
 
@@ -1685,6 +1687,7 @@ module mtf_core_tb;
     sweep_points    = 0;
     loaded_case     = "";
     clear_replay_options();
+    test_mode  = 1'b0;
     rst_core_n = 1'b0;
     rst_apb_n  = 1'b0;
     apb_addr   = '0;
@@ -1734,6 +1737,13 @@ module mtf_core_tb;
       "core_reset_orbit": test_core_reset_orbit(case_or(0, "two_muons"), case_or(1, case_or(0, "two_muons")));
       default: report_error({"unknown test ", test_name});
     endcase
+
+    // Test mode with scan_en low, so the resets come straight from the ports
+    if ($value$plusargs("test_mode_case=%s", test_mode_case)) begin
+      test_mode = 1'b1;
+      replay_case(test_mode_case, 1'b1);
+      test_mode = 1'b0;
+    end
 
     finish_run();
   end
