@@ -35,6 +35,8 @@ place:
 # ----------------------------------------------------------------------------
 
 ci-place:
+	$(ORFS) synth
+	$(ORFS) floorplan
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	for mode in flow func shift; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode \
