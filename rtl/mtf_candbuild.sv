@@ -82,8 +82,16 @@ module mtf_candbuild #(
     logic [15:0] qualify;
 
     assign qualify          = eligible[0][l] | eligible[1][l];
-    assign partner_pick[l]  = qualify & (~qualify + 16'd1);
     assign partner_found[l] = |qualify;
+
+    // Each bit sees all lower bits at once, so the pick is two levels deep
+    for (genvar e = 0; e < 16; e++) begin : g_entry
+      if (e == 0) begin : g_first
+        assign partner_pick[l][e] = qualify[e];
+      end else begin : g_later
+        assign partner_pick[l][e] = qualify[e] & ~(|qualify[e-1:0]);
+      end
+    end
   end
 
   assign partner_count = 3'(partner_found[0]) + 3'(partner_found[1]) + 3'(partner_found[2]) + 3'(partner_found[3]);

@@ -82,13 +82,11 @@ module mtf_hitbuf #(
   logic [ENTRIES-1:0] write_select;
   logic               store;
 
+  // Each bit sees its own OR of the lower entries, so the pick stays
+  // shallow instead of rippling through all sixteen.
   always_comb begin
-    write_select = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!entry_valid[e]) begin
-        write_select    = '0;
-        write_select[e] = 1'b1;
-      end
+    for (int e = 0; e < ENTRIES; e++) begin
+      write_select[e] = ~entry_valid[e] & ~(|(~entry_valid & ((ENTRIES'(1) << e) - 1'b1)));
     end
   end
 
@@ -123,9 +121,11 @@ module mtf_hitbuf #(
   // against shared bounds instead of a subtraction.
   logic [8:0] window_low;
   logic [6:0] window_next;
+  logic [8:0] window_low_d;
+  logic [6:0] window_next_d;
 
-  assign window_low  = {1'b0, due_wire} - 9'd2;
-  assign window_next = window_low[8:2] + 7'd1;
+  assign window_low_d  = {1'b0, due_wire} - 9'd2;
+  assign window_next_d = window_low_d[8:2] + 7'd1;
 
   function automatic logic wire_close(input logic [7:0] index, input logic [8:0] low, input logic [6:0] next);
     logic [8:0] extended;
@@ -134,10 +134,12 @@ module mtf_hitbuf #(
         || ((extended[8:2] == next) && (extended[1:0] <= low[1:0]));
   endfunction
 
+  // The window bounds are registered with the due flags. A due entry is
+  // valid, so its wire cannot be overwritten before the flags take effect.
   always_comb begin
     due_wire = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      due_wire = due_wire | ({8{due_q[e]}} & {entry_cell[e], entry_layer[e][0]});
+      due_wire = due_wire | ({8{due_d[e]}} & {entry_cell[e], entry_layer[e][0]});
     end
   end
 
@@ -187,12 +189,14 @@ module mtf_hitbuf #(
   logic                    due_used;
   logic [3:0][ENTRIES-1:0] eligible_d;
 
+  logic [1:0]              due_layer_d;
+
   always_comb begin
-    due_layer = '0;
-    due_used  = 1'b0;
+    due_layer_d = '0;
+    due_used    = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      due_layer = due_layer | ({2{due_q[e]}} & entry_layer[e]);
-      due_used  = due_used | (due_q[e] & used_next[e]);
+      due_layer_d = due_layer_d | ({2{due_d[e]}} & entry_layer[e]);
+      due_used    = due_used | (due_q[e] & used_next[e]);
     end
   end
 
@@ -212,11 +216,17 @@ module mtf_hitbuf #(
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       due_q         <= '0;
+      due_layer     <= '0;
+      window_low    <= 9'h1fe;
+      window_next   <= '0;
       anchor_select <= '0;
       anchor_valid  <= 1'b0;
       eligible      <= '0;
     end else begin
       due_q         <= due_d;
+      due_layer     <= due_layer_d;
+      window_low    <= window_low_d;
+      window_next   <= window_next_d;
       anchor_select <= due_q;
       anchor_valid  <= |due_q;
       eligible      <= eligible_d;
