@@ -12,7 +12,7 @@ export NUM_CORES
 RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/mtf_core/base
 DATABASE ?= $(firstword $(wildcard $(RESULTS)/3_place.odb) $(RESULTS)/3_3_place_gp.odb)
 IMAGE    ?= $(WORK_HOME)/layout.png
-ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS     = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME)
 
 .PHONY: synth floorplan place ci-place check-floorplan check-floorplan-bad layout-image clean-flow

@@ -42,7 +42,9 @@ Closed:
   that it generates (`tests/cases/`).
 - Full RTL of every unit with `FIT_UNITS` = 4 (`rtl/`).
 - Self-checking testbench of twelve runs (`tb/`), all passing on the RTL,
-  also from twelve random start states and all ones.
+  also from random start states and all ones. Sign-off's `bench`,
+  `mutants` (26 of 30 and 19 of 20 caught) and `coverage` pass, and
+  `signoff run --early` passes on the placed database.
 - SDC for `func` and `shift` (`constraints/`), and the flow through detailed
   placement on a designed floorplan (`flow/`, `Makefile`).
 - Own checks: four-state reset simulation, scan shift through every chain,
@@ -54,9 +56,8 @@ Open:
   the causes is in progress.
 - Size: the synthesized netlist is above the sign-off ceiling of 93,000
   logic cells, so the sign-off check `size` fails.
-- Clock tree, routing, GDS, the full sign-off run, coverage and the ECO
+- Clock tree, routing, GDS, the full sign-off run and the ECO
   revision have not been run.
-- Mutants: 23 of 30 caught in the last run, against 26 needed.
 
 ## Layout
 
