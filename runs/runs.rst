@@ -12,8 +12,9 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 01   c9efce1    synthesis    --         --           --        --        --     125,248 cells, 2.05 mm2
 02   1097b05    placement    -8.41      -11,626      -0.47     5.11%     --     1.757 mm2 cells, 46.8%
 03   c6ed37a    placement    -8.44      -6,243       -0.47     5.06%     --     2.41 mm2 placed, 48.8%
+04   00f7c57    placement    -4.26      -2,577       -0.48     5.08%     --     2.43 mm2 placed, 49.1%
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
-``03_timing_pass.rst``. Overflow
+``03_timing_pass.rst``, ``04_partner_chain.rst``. Overflow
 is the share of global-placement tiles that overflowed.

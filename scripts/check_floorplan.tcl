@@ -414,8 +414,24 @@ proc reaches_port {net port} {
 }
 
 # Clock or enable source of a pin, through buffers, inverters and clock gates
+# Results by net, since scan_en reaches every flop before repair buffers it
+set ::source_cache [dict create]
+
 proc source_port {iterm} {
   set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set key [$net getId]
+  if {[dict exists $::source_cache $key]} {
+    return [dict get $::source_cache $key]
+  }
+  set port [trace_source $net]
+  dict set ::source_cache $key $port
+  return $port
+}
+
+proc trace_source {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {

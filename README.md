@@ -8,7 +8,7 @@ fixed latency of 84 crossings. It runs at 120.24 MHz (three cycles a
 40.08 MHz crossing) in IHP SG13G2 with eight 512x32 SRAMs, and has an APB3
 port for registers and tables.
 
-![Placed mtf_core, run 02](runs/mtf_core_run02_placed.png)
+![Placed mtf_core, run 04](runs/mtf_core_run04_placed.png)
 
 The block is **not signed off**. It is placed but not yet routed, and its
 timing and size are open (see below).
@@ -16,23 +16,23 @@ timing and size are open (see below).
 ## Targets and results
 
 The table gives each target against the latest measurement. Figures come
-from the runs named, on commit `1097b05` unless stated; the runs are
-recorded in `runs/`.
+from the runs named, on the commit that each run record gives (run 04 is
+commit `00f7c57`); the runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.316 ns, WNS >= 0 | WNS -8.41 ns after placement, no repair | run 02 |
+| Core clock, slow corner | 8.316 ns, WNS >= 0 | WNS -4.26 ns, TNS -2,577 ns after placement, no repair | run 04 |
 | Sustained fit rate | <= 4.0 cycles a candidate | 3.998 | bench `+test=workload` |
-| Cells | about 31,000 (ceiling 62,000, synthesized <= 93,000) | 104,619 without buffers (incl. 8 SRAMs) | run 02 |
-| Utilization, routed base | 52% | 46.8% placed, before tree and repair | run 02 |
-| Flops behind clock gates | >= 90% | 98.8% placed | run 02, `scripts/gate_coverage.tcl` |
+| Cells | about 31,000 (ceiling 62,000, synthesized <= 93,000) | 226,738 with 117,008 buffers, 109,730 without | run 04 |
+| Utilization, routed base | 52% | 49.1% placed, before tree and repair (`scripts/utilization.tcl`) | run 04 |
+| Flops behind clock gates | >= 90% | 93.2% placed (98.8% in run 02) | run 04, `scripts/gate_coverage.tcl` |
 | Hold buffers | < 8% of cell area | not yet run (no hold repair) | |
 | Idle power | <= 15% of full load | not yet run (no routed netlist) | |
 | Max transition | 1.2 ns base, 0.8 ns clock nets | not yet run (no clock tree) | |
 | Static IR drop | 3% per rail | not yet run | |
 | Setup uncertainty | 0.25 ns core, 0.6 ns APB | in the SDC | |
 | Port budgets | hit 3.3, bx_sync 4.5, APB 9/8, tracks 3.7 ns | in the SDC, early sign-off | |
-| Scan chains | 8, 7 core + 1 APB, balanced | 7 x 2,730 to 2,731 and 1 x 91 | run 02 |
+| Scan chains | 8, 7 core + 1 APB, balanced | 7 x 2,913 to 2,914 and 1 x 91 | run 04 |
 
 ## Status
 
@@ -52,8 +52,8 @@ Closed:
   coverage, skew, clock transition and idle power (`scripts/`).
 
 Open:
-- Timing: setup misses by 8.41 ns at placement (run 02). RTL pipelining at
-  the causes is in progress.
+- Timing: setup misses by 4.26 ns at placement (run 04, from -8.41 ns in
+  run 02). The remaining causes are listed in the run 04 record.
 - Size: the synthesized netlist is above the sign-off ceiling of 93,000
   logic cells, so the sign-off check `size` fails.
 - Clock tree, routing, GDS, the full sign-off run and the ECO
