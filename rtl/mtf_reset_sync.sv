@@ -23,9 +23,8 @@ module mtf_reset_sync (
     end
   end
 
-  // The port also asserts the output directly, so the reset holds from its
-  // first instant even where the stages start released. In test mode the
-  // port drives the reset, so shifted data cannot reset the chains.
-  assign rst_out_n = test_mode ? rst_in_n : (second_stage & rst_in_n);
+  // In test mode the port drives the reset, so shifted data cannot reset
+  // the chains.
+  assign rst_out_n = test_mode ? rst_in_n : second_stage;
 
 endmodule

@@ -62,3 +62,41 @@ output_ns = [0.0, 8.0]
 name      = "trk_*"
 modes     = ["shift"]
 output_ns = [0.0, 3.7]
+
+# ----------------------------------------------------------------------------
+# Scan, inserted by the flow
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold  = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["request", "acknowledge"]
+reason = "register access handshake: level request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_apb_n"]
+reason = "asynchronous assertion, release through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.second_stage"]
+reason = "core reset into the APB domain clears the core-running synchronizer, released after two APB edges"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["request_address", "request_write", "request_data"]
+reason = "held in APB registers that change only at a launch, read by the core after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["response_data", "response_error"]
+reason = "held in core registers while the acknowledge stands, read by the APB side after the synchronized acknowledge"
