@@ -15,7 +15,7 @@ IMAGE    ?= $(WORK_HOME)/layout.png
 ORFS     = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME)
 
-.PHONY: synth floorplan place ci-place check-floorplan check-floorplan-bad layout-image clean-flow
+.PHONY: synth floorplan place cts route final handoff ci-place check-floorplan check-floorplan-bad layout-image clean-flow
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -29,6 +29,32 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's timing view is written in a session of its own, because with
+# both corners loaded the fast view takes the slow clock-to-output delays.
+HANDOFF = $(WORK_HOME)/handoff
+
+handoff: final
+	mkdir -p $(HANDOFF)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	cp $(RESULTS)/mtf_core_slow.lib $(HANDOFF)/
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/mtf_core_fast.lib $(HANDOFF)/
+	cp $(RESULTS)/mtf_core.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
+	  $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(HANDOFF)/
 
 # ----------------------------------------------------------------------------
 # CI: through global placement, then the placed design's own checks
@@ -115,3 +141,41 @@ ci-physical:
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-physical
 	@echo "ci: 2 passed, 0 failed"
+
+# ----------------------------------------------------------------------------
+# Own measurements on the routed database
+# ----------------------------------------------------------------------------
+
+FINAL   = $(RESULTS)/6_final
+MEASURE = DATABASE=$(FINAL).odb SPEF=$(FINAL).spef PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+          openroad -no_splash -exit -threads $(NUM_CORES)
+POWER   = $(WORK_HOME)/power
+
+.PHONY: measure handoff-check
+
+# Every script runs, and the target fails if any of them fails.
+measure:
+	status=0; \
+	for check in utilization hold_share gate_coverage clock_skew clock_transition; do \
+	  $(MEASURE) scripts/$$check.tcl || status=1; \
+	done; \
+	BUILD_DIR=$(WORK_HOME)/checks scripts/scan_shift.sh $(FINAL).odb || status=1; \
+	scripts/power_activity.sh $(FINAL).v $(POWER) || status=1; \
+	NETLIST=$(FINAL).v SPEF=$(FINAL).spef PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	  IDLE_ACTIVITY=$(POWER)/idle.saif WORKLOAD_ACTIVITY=$(POWER)/workload.saif \
+	  sta -no_splash -exit scripts/idle_power.tcl || status=1; \
+	exit $$status
+
+# Clean checkout to GDS, the hand-off views, the sign-off command and the
+# own measurements
+signoff:
+	$(MAKE) --no-print-directory handoff
+	$(SIGNOFF) --out build/signoff/mtf_core; \
+	status=$$?; \
+	$(MAKE) --no-print-directory measure || status=1; \
+	exit $$status
+
+# Timing summary of a stage: make report-timing DATABASE=... STAGE_SDC=...
+report-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing_$(notdir $(basename $(DATABASE))) \
+	  DATABASE=$(DATABASE) STAGE_SDC=$(STAGE_SDC) PARASITICS=$(or $(PARASITICS),placement)

@@ -28,11 +28,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test inputs
 # ----------------------------------------------------------------------------
 
-# Functional mode holds scan_en and test_mode low. The flow leaves them free,
-# so that placement and repair also see the shift paths and fix their hold.
+# Functional mode holds scan_en and test_mode low.
+set_case_analysis 0 [get_ports test_mode]
+
+# The flow leaves scan_en free, so that placement and repair also see the
+# shift paths and fix their hold. scan_en itself is held in both sign-off
+# modes, so the flow does not time its own paths to the scan enables.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
+} else {
+  set_false_path -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
@@ -45,6 +50,10 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 set_max_transition 1.2 [current_design]
+
+# Clock nets are built to the ECO revision's 0.8 ns, because the ECO may not
+# change the tree.
+set_max_transition 0.8 -clock_path [all_clocks]
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

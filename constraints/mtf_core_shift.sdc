@@ -49,6 +49,10 @@ set_timing_derate -late  -net_delay  1.05
 
 set_max_transition 1.2 [current_design]
 
+# Clock nets are built to the ECO revision's 0.8 ns, because the ECO may not
+# change the tree.
+set_max_transition 0.8 -clock_path [all_clocks]
+
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 

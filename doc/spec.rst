@@ -558,6 +558,13 @@ is closed. While the core reset is held every unit gate stands open, so the
 flops behind it are clocked and take their reset, and the gates close in the
 first cycle after release.
 
+A leaf gate drives at most 32 sinks. Synthesis gives one gate to each
+enable, so the flow clones every larger gate after global placement, one
+copy for each group of up to 32 nearby sinks, and the tree is built below
+the copies. Every clock net is built and repaired to a transition of 0.8 ns
+at the slow corner, so that the frozen tree already meets the slew limit of
+the ECO revision.
+
 13 Scan
 =======
 

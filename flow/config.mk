@@ -78,9 +78,37 @@ export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H                   = Metal3
 export IO_PLACER_V                   = Metal2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/supplies.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/gate_split.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/supplies.tcl
 export PLACE_DENSITY                 = 0.55
 export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The cells' fanout limit of 8 binds the tree too, so leaf clusters hold at
+# most 8 sinks. A buffer every 300 um of trunk gave 0.8 ns less insertion
+# delay than every 100 um, for the same spread of arrivals.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE     = 300
+
+# Timing repair moves to cts.tcl, after the SDC is read again on the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.08
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+# Decap cells in the fill break Metal1 rules once routed, so fill uses the
+# plain fillers only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export SKIP_REPORT_METRICS = 1
