@@ -17,9 +17,8 @@ module mtf_candbuild #(
   input  logic [1:0][7:0]            anchor_wire,
   input  logic [1:0][14:0]           anchor_position,
   input  logic [1:0][11:0]           anchor_crossing,
-  input  logic [1:0][3:0][15:0]      eligible,
-  output logic [1:0][15:0]           mark,
-  output logic [1:0][3:0][15:0]      read_select,
+  input  logic [1:0]                 form,
+  input  logic [1:0][3:0]            found,
   input  logic [1:0][3:0][14:0]      read_position,
   input  logic [1:0][3:0][2:0]       read_wire,
   input  logic [1:0][3:0][5:0]       read_crossing,
@@ -60,122 +59,143 @@ module mtf_candbuild #(
   );
 
   // ==========================================================================
-  // Partner selection, cycle a
+  // Anchor and partner capture, cycle a
   // ==========================================================================
 
-  logic             side;
-  logic             anchor_any;
-  logic [1:0]       anchor_layer_sel;
-  logic [3:0][15:0] partner_pick;
-  logic [3:0]       partner_found;
-  logic [2:0]       partner_count;
-  logic             form;
+  // The hit buffers pick the partners and mark them used. The buffer
+  // without the anchor drives zeros, so the two sides are merged by an OR
+  // and anchor_valid stays off the wide data.
+  logic       anchor_any;
+  logic [1:0] anchor_layer_any;
 
-  // Only the buffer that holds the anchor has eligible entries, and its own
-  // layer and used mark are already applied there.
-  assign side             = anchor_valid[1];
   assign anchor_any       = |anchor_valid;
-  assign anchor_layer_sel = anchor_layer[0] | anchor_layer[1];
-
-  // Lowest-numbered qualifying entry of every other layer
-  for (genvar l = 0; l < 4; l++) begin : g_pick
-    logic [15:0] qualify;
-
-    assign qualify          = eligible[0][l] | eligible[1][l];
-    assign partner_found[l] = |qualify;
-
-    // Each bit sees all lower bits at once, so the pick is two levels deep
-    for (genvar e = 0; e < 16; e++) begin : g_entry
-      if (e == 0) begin : g_first
-        assign partner_pick[l][e] = qualify[e];
-      end else begin : g_later
-        assign partner_pick[l][e] = qualify[e] & ~(|qualify[e-1:0]);
-      end
-    end
-  end
-
-  assign partner_count = 3'(partner_found[0]) + 3'(partner_found[1]) + 3'(partner_found[2]) + 3'(partner_found[3]);
-  assign form          = partner_count >= 3'd2;
-
-  logic [15:0] mark_all;
-
-  assign mark_all = partner_pick[0] | partner_pick[1] | partner_pick[2] | partner_pick[3];
-  assign mark[0]  = (form && anchor_valid[0]) ? mark_all : 16'd0;
-  assign mark[1]  = (form && anchor_valid[1]) ? mark_all : 16'd0;
+  assign anchor_layer_any = anchor_layer[0] | anchor_layer[1];
 
   logic             select_side;
-  logic [3:0][15:0] select_pick;
   logic [3:0]       select_mask;
   logic [1:0]       select_layer;
   logic [7:0]       select_wire;
   logic [14:0]      select_position;
   logic [11:0]      select_crossing;
   logic [6:0]       select_stamp;
+  logic [3:0][14:0] select_read_position;
+  logic [3:0][2:0]  select_read_wire;
+  logic [3:0][5:0]  select_read_crossing;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
     end else begin
-      select_valid <= form;
+      select_valid <= |form;
       assert (!(anchor_valid[0] && anchor_valid[1]));
+      assert (anchor_valid[0] || (found[0] == '0 && anchor_wire[0] == '0 && read_position[0] == '0));
+      assert (anchor_valid[1] || (found[1] == '0 && anchor_wire[1] == '0 && read_position[1] == '0));
     end
   end
 
   // Captured for every anchor, so the wide enable does not wait for form
   always_ff @(posedge unit_clk) begin
     if (anchor_any) begin
-      select_side     <= side;
-      select_pick     <= partner_pick;
-      select_mask     <= partner_found | (4'd1 << anchor_layer_sel);
-      select_layer    <= anchor_layer_sel;
-      select_wire     <= anchor_wire[0] | anchor_wire[1];
-      select_position <= anchor_position[0] | anchor_position[1];
-      select_crossing <= anchor_crossing[0] | anchor_crossing[1];
-      select_stamp    <= stamp;
+      select_side          <= anchor_valid[1];
+      select_mask          <= found[0] | found[1] | (4'd1 << anchor_layer_any);
+      select_layer         <= anchor_layer_any;
+      select_wire          <= anchor_wire[0] | anchor_wire[1];
+      select_position      <= anchor_position[0] | anchor_position[1];
+      select_crossing      <= anchor_crossing[0] | anchor_crossing[1];
+      select_stamp         <= stamp;
+      select_read_position <= read_position[0] | read_position[1];
+      select_read_wire     <= read_wire[0] | read_wire[1];
+      select_read_crossing <= read_crossing[0] | read_crossing[1];
     end
   end
 
   // ==========================================================================
-  // Partner read, offsets and crossing differences, cycle a + 1
+  // Offsets, ages and products, cycle a + 1
   // ==========================================================================
 
-  assign read_select[0] = (select_valid && !select_side) ? select_pick : '0;
-  assign read_select[1] = (select_valid && select_side) ? select_pick : '0;
+  // Local copy of the drift velocity to keep the shared register off the
+  // rebasing. A write reaches the rebasing one cycle later.
+  logic [9:0] rebase_vdrift;
+
+  always_ff @(posedge unit_clk) begin
+    rebase_vdrift <= vdrift;
+  end
+
+  // Orbit end
+  //
+  // A difference of the low crossing bits is off by 20 (3564 mod 64) when
+  // the partner lies past the orbit end. The orbit is 55 blocks of 64
+  // crossings and 44 more, so only an anchor in block 54 or 55 can see that,
+  // and the borrow of the low difference decides it. Both differences are
+  // formed at once to keep the multiplier input early.
+  localparam logic [5:0] ORBIT_BLOCKS = 6'(mtf_pkg::ORBIT_CROSSINGS / 64);
+  localparam logic [5:0] ORBIT_REST   = 6'(mtf_pkg::ORBIT_CROSSINGS % 64);
+  localparam logic [4:0] ORBIT_SLIP   = 5'(64 - mtf_pkg::ORBIT_CROSSINGS % 64);
+
+  logic       last_block;
+  logic       next_to_last_block;
+  logic [4:0] slipped_crossing;
+
+  assign last_block         = select_crossing[11:6] == ORBIT_BLOCKS;
+  assign next_to_last_block = select_crossing[11:6] == ORBIT_BLOCKS - 6'd1;
+  assign slipped_crossing   = select_crossing[4:0] + ORBIT_SLIP;
+
+  // Multiples of the drift velocity
+  //
+  // They are formed beside the age logic, so the age only selects one.
+  logic [12:0] multiple [8];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      multiple[k] = 13'(k) * {3'd0, rebase_vdrift};
+    end
+  end
 
   logic [3:0][14:0] partner_position;
   logic [3:0][2:0]  partner_offset;
-  logic [3:0][4:0]  partner_age;
+  logic [3:0][12:0] partner_low;
+  logic [3:0][1:0]  partner_high;
 
   for (genvar l = 0; l < 4; l++) begin : g_partner
-    logic [2:0]  partner_wire;
-    logic [5:0]  difference;
-    logic [12:0] reach;
+    logic       borrow;
+    logic       upper;
+    logic       past_end;
+    logic [4:0] difference;
+    logic [4:0] slipped;
+    logic [4:0] age;
 
-    assign partner_wire = read_wire[0][l] | read_wire[1][l];
-    assign difference   = (read_crossing[0][l] | read_crossing[1][l]) - select_crossing[5:0];
-    assign reach        = {1'b0, select_crossing} + {7'd0, difference};
+    assign borrow     = select_read_crossing[l] < select_crossing[5:0];
+    assign upper      = select_read_crossing[l] >= ORBIT_REST;
+    assign past_end   = (last_block & (borrow | upper)) | (next_to_last_block & borrow & upper);
+    assign difference = select_read_crossing[l][4:0] - select_crossing[4:0];
+    assign slipped    = select_read_crossing[l][4:0] - slipped_crossing[4:0];
 
     always_comb begin
       if (select_layer == 2'(l)) begin
         partner_position[l] = select_position;
         partner_offset[l]   = 3'd0;
-        partner_age[l]      = 5'd0;
+        age                 = 5'd0;
       end else if (select_mask[l]) begin
-        partner_position[l] = read_position[0][l] | read_position[1][l];
-        partner_offset[l]   = partner_wire - select_wire[2:0];
-        // A difference that reaches past the orbit end is off by 3564 mod 64
-        partner_age[l]      = (reach > 13'd3563) ? 5'(difference - 6'd20) : 5'(difference);
+        partner_position[l] = select_read_position[l];
+        partner_offset[l]   = select_read_wire[l] - select_wire[2:0];
+        age                 = past_end ? slipped : difference;
       end else begin
         partner_position[l] = '0;
         partner_offset[l]   = '0;
-        partner_age[l]      = '0;
+        age                 = '0;
       end
     end
+
+    // The product of the low three age bits is formed here, and the two
+    // high bits join the position add in the next cycle
+    assign partner_low[l]  = multiple[age[2:0]];
+    assign partner_high[l] = age[4:3];
   end
 
   logic [3:0][14:0] rebase_position;
   logic [3:0][2:0]  rebase_offset;
-  logic [3:0][4:0]  rebase_age;
+  logic [3:0][12:0] rebase_low;
+  logic [3:0][1:0]  rebase_high;
   logic [3:0]       rebase_mask;
   logic             rebase_superlayer;
   logic [7:0]       rebase_wire;
@@ -194,7 +214,8 @@ module mtf_candbuild #(
     if (select_valid) begin
       rebase_position   <= partner_position;
       rebase_offset     <= partner_offset;
-      rebase_age        <= partner_age;
+      rebase_low        <= partner_low;
+      rebase_high       <= partner_high;
       rebase_mask       <= select_mask;
       rebase_superlayer <= select_side;
       rebase_wire       <= select_wire;
@@ -207,23 +228,17 @@ module mtf_candbuild #(
   // Rebasing to the anchor crossing, cycle a + 2
   // ==========================================================================
 
-  // Local copy of the drift velocity to keep the shared register off the
-  // multiplier path. A write reaches the rebasing one cycle later.
-  logic [9:0] rebase_vdrift;
-
-  always_ff @(posedge unit_clk) begin
-    rebase_vdrift <= vdrift;
-  end
-
   mtf_pkg::candidate_t built;
 
   logic [3:0][14:0]    rebased;
 
   for (genvar l = 0; l < 4; l++) begin : g_rebase
-    logic [14:0] shift;
+    logic [16:0] eighth;
+    logic [16:0] sixteenth;
 
-    assign shift      = 15'(({10'd0, rebase_age[l]} * {5'd0, rebase_vdrift}) >> 1);
-    assign rebased[l] = rebase_position[l] + shift;
+    assign eighth     = rebase_high[l][0] ? {4'd0, rebase_vdrift, 3'd0} : '0;
+    assign sixteenth  = rebase_high[l][1] ? {3'd0, rebase_vdrift, 4'd0} : '0;
+    assign rebased[l] = 15'(({1'b0, rebase_position[l], 1'b0} + {4'd0, rebase_low[l]} + eighth + sixteenth) >> 1);
   end
 
   assign built.crossing    = rebase_crossing;
@@ -241,14 +256,15 @@ module mtf_candbuild #(
 
   // The queue shifts towards slot 0 on every pop, so the head, its valid bit
   // and its expiry leave the builder straight from flops.
-  mtf_pkg::candidate_t slot       [DEPTH];
-  logic [6:0]          slot_stamp [DEPTH];
+  mtf_pkg::candidate_t slot        [DEPTH];
+  logic [6:0]          slot_expiry [DEPTH];
   logic [DEPTH-1:0]    slot_old;
   logic                push;
-  logic [6:0]          old_stamp;
   logic [DEPTH-1:0]    old_now;
-  logic [DEPTH-1:0]    shifted_valid;
-  logic [DEPTH-1:0]    shifted_old;
+  logic [DEPTH-1:0]    valid_above;
+  logic [DEPTH-1:0]    old_above;
+  logic [DEPTH-1:0]    target_hold;
+  logic [DEPTH-1:0]    target_pop;
   logic [DEPTH-1:0]    target;
 
   // Fullness is judged on the queue at the start of the cycle
@@ -263,38 +279,44 @@ module mtf_candbuild #(
   //
   // slot_old is 1 when the entry has waited at least FIT_DEADLINE cycles since
   // its anchor slot, which is the expiry that the dispatcher gives an arrival.
-  // The flag is sticky because the 7-bit stamp difference wraps.
-  assign old_stamp = stamp - 7'(mtf_pkg::FIT_DEADLINE - 1);
-
+  // The flag is sticky because the 7-bit stamp difference wraps. Each slot
+  // holds the stamp at which it expires, so the shared stamp meets only an
+  // equality.
   always_comb begin
     for (int q = 0; q < DEPTH; q++) begin
-      old_now[q] = slot_valid[q] & (slot_old[q] | (slot_stamp[q] == old_stamp));
+      old_now[q] = slot_valid[q] & (slot_old[q] | (slot_expiry[q] == stamp));
     end
   end
 
   // Shift on pop, append behind the last valid entry
+  //
+  // The append position is worked out for both outcomes of pop, which comes
+  // late from the dispatcher and then only chooses between them.
   always_comb begin
     for (int q = 0; q < DEPTH; q++) begin
-      if (pop) begin
-        shifted_valid[q] = (q < DEPTH - 1) ? slot_valid[(q + 1) % DEPTH] : 1'b0;
-        shifted_old[q]   = (q < DEPTH - 1) ? old_now[(q + 1) % DEPTH] : 1'b0;
-      end else begin
-        shifted_valid[q] = slot_valid[q];
-        shifted_old[q]   = old_now[q];
-      end
+      valid_above[q] = (q < DEPTH - 1) ? slot_valid[(q + 1) % DEPTH] : 1'b0;
+      old_above[q]   = (q < DEPTH - 1) ? old_now[(q + 1) % DEPTH] : 1'b0;
     end
     for (int q = 0; q < DEPTH; q++) begin
-      target[q] = push & ~shifted_valid[q] & ((q == 0) | shifted_valid[(q + DEPTH - 1) % DEPTH]);
+      target_hold[q] = push & ~slot_valid[q] & ((q == 0) | slot_valid[(q + DEPTH - 1) % DEPTH]);
+      target_pop[q]  = push & ~valid_above[q] & ((q == 0) | valid_above[(q + DEPTH - 1) % DEPTH]);
     end
   end
+
+  assign target = pop ? target_pop : target_hold;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
       slot_old   <= '0;
     end else begin
-      slot_valid <= shifted_valid | target;
-      slot_old   <= shifted_old & ~target;
+      if (pop) begin
+        slot_valid <= valid_above | target_pop;
+        slot_old   <= old_above & ~target_pop;
+      end else begin
+        slot_valid <= slot_valid | target_hold;
+        slot_old   <= old_now & ~target_hold;
+      end
       assert (!pop || head_valid);
     end
   end
@@ -302,11 +324,11 @@ module mtf_candbuild #(
   always_ff @(posedge unit_clk) begin
     for (int q = 0; q < DEPTH; q++) begin
       if (target[q]) begin
-        slot[q]       <= built;
-        slot_stamp[q] <= rebase_stamp;
+        slot[q]        <= built;
+        slot_expiry[q] <= rebase_stamp + 7'(mtf_pkg::FIT_DEADLINE - 1);
       end else if (pop && q < DEPTH - 1) begin
-        slot[q]       <= slot[(q + 1) % DEPTH];
-        slot_stamp[q] <= slot_stamp[(q + 1) % DEPTH];
+        slot[q]        <= slot[(q + 1) % DEPTH];
+        slot_expiry[q] <= slot_expiry[(q + 1) % DEPTH];
       end
     end
   end

@@ -53,6 +53,8 @@ module mtf_dispatch #(
   logic [2:0]          write_pointer;
   logic [2:0]          read_pointer;
   logic                move;
+  logic [DEPTH-1:0]    write_slot;
+  logic [DEPTH-1:0]    valid_next;
   logic [DEPTH-1:0]    drop;
   logic [DEPTH-1:0]    select;
   logic                issued;
@@ -99,6 +101,22 @@ module mtf_dispatch #(
     end
   end
 
+  logic [2:0] write_next;
+
+  assign write_next = write_pointer + 3'(move);
+
+  always_comb begin
+    for (int q = 0; q < DEPTH; q++) begin
+      if (move && write_pointer == 3'(q)) begin
+        valid_next[q] = 1'b1;
+      end else begin
+        valid_next[q] = queue_valid[q] & ~drop[q] & ~(select[q] & issued);
+      end
+    end
+  end
+
+  // The write slot marks the free entry at the write pointer one cycle
+  // ahead, or none when the queue is full.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid   <= '0;
@@ -106,28 +124,34 @@ module mtf_dispatch #(
       write_pointer <= '0;
       read_pointer  <= '0;
       last_served   <= 2'd3;
+      write_slot    <= DEPTH'(1);
     end else begin
       for (int q = 0; q < DEPTH; q++) begin
         if (move && write_pointer == 3'(q)) begin
-          queue_valid[q]   <= 1'b1;
           queue_expired[q] <= arrive_expired;
         end else begin
-          queue_valid[q]   <= queue_valid[q] & ~drop[q] & ~(select[q] & issued);
           queue_expired[q] <= queue_valid[q] & expire_next[q];
         end
       end
+      queue_valid   <= valid_next;
+      write_pointer <= write_next;
       if (move) begin
-        write_pointer <= write_pointer + 3'd1;
-        last_served   <= serve;
+        last_served <= serve;
       end
       read_pointer <= read_pointer + pop_count;
+      write_slot   <= (&valid_next) ? '0 : DEPTH'(1) << write_next;
     end
   end
 
+  // The free entry at the write pointer takes the served head whenever a
+  // builder has one, moved or not, so its load enable comes from flops and
+  // not from the move decision. Only the valid flag follows the move.
   always_ff @(posedge clk) begin
-    if (move) begin
-      queue[write_pointer]       <= serve_head;
-      queue_stamp[write_pointer] <= serve_head.stamp;
+    for (int q = 0; q < DEPTH; q++) begin
+      if (write_slot[q] && (|builder_valid)) begin
+        queue[q]       <= serve_head;
+        queue_stamp[q] <= serve_head.stamp;
+      end
     end
   end
 
@@ -192,9 +216,11 @@ module mtf_dispatch #(
   logic [FIT_UNITS-1:0] target;
   logic [3:0]           busy_count [FIT_UNITS];
 
+  // A unit is busy from the cycle after its issue, when the bus valid flag
+  // stands for it and the count is loaded from the registered bus
   always_comb begin
     for (int u = 0; u < FIT_UNITS; u++) begin
-      unit_free[u] = busy_count[u] == 4'd0;
+      unit_free[u] = (busy_count[u] == 4'd0) & ~bus_valid[u];
     end
   end
 
@@ -208,7 +234,9 @@ module mtf_dispatch #(
     end
   end
 
-  assign issued        = (|select) & (|unit_free);
+  // The queue holds its entries in one run from the read pointer, so a
+  // fresh valid entry exists exactly when one is selected
+  assign issued        = (|(queue_valid & ~queue_expired)) & (|unit_free);
   assign issue         = issued ? target : '0;
   assign pop_count     = drop_count[2:0] + 3'(issued);
   assign deadline_count = drop_count;
@@ -222,8 +250,8 @@ module mtf_dispatch #(
       bus_valid <= '0;
     end else begin
       for (int u = 0; u < FIT_UNITS; u++) begin
-        if (issue[u]) begin
-          busy_count[u] <= (&head.mask) ? 4'd15 : 4'd7;
+        if (bus_valid[u]) begin
+          busy_count[u] <= (&bus_candidate.mask) ? 4'd14 : 4'd6;
         end else if (busy_count[u] != 4'd0) begin
           busy_count[u] <= busy_count[u] - 4'd1;
         end
@@ -232,10 +260,18 @@ module mtf_dispatch #(
     end
   end
 
+  // Fit units take no stamp, so the bus carries none
   always_ff @(posedge clk) begin
     if (issued) begin
-      bus_candidate <= head;
+      bus_candidate.crossing    <= head.crossing;
+      bus_candidate.station     <= head.station;
+      bus_candidate.superlayer  <= head.superlayer;
+      bus_candidate.anchor_wire <= head.anchor_wire;
+      bus_candidate.mask        <= head.mask;
+      bus_candidate.offset      <= head.offset;
+      bus_candidate.position    <= head.position;
     end
+    bus_candidate.stamp <= '0;
   end
 
 endmodule

@@ -38,7 +38,6 @@ module mtf_drift (
   logic        link_valid;
   logic [31:0] link_data;
   logic [11:0] link_crossing;
-  logic [6:0]  link_stamp;
 
   assign take = hit_valid & cfg.enable & timebase.aligned;
 
@@ -54,7 +53,6 @@ module mtf_drift (
     if (take) begin
       link_data     <= hit_data;
       link_crossing <= timebase.crossing;
-      link_stamp    <= timebase.stamp;
     end
   end
 
@@ -92,7 +90,6 @@ module mtf_drift (
   logic [6:0]  check_cell;
   logic [10:0] check_time;
   logic [11:0] check_crossing;
-  logic [6:0]  check_stamp;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -106,15 +103,16 @@ module mtf_drift (
     end
   end
 
-  // Drift time is 32 * (38 - age) + tdc[4:0] once the window check passes
+  // Drift time is 32 * (38 - age) + tdc[4:0] once the window check passes.
+  // The fields load with every word, so the check result drives only the
+  // valid flag.
   always_ff @(posedge clk) begin
-    if (check_ok) begin
+    if (link_valid) begin
       check_superlayer <= link_data[26];
       check_layer      <= link_data[25:24];
       check_cell       <= hit_cell;
       check_time       <= {REFERENCE - age[5:0], tdc[4:0]};
       check_crossing   <= link_crossing;
-      check_stamp      <= link_stamp;
     end
   end
 
@@ -129,7 +127,6 @@ module mtf_drift (
   logic [15:0] scale_low;
   logic [15:0] scale_high;
   logic [11:0] scale_crossing;
-  logic [6:0]  scale_stamp;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,7 +152,6 @@ module mtf_drift (
       scale_low        <= check_time * scale_vdrift[4:0];
       scale_high       <= check_time * scale_vdrift[9:5];
       scale_crossing   <= check_crossing;
-      scale_stamp      <= check_stamp;
     end
   end
 
@@ -171,6 +167,16 @@ module mtf_drift (
     end
   end
 
+  // The stamp counts every cycle, so the stamp of the port cycle is taken
+  // two cycles after it, less 2, instead of being carried along.
+  logic [6:0] stamp_behind;
+
+  always_ff @(posedge clk) begin
+    if (check_valid) begin
+      stamp_behind <= timebase.stamp - 7'd2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (scale_valid) begin
       out_superlayer <= scale_superlayer;
@@ -178,7 +184,7 @@ module mtf_drift (
       out_wire       <= {scale_cell, scale_layer[0]};
       out_position   <= scale_position;
       out_crossing   <= scale_crossing;
-      out_stamp      <= scale_stamp;
+      out_stamp      <= stamp_behind;
     end
   end
 

@@ -76,9 +76,8 @@ module mtf_frontend #(
   logic [SUPERLAYERS-1:0][7:0]  anchor_wire;
   logic [SUPERLAYERS-1:0][14:0] anchor_position;
   logic [SUPERLAYERS-1:0][11:0] anchor_crossing;
-  logic [SUPERLAYERS-1:0][3:0][15:0] eligible;
-  logic [SUPERLAYERS-1:0][15:0]      mark;
-  logic [SUPERLAYERS-1:0][3:0][15:0] read_select;
+  logic [SUPERLAYERS-1:0]            form;
+  logic [SUPERLAYERS-1:0][3:0]       found;
   logic [SUPERLAYERS-1:0][3:0][14:0] read_position;
   logic [SUPERLAYERS-1:0][3:0][2:0]  read_wire;
   logic [SUPERLAYERS-1:0][3:0][5:0]  read_crossing;
@@ -107,9 +106,8 @@ module mtf_frontend #(
       .anchor_wire     (anchor_wire[b]),
       .anchor_position (anchor_position[b]),
       .anchor_crossing (anchor_crossing[b]),
-      .eligible        (eligible[b]),
-      .mark            (mark[b]),
-      .read_select     (read_select[b]),
+      .form            (form[b]),
+      .found           (found[b]),
       .read_position   (read_position[b]),
       .read_wire       (read_wire[b]),
       .read_crossing   (read_crossing[b])
@@ -141,9 +139,8 @@ module mtf_frontend #(
       .anchor_wire     (anchor_wire[2 * s +: 2]),
       .anchor_position (anchor_position[2 * s +: 2]),
       .anchor_crossing (anchor_crossing[2 * s +: 2]),
-      .eligible        (eligible[2 * s +: 2]),
-      .mark            (mark[2 * s +: 2]),
-      .read_select     (read_select[2 * s +: 2]),
+      .form            (form[2 * s +: 2]),
+      .found           (found[2 * s +: 2]),
       .read_position   (read_position[2 * s +: 2]),
       .read_wire       (read_wire[2 * s +: 2]),
       .read_crossing   (read_crossing[2 * s +: 2]),

@@ -86,25 +86,20 @@ module mtf_linker (
   end
 
   // Segment 0 of the next crossing overwrites its held entries before the
-  // second match, so the bins and the partner slopes of segment 0 are copied.
+  // second match, so the bins of segment 0 are copied.
   logic [7:0]       bin_present;
   logic [7:0][4:0]  bin_position;
-  logic [3:1][14:0] first_slope;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_present  <= '0;
       bin_position <= '0;
-      first_slope  <= '0;
     end else if (schedule[2]) begin
       bin_present <= held_valid;
       for (int n = 0; n < 6; n++) begin
         bin_position[n] <= 5'(held_position[n] >> 14);
       end
       bin_position[7:6] <= held_outer_bin;
-      for (int t = 1; t < 4; t++) begin
-        first_slope[t] <= held_slope[2*t];
-      end
     end
   end
 
@@ -134,13 +129,24 @@ module mtf_linker (
   // registered once more here before it reaches them. The gates stand open
   // while it is held, so the pin registers behind them are clocked into
   // their reset state.
-  logic       memory_reset_n;
-  logic [3:0] gate_open;
-  logic [3:0] lane_clk;
+  logic            memory_reset_n;
+  logic [3:0]      gate_open;
+  logic [3:0]      lane_clk;
   logic [3:0][2:0] gate_remaining;
+  logic [3:0]      lane_reset_n;
 
   always_ff @(posedge clk) begin
     memory_reset_n <= rst_n;
+  end
+
+  // Each lane takes its own copy for the pins of its two SRAMs, so that no
+  // single register drives every pin register. The keep attribute stops
+  // synthesis from merging the copies.
+  for (genvar s = 0; s < 4; s++) begin : g_lane_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_reset_n[s] <= rst_n;
+    end
   end
 
   // A lane works from the cycle after its station is found busy for seven
@@ -181,10 +187,10 @@ module mtf_linker (
     mtf_linker_lane #(.STATION(s)) u_lane (
       .clk              (lane_clk[s]),
       .rst_n            (rst_n),
+      .bend_schedule    (schedule[2]),
       .match_schedule   (schedule[4:3]),
       .held_position    (held_position),
       .held_slope       (held_slope),
-      .first_slope      (first_slope),
       .bin_present      (bin_present),
       .bin_position     (bin_position),
       .window_data      (window_data[s]),
@@ -244,7 +250,7 @@ module mtf_linker (
 
   mtf_sram_512x32 u_window_ram0 (
     .clk            (lane_clk[0]),
-    .reset_n        (memory_reset_n),
+    .reset_n        (lane_reset_n[0]),
     .scan_en        (scan_en),
     .read_enable    (window_read[0]),
     .read_address   (window_address[0]),
@@ -257,7 +263,7 @@ module mtf_linker (
 
   mtf_sram_512x32 u_window_ram1 (
     .clk            (lane_clk[1]),
-    .reset_n        (memory_reset_n),
+    .reset_n        (lane_reset_n[1]),
     .scan_en        (scan_en),
     .read_enable    (window_read[1]),
     .read_address   (window_address[1]),
@@ -270,7 +276,7 @@ module mtf_linker (
 
   mtf_sram_512x32 u_window_ram2 (
     .clk            (lane_clk[2]),
-    .reset_n        (memory_reset_n),
+    .reset_n        (lane_reset_n[2]),
     .scan_en        (scan_en),
     .read_enable    (window_read[2]),
     .read_address   (window_address[2]),
@@ -283,7 +289,7 @@ module mtf_linker (
 
   mtf_sram_512x32 u_window_ram3 (
     .clk            (lane_clk[3]),
-    .reset_n        (memory_reset_n),
+    .reset_n        (lane_reset_n[3]),
     .scan_en        (scan_en),
     .read_enable    (window_read[3]),
     .read_address   (window_address[3]),
@@ -296,7 +302,7 @@ module mtf_linker (
 
   mtf_sram_512x32 u_momentum_ram0 (
     .clk            (lane_clk[0]),
-    .reset_n        (memory_reset_n),
+    .reset_n        (lane_reset_n[0]),
     .scan_en        (scan_en),
     .read_enable    (momentum_read[0]),
     .read_address   (momentum_address[0]),
@@ -309,7 +315,7 @@ module mtf_linker (
 
   mtf_sram_512x32 u_momentum_ram1 (
     .clk            (lane_clk[1]),
-    .reset_n        (memory_reset_n),
+    .reset_n        (lane_reset_n[1]),
     .scan_en        (scan_en),
     .read_enable    (momentum_read[1]),
     .read_address   (momentum_address[1]),
@@ -322,7 +328,7 @@ module mtf_linker (
 
   mtf_sram_512x32 u_momentum_ram2 (
     .clk            (lane_clk[2]),
-    .reset_n        (memory_reset_n),
+    .reset_n        (lane_reset_n[2]),
     .scan_en        (scan_en),
     .read_enable    (momentum_read[2]),
     .read_address   (momentum_address[2]),
@@ -335,7 +341,7 @@ module mtf_linker (
 
   mtf_sram_512x32 u_momentum_ram3 (
     .clk            (lane_clk[3]),
-    .reset_n        (memory_reset_n),
+    .reset_n        (lane_reset_n[3]),
     .scan_en        (scan_en),
     .read_enable    (momentum_read[3]),
     .read_address   (momentum_address[3]),

@@ -8,10 +8,10 @@ module mtf_linker_lane #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   bend_schedule,
   input  logic [1:0]             match_schedule,
   input  logic [5:0][18:0]       held_position,
   input  logic [7:0][14:0]       held_slope,
-  input  logic [3:1][14:0]       first_slope,
   input  logic [7:0]             bin_present,
   input  logic [7:0][4:0]        bin_position,
   input  logic [31:0]            window_data,
@@ -22,6 +22,53 @@ module mtf_linker_lane #(
   output logic [1:0][18:0]       track_position,
   output logic [1:0][12:0]       track_slope
 );
+
+  // ==========================================================================
+  // Bends, one cycle ahead of the match
+  // ==========================================================================
+
+  // The bend to every segment that can be the partner is registered before
+  // the window word arrives, so the match only selects one of them. Segment
+  // 0 of the next crossing overwrites its held slope before the second
+  // match, so both sets are taken while segment 0 is still held. The
+  // registers load at every lane edge and hold the right set in each match
+  // cycle.
+  logic                      bend_second;
+  logic [5-2*STATION:0][5:0] bend;
+  logic [5-2*STATION:0][5:0] bend_next;
+  logic [14:0]               bend_source;
+
+  assign bend_source = held_slope[2*STATION+(bend_second ? 1 : 0)];
+
+  always_comb begin
+    for (int n = 0; n < 6 - 2 * STATION; n++) begin
+      logic [14:0] partner;
+      partner      = held_slope[2*STATION+2+n];
+      bend_next[n] = clamp_bend({partner[14], partner} - {bend_source[14], bend_source});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bend_second <= 1'b0;
+      bend        <= '0;
+    end else begin
+      bend_second <= bend_schedule;
+      bend        <= bend_next;
+    end
+  end
+
+  function automatic logic [5:0] clamp_bend(input logic [15:0] difference);
+    logic signed [7:0] scaled;
+    scaled = 8'(signed'(difference) >>> 8);
+    if (scaled < -8'sd32) begin
+      return 6'b100000;
+    end
+    if (scaled > 8'sd31) begin
+      return 6'b011111;
+    end
+    return scaled[5:0];
+  endfunction
 
   // ==========================================================================
   // Match and ghost removal
@@ -36,7 +83,7 @@ module mtf_linker_lane #(
   logic        matched_above;
   logic [2:0]  track_class;
   logic [14:0] source_slope;
-  logic [14:0] partner_slope;
+  logic [5:0]  partner_bend;
 
   assign match_active = match_schedule[0] | match_schedule[1];
   assign match_index  = match_schedule[1];
@@ -72,36 +119,19 @@ module mtf_linker_lane #(
   assign track_found = match_active && bin_present[2*STATION+(match_index ? 1 : 0)] && matched_above && !matched_below;
   assign track_class = 3'(matched >> (STATION + 1));
 
-  // ==========================================================================
-  // Bend to the partner
-  // ==========================================================================
-
   // The partner is the lowest matched station above the source
   always_comb begin
-    partner_slope = '0;
+    partner_bend = '0;
     for (int t = 3; t > STATION; t--) begin
       if (matched[t]) begin
-        partner_slope = use_second[t] ? held_slope[2*t+1] : first_slope[t];
+        partner_bend = bend[2*(t-STATION-1)+(use_second[t] ? 1 : 0)];
       end
     end
   end
 
-  assign source_slope = held_slope[2*STATION+(match_index ? 1 : 0)];
-
+  assign source_slope     = held_slope[2*STATION+(match_index ? 1 : 0)];
   assign momentum_read    = track_found;
-  assign momentum_address = {track_class, clamp_bend({partner_slope[14], partner_slope} - {source_slope[14], source_slope})};
-
-  function automatic logic [5:0] clamp_bend(input logic [15:0] difference);
-    logic signed [7:0] scaled;
-    scaled = 8'(signed'(difference) >>> 8);
-    if (scaled < -8'sd32) begin
-      return 6'b100000;
-    end
-    if (scaled > 8'sd31) begin
-      return 6'b011111;
-    end
-    return scaled[5:0];
-  endfunction
+  assign momentum_address = {track_class, partner_bend};
 
   // ==========================================================================
   // Track record per station segment index

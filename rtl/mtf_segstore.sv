@@ -37,12 +37,13 @@ module mtf_segstore #(
   logic [31:0][14:0]         slot_slope;
 
   // ==========================================================================
-  // Acceptance, in the cycle of the offer
+  // Offer, in its own cycle
   // ==========================================================================
 
-  // The store works one cycle behind the offer. Acceptance and the steering
-  // onto two write ports are registered, and slots are allocated in the next
-  // cycle with the slots freed by the last readout still counted as taken.
+  // Fit units are issued one a cycle and finish 24 or 32 cycles later, so at
+  // most two segments arrive together. They are steered onto two ports in
+  // unit order by their valid flags alone, and the window test runs beside
+  // the steering.
   logic [FIT_UNITS-1:0] request;
   logic [FIT_UNITS-1:0] unit_due;
 
@@ -52,48 +53,44 @@ module mtf_segstore #(
       logic not_newer;
       not_older   = segment[u].crossing >= oldest_crossing;
       not_newer   = segment[u].crossing <= crossing;
-      request[u]  = segment_valid[u] & (window_wraps ? (not_older | not_newer) : (not_older & not_newer));
+      request[u]  = window_wraps ? (not_older | not_newer) : (not_older & not_newer);
       unit_due[u] = segment[u].crossing[KEY_BITS-1:0] == oldest_crossing[KEY_BITS-1:0];
     end
   end
 
   // Write ports
-  // Fit units are issued one a cycle and finish 24 or 32 cycles later, so at
-  // most two segments arrive together. They are steered onto two ports in
-  // unit order.
-  logic [1:0]                port_valid;
+  // Each port is a chain of multiplexers selected by the valid flags
+  // themselves, lowest unit first.
+  logic [1:0]                port_accepted;
   logic [1:0]                port_due;
-  logic [1:0][2:0]           port_target;
+  logic [1:0][7:0]           port_group;
   logic [1:0][KEY_BITS-1:0]  port_key;
   logic [1:0][18:0]          port_position;
   logic [1:0][14:0]          port_slope;
 
   always_comb begin
-    logic found;
-    port_valid    = '0;
-    port_due      = '0;
-    port_target   = '0;
-    port_key      = '0;
-    port_position = '0;
-    port_slope    = '0;
-    found         = 1'b0;
-    for (int u = 0; u < FIT_UNITS; u++) begin
-      if (request[u] && found && !port_valid[1]) begin
-        port_valid[1]    = 1'b1;
-        port_due[1]      = unit_due[u];
-        port_target[1]   = {segment[u].station, segment[u].superlayer};
-        port_key[1]      = segment[u].crossing[KEY_BITS-1:0];
-        port_position[1] = segment[u].position;
-        port_slope[1]    = segment[u].slope;
-      end
-      if (request[u] && !found) begin
-        port_valid[0]    = 1'b1;
+    for (int p = 0; p < 2; p++) begin
+      port_accepted[p] = 1'b0;
+      port_due[p]      = 1'b0;
+      port_group[p]    = '0;
+      port_key[p]      = segment[FIT_UNITS-1].crossing[KEY_BITS-1:0];
+      port_position[p] = segment[FIT_UNITS-1].position;
+      port_slope[p]    = segment[FIT_UNITS-1].slope;
+    end
+    for (int u = FIT_UNITS - 1; u >= 0; u--) begin
+      if (segment_valid[u]) begin
+        port_accepted[1] = port_accepted[0];
+        port_due[1]      = port_due[0];
+        port_group[1]    = port_group[0];
+        port_key[1]      = port_key[0];
+        port_position[1] = port_position[0];
+        port_slope[1]    = port_slope[0];
+        port_accepted[0] = request[u];
         port_due[0]      = unit_due[u];
-        port_target[0]   = {segment[u].station, segment[u].superlayer};
+        port_group[0]    = 8'd1 << {segment[u].station, segment[u].superlayer};
         port_key[0]      = segment[u].crossing[KEY_BITS-1:0];
         port_position[0] = segment[u].position;
         port_slope[0]    = segment[u].slope;
-        found            = 1'b1;
       end
     end
   end
@@ -108,9 +105,7 @@ module mtf_segstore #(
   end
 
   // Staged offer
-  logic [1:0]                staged_valid;
   logic [1:0]                staged_due;
-  logic [1:0][2:0]           staged_target;
   logic [1:0][KEY_BITS-1:0]  staged_key;
   logic [1:0][18:0]          staged_position;
   logic [1:0][14:0]          staged_slope;
@@ -118,10 +113,8 @@ module mtf_segstore #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      staged_valid <= '0;
       staged_count <= '0;
     end else begin
-      staged_valid <= port_valid;
       staged_count <= offered_count;
     end
   end
@@ -129,81 +122,56 @@ module mtf_segstore #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_due      <= '0;
-      staged_target   <= '0;
       staged_key      <= '0;
       staged_position <= '0;
       staged_slope    <= '0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (port_valid[p]) begin
-          staged_due[p]      <= port_due[p];
-          staged_target[p]   <= port_target[p];
-          staged_key[p]      <= port_key[p];
-          staged_position[p] <= port_position[p];
-          staged_slope[p]    <= port_slope[p];
-        end
-      end
+      // The ports load in every cycle. They are used only with their write
+      // flags, and a load enable would fan out from the valid flags.
+      staged_due      <= port_due;
+      staged_key      <= port_key;
+      staged_position <= port_position;
+      staged_slope    <= port_slope;
     end
   end
 
   // ==========================================================================
-  // Slot allocation, one cycle after the offer
+  // Slot allocation, in the cycle of the offer
   // ==========================================================================
 
-  logic [31:0] match;
-  logic [31:0] freed;
+  // The staged offer is written one cycle after the offer. A slot is free
+  // for it when it is neither valid nor written now, which also keeps the
+  // slots of a readout in this cycle taken for one more cycle.
   logic [31:0] write_first;
   logic [31:0] write_second;
-  logic [1:0]  written;
 
   // Lowest free slot first
-  always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      logic [3:0] free;
-      logic       first_here;
-      logic       second_here;
-      logic [1:0] below;
-      free        = ~slot_valid[4*g +: 4] & ~freed[4*g +: 4];
-      first_here  = staged_valid[0] && (staged_target[0] == 3'(g));
-      second_here = staged_valid[1] && (staged_target[1] == 3'(g));
-      below       = '0;
-      for (int t = 0; t < 4; t++) begin
-        write_first[4*g+t]  = first_here && free[t] && (below == 2'd0);
-        write_second[4*g+t] = second_here && free[t] && (below == (first_here ? 2'd1 : 2'd0));
-        if (free[t] && (below != 2'd2)) begin
-          below = below + 2'd1;
-        end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_first  <= '0;
+      write_second <= '0;
+    end else begin
+      for (int g = 0; g < 8; g++) begin
+        logic [3:0] free;
+        logic [3:0] lowest;
+        logic [3:0] above_lowest;
+        logic [3:0] next_lowest;
+        logic       first_here;
+        logic       second_here;
+        free         = ~slot_valid[4*g +: 4] & ~write_first[4*g +: 4] & ~write_second[4*g +: 4];
+        lowest       = free & ~(free - 4'd1);
+        above_lowest = free & ~lowest;
+        next_lowest  = above_lowest & ~(above_lowest - 4'd1);
+        first_here   = port_accepted[0] & port_group[0][g];
+        second_here  = port_accepted[1] & port_group[1][g];
+        write_first[4*g +: 4]  <= {4{first_here}} & lowest;
+        write_second[4*g +: 4] <= {4{second_here}} & (first_here ? next_lowest : lowest);
       end
     end
-  end
-
-  // Write flags from the free count, kept off the allocation for the drop
-  // counter
-  always_comb begin
-    logic [1:0] free_first;
-    logic [1:0] free_second;
-    logic       shared;
-    free_first  = '0;
-    free_second = '0;
-    for (int g = 0; g < 8; g++) begin
-      logic [3:0] free;
-      logic [1:0] count;
-      free  = ~slot_valid[4*g +: 4] & ~freed[4*g +: 4];
-      count = (free == 4'd0) ? 2'd0 : ($countones(free) == 1) ? 2'd1 : 2'd2;
-      if (staged_target[0] == 3'(g)) begin
-        free_first = count;
-      end
-      if (staged_target[1] == 3'(g)) begin
-        free_second = count;
-      end
-    end
-    shared     = staged_valid[0] && (staged_target[0] == staged_target[1]);
-    written[0] = staged_valid[0] && (free_first != 2'd0);
-    written[1] = staged_valid[1] && (shared ? (free_second == 2'd2) : (free_second != 2'd0));
   end
 
   // ==========================================================================
-  // Readout match, phase 0
+  // Slot update
   // ==========================================================================
 
   // Each slot carries a flag for a key equal to the oldest crossing. In
@@ -211,47 +179,21 @@ module mtf_segstore #(
   // needs no compare. A segment staged in phase 2 is written in the readout
   // cycle and is matched from its staged flag.
   logic [31:0] slot_due;
+  logic [31:0] match;
 
   always_comb begin
     for (int n = 0; n < 32; n++) begin
-      logic due;
-      due      = (slot_valid[n] & slot_due[n]) |
-                 (write_first[n] & staged_due[0]) |
-                 (write_second[n] & staged_due[1]);
-      match[n] = readout_phase & due;
+      match[n] = readout_phase & ((slot_valid[n] & slot_due[n]) |
+                                  (write_first[n] & staged_due[0]) |
+                                  (write_second[n] & staged_due[1]));
     end
   end
 
-  // Slot update
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      freed      <= '0;
     end else begin
       slot_valid <= (slot_valid | write_first | write_second) & ~match;
-      freed      <= match;
-    end
-  end
-
-  logic [31:0][KEY_BITS-1:0] key_next;
-  logic [31:0][18:0]         position_next;
-  logic [31:0][14:0]         slope_next;
-
-  always_comb begin
-    for (int n = 0; n < 32; n++) begin
-      key_next[n]      = slot_key[n];
-      position_next[n] = slot_position[n];
-      slope_next[n]    = slot_slope[n];
-      if (write_first[n]) begin
-        key_next[n]      = staged_key[0];
-        position_next[n] = staged_position[0];
-        slope_next[n]    = staged_slope[0];
-      end
-      if (write_second[n]) begin
-        key_next[n]      = staged_key[1];
-        position_next[n] = staged_position[1];
-        slope_next[n]    = staged_slope[1];
-      end
     end
   end
 
@@ -263,39 +205,148 @@ module mtf_segstore #(
       slot_due      <= '0;
     end else begin
       for (int n = 0; n < 32; n++) begin
-        slot_key[n]      <= key_next[n];
-        slot_position[n] <= position_next[n];
-        slot_slope[n]    <= slope_next[n];
         if (write_first[n]) begin
-          slot_due[n] <= staged_due[0];
+          slot_key[n]      <= staged_key[0];
+          slot_position[n] <= staged_position[0];
+          slot_slope[n]    <= staged_slope[0];
+          slot_due[n]      <= staged_due[0];
         end else if (write_second[n]) begin
-          slot_due[n] <= staged_due[1];
+          slot_key[n]      <= staged_key[1];
+          slot_position[n] <= staged_position[1];
+          slot_slope[n]    <= staged_slope[1];
+          slot_due[n]      <= staged_due[1];
         end else begin
-          slot_due[n] <= slot_key[n] == oldest_crossing[KEY_BITS-1:0];
+          slot_due[n]      <= slot_key[n] == oldest_crossing[KEY_BITS-1:0];
         end
       end
     end
   end
 
   // ==========================================================================
-  // Pairs, numbered 2 * superlayer + index
+  // Position order within each superlayer
   // ==========================================================================
 
-  // The two lowest matching slots of each superlayer
-  logic [15:0]      select_valid;
-  logic [15:0][1:0] select_slot;
-  logic [7:0][1:0]  extra_drop;
+  // Bit k of a superlayer is set when the higher slot of pair k holds the
+  // lower position. It is found when the later of the two is written, so the
+  // readout needs no compare of its own.
+  localparam logic [11:0] PAIR_LOW  = {2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
+  localparam logic [11:0] PAIR_HIGH = {2'd3, 2'd3, 2'd2, 2'd3, 2'd2, 2'd1};
+
+  logic [47:0]     order;
+  logic [47:0]     order_next;
+  logic [7:0]      below;
+  logic [7:0]      above;
+  logic            ports_reversed;
+
+  // Staged segment against the slots of its superlayer
+  // The superlayer and position of each port are also held active low. The
+  // compare takes its loads from both copies, so that no register drives all
+  // four position buses, and synthesis would merge two identical copies.
+  logic [1:0][7:0]  staged_group;
+  logic [1:0][7:0]  staged_group_n;
+  logic [1:0][18:0] staged_position_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_group      <= '0;
+      staged_group_n    <= '1;
+      staged_position_n <= '1;
+    end else begin
+      staged_group      <= port_group;
+      staged_group_n    <= ~port_group;
+      staged_position_n <= ~port_position;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int t = 0; t < 4; t++) begin
+        logic [18:0] resident;
+        logic [7:0]  group;
+        group    = (t < 2) ? staged_group[p] : ~staged_group_n[p];
+        resident = '0;
+        for (int g = 0; g < 8; g++) begin
+          resident = resident | ({19{group[g]}} & slot_position[4*g+t]);
+        end
+        below[4*p+t] = resident < ~staged_position_n[p];
+        above[4*p+t] = ~staged_position_n[p] < resident;
+      end
+    end
+  end
+
+  assign ports_reversed = ~staged_position_n[1] < ~staged_position_n[0];
+
+  // When both slots of a pair are written together, port 0 holds the lower
+  // slot.
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      for (int k = 0; k < 6; k++) begin
+        int   low;
+        int   high;
+        logic low_first;
+        logic low_second;
+        logic high_first;
+        logic high_second;
+        low         = int'(PAIR_LOW[2*k +: 2]);
+        high        = int'(PAIR_HIGH[2*k +: 2]);
+        low_first   = write_first[4*g+low];
+        low_second  = write_second[4*g+low];
+        high_first  = write_first[4*g+high];
+        high_second = write_second[4*g+high];
+        if ((low_first || low_second) && (high_first || high_second)) begin
+          order_next[6*g+k] = ports_reversed;
+        end else if (low_first) begin
+          order_next[6*g+k] = below[high];
+        end else if (low_second) begin
+          order_next[6*g+k] = below[4+high];
+        end else if (high_first) begin
+          order_next[6*g+k] = above[low];
+        end else if (high_second) begin
+          order_next[6*g+k] = above[4+low];
+        end else begin
+          order_next[6*g+k] = order[6*g+k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order <= '0;
+    end else begin
+      order <= order_next;
+    end
+  end
+
+  // ==========================================================================
+  // Readout match, phase 0
+  // ==========================================================================
+
+  // The two lowest matching slots of each superlayer, in position order
+  logic [31:0]     source_first;
+  logic [31:0]     source_second;
+  logic [15:0]     select_valid;
+  logic [7:0][1:0] extra_drop;
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
       logic [3:0] found;
       logic [3:0] rest;
-      found = match[4*g +: 4];
-      select_valid[2*g] = |found;
-      select_slot[2*g]  = found[0] ? 2'd0 : found[1] ? 2'd1 : found[2] ? 2'd2 : 2'd3;
-      rest              = found & ~(4'd1 << select_slot[2*g]);
+      logic [3:0] lowest;
+      logic [3:0] next_lowest;
+      logic       swap;
+      found       = match[4*g +: 4];
+      rest        = found & (found - 4'd1);
+      lowest      = found & ~rest;
+      next_lowest = rest & ~(rest - 4'd1);
+      swap        = 1'b0;
+      for (int k = 0; k < 6; k++) begin
+        swap = swap | (lowest[PAIR_LOW[2*k +: 2]] & next_lowest[PAIR_HIGH[2*k +: 2]] & order_next[6*g+k]);
+      end
+      source_first[4*g +: 4]  = swap ? next_lowest : lowest;
+      source_second[4*g +: 4] = swap ? lowest : next_lowest;
+      select_valid[2*g]   = |found;
       select_valid[2*g+1] = |rest;
-      select_slot[2*g+1]  = rest[1] ? 2'd1 : rest[2] ? 2'd2 : 2'd3;
       case (found)
         4'b0111, 4'b1011, 4'b1101, 4'b1110: extra_drop[g] = 2'd1;
         4'b1111:                            extra_drop[g] = 2'd2;
@@ -304,86 +355,71 @@ module mtf_segstore #(
     end
   end
 
+  // The matched slots keep their contents for two more cycles, because a
+  // freed slot is written three cycles after the readout at the earliest.
+  // The source of index 0 is used in the first of them and that of index 1
+  // in the second.
   logic              pair_loaded;
-  logic [15:0]       pair_valid;
-  logic [15:0][18:0] pair_position;
-  logic [15:0][14:0] pair_slope;
+  logic [31:0]       source_now;
+  logic [31:0]       source_later;
+  logic [3:0]        present_now;
+  logic [3:0]        present_later;
+  logic [3:0]        both_now;
+  logic [3:0]        both_later;
+  logic [3:0]        forming;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_loaded <= 1'b0;
-      pair_valid  <= '0;
+      pair_loaded   <= 1'b0;
+      source_now    <= '0;
+      source_later  <= '0;
+      present_now   <= '0;
+      present_later <= '0;
+      both_now      <= '0;
+      both_later    <= '0;
     end else begin
       pair_loaded <= readout_phase;
       if (readout_phase) begin
-        pair_valid <= select_valid;
-      end
-    end
-  end
-
-  for (genvar p = 0; p < 16; p++) begin : g_pair
-    localparam int BASE = 4 * (p / 2);
-
-    logic [18:0] chosen_position;
-    logic [14:0] chosen_slope;
-
-    always_comb begin
-      case (select_slot[p])
-        2'd0:    chosen_position = position_next[BASE];
-        2'd1:    chosen_position = position_next[BASE+1];
-        2'd2:    chosen_position = position_next[BASE+2];
-        default: chosen_position = position_next[BASE+3];
-      endcase
-      case (select_slot[p])
-        2'd0:    chosen_slope = slope_next[BASE];
-        2'd1:    chosen_slope = slope_next[BASE+1];
-        2'd2:    chosen_slope = slope_next[BASE+2];
-        default: chosen_slope = slope_next[BASE+3];
-      endcase
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        pair_position[p] <= '0;
-        pair_slope[p]    <= '0;
-      end else if (select_valid[p]) begin
-        pair_position[p] <= chosen_position;
-        pair_slope[p]    <= chosen_slope;
+        source_now   <= source_first;
+        source_later <= source_second;
+        for (int s = 0; s < 4; s++) begin
+          present_now[s]   <= select_valid[4*s] | select_valid[4*s+2];
+          present_later[s] <= select_valid[4*s+1] | select_valid[4*s+3];
+          both_now[s]      <= select_valid[4*s] & select_valid[4*s+2];
+          both_later[s]    <= select_valid[4*s+1] & select_valid[4*s+3];
+        end
+      end else if (pair_loaded) begin
+        source_now  <= source_later;
+        present_now <= present_later;
+        both_now    <= both_later;
       end
     end
   end
 
   // ==========================================================================
-  // Pair order and schedule
+  // Schedule
   // ==========================================================================
 
-  // The pair registers hold until the next readout three cycles on, so the
-  // station segments are formed from them directly with a registered swap.
-  logic [7:0] swap;
-  logic       present_first;
-  logic       present_second;
+  // The busy flags and the forming strobes, one a station, are registers of
+  // their own, since they fan out to the linker and to every station segment
+  // bit.
+  logic [3:0] station_present;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      station_busy[s] = pair_loaded & (pair_valid[4*s] | pair_valid[4*s+2]);
+      station_present[s] = select_valid[4*s] | select_valid[4*s+2];
     end
   end
 
-  assign readout_busy = |station_busy;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      swap           <= '0;
-      present_first  <= 1'b0;
-      present_second <= 1'b0;
+      station_busy <= '0;
+      readout_busy <= 1'b0;
+      forming      <= '0;
     end else begin
-      present_first  <= readout_busy;
-      present_second <= present_first;
-      if (readout_busy) begin
-        for (int g = 0; g < 8; g++) begin
-          swap[g] <= pair_valid[2*g+1] && (pair_position[2*g+1] < pair_position[2*g]);
-        end
-      end
+      station_busy <= {4{readout_phase}} & station_present;
+      readout_busy <= readout_phase & (|station_present);
+      forming      <= ({4{readout_phase}} & station_present) | station_busy;
     end
   end
 
@@ -391,63 +427,41 @@ module mtf_segstore #(
   // Station segments, index 0 then 1
   // ==========================================================================
 
-  // A lone superlayer segment is averaged with itself, so one adder serves
-  // both cases.
+  // An absent superlayer segment reads as zero, so the sum is the lone
+  // segment itself and is halved only when both are present.
   for (genvar s = 0; s < 4; s++) begin : g_station
-    logic        valid_inner;
-    logic        valid_outer;
-    logic [1:0]  inner;
-    logic [1:0]  outer;
-    logic [1:0]  left;
-    logic [1:0]  right;
-    logic [18:0] position_left;
-    logic [18:0] position_right;
-    logic [14:0] slope_left;
-    logic [14:0] slope_right;
-    logic [19:0] position_sum;
-    logic [15:0] slope_sum;
-
-    assign inner       = {1'b0, swap[2*s] ^ present_second};
-    assign outer       = {1'b1, swap[2*s+1] ^ present_second};
-    assign valid_inner = present_second ? pair_valid[4*s+1] : pair_valid[4*s];
-    assign valid_outer = present_second ? pair_valid[4*s+3] : pair_valid[4*s+2];
-    assign left        = valid_inner ? inner : outer;
-    assign right       = valid_outer ? outer : inner;
+    logic [1:0][18:0] position;
+    logic [1:0][14:0] slope;
+    logic [19:0]      position_sum;
+    logic [15:0]      slope_sum;
 
     always_comb begin
-      case (left)
-        2'd0:    position_left = pair_position[4*s];
-        2'd1:    position_left = pair_position[4*s+1];
-        2'd2:    position_left = pair_position[4*s+2];
-        default: position_left = pair_position[4*s+3];
-      endcase
-      case (right)
-        2'd0:    position_right = pair_position[4*s];
-        2'd1:    position_right = pair_position[4*s+1];
-        2'd2:    position_right = pair_position[4*s+2];
-        default: position_right = pair_position[4*s+3];
-      endcase
-      case (left)
-        2'd0:    slope_left = pair_slope[4*s];
-        2'd1:    slope_left = pair_slope[4*s+1];
-        2'd2:    slope_left = pair_slope[4*s+2];
-        default: slope_left = pair_slope[4*s+3];
-      endcase
-      case (right)
-        2'd0:    slope_right = pair_slope[4*s];
-        2'd1:    slope_right = pair_slope[4*s+1];
-        2'd2:    slope_right = pair_slope[4*s+2];
-        default: slope_right = pair_slope[4*s+3];
-      endcase
+      for (int i = 0; i < 2; i++) begin
+        position[i] = '0;
+        slope[i]    = '0;
+        for (int t = 0; t < 4; t++) begin
+          if (source_now[8*s+4*i+t]) begin
+            position[i] = position[i] | slot_position[8*s+4*i+t];
+            slope[i]    = slope[i] | slot_slope[8*s+4*i+t];
+          end
+        end
+      end
     end
 
-    assign position_sum = {1'b0, position_left} + {1'b0, position_right};
-    assign slope_sum    = {slope_left[14], slope_left} + {slope_right[14], slope_right};
+    assign position_sum = {1'b0, position[0]} + {1'b0, position[1]};
+    assign slope_sum    = {slope[0][14], slope[0]} + {slope[1][14], slope[1]};
 
-    assign station_segment[s].valid    = (present_first | present_second) & (valid_inner | valid_outer);
-    assign station_segment[s].position = 19'(position_sum >> 1);
-    assign station_segment[s].slope    = 15'(slope_sum >> 1);
-    assign station_segment[s].quality  = '0;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        station_segment[s] <= '0;
+      end else begin
+        station_segment[s].valid <= forming[s] & present_now[s];
+        if (forming[s]) begin
+          station_segment[s].position <= both_now[s] ? position_sum[19:1] : position_sum[18:0];
+          station_segment[s].slope    <= both_now[s] ? slope_sum[15:1] : slope_sum[14:0];
+        end
+      end
+    end
   end
 
   // ==========================================================================
@@ -460,7 +474,7 @@ module mtf_segstore #(
   logic [7:0][1:0]      extra_drop_q;
   logic [4:0]           extra_total;
 
-  assign write_drop = staged_count - UNIT_BITS'(written[0]) - UNIT_BITS'(written[1]);
+  assign write_drop = staged_count - UNIT_BITS'(|write_first) - UNIT_BITS'(|write_second);
 
   always_comb begin
     extra_total = '0;
@@ -485,7 +499,7 @@ module mtf_segstore #(
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert ($countones(request) <= 2);
+      assert ($countones(segment_valid) <= 2);
     end
   end
 
