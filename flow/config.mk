@@ -96,6 +96,11 @@ export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE     = 300
 
+# sg13g2_buf_16 as root and sink buffer gave 6,300 clock buffers of 45 um2.
+# With sg13g2_buf_8 at most, a trial tree on run 05 left a third of the
+# failing endpoints, for 0.3 ns more spread of arrivals.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+
 # Timing repair moves to cts.tcl, after the SDC is read again on the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
