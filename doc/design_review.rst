@@ -43,8 +43,9 @@ R8    Scan data in the reset synchronizers       high      Reset taken from the 
       resets the chains in ``shift``                       multiplexer after the synchronizer while     (0011 pattern)
                                                            ``test_mode`` is 1
 R9    A leaf gate with 48 flops drives 1.0 ns,   high      Base tree built and repaired to 0.8 ns on    clock-net transition in the base run
-      which the frozen ECO tree cannot fix                 every clock net, at most about 32 flops a    record
-                                                           leaf gate
+      which the frozen ECO tree cannot fix                 every clock net; gates with more than 32     record, gate split count in the flow log
+                                                           sinks cloned by placement (at most 32 a
+                                                           leaf gate)
 R10   Counters run 1000 crossings off after a    medium    Aligned flag cleared by reset, no hits or    run ``+test=core_reset_orbit`` (mid-orbit
       core reset in mid-orbit                              tracks until the first ``bx_sync``           no output until the next pulse)
 R11   A hit stored in phase 2 reaches its        high      Anchor delay counts the link register and    case ``drift_spans`` (maximum drift

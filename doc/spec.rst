@@ -591,21 +591,26 @@ Signals use Metal2 to Metal5. The power grid uses Metal1 rails, Metal5
 straps that cross the SRAMs' Metal4 supply pins, and TopMetal1 straps that
 carry the block's supply pins. TopMetal2 is left to the chip.
 
-The outline follows from the synthesized size of run 02, as the table
-below derives. It is 3058.56 by 2041.20 um of core (6.24 mm2), 1.5:1, inside
-a die of 3078.72 by 2063.88 um that leaves a margin for the pins.
+The outline gives 52% utilization on the routed base. It is derived from
+the cell area after scan replacement and ties (the floorplan stage, before
+any repair), and from the growth that placement repair, the clock tree, hold
+and setup repair and global-route repair added in run 05, as the table below
+shows. Run 05 grew the cells from 2.283 to 2.908 mm2 by global route
+(27.4%), of which 0.339 mm2 were a tree of ``sg13g2_buf_16``. The tree is
+now built of ``sg13g2_buf_8`` at most, about half that area, which leaves a
+growth of 20.2%.
 
 =============================================  ==========
 Item                                           mm2
 =============================================  ==========
-Standard cells after synthesis, no buffers     1.816
-Scan flops (63.5 against 49.0 um2 a flop)      0.280
-Tie cells on flops without reset               0.111
-Clock tree and repair, 18% of the above        0.396
+Cells after scan and ties (run 06)              2.181
+Growth to global route, 20.2%                  0.441
 SRAMs, 8 x 416.64 x 191.34 um                  0.638
-Total                                          3.241
-Core at 52%                                    6.24
+Total                                          3.260
+Core at 52%                                    6.27
 =============================================  ==========
 
-The outline is fixed at RTL freeze. Run 02 measured 46.8% after detailed
-placement, before the tree and repair.
+The core of 3058.56 by 2041.20 um (6.24 mm2, 6372 sites by 540 rows, 1.5:1)
+is within 0.5% of that figure and is kept. The die of 3078.72 by 2063.88 um
+(6,354,109 um2) leaves a margin of 21 sites and 3 rows for the pins. The
+outline is fixed at RTL freeze.

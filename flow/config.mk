@@ -51,12 +51,12 @@ export CLOCK_GATE_MIN_FLOPS   = 4
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline from the first synthesis: 1.816 mm2 of cells without buffers,
-# 0.280 mm2 more for the scan flops (63.5 um2 against 49.0), 0.111 mm2 of
-# ties on the reset pins of flops without reset, 18% for the tree and repair,
-# and 0.638 mm2 of SRAM, at 52% of the core, give 6.24 mm2. At 1.5:1 that is
-# 6372 sites by 540 rows (3058.56 x 2041.20 um), with a margin of 21 sites
-# and 3 rows for the pins. The outline is fixed at RTL freeze.
+# Outline for 52% on the routed base: 2.181 mm2 of cells after scan and
+# ties (run 06), 20.2% growth to global route (run 05, with the tree's
+# sg13g2_buf_16 taken at sg13g2_buf_8 area) and 0.638 mm2 of SRAM give
+# 6.27 mm2. 6372 sites by 540 rows (3058.56 x 2041.20 um, 1.5:1) is within
+# 0.5%, with a margin of 21 sites and 3 rows for the pins. The outline is
+# fixed at RTL freeze.
 export DIE_AREA  = 0 0 3078.72 2063.88
 export CORE_AREA = 10.08 11.34 3068.64 2052.54
 
