@@ -80,6 +80,8 @@ SEEDS = {
     "sync_errors":              1112,
     "malformed":                1113,
     "fit_limits":               1114,
+    "partner_edges":            1201,
+    "inverse_velocity":         1202,
 }
 
 
@@ -887,6 +889,134 @@ def check_fit_limits(c, result):
     assert result.counters["fit_reject"] >= c.rejects // 2
     assert together >= 4 and units == [0, 1, 2, 3]
     assert sum(1 for crossing in c.expected if track_of(result, crossing)) >= len(c.expected) // 2
+
+
+# ----------------------------------------------------------------------------
+# Buffer entries and link edges
+# ----------------------------------------------------------------------------
+
+def lone_word(c, frame, cycle, station, superlayer, layer, cell):
+    """Hit word on its own, sent about four cycles after its TDC time."""
+    tdc = 32 * (cycle - frame - 4) // 3
+    c.word(cycle, station, (superlayer << 26) | (layer << 24) | (cell << 17) | tdc)
+
+
+@case
+def partner_edges(rng):
+    """Partners sent in the last cycle of their anchor's window, one into an
+    entry freed below a stored hit of the same layer, and anchors in entry 9
+    behind nine lone hits."""
+    c = Case("partner_edges")
+    frame = 19
+    c.sync(frame)
+    c.expected = []
+    c.late = []
+
+    # Late layer 3 in a freed entry below a stored layer-3 hit
+    for index in range(4):
+        crossing = 40 + 80 * index
+        time = 32 * crossing + 5 + 7 * index
+        anchor = frame + (3 * time) // 32
+        position_bin = 4 + 5 * index
+        wire = 8 * position_bin + 4
+        lone_word(c, frame, anchor - 70, 0, 1, 1, (wire // 2 + 40) % 96)
+        lone_word(c, frame, anchor - 8, 0, 1, 1, (wire // 2 + 50) % 96)
+        delays = {(0, 1, 2): 4, (0, 1, 3): -1}
+        muon = Muon(time, {0: (HALF_CELL * wire, 0)}, superlayers=(1,), delays=delays)
+        c.muon(muon, frame)
+        stored = [hit for hit in muon.hits() if hit.layer == 3][0]
+        stored.tdc = time + 11
+        stored.delay = 0
+        stored.frame = frame
+        c.hits.append(stored)
+        c.muon(Muon(time, {1: random_track(rng, position_bin)}), frame)
+        c.expected.append((rounded(time, c.phase), 0))
+        c.late.append((0, 1, anchor))
+
+    # Late layer 0 behind an anchor in layer 1
+    for index, fine in enumerate((10, 21, 31, 20)):
+        crossing = 380 + 80 * index
+        time = 32 * crossing + fine
+        anchor = frame + (3 * time) // 32
+        position_bin = 3 + 6 * index
+        wire = 8 * position_bin + 5
+        line = (HALF_CELL * wire - 16, 16)
+        c.muon(Muon(time, {1: line}, superlayers=(0,), delays={(1, 0, 0): -1}), frame)
+        c.muon(Muon(time, {2: random_track(rng, position_bin)}), frame)
+        c.expected.append((rounded(time, c.phase), 1))
+        c.late.append((1, 0, anchor))
+
+    # Anchor in entry 9 behind nine lone hits
+    for index in range(4):
+        crossing = 720 + 80 * index
+        time = 32 * crossing + 3 + 8 * index
+        anchor = frame + (3 * time) // 32
+        position_bin = 5 + 4 * index
+        while True:
+            line = random_track(rng, position_bin)
+            drifts, wires = layer_drifts(*line)
+            if drifts[0] + 40 < min(drifts[1:]):
+                break
+        cells = [cell for cell in range(2, 96, 9) if abs(2 * cell - wires[0]) > 8]
+        for k in range(9):
+            lone_word(c, frame, anchor - 20 + k, 0, 1, (k + index) % 3, cells[k])
+        c.muon(Muon(time, {0: line}, superlayers=(1,)), frame)
+        c.muon(Muon(time, {2: random_track(rng, position_bin)}), frame)
+        c.expected.append((rounded(time, c.phase), 0))
+    return c
+
+
+def check_partner_edges(c, result):
+    for crossing, station in c.expected:
+        words = track_of(result, crossing)
+        assert len(words) == 1 and track_fields(words[0])["station"] == station, (crossing, words)
+    spans = {
+        (station, superlayer, ports[0]): ports[-1] - ports[0]
+        for station, superlayer, _, ports in result.core.groups
+    }
+    for key in c.late:
+        assert spans.get(key) == 65, (key, spans.get(key))
+    assert result.counters["fits"] == 3 * len(c.expected)
+
+    # Entries taken in station 0, superlayer 1
+    traced = build(c, trace=True)
+    for entry, layer in ((1, 3), (2, 3), (9, 0)):
+        label = f"hitbuf 1 entry {entry} layer {layer} "
+        assert sum(1 for line in traced.core.trace if label in line) == 4, label
+
+
+@case
+def inverse_velocity(rng):
+    """INVERSE_VELOCITY well above nominal, so that segments reach the store
+    less than 32 crossings after their fitted crossing. Both stations of a
+    muon see the same line, so that their fits agree."""
+    c = Case("inverse_velocity", vinv=360)
+    frame = 21
+    c.sync(frame)
+    c.pairs = []
+    for index in range(24):
+        crossing = 30 + 17 * index
+        station = index % 3
+        partner = station + 1 + (index // 3) % (3 - station)
+        position_bin = 2 + (index * 5) % 20
+        line = (HALF_CELL * (8 * position_bin + 4) + rng.randint(200, 1800), 0)
+        c.muon(Muon(32 * crossing + rng.randint(0, 31), {station: line, partner: line}), frame)
+        c.pairs.append((station, partner))
+    return c
+
+
+def check_inverse_velocity(c, result):
+    traced = build(c, trace=True)
+    ages = []
+    for line in traced.core.trace:
+        fields = line.split()
+        if fields[2] == "segstore" and fields[5] == "slot":
+            crossing = int(fields[1][1:5])
+            ages.append((crossing, (crossing - int(fields[7][1:])) % ORBIT_CROSSINGS))
+    close = [crossing for crossing, age in ages if age < 32 and crossing & 32]
+    print(f"  inverse_velocity: {len(ages)} segments stored, {len(close)} under 32 crossings old "
+          f"in a crossing with bit 5 set")
+    assert len(close) >= 8 and len(result.tracks) >= len(c.pairs) // 2
 
 
 # ----------------------------------------------------------------------------
