@@ -114,7 +114,7 @@ cases:
 	python3 model/generate_cases.py
 
 ci-function: model-check
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	scripts/reset_x.sh
 	$(MAKE) --no-print-directory reset-x-bad
 
