@@ -44,8 +44,10 @@ from mtf_model import (  # noqa: E402
     ADDRESS_FIT_PHASE,
     ADDRESS_INVERSE_VELOCITY,
     COUNTER_NAMES,
+    FIT_LATENCY,
     MOMENTUM_BASE,
     ORBIT_CROSSINGS,
+    READOUT_DELAY,
     TABLE_STRIDE,
     WINDOW_BASE,
     MtfCore,
@@ -82,6 +84,8 @@ SEEDS = {
     "fit_limits":               1114,
     "partner_edges":            1201,
     "inverse_velocity":         1202,
+    "store_order":              1115,
+    "fit_sequence":             1116,
 }
 
 
@@ -1017,6 +1021,401 @@ def check_inverse_velocity(c, result):
     print(f"  inverse_velocity: {len(ages)} segments stored, {len(close)} under 32 crossings old "
           f"in a crossing with bit 5 set")
     assert len(close) >= 8 and len(result.tracks) >= len(c.pairs) // 2
+
+
+# ----------------------------------------------------------------------------
+# Segment store and fit sequences
+# ----------------------------------------------------------------------------
+
+# Each scenario is searched alone at SCENARIO_CROSSING and then moved to its
+# own slot of SCENARIO_SPACING crossings, which holds its oldest hits (60
+# crossings before) to its last readout (120 after). A scenario ends with a
+# lone candidate of station 3, the last that the dispatcher serves, so that
+# every slot starts from the state that reset gives. No slot spans the end
+# of an orbit.
+SCENARIO_FRAME = 15
+SCENARIO_CROSSING = 70
+SCENARIO_SPACING = 180
+SCENARIO_ATTEMPTS = 2500
+
+
+def spread_bins(rng, count):
+    """Position bins two or more apart, so that no two muons share a window."""
+    chosen = sorted(rng.sample(range(2, 22 - (count - 1)), count))
+    bins = [value + index for index, value in enumerate(chosen)]
+    rng.shuffle(bins)
+    return bins
+
+
+def first_port_cycle(muon, station, superlayer, frame):
+    cycles = []
+    for hit in muon.hits():
+        if (hit.station, hit.superlayer) == (station, superlayer):
+            hit.frame = frame
+            cycles.append(Case.limits(hit)[0])
+    return min(cycles)
+
+
+def delay_superlayer(muon, station, superlayer, delay):
+    for layer in range(4):
+        muon.delays[(station, superlayer, layer)] = delay
+
+
+def marker_muon(rng, crossing):
+    """Lone superlayer crossing of station 3, which gives no track."""
+    track = random_track(rng, rng.randint(2, 21))
+    return Muon(32 * crossing + rng.randint(0, 31), {3: track}, superlayers=(rng.randrange(2),))
+
+
+def shifted(muon, crossings):
+    return Muon(
+        muon.time + 32 * crossings,
+        dict(muon.tracks),
+        superlayers=muon.superlayers,
+        missing=dict(muon.missing),
+        offsets=dict(muon.offsets),
+        delays=dict(muon.delays),
+        priority=muon.priority,
+        velocity=muon.velocity,
+    )
+
+
+def trace_records(line):
+    cycle, _, text = line.split(None, 2)
+    return int(cycle), text.split()
+
+
+def store_history(core, frame):
+    """Store writes from the model trace, each with its fit unit, port and
+    readout cycle."""
+    hits = {(cycle, unit): count for cycle, unit, count in core.issued}
+    offers = {}
+    writes = {}
+    for line in core.trace:
+        cycle, words = trace_records(line)
+        if words[0] == "fit" and words[2] == "issue" and "pos" in words:
+            unit = int(words[1])
+            offer = cycle + FIT_LATENCY + (16 if hits[(cycle, unit)] == 4 else 8)
+            offers.setdefault(offer, []).append((unit, int(words[words.index("pos") + 1])))
+        elif words[0] == "segstore" and words[1] == "sl" and words[3] in ("slot", "drop"):
+            slot = int(words[4]) if words[3] == "slot" else None
+            writes.setdefault(cycle, []).append((int(words[2]), slot, int(words[-2 if slot is None else -1][1:])))
+
+    records = []
+    for cycle, entries in sorted(writes.items()):
+        offered = sorted(offers[cycle])
+        assert len(offered) == len(entries)
+        for port, ((unit, position), (superlayer, slot, crossing)) in enumerate(zip(offered, entries)):
+            others = [entry[0] for index, entry in enumerate(entries) if index != port]
+            readout = frame + 3 * (crossing + READOUT_DELAY)
+            while readout <= cycle:
+                readout += ORBIT_CYCLES
+            records.append({
+                "cycle": cycle,
+                "unit": unit,
+                "port": port,
+                "ports": len(entries),
+                "superlayer": superlayer,
+                "beside": superlayer in others,
+                "slot": slot,
+                "crossing": crossing,
+                "position": position,
+                "readout": readout,
+            })
+    return records
+
+
+def store_bins(core, frame):
+    """Write and readout situations of the segment store that a scenario reached."""
+    records = store_history(core, frame)
+    bins = set()
+    for record in records:
+        if record["slot"] is not None and record["port"] == 1:
+            bins.add(("port 1", record["superlayer"], record["slot"], record["beside"]))
+
+    readouts = {}
+    for record in records:
+        if record["slot"] is not None:
+            key = (record["superlayer"], record["crossing"], record["readout"])
+            readouts.setdefault(key, []).append(record)
+    for (superlayer, crossing, readout), keyed in readouts.items():
+        keyed.sort(key=lambda record: record["slot"])
+        if len(keyed) < 2 or len(readouts.get((superlayer ^ 1, crossing, readout), [])) != 1:
+            continue
+        low, high = keyed[:2]
+        slots = (low["slot"], high["slot"])
+        if low["cycle"] == high["cycle"]:
+            order = "port 0 lower" if low["position"] < high["position"] else "port 1 lower"
+            bins.add(("together", slots, order))
+        else:
+            later = low if low["cycle"] > high["cycle"] else high
+            earlier = high if later is low else low
+            order = "later lower" if later["position"] < earlier["position"] else "later higher"
+            bins.add(("apart", slots, order, "later in " + ("low" if later is low else "high"), later["port"]))
+        if len(keyed) > 2:
+            by_position = sorted(keyed, key=lambda record: record["position"])[:2]
+            by_cycle = sorted(keyed, key=lambda record: (record["cycle"], record["port"]))[:2]
+            chosen = {id(low), id(high)}
+            if {id(record) for record in by_position} != chosen:
+                bins.add(("three", "not the two lowest positions"))
+            if {id(record) for record in by_cycle} != chosen:
+                bins.add(("three", "not the two written first"))
+    return bins
+
+
+def store_targets():
+    slot_pairs = [(a, b) for a in range(4) for b in range(a + 1, 4)]
+    targets = set()
+    for pair in slot_pairs:
+        for order in ("port 0 lower", "port 1 lower"):
+            targets.add(("together", pair, order))
+        for order in ("later lower", "later higher"):
+            for place in ("later in low", "later in high"):
+                targets.add(("apart", pair, order, place, 0))
+    for superlayer in range(8):
+        targets.add(("port 1", superlayer, 0, False))
+    targets.add(("three", "not the two lowest positions"))
+    return targets
+
+
+def partner_muon(rng, time, station, position_bin):
+    """One superlayer of a partner station, with hits far from the wires so
+    that its candidate tends to come after those of the paired station."""
+    track = random_track(rng, position_bin, low=800, high=1250)
+    return Muon(time, {station: track}, superlayers=(rng.randrange(2),))
+
+
+def store_scenario(rng):
+    """Two segments of one superlayer and crossing (or of two superlayers)
+    whose anchors are 8 cycles apart, so that the 4-hit and the 3-hit fit
+    reach the store together, with a third segment at times, older segments
+    in the low slots, and muons that keep fit units busy. The other
+    superlayer of the station holds one segment of the crossing, so that
+    the position order of the pair decides both station segments."""
+    crossing = SCENARIO_CROSSING
+    time = 32 * crossing + rng.randint(-3, 3)
+    third = rng.random() < 0.3
+    prefill = rng.choice((0, 1, 1, 2)) if third else rng.choice((0, 1, 2, 2, 3, 3, 4))
+    fillers = rng.choice((0, 0, 1))
+    bins = spread_bins(rng, 2 + int(third) + prefill + fillers)
+
+    station = rng.randrange(4)
+    superlayer = rng.randrange(2)
+    if rng.random() < 0.7:
+        second_station, second_superlayer = station, superlayer
+    else:
+        second_station, second_superlayer = rng.choice(
+            [(s, b) for s in range(4) for b in range(2) if (s, b) != (station, superlayer)]
+        )
+    partner = rng.choice([t for t in range(4) if t != station])
+    second_partner = rng.choice([t for t in range(4) if t != second_station])
+
+    # Pair: one of the two also crosses the other superlayer
+    both = (0, 1)
+    alone = (superlayer,)
+    first_layers, second_layers = (both, alone) if rng.random() < 0.5 else (alone, both)
+    if (second_station, second_superlayer) != (station, superlayer):
+        second_layers = both if rng.random() < 0.5 else (second_superlayer,)
+    position_bin = bins.pop()
+    first = Muon(time, {station: random_track(rng, position_bin)}, superlayers=first_layers)
+    muons = [first, partner_muon(rng, time, partner, position_bin)]
+    position_bin = bins.pop()
+    second_time = time + rng.randint(-2, 2)
+    missing = {(second_station, second_superlayer): rng.randrange(4)}
+    second = Muon(second_time, {second_station: random_track(rng, position_bin)}, superlayers=second_layers,
+                  missing=missing)
+    muons += [second, partner_muon(rng, second_time, second_partner, position_bin)]
+
+    gap = 8 if rng.random() < 0.6 else rng.randint(0, 40)
+    skew = (
+        first_port_cycle(first, station, superlayer, SCENARIO_FRAME) + gap
+        - first_port_cycle(second, second_station, second_superlayer, SCENARIO_FRAME)
+    )
+    if max(0, -skew) > min(14, 14 - skew):
+        return None
+    first_delay = rng.randint(max(0, -skew), min(14, 14 - skew))
+    delay_superlayer(first, station, superlayer, first_delay)
+    delay_superlayer(second, second_station, second_superlayer, first_delay + skew)
+
+    if third:
+        position_bin = bins.pop()
+        third_time = time + rng.randint(-2, 2)
+        missing = {(station, superlayer): rng.randrange(4)} if rng.random() < 0.5 else {}
+        muon = Muon(third_time, {station: random_track(rng, position_bin)}, superlayers=alone, missing=missing)
+        delay_superlayer(muon, station, superlayer, rng.randint(0, 12))
+        other = rng.choice([t for t in range(4) if t != station])
+        muons += [muon, partner_muon(rng, third_time, other, position_bin)]
+
+    # Segments of other crossings in the same superlayer, some read out
+    # before the pair arrives and some still stored. A slow one has hits far
+    # from the wires and late on the link, so it can be written after a
+    # younger one.
+    for _ in range(prefill):
+        age = rng.choice((rng.randint(-4, 28), rng.randint(34, 46), rng.randint(48, 60)))
+        if rng.random() < 0.5:
+            track = random_track(rng, bins.pop(), low=800, high=1250)
+            muon = Muon(32 * (crossing - age) + rng.randint(-3, 3), {station: track}, superlayers=alone)
+            delay_superlayer(muon, station, superlayer, rng.randint(0, 14))
+        else:
+            track = random_track(rng, bins.pop())
+            muon = Muon(32 * (crossing - age) + rng.randint(-3, 3), {station: track}, superlayers=alone)
+        muons.append(muon)
+
+    # Work for the fit units around the pair
+    for _ in range(fillers):
+        other = rng.randrange(4)
+        missing = {(other, 0): rng.randrange(4)} if rng.random() < 0.5 else {}
+        offset = rng.choice((-6, -5, -4, -3, -2, -1, 1, 2, 3))
+        muons.append(Muon(32 * (crossing + offset) + rng.randint(0, 31), {other: random_track(rng, bins.pop())},
+                          superlayers=(0,), missing=missing))
+
+    muons.append(marker_muon(rng, crossing + 40))
+    return muons, rounded(time, 0)
+
+
+def fit_scenario(rng):
+    """Bursts of two or three muons through all stations, each superlayer a
+    4-hit or a 3-hit group."""
+    crossing = SCENARIO_CROSSING
+    count = rng.choice((2, 2, 3))
+    three_share = rng.choice((0.3, 0.5, 0.7))
+    bins = spread_bins(rng, count)
+    muons = []
+    crossings = []
+    for index in range(count):
+        time = 32 * (crossing + rng.randint(0, 2) * index) + rng.randint(-3, 3)
+        tracks = {s: random_track(rng, bins[index]) for s in range(4)}
+        missing = {}
+        for station in range(4):
+            for superlayer in range(2):
+                if rng.random() < three_share:
+                    missing[(station, superlayer)] = rng.randrange(4)
+        muon = Muon(time, tracks, missing=missing)
+        for station in range(4):
+            for superlayer in range(2):
+                if rng.random() < 0.5:
+                    delay_superlayer(muon, station, superlayer, rng.randint(0, 10))
+        muons.append(muon)
+        crossings.append(rounded(time, 0))
+    muons.append(marker_muon(rng, crossing + 50))
+    return muons, crossings[0]
+
+
+def fit_bins(core):
+    """Candidates issued to a fit unit in the first cycle that it is free."""
+    bins = set()
+    for unit in range(core.fit_units):
+        issued = sorted((cycle, hits) for cycle, u, hits in core.issued if u == unit)
+        for (cycle, hits), (following, following_hits) in zip(issued, issued[1:]):
+            if following == cycle + (16 if hits == 4 else 8):
+                bins.add((unit, hits, following_hits))
+    return bins
+
+
+def fit_targets():
+    return {(unit, a, b) for unit in range(4) for a in (3, 4) for b in (3, 4)}
+
+
+def scenario_case(name, muons):
+    c = Case(name)
+    c.sync(SCENARIO_FRAME)
+    for muon in muons:
+        c.muon(muon, SCENARIO_FRAME)
+    return c
+
+
+def search_scenarios(name, rng, scenario, bins_of, targets, limit):
+    """Keeps the scenarios that reach a situation not reached before."""
+    reached = set()
+    kept = []
+    for _ in range(SCENARIO_ATTEMPTS):
+        if targets <= reached or len(kept) == limit:
+            break
+        try:
+            made = scenario(rng)
+            if made is None:
+                continue
+            muons, crossing = made
+            result = build(scenario_case(name, muons), trace=True)
+        except ValueError:
+            continue
+        if result.core.last_served != 3 or not track_of(result, crossing):
+            continue
+        found = bins_of(result) - reached
+        if found & targets:
+            reached |= found
+            kept.append((muons, crossing, found))
+    return kept, reached
+
+
+def scenario_sequence(name, kept):
+    c = Case(name)
+    c.sync(SCENARIO_FRAME)
+    c.expected = []
+    per_orbit = (ORBIT_CROSSINGS - SCENARIO_SPACING) // SCENARIO_SPACING
+    for index, (muons, crossing, _) in enumerate(kept):
+        orbit = index // per_orbit
+        if orbit and index % per_orbit == 0:
+            c.sync(SCENARIO_FRAME + orbit * ORBIT_CYCLES)
+        move = orbit * ORBIT_CROSSINGS + SCENARIO_SPACING * (index % per_orbit)
+        for muon in muons:
+            c.muon(shifted(muon, move), SCENARIO_FRAME)
+        c.expected.append(crossing + move)
+    return c
+
+
+@case
+def store_order(rng):
+    """Segments of one superlayer and crossing written in one cycle from two
+    fit units, or in two cycles, in either position order and into every pair
+    of slots, three of them at readout, and second-port writes to every
+    superlayer."""
+    kept, reached = search_scenarios(
+        "store_order", rng, store_scenario, lambda result: store_bins(result.core, SCENARIO_FRAME),
+        store_targets(), 48,
+    )
+    c = scenario_sequence("store_order", kept)
+    c.reached = reached
+    return c
+
+
+def check_store_order(c, result):
+    traced = build(c, trace=True)
+    bins = store_bins(traced.core, SCENARIO_FRAME)
+    targets = store_targets()
+    missed = sorted(targets - bins, key=str)
+    print(f"  store_order: {len(c.expected)} scenarios, {len(targets & bins)} of {len(targets)} store situations, "
+          f"{len(bins)} in all, missed {missed}")
+    assert bins == c.reached
+    assert all(track_of(result, crossing) for crossing in c.expected)
+
+
+@case
+def fit_sequence(rng):
+    """3-hit and 4-hit candidates issued to every fit unit in the first cycle
+    after its previous candidate, in all four orders, each order on each unit
+    in two bursts."""
+    kept = []
+    reached = set()
+    for _ in range(2):
+        more, found = search_scenarios(
+            "fit_sequence", rng, fit_scenario, lambda result: fit_bins(result.core), fit_targets(), 12,
+        )
+        kept += more
+        reached |= found
+    c = scenario_sequence("fit_sequence", kept)
+    c.reached = reached
+    return c
+
+
+def check_fit_sequence(c, result):
+    bins = fit_bins(result.core)
+    targets = fit_targets()
+    missed = sorted(targets - bins)
+    print(f"  fit_sequence: {len(c.expected)} bursts, {len(targets & bins)} of {len(targets)} unit sequences, "
+          f"missed {missed}")
+    assert bins == c.reached
+    assert all(track_of(result, crossing) for crossing in c.expected)
 
 
 # ----------------------------------------------------------------------------
