@@ -87,3 +87,15 @@ faults of the implementation.
   combination nearest the programmed crossing boundary is kept, and
   complementary combinations tie exactly, so the segment can be the mirror
   image of the track.
+
+The gaps below are in the specification or its verification, not in the
+function as stated.
+
+* The order in which the segment store reads out two segments of one
+  superlayer and crossing with equal positions is not specified. The model
+  refuses to write a case that depends on it, so the testbench never
+  checks it.
+* Three mutants of the RTL survive the testbench: a momentum SRAM's read
+  strobe during an APB table write (no output samples that read), the
+  fit-issued event flag without reset (one clock edge in reset clears it),
+  and a hit buffer gate's test enable inverted (the gate only stays open).

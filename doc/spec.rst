@@ -614,3 +614,11 @@ The core of 3058.56 by 2041.20 um (6.24 mm2, 6372 sites by 540 rows, 1.5:1)
 is within 0.5% of that figure and is kept. The die of 3078.72 by 2063.88 um
 (6,354,109 um2) leaves a margin of 21 sites and 3 rows for the pins. The
 outline is fixed at RTL freeze.
+
+15 RTL Freeze
+=============
+
+The RTL is frozen at commit ``dd56c89``, whose units met setup at global
+route in run 06. The outline and the pin order are fixed with it. After
+freeze, an RTL change needs a reason from a report, a review or a failing
+test, and the reason is recorded in the commit that makes it.
