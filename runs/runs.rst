@@ -13,8 +13,14 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 02   1097b05    placement    -8.41      -11,626      -0.47     5.11%     --     1.757 mm2 cells, 46.8%
 03   c6ed37a    placement    -8.44      -6,243       -0.47     5.06%     --     2.41 mm2 placed, 48.8%
 04   00f7c57    placement    -4.26      -2,577       -0.48     5.08%     --     2.43 mm2 placed, 49.1%
+05   3d2513d    routed       -0.99      -213         -0.03     0         0      2.91 mm2 at route, 56.8%
+06   9ec37e6    sign-off     -2.03      -521         -0.045    0         0      2.55 mm2 at route, 51.1%
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
-``03_timing_pass.rst``, ``04_partner_chain.rst``. Overflow
-is the share of global-placement tiles that overflowed.
+``03_timing_pass.rst``, ``04_partner_chain.rst``,
+``05_first_tree_and_route.rst``, ``06_timing_closure.rst``. Overflow is the
+share of global-placement tiles that overflowed up to run 04, and global
+route overflow from run 05. DRC is the detailed router's count. Run 05's
+timing is the flow's after global-route repair; run 06's is sign-off's
+with extracted parasitics (the flow read +0.033 ns).

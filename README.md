@@ -8,56 +8,61 @@ fixed latency of 84 crossings. It runs at 120.24 MHz (three cycles a
 40.08 MHz crossing) in IHP SG13G2 with eight 512x32 SRAMs, and has an APB3
 port for registers and tables.
 
-![Placed mtf_core, run 04](runs/mtf_core_run04_placed.png)
+![Routed mtf_core, run 06](runs/mtf_core_run06_routed.png)
 
-The block is **not signed off**. It is placed but not yet routed, and its
-timing and size are open (see below).
+The block is **not signed off**. The base revision is routed to GDS (run 06)
+and the whole sign-off has run on it, with the misses listed in
+`signoff/pending`. The ECO revision has not been started.
 
 ## Targets and results
 
 The table gives each target against the latest measurement. Figures come
-from the runs named, on the commit that each run record gives (run 04 is
-commit `00f7c57`); the runs are recorded in `runs/`.
+from run 06 (commit `9ec37e6`, RTL frozen at `dd56c89`) unless another run
+is named; the runs are recorded in `runs/`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 8.316 ns, WNS >= 0 | WNS -4.26 ns, TNS -2,577 ns after placement, no repair | run 04 |
+| Core clock, slow corner, sign-off | 8.316 ns, WNS >= 0 | setup WNS -2.03 ns, TNS -521 ns (701 endpoints) | `signoff` slack |
+| Core clock, flow estimate | | WNS +0.033 ns after global-route repair, -0.10 ns at placement | run 06 record |
+| Hold, every corner | >= 0 | WNS -0.045 ns (fast, SRAM address pins, 7 endpoints) | `signoff` slack |
 | Sustained fit rate | <= 4.0 cycles a candidate | 3.998 | bench `+test=workload` |
-| Cells | about 31,000 (ceiling 62,000, synthesized <= 93,000) | 226,738 with 117,008 buffers, 109,730 without | run 04 |
-| Utilization, routed base | 52% | 49.1% placed, before tree and repair (`scripts/utilization.tcl`) | run 04 |
-| Flops behind clock gates | >= 90% | 93.2% placed (98.8% in run 02) | run 04, `scripts/gate_coverage.tcl` |
-| Hold buffers | < 8% of cell area | not yet run (no hold repair) | |
-| Idle power | <= 15% of full load | not yet run (no routed netlist) | |
-| Max transition | 1.2 ns base, 0.8 ns clock nets | not yet run (no clock tree) | |
-| Static IR drop | 3% per rail | not yet run | |
-| Setup uncertainty | 0.25 ns core, 0.6 ns APB | in the SDC | |
-| Port budgets | hit 3.3, bx_sync 4.5, APB 9/8, tracks 3.7 ns | in the SDC, early sign-off | |
-| Scan chains | 8, 7 core + 1 APB, balanced | 7 x 2,913 to 2,914 and 1 x 91 | run 04 |
+| Cells | about 31,000 (synthesized <= 93,000) | 105,250 without buffers and ties | `signoff` size |
+| Utilization, routed base | 52% | 51.1% | `scripts/utilization.tcl` |
+| Flops behind clock gates | >= 90% | 97.1% | `scripts/gate_coverage.tcl` |
+| Hold buffers | < 8% of cell area | 2.1% | `scripts/hold_share.tcl` |
+| Max transition | 1.2 ns | 2.35 ns on 6,919 pins (slow corner) | `signoff` electrical |
+| Clock-net transition | 0.8 ns | 0.35 ns | `scripts/clock_transition.tcl` |
+| Clock skew, clk_core | | 1.16 ns slow, 0.49 ns fast (insertion 2.84 to 4.00 ns slow) | `scripts/clock_skew.tcl` |
+| Idle power | <= 15% of full load | see `runs/06_timing_closure.rst` | `scripts/idle_power.tcl` |
+| Static IR drop | 3% per rail | see `runs/06_timing_closure.rst` | `signoff` ir |
+| Routing, DRC, LVS | clean | detailed route 0 violations; see the run 06 record | `signoff` routing, drc, lvs |
+| Scan chains | 8, 7 core + 1 APB, balanced | 7 x 2,798 to 2,799 and 1 x 91; shift simulation passes | `scripts/scan_shift.sh` |
 
 ## Status
 
 Closed:
-- Specification, interface, review table and integration notes in `doc/`.
-- Bit-true, cycle-exact reference model (`model/`) and thirteen replay cases
-  that it generates (`tests/cases/`).
+- Specification, interface, review table and integration notes in `doc/`,
+  with the outline derived for the routed base and RTL freeze at `dd56c89`.
+- Bit-true, cycle-exact reference model (`model/`) and the eighteen replay
+  cases that it generates (`tests/cases/`).
 - Full RTL of every unit with `FIT_UNITS` = 4 (`rtl/`).
-- Self-checking testbench of twelve runs (`tb/`), all passing on the RTL,
-  also from random start states and all ones. Sign-off's `bench`,
-  `mutants` (26 of 30 and 19 of 20 caught) and `coverage` pass, and
-  `signoff run --early` passes on the placed database.
-- SDC for `func` and `shift` (`constraints/`), and the flow through detailed
-  placement on a designed floorplan (`flow/`, `Makefile`).
+- Self-checking testbench of twelve runs (`tb/`). Sign-off's `bench`,
+  `coverage` (99.6% of lines, 98.9% of branches), `mutants` (27 of 30 and
+  19 of 20) and `gatesim` pass.
+- SDC for `func` and `shift`, and the flow from synthesis to GDS with leaf
+  clock gates split by placement, scan stitched by placement, a tree
+  repaired on re-read constraints, and hand-off views (`make handoff`).
 - Own checks: four-state reset simulation, scan shift through every chain,
   floorplan and scan rules, utilization, hold-buffer share, clock-gate
   coverage, skew, clock transition and idle power (`scripts/`).
 
-Open:
-- Timing: setup misses by 4.26 ns at placement (run 04, from -8.41 ns in
-  run 02). The remaining causes are listed in the run 04 record.
-- Size: the synthesized netlist is above the sign-off ceiling of 93,000
-  logic cells, so the sign-off check `size` fails.
-- Clock tree, routing, GDS, the full sign-off run and the ECO
-  revision have not been run.
+Open (each is a row in `signoff/pending`):
+- Setup at sign-off misses by 2.03 ns, and 6,919 pins exceed 1.2 ns of
+  slew at the slow corner. The flow's global-route estimate of wire
+  capacitance is about half the extracted one, so repair at global route
+  and the flow's own figures missed long nets (run 06 record).
+- Size: 105,250 logic cells against the ceiling of 93,000.
+- The ECO revision, its sign-off and the hand-off of both revisions.
 
 ## Layout
 
@@ -67,7 +72,7 @@ Open:
 | `tb/` | top-level testbench |
 | `model/` | reference model and case generator |
 | `tests/cases/` | generated replay cases |
-| `tests/reset_x/`, `tests/scan_shift/` | benches of the own checks |
+| `tests/reset_x/`, `tests/scan_shift/`, `tests/power/` | benches of the own checks |
 | `constraints/` | SDC by mode |
 | `flow/` | flow settings and hook scripts |
 | `scripts/` | own checks and measurements |
@@ -87,11 +92,15 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's self-checks, `signoff run signoff/mtf_core.toml --only
-lock,design,bench,mutants`, the four-state reset simulation and its failing
-case, and side by side the flow through global placement with its checks,
-`signoff run --early` on the placed database and the floorplan check's
-failing case.
+lock,design,bench,coverage,mutants`, the four-state reset simulation and its
+failing case, and side by side the flow through global placement with its
+checks, `signoff run --early` on the placed database and the floorplan
+check's failing case.
 
-Other targets: `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, `make layout-image`, `make cases` (regenerates
-`tests/cases` from the model).
+`make signoff` rebuilds the design from a clean checkout to GDS, writes the
+hand-off views, runs the whole sign-off and then the own measurements
+(`make measure`). It takes about five hours on 8 cores. Other targets:
+`make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
+`make final`, `make handoff`, `make report-timing`, `make check-floorplan`,
+`make layout-image`, `make cases` (regenerates `tests/cases` from the
+model).
