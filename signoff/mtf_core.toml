@@ -71,6 +71,7 @@ output_ns = [0.0, 3.7]
 hold  = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
+reason = "scan flops, chains and their ports are inserted by the flow after synthesis; functional mode holds scan_en and test_mode low"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
