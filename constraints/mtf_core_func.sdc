@@ -32,12 +32,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports test_mode]
 
 # The flow leaves scan_en free, so that placement and repair also see the
-# shift paths and fix their hold. scan_en itself is held in both sign-off
-# modes, so the flow does not time its own paths to the scan enables.
+# shift paths and fix their hold. scan_en is held in both sign-off modes and
+# changes only between shift and capture, with a 40 ns shift cycle to
+# settle, so the flow bounds its own paths to the scan enables by that.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  set_false_path -from [get_ports scan_en]
+  set_max_delay 40.0 -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -111,3 +111,24 @@ route, and run a scripted repair on the routed database with extracted
 parasitics before fill, as the first step of the ECO flow. Name array
 registers in synthesis as the RTL does. The SRAM read data pins need their
 capture registers placed beside the macros.
+
+6 Own Measurements
+==================
+
+The project's own scripts on the routed database and its SPEF gave the
+figures below.
+
+=====================  ====================================================
+Script                 Result
+=====================  ====================================================
+utilization            51.1% of the core (target 52 +/- 1), pass
+hold_share             2.1% of cell area in hold buffers, pass
+gate_coverage          19,107 of 19,679 flops behind gates (97.1%), pass
+clock_transition       0.349 ns largest on a clock net (limit 0.8), pass
+clock_skew             clk_core 2.84 to 4.00 ns slow, 1.21 to 1.71 ns fast
+scan_shift             0011 through all 8 chains (2,798 to 2,799 and 91)
+idle_power             18.9 mW idle against 105.4 mW, 17.9%, fail
+=====================  ====================================================
+
+Sign-off's power check gave 68.1 mW at the typical corner over the whole
+workload run, 33.5 mW of it in the clock network.

@@ -33,8 +33,9 @@ is named; the runs are recorded in `runs/`.
 | Max transition | 1.2 ns | 2.35 ns on 6,919 pins (slow corner) | `signoff` electrical |
 | Clock-net transition | 0.8 ns | 0.35 ns | `scripts/clock_transition.tcl` |
 | Clock skew, clk_core | | 1.16 ns slow, 0.49 ns fast (insertion 2.84 to 4.00 ns slow) | `scripts/clock_skew.tcl` |
-| Idle power | <= 15% of full load | see `runs/06_timing_closure.rst` | `scripts/idle_power.tcl` |
-| Static IR drop | 3% per rail | see `runs/06_timing_closure.rst` | `signoff` ir |
+| Idle power | <= 15% of full load | 17.9% (18.9 of 105.4 mW, cells, extracted parasitics) | `scripts/idle_power.tcl` |
+| Static IR drop | 3% per rail | 0.07%, fed over every TopMetal1 pin shape | `signoff` ir |
+| Power, workload | | 68.1 mW (typical corner) | `signoff` power |
 | Routing, DRC, LVS | clean | detailed route 0 violations; see the run 06 record | `signoff` routing, drc, lvs |
 | Scan chains | 8, 7 core + 1 APB, balanced | 7 x 2,798 to 2,799 and 1 x 91; shift simulation passes | `scripts/scan_shift.sh` |
 
@@ -62,6 +63,9 @@ Open (each is a row in `signoff/pending`):
   capacitance is about half the extracted one, so repair at global route
   and the flow's own figures missed long nets (run 06 record).
 - Size: 105,250 logic cells against the ceiling of 93,000.
+- Idle power is 17.9% of the workload's against 15%.
+- The rtl check pairs the registers of unpacked arrays by names that differ
+  between the netlist and the RTL.
 - The ECO revision, its sign-off and the hand-off of both revisions.
 
 ## Layout
