@@ -103,7 +103,10 @@ check's failing case.
 
 `make signoff` rebuilds the design from a clean checkout to GDS, writes the
 hand-off views, runs the whole sign-off and then the own measurements
-(`make measure`). It takes about five hours on 8 cores. Other targets:
+(`make measure`). It has not yet been run as one command: run 06 ran its
+stages with the same targets (about three and a half hours on 8 cores,
+most of it detailed routing) and the sign-off in groups side by side
+(about an hour and a half). Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make final`, `make handoff`, `make report-timing`, `make check-floorplan`,
 `make layout-image`, `make cases` (regenerates `tests/cases` from the
