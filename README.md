@@ -36,7 +36,7 @@ is named; the runs are recorded in `runs/`.
 | Idle power | <= 15% of full load | 17.9% (18.9 of 105.4 mW, cells, extracted parasitics) | `scripts/idle_power.tcl` |
 | Static IR drop | 3% per rail | 0.07%, fed over every TopMetal1 pin shape | `signoff` ir |
 | Power, workload | | 68.1 mW (typical corner) | `signoff` power |
-| Routing, DRC, LVS | clean | detailed route 0 violations; see the run 06 record | `signoff` routing, drc, lvs |
+| Routing, DRC, LVS | clean | routing passes (0 router violations); DRC and LVS unfinished on run 06 (LVS passed on run 05) | `signoff` routing, drc, lvs |
 | Scan chains | 8, 7 core + 1 APB, balanced | 7 x 2,798 to 2,799 and 1 x 91; shift simulation passes | `scripts/scan_shift.sh` |
 
 ## Status
@@ -66,6 +66,7 @@ Open (each is a row in `signoff/pending`):
 - Idle power is 17.9% of the workload's against 15%.
 - The rtl check pairs the registers of unpacked arrays by names that differ
   between the netlist and the RTL.
+- DRC and LVS of run 06 did not finish in the session.
 - The ECO revision, its sign-off and the hand-off of both revisions.
 
 ## Layout
