@@ -56,7 +56,7 @@ closed setup with 0.033 ns to spare.
 The whole sign-off ran on the routed base, in groups side by side (each
 with ``--only`` and its own output folder): function, logic, layout,
 timing and decks. The results are listed in the table below. The decks
-were still running when the session ended, so they are not judged.
+were stopped before they finished, so they are not judged.
 
 ============  ==========  ====================================================
 Check         Result      Figure or first miss
@@ -86,7 +86,7 @@ electrical    fail        6,919 pins over 1.2 ns at slow, worst 2.35 ns
 sdc           pass        --
 constrained   pass        --
 exceptions    pass        --
-drc           unfinished  the deck ran over 55 minutes, stopped at session end
+drc           unfinished  stopped unfinished after 55 minutes
 lvs           unfinished  run 05's GDS from the same flow passed in 49 minutes
 ============  ==========  ====================================================
 

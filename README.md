@@ -66,7 +66,7 @@ Open (each is a row in `signoff/pending`):
 - Idle power is 17.9% of the workload's against 15%.
 - The rtl check pairs the registers of unpacked arrays by names that differ
   between the netlist and the RTL.
-- DRC and LVS of run 06 did not finish in the session.
+- DRC and LVS of run 06 were stopped before they finished.
 - The ECO revision, its sign-off and the hand-off of both revisions.
 
 ## Layout
