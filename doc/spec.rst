@@ -767,9 +767,12 @@ parasitics of the base for each corner, takes out the plain fillers and
 repairs slew, setup and hold with the ECO's constraints. The clock tree's
 nets and buffers are marked dont_touch and every sequential cell is kept
 out of use, so the tree and its sinks keep their cells. Only new and
-resized cells are legalized, with every other cell locked, and only the
-nets whose pins changed are routed again, globally and in detail. The
-round ends with antenna repair, fill and the GDS.
+resized cells are legalized, with every other cell locked. Every signal
+wire is then destroyed and the design is routed again, globally and in
+detail, because rerouting only the changed nets failed on run 07 (the
+detailed router rejected its own kept wires at the SRAM pins); the clock
+tree keeps its cells and connections, and only its wires are drawn again.
+The round ends with antenna repair, fill and the GDS.
 
 The ECO netlist is proved equivalent to the RTL and to the base's final
 netlist.

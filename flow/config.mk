@@ -122,8 +122,23 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_roots.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
-export SETUP_SLACK_MARGIN     = 0.05
-export HOLD_SLACK_MARGIN      = 0.08
+
+# Run 08 read +0.072 ns of setup and +0.080 ns of hold at global route,
+# and sign-off -0.178 ns (one store path of long, weakly driven nets) and
+# -0.030 ns (hit-buffer registers on a wide clock leaf), so repair keeps
+# 0.20 ns of setup and 0.10 ns of hold in hand.
+export SETUP_SLACK_MARGIN     = 0.20
+export HOLD_SLACK_MARGIN      = 0.10
+
+# After the tree: clock nets whose registers span more than
+# CLOCK_SPLIT_SPAN um, or lie that far from their driver, are split into
+# leaf groups of at most CLOCK_LEAF_SPAN um with a buffer each
+# (clock_leaves.tcl); port registers are then brought within
+# PORT_ARRIVAL_TARGET ns of their mean arrival where delay can do it
+# (port_balance.tcl), 0.15 ns inside the specification's 0.5 ns.
+export CLOCK_SPLIT_SPAN    = 450
+export CLOCK_LEAF_SPAN     = 200
+export PORT_ARRIVAL_TARGET = 0.35
 
 # ----------------------------------------------------------------------------
 # Routing and finishing

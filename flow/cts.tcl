@@ -59,6 +59,15 @@ foreach gate [$block getInsts] {
 }
 puts "cts: $repeaters repeaters on the unit-gate wires"
 
+# Wide leaf nets split, then port registers brought to a common arrival.
+# Both read propagated arrivals, which the flow's own SDC from placement
+# leaves ideal.
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_leaves.tcl]
+split_clock_leaves $::env(CLOCK_SPLIT_SPAN) $::env(CLOCK_LEAF_SPAN) $::env(CTS_CLUSTER_SIZE) sg13g2_buf_4
+source [file join [file dirname [info script]] port_balance.tcl]
+balance_port_registers sg13g2_buf_4 $::env(PORT_ARRIVAL_TARGET) 0.06 8
+
 # The port budgets count from the mean clock arrival, which exists only once
 # the tree is built. The flow has dropped SDC_FILE by now, so the path comes
 # under a name of its own.

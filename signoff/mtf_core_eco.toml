@@ -10,6 +10,13 @@ design  = "design.json"
 # kit's DRC did not finish inside the stock time-out on runs 05 and 06.
 patience = 6
 
+# The kit's extra rules run on one core and take most of the deck's time
+# (run 06: 8.1 hours with them, no marker). A release of over 10,000 cells
+# leaves them out, and every run here does the same; the setting is printed
+# on every run.
+[decks]
+extra_rules = false
+
 # The flow's work folder; -D work=... judges another run's
 [vars]
 work = "build/mtf_core"
