@@ -90,6 +90,14 @@ drc           unfinished  stopped unfinished after 55 minutes
 lvs           unfinished  run 05's GDS from the same flow passed in 49 minutes
 ============  ==========  ====================================================
 
+A later decks run on the same GDS (``--only decks``, patience 6, own
+output folder) ended after 8.1 hours: DRC with the kit's main and extra
+rules (862 rules) found no marker, and LVS passed in 61 minutes (959,133
+instances, 148,479 nets and 307 ports compared). Both showed as failed only
+because their pending rows still stood. The kit's extra rules ran on one
+core and took most of the time, so later runs leave them out, as a release
+of over 10,000 cells does.
+
 The flow read +0.033 ns at global route, and sign-off reads -2.03 ns. The
 worst path shows why::
 

@@ -63,8 +63,8 @@ gave clk_core insertion of 2.47 to 3.71 ns at the slow corner (spread
 
 Sign-off ran on the routed database in groups side by side
 (``--only timing``, ``layout``, ``logic`` and ``function``, each with
-``-D work=build/run08`` and its own output folder). The decks were not
-run. The results are listed in the table below.
+``-D work=build/run08`` and its own output folder). The decks ran later
+on their own (section 6). The results are listed in the table below.
 
 ============  ==========  ====================================================
 Check         Result      Figure or first miss
@@ -142,3 +142,14 @@ the 753 touched cells only. The reroute of the whole design was then
 killed out of memory (exit 137), with the four sign-off groups running
 beside it, so the ECO has no routed database. Its repaired database is
 kept as ``6_0_repaired.odb`` of the variant ``eco``.
+
+6 Decks on Run 08
+=================
+
+The decks group ran alone on run 08's GDS (``--only decks -j 4``, its own
+output folder), with the kit's extra rules left out
+(``decks.extra_rules = false``). DRC read the main rules (front end, back
+end and wells) in 29 minutes with no marker, the decap cells placed before
+detailed routing included; density was not checked. LVS passed in 38
+minutes. Both showed as failed only because the pending rows
+``mtf_core:drc`` and ``mtf_core:lvs`` still stood; the rows were removed.
