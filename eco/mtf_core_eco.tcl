@@ -114,6 +114,13 @@ rr_record
 log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
 rr_report design
 
+# Nets still over the limit get a buffer at their driver, and design repair
+# runs once more on what that leaves.
+if {[rr_buffer_slew_nets design sg13g2_buf_8] > 0} {
+  log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+  rr_report design_buffered
+}
+
 log_cmd repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_buffer_removal \
   -skip_last_gasp -verbose
 log_cmd repair_timing -hold -hold_margin 0.03 -skip_gate_cloning -skip_buffer_removal \

@@ -88,6 +88,60 @@ proc rr_report {label} {
   puts "rr $label limit violations: $counts ($report)"
 }
 
+# Nets left over the slew limit after repair_design get a buffer beside
+# their driver that takes every load. On run 08's ECO, 186 pins stayed over
+# 0.8 ns after repair_design: wire buffers had been added, but a weak
+# driver, often a flop that may not be resized, still drove the wire up to
+# the first of them. Clock nets and dont_touch nets are left alone. The
+# pins are read from the violators report that rr_report wrote.
+proc rr_buffer_slew_nets {label buffer} {
+  set report [file join [expr {[info exists ::env(REPORTS_DIR)] ? $::env(REPORTS_DIR) : "."}] rr_${label}_limits.rpt]
+  set handle [open $report]
+  set kind {}
+  set nets [dict create]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+      continue
+    }
+    if {$kind ne "slew" || ![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq ""} {
+      utl::error FLW 914 "rr: violator $name of $report not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    dict set nets [get_full_name $net] [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  }
+  close $handle
+
+  set dbu   [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set added 0
+  dict for {name inst} $nets {
+    lassign [$inst getLocation] x y
+    insert_buffer -net $name -buffer_cell $buffer \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name rr_slew_$added -net_name rr_slew_net_$added
+    incr added
+  }
+  utl::info FLW 915 "$added nets over the slew limit buffered at their driver"
+  return $added
+}
+
 # ----------------------------------------------------------------------------
 # Placement and connectivity before the edits
 # ----------------------------------------------------------------------------
