@@ -98,7 +98,8 @@ clean-flow:
 # Verification and sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF = signoff run signoff/mtf_core.toml
+SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF = signoff run signoff/mtf_core.toml -j $(SIGNOFF_JOBS)
 
 .PHONY: ci ci-function ci-physical model-check cases reset-x reset-x-bad early signoff
 
@@ -146,7 +147,7 @@ MEASURE = DATABASE=$(FINAL).odb SPEF=$(FINAL).spef PROJECT_DIR=$(CURDIR) FLOW_HO
           openroad -no_splash -exit -threads $(NUM_CORES)
 POWER   = $(WORK_HOME)/power
 
-.PHONY: measure handoff-check
+.PHONY: measure handoff-check signoff-base
 
 # Every script runs, and the target fails if any of them fails.
 measure:
@@ -163,15 +164,22 @@ measure:
 	cat $(IDLE_POWER_LOG_base); \
 	exit $$status
 
-# Clean checkout to GDS, the hand-off views, the sign-off command and the
-# own measurements
+# Clean checkout to GDS, then two branches side by side: the base's
+# sign-off, hand-off views and own measurements, and the ECO with its
+# sign-off, hand-off views and own checks. The ECO then extracts the base
+# itself (BASE_PARASITICS=none), since the base's sign-off is still
+# writing its parasitics; on run 06 the two extractions were equal. Of the
+# 15 cores, six go to each sign-off and eight to the ECO's routing.
 signoff:
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory -j2 -k signoff-base signoff-eco BASE_PARASITICS=none \
+	  SIGNOFF_JOBS=6 NUM_CORES=8
+
+signoff-base:
 	$(SIGNOFF) --out $(SIGNOFF_OUT_base); \
 	status=$$?; \
 	$(MAKE) --no-print-directory handoff-base || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # Timing summary of a stage: make report-timing DATABASE=... STAGE_SDC=...
