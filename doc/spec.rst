@@ -601,6 +601,18 @@ units carry an ``sg13g2_buf_8`` every 300 um. Every clock net is built and repai
 at the slow corner, so that the frozen tree already meets the slew limit of
 the ECO revision.
 
+Once the tree is built, two steps follow before timing repair. A clock net
+whose registers span more than 450 um, or lie more than 450 um from its
+driver, has its registers grouped into parts of at most 200 um and eight
+registers, and each part away from the driver gets its own
+``sg13g2_buf_4`` (``flow/clock_leaves.tcl``), so that no register hangs at
+the end of a long leaf wire. Then the port registers, those that a port
+reaches through buffers alone or that drive a port so, are brought within
+0.35 ns of their clock's mean arrival where delay can do it: registers
+below a floor found by search get ``sg13g2_buf_4`` stages on their clock
+pin (``flow/port_balance.tcl``). A register that arrives late is not
+moved.
+
 13 Scan
 =======
 
@@ -679,17 +691,24 @@ Metal4   0.166           0.168
 Metal5   0.086           0.182
 =======  ==============  ===============
 
+Timing repair after the tree and at global route keeps 0.20 ns of setup
+and 0.10 ns of hold in hand. On run 08 the flow read +0.072 ns and
++0.080 ns at global route where sign-off read -0.178 ns (one store path)
+and -0.030 ns (registers on a wide clock leaf).
+
 Design repair works with a slew margin of 30% and a load margin of 20%, so
 that data nets are held under 0.84 ns where the limit is 1.2 ns. A wire of
 length L on the average signal RC (2.07 ohm and 0.173 fF per um) adds about
 1.1 r c L^2 of transition, 0.3 ns at 800 um, so longer nets are buffered.
 
-After detailed routing, a repair stage extracts the routed design with the
-kit's rules, reads it at each corner with sign-off's scaling, repairs
+A repair stage on the routed database exists but is off
+(``ROUTED_REPAIR = 1`` turns it on): it extracts the routed design with
+the kit's rules, reads it at each corner with sign-off's scaling, repairs
 design rules, setup (margin 0.05 ns) and hold (margin 0.03 ns), legalizes
-only the cells it touched, and reroutes the nets whose pins changed or
-moved, together with the nets on the SRAM pins and the ports. The ECO
-revision uses the same procedures.
+only the cells it touched and routes the whole design again, since
+rerouting only the changed nets failed on run 07. The ECO revision uses
+the same procedures, and buffers at its driver every net that design
+repair leaves over the slew limit.
 
 Decoupling cells are placed before detailed routing. The target is a tenth
 of one cycle's supply charge within 60 mV: 57 mA at the typical corner over
