@@ -125,8 +125,10 @@ export FLOW_SDC               = $(SDC_FILE)
 
 # Run 08 read +0.072 ns of setup and +0.080 ns of hold at global route,
 # and sign-off -0.178 ns (one store path of long, weakly driven nets) and
-# -0.030 ns (hit-buffer registers on a wide clock leaf), so repair keeps
-# 0.20 ns of setup and 0.10 ns of hold in hand.
+# -0.030 ns (hit-buffer registers on a wide clock leaf), so repair after
+# the tree keeps 0.20 ns of setup and 0.10 ns of hold in hand. Repair at
+# global route keeps the hold margin and GRT_SETUP_SLACK_MARGIN of setup
+# (global_route_pre.tcl).
 export SETUP_SLACK_MARGIN     = 0.20
 export HOLD_SLACK_MARGIN      = 0.10
 
@@ -162,6 +164,7 @@ ROUTED_REPAIR ?= 0
 export PRE_FILLCELL_TCL    = $(if $(filter 1,$(ROUTED_REPAIR)),$(FLOW_DIR)/route_repair.tcl)
 export ROUTED_SETUP_MARGIN = 0.05
 export ROUTED_HOLD_MARGIN  = 0.03
-export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/repair_design.tcl
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/global_route_pre.tcl
+export GRT_SETUP_SLACK_MARGIN       = 0.05
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_REPORT_METRICS = 1
