@@ -297,6 +297,11 @@ proc rr_reroute {report {antenna_rounds 3}} {
   utl::info FLW 913 "[llength $changed] nets changed ($list), [llength [rr_removed]] instances removed, $destroyed wires destroyed"
 
   global_route -congestion_iterations 30 -verbose
+
+  # Antennas are repaired on the global routes first, as the flow does:
+  # without this, run 08's ECO found 222 antenna violations after detailed
+  # routing and took three rounds of about 15 minutes each to clear them.
+  repair_antennas -iterations 5
   set route_args [rr_route_args $report]
   detailed_route {*}$route_args
 
