@@ -5,9 +5,11 @@
 
 source [file join [file dirname [info script]] repair_design.tcl]
 
-# Repair after global route keeps GRT_SETUP_SLACK_MARGIN of setup, less than
-# the tree's SETUP_SLACK_MARGIN. On run 10, with 0.20 ns here, hold repair
-# slowed from a fraction of a second to about a minute an iteration at its
-# 700th endpoint, while setup stood at +0.063 ns in the estimate, which the
-# repair after the tree had not lifted to the margin either.
+# Repair after global route keeps the margins of run 08, whose repair there
+# took four minutes: GRT_SETUP_SLACK_MARGIN of setup and
+# GRT_HOLD_SLACK_MARGIN of hold, less than the tree's. On run 10 hold repair
+# at global route slowed from a fraction of a second to about a minute an
+# iteration at its 700th endpoint, with setup and hold margins of 0.20 and
+# 0.10 ns and again with 0.05 and 0.10 ns.
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN)  $::env(GRT_HOLD_SLACK_MARGIN)
