@@ -608,8 +608,8 @@ registers, and each part away from the driver gets its own
 ``sg13g2_buf_4`` (``flow/clock_leaves.tcl``), so that no register hangs at
 the end of a long leaf wire. Then the port registers, those that a port
 reaches through buffers alone or that drive a port so, are brought within
-0.35 ns of their clock's mean arrival where delay can do it: registers
-below a floor found by search get ``sg13g2_buf_4`` stages on their clock
+0.35 ns of the mean arrival of all registers of their clock where delay can
+do it: each one earlier than that gets ``sg13g2_buf_4`` stages on its clock
 pin (``flow/port_balance.tcl``). A register that arrives late is not
 moved.
 

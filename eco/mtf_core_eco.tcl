@@ -108,22 +108,29 @@ utl::info FLW 921 "$fillers fillers removed"
 source $::env(FASTROUTE_TCL)
 rr_record
 
-# New nets are estimated until they are routed, so slew and load keep 10% in
-# hand. Buffer removal and gate cloning stay off, because the base's cells
-# must stay and only buffers may be added.
-log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+# New nets are estimated until they are routed, and every net is routed
+# again, so slew and load keep the flow's 30% and 20% in hand, and the
+# weakest buffer is kept out of use: on run 08's routed ECO, 264 of the new
+# buffers were sg13g2_buf_1, and one of them drove 1.49 ns of transition at
+# the slow corner once routed. Buffer removal and gate cloning stay off,
+# because the base's cells must stay and only buffers may be added.
+set_dont_use sg13g2_buf_1
+log_cmd repair_design -slew_margin 30 -cap_margin 20 -verbose
 rr_report design
 
 # Nets still over the limit get a buffer at their driver, and design repair
 # runs once more on what that leaves.
 if {[rr_buffer_slew_nets design sg13g2_buf_8] > 0} {
-  log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+  log_cmd repair_design -slew_margin 30 -cap_margin 20 -verbose
   rr_report design_buffered
 }
 
-log_cmd repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_buffer_removal \
+# Margins for the reroute: on run 08's routed ECO, sign-off read setup
+# -0.179 ns and hold -0.010 ns (fast) where the session had estimated
+# +0.057 ns and +0.030 ns before routing.
+log_cmd repair_timing -setup -setup_margin 0.15 -skip_gate_cloning -skip_buffer_removal \
   -skip_last_gasp -verbose
-log_cmd repair_timing -hold -hold_margin 0.03 -skip_gate_cloning -skip_buffer_removal \
+log_cmd repair_timing -hold -hold_margin 0.05 -skip_gate_cloning -skip_buffer_removal \
   -verbose
 rr_report repaired
 global_connect

@@ -136,8 +136,9 @@ export HOLD_SLACK_MARGIN      = 0.10
 # CLOCK_SPLIT_SPAN um, or lie that far from their driver, are split into
 # leaf groups of at most CLOCK_LEAF_SPAN um with a buffer each
 # (clock_leaves.tcl); port registers are then brought within
-# PORT_ARRIVAL_TARGET ns of their mean arrival where delay can do it
-# (port_balance.tcl), 0.15 ns inside the specification's 0.5 ns.
+# PORT_ARRIVAL_TARGET ns of the mean arrival of all registers of their
+# clock where delay can do it (port_balance.tcl), 0.15 ns inside the
+# specification's 0.5 ns.
 export CLOCK_SPLIT_SPAN    = 450
 export CLOCK_LEAF_SPAN     = 200
 export PORT_ARRIVAL_TARGET = 0.35

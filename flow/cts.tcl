@@ -66,7 +66,7 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 split_clock_leaves $::env(CLOCK_SPLIT_SPAN) $::env(CLOCK_LEAF_SPAN) $::env(CTS_CLUSTER_SIZE) sg13g2_buf_4
 source [file join [file dirname [info script]] port_balance.tcl]
-balance_port_registers sg13g2_buf_4 $::env(PORT_ARRIVAL_TARGET) 0.06 8
+balance_port_registers sg13g2_buf_4 $::env(PORT_ARRIVAL_TARGET) 8
 
 # The port budgets count from the mean clock arrival, which exists only once
 # the tree is built. The flow has dropped SDC_FILE by now, so the path comes

@@ -3,25 +3,25 @@
 # Port registers brought to a common clock arrival
 # ============================================================================
 
-# The specification holds each port register within 0.5 ns of the mean
-# clock arrival of its clock's port registers. On run 08 the tree builder
-# put delay buffers on one half of the free tree and not on the other: the
-# hit capture registers of drift unit 1 (west edge) arrived 0.64 ns before
-# the mean at the slow corner, and the track registers 0.52 ns after it.
+# Sign-off holds each register on a port path within 0.5 ns of the mean
+# clock arrival of all registers of its clock, once the design has SRAMs
+# ('signoff help timing', clocks). On run 08 the tree builder put delay
+# buffers on one half of the free tree and not on the other: the hit
+# capture registers of drift unit 1 (west edge) arrived 0.64 ns before the
+# mean at the slow corner, and the track registers 0.46 ns after it.
 #
 # A port register is a register that a port reaches through buffers and
-# inverters alone, or one that drives a port that way. For each clock, the
-# lowest floor F is searched (pb_floor) such that, once each port register
-# below F is raised to F, all lie within the target of the mean; F never
-# goes above the mean before the raise, since registers can only be delayed
-# here and late registers stay as they are. Each register more than half a
-# stage below F then gets one sg13g2_buf_4 stage more on its clock pin,
-# shared by the early registers of one clock net. Search and stage repeat
-# until no register is early, at most eight rounds.
+# inverters alone, or one that drives a port that way. Each round estimates
+# the arrivals, takes the mean over all registers of each clock, and gives
+# each port register that arrives more than the target before it one
+# sg13g2_buf_4 stage more on its clock pin, shared by the early registers of
+# one clock net, for at most eight rounds. Registers can only be delayed
+# here; late registers are counted and stay as they are.
 #
-# Trial on run 08's placement (flow estimate, slow corner): clk_core port
-# registers from -0.279 to +0.568 ns about a mean of 3.571 ns before, and
-# from -0.110 to +0.341 ns after, with 69 stages.
+# Run 10 used a first form of this step, which measured against the port
+# registers' own mean and raised every port register below it (69 stages;
+# flow estimate -0.279 to +0.568 ns before and -0.110 to +0.341 ns after,
+# about that mean).
 
 proc pb_through {master} {
   return [regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master]
@@ -119,68 +119,54 @@ proc pb_arrivals {registers} {
   return $by_clock
 }
 
-# Largest distance from the mean once every arrival below floor is raised
-proc pb_deviation {arrivals floor} {
-  set raised {}
-  foreach arrival $arrivals {
-    lappend raised [expr {max($arrival, $floor)}]
-  }
-  set mean [expr {[tcl::mathop::+ {*}$raised] / double([llength $raised])}]
-  set worst 0.0
-  foreach arrival $raised {
-    set worst [expr {max($worst, abs($arrival - $mean))}]
-  }
-  return [list $worst $mean]
-}
-
-# Lowest floor that brings every arrival within target of the mean. The
-# floor never goes above the mean before the raise, so late registers are
-# not chased; if no such floor meets the target, the floor up to the mean
-# that leaves the smallest distance is taken.
-proc pb_floor {arrivals target} {
-  set low  [tcl::mathfunc::min {*}$arrivals]
-  lassign [pb_deviation $arrivals -1e9] worst mean
-  set best_floor $low
-  set best_worst $worst
-  for {set floor $low} {$floor <= $mean} {set floor [expr {$floor + 0.01}]} {
-    lassign [pb_deviation $arrivals $floor] worst raised_mean
-    if {$worst <= $target} {
-      return $floor
-    }
-    if {$worst < $best_worst - 0.001} {
-      set best_worst $worst
-      set best_floor $floor
+# Every register with a clock pin
+proc pb_all_registers {} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
+      lappend registers $inst
     }
   }
-  return $best_floor
+  return $registers
 }
 
-proc balance_port_registers {buffer target half_stage rounds} {
+proc pb_mean {entries} {
+  set sum 0.0
+  foreach entry $entries {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  return [expr {$sum / [llength $entries]}]
+}
+
+proc balance_port_registers {buffer target rounds} {
   set registers [pb_port_registers]
   if {[llength $registers] == 0} {
     utl::error FLW 972 "port_balance: no port register found"
   }
+  set everyone [pb_all_registers]
   set added 0
   for {set round 0} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
+    set means [dict create]
+    dict for {clock entries} [pb_arrivals $everyone] {
+      dict set means $clock [pb_mean $entries]
+    }
     set early_nets [dict create]
     dict for {clock entries} [pb_arrivals $registers] {
-      set arrivals {}
-      foreach entry $entries {
-        lappend arrivals [lindex $entry 1]
-      }
-      set floor [pb_floor $arrivals $target]
-      lassign [pb_deviation $arrivals -1e9] worst mean
-      set late [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
-      set early [expr {$mean - [tcl::mathfunc::min {*}$arrivals]}]
-      puts [format "port_balance: round %d %s: %d port registers, mean %.3f ns, earliest -%.3f, latest +%.3f, floor %.3f" \
-        $round $clock [llength $arrivals] $mean $early $late $floor]
+      set mean  [dict get $means $clock]
+      set low   [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
+      set high  [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+      set late  0
       foreach entry $entries {
         lassign $entry iterm arrival
-        if {$arrival < $floor - $half_stage} {
+        if {$arrival < $mean - $target} {
           dict lappend early_nets [[$iterm getNet] getName] $iterm
+        } elseif {$arrival > $mean + $target} {
+          incr late
         }
       }
+      puts [format "port_balance: round %d %s: %d port registers from %+.3f to %+.3f ns about the registers' mean of %.3f ns, %d late" \
+        $round $clock [llength $entries] [expr {$low - $mean}] [expr {$high - $mean}] $mean $late]
     }
     if {[dict size $early_nets] == 0 || $round == $rounds} {
       break
