@@ -143,6 +143,49 @@ killed out of memory (exit 137), with the four sign-off groups running
 beside it, so the ECO has no routed database. Its repaired database is
 kept as ``6_0_repaired.odb`` of the variant ``eco``.
 
+The reroute was later resumed alone from that database at 10 threads:
+every signal wire destroyed, global route (1 minute 10 seconds,
+15,363,540 um), detailed route (about 45 minutes to 0 violations), then
+three rounds of antenna repair and detailed route (222, 4 and 1
+violations, about 15 minutes each), fill, final report and GDS. Sign-off
+(``signoff/mtf_core_eco.toml --only timing,frozen,goals -j 3``, pointed at
+run 08) and the ECO's own checks (``make eco-check``) read the figures
+below.
+
+==============================  ==================  ==================
+Figure                          Run 08 base         ECO on run 08
+==============================  ==================  ==================
+Hold uncertainty, max slew      0.04 ns, 1.2 ns     0.06 ns, 0.8 ns
+Setup, slow (func)              -0.178 ns           -0.179 ns (5 endpoints)
+Setup, typical, fast (func)     +1.65, +2.34 ns     +1.68, +2.36 ns
+Setup, slow (shift)             +6.31 ns            +6.26 ns
+Hold, slow, typical, fast       -0.025, -0.013,     +0.084, +0.039,
+                                -0.030 ns           -0.010 ns (1 endpoint)
+Pins over the max slew, slow    0 over 1.2 ns       319 over 0.8 ns
+                                                    (worst 1.50 ns)
+Clock-pin slew, typical         258 ps              271 ps
+Port registers, slow            0.638 ns            0.626 ns
+Cells added (sign-off)          --                  368 (budget 6,079)
+Cells moved (sign-off)          --                  137 (budget 4,559)
+Cells resized                   --                  385
+Antenna diodes added            --                  308
+Frozen items                    --                  6 of 6 pass
+Utilization                     51.54%              51.64%
+Hold-buffer share               2.53%               2.56%
+Idle power                      12.6%               12.6% (11.8 of 93.9 mW)
+==============================  ==================  ==================
+
+The budgets in the table are 4% and 3% of run 08's 151,981 instances
+(``scripts/eco_budget.tcl``, fill and decap not counted). The ECO met its
+own budgets and froze what it must, but not its timing. The repair had
+been computed on the base's routes, and every net was routed again: one
+of the 264 new ``sg13g2_buf_1`` drove 1.50 ns of transition once routed,
+and the store and linker paths read setup -0.179 ns where the session had
+estimated +0.057 ns. The next ECO therefore keeps the flow's slew and load
+margins (30% and 20%), leaves ``sg13g2_buf_1`` out, keeps setup and hold
+margins of 0.15 and 0.05 ns, buffers at its driver every net that design
+repair leaves over the limit, and repairs antennas on the global routes.
+
 6 Decks on Run 08
 =================
 
