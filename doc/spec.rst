@@ -610,8 +610,9 @@ the end of a long leaf wire. Then the port registers, those that a port
 reaches through buffers alone or that drive a port so, are brought within
 0.35 ns of the mean arrival of all registers of their clock where delay can
 do it: each one earlier than that gets ``sg13g2_buf_4`` stages on its clock
-pin (``flow/port_balance.tcl``). A register that arrives late is not
-moved.
+pin, and the clock gate above a group that arrives later is hung on an
+earlier net of its own clock path, skipping tree buffers
+(``flow/port_balance.tcl``).
 
 13 Scan
 =======

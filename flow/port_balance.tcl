@@ -15,8 +15,12 @@
 # the arrivals, takes the mean over all registers of each clock, and gives
 # each port register that arrives more than the target before it one
 # sg13g2_buf_4 stage more on its clock pin, shared by the early registers of
-# one clock net, for at most eight rounds. Registers can only be delayed
-# here; late registers are counted and stay as they are.
+# one clock net, for at most eight rounds. The clock gate (or leaf buffer)
+# above port registers that arrive more than the target after the mean is
+# hung on an earlier net of its clock path (pb_pull_late). On run 10's tree
+# (flow estimate) the port registers stood from +0.101 to +0.545 ns about
+# the mean of 3.596 ns; hanging the track registers' gate 0.474 ns earlier
+# brought them to -0.131 to +0.295 ns (trial session, not used by run 10).
 #
 # Run 10 used a first form of this step, which measured against the port
 # registers' own mean and raised every port register below it (69 stages;
@@ -138,6 +142,124 @@ proc pb_mean {entries} {
   return [expr {$sum / [llength $entries]}]
 }
 
+# The clock path above a register, leaf first: a list of {inst input_pin}
+# for each buffer or clock gate between the register and the clock port.
+proc pb_clock_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength $path] < 40} {
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {}} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_buf_} $master]} {
+      set input [$driver findITerm A]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      set input [$driver findITerm CLK]
+    } else {
+      break
+    }
+    lappend path [list $driver $input]
+    set net [$input getNet]
+  }
+  return $path
+}
+
+# Late port registers: the clock gate or leaf buffer above them is hung on
+# an earlier net of its own clock path, skipping buffers, so that their
+# arrival comes down by about the skipped buffers' delay. The level is the
+# one that brings the group's latest register nearest the mean without
+# taking its earliest below the mean less the target. A buffer left with no
+# load is removed.
+proc pb_pull_late {late mean target} {
+  set groups [dict create]
+  foreach entry $late {
+    lassign $entry iterm arrival
+    set path [pb_clock_path $iterm]
+    set node {}
+    foreach step $path {
+      if {[[[lindex $step 0] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        # A unit gate stays at its port
+        if {![string match *.u_cell [[lindex $step 0] getName]]} {
+          set node $step
+        }
+        break
+      }
+    }
+    if {$node eq {} && [llength $path] > 0} {
+      set node [lindex $path 0]
+    }
+    if {$node eq {}} {
+      continue
+    }
+    dict lappend groups [[lindex $node 0] getName] [list $iterm $arrival $node $path]
+  }
+  set moved 0
+  dict for {name members} $groups {
+    lassign [lindex $members 0] iterm arrival node path
+    set inst  [lindex $node 0]
+    set input [lindex $node 1]
+    set here  [get_property [pb_pin $input] arrival_max_rise]
+    set arrivals [lmap member $members {lindex $member 1}]
+    set latest   [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    # Candidate nets: the input nets of the buffers above the node
+    set above [lrange $path [expr {[lsearch -exact [lmap step $path {[lindex $step 0] getName}] $name] + 1}] end]
+    set best {}
+    set best_distance [expr {abs($latest - $mean)}]
+    foreach step $above {
+      lassign $step parent parent_input
+      if {![regexp {^sg13g2_buf_} [[$parent getMaster] getName]]} {
+        break
+      }
+      set shift [expr {$here - [get_property [pb_pin $parent_input] arrival_max_rise]}]
+      if {$earliest - $shift < $mean - $target} {
+        break
+      }
+      if {abs($latest - $shift - $mean) < $best_distance} {
+        set best_distance [expr {abs($latest - $shift - $mean)}]
+        set best [list $parent $parent_input $shift]
+      }
+    }
+    if {$best eq {}} {
+      continue
+    }
+    lassign $best parent parent_input shift
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect [$parent_input getNet]
+    incr moved
+    puts [format "port_balance: %s hung %.3f ns earlier, above %s" $name $shift [$parent getName]]
+    # Remove buffers left without a load, up the old path
+    set net $old_net
+    while {$net ne "NULL"} {
+      set loads 0
+      set driver {}
+      foreach candidate [$net getITerms] {
+        if {[$candidate isInputSignal]} {
+          incr loads
+        } elseif {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$loads > 0 || $driver eq {} || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+        break
+      }
+      set next [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $next
+    }
+  }
+  return $moved
+}
+
 proc balance_port_registers {buffer target rounds} {
   set registers [pb_port_registers]
   if {[llength $registers] == 0} {
@@ -145,6 +267,8 @@ proc balance_port_registers {buffer target rounds} {
   }
   set everyone [pb_all_registers]
   set added 0
+  set pulled 0
+  set pulled_before 0
   for {set round 0} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set means [dict create]
@@ -156,21 +280,25 @@ proc balance_port_registers {buffer target rounds} {
       set mean  [dict get $means $clock]
       set low   [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
       set high  [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
-      set late  0
+      set late  {}
       foreach entry $entries {
         lassign $entry iterm arrival
         if {$arrival < $mean - $target} {
           dict lappend early_nets [[$iterm getNet] getName] $iterm
         } elseif {$arrival > $mean + $target} {
-          incr late
+          lappend late $entry
         }
       }
       puts [format "port_balance: round %d %s: %d port registers from %+.3f to %+.3f ns about the registers' mean of %.3f ns, %d late" \
-        $round $clock [llength $entries] [expr {$low - $mean}] [expr {$high - $mean}] $mean $late]
+        $round $clock [llength $entries] [expr {$low - $mean}] [expr {$high - $mean}] $mean [llength $late]]
+      if {[llength $late] > 0 && $round < $rounds} {
+        incr pulled [pb_pull_late $late $mean $target]
+      }
     }
-    if {[dict size $early_nets] == 0 || $round == $rounds} {
+    if {([dict size $early_nets] == 0 && $pulled == $pulled_before) || $round == $rounds} {
       break
     }
+    set pulled_before $pulled
     set block [ord::get_db_block]
     set dbu   [expr {double([$block getDbUnitsPerMicron])}]
     dict for {net iterms} $early_nets {
@@ -190,6 +318,6 @@ proc balance_port_registers {buffer target rounds} {
       incr added
     }
   }
-  puts "port_balance: $added delay stages added"
+  puts "port_balance: $added delay stages added, $pulled clock gates or buffers hung earlier"
   return $added
 }
