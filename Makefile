@@ -98,8 +98,8 @@ clean-flow:
 # Verification and sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_JOBS ?= $(NUM_CORES)
-SIGNOFF = signoff run signoff/mtf_core.toml -j $(SIGNOFF_JOBS)
+SIGNOFF_JOBS ?=
+SIGNOFF = signoff run signoff/mtf_core.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 .PHONY: ci ci-function ci-physical model-check cases reset-x reset-x-bad early signoff
 
