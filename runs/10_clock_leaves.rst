@@ -1,0 +1,56 @@
+===================================================
+Run 10: Clock Leaves, Port Balance and Margins
+===================================================
+
+1 Run
+=====
+
+Run 10 took run 08's placed database (``3_place.odb``, the same flow up to
+placement) and built the tree, global route, detailed route and GDS again
+with the flow of commit ``effb61b``: wide clock leaves split after the tree
+(``flow/clock_leaves.tcl``), a first form of the port balance
+(``flow/port_balance.tcl``), repair after the tree with 0.20 ns of setup
+and 0.10 ns of hold margin, and repair at global route with run 08's 0.05
+and 0.08 ns. The stages ran with ORFS's ``do-`` targets at 3 to 5 threads up
+to global route and 14 threads for detailed routing.
+
+2 Tree
+======
+
+Run 08's 29 clock pins over 150 ps at the typical corner all hung on leaf
+nets of 800 to 1,870 um half-perimeter. On run 08's tree, 708 of the 3,798
+nets with registers spanned over 400 um and 201 over 600 um. A first trial
+split every net over 150 um: 1,641 nets, 2,923 buffers, and the mean
+arrival of the port registers rose by about 0.5 ns; it was stopped. With a
+split span of 450 um and groups of 200 um, 610 of 12,631 clock nets were
+split with 1,321 ``sg13g2_buf_4``.
+
+The first form of the port balance measured against the port registers'
+own mean. Its first trial searched the floor that minimised the largest
+distance, which raised every port register to the latest and was stopped;
+the form that ran kept the floor at the mean and added 69 delay stages,
+taking the port registers from -0.279 to +0.568 ns about their mean to
+-0.110 to +0.341 ns (flow estimate, slow corner). Sign-off, however,
+measures against the mean of all registers; on run 10's tree that mean is
+3.596 ns and the port registers stand from +0.101 to +0.545 ns about it,
+six of them later than 0.35 ns (trial session on ``4_cts.odb``). The
+balance now measures so, and hangs the clock gate above late registers on
+an earlier net (commit ``faf641c``); on the same tree that brought them to
+-0.131 to +0.295 ns. Run 10 itself has the first form.
+
+Repair after the tree found 4,329 hold endpoints below the 0.10 ns margin
+and added 4,405 hold buffers (run 08: 3,370 and 3,538 at 0.08 ns); it ended
+at +0.05 ns setup and +0.10 ns hold by the placement estimate, short of the
+0.20 ns setup margin.
+
+3 Global and Detailed Route
+===========================
+
+With the tree's margins, hold repair at global route slowed from a
+fraction of a second to about a minute an iteration at its 700th of 818
+endpoints, twice (setup margin 0.20 ns, then 0.05 ns). Both runs were
+stopped. With run 08's 0.05 and 0.08 ns, repair at global route found 431
+hold endpoints and added 228 hold buffers in 100 seconds, and 76 buffers
+for slew and wire length; the stage took 12 minutes. Detailed routing at
+14 threads reached 0 violations in about 50 minutes, then took two rounds
+of antenna repair (55, then 1 violation).
