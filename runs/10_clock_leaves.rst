@@ -54,3 +54,61 @@ hold endpoints and added 228 hold buffers in 100 seconds, and 76 buffers
 for slew and wire length; the stage took 12 minutes. Detailed routing at
 14 threads reached 0 violations in about 50 minutes, then took two rounds
 of antenna repair (55, then 1 violation).
+
+4 Sign-off
+==========
+
+Sign-off ran on the routed base in groups (``--only timing``, ``layout``,
+``logic``, ``function`` and ``decks``, each with ``-D work=build/run10``
+and its own output folder). Run 08's figures are given beside run 10's.
+
+==========================  ==========================  ==========================
+Check or figure             Run 08                      Run 10
+==========================  ==========================  ==========================
+Setup, slow (func)          -0.178 ns, 3 endpoints      -0.265 ns, 17 endpoints
+Setup, typ and fast         +1.65, +2.34 ns             +1.78, +2.41 ns
+Setup, slow (shift)         +6.31 ns                    +6.26 ns
+Hold, slow                  -0.025 ns                   -0.298 ns, 40 endpoints
+Hold, typical               -0.013 ns                   -0.173 ns, 54 endpoints
+Hold, fast                  -0.030 ns                   -0.139 ns, 131 endpoints
+Clock-pin slew, typical     258 ps on 29 pins           154 ps on 1 pin
+Port registers, slow        0.638 ns, 32 of 254 over    0.493 ns, none over (pass)
+electrical                  pass                        pass
+rtl, equiv, size,           pass                        pass
+structure, crossings
+placement, macros, grid,    pass                        pass
+antenna, routing
+power                       58.6 mW                     59.0 mW
+ir                          0.11%                       0.11%
+==========================  ==========================  ==========================
+
+The leaf split and the port balance closed the port skew and took the
+clock-pin slew from 258 ps on 29 pins to 154 ps on one
+(``g_hitbuf[7].entry_position[9][14]``). Timing got worse. The worst setup
+path is run 08's store path (``staged_group_n[9]`` to ``source_now[15]``).
+The worst hold path runs from ``g_drift[0].next_superlayer``, clocked at
+2.33 ns through a leaf gate clone, to ``g_hitbuf[1].write_enable``, clocked
+at 3.42 ns at the slow corner through the free tree's delay chain and a
+241 fF branch net, with 0.57 ns of logic between them. Repair after the
+tree and at global route left these paths with positive hold slack by
+their estimates; the skew that sign-off reads on the routed tree is
+larger. The cause was not found in this session.
+
+5 Own Scripts
+=============
+
+=====================  ====================================================
+Script                 Result
+=====================  ====================================================
+utilization            52.03% of the core (target 52 +/- 1), pass
+hold_share             2.90% of cell area in hold buffers, pass
+gate_coverage          19,107 of 19,679 flops behind gates (97.1%), pass
+clock_transition       0.550 ns largest on a clock net (limit 0.8), pass
+clock_skew             clk_core 2.32 to 3.72 ns slow, 1.02 to 1.58 ns fast
+scan_shift             0011 through all 8 chains, pass
+idle_power             12.0 mW idle against 94.4 mW (12.7%, limit 15%), pass
+=====================  ====================================================
+
+Run 10 is not the better base for timing; the ECO ran on it because it is
+the latest routed base and the ECO repairs hold by design (section 6 and
+run 11).
