@@ -110,5 +110,5 @@ idle_power             12.0 mW idle against 94.4 mW (12.7%, limit 15%), pass
 =====================  ====================================================
 
 Run 10 is not the better base for timing; the ECO ran on it because it is
-the latest routed base and the ECO repairs hold by design (section 6 and
-run 11).
+the latest routed base and the ECO repairs hold on extracted parasitics
+(run 11).

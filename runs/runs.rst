@@ -18,17 +18,20 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 07   36951c4    repair       -0.211     -8.6         +0.030    --        --     reroute failed, not routed
 08   709063d    sign-off     -0.178     -0.22        -0.030    0         0      2.58 mm2 routed, 51.5%
 09   7549656    ECO, legal   -0.167     --           +0.030    --        --     2,874 buffers, 1,545 moved
+10   effb61b    sign-off     -0.265     -1.43        -0.139    0         0      2.61 mm2 routed, 52.0%
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_timing_pass.rst``, ``04_partner_chain.rst``,
 ``05_first_tree_and_route.rst``, ``06_timing_closure.rst``,
-``07_routed_repair.rst``, ``08_extraction_fitted_flow.rst`` and
-``09_eco_trial.rst``. Overflow is the
+``07_routed_repair.rst``, ``08_extraction_fitted_flow.rst`` (with the ECO
+on run 08, routed and judged), ``09_eco_trial.rst`` and
+``10_clock_leaves.rst``. Overflow is the
 share of global-placement tiles that overflowed up to run 04, and global
 route overflow from run 05. DRC is the detailed router's count. Run 05's
 timing is the flow's after global-route repair; run 06's is sign-off's
 with extracted parasitics (the flow read +0.033 ns). Runs 07 and 09 give
 the repair session's own figures on run 06's base before rerouting, and
 run 08 sign-off's on its routed base (the flow read +0.072 ns at global
-route with the fitted layer RC and sign-off's corner scaling).
+route with the fitted layer RC and sign-off's corner scaling). Run 10
+reuses run 08's placement; its hold at the slow corner is -0.298 ns.
