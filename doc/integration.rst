@@ -10,10 +10,11 @@ IHP SG13G2, with a single supply pair (``VDD`` 1.2 V, ``VSS``), two clock
 inputs, two asynchronous resets and no analog pins. The ports and registers
 are given in the interface specification (``doc/interface.rst``).
 
-Figures that come from a routed database name their run. They are those of
-run 06, the latest routed base, and are replaced by the next base run's
-figures (its record in ``runs/`` and its excerpts in
-``runs/reports_base.rst``).
+Figures that come from a routed database name their run. Those of the
+clocks, power and drop are of run 10, the latest routed base (its record in
+``runs/``); the pins and chains are the same in runs 06 to 10, and the
+timing views' arcs and the port slack are of the run that the excerpts in
+``runs/reports_base.rst`` name.
 
 2 Revisions and Hand-off Files
 ==============================
@@ -117,23 +118,25 @@ to it. Both run at 25 MHz in scan shift.
 
 Each clock has its own tree inside the block, and its latency from the port
 to the registers is large. The latency at each corner is listed in the table
-below (run 06). The mean arrival is sign-off's, over every register of the
+below (run 10). The mean arrival is sign-off's, over every register of the
 clock, and the range is that of ``scripts/clock_skew.tcl`` over every clock
 pin of the tree.
 
 ============  ======  ===================  ==================
 Clock         Corner  Mean arrival (ns)    Range (ns)
 ============  ======  ===================  ==================
-``clk_core``  slow    3.56                 2.84 to 4.00
-``clk_core``  typ     2.20                 --
-``clk_core``  fast    1.45                 1.21 to 1.71
-``clk_apb``   slow    0.80                 0.72 to 0.83
-``clk_apb``   typ     0.50                 --
-``clk_apb``   fast    0.33                 0.31 to 0.35
+``clk_core``  slow    3.18                 2.32 to 3.72
+``clk_core``  typ     1.98                 --
+``clk_core``  fast    1.32                 1.02 to 1.58
+``clk_apb``   slow    0.84                 0.74 to 0.85
+``clk_apb``   typ     0.52                 --
+``clk_apb``   fast    0.34                 0.31 to 0.36
 ============  ======  ===================  ==================
 
 The timing views include this latency in every arc, as the table below
-shows for the slow view of run 06 (an estimate, from the abstract). Seen
+shows for the slow view of run 06 (an estimate, from the abstract; run 10's
+mean arrival is 0.4 ns earlier at slow, so its arcs are shorter by about
+that much). Seen
 from the port, an input is captured by a clock edge that arrives late, so
 its setup is negative and its hold long.
 
@@ -191,11 +194,10 @@ Ports                              Mode   Clock        Max (ns)    Min (ns)
 =================================  =====  ===========  ==========  ==========
 
 The slack that the block leaves inside each budget is in
-``runs/reports_base.rst`` and ``runs/reports_eco.rst``. In run 06 the
-tightest in ``func`` are ``bx_sync`` (0.47 ns of setup at slow), the hit
-links (1.90 ns) and the tracks (2.11 ns). The hit links miss hold by
-0.008 ns at the fast corner (``hit2_data[27]``), so with run 06 the chip
-must give the hit links at least that much minimum delay outside the block.
+``runs/reports_base.rst`` and ``runs/reports_eco.rst``. In run 10 the
+tightest in ``func`` are ``bx_sync`` (0.63 ns of setup at slow), the hit
+links (2.08 ns) and the tracks (2.20 ns); hold at the fast corner leaves
+0.066 ns on the hit links and more on every other group.
 
 7 Test
 ======
@@ -243,17 +245,17 @@ block's grid.
 9 Power and IR Drop
 ===================
 
-The block's static IR drop is at most 0.07% of the 1.2 V supply on each
-rail (0.78 mV on ``VDD``, 0.73 mV on ``VSS``), from sign-off with ideal supplies on
-every TopMetal1 pin shape (run 06). This is the share of the 3% limit that
-the block takes, and the chip's grid, package and TopMetal2 straps have the
-remaining 2.93%. The figure holds only while every TopMetal1 strap is joined
-from above.
+The block's static IR drop is at most 0.11% of the 1.2 V supply on each
+rail (1.33 mV on ``VDD``, 0.93 mV on ``VSS``), from sign-off with ideal
+supplies on every TopMetal1 pin shape (run 10). This is the share of the 3%
+limit that the block takes, and the chip's grid, package and TopMetal2
+straps have the remaining 2.89%. The figure holds only while every
+TopMetal1 strap is joined from above.
 
-Power at the typical corner is 68.1 mW under the testbench's workload
-(sign-off, run 06), and the standard cells draw 18.9 mW idle (clocked, no
-hits) against 105.4 mW under the project's own workload activity
-(``scripts/idle_power.tcl``, run 06). Both are estimates, from the typical
+Power at the typical corner is 59.0 mW under the testbench's workload
+(sign-off, run 10), and the standard cells draw 12.0 mW idle (clocked, no
+hits) against 94.4 mW under the project's own workload activity
+(``scripts/idle_power.tcl``, run 10). Both are estimates, from the typical
 corner alone with the SRAMs' Liberty models.
 
 10 Link and Software Requirements
@@ -275,19 +277,15 @@ reset is repeated.
 11 Known Limitations
 ====================
 
-The base revision is not signed off. Its misses in run 06, which stand in
+The base revision is not signed off. Its misses in run 10, which stand in
 ``signoff/pending``, are the following.
 
-* Setup misses by 2.03 ns at the slow corner in ``func`` (701 endpoints),
-  and 6,919 pins exceed the 1.2 ns slew limit there.
-* Hold misses at the fast corner in ``func`` on seven endpoints: five SRAM
-  address pins (worst 0.045 ns), one scan data pin (0.035 ns) and the hit
-  link register of ``hit2_data[27]`` (0.008 ns).
-* Clock-pin slew reaches 212 ps at typical against 150 ps, and 19 port
-  registers of ``clk_core`` stand 0.535 ns from the mean arrival against
-  0.5 ns at slow.
-* Idle power is 17.9% of the workload's against 15%.
-* DRC and LVS of run 06 did not finish.
+* Setup misses by 0.265 ns at the slow corner in ``func`` on 17 endpoints
+  of the segment store (run 08: 0.178 ns on 3).
+* Hold misses by up to 0.298 ns at the slow corner, 0.173 ns at typical and
+  0.139 ns at the fast corner, on up to 131 endpoints from the drift units
+  into the hit buffers, in both modes (run 08: up to 0.030 ns).
+* Clock-pin slew reaches 154 ps at typical on one register against 150 ps.
 
 The ECO revision's figures stand in ``runs/reports_eco.rst`` once its
 sign-off has run. The limitations below follow from how the views are made.

@@ -3,9 +3,9 @@ mtf_core Base Revision: Timing and Power Excerpts
 =================================================
 
 The base revision goes to the prototype run. These excerpts come from the
-sign-off output of run 08, on the database
-``build/run08/results/ihp-sg13g2/mtf_core/base/6_final.odb`` (sha256
-91926c29d2ff), from the hand-off port reports and from the idle-power
+sign-off output of run 10, on the database
+``build/run10/results/ihp-sg13g2/mtf_core/base/6_final.odb`` (sha256
+e088a2ed7675), from the hand-off port reports and from the idle-power
 measurement, and are written by ``scripts/report_excerpts.py``. A figure
 marked as an estimate rests on the SRAM's Liberty model or on the typical
 corner alone.
@@ -21,18 +21,18 @@ macro is timed by its Liberty model.
 =====  ===============  =====  ========  ========  =======  =========  ========  ========
 Mode   Corner           Check  WNS (ns)  TNS (ns)  Failing  Endpoints  Sign-off  Estimate
 =====  ===============  =====  ========  ========  =======  =========  ========  ========
-func   slow_1p08V_125C  setup  -0.178    -0.222    3        40378      fail      --
-func   slow_1p08V_125C  hold   -0.025    -0.071    5        40325      fail      --
-func   typ_1p20V_25C    setup  1.655     0.000     0        40378      pass      --
-func   typ_1p20V_25C    hold   -0.013    -0.036    6        40325      fail      --
-func   fast_1p32V_m40C  setup  2.339     0.000     0        40378      pass      --
-func   fast_1p32V_m40C  hold   -0.030    -0.139    12       40325      fail      --
-shift  slow_1p08V_125C  setup  6.311     0.000     0        40020      pass      --
-shift  slow_1p08V_125C  hold   -0.025    -0.071    5        39969      fail      --
-shift  typ_1p20V_25C    setup  7.141     0.000     0        40020      pass      --
-shift  typ_1p20V_25C    hold   -0.013    -0.036    6        39969      fail      --
-shift  fast_1p32V_m40C  setup  7.595     0.000     0        40020      pass      --
-shift  fast_1p32V_m40C  hold   -0.030    -0.139    12       39969      fail      --
+func   slow_1p08V_125C  setup  -0.265    -1.429    17       40378      fail      --
+func   slow_1p08V_125C  hold   -0.298    -3.552    40       40325      fail      --
+func   typ_1p20V_25C    setup  1.777     0.000     0        40378      pass      --
+func   typ_1p20V_25C    hold   -0.173    -2.543    54       40325      fail      --
+func   fast_1p32V_m40C  setup  2.412     0.000     0        40378      pass      --
+func   fast_1p32V_m40C  hold   -0.139    -4.318    131      40325      fail      --
+shift  slow_1p08V_125C  setup  6.259     0.000     0        40020      pass      --
+shift  slow_1p08V_125C  hold   -0.298    -3.551    40       39969      fail      --
+shift  typ_1p20V_25C    setup  7.121     0.000     0        40020      pass      --
+shift  typ_1p20V_25C    hold   -0.173    -2.544    54       39969      fail      --
+shift  fast_1p32V_m40C  setup  7.578     0.000     0        40020      pass      --
+shift  fast_1p32V_m40C  hold   -0.139    -4.319    131      39969      fail      --
 =====  ===============  =====  ========  ========  =======  =========  ========  ========
 
 The worst path of each row begins as follows::
@@ -41,73 +41,73 @@ The worst path of each row begins as follows::
     Startpoint: u_segstore.staged_group_n[9]$_DFF_PN1_ (rising edge-triggered flip-flop clocked by clk_core)
     Endpoint: u_segstore.source_now[15]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.1783   slack (VIOLATED)
+    -0.2647   slack (VIOLATED)
 
   hold, func, slow_1p08V_125C
-    Startpoint: u_frontend.drift_position[7]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: u_frontend.g_hitbuf[7].u_hitbuf.entry_position[9][7]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.0254   slack (VIOLATED)
+    -0.2977   slack (VIOLATED)
 
   setup, func, typ_1p20V_25C
     Startpoint: bx_sync (input port clocked by clk_core)
     Endpoint: u_segstore.window_wraps$_DFF_PN1_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    1.6546   slack (MET)
+    1.7774   slack (MET)
 
   hold, func, typ_1p20V_25C
-    Startpoint: u_frontend.drift_position[13]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: u_frontend.g_hitbuf[7].u_hitbuf.entry_position[0][13]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.0134   slack (VIOLATED)
+    -0.1725   slack (VIOLATED)
 
   setup, func, fast_1p32V_m40C
     Startpoint: bx_sync (input port clocked by clk_core)
     Endpoint: u_segstore.window_wraps$_DFF_PN1_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    2.3391   slack (MET)
+    2.4121   slack (MET)
 
   hold, func, fast_1p32V_m40C
-    Startpoint: u_frontend.drift_position[13]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: u_frontend.g_hitbuf[7].u_hitbuf.entry_position[0][13]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.0301   slack (VIOLATED)
+    -0.1389   slack (VIOLATED)
 
   setup, shift, slow_1p08V_125C
-    Startpoint: response_data[8]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: apb_rdata[8]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_apb)
+    Startpoint: request_data[30]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_apb)
+    Endpoint: table_data[30]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: path delay
-    6.3106   slack (MET)
+    6.2594   slack (MET)
 
   hold, shift, slow_1p08V_125C
-    Startpoint: u_frontend.drift_position[7]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: u_frontend.g_hitbuf[7].u_hitbuf.entry_position[9][7]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.0253   slack (VIOLATED)
+    -0.2977   slack (VIOLATED)
 
   setup, shift, typ_1p20V_25C
-    Startpoint: response_data[8]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: apb_rdata[8]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_apb)
+    Startpoint: request_data[30]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_apb)
+    Endpoint: table_data[30]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: path delay
-    7.1413   slack (MET)
+    7.1215   slack (MET)
 
   hold, shift, typ_1p20V_25C
-    Startpoint: u_frontend.drift_position[13]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: u_frontend.g_hitbuf[7].u_hitbuf.entry_position[0][13]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.0134   slack (VIOLATED)
+    -0.1725   slack (VIOLATED)
 
   setup, shift, fast_1p32V_m40C
     Startpoint: response_data[19]$_SDFF_PP0_ (rising edge-triggered flip-flop clocked by clk_core)
     Endpoint: apb_rdata[19]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_apb)
     Path Group: path delay
-    7.5949   slack (MET)
+    7.5776   slack (MET)
 
   hold, shift, fast_1p32V_m40C
-    Startpoint: u_frontend.drift_position[13]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: u_frontend.g_hitbuf[7].u_hitbuf.entry_position[0][13]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.0301   slack (VIOLATED)
+    -0.1389   slack (VIOLATED)
 
 2 Port Budgets
 ==============
@@ -121,34 +121,34 @@ sessions on the sign-off parasitics.
 =====  =============  =========  =================  ===========  ================  ===============
 Mode   Group          Direction  Clock              Budget (ns)  Setup slack (ns)  Hold slack (ns)
 =====  =============  =========  =================  ===========  ================  ===============
-func   hit_links      input      clk_core           3.3 / 0      2.160             0.111
-func   bx_sync        input      clk_core           4.5 / 0      0.421             0.170
-func   resets         input      --                 --           7.721             --
-func   apb_inputs     input      clk_apb            9 / 0        8.458             0.074
-func   apb_outputs    output     clk_apb            8 / 0        10.304            0.210
-func   tracks         output     clk_core           3.7 / 0      2.240             0.206
-func   scan_inputs    input      clk_apb, clk_core  2 / 0        4.000             0.082
-func   scan_outputs   output     clk_apb, clk_core  2 / 0        4.366             0.103
+func   hit_links      input      clk_core           3.3 / 0      2.082             0.066
+func   bx_sync        input      clk_core           4.5 / 0      0.630             0.195
+func   resets         input      --                 --           7.670             --
+func   apb_inputs     input      clk_apb            9 / 0        8.513             0.084
+func   apb_outputs    output     clk_apb            8 / 0        10.367            0.212
+func   tracks         output     clk_core           3.7 / 0      2.199             0.281
+func   scan_inputs    input      clk_apb, clk_core  2 / 0        3.789             0.119
+func   scan_outputs   output     clk_apb, clk_core  2 / 0        4.386             0.089
 func   test_controls  input      clk_core           2 / 0        --                --
-shift  hit_links      input      clk_core           3.3 / 0      33.844            0.111
-shift  bx_sync        input      clk_core           4.5 / 0      32.105            0.170
+shift  hit_links      input      clk_core           3.3 / 0      33.766            0.066
+shift  bx_sync        input      clk_core           4.5 / 0      32.314            0.195
 shift  resets         input      --                 --           --                --
-shift  apb_inputs     input      clk_apb            9 / 0        28.458            0.074
-shift  apb_outputs    output     clk_apb            8 / 0        30.303            0.210
-shift  tracks         output     clk_core           3.7 / 0      33.924            0.206
-shift  scan_inputs    input      clk_apb, clk_core  10 / 0       27.684            0.082
-shift  scan_outputs   output     clk_apb, clk_core  10 / 0       28.050            0.103
+shift  apb_inputs     input      clk_apb            9 / 0        28.513            0.084
+shift  apb_outputs    output     clk_apb            8 / 0        30.367            0.212
+shift  tracks         output     clk_core           3.7 / 0      33.883            0.281
+shift  scan_inputs    input      clk_apb, clk_core  10 / 0       27.473            0.119
+shift  scan_outputs   output     clk_apb, clk_core  10 / 0       28.070            0.089
 shift  test_controls  input      --                 --           --                --
 =====  =============  =========  =================  ===========  ================  ===============
 
 Sign-off's port-register skew in ``func`` reads as follows::
 
-  port_skew/func/slow_1p08V_125C/clk_core: fail, 0.63846 ns (at most 0.5), u_frontend.g_drift[1].u_drift.hit_cell[4]$_DFF_P_/CLK at 2.515, mean 3.154; 32 of 254 port registers over
-  port_skew/func/slow_1p08V_125C/clk_apb: pass, 0.073593 ns (at most 0.6), apb_ready$_DFF_PN0_/CLK at 0.7543, mean 0.8279; 0 of 84 port registers over
-  port_skew/func/typ_1p20V_25C/clk_core: pass, 0.38181 ns (at most 0.5), u_frontend.g_drift[1].u_drift.hit_cell[4]$_DFF_P_/CLK at 1.585, mean 1.967; 0 of 254 port registers over
-  port_skew/func/typ_1p20V_25C/clk_apb: pass, 0.047656 ns (at most 0.6), apb_ready$_DFF_PN0_/CLK at 0.4689, mean 0.5166; 0 of 84 port registers over
-  port_skew/func/fast_1p32V_m40C/clk_core: pass, 0.25311 ns (at most 0.5), u_frontend.g_drift[1].u_drift.hit_cell[4]$_DFF_P_/CLK at 1.058, mean 1.312; 0 of 254 port registers over
-  port_skew/func/fast_1p32V_m40C/clk_apb: pass, 0.026923 ns (at most 0.6), apb_ready$_DFF_PN0_/CLK at 0.3129, mean 0.3398; 0 of 84 port registers over
+  port_skew/func/slow_1p08V_125C/clk_core: pass, 0.49314 ns (at most 0.5), u_frontend.g_hitbuf[2].u_hitbuf.entry_crossing[1][10]$_DFF_P_/CLK at 3.668, mean 3.175; 0 of 254 port registers over
+  port_skew/func/slow_1p08V_125C/clk_apb: pass, 0.073274 ns (at most 0.6), apb_ready$_DFF_PN0_/CLK at 0.762, mean 0.8353; 0 of 84 port registers over
+  port_skew/func/typ_1p20V_25C/clk_core: pass, 0.32911 ns (at most 0.5), u_linker.u_momentum_ram0.write_data[11]$_SDFFE_PN0P_/CLK at 1.649, mean 1.978; 0 of 254 port registers over
+  port_skew/func/typ_1p20V_25C/clk_apb: pass, 0.046816 ns (at most 0.6), apb_ready$_DFF_PN0_/CLK at 0.4738, mean 0.5206; 0 of 84 port registers over
+  port_skew/func/fast_1p32V_m40C/clk_core: pass, 0.2405 ns (at most 0.5), u_linker.u_momentum_ram0.write_data[11]$_SDFFE_PN0P_/CLK at 1.077, mean 1.317; 0 of 254 port registers over
+  port_skew/func/fast_1p32V_m40C/clk_apb: pass, 0.025851 ns (at most 0.6), apb_ready$_DFF_PN0_/CLK at 0.3158, mean 0.3417; 0 of 84 port registers over
 
 3 Power
 =======
@@ -162,17 +162,17 @@ run, and the idle share takes the gate-level activity files of
 ========================  ==========  ==================================================================================
 Figure                    Power (mW)  Source
 ========================  ==========  ==================================================================================
-workload, total           58.58       sign-off power, 58.58 mW on the run test=workload, mode func, corner typ_1p20V_25C
-workload, internal        40.34       sign-off power
-workload, switching       18.19       sign-off power
+workload, total           58.96       sign-off power, 58.96 mW on the run test=workload, mode func, corner typ_1p20V_25C
+workload, internal        40.63       sign-off power
+workload, switching       18.28       sign-off power
 workload, leakage         0.05        sign-off power
-workload, clock           24.06       sign-off power
-workload, sequential      24.73       sign-off power
-workload, combinational   9.78        sign-off power
+workload, clock           24.40       sign-off power
+workload, sequential      24.74       sign-off power
+workload, combinational   9.81        sign-off power
 workload, macro           0.01        sign-off power
-cells, workload activity  93.83       scripts/idle_power.tcl
-cells, idle activity      11.84       scripts/idle_power.tcl
-idle share                12.6%       scripts/idle_power.tcl, PASS (limit 15%)
+cells, workload activity  94.40       scripts/idle_power.tcl
+cells, idle activity      11.96       scripts/idle_power.tcl
+idle share                12.7%       scripts/idle_power.tcl, PASS (limit 15%)
 ========================  ==========  ==================================================================================
 
 Sign-off's note on power: activity comes from a run without cell delays, so
