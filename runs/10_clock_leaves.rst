@@ -80,6 +80,7 @@ placement, macros, grid,    pass                        pass
 antenna, routing
 power                       58.6 mW                     59.0 mW
 ir                          0.11%                       0.11%
+drc (main rules), lvs       pass                        pass
 ==========================  ==========================  ==========================
 
 The leaf split and the port balance closed the port skew and took the

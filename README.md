@@ -46,13 +46,34 @@ README's own commit is the head of `main`.
 | Static IR drop | 3% per rail | 0.11% | 0.11% | `signoff` ir |
 | Power, workload | | 59.0 mW (typical corner) | 58.6 mW | `signoff` power |
 | Routing, antenna | clean | pass | pass | `signoff` routing, antenna |
-| DRC, LVS | clean | DECKS10 | pass (DRC main rules, LVS) | `signoff` drc, lvs |
+| DRC, LVS | clean | pass (DRC main rules, 41 minutes; LVS, 38 minutes) | pass | `signoff` drc, lvs |
 | Scan chains | 8, 7 core + 1 APB | shift simulation passes through all 8 | same | `scripts/scan_shift.sh` |
 | rtl, equiv, structure, crossings, gatesim, bench, coverage, mutants | pass | pass | pass | `signoff` |
 
 ### ECO revision
 
-ECOTABLE
+The ECO revision was routed and judged on run 08's base (sign-off groups
+timing, frozen and goals of `signoff/mtf_core_eco.toml`, and
+`make eco-check`); its record is in `runs/08_extraction_fitted_flow.rst`.
+
+| Target | Limit | ECO on run 08 | Source |
+|---|---|---|---|
+| Setup, every mode and corner | WNS >= 0 | -0.179 ns slow func (5 endpoints); typical +1.68, fast +2.36 ns; shift +6.26 ns | `signoff` slack |
+| Hold with 60 ps | >= 0 | +0.084 slow, +0.039 typical, -0.010 ns fast (1 endpoint) | `signoff` slack |
+| Max transition, slow | 0.8 ns | 319 pins over, worst 1.50 ns | `signoff` electrical |
+| Clock-pin slew, port registers | 150 ps, 0.5 ns | 271 ps, 0.626 ns (the base's tree, frozen) | `signoff` clocks |
+| Frozen: logic, clock tree, pins, order, ports, outline | unchanged | 6 of 6 pass | `signoff` frozen |
+| Cells added | 4% of the base (6,079) | 368 (sign-off; 676 with 308 antenna diodes) | `signoff` goals, `scripts/eco_budget.tcl` |
+| Cells moved | 3% of the base (4,559) | 137 | `signoff` goals |
+| New flops | none | none | `scripts/eco_budget.tcl` |
+| Utilization, hold buffers | 52% +/- 1, < 8% | 51.64%, 2.56% | own scripts |
+| Idle power | <= 15% | 12.6% (11.8 of 93.9 mW) | `scripts/idle_power.tcl` |
+
+A second ECO round runs on run 10's base with wider repair margins
+(`runs/11_eco_run10.rst`); its session took setup from -0.265 to
+-0.046 ns and hold from -0.318 to +0.148 ns slow and +0.050 ns fast (60 ps,
+estimates before rerouting), and 1,299 pins over 0.8 ns to 72. Its routed
+figures are not in this commit.
 
 ## Status
 
@@ -73,9 +94,9 @@ Closed:
 - Sign-off on run 10: electrical, rtl, equiv, size, structure, crossings,
   parasitics, corners, sdc, constrained, exceptions, placement, macros,
   grid, routing, antenna, power, ir, design, bench, coverage, gatesim and
-  mutants pass, and so does the port-register skew. DRC and LVS of run 08
-  passed (the kit's main rules; the extra rules, which a release of this
-  size leaves out, passed on run 06 in 8.1 hours).
+  mutants pass, and so do the port-register skew, DRC and LVS (the kit's
+  main rules; the extra rules, which a release of this size leaves out,
+  passed on run 06 in 8.1 hours).
 - Hand-off views by revision (`make handoff-base`, `make handoff-eco`) and
   committed report excerpts (`make excerpts-base`, `make excerpts-eco`).
 - Own checks: four-state reset simulation, scan shift through every chain,
@@ -88,7 +109,9 @@ Open (each is a row in `signoff/pending`):
   the routed tree that repair did not see; the routed repair stage
   (`ROUTED_REPAIR = 1`) is off.
 - Clock-pin slew, 154 ps on one register against 150 ps.
-- ECOOPEN
+- The ECO revision: setup, hold at the fast corner and 319 pins over
+  0.8 ns on run 08's base, where the repair was computed on the base's
+  routes and every net was routed again.
 - `make signoff` from a clean checkout, `runs/signoff.csv` and release 1.0.
 
 ## Layout
