@@ -45,3 +45,12 @@ margin; hold repair added 252 delay cells. Legalization moved only the
 3,836 touched instances, with 175,914 locked. Global routing of all
 152,471 nets, with 154 antenna diodes placed on the global routes, was
 followed by detailed routing at 8 threads.
+
+3 Routing
+=========
+
+Detailed routing reached 0 violations; 41 antenna violations remained
+(run 08's ECO, without antenna repair on the global routes: 222), and three
+rounds of antenna repair and detailed routing took them to 2 and then 0.
+Fill, the final report and the GDS followed; the ECO's GDS was written at
+20:06, about two hours after the round started.
