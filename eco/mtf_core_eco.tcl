@@ -145,6 +145,7 @@ foreach object $frozen {
   $object setDoNotTouch 0
 }
 rr_reroute $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+rr_unlock
 
 # ----------------------------------------------------------------------------
 # Fill and results

@@ -31,6 +31,7 @@ rr_legalize
 write_db $::env(RESULTS_DIR)/5_3_repaired.odb
 source $::env(FASTROUTE_TCL)
 rr_reroute $::env(REPORTS_DIR)/5_3_repair_drc.rpt
+rr_unlock
 
 # Extraction again
 rr_extract $::env(RESULTS_DIR)/5_3_repair.spef

@@ -244,11 +244,18 @@ proc rr_legalize {} {
   utl::info FLW 912 "legalizing [dict size $touched] touched instances, [llength $rr::locked] locked"
 
   detailed_placement
+  check_placement
+}
+
+# Locked cells stay locked through the reroute, whose antenna repair places
+# diodes and moves their neighbours: on run 11 five clock gates moved by up
+# to 7.6 um there, and sign-off's frozen clock tree failed. They are placed
+# again after it.
+proc rr_unlock {} {
   foreach inst $rr::locked {
     $inst setPlacementStatus PLACED
   }
   set rr::locked {}
-  check_placement
 }
 
 # ----------------------------------------------------------------------------
