@@ -54,3 +54,29 @@ Detailed routing reached 0 violations; 41 antenna violations remained
 rounds of antenna repair and detailed routing took them to 2 and then 0.
 Fill, the final report and the GDS followed; the ECO's GDS was written at
 20:06, about two hours after the round started.
+
+4 Checks
+========
+
+The ECO's own checks (``make eco-check``) and sign-off's frozen check on
+the routed ECO read as follows. Sign-off's timing group had not ended when
+this record was written, so setup, hold, slew and idle power after the
+reroute are not given here.
+
+=====================  ====================================================
+Check                  Result
+=====================  ====================================================
+eco_budget, added      2,111 cells (diodes included), 1.37% of 153,954, pass
+eco_budget, moved      1,250 cells moved or removed, 0.81%, pass
+eco_budget, flops      none added, pass
+utilization            52.59% of the core, pass
+hold_share             3.01% of cell area in hold buffers, pass
+frozen (sign-off)      5 of 6 items pass; clock_tree fails on 40 changes
+=====================  ====================================================
+
+The clock-tree changes are clock gates moved by a few microns (for example
+``_394159__split1`` by 5.8 um, ``_394216__split1`` by 7.6 um), although
+legalization had them locked: the lock was lifted before the reroute, and
+antenna repair on the global routes, new in this round, moves neighbours
+when it places diodes. The cells now stay locked until the reroute has
+ended (commit after ``e5957f4``, not yet run).

@@ -69,11 +69,15 @@ timing, frozen and goals of `signoff/mtf_core_eco.toml`, and
 | Utilization, hold buffers | 52% +/- 1, < 8% | 51.64%, 2.56% | own scripts |
 | Idle power | <= 15% | 12.6% (11.8 of 93.9 mW) | `scripts/idle_power.tcl` |
 
-A second ECO round runs on run 10's base with wider repair margins
-(`runs/11_eco_run10.rst`); its session took setup from -0.265 to
+A second ECO round ran on run 10's base with wider repair margins
+(`runs/11_eco_run10.rst`). Its session took setup from -0.265 to
 -0.046 ns and hold from -0.318 to +0.148 ns slow and +0.050 ns fast (60 ps,
-estimates before rerouting), and 1,299 pins over 0.8 ns to 72. Its routed
-figures are not in this commit.
+estimates before rerouting), and 1,299 pins over 0.8 ns to 72. It routed
+to GDS with no router or antenna violation; its budgets pass (2,111 cells
+added, 1.37%; 1,250 moved, 0.81%; no flop), utilization 52.59%, hold
+buffers 3.01%. Sign-off's frozen check fails on its clock tree (clock gates
+moved by antenna repair during the reroute; fixed in the scripts, not yet
+rerun), and its timing after the reroute was not read in this commit.
 
 ## Status
 
@@ -111,7 +115,8 @@ Open (each is a row in `signoff/pending`):
 - Clock-pin slew, 154 ps on one register against 150 ps.
 - The ECO revision: setup, hold at the fast corner and 319 pins over
   0.8 ns on run 08's base, where the repair was computed on the base's
-  routes and every net was routed again.
+  routes and every net was routed again; on run 10's base (run 11) the
+  frozen clock tree, whose gates antenna repair moved.
 - `make signoff` from a clean checkout, `runs/signoff.csv` and release 1.0.
 
 ## Layout
