@@ -101,8 +101,10 @@ Closed:
   mutants pass, and so do the port-register skew, DRC and LVS (the kit's
   main rules; the extra rules, which a release of this size leaves out,
   passed on run 06 in 8.1 hours).
-- Hand-off views by revision (`make handoff-base`, `make handoff-eco`) and
-  committed report excerpts (`make excerpts-base`, `make excerpts-eco`).
+- Hand-off views by revision (`make handoff-base`, `make handoff-eco`),
+  built for run 10's base, and its committed report excerpts
+  (`make excerpts-base`, `runs/reports_base.rst`). The ECO's views and
+  excerpts are not yet built from a signed-off ECO.
 - Own checks: four-state reset simulation, scan shift through every chain,
   floorplan and scan rules, utilization, hold-buffer share, clock-gate
   coverage, skew, clock transition, idle power, and the ECO's budgets.
