@@ -58,10 +58,10 @@ Fill, the final report and the GDS followed; the ECO's GDS was written at
 4 Checks
 ========
 
-The ECO's own checks (``make eco-check``) and sign-off's frozen check on
-the routed ECO read as follows. Sign-off's timing group had not ended when
-this record was written, so setup, hold, slew and idle power after the
-reroute are not given here.
+The ECO's own checks (``make eco-check``) and sign-off's timing group on
+the routed ECO read as follows. The group's clocks, sdc, constrained,
+exceptions and goals checks, and idle power after the reroute, had not
+ended when this record was written.
 
 =====================  ====================================================
 Check                  Result
@@ -71,6 +71,11 @@ eco_budget, moved      1,250 cells moved or removed, 0.81%, pass
 eco_budget, flops      none added, pass
 utilization            52.59% of the core, pass
 hold_share             3.01% of cell area in hold buffers, pass
+slack (sign-off)       34 of 36 items pass: setup passes in every mode and
+                       corner; hold fails at the fast corner by 0.0028 ns
+                       on 2 endpoints (60 ps uncertainty)
+electrical (sign-off)  22 pins over 0.8 ns at the slow corner, worst
+                       1.09 ns (run 08's ECO: 319, worst 1.50 ns)
 frozen (sign-off)      5 of 6 items pass; clock_tree fails on 40 changes
 =====================  ====================================================
 

@@ -77,7 +77,9 @@ to GDS with no router or antenna violation; its budgets pass (2,111 cells
 added, 1.37%; 1,250 moved, 0.81%; no flop), utilization 52.59%, hold
 buffers 3.01%. Sign-off's frozen check fails on its clock tree (clock gates
 moved by antenna repair during the reroute; fixed in the scripts, not yet
-rerun), and its timing after the reroute was not read in this commit.
+rerun). Sign-off's timing after the reroute: setup passes in every mode and
+corner, hold misses by 0.0028 ns on 2 endpoints at the fast corner, and 22
+pins exceed 0.8 ns at the slow corner (worst 1.09 ns).
 
 ## Status
 
