@@ -127,10 +127,12 @@ if {[rr_buffer_slew_nets design sg13g2_buf_8] > 0} {
 
 # Margins for the reroute: on run 08's routed ECO, sign-off read setup
 # -0.179 ns and hold -0.010 ns (fast) where the session had estimated
-# +0.057 ns and +0.030 ns before routing.
+# +0.057 ns and +0.030 ns before routing. On run 11 (hold margin 0.05 ns),
+# sign-off read hold -0.0028 ns at the fast corner on two endpoints where the
+# session had estimated +0.050 ns, so the hold margin is 0.08 ns.
 log_cmd repair_timing -setup -setup_margin 0.15 -skip_gate_cloning -skip_buffer_removal \
   -skip_last_gasp -verbose
-log_cmd repair_timing -hold -hold_margin 0.05 -skip_gate_cloning -skip_buffer_removal \
+log_cmd repair_timing -hold -hold_margin 0.08 -skip_gate_cloning -skip_buffer_removal \
   -verbose
 rr_report repaired
 global_connect
