@@ -108,20 +108,35 @@ utl::info FLW 921 "$fillers fillers removed"
 source $::env(FASTROUTE_TCL)
 rr_record
 
-# New nets are estimated until they are routed, and every net is routed
-# again, so slew and load keep the flow's 30% and 20% in hand, and the
+# New nets have no extracted parasitics until they are routed, and every
+# net is routed again, so slew and load keep the flow's 30% and 20% in hand, and the
 # weakest buffer is kept out of use: on run 08's routed ECO, 264 of the new
 # buffers were sg13g2_buf_1, and one of them drove 1.49 ns of transition at
 # the slow corner once routed. Buffer removal and gate cloning stay off,
 # because the base's cells must stay and only buffers may be added.
 set_dont_use sg13g2_buf_1
 log_cmd repair_design -slew_margin 30 -cap_margin 20 -verbose
+
+# The nets that repair made are given a wire load (rr_load_new_nets says
+# why), and repair runs again until it makes no new net, at most three
+# times.
+set loaded [rr_load_new_nets]
+for {set pass 0} {$pass < 3 && $loaded > 0} {incr pass} {
+  log_cmd repair_design -slew_margin 30 -cap_margin 20 -verbose
+  set before $loaded
+  set loaded [rr_load_new_nets]
+  if {$loaded == $before} {
+    break
+  }
+}
 rr_report design
 
 # Nets still over the limit get a buffer at their driver, and design repair
 # runs once more on what that leaves.
 if {[rr_buffer_slew_nets design sg13g2_buf_8] > 0} {
+  rr_load_new_nets
   log_cmd repair_design -slew_margin 30 -cap_margin 20 -verbose
+  rr_load_new_nets
   rr_report design_buffered
 }
 
@@ -132,9 +147,11 @@ if {[rr_buffer_slew_nets design sg13g2_buf_8] > 0} {
 # session had estimated +0.050 ns, so the hold margin is 0.08 ns.
 log_cmd repair_timing -setup -setup_margin 0.15 -skip_gate_cloning -skip_buffer_removal \
   -skip_last_gasp -verbose
+rr_load_new_nets
 log_cmd repair_timing -hold -hold_margin 0.08 -skip_gate_cloning -skip_buffer_removal \
   -verbose
 rr_report repaired
+rr_clear_wire_loads
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -158,4 +175,4 @@ check_placement
 global_connect
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+rr_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -163,8 +163,10 @@ export DECAP_TARGET_FF      = 790000
 # fitted to extraction.
 ROUTED_REPAIR ?= 0
 export PRE_FILLCELL_TCL    = $(if $(filter 1,$(ROUTED_REPAIR)),$(FLOW_DIR)/route_repair.tcl)
-export ROUTED_SETUP_MARGIN = 0.05
-export ROUTED_HOLD_MARGIN  = 0.03
+# Margins as the ECO's, for the same reroute: on run 11 hold moved by 0.05
+# ns between the session's estimate and sign-off.
+export ROUTED_SETUP_MARGIN = 0.10
+export ROUTED_HOLD_MARGIN  = 0.08
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/global_route_pre.tcl
 export GRT_SETUP_SLACK_MARGIN       = 0.05
 export GRT_HOLD_SLACK_MARGIN        = 0.08

@@ -19,11 +19,25 @@ rr_report routed
 # Repair
 rr_record
 
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) \
-  -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# The nets that repair makes have no extracted parasitics and get a wire
+# load from their half-perimeter (rr_load_new_nets), and design repair runs
+# again on them, at most three times.
+set loaded 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) \
+    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set before $loaded
+  set loaded [rr_load_new_nets]
+  if {$loaded == $before} {
+    break
+  }
+}
 rr_report design
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
+rr_load_new_nets
 repair_timing -hold  -hold_margin  $::env(ROUTED_HOLD_MARGIN)
+rr_report repaired_estimate
+rr_clear_wire_loads
 global_connect
 
 # Legalization and routing of the touched cells and nets

@@ -142,6 +142,98 @@ proc rr_buffer_slew_nets {label buffer} {
   return $added
 }
 
+# Nets that the resizer makes have no parasitics in a session that read
+# extracted ones, so repair sees them with their pins' load alone. On run
+# 11's routed ECO the new nets' extracted wire capacitance was 0.18 to 0.21
+# fF/um of half-perimeter at the median and 0.22 to 0.26 fF/um at the 90th
+# percentile, by fanout (1,907 nets), and 11 pins on one of them read 1.09
+# ns of transition at the slow corner. Each new net gets a wire load from
+# its half-perimeter: the 90th percentile with the slow corner's 12% for
+# -max, and the median with the fast corner's -12% for -min. The loads are
+# taken off again by rr_clear_wire_loads before the constraints are
+# written.
+namespace eval rr {
+  variable loaded [dict create]
+  variable wire_cap_max [expr {0.26 * 1.12}]
+  variable wire_cap_min [expr {0.18 * 0.88}]
+}
+
+proc rr_hpwl {net dbu} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+}
+
+# Returns the number of new nets loaded.
+proc rr_load_new_nets {} {
+  set block [ord::get_db_block]
+  set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $rr::pins [$net getName]]} {
+      continue
+    }
+    set hpwl [rr_hpwl $net $dbu]
+    set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
+    if {$hpwl <= 0.0 || $sta_net eq ""} {
+      continue
+    }
+    # set_load takes the library's unit, pF
+    set_load -max [expr {$hpwl * $rr::wire_cap_max / 1000.0}] $sta_net
+    set_load -min [expr {$hpwl * $rr::wire_cap_min / 1000.0}] $sta_net
+    dict set rr::loaded [$net getName] $sta_net
+    incr count
+  }
+  utl::info FLW 916 "$count new nets given a wire load from their half-perimeter"
+  return $count
+}
+
+proc rr_clear_wire_loads {} {
+  dict for {name net} $rr::loaded {
+    set_load 0 $net
+  }
+  utl::info FLW 917 "wire loads taken off [dict size $rr::loaded] nets"
+  set rr::loaded [dict create]
+}
+
+# The constraints as write_sdc gives them, without the zero wire loads that
+# rr_clear_wire_loads leaves on the new nets, which no constraint of the
+# design sets.
+proc rr_write_sdc {file} {
+  write_sdc -no_timestamp $file
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set kept {}
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^set_load\s+0\.0+\s+\[get_nets } $line]} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  set handle [open $file w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+  utl::info FLW 918 "$file written, $dropped zero wire loads left out"
+}
+
 # ----------------------------------------------------------------------------
 # Placement and connectivity before the edits
 # ----------------------------------------------------------------------------
