@@ -705,11 +705,22 @@ length L on the average signal RC (2.07 ohm and 0.173 fF per um) adds about
 A repair stage on the routed database exists but is off
 (``ROUTED_REPAIR = 1`` turns it on): it extracts the routed design with
 the kit's rules, reads it at each corner with sign-off's scaling, repairs
-design rules, setup (margin 0.05 ns) and hold (margin 0.03 ns), legalizes
+design rules, setup (margin 0.10 ns) and hold (margin 0.08 ns), legalizes
 only the cells it touched and routes the whole design again, since
-rerouting only the changed nets failed on run 07. The ECO revision uses
-the same procedures, and buffers at its driver every net that design
-repair leaves over the slew limit.
+rerouting only the changed nets failed on run 07. The margins cover the
+move between the session's figures and sign-off's after the reroute,
+which was 0.05 ns of hold on run 11. The ECO revision uses the same
+procedures, and buffers at its driver every net that design repair leaves
+over the slew limit.
+
+Nets that repair makes have no extracted parasitics in the session, so it
+would see them with their pins' load alone: on run 11 one such net read
+1.09 ns of transition once routed. Each new net gets a wire load from its
+half-perimeter, 0.26 fF/um with the slow corner's 12% for the maximum and
+0.18 fF/um with the fast corner's -12% for the minimum, the 90th percentile
+and the median of run 11's extracted new nets, and design repair runs
+again until it makes no new net. The loads are taken off before the
+constraints are written.
 
 Decoupling cells are placed before detailed routing. The target is a tenth
 of one cycle's supply charge within 60 mV: 57 mA at the typical corner over
@@ -784,10 +795,14 @@ rebuilt.
 
 One round of the ECO reads the base's routed database with sign-off's
 parasitics of the base for each corner, takes out the plain fillers and
-repairs slew, setup and hold with the ECO's constraints. The clock tree's
+repairs slew, setup (margin 0.15 ns) and hold (margin 0.08 ns) with the
+ECO's constraints, with the wire loads on new nets of section 16. The
+clock tree's
 nets and buffers are marked dont_touch and every sequential cell is kept
 out of use, so the tree and its sinks keep their cells. Only new and
-resized cells are legalized, with every other cell locked. Every signal
+resized cells are legalized, with every other cell locked until the
+reroute has ended (on run 11 antenna repair moved five clock gates after
+the lock was lifted earlier). Every signal
 wire is then destroyed and the design is routed again, globally and in
 detail, because rerouting only the changed nets failed on run 07 (the
 detailed router rejected its own kept wires at the SRAM pins); the clock

@@ -58,10 +58,11 @@ Fill, the final report and the GDS followed; the ECO's GDS was written at
 4 Checks
 ========
 
-The ECO's own checks (``make eco-check``) and sign-off's timing group on
-the routed ECO read as follows. The group's clocks, sdc, constrained,
-exceptions and goals checks, and idle power after the reroute, had not
-ended when this record was written.
+The ECO's own checks (``make eco-check``) and sign-off's timing and logic
+groups on the routed ECO read as follows. The timing group's clocks, sdc,
+constrained, exceptions and goals checks had not ended when the session
+that ran it stopped, and were not run again; those items are not known for
+this run.
 
 =====================  ====================================================
 Check                  Result
@@ -76,6 +77,14 @@ slack (sign-off)       34 of 36 items pass: setup passes in every mode and
                        on 2 endpoints (60 ps uncertainty)
 electrical (sign-off)  22 pins over 0.8 ns at the slow corner, worst
                        1.09 ns (run 08's ECO: 319, worst 1.50 ns)
+idle_power             11.990 of 94.661 mW, 12.7% of the workload, pass
+rtl (sign-off)         pass: 99 of 99 outputs, 19,851 of 19,855 registers'
+                       next states (the item passes), all clocks and resets
+equiv (sign-off)       pass: 107 of 107 outputs, 19,683 of 19,683
+                       registers and 1,248 of 1,248 macro inputs equal to
+                       the synthesised netlist
+size, structure,       pass
+crossings (sign-off)
 frozen (sign-off)      5 of 6 items pass; clock_tree fails on 40 changes
 =====================  ====================================================
 
@@ -84,4 +93,4 @@ The clock-tree changes are clock gates moved by a few microns (for example
 legalization had them locked: the lock was lifted before the reroute, and
 antenna repair on the global routes, new in this round, moves neighbours
 when it places diodes. The cells now stay locked until the reroute has
-ended (commit after ``e5957f4``, not yet run).
+ended (commit ``b8fd453``); run 13 is the first ECO with it.
