@@ -93,7 +93,32 @@ at 3.42 ns at the slow corner through the free tree's delay chain and a
 241 fF branch net, with 0.57 ns of logic between them. Repair after the
 tree and at global route left these paths with positive hold slack by
 their estimates; the skew that sign-off reads on the routed tree is
-larger. The cause was not found in this session.
+larger.
+
+A later session read the path on run 10's routed database twice in one
+OpenROAD session at the slow corner: with the global-route estimate of
+``flow/parasitics.tcl``, and with the routed design's extraction scaled as
+sign-off scales it. The estimate gave +0.094 ns of hold slack, extraction
+-0.298 ns. The capture clock, through short nets between delay buffers,
+is estimated well (3.554 ns against 3.421 ns). The launch clock is not: it
+crosses the gated tree's long trunk nets, which the estimate reads slow,
+and arrives at 2.817 ns by the estimate against 2.327 ns extracted. The
+largest differences are in the table below.
+
+=====================================  ==========================  ==========================
+Clock cell on the launch path          Estimate: load, delay       Extracted: load, delay
+=====================================  ==========================  ==========================
+``clk_core_free_root66258`` (buf_16)   220 fF, 0.105 ns            184 fF, 0.117 ns
+``clkbuf_0_clk_core_free66249``        46 fF, 0.431 ns             43 fF, 0.232 ns
+``clkbuf_3_1_0_clk_core_free66249``    256 fF, 0.224 ns            154 fF, 0.175 ns
+``clkbuf_leaf_5_clk_core_free66249``   39 fF, 0.269 ns             41 fF, 0.205 ns
+=====================================  ==========================  ==========================
+
+The layer RC of the estimate was fitted to signal nets (record 07), and
+clock trunk nets routed on the upper layers come out faster and lighter
+than it says, the root's 0.2 ns of wire delay to ``clkbuf_0`` most of
+all. Repair that runs before extraction therefore cannot see this skew;
+the repair stage on the routed database can (run 12).
 
 5 Own Scripts
 =============
