@@ -1,0 +1,73 @@
+===================================================
+Run 14: make signoff from a Clean Checkout
+===================================================
+
+1 Run
+=====
+
+A fresh clone of commit ``1ee8a3e`` in a new working directory, with
+``build/`` linked to an empty folder under ``/var/cache``, ran
+``make signoff NUM_CORES=10`` from 21:08 UTC. The base flow ran at 10
+threads; the two branches that follow (the base's sign-off, hand-off views
+and own measurements; the ECO, its sign-off, hand-off views and own
+checks) ran at ``SIGNOFF_JOBS=6`` and ``NUM_CORES=8`` as the Makefile sets
+them. Runs 12 and 13 ran beside it at 4 threads each until they were
+stopped.
+
+The flow of ``1ee8a3e`` differs from run 10's in the port balance (late
+port registers hung from an earlier tree net, ``faf641c``), the lock of
+untouched cells through the ECO's reroute (``b8fd453``) and the ECO's hold
+margin of 0.08 ns. It does not have the wire loads of runs 12 and 13
+(``7643be0``).
+
+2 Base Flow
+===========
+
+==================  ============  ==================================================
+Stage               Time          Notes
+==================  ============  ==================================================
+Synthesis           3 min
+Floorplan           0.5 min
+Placement           27 min        timing-driven global placement 23.7 min
+Clock tree          7.8 min       610 of 12,631 clock nets split, 1,321 leaf
+                                  buffers; port balance: 193 clk_core port
+                                  registers from -0.300 to +0.141 ns about the
+                                  mean, one gate hung 0.474 ns earlier; 4,308
+                                  hold buffers
+Global route        13 min        no overflow; 218 hold buffers
+Detailed route      2 h 04 min    0 violations, antenna repair in the flow
+Fill, report, GDS   9.5 min       GDS written at 00:14 UTC
+==================  ============  ==================================================
+
+The tree split the same 610 nets as run 10's, so the placement is run
+08's again at a fixed thread count.
+
+3 Incidents
+===========
+
+At 00:35 UTC the kernel's out-of-memory killer ended the base's sign-off
+(its main process held 15 GB) while the ECO, run 12 and run 13 were each
+routing with 10 to 12 GB. ``make signoff-base`` went on to
+``handoff-base``, which failed for want of the sign-off report, and to the
+own measurements, which ran. Runs 12 and 13 were then stopped, and the
+base's sign-off ran again alone with the Makefile's command line
+(``signoff run signoff/mtf_core.toml -j 6 --out build/signoff/mtf_core``)
+from 01:07 UTC, followed by ``make handoff-base``. The release is therefore
+not one uninterrupted ``make signoff``.
+
+4 Base Revision
+===============
+
+Own measurements (``make measure``, within ``make signoff``):
+
+=====================  ====================================================
+Script                 Result
+=====================  ====================================================
+utilization            51.99% of the core (target 52 +/- 1), pass
+hold_share             2.83% of cell area in hold buffers, pass
+gate_coverage          19,107 of 19,679 flops behind gates (97.09%), pass
+clock_skew             clk_core 2.327 to 3.737 ns slow (skew 1.409 ns),
+                       1.008 to 1.585 ns fast; clk_apb 0.739 to 0.835 ns
+clock_transition       0.551 ns largest on a clock net (limit 0.8), pass
+scan_shift             0011 through all 8 chains, pass
+=====================  ====================================================
