@@ -21,11 +21,13 @@ rr_record
 
 # The nets that repair makes have no extracted parasitics and get a wire
 # load from their half-perimeter (rr_load_new_nets), and design repair runs
-# again on them, at most three times.
+# again on them, at most three times. The flow's wire bound is left out
+# here: it was set for the placement estimates, and on run 12 it buffered
+# long nets on setup-critical paths of the extracted design and cost 0.29 ns
+# of setup.
 set loaded 0
 for {set pass 0} {$pass < 4} {incr pass} {
-  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) \
-    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   set before $loaded
   set loaded [rr_load_new_nets]
   if {$loaded == $before} {
