@@ -8,45 +8,50 @@ fixed latency of 84 crossings. It runs at 120.24 MHz (three cycles a
 40.08 MHz crossing) in IHP SG13G2 with eight 512x32 SRAMs, and has an APB3
 port for registers and tables.
 
-![Routed mtf_core, run 10](runs/mtf_core_run10_routed.png)
+![Routed mtf_core, run 14](runs/mtf_core_run14_routed.png)
 
-The block is **not signed off**, and release 1.0 has not been made. The
-base revision is routed to GDS with the present flow (run 10), and every
-sign-off group ran on it; its misses are listed in `signoff/pending`. The
-ECO revision was routed to GDS and judged on run 08's base (timing, frozen
-and budget checks); it is not signed off either.
+Release 1.0 has not been made, and neither revision is **signed off**.
+Run 14 is one `make signoff` from a clean checkout of commit `1ee8a3e`
+with `build/` empty (record `runs/14_release.rst`): it rebuilt the base to
+GDS and judged it with every sign-off group, then built the ECO revision on
+it; the ECO's routing and sign-off were still running when this README was
+written, and its figures below are run 11's. The base's verdict is SIGNOFF FAIL: setup, hold and the
+port-register skew are open rows in `signoff/pending`, and the `record`
+check failed because `runs/signoff.csv` did not exist yet. The run was
+interrupted once: the kernel's out-of-memory killer ended the base's
+sign-off while trial runs routed beside it, and the base's sign-off ran
+again alone with the same command line.
 
 ## Targets and results
 
-The tables give each target against the latest measurement. Base figures
-come from run 10 (flow of commit `effb61b` from the tree on, run 08's
-placement from commit `709063d`, RTL frozen at `dd56c89`), with run 08
-beside it where run 10 is worse; the runs are recorded in `runs/`. The
-README's own commit is the head of `main`.
+The tables give each target against the release run (run 14, commit
+`1ee8a3e`, RTL frozen at `dd56c89`), with the previous routed base (run
+10) beside it; the runs are recorded in `runs/`. The README's own commit
+is the head of `main`.
 
 ### Base revision
 
-| Target | Limit | Run 10 | Run 08 | Source |
+| Target | Limit | Run 14 (release) | Run 10 | Source |
 |---|---|---|---|---|
-| Setup, slow corner, func | WNS >= 0 | -0.265 ns on 17 endpoints (TNS -1.43 ns) | -0.178 ns on 3 | `signoff` slack |
-| Setup, typical and fast; shift | WNS >= 0 | +1.78, +2.41 ns; shift +6.26 ns slow | +1.65, +2.34; +6.31 | `signoff` slack |
-| Hold, every corner and mode | >= 0 | -0.298 slow, -0.173 typical, -0.139 ns fast (up to 131 endpoints) | -0.025, -0.013, -0.030 | `signoff` slack |
+| Setup, slow corner, func | WNS >= 0 | -0.159 ns on 10 endpoints (TNS -0.59 ns) | -0.265 ns on 17 | `signoff` slack |
+| Setup, typical and fast; shift | WNS >= 0 | +1.75, +2.40 ns; shift +6.33 ns slow | +1.78, +2.41; +6.26 | `signoff` slack |
+| Hold, every corner and mode | >= 0 | -0.261 slow, -0.152 typical, -0.132 ns fast (up to 94 endpoints) | -0.298, -0.173, -0.139 | `signoff` slack |
 | Max transition, capacitance, fanout | 1.2 ns, Liberty | pass | pass | `signoff` electrical |
-| Clock-pin slew | 150 ps typical | 154 ps on 1 register | 258 ps on 29 | `signoff` clocks |
-| Port registers to mean arrival | 0.5 ns | 0.493 ns, pass | 0.638 ns on 32 of 254 | `signoff` clocks |
-| Sustained fit rate | <= 4.0 cycles a candidate | 3.998 | 3.998 | bench `+test=workload` |
-| Cells | 105,000 planned, ceiling 210,000 | size passes | 105,252 | `signoff` size |
-| Die area | 6,348,000 to 6,360,000 um2 | 6,354,109 um2 | same | outline |
-| Utilization | 52% +/- 1 | 52.03% | 51.54% | `scripts/utilization.tcl` |
-| Flops behind clock gates | >= 90% | 97.1% | 97.1% | `scripts/gate_coverage.tcl` |
-| Hold buffers | < 8% of cell area | 2.90% | 2.53% | `scripts/hold_share.tcl` |
-| Clock-net transition | 0.8 ns | 0.550 ns | 0.557 ns | `scripts/clock_transition.tcl` |
-| Clock insertion, clk_core | | 2.32 to 3.72 ns slow, 1.02 to 1.58 ns fast | 2.26 to 3.64, 0.96 to 1.54 | `scripts/clock_skew.tcl` |
-| Idle power | <= 15% of full load | 12.7% (12.0 of 94.4 mW) | 12.6% | `scripts/idle_power.tcl` |
+| Clock-pin slew | 150 ps typical | 140.6 ps, pass | 154 ps on 1 register | `signoff` clocks |
+| Port registers to mean arrival | 0.5 ns | 0.608 ns, 32 of 254 over | 0.493 ns, pass | `signoff` clocks |
+| Sustained fit rate | <= 4.0 cycles a candidate | 3.998 | 3.998 | `signoff` bench |
+| Cells | 105,000 planned, ceiling 210,000 | 105,282 logic cells, pass | same | `signoff` size |
+| Die area | 6,348,000 to 6,360,000 um2 | 6,354,109 um2 | same | `signoff` goals |
+| Utilization | 52% +/- 1 | 51.99% | 52.03% | `scripts/utilization.tcl` |
+| Flops behind clock gates | >= 90% | 97.09% | 97.1% | `scripts/gate_coverage.tcl` |
+| Hold buffers | < 8% of cell area | 2.83% | 2.90% | `scripts/hold_share.tcl` |
+| Clock-net transition | 0.8 ns | 0.551 ns | 0.550 ns | `scripts/clock_transition.tcl` |
+| Clock insertion, clk_core | | 2.33 to 3.74 ns slow, 1.01 to 1.59 ns fast | 2.32 to 3.72, 1.02 to 1.58 | `scripts/clock_skew.tcl` |
+| Idle power | <= 15% of full load | 12.7% (11.9 of 94.2 mW) | 12.7% | `scripts/idle_power.tcl` |
 | Static IR drop | 3% per rail | 0.11% | 0.11% | `signoff` ir |
-| Power, workload | | 59.0 mW (typical corner) | 58.6 mW | `signoff` power |
+| Power, workload | | 58.8 mW (typical corner) | 59.0 mW | `signoff` power |
 | Routing, antenna | clean | pass | pass | `signoff` routing, antenna |
-| DRC, LVS | clean | pass (DRC main rules, 41 minutes; LVS, 38 minutes) | pass | `signoff` drc, lvs |
+| DRC, LVS | clean | pass (the kit's main rules) | pass | `signoff` drc, lvs |
 | Scan chains | 8, 7 core + 1 APB | shift simulation passes through all 8 | same | `scripts/scan_shift.sh` |
 | rtl, equiv, structure, crossings, gatesim, bench, coverage, mutants | pass | pass | pass | `signoff` |
 
