@@ -11,8 +11,8 @@ inputs, two asynchronous resets and no analog pins. The ports and registers
 are given in the interface specification (``doc/interface.rst``).
 
 Figures that come from a routed database name their run. Those of the
-clocks, power and drop are of run 10, the latest routed base (its record in
-``runs/``); the pins and chains are the same in runs 06 to 10, and the
+clocks, power and drop are of run 14, the release run (its record in
+``runs/``); the pins and chains are the same in runs 06 to 14, and the
 timing views' arcs and the port slack are of the run that the excerpts in
 ``runs/reports_base.rst`` name.
 
@@ -118,23 +118,23 @@ to it. Both run at 25 MHz in scan shift.
 
 Each clock has its own tree inside the block, and its latency from the port
 to the registers is large. The latency at each corner is listed in the table
-below (run 10). The mean arrival is sign-off's, over every register of the
+below (run 14). The mean arrival is sign-off's, over every register of the
 clock, and the range is that of ``scripts/clock_skew.tcl`` over every clock
 pin of the tree.
 
 ============  ======  ===================  ==================
 Clock         Corner  Mean arrival (ns)    Range (ns)
 ============  ======  ===================  ==================
-``clk_core``  slow    3.18                 2.32 to 3.72
+``clk_core``  slow    3.18                 2.33 to 3.74
 ``clk_core``  typ     1.98                 --
-``clk_core``  fast    1.32                 1.02 to 1.58
-``clk_apb``   slow    0.84                 0.74 to 0.85
+``clk_core``  fast    1.32                 1.01 to 1.59
+``clk_apb``   slow    0.83                 0.74 to 0.84
 ``clk_apb``   typ     0.52                 --
-``clk_apb``   fast    0.34                 0.31 to 0.36
+``clk_apb``   fast    0.34                 0.31 to 0.35
 ============  ======  ===================  ==================
 
 The timing views include this latency in every arc, as the table below
-shows for the slow view of run 06 (an estimate, from the abstract; run 10's
+shows for the slow view of run 06 (an estimate, from the abstract; run 14's
 mean arrival is 0.4 ns earlier at slow, so its arcs are shorter by about
 that much). Seen
 from the port, an input is captured by a clock edge that arrives late, so
@@ -246,16 +246,16 @@ block's grid.
 ===================
 
 The block's static IR drop is at most 0.11% of the 1.2 V supply on each
-rail (1.33 mV on ``VDD``, 0.93 mV on ``VSS``), from sign-off with ideal
-supplies on every TopMetal1 pin shape (run 10). This is the share of the 3%
+rail (1.31 mV on ``VDD``, 0.75 mV on ``VSS``), from sign-off with ideal
+supplies on every TopMetal1 pin shape (run 14). This is the share of the 3%
 limit that the block takes, and the chip's grid, package and TopMetal2
 straps have the remaining 2.89%. The figure holds only while every
 TopMetal1 strap is joined from above.
 
-Power at the typical corner is 59.0 mW under the testbench's workload
-(sign-off, run 10), and the standard cells draw 12.0 mW idle (clocked, no
-hits) against 94.4 mW under the project's own workload activity
-(``scripts/idle_power.tcl``, run 10). Both are estimates, from the typical
+Power at the typical corner is 58.8 mW under the testbench's workload
+(sign-off, run 14), and the standard cells draw 11.9 mW idle (clocked, no
+hits) against 94.2 mW under the project's own workload activity
+(``scripts/idle_power.tcl``, run 14). Both are estimates, from the typical
 corner alone with the SRAMs' Liberty models.
 
 10 Link and Software Requirements
@@ -277,15 +277,17 @@ reset is repeated.
 11 Known Limitations
 ====================
 
-The base revision is not signed off. Its misses in run 10, which stand in
-``signoff/pending``, are the following.
+The base revision is not signed off. Its misses in run 14, the release
+run, which stand in ``signoff/pending``, are the following.
 
-* Setup misses by 0.265 ns at the slow corner in ``func`` on 17 endpoints
-  of the segment store (run 08: 0.178 ns on 3).
-* Hold misses by up to 0.298 ns at the slow corner, 0.173 ns at typical and
-  0.139 ns at the fast corner, on up to 131 endpoints from the drift units
-  into the hit buffers, in both modes (run 08: up to 0.030 ns).
-* Clock-pin slew reaches 154 ps at typical on one register against 150 ps.
+* Setup misses by 0.159 ns at the slow corner in ``func`` on 10 endpoints
+  of the segment store (run 10: 0.265 ns on 17).
+* Hold misses by up to 0.261 ns at the slow corner, 0.152 ns at typical and
+  0.132 ns at the fast corner, on up to 94 endpoints from the drift units
+  into the hit buffers, in both modes (run 10: up to 0.298 ns).
+* Port registers of ``clk_core`` lie up to 0.608 ns from the mean arrival
+  at the slow corner, 32 of 254 beyond 0.5 ns (run 10: 0.493 ns). Input and
+  output budgets at the chip should allow for it.
 
 The ECO revision's figures stand in ``runs/reports_eco.rst`` once its
 sign-off has run. The limitations below follow from how the views are made.
