@@ -3,9 +3,9 @@ mtf_core Base Revision: Timing and Power Excerpts
 =================================================
 
 The base revision goes to the prototype run. These excerpts come from the
-sign-off output of run 10, on the database
-``build/run10/results/ihp-sg13g2/mtf_core/base/6_final.odb`` (sha256
-e088a2ed7675), from the hand-off port reports and from the idle-power
+sign-off output of run 14, on the database
+``build/mtf_core/results/ihp-sg13g2/mtf_core/base/6_final.odb`` (sha256
+1e287f4a2aed), from the hand-off port reports and from the idle-power
 measurement, and are written by ``scripts/report_excerpts.py``. A figure
 marked as an estimate rests on the SRAM's Liberty model or on the typical
 corner alone.
@@ -21,93 +21,93 @@ macro is timed by its Liberty model.
 =====  ===============  =====  ========  ========  =======  =========  ========  ========
 Mode   Corner           Check  WNS (ns)  TNS (ns)  Failing  Endpoints  Sign-off  Estimate
 =====  ===============  =====  ========  ========  =======  =========  ========  ========
-func   slow_1p08V_125C  setup  -0.265    -1.429    17       40378      fail      --
-func   slow_1p08V_125C  hold   -0.298    -3.552    40       40325      fail      --
-func   typ_1p20V_25C    setup  1.777     0.000     0        40378      pass      --
-func   typ_1p20V_25C    hold   -0.173    -2.543    54       40325      fail      --
-func   fast_1p32V_m40C  setup  2.412     0.000     0        40378      pass      --
-func   fast_1p32V_m40C  hold   -0.139    -4.318    131      40325      fail      --
-shift  slow_1p08V_125C  setup  6.259     0.000     0        40020      pass      --
-shift  slow_1p08V_125C  hold   -0.298    -3.551    40       39969      fail      --
-shift  typ_1p20V_25C    setup  7.121     0.000     0        40020      pass      --
-shift  typ_1p20V_25C    hold   -0.173    -2.544    54       39969      fail      --
-shift  fast_1p32V_m40C  setup  7.578     0.000     0        40020      pass      --
-shift  fast_1p32V_m40C  hold   -0.139    -4.319    131      39969      fail      --
+func   slow_1p08V_125C  setup  -0.159    -0.591    10       40378      fail      --
+func   slow_1p08V_125C  hold   -0.261    -2.663    34       40325      fail      --
+func   typ_1p20V_25C    setup  1.752     0.000     0        40378      pass      --
+func   typ_1p20V_25C    hold   -0.152    -1.761    41       40325      fail      --
+func   fast_1p32V_m40C  setup  2.397     0.000     0        40378      pass      --
+func   fast_1p32V_m40C  hold   -0.132    -2.756    94       40325      fail      --
+shift  slow_1p08V_125C  setup  6.330     0.000     0        40020      pass      --
+shift  slow_1p08V_125C  hold   -0.261    -2.663    33       39969      fail      --
+shift  typ_1p20V_25C    setup  7.153     0.000     0        40020      pass      --
+shift  typ_1p20V_25C    hold   -0.153    -1.762    41       39969      fail      --
+shift  fast_1p32V_m40C  setup  7.602     0.000     0        40020      pass      --
+shift  fast_1p32V_m40C  hold   -0.132    -2.756    94       39969      fail      --
 =====  ===============  =====  ========  ========  =======  =========  ========  ========
 
 The worst path of each row begins as follows::
 
   setup, func, slow_1p08V_125C
-    Startpoint: u_segstore.staged_group_n[9]$_DFF_PN1_ (rising edge-triggered flip-flop clocked by clk_core)
+    Startpoint: u_segstore.staged_group_n[1]$_DFF_PN1_ (rising edge-triggered flip-flop clocked by clk_core)
     Endpoint: u_segstore.source_now[15]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.2647   slack (VIOLATED)
+    -0.1588   slack (VIOLATED)
 
   hold, func, slow_1p08V_125C
     Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
     Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.2977   slack (VIOLATED)
+    -0.2612   slack (VIOLATED)
 
   setup, func, typ_1p20V_25C
     Startpoint: bx_sync (input port clocked by clk_core)
     Endpoint: u_segstore.window_wraps$_DFF_PN1_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    1.7774   slack (MET)
+    1.7517   slack (MET)
 
   hold, func, typ_1p20V_25C
     Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
     Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.1725   slack (VIOLATED)
+    -0.1525   slack (VIOLATED)
 
   setup, func, fast_1p32V_m40C
     Startpoint: bx_sync (input port clocked by clk_core)
     Endpoint: u_segstore.window_wraps$_DFF_PN1_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    2.4121   slack (MET)
+    2.3971   slack (MET)
 
   hold, func, fast_1p32V_m40C
     Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
     Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.1389   slack (VIOLATED)
+    -0.1317   slack (VIOLATED)
 
   setup, shift, slow_1p08V_125C
-    Startpoint: request_data[30]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_apb)
-    Endpoint: table_data[30]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
+    Startpoint: response_data[10]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: apb_rdata[10]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_apb)
     Path Group: path delay
-    6.2594   slack (MET)
+    6.3303   slack (MET)
 
   hold, shift, slow_1p08V_125C
     Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
     Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.2977   slack (VIOLATED)
+    -0.2612   slack (VIOLATED)
 
   setup, shift, typ_1p20V_25C
-    Startpoint: request_data[30]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_apb)
-    Endpoint: table_data[30]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
+    Startpoint: response_data[10]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: apb_rdata[10]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_apb)
     Path Group: path delay
-    7.1215   slack (MET)
+    7.1534   slack (MET)
 
   hold, shift, typ_1p20V_25C
     Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
     Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.1725   slack (VIOLATED)
+    -0.1525   slack (VIOLATED)
 
   setup, shift, fast_1p32V_m40C
-    Startpoint: response_data[19]$_SDFF_PP0_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: apb_rdata[19]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_apb)
+    Startpoint: response_data[5]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: apb_rdata[5]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_apb)
     Path Group: path delay
-    7.5776   slack (MET)
+    7.6018   slack (MET)
 
   hold, shift, fast_1p32V_m40C
     Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
     Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.1389   slack (VIOLATED)
+    -0.1317   slack (VIOLATED)
 
 2 Port Budgets
 ==============
@@ -121,34 +121,34 @@ sessions on the sign-off parasitics.
 =====  =============  =========  =================  ===========  ================  ===============
 Mode   Group          Direction  Clock              Budget (ns)  Setup slack (ns)  Hold slack (ns)
 =====  =============  =========  =================  ===========  ================  ===============
-func   hit_links      input      clk_core           3.3 / 0      2.082             0.066
-func   bx_sync        input      clk_core           4.5 / 0      0.630             0.195
-func   resets         input      --                 --           7.670             --
-func   apb_inputs     input      clk_apb            9 / 0        8.513             0.084
-func   apb_outputs    output     clk_apb            8 / 0        10.367            0.212
-func   tracks         output     clk_core           3.7 / 0      2.199             0.281
-func   scan_inputs    input      clk_apb, clk_core  2 / 0        3.789             0.119
-func   scan_outputs   output     clk_apb, clk_core  2 / 0        4.386             0.089
+func   hit_links      input      clk_core           3.3 / 0      2.111             0.097
+func   bx_sync        input      clk_core           4.5 / 0      0.588             0.192
+func   resets         input      --                 --           7.726             --
+func   apb_inputs     input      clk_apb            9 / 0        8.406             0.088
+func   apb_outputs    output     clk_apb            8 / 0        10.316            0.212
+func   tracks         output     clk_core           3.7 / 0      2.690             0.167
+func   scan_inputs    input      clk_apb, clk_core  2 / 0        3.925             0.104
+func   scan_outputs   output     clk_apb, clk_core  2 / 0        4.327             0.111
 func   test_controls  input      clk_core           2 / 0        --                --
-shift  hit_links      input      clk_core           3.3 / 0      33.766            0.066
-shift  bx_sync        input      clk_core           4.5 / 0      32.314            0.195
+shift  hit_links      input      clk_core           3.3 / 0      33.795            0.097
+shift  bx_sync        input      clk_core           4.5 / 0      32.272            0.192
 shift  resets         input      --                 --           --                --
-shift  apb_inputs     input      clk_apb            9 / 0        28.513            0.084
-shift  apb_outputs    output     clk_apb            8 / 0        30.367            0.212
-shift  tracks         output     clk_core           3.7 / 0      33.883            0.281
-shift  scan_inputs    input      clk_apb, clk_core  10 / 0       27.473            0.119
-shift  scan_outputs   output     clk_apb, clk_core  10 / 0       28.070            0.089
+shift  apb_inputs     input      clk_apb            9 / 0        28.406            0.088
+shift  apb_outputs    output     clk_apb            8 / 0        30.316            0.212
+shift  tracks         output     clk_core           3.7 / 0      34.374            0.167
+shift  scan_inputs    input      clk_apb, clk_core  10 / 0       27.609            0.104
+shift  scan_outputs   output     clk_apb, clk_core  10 / 0       28.011            0.111
 shift  test_controls  input      --                 --           --                --
 =====  =============  =========  =================  ===========  ================  ===============
 
 Sign-off's port-register skew in ``func`` reads as follows::
 
-  port_skew/func/slow_1p08V_125C/clk_core: pass, 0.49314 ns (at most 0.5), u_frontend.g_hitbuf[2].u_hitbuf.entry_crossing[1][10]$_DFF_P_/CLK at 3.668, mean 3.175; 0 of 254 port registers over
-  port_skew/func/slow_1p08V_125C/clk_apb: pass, 0.073274 ns (at most 0.6), apb_ready$_DFF_PN0_/CLK at 0.762, mean 0.8353; 0 of 84 port registers over
-  port_skew/func/typ_1p20V_25C/clk_core: pass, 0.32911 ns (at most 0.5), u_linker.u_momentum_ram0.write_data[11]$_SDFFE_PN0P_/CLK at 1.649, mean 1.978; 0 of 254 port registers over
-  port_skew/func/typ_1p20V_25C/clk_apb: pass, 0.046816 ns (at most 0.6), apb_ready$_DFF_PN0_/CLK at 0.4738, mean 0.5206; 0 of 84 port registers over
-  port_skew/func/fast_1p32V_m40C/clk_core: pass, 0.2405 ns (at most 0.5), u_linker.u_momentum_ram0.write_data[11]$_SDFFE_PN0P_/CLK at 1.077, mean 1.317; 0 of 254 port registers over
-  port_skew/func/fast_1p32V_m40C/clk_apb: pass, 0.025851 ns (at most 0.6), apb_ready$_DFF_PN0_/CLK at 0.3158, mean 0.3417; 0 of 84 port registers over
+  port_skew/func/slow_1p08V_125C/clk_core: fail, 0.60765 ns (at most 0.5), u_frontend.g_drift[1].u_drift.link_data[7]$_DFF_P_/CLK at 2.568, mean 3.176; 32 of 254 port registers over
+  port_skew/func/slow_1p08V_125C/clk_apb: pass, 0.067888 ns (at most 0.6), apb_ready$_DFF_PN0_/CLK at 0.7613, mean 0.8292; 0 of 84 port registers over
+  port_skew/func/typ_1p20V_25C/clk_core: pass, 0.3587 ns (at most 0.5), u_frontend.g_drift[1].u_drift.link_data[7]$_DFF_P_/CLK at 1.62, mean 1.979; 0 of 254 port registers over
+  port_skew/func/typ_1p20V_25C/clk_apb: pass, 0.043892 ns (at most 0.6), apb_ready$_DFF_PN0_/CLK at 0.4731, mean 0.517; 0 of 84 port registers over
+  port_skew/func/fast_1p32V_m40C/clk_core: pass, 0.23902 ns (at most 0.5), u_linker.u_momentum_ram0.write_data[11]$_SDFFE_PN0P_/CLK at 1.078, mean 1.317; 0 of 254 port registers over
+  port_skew/func/fast_1p32V_m40C/clk_apb: pass, 0.024282 ns (at most 0.6), apb_ready$_DFF_PN0_/CLK at 0.3154, mean 0.3397; 0 of 84 port registers over
 
 3 Power
 =======
@@ -162,16 +162,16 @@ run, and the idle share takes the gate-level activity files of
 ========================  ==========  ==================================================================================
 Figure                    Power (mW)  Source
 ========================  ==========  ==================================================================================
-workload, total           58.96       sign-off power, 58.96 mW on the run test=workload, mode func, corner typ_1p20V_25C
-workload, internal        40.63       sign-off power
-workload, switching       18.28       sign-off power
+workload, total           58.83       sign-off power, 58.83 mW on the run test=workload, mode func, corner typ_1p20V_25C
+workload, internal        40.54       sign-off power
+workload, switching       18.24       sign-off power
 workload, leakage         0.05        sign-off power
-workload, clock           24.40       sign-off power
+workload, clock           24.29       sign-off power
 workload, sequential      24.74       sign-off power
-workload, combinational   9.81        sign-off power
+workload, combinational   9.79        sign-off power
 workload, macro           0.01        sign-off power
-cells, workload activity  94.40       scripts/idle_power.tcl
-cells, idle activity      11.96       scripts/idle_power.tcl
+cells, workload activity  94.19       scripts/idle_power.tcl
+cells, idle activity      11.95       scripts/idle_power.tcl
 idle share                12.7%       scripts/idle_power.tcl, PASS (limit 15%)
 ========================  ==========  ==================================================================================
 
