@@ -194,10 +194,11 @@ Ports                              Mode   Clock        Max (ns)    Min (ns)
 =================================  =====  ===========  ==========  ==========
 
 The slack that the block leaves inside each budget is in
-``runs/reports_base.rst`` and ``runs/reports_eco.rst``. In run 10 the
-tightest in ``func`` are ``bx_sync`` (0.63 ns of setup at slow), the hit
-links (2.08 ns) and the tracks (2.20 ns); hold at the fast corner leaves
-0.066 ns on the hit links and more on every other group.
+``runs/reports_base.rst`` and ``runs/reports_eco.rst``. In run 14 the
+tightest in ``func`` are ``bx_sync`` (0.59 ns of setup at slow), the hit
+links (2.11 ns) and the tracks (2.69 ns); hold at the fast corner leaves
+0.088 ns on the APB inputs, 0.097 ns on the hit links and more on every
+other group.
 
 7 Test
 ======
