@@ -71,3 +71,40 @@ clock_skew             clk_core 2.327 to 3.737 ns slow (skew 1.409 ns),
 clock_transition       0.551 ns largest on a clock net (limit 0.8), pass
 scan_shift             0011 through all 8 chains, pass
 =====================  ====================================================
+
+Sign-off (``signoff run signoff/mtf_core.toml -j 6``, the second start,
+54 minutes): SIGNOFF FAIL, with 27 checks passed, ``slack`` and ``clocks``
+open on their pending rows, and ``record`` failed because
+``runs/signoff.csv`` had no row for ``mtf_core``.
+
+=====================  ====================================================
+Check                  Result
+=====================  ====================================================
+slack                  setup -0.159 ns slow (10 endpoints, TNS -0.591 ns,
+                       ``staged_group_n[1]`` to ``source_now[15]``), +1.752
+                       typical, +2.397 fast; shift +6.330 slow. Hold -0.261
+                       slow, -0.152 typical, -0.132 ns fast (34, 41 and 94
+                       endpoints), ``g_drift[0].next_superlayer`` to
+                       ``g_hitbuf[1].write_enable``, in both modes
+clocks                 clock-pin slew 140.6 ps, pass; port registers of
+                       clk_core 0.608 ns from the mean at slow (32 of 254
+                       over 0.5 ns; run 10: 0.493 ns, pass)
+electrical             pass (no pin over 1.2 ns)
+power, ir              58.83 mW at typical; 0.109% on VDD, 0.062% on VSS
+drc, lvs               pass (the kit's main rules, 35 and 32 minutes)
+others                 lock, design, bench, coverage, mutants, gatesim,
+                       size, equiv, rtl, structure, crossings, placement,
+                       macros, grid, routing, antenna, corners, parasitics,
+                       sdc, constrained, exceptions and goals pass
+=====================  ====================================================
+
+The own measurements gave idle power 11.945 of 94.186 mW (12.7%, pass).
+``make handoff-base`` then wrote the base's views (its checks pass), and
+``make excerpts-base RUN="run 14"`` the committed excerpts.
+
+The port balance of ``faf641c`` placed the clk_core port registers within
+-0.300 to +0.141 ns of the mean by the estimate after the tree; extraction
+reads 0.608 ns. The estimate reads the gated tree's trunk nets slow (record
+10, section 4), so the mean it balances to is 0.42 ns later than
+sign-off's (3.593 against 3.176 ns) and the port registers it left early
+are early by more.
