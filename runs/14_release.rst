@@ -108,3 +108,34 @@ reads 0.608 ns. The estimate reads the gated tree's trunk nets slow (record
 10, section 4), so the mean it balances to is 0.42 ns later than
 sign-off's (3.593 against 3.176 ns) and the port registers it left early
 are early by more.
+
+``runs/signoff.csv`` was then written by ``signoff run
+signoff/mtf_core.toml --only bench,size,placement,macros,grid,routing,power,ir,timing
+--record`` on the same database (18 figures; the groups that give the
+figures, without the decks and the logic proofs, which give none).
+
+5 ECO Revision
+==============
+
+The ECO read the base with its own extraction (``BASE_PARASITICS=none``,
+as ``make signoff`` sets it) and the ECO's constraints.
+
+==================================  ==============  ==============
+Figure (session)                    Base            After repair
+==================================  ==============  ==============
+Setup, slow                         -0.159 ns       +0.154 ns
+Hold, slow (60 ps)                  -0.281 ns       +0.173 ns
+Hold, fast (60 ps)                  -0.152 ns       +0.080 ns
+Pins over 0.8 ns, slow              1,269           82
+==================================  ==============  ==============
+
+Design repair resized 1,908 cells and added 1,643 buffers in 1,456 nets;
+41 nets got a buffer at their driver and 7 more buffers followed; hold
+repair added 619 buffers on 1,074 endpoints. The 82 pins that the session
+still read over the limit include drivers whose split nets keep the
+parasitics of their whole routed net, and the new nets are read without
+wire (the wire loads of ``7643be0`` are not in this commit). Legalization
+moved the 4,253 touched cells with 175,730 locked; 8,158 nets changed.
+Global routing with antenna repair (184, 122, 3, 3, 0), detailed routing
+at 8 threads to 0 violations, and two antenna rounds (57, then 1, each
+routed again to 0) left no router or antenna violation.
