@@ -102,31 +102,35 @@ Closed:
   wire bound, timing-driven placement, SRAM pin registers at the pins, unit
   clock gates at the root, wide clock leaves split, port registers
   balanced, decap before detailed routing.
-- Sign-off on run 10: electrical, rtl, equiv, size, structure, crossings,
-  parasitics, corners, sdc, constrained, exceptions, placement, macros,
-  grid, routing, antenna, power, ir, design, bench, coverage, gatesim and
-  mutants pass, and so do the port-register skew, DRC and LVS (the kit's
-  main rules; the extra rules, which a release of this size leaves out,
-  passed on run 06 in 8.1 hours).
-- Hand-off views by revision (`make handoff-base`, `make handoff-eco`),
-  built for run 10's base, and its committed report excerpts
-  (`make excerpts-base`, `runs/reports_base.rst`). The ECO's views and
-  excerpts are not yet built from a signed-off ECO.
+- One `make signoff` from a clean checkout (run 14, `1ee8a3e`), with the
+  base's sign-off run a second time after the kernel ended it for memory.
+  On its base, 27 sign-off checks pass, among them electrical, clock-pin
+  slew, rtl, equiv, DRC and LVS (the kit's main rules; the extra rules,
+  which a release of this size leaves out, passed on run 06 in 8.1 hours).
+- `runs/signoff.csv`, written by `signoff run --record` on run 14's base.
+- Hand-off views of run 14's base (`make handoff-base`) and its committed
+  report excerpts (`runs/reports_base.rst`).
+- The ECO on run 14: routed with no router or antenna violation, its
+  frozen clock tree, pins, ports, logic and outline unchanged, equivalent
+  to the base netlist, and within its budgets (own checks).
 - Own checks: four-state reset simulation, scan shift through every chain,
   floorplan and scan rules, utilization, hold-buffer share, clock-gate
   coverage, skew, clock transition, idle power, and the ECO's budgets.
 
-Open (each is a row in `signoff/pending`):
-- Base setup (-0.265 ns) and hold (-0.298 ns at slow) on run 10; run 08
-  missed by -0.178 and -0.030 ns. The hold misses come from clock skew on
-  the routed tree that repair did not see; the routed repair stage
-  (`ROUTED_REPAIR = 1`) is off.
-- Clock-pin slew, 154 ps on one register against 150 ps.
-- The ECO revision: setup, hold at the fast corner and 319 pins over
-  0.8 ns on run 08's base, where the repair was computed on the base's
-  routes and every net was routed again; on run 10's base (run 11) the
-  frozen clock tree, whose gates antenna repair moved.
-- `make signoff` from a clean checkout, `runs/signoff.csv` and release 1.0.
+Open (each is a row in `signoff/pending`, with its figure):
+- `mtf_core:slack`: base setup -0.159 ns at slow on the segment store's
+  path, which setup repair cannot rebuffer; hold -0.261 ns slow, -0.132 ns
+  fast, from the drift units into the hit buffers, launched from the gated
+  tree whose trunk nets the global-route estimate reads slow. Repair on
+  extraction (`ROUTED_REPAIR = 1`, run 12) closed the hold misses in its
+  session and left setup at -0.110 ns; it was stopped before its reroute
+  ended and is off by default.
+- `mtf_core:clocks`: clk_core port registers 0.608 ns from the mean
+  arrival at slow (32 of 254 over 0.5 ns), where the port balance worked
+  from the same slow estimate of the trunk nets.
+- The ECO revision's rows (`mtf_core_eco:*`), as listed below the ECO table.
+- Release 1.0: not made, since both configurations have open rows;
+  `signoff run --release` was therefore not run.
 
 ## Layout
 
@@ -165,11 +169,14 @@ check's failing case.
 two branches side by side: the base's sign-off, hand-off views and own
 measurements (`make signoff-base`), and the ECO revision on the routed
 base with its sign-off, hand-off views and own checks (`make signoff-eco`).
-It has not yet been run as one command. Run 10 ran the stages from the
-tree on with the flow's targets (about an hour and three quarters, 70
-minutes of it detailed routing at 14 threads) and the sign-off in groups
-side by side (`signoff run signoff/mtf_core.toml --only GROUP -D
-work=build/run10`). Other targets:
+Run 14 ran it from a clean checkout at `NUM_CORES=10` for the base flow:
+the base to GDS took 3 hours 6 minutes (detailed routing 2 hours 4
+minutes, beside two trial runs), and the two branches took the rest of
+the session. With the base's sign-off and the ECO's routing side by side
+the machine read 29 GB of its 47 GB in use; with two more routing runs
+beside them, the kernel ended the sign-off, so nothing else should route
+beside it. `runs/signoff.csv` is written separately with `signoff run
+signoff/mtf_core.toml --record`. Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make final`, `make handoff`, `make eco`, `make eco-check`,
 `make report-timing`, `make check-floorplan`, `make layout-image`,
