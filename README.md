@@ -57,34 +57,36 @@ is the head of `main`.
 
 ### ECO revision
 
-The ECO revision was routed and judged on run 08's base (sign-off groups
-timing, frozen and goals of `signoff/mtf_core_eco.toml`, and
-`make eco-check`); its record is in `runs/08_extraction_fitted_flow.rst`.
+The ECO revision of run 14 was built by `make signoff` on run 14's base and
+judged by every sign-off group of `signoff/mtf_core_eco.toml`: SIGNOFF
+FAIL, with 26 checks passed, `slack`, `clocks` and `electrical` open,
+`frozen` failed only on a pending row that nothing fails under any more
+(removed since), and `record` failed for want of a row in
+`runs/signoff.csv`. Run 11 (the ECO on run 10's base) is beside it.
 
-| Target | Limit | ECO on run 08 | Source |
-|---|---|---|---|
-| Setup, every mode and corner | WNS >= 0 | -0.179 ns slow func (5 endpoints); typical +1.68, fast +2.36 ns; shift +6.26 ns | `signoff` slack |
-| Hold with 60 ps | >= 0 | +0.084 slow, +0.039 typical, -0.010 ns fast (1 endpoint) | `signoff` slack |
-| Max transition, slow | 0.8 ns | 319 pins over, worst 1.50 ns | `signoff` electrical |
-| Clock-pin slew, port registers | 150 ps, 0.5 ns | 271 ps, 0.626 ns (the base's tree, frozen) | `signoff` clocks |
-| Frozen: logic, clock tree, pins, order, ports, outline | unchanged | 6 of 6 pass | `signoff` frozen |
-| Cells added | 4% of the base (6,079) | 368 (sign-off; 676 with 308 antenna diodes) | `signoff` goals, `scripts/eco_budget.tcl` |
-| Cells moved | 3% of the base (4,559) | 137 | `signoff` goals |
-| New flops | none | none | `scripts/eco_budget.tcl` |
-| Utilization, hold buffers | 52% +/- 1, < 8% | 51.64%, 2.56% | own scripts |
-| Idle power | <= 15% | 12.6% (11.8 of 93.9 mW) | `scripts/idle_power.tcl` |
+| Target | Limit | ECO on run 14 (release) | Run 11 | Source |
+|---|---|---|---|---|
+| Setup, every mode and corner | WNS >= 0 | -0.073 ns slow func (1 endpoint); typical +1.76, fast +2.40 ns; shift +6.27 ns slow | pass everywhere | `signoff` slack |
+| Hold with 60 ps | >= 0 | +0.123 slow, +0.043 typical, -0.003 ns fast (1 endpoint, both modes) | -0.0028 ns fast (2 endpoints) | `signoff` slack |
+| Max transition, slow | 0.8 ns | 30 pins over, worst 1.196 ns | 22 pins, worst 1.09 ns | `signoff` electrical |
+| Clock-pin slew, port registers | 150 ps, 0.5 ns | 146.3 ps; 0.598 ns, 33 of 254 over (the base's tree, frozen) | 154 ps; 0.493 ns | `signoff` clocks |
+| Frozen: logic, clock tree, pins, order, ports, outline | unchanged | pass (6 of 6 items) | clock tree failed, 40 changes | `signoff` frozen |
+| rtl, equiv against the base | pass | pass | pass | `signoff` rtl, equiv |
+| Cells added | 4% of the base (6,151) | 2,310 (sign-off); 2,528 with 218 antenna diodes, 1.64% | 2,111, 1.37% | `signoff` goals, `scripts/eco_budget.tcl` |
+| Cells moved | 3% of the base (4,613) | 738, 0.48% | 1,250, 0.81% | `signoff` goals, `scripts/eco_budget.tcl` |
+| New flops | none | none | none | `scripts/eco_budget.tcl` |
+| Utilization, hold buffers | 52% +/- 1, < 8% | 52.65%, 3.17% | 52.59%, 3.01% | own scripts |
+| Idle power | <= 15% | 12.7% (12.0 of 94.5 mW) | 12.7% | `scripts/idle_power.tcl` |
+| Power, IR drop | | 59.0 mW typical; 0.11% | -- | `signoff` power, ir |
+| DRC, LVS, routing, antenna | clean | pass | -- | `signoff` |
 
-A second ECO round ran on run 10's base with wider repair margins
-(`runs/11_eco_run10.rst`). Its session took setup from -0.265 to
--0.046 ns and hold from -0.318 to +0.148 ns slow and +0.050 ns fast (60 ps,
-estimates before rerouting), and 1,299 pins over 0.8 ns to 72. It routed
-to GDS with no router or antenna violation; its budgets pass (2,111 cells
-added, 1.37%; 1,250 moved, 0.81%; no flop), utilization 52.59%, hold
-buffers 3.01%. Sign-off's frozen check fails on its clock tree (clock gates
-moved by antenna repair during the reroute; fixed in the scripts, not yet
-rerun). Sign-off's timing after the reroute: setup passes in every mode and
-corner, hold misses by 0.0028 ns on 2 endpoints at the fast corner, and 22
-pins exceed 0.8 ns at the slow corner (worst 1.09 ns).
+The ECO's timing folder carries the ECO's 0.06 ns hold uncertainty and
+0.8 ns maximum transition (`effective.sdc`). The slew misses come from
+nets that the ECO's repair made and saw without wire; commit `7643be0`
+gives them a wire load from their half-perimeter, and with it the ECO
+session on run 10's base read no pin over the limit (run 13, stopped
+before its routing ended). The ECO's own checks above ran with `make
+eco-check` on the release run's databases while its sign-off ran.
 
 ## Status
 
