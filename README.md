@@ -14,10 +14,10 @@ Release 1.0 has not been made, and neither revision is **signed off**.
 Run 14 is one `make signoff` from a clean checkout of commit `1ee8a3e`
 with `build/` empty (record `runs/14_release.rst`): it rebuilt the base to
 GDS and judged it with every sign-off group, then built the ECO revision on
-it; the ECO's routing and sign-off were still running when this README was
-written, and its figures below are run 11's. The base's verdict is SIGNOFF FAIL: setup, hold and the
+it and judged that with every group of its configuration. The base's verdict is SIGNOFF FAIL: setup, hold and the
 port-register skew are open rows in `signoff/pending`, and the `record`
-check failed because `runs/signoff.csv` did not exist yet. The run was
+check failed because `runs/signoff.csv` did not exist yet. The ECO's
+verdict is SIGNOFF FAIL too (below). The run was
 interrupted once: the kernel's out-of-memory killer ended the base's
 sign-off while trial runs routed beside it, and the base's sign-off ran
 again alone with the same command line.
@@ -130,7 +130,17 @@ Open (each is a row in `signoff/pending`, with its figure):
 - `mtf_core:clocks`: clk_core port registers 0.608 ns from the mean
   arrival at slow (32 of 254 over 0.5 ns), where the port balance worked
   from the same slow estimate of the trunk nets.
-- The ECO revision's rows (`mtf_core_eco:*`), as listed below the ECO table.
+- `mtf_core_eco:slack`: setup -0.073 ns at slow on one store endpoint and
+  hold -0.003 ns at fast on one endpoint with 60 ps, after the reroute; the
+  session had read +0.154 and +0.080 ns.
+- `mtf_core_eco:electrical`: 30 pins over 0.8 ns at slow, worst 1.196 ns,
+  on nets the repair saw without wire (wire loads in `7643be0`, not yet
+  run through to a routed ECO).
+- `mtf_core_eco:clocks`: the base's frozen tree, port registers 0.598 ns
+  from the mean.
+- `record` fails on both configurations in run 14 because
+  `runs/signoff.csv` did not exist; it has been written since from run 14
+  (base; the ECO's rows if its record run ended, see `runs/14_release.rst`).
 - Release 1.0: not made, since both configurations have open rows;
   `signoff run --release` was therefore not run.
 
