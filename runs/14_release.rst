@@ -139,3 +139,54 @@ moved the 4,253 touched cells with 175,730 locked; 8,158 nets changed.
 Global routing with antenna repair (184, 122, 3, 3, 0), detailed routing
 at 8 threads to 0 violations, and two antenna rounds (57, then 1, each
 routed again to 0) left no router or antenna violation.
+
+Sign-off of the ECO (``signoff run signoff/mtf_core_eco.toml -j 6``
+within ``make signoff``, 67 minutes): SIGNOFF FAIL, 26 checks passed.
+
+=====================  ====================================================
+Check                  Result
+=====================  ====================================================
+slack                  setup -0.073 ns at slow on 1 endpoint
+                       (``staged_group_n[13]`` to ``source_now[15]``),
+                       +1.764 typical, +2.400 fast; shift +6.271 slow.
+                       Hold +0.123 slow, +0.043 typical, -0.003 ns fast on
+                       1 endpoint (``g_fit[0].candidate_position[38]`` to
+                       ``g_fit[3].missing[0]``), both modes, with 60 ps
+electrical             30 pins over 0.8 ns at slow, worst 1.196 ns
+clocks                 clock-pin slew 146.3 ps, pass; port registers
+                       0.598 ns from the mean (33 of 254 over)
+frozen                 logic, clock tree, pins, order, ports and outline
+                       unchanged; the check failed only because the
+                       pending row of run 11's clock-tree change matched
+                       nothing
+goals                  2,310 cells added, 738 moved (budgets of run 10's
+                       base in this commit: 6,158 and 4,618)
+record                 failed: no row for ``mtf_core_eco``
+others                 lock, design, bench, coverage, mutants, gatesim,
+                       size, equiv, rtl, structure, crossings, placement,
+                       macros, grid, routing, antenna, power (59.0 mW),
+                       ir (0.11%), drc, lvs, corners, parasitics, sdc,
+                       constrained and exceptions pass
+=====================  ====================================================
+
+The ECO's timing folder carries 0.06 ns of hold uncertainty on both clocks
+and ``set_max_transition 0.8`` (``effective.sdc`` at each corner).
+
+``make eco-check``, started by hand on the same databases while the
+sign-off ran: 2,528 cells added with 218 antenna diodes (1.64% of 153,793),
+738 moved or removed (0.48%), 1,943 resized, no flop; utilization 52.65%,
+hold buffers 3.17%; idle 11.972 of 94.464 mW (12.7%). All pass.
+
+6 Findings
+==========
+
+* The lock through the reroute works: the frozen clock tree holds.
+* The ECO's remaining misses are small and come from the reroute: one
+  setup endpoint on the store path (-0.073 ns), one hold endpoint at fast
+  (-0.003 ns), and 30 pins over 0.8 ns on nets the session saw without
+  wire. The wire loads of ``7643be0`` address the last; runs 12 and 13
+  show their sessions, not yet a routed result.
+* The port balance works from estimated arrivals and missed by 0.108 ns
+  on extraction; the base's hold misses have the same cause. Both need
+  either estimates of the clock trunk nets fitted to extraction or the
+  repair on the routed database.
