@@ -22,6 +22,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 11   e5957f4    ECO, repair  -0.046     --           +0.050    --        --     1,907 cells added, 3,836 touched
 12   7643be0    repair       -0.110     -0.24        +0.080    --        0      stopped in antenna round 2
 13   7643be0    ECO, repair  +0.153     0            +0.080    --        0      stopped in antenna round 3
+14   1ee8a3e    sign-off     -0.159     -0.59        -0.132    0         0      release run; ECO -0.073 / -0.003
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -29,7 +30,8 @@ Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``05_first_tree_and_route.rst``, ``06_timing_closure.rst``,
 ``07_routed_repair.rst``, ``08_extraction_fitted_flow.rst`` (with the ECO
 on run 08, routed and judged), ``09_eco_trial.rst``, ``10_clock_leaves.rst``, ``11_eco_run10.rst``,
-``12_routed_repair_run10.rst`` and ``13_eco_wire_loads.rst``. Overflow is the
+``12_routed_repair_run10.rst``, ``13_eco_wire_loads.rst`` and
+``14_release.rst``. Overflow is the
 share of global-placement tiles that overflowed up to run 04, and global
 route overflow from run 05. DRC is the detailed router's count. Run 05's
 timing is the flow's after global-route repair; run 06's is sign-off's
@@ -41,3 +43,5 @@ reuses run 08's placement; its hold at the slow corner is -0.298 ns.
 Run 11 gives the ECO session's figures on run 10's base with 60 ps of hold
 uncertainty, before rerouting. Runs 12 and 13 give their sessions'
 figures after repair; both were stopped before their routed results.
+Run 14 is the release run, one ``make signoff`` from a clean checkout;
+its ECO reads setup -0.073 ns and hold -0.003 ns (fast) at sign-off.
