@@ -141,7 +141,7 @@ at 8 threads to 0 violations, and two antenna rounds (57, then 1, each
 routed again to 0) left no router or antenna violation.
 
 Sign-off of the ECO (``signoff run signoff/mtf_core_eco.toml -j 6``
-within ``make signoff``, 67 minutes): SIGNOFF FAIL, 26 checks passed.
+within ``make signoff``, 69 minutes): SIGNOFF FAIL, 26 checks passed.
 
 =====================  ====================================================
 Check                  Result

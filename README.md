@@ -183,7 +183,7 @@ measurements (`make signoff-base`), and the ECO revision on the routed
 base with its sign-off, hand-off views and own checks (`make signoff-eco`).
 Run 14 ran it from a clean checkout at `NUM_CORES=10` for the base flow:
 the base to GDS took 3 hours 6 minutes (detailed routing 2 hours 4
-minutes, beside two trial runs), and the ECO branch then took 3 hours 35
+minutes, beside two trial runs), and the ECO branch then took 3 hours 34
 minutes to the end of its sign-off. With the base's sign-off and the ECO's routing side by side
 the machine read 29 GB of its 47 GB in use; with two more routing runs
 beside them, the kernel ended the sign-off, so nothing else should route
