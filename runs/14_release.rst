@@ -190,3 +190,7 @@ hold buffers 3.17%; idle 11.972 of 94.464 mW (12.7%). All pass.
   on extraction; the base's hold misses have the same cause. Both need
   either estimates of the clock trunk nets fitted to extraction or the
   repair on the routed database.
+
+``make handoff-eco`` then wrote the ECO's views within ``make signoff``
+(its checks pass), and ``make excerpts-eco RUN="run 14"`` the committed
+excerpts.

@@ -110,8 +110,9 @@ Closed:
   slew, rtl, equiv, DRC and LVS (the kit's main rules; the extra rules,
   which a release of this size leaves out, passed on run 06 in 8.1 hours).
 - `runs/signoff.csv`, written by `signoff run --record` on run 14's base.
-- Hand-off views of run 14's base (`make handoff-base`) and its committed
-  report excerpts (`runs/reports_base.rst`).
+- Hand-off views of both revisions of run 14 (`make handoff-base`, and
+  `make handoff-eco` within `make signoff`) and their committed report
+  excerpts (`runs/reports_base.rst`, `runs/reports_eco.rst`).
 - The ECO on run 14: routed with no router or antenna violation, its
   frozen clock tree, pins, ports, logic and outline unchanged, equivalent
   to the base netlist, and within its budgets (own checks).
