@@ -194,3 +194,9 @@ hold buffers 3.17%; idle 11.972 of 94.464 mW (12.7%). All pass.
 ``make handoff-eco`` then wrote the ECO's views within ``make signoff``
 (its checks pass), and ``make excerpts-eco RUN="run 14"`` the committed
 excerpts.
+
+``make signoff`` ended at 04:17 UTC with exit status 2: ``signoff-base``
+failed (its first sign-off was killed, and ``handoff-base`` failed with
+it), and both sign-offs failed. ``signoff run signoff/mtf_core_eco.toml
+--only size,power,timing --record`` then added the ECO's 9 figures to
+``runs/signoff.csv``.

@@ -17,3 +17,12 @@ mtf_core,setup_slack_ns,-0.158806
 mtf_core,synth_cells,218745
 mtf_core,timed_endpoints,85920
 mtf_core,wire_length_um,1.23326e+07
+mtf_core_eco,excepted_endpoints,360
+mtf_core_eco,exceptions,16
+mtf_core_eco,hold_slack_ns,-0.003137
+mtf_core_eco,max_delays_ns,8.316
+mtf_core_eco,period_ns,8.316
+mtf_core_eco,power_mw,59
+mtf_core_eco,setup_slack_ns,-0.072569
+mtf_core_eco,synth_cells,153250
+mtf_core_eco,timed_endpoints,85920

@@ -139,9 +139,10 @@ Open (each is a row in `signoff/pending`, with its figure):
   run through to a routed ECO).
 - `mtf_core_eco:clocks`: the base's frozen tree, port registers 0.598 ns
   from the mean.
-- `record` fails on both configurations in run 14 because
-  `runs/signoff.csv` did not exist; it has been written since from run 14
-  (base; the ECO's rows if its record run ended, see `runs/14_release.rst`).
+- `record` failed on both configurations in run 14 because
+  `runs/signoff.csv` did not exist; it has been written since from run 14's
+  databases by `signoff run --record` (18 figures of the base, 9 of the
+  ECO), so later runs are held to them.
 - Release 1.0: not made, since both configurations have open rows;
   `signoff run --release` was therefore not run.
 
