@@ -127,8 +127,12 @@ export FLOW_SDC               = $(SDC_FILE)
 # and sign-off -0.178 ns (one store path of long, weakly driven nets) and
 # -0.030 ns (hit-buffer registers on a wide clock leaf), so repair after
 # the tree keeps 0.20 ns of setup and 0.10 ns of hold in hand. Repair at
-# global route keeps run 08's 0.05 and 0.08 ns (GRT_SETUP_SLACK_MARGIN and
-# GRT_HOLD_SLACK_MARGIN, global_route_pre.tcl).
+# global route keeps 0.20 ns of setup and 0.08 ns of hold
+# (GRT_SETUP_SLACK_MARGIN and GRT_HOLD_SLACK_MARGIN, global_route_pre.tcl):
+# on run 14's global routes the estimate with the fitted resistance
+# (parasitics.tcl) read the store path at +0.075 ns where sign-off read
+# -0.159 ns, and the worst hold path at -0.197 ns where sign-off read
+# -0.261 ns.
 export SETUP_SLACK_MARGIN     = 0.20
 export HOLD_SLACK_MARGIN      = 0.10
 
@@ -168,7 +172,7 @@ export PRE_FILLCELL_TCL    = $(if $(filter 1,$(ROUTED_REPAIR)),$(FLOW_DIR)/route
 export ROUTED_SETUP_MARGIN = 0.10
 export ROUTED_HOLD_MARGIN  = 0.08
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/global_route_pre.tcl
-export GRT_SETUP_SLACK_MARGIN       = 0.05
+export GRT_SETUP_SLACK_MARGIN       = 0.20
 export GRT_HOLD_SLACK_MARGIN        = 0.08
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_REPORT_METRICS = 1
