@@ -675,32 +675,53 @@ test, and the reason is recorded in the commit that makes it.
 16 Implementation Margins
 =========================
 
-The flow estimates wire parasitics with layer RC fitted to the kit's
-extraction. A least-squares fit of 6,000 routed nets of run 06 against the
-extracted capacitance gave the values in the table below. The platform's
-Metal5 value is half of the fitted one, and long nets route mostly on
-Metal4 and Metal5, so the flow had repaired them at about half their load.
-Like sign-off, the slow corner takes 12% more capacitance and the fast
-corner 12% less.
+The flow estimates wire parasitics with layer and wire RC fitted to the
+kit's extraction by ``scripts/layer_rc_fit.py`` (``flow/parasitics.tcl``).
+Run 06's fit covered capacitance only: the platform's Metal5 value is half
+of the extracted one, and long nets route mostly on Metal4 and Metal5, so
+the flow had repaired them at about half their load. Run 14's fit, from
+its routed base and extraction, adds resistance. Extraction gives 0.43 to
+0.44 ohm a micron on every routing layer and 20 ohm a via; the platform's
+values read long nets and clock trunks slow and short nets fast. On run
+14's global routes the platform's resistance read the worst hold slack
+at +0.002 ns (slow corner) and the worst store path at +0.277 ns, where
+sign-off read -0.261 and -0.159 ns; the fitted resistance read -0.197 and
++0.075 ns. Like sign-off, the slow corner takes 12% more capacitance and
+the fast corner 12% less.
 
-=======  ==============  ===============
-Layer    Platform fF/um  Fitted fF/um
-=======  ==============  ===============
-Metal2   0.169           0.125
-Metal3   0.183           0.142
-Metal4   0.166           0.168
-Metal5   0.086           0.182
-=======  ==============  ===============
+=======  ==============  ==============  ===============  ===============
+Layer    Platform fF/um  Fitted fF/um    Platform ohm/um  Fitted ohm/um
+                         (run 14)                         (run 14)
+=======  ==============  ==============  ===============  ===============
+Metal2   0.169           0.142           2.535            0.432
+Metal3   0.183           0.166           1.543            0.441
+Metal4   0.166           0.164           0.631            0.435
+Metal5   0.086           0.190           0.684            0.440
+Via      -               -               2 a via          20.1 a via
+=======  ==============  ==============  ===============  ===============
 
-Timing repair after the tree and at global route keeps 0.20 ns of setup
-and 0.10 ns of hold in hand. On run 08 the flow read +0.072 ns and
-+0.080 ns at global route where sign-off read -0.178 ns (one store path)
-and -0.030 ns (registers on a wide clock leaf).
+The placement estimate has no layers or vias. Its wire RC is the total
+extracted resistance and capacitance over the total routed length:
+1.488 ohm and 0.175 fF a micron for signal nets, 1.457 ohm and 0.161 fF
+for clock nets (the platform's: 2.073 and 0.173, 2.486 and 0.145). Against
+run 14's extracted clock arrivals, the estimate after the tree spread its
+error over 0.123 ns (standard deviation) with the platform's values and
+over 0.077 ns with the fitted ones.
+
+Timing repair after the tree keeps 0.20 ns of setup and 0.10 ns of hold
+in hand, and repair at global route 0.20 ns of setup and 0.08 ns of hold.
+On run 08 the flow read +0.072 ns and +0.080 ns at global route where
+sign-off read -0.178 ns (one store path) and -0.030 ns (registers on a
+wide clock leaf). The setup margin at global route covers the 0.23 ns
+that the fitted estimate still left between its reading of run 14's store
+path and sign-off's.
 
 Design repair works with a slew margin of 30% and a load margin of 20%, so
 that data nets are held under 0.84 ns where the limit is 1.2 ns. A wire of
-length L on the average signal RC (2.07 ohm and 0.173 fF per um) adds about
-1.1 r c L^2 of transition, 0.3 ns at 800 um, so longer nets are buffered.
+length L on the platform's average signal RC (2.07 ohm and 0.173 fF per
+um) adds about 1.1 r c L^2 of transition, 0.3 ns at 800 um, so longer nets
+are buffered; with the fitted 1.49 ohm a micron the same bound gives about
+0.2 ns.
 
 A repair stage on the routed database exists but is off
 (``ROUTED_REPAIR = 1`` turns it on): it extracts the routed design with
