@@ -107,22 +107,29 @@ utl::info FLW 921 "$fillers fillers removed"
 
 source $::env(FASTROUTE_TCL)
 rr_record
+rr_estimate_from_here
 
 # New nets have no extracted parasitics until they are routed, and every
-# net is routed again, so slew and load keep the flow's 30% and 20% in hand, and the
-# weakest buffer is kept out of use: on run 08's routed ECO, 264 of the new
-# buffers were sg13g2_buf_1, and one of them drove 1.49 ns of transition at
-# the slow corner once routed. Buffer removal and gate cloning stay off,
-# because the base's cells must stay and only buffers may be added.
+# net is routed again, which moves the nets that the ECO leaves too: on
+# run 15 the untouched net _013323_ (an sg13g2_a221oi_1 into a buffer) read
+# 0.558 ns of transition before the reroute and 0.873 ns after it, with
+# the same cells and pins, and four other pins rose over 0.8 ns alike. So
+# design repair keeps 40% of the slew limit in hand (0.48 ns) and 20% of
+# the load, and the weakest buffer is kept out of use: on run 08's routed
+# ECO, 264 of the new buffers were sg13g2_buf_1, and one of them drove 1.49
+# ns of transition at the slow corner once routed. Buffer removal and gate
+# cloning stay off, because the base's cells must stay and only buffers
+# may be added.
 set_dont_use sg13g2_buf_1
-log_cmd repair_design -slew_margin 30 -cap_margin 20 -verbose
+set eco_slew_margin 40
+log_cmd repair_design -slew_margin $eco_slew_margin -cap_margin 20 -verbose
 
 # The nets that repair made are given a wire load (rr_load_new_nets says
 # why), and repair runs again until it makes no new net, at most three
 # times.
 set loaded [rr_load_new_nets]
 for {set pass 0} {$pass < 3 && $loaded > 0} {incr pass} {
-  log_cmd repair_design -slew_margin 30 -cap_margin 20 -verbose
+  log_cmd repair_design -slew_margin $eco_slew_margin -cap_margin 20 -verbose
   set before $loaded
   set loaded [rr_load_new_nets]
   if {$loaded == $before} {
@@ -135,7 +142,7 @@ rr_report design
 # runs once more on what that leaves.
 if {[rr_buffer_slew_nets design sg13g2_buf_8] > 0} {
   rr_load_new_nets
-  log_cmd repair_design -slew_margin 30 -cap_margin 20 -verbose
+  log_cmd repair_design -slew_margin $eco_slew_margin -cap_margin 20 -verbose
   rr_load_new_nets
   rr_report design_buffered
 }

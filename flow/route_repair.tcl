@@ -18,6 +18,7 @@ rr_report routed
 
 # Repair
 rr_record
+rr_estimate_from_here
 
 # The nets that repair makes have no extracted parasitics and get a wire
 # load from their half-perimeter (rr_load_new_nets), and design repair runs

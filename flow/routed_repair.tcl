@@ -142,20 +142,20 @@ proc rr_buffer_slew_nets {label buffer} {
   return $added
 }
 
-# Nets that the resizer makes have no parasitics in a session that read
-# extracted ones, so repair sees them with their pins' load alone. On run
-# 11's routed ECO the new nets' extracted wire capacitance was 0.18 to 0.21
+# Nets that the resizer makes have no extracted parasitics. On run 11's
+# routed ECO the new nets' extracted wire capacitance was 0.18 to 0.21
 # fF/um of half-perimeter at the median and 0.22 to 0.26 fF/um at the 90th
 # percentile, by fanout (1,907 nets), and 11 pins on one of them read 1.09
-# ns of transition at the slow corner. Each new net gets a wire load from
-# its half-perimeter: the 90th percentile with the slow corner's 12% for
-# -max, and the median with the fast corner's -12% for -min. The loads are
-# taken off again by rr_clear_wire_loads before the constraints are
-# written.
+# ns of transition at the slow corner. The placement estimate gives them
+# 0.175 fF/um of their Steiner length (rr_estimate_from_here), about the
+# median; for slew and setup each new net also gets, with -max, the rest
+# up to the 90th percentile from its half-perimeter, with the slow
+# corner's 12%. Hold keeps the estimate alone, since a heavier wire would
+# read its paths slower than routed. The loads are taken off again by
+# rr_clear_wire_loads before the constraints are written.
 namespace eval rr {
   variable loaded [dict create]
-  variable wire_cap_max [expr {0.26 * 1.12}]
-  variable wire_cap_min [expr {0.18 * 0.88}]
+  variable wire_cap_max [expr {(0.26 - 0.175) * 1.12}]
 }
 
 proc rr_hpwl {net dbu} {
@@ -179,8 +179,57 @@ proc rr_hpwl {net dbu} {
   return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
 }
 
-# Returns the number of new nets loaded.
+# Parasitics of the nets that repair makes or changes. The session reads
+# extracted parasitics, and with no estimate source set the resizer keeps
+# the extracted network that it read for a net's old pins: a net whose
+# loads partly moved to a new buffer is still seen with the wire to them.
+# On run 15's routed ECO the flop output candidate_position[38] kept 110 fF
+# of extracted wire for its two remaining loads, where 29 fF were routed,
+# so the session read +0.124 ns of hold on its path to a scan input at the
+# fast corner and sign-off -0.002 ns. rr_estimate_from_here sets the
+# placement estimate (flow/parasitics.tcl's wire RC) as the source, so
+# that the resizer estimates every net that it makes or changes, while the
+# nets that it leaves keep their extraction; rr_estimate_changed_nets
+# estimates again each net whose pins differ from the record and has not
+# been estimated with its present pins.
+namespace eval rr {
+  variable estimated [dict create]
+}
+
+proc rr_estimate_from_here {} {
+  est::set_parasitics_src placement
+  utl::info FLW 922 "nets made or changed from here on get the placement estimate"
+}
+
+proc rr_estimate_changed_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || ![dict exists $rr::pins $name]} {
+      continue
+    }
+    set pins [rr_net_pins $net]
+    if {$pins eq [dict get $rr::pins $name]
+        || ([dict exists $rr::estimated $name] && [dict get $rr::estimated $name] eq $pins)} {
+      continue
+    }
+    set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$sta_net eq ""} {
+      continue
+    }
+    est::estimate_parasitic_net $sta_net
+    dict set rr::estimated $name $pins
+    incr count
+  }
+  sta::delays_invalid
+  utl::info FLW 919 "$count changed nets given the placement estimate of their new pins"
+  return $count
+}
+
+# Returns the number of new nets loaded. Changed nets are estimated again
+# first (rr_estimate_changed_nets).
 proc rr_load_new_nets {} {
+  rr_estimate_changed_nets
   set block [ord::get_db_block]
   set dbu   [expr {double([$block getDbUnitsPerMicron])}]
   set count 0
@@ -195,7 +244,6 @@ proc rr_load_new_nets {} {
     }
     # set_load takes the library's unit, pF
     set_load -max [expr {$hpwl * $rr::wire_cap_max / 1000.0}] $sta_net
-    set_load -min [expr {$hpwl * $rr::wire_cap_min / 1000.0}] $sta_net
     dict set rr::loaded [$net getName] $sta_net
     incr count
   }
