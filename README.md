@@ -22,6 +22,13 @@ interrupted once: the kernel's out-of-memory killer ended the base's
 sign-off while trial runs routed beside it, and the base's sign-off ran
 again alone with the same command line.
 
+Since the release run, two changes have been run but not yet through one
+`make signoff` from a clean checkout: resistance fitted to extraction in
+the flow's estimates (run 16, a new base: setup and nearly all of hold
+close, the port-register skew got worse), and an ECO that estimates every
+net it makes or changes (run 17, on run 14's base). Their figures are in
+"Since the release run" below.
+
 ## Targets and results
 
 The tables give each target against the release run (run 14, commit
@@ -87,6 +94,38 @@ gives them a wire load from their half-perimeter, and with it the ECO
 session on run 10's base read no pin over the limit (run 13, stopped
 before its routing ended). The ECO's own checks above ran with `make
 eco-check` on the release run's databases while its sign-off ran.
+
+### Since the release run
+
+Trial runs after run 14, judged by every sign-off group with `-D work=`
+on their own folders (not clean checkouts, so they do not replace the
+release figures above). Records: `runs/15_eco_run14_wire_loads.rst`,
+`runs/16_fitted_resistance.rst`, `runs/17_eco_estimates.rst`.
+
+| Figure | Limit | Run 14 base | Run 16 base (`ad8fb66`) |
+|---|---|---|---|
+| Setup, slow func | >= 0 | -0.159 ns | +0.201 ns, pass |
+| Hold, slow / typical | >= 0 | -0.261 / -0.152 ns | +0.064 / +0.032 ns, pass |
+| Hold, fast | >= 0 | -0.132 ns, 94 endpoints | -0.0055 ns on 1 scan-input endpoint; scan_out[0] output hold -0.034 ns |
+| Clock-pin slew, typical | 150 ps | 140.6 ps | 162.2 ps on 4 pins |
+| Port registers to mean, slow | 0.5 ns | 0.608 ns, 32 over | 0.805 ns, 7 over (typical 0.518 ns, 1 over) |
+| Electrical, DRC, LVS, routing, antenna, rtl, equiv | pass | pass | pass |
+| Insertion, clk_core slow | | 2.33 to 3.74 ns | 2.34 to 4.02 ns |
+| Utilization, hold buffers, gate coverage | | 51.99%, 2.83%, 97.09% | 51.93%, 2.80%, 97.09% |
+| Power, IR drop | | 58.8 mW, 0.11% | 58.7 mW, 0.09% |
+
+| Figure | Limit | ECO run 14 | ECO run 15 (`af8d1c4`) | ECO run 17 (`f3a83c6`) |
+|---|---|---|---|---|
+| Setup, slow func | >= 0 | -0.073 ns | +0.083 ns, pass | RUN17_SETUP |
+| Hold with 60 ps, fast | >= 0 | -0.003 ns | -0.002 ns, 1 endpoint | RUN17_HOLD |
+| Pins over 0.8 ns, slow | 0 | 30, worst 1.196 ns | 5, worst 0.873 ns | RUN17_SLEW |
+| Port registers to mean | 0.5 ns | 0.598 ns | 0.557 ns | RUN17_PORT |
+| Cells added, moved | 6,151, 4,613 | 2,310, 738 | 2,311, 742 | RUN17_CELLS |
+
+Run 15 is the ECO with the new nets' wire loads; its slew misses are on
+nets the ECO left, whose routes moved when every net was routed again,
+and its hold miss on a net whose loads repair had split while the session
+kept the net's old extracted wire. Run 17 adds the fix for both.
 
 ## Status
 
