@@ -100,7 +100,7 @@ eco-check` on the release run's databases while its sign-off ran.
 Trial runs after run 14, judged by every sign-off group with `-D work=`
 on their own folders (not clean checkouts, so they do not replace the
 release figures above). Records: `runs/15_eco_run14_wire_loads.rst`,
-`runs/16_fitted_resistance.rst`, `runs/17_eco_estimates.rst`.
+`runs/16_fitted_resistance.rst` (run 17 is recorded when its sign-off ends).
 
 | Figure | Limit | Run 14 base | Run 16 base (`ad8fb66`) |
 |---|---|---|---|
@@ -116,11 +116,11 @@ release figures above). Records: `runs/15_eco_run14_wire_loads.rst`,
 
 | Figure | Limit | ECO run 14 | ECO run 15 (`af8d1c4`) | ECO run 17 (`f3a83c6`) |
 |---|---|---|---|---|
-| Setup, slow func | >= 0 | -0.073 ns | +0.083 ns, pass | RUN17_SETUP |
-| Hold with 60 ps, fast | >= 0 | -0.003 ns | -0.002 ns, 1 endpoint | RUN17_HOLD |
-| Pins over 0.8 ns, slow | 0 | 30, worst 1.196 ns | 5, worst 0.873 ns | RUN17_SLEW |
-| Port registers to mean | 0.5 ns | 0.598 ns | 0.557 ns | RUN17_PORT |
-| Cells added, moved | 6,151, 4,613 | 2,310, 738 | 2,311, 742 | RUN17_CELLS |
+| Setup, slow func | >= 0 | -0.073 ns | +0.083 ns, pass | routed; sign-off running |
+| Hold with 60 ps, fast | >= 0 | -0.003 ns | -0.002 ns, 1 endpoint | -- |
+| Pins over 0.8 ns, slow | 0 | 30, worst 1.196 ns | 5, worst 0.873 ns | -- |
+| Port registers to mean | 0.5 ns | 0.598 ns | 0.557 ns | -- |
+| Cells added, moved | 6,151, 4,613 | 2,310, 738 | 2,311, 742 | -- |
 
 Run 15 is the ECO with the new nets' wire loads; its slew misses are on
 nets the ECO left, whose routes moved when every net was routed again,
