@@ -160,24 +160,25 @@ Closed:
   coverage, skew, clock transition, idle power, and the ECO's budgets.
 
 Open (each is a row in `signoff/pending`, with its figure):
-- `mtf_core:slack`: base setup -0.159 ns at slow on the segment store's
-  path, which setup repair cannot rebuffer; hold -0.261 ns slow, -0.132 ns
-  fast, from the drift units into the hit buffers, launched from the gated
-  tree whose trunk nets the global-route estimate reads slow. Repair on
-  extraction (`ROUTED_REPAIR = 1`, run 12) closed the hold misses in its
-  session and left setup at -0.110 ns; it was stopped before its reroute
-  ended and is off by default.
-- `mtf_core:clocks`: clk_core port registers 0.608 ns from the mean
-  arrival at slow (32 of 254 over 0.5 ns), where the port balance worked
-  from the same slow estimate of the trunk nets.
-- `mtf_core_eco:slack`: setup -0.073 ns at slow on one store endpoint and
-  hold -0.003 ns at fast on one endpoint with 60 ps, after the reroute; the
-  session had read +0.154 and +0.080 ns.
-- `mtf_core_eco:electrical`: 30 pins over 0.8 ns at slow, worst 1.196 ns,
-  on nets the repair saw without wire (wire loads in `7643be0`, not yet
-  run through to a routed ECO).
-- `mtf_core_eco:clocks`: the base's frozen tree, port registers 0.598 ns
-  from the mean.
+- `mtf_core:slack`: on run 16 (estimates with resistance fitted to
+  extraction) setup passes (+0.201 ns) and hold passes at slow and
+  typical; hold misses by 0.0055 ns at fast on one scan-input endpoint,
+  and scan_out[0]'s output hold by 0.034 ns. The release run 14 read setup
+  -0.159 ns and hold -0.261 ns.
+- `mtf_core:clocks`: on run 16 the port registers sit up to 0.805 ns from
+  the mean arrival at slow (7 of 254 over 0.5 ns), where the port balance
+  moved clock gates up to 0.751 ns earlier by the estimate, and 4 clock
+  pins read 150 to 162 ps at typical; run 14 read 0.608 ns (32 over) and
+  passed the clock-pin slew.
+- `mtf_core_eco:slack`: on run 15 setup passes (+0.083 ns) and hold with
+  60 ps misses by 0.002 ns at fast on one endpoint, a net whose old
+  extracted wire the session kept after repair split it (run 14: setup
+  -0.073 ns, hold -0.003 ns).
+- `mtf_core_eco:electrical`: on run 15 5 pins over 0.8 ns at slow, worst
+  0.873 ns, on nets the ECO left that the reroute lengthened (run 14: 30
+  pins, worst 1.196 ns).
+- `mtf_core_eco:clocks`: the base's frozen tree; port registers 0.557 ns
+  from the mean on run 15, 0.598 ns on run 14.
 - `record` failed on both configurations in run 14 because
   `runs/signoff.csv` did not exist; it has been written since from run 14's
   databases by `signoff run --record` (18 figures of the base, 9 of the
