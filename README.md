@@ -100,7 +100,7 @@ eco-check` on the release run's databases while its sign-off ran.
 Trial runs after run 14, judged by every sign-off group with `-D work=`
 on their own folders (not clean checkouts, so they do not replace the
 release figures above). Records: `runs/15_eco_run14_wire_loads.rst`,
-`runs/16_fitted_resistance.rst` (run 17 is recorded when its sign-off ends).
+`runs/16_fitted_resistance.rst`, `runs/17_eco_estimates.rst`.
 
 | Figure | Limit | Run 14 base | Run 16 base (`ad8fb66`) |
 |---|---|---|---|
@@ -116,16 +116,19 @@ release figures above). Records: `runs/15_eco_run14_wire_loads.rst`,
 
 | Figure | Limit | ECO run 14 | ECO run 15 (`af8d1c4`) | ECO run 17 (`f3a83c6`) |
 |---|---|---|---|---|
-| Setup, slow func | >= 0 | -0.073 ns | +0.083 ns, pass | routed; sign-off running |
-| Hold with 60 ps, fast | >= 0 | -0.003 ns | -0.002 ns, 1 endpoint | -- |
-| Pins over 0.8 ns, slow | 0 | 30, worst 1.196 ns | 5, worst 0.873 ns | -- |
-| Port registers to mean | 0.5 ns | 0.598 ns | 0.557 ns | -- |
+| Setup, slow func | >= 0 | -0.073 ns | +0.083 ns, pass | +0.062 ns, pass |
+| Hold with 60 ps, fast | >= 0 | -0.003 ns | -0.002 ns, 1 endpoint | +0.018 ns, pass (slow +0.145, typical +0.078) |
+| Pins over 0.8 ns, slow | 0 | 30, worst 1.196 ns | 5, worst 0.873 ns | none, largest 0.790 ns |
+| Port registers to mean | 0.5 ns | 0.598 ns | 0.557 ns | 0.629 ns, 32 over (the base's tree) |
 | Cells added, moved | 6,151, 4,613 | 2,310, 738 | 2,311, 742 | -- |
 
 Run 15 is the ECO with the new nets' wire loads; its slew misses are on
 nets the ECO left, whose routes moved when every net was routed again,
 and its hold miss on a net whose loads repair had split while the session
-kept the net's old extracted wire. Run 17 adds the fix for both.
+kept the net's old extracted wire. Run 17 adds the fix for both, and its
+slack and electrical checks pass every item: the ECO's own misses are
+closed on run 14's base, though not yet in one `make signoff` from a
+clean checkout.
 
 ## Status
 
@@ -170,15 +173,13 @@ Open (each is a row in `signoff/pending`, with its figure):
   moved clock gates up to 0.751 ns earlier by the estimate, and 4 clock
   pins read 150 to 162 ps at typical; run 14 read 0.608 ns (32 over) and
   passed the clock-pin slew.
-- `mtf_core_eco:slack`: on run 15 setup passes (+0.083 ns) and hold with
-  60 ps misses by 0.002 ns at fast on one endpoint, a net whose old
-  extracted wire the session kept after repair split it (run 14: setup
-  -0.073 ns, hold -0.003 ns).
-- `mtf_core_eco:electrical`: on run 15 5 pins over 0.8 ns at slow, worst
-  0.873 ns, on nets the ECO left that the reroute lengthened (run 14: 30
-  pins, worst 1.196 ns).
-- `mtf_core_eco:clocks`: the base's frozen tree; port registers 0.557 ns
-  from the mean on run 15, 0.598 ns on run 14.
+- `mtf_core_eco:clocks`: the base's frozen tree; port registers 0.629 ns
+  from the mean on run 17, 0.557 ns on run 15, 0.598 ns on run 14 (the
+  ECO's reroute moves clock wires, not clock cells).
+- The ECO's setup, hold and slew (formerly `mtf_core_eco:slack` and
+  `mtf_core_eco:electrical`) pass on run 17, on run 14's base; the rows
+  were removed because sign-off found nothing failing under them. They
+  still need the release run on the final base.
 - `record` failed on both configurations in run 14 because
   `runs/signoff.csv` did not exist; it has been written since from run 14's
   databases by `signoff run --record` (18 figures of the base, 9 of the
