@@ -734,14 +734,23 @@ which was 0.05 ns of hold on run 11. The ECO revision uses the same
 procedures, and buffers at its driver every net that design repair leaves
 over the slew limit.
 
-Nets that repair makes have no extracted parasitics in the session, so it
-would see them with their pins' load alone: on run 11 one such net read
-1.09 ns of transition once routed. Each new net gets a wire load from its
-half-perimeter, 0.26 fF/um with the slow corner's 12% for the maximum and
-0.18 fF/um with the fast corner's -12% for the minimum, the 90th percentile
-and the median of run 11's extracted new nets, and design repair runs
-again until it makes no new net. The loads are taken off before the
-constraints are written.
+Nets that repair makes or changes have no extracted parasitics of their
+own in the session. With no estimate source set, the resizer saw new nets
+with their pins' load alone (run 11: one such net read 1.09 ns of
+transition once routed), and kept the extracted wire of a changed net's
+old pins (run 15: 110 fF for two loads where 29 fF were routed, and a
+hold miss of 0.002 ns). Once the extraction is read, the placement
+estimate is therefore the source for every net that repair makes or
+changes, each net whose pins differ from the record is estimated again,
+and each new net gets, for the maximum only, a wire load from its
+half-perimeter that brings it to the 90th percentile of run 11's
+extracted new nets (0.26 fF/um with the slow corner's 12%, of which the
+estimate gives 0.175). Design repair runs again until it makes no new
+net, and the loads are taken off before the constraints are written. The
+ECO's design repair keeps 40% of the 0.8 ns limit in hand, because its
+reroute also moves the nets it leaves: on run 15 one of them went from
+0.558 to 0.873 ns with the same cells and pins. Run 17 met setup, hold
+with 60 ps and 0.8 ns with these settings.
 
 Decoupling cells are placed before detailed routing. The target is a tenth
 of one cycle's supply charge within 60 mV: 57 mA at the typical corner over
