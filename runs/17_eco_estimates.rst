@@ -98,4 +98,21 @@ them.
 6 Remaining Checks
 ==================
 
-Not yet read.
+Sign-off's routing and goals passed; record failed because nine of the
+ECO's bench and figure rows are not in ``runs/signoff.csv``. Verdict
+SIGNOFF FAIL, 26 checks passed; slack and electrical failed only on their
+stale pending rows, clocks open. Counts at sign-off: 4,077 cells added
+(2.65% of the base's 153,793, budget 6,151), 1,510 moved (0.98%, budget
+4,613), 3,812 resized; power 59.2 mW, IR drop 0.11%, clock-pin slew
+146.4 ps.
+
+The wider slew margin costs area: sign-off reads 53.26% utilization, over
+the 52% +/- 1 target that ``scripts/utilization.tcl`` holds the ECO to
+(run 15: 52.66%).
+
+``make eco-check``: eco_budget passes (4,293 cells added with diodes,
+2.79% of the base's instances; 1,510 moved, 0.98%; no flop added),
+hold_share passes (3.16% of cell area), and utilization fails at 53.26%
+of the core. The ECO's idle-power simulation had not ended when this
+section was written. The next ECO should reach the slew target with less
+added area, for example by a margin between 30% and 40%.

@@ -120,7 +120,8 @@ release figures above). Records: `runs/15_eco_run14_wire_loads.rst`,
 | Hold with 60 ps, fast | >= 0 | -0.003 ns | -0.002 ns, 1 endpoint | +0.018 ns, pass (slow +0.145, typical +0.078) |
 | Pins over 0.8 ns, slow | 0 | 30, worst 1.196 ns | 5, worst 0.873 ns | none, largest 0.790 ns |
 | Port registers to mean | 0.5 ns | 0.598 ns | 0.557 ns | 0.629 ns, 32 over (the base's tree) |
-| Cells added, moved | 6,151, 4,613 | 2,310, 738 | 2,311, 742 | -- |
+| Cells added, moved | 6,151, 4,613 | 2,310, 738 | 2,311, 742 | 4,077, 1,510 |
+| Utilization | 52% +/- 1 | 52.65% | 52.66% | 53.26% (sign-off), over the target |
 
 Run 15 is the ECO with the new nets' wire loads; its slew misses are on
 nets the ECO left, whose routes moved when every net was routed again,
@@ -180,6 +181,10 @@ Open (each is a row in `signoff/pending`, with its figure):
   `mtf_core_eco:electrical`) pass on run 17, on run 14's base; the rows
   were removed because sign-off found nothing failing under them. They
   still need the release run on the final base.
+- ECO utilization: run 17's wider slew margin took the ECO to 53.26% of
+  the core at sign-off, over the 52% +/- 1 target of
+  `scripts/utilization.tcl` (run 15: 52.66%); 4,077 cells added and 1,510
+  moved stay within their budgets.
 - `record` failed on both configurations in run 14 because
   `runs/signoff.csv` did not exist; it has been written since from run 14's
   databases by `signoff run --record` (18 figures of the base, 9 of the
