@@ -113,6 +113,6 @@ the 52% +/- 1 target that ``scripts/utilization.tcl`` holds the ECO to
 ``make eco-check``: eco_budget passes (4,293 cells added with diodes,
 2.79% of the base's instances; 1,510 moved, 0.98%; no flop added),
 hold_share passes (3.16% of cell area), and utilization fails at 53.26%
-of the core. The ECO's idle-power simulation had not ended when this
-section was written. The next ECO should reach the slew target with less
+of the core; idle power passes (11.975 of 94.754 mW, 12.6%), and the
+target exits with an error for the utilization miss. The next ECO should reach the slew target with less
 added area, for example by a margin between 30% and 40%.
