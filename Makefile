@@ -169,11 +169,13 @@ measure:
 # sign-off, hand-off views and own checks. The ECO then extracts the base
 # itself (BASE_PARASITICS=none), since the base's sign-off is still
 # writing its parasitics; on run 06 the two extractions were equal. Of the
-# 15 cores, six go to each sign-off and eight to the ECO's routing.
+# 15 cores, six go to the base's sign-off and eight to the ECO's routing.
+# The base's branch ends well before the ECO is routed (runs 16 and 17),
+# so the ECO's sign-off takes twelve.
 signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory -j2 -k signoff-base signoff-eco BASE_PARASITICS=none \
-	  SIGNOFF_JOBS=6 NUM_CORES=8
+	  SIGNOFF_JOBS=6 ECO_SIGNOFF_JOBS=12 NUM_CORES=8
 
 signoff-base:
 	$(SIGNOFF) --out $(SIGNOFF_OUT_base); \

@@ -604,10 +604,12 @@ the ECO revision.
 Once the tree is built, two steps follow before timing repair. A clock net
 whose registers span more than 450 um, or lie more than 450 um from its
 driver, has its registers grouped into parts of at most 200 um and eight
-registers, and each part away from the driver gets its own
-``sg13g2_buf_4`` (``flow/clock_leaves.tcl``), so that no register hangs at
-the end of a long leaf wire. Then the port registers, those that a port
-reaches through buffers alone or that drive a port so, are brought within
+registers. Where any part lies more than 200 um from the driver, every
+part of that net gets its own ``sg13g2_buf_4`` (``flow/clock_leaves.tcl``),
+so that no register hangs at the end of a long leaf wire or shares one
+with the wires to other leaf buffers. Then the port registers, those that
+a port reaches through buffers alone or that drive a port so, the scan
+inputs and outputs included, are brought within
 0.35 ns of the mean arrival of all registers of their clock where delay can
 do it: each one earlier than that gets ``sg13g2_buf_4`` stages on its clock
 pin, and the clock gate above a group that arrives later is hung on an
@@ -709,7 +711,8 @@ error over 0.123 ns (standard deviation) with the platform's values and
 over 0.077 ns with the fitted ones.
 
 Timing repair after the tree keeps 0.20 ns of setup and 0.10 ns of hold
-in hand, and repair at global route 0.20 ns of setup and 0.08 ns of hold.
+in hand, and repair at global route 0.20 ns of setup and 0.10 ns of hold
+(0.08 ns on run 16 left one fast-corner endpoint at -0.0055 ns).
 On run 08 the flow read +0.072 ns and +0.080 ns at global route where
 sign-off read -0.178 ns (one store path) and -0.030 ns (registers on a
 wide clock leaf). The setup margin at global route covers the 0.23 ns

@@ -17,7 +17,11 @@
 # halving their bounding box along its longer side until each group spans
 # at most the group span and holds at most CTS_CLUSTER_SIZE registers. A
 # group whose centre lies within the group span of the driver stays on it;
-# every other group gets its own sg13g2_buf_4 at its centre. Splitting every
+# every other group gets its own sg13g2_buf_4 at its centre. Near groups get
+# a buffer too where the net would keep more than the star limit of wire
+# (summed driver-to-load distances): on run 16 the 4 clock pins over 150 ps
+# at the typical corner sat on such nets, 1,277 to 1,992 um, while no
+# register on a net under 1,000 um read over 114 ps. Splitting every
 # net over 150 um added 2,923 buffers and 0.5 ns to the mean arrival (trial
 # on run 08's placement), so only wide nets are split.
 
@@ -65,7 +69,7 @@ proc cl_pin {iterm} {
   return [get_pins [string map {[ \\[ ] \\]} $name]]
 }
 
-proc split_clock_leaves {split_span span limit buffer} {
+proc split_clock_leaves {split_span span limit buffer star_limit} {
   set block   [ord::get_db_block]
   set dbu     [expr {double([$block getDbUnitsPerMicron])}]
   set drivers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_slgcp_1}
@@ -118,9 +122,28 @@ proc split_clock_leaves {split_span span limit buffer} {
     }
 
     incr split
-    foreach group [cl_split $sinks $span $limit] {
+    set groups [cl_split $sinks $span $limit]
+    set star 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ne $driver && [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+        lassign [$inst getLocation] x y
+        set star [expr {$star + abs($x / $dbu - $driver_x) + abs($y / $dbu - $driver_y)}]
+      }
+    }
+    foreach group $groups {
       lassign [cl_centre $group] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) <= $span} {
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $span} {
+        set star [expr {$star + abs($x - $driver_x) + abs($y - $driver_y)}]
+      } else {
+        foreach sink $group {
+          set star [expr {$star + abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)}]
+        }
+      }
+    }
+    foreach group $groups {
+      lassign [cl_centre $group] x y
+      if {$star <= $star_limit && abs($x - $driver_x) + abs($y - $driver_y) <= $span} {
         continue
       }
       set pins {}

@@ -127,24 +127,27 @@ export FLOW_SDC               = $(SDC_FILE)
 # and sign-off -0.178 ns (one store path of long, weakly driven nets) and
 # -0.030 ns (hit-buffer registers on a wide clock leaf), so repair after
 # the tree keeps 0.20 ns of setup and 0.10 ns of hold in hand. Repair at
-# global route keeps 0.20 ns of setup and 0.08 ns of hold
+# global route keeps 0.20 ns of setup and 0.10 ns of hold
 # (GRT_SETUP_SLACK_MARGIN and GRT_HOLD_SLACK_MARGIN, global_route_pre.tcl):
 # on run 14's global routes the estimate with the fitted resistance
 # (parasitics.tcl) read the store path at +0.075 ns where sign-off read
 # -0.159 ns, and the worst hold path at -0.197 ns where sign-off read
-# -0.261 ns.
+# -0.261 ns. Run 16 kept 0.08 ns of hold there and sign-off read one
+# fast-corner endpoint at -0.0055 ns.
 export SETUP_SLACK_MARGIN     = 0.20
 export HOLD_SLACK_MARGIN      = 0.10
 
 # After the tree: clock nets whose registers span more than
 # CLOCK_SPLIT_SPAN um, or lie that far from their driver, are split into
 # leaf groups of at most CLOCK_LEAF_SPAN um with a buffer each
-# (clock_leaves.tcl); port registers are then brought within
+# (clock_leaves.tcl), near groups too where the net would otherwise keep
+# more than CLOCK_LEAF_STAR um of driver-to-load wire; port registers are then brought within
 # PORT_ARRIVAL_TARGET ns of the mean arrival of all registers of their
 # clock where delay can do it (port_balance.tcl), 0.15 ns inside the
 # specification's 0.5 ns.
 export CLOCK_SPLIT_SPAN    = 450
 export CLOCK_LEAF_SPAN     = 200
+export CLOCK_LEAF_STAR     = 1000
 export PORT_ARRIVAL_TARGET = 0.35
 
 # ----------------------------------------------------------------------------
@@ -173,6 +176,6 @@ export ROUTED_SETUP_MARGIN = 0.10
 export ROUTED_HOLD_MARGIN  = 0.08
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/global_route_pre.tcl
 export GRT_SETUP_SLACK_MARGIN       = 0.20
-export GRT_HOLD_SLACK_MARGIN        = 0.08
+export GRT_HOLD_SLACK_MARGIN        = 0.10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_REPORT_METRICS = 1

@@ -64,7 +64,8 @@ puts "cts: $repeaters repeaters on the unit-gate wires"
 # leaves ideal.
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_leaves.tcl]
-split_clock_leaves $::env(CLOCK_SPLIT_SPAN) $::env(CLOCK_LEAF_SPAN) $::env(CTS_CLUSTER_SIZE) sg13g2_buf_4
+split_clock_leaves $::env(CLOCK_SPLIT_SPAN) $::env(CLOCK_LEAF_SPAN) $::env(CTS_CLUSTER_SIZE) sg13g2_buf_4 \
+  $::env(CLOCK_LEAF_STAR)
 source [file join [file dirname [info script]] port_balance.tcl]
 balance_port_registers sg13g2_buf_4 $::env(PORT_ARRIVAL_TARGET) 8
 

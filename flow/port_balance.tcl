@@ -22,6 +22,12 @@
 # the mean of 3.596 ns; hanging the track registers' gate 0.474 ns earlier
 # brought them to -0.131 to +0.295 ns (trial session, not used by run 10).
 #
+# The scan inputs and outputs count as ports, as they do at sign-off. On
+# run 16 they were left out: the first registers of chains 0 and 1 and the
+# last of chain 0 arrived 0.61 to 0.83 ns before the mean by the estimate
+# and 0.63 to 0.82 ns once extracted, and sign-off failed the port skew on
+# them and the output hold of scan_out[0].
+#
 # Run 10 used a first form of this step, which measured against the port
 # registers' own mean and raised every port register below it (69 stages;
 # flow estimate -0.279 to +0.568 ns before and -0.110 to +0.341 ns after,
@@ -76,13 +82,13 @@ proc pb_backward {net depth} {
   return {}
 }
 
-# Port registers, clocks and scan, reset and test ports left out
+# Port registers, clock, reset and static test ports left out
 proc pb_port_registers {} {
   set registers [dict create]
   foreach bterm [[ord::get_db_block] getBTerms] {
     set name [$bterm getName]
     set net  [$bterm getNet]
-    if {$net eq "NULL" || [regexp {^(clk_|rst_|scan_|test_mode)} $name]} {
+    if {$net eq "NULL" || [regexp {^(clk_|rst_|scan_en|test_mode)} $name]} {
       continue
     }
     if {[$bterm getIoType] eq "INPUT"} {
@@ -175,9 +181,9 @@ proc pb_clock_path {iterm} {
 # an earlier net of its own clock path, skipping buffers, so that their
 # arrival comes down by about the skipped buffers' delay. The level is the
 # one that brings the group's latest register nearest the mean without
-# taking its earliest below the mean less the target. A buffer left with no
-# load is removed.
-proc pb_pull_late {late mean target} {
+# taking the earliest port register below the node, late or not, below the
+# mean less the target. A buffer left with no load is removed.
+proc pb_pull_late {late entries mean target} {
   set groups [dict create]
   foreach entry $late {
     lassign $entry iterm arrival
@@ -200,6 +206,13 @@ proc pb_pull_late {late mean target} {
     }
     dict lappend groups [[lindex $node 0] getName] [list $iterm $arrival $node $path]
   }
+  set below [dict create]
+  foreach entry $entries {
+    lassign $entry iterm arrival
+    foreach step [pb_clock_path $iterm] {
+      dict lappend below [[lindex $step 0] getName] $arrival
+    }
+  }
   set moved 0
   dict for {name members} $groups {
     lassign [lindex $members 0] iterm arrival node path
@@ -208,7 +221,7 @@ proc pb_pull_late {late mean target} {
     set here  [get_property [pb_pin $input] arrival_max_rise]
     set arrivals [lmap member $members {lindex $member 1}]
     set latest   [tcl::mathfunc::max {*}$arrivals]
-    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}[dict get $below $name]]
     # Candidate nets: the input nets of the buffers above the node
     set above [lrange $path [expr {[lsearch -exact [lmap step $path {[lindex $step 0] getName}] $name] + 1}] end]
     set best {}
@@ -292,11 +305,16 @@ proc balance_port_registers {buffer target rounds} {
       puts [format "port_balance: round %d %s: %d port registers from %+.3f to %+.3f ns about the registers' mean of %.3f ns, %d late" \
         $round $clock [llength $entries] [expr {$low - $mean}] [expr {$high - $mean}] $mean [llength $late]]
       if {[llength $late] > 0 && $round < $rounds} {
-        incr pulled [pb_pull_late $late $mean $target]
+        incr pulled [pb_pull_late $late $entries $mean $target]
       }
     }
     if {([dict size $early_nets] == 0 && $pulled == $pulled_before) || $round == $rounds} {
       break
+    }
+    # insert_buffer straight after the moves above stops with EST-0104
+    # (inconsistent parasitics state), so the estimate is refreshed first.
+    if {$pulled != $pulled_before} {
+      estimate_parasitics -placement
     }
     set pulled_before $pulled
     set block [ord::get_db_block]
