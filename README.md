@@ -27,7 +27,13 @@ Since the release run, two changes have been run but not yet through one
 the flow's estimates (run 16, a new base: setup and nearly all of hold
 close, the port-register skew got worse), and an ECO that estimates every
 net it makes or changes (run 17, on run 14's base). Their figures are in
-"Since the release run" below.
+"Since the release run" below. Commit `805e265` then brought the scan
+chains' end registers into the port balance, which had never measured
+them although they were run 16's port-skew and output-hold misses, and
+gave the near leaf groups of long clock nets their own buffers (trial
+run 18 on run 16's tree, `runs/18_clock_trial.rst`). Run 19, one `make
+signoff NUM_CORES=14` from a clean checkout of `805e265`, has started, and
+none of its figures are in this README yet.
 
 ## Targets and results
 
@@ -170,10 +176,11 @@ Open (each is a row in `signoff/pending`, with its figure):
   and scan_out[0]'s output hold by 0.034 ns. The release run 14 read setup
   -0.159 ns and hold -0.261 ns.
 - `mtf_core:clocks`: on run 16 the port registers sit up to 0.805 ns from
-  the mean arrival at slow (7 of 254 over 0.5 ns), where the port balance
-  moved clock gates up to 0.751 ns earlier by the estimate, and 4 clock
-  pins read 150 to 162 ps at typical; run 14 read 0.608 ns (32 over) and
-  passed the clock-pin slew.
+  the mean arrival at slow (7 of 254 over 0.5 ns), all seven first or last
+  registers of scan chains that the port balance did not measure, and 4
+  clock pins read 150 to 162 ps at typical on split leaf nets that kept a
+  long wire; run 14 read 0.608 ns (32 over) and passed the clock-pin slew.
+  Both causes are addressed in `805e265` (run 18), not yet signed off.
 - `mtf_core_eco:clocks`: the base's frozen tree; port registers 0.629 ns
   from the mean on run 17, 0.557 ns on run 15, 0.598 ns on run 14 (the
   ECO's reroute moves clock wires, not clock cells).
