@@ -604,12 +604,14 @@ the ECO revision.
 Once the tree is built, two steps follow before timing repair. A clock net
 whose registers span more than 450 um, or lie more than 450 um from its
 driver, has its registers grouped into parts of at most 200 um and eight
-registers. Where any part lies more than 200 um from the driver, every
-part of that net gets its own ``sg13g2_buf_4`` (``flow/clock_leaves.tcl``),
-so that no register hangs at the end of a long leaf wire or shares one
-with the wires to other leaf buffers. Then the port registers, those that
-a port reaches through buffers alone or that drive a port so, the scan
-inputs and outputs included, are brought within
+registers. Each part more than 200 um from the driver gets its own
+``sg13g2_buf_4`` (``flow/clock_leaves.tcl``), so that no register hangs at
+the end of a long leaf wire. The near parts get one too where the net
+would otherwise keep more than 1,000 um of wire, summed over its loads'
+distances from the driver, because on run 16 every clock pin over 150 ps
+sat on such a net. Then the port registers, those that a port reaches
+through buffers alone or that drive a port so, the scan inputs and outputs
+included, are brought within
 0.35 ns of the mean arrival of all registers of their clock where delay can
 do it: each one earlier than that gets ``sg13g2_buf_4`` stages on its clock
 pin, and the clock gate above a group that arrives later is hung on an
