@@ -3,9 +3,9 @@ mtf_core Base Revision: Timing and Power Excerpts
 =================================================
 
 The base revision goes to the prototype run. These excerpts come from the
-sign-off output of run 14, on the database
+sign-off output of run 19, on the database
 ``build/mtf_core/results/ihp-sg13g2/mtf_core/base/6_final.odb`` (sha256
-1e287f4a2aed), from the hand-off port reports and from the idle-power
+c9bff43b8346), from the hand-off port reports and from the idle-power
 measurement, and are written by ``scripts/report_excerpts.py``. A figure
 marked as an estimate rests on the SRAM's Liberty model or on the typical
 corner alone.
@@ -21,93 +21,93 @@ macro is timed by its Liberty model.
 =====  ===============  =====  ========  ========  =======  =========  ========  ========
 Mode   Corner           Check  WNS (ns)  TNS (ns)  Failing  Endpoints  Sign-off  Estimate
 =====  ===============  =====  ========  ========  =======  =========  ========  ========
-func   slow_1p08V_125C  setup  -0.159    -0.591    10       40378      fail      --
-func   slow_1p08V_125C  hold   -0.261    -2.663    34       40325      fail      --
-func   typ_1p20V_25C    setup  1.752     0.000     0        40378      pass      --
-func   typ_1p20V_25C    hold   -0.152    -1.761    41       40325      fail      --
-func   fast_1p32V_m40C  setup  2.397     0.000     0        40378      pass      --
-func   fast_1p32V_m40C  hold   -0.132    -2.756    94       40325      fail      --
-shift  slow_1p08V_125C  setup  6.330     0.000     0        40020      pass      --
-shift  slow_1p08V_125C  hold   -0.261    -2.663    33       39969      fail      --
-shift  typ_1p20V_25C    setup  7.153     0.000     0        40020      pass      --
-shift  typ_1p20V_25C    hold   -0.153    -1.762    41       39969      fail      --
-shift  fast_1p32V_m40C  setup  7.602     0.000     0        40020      pass      --
-shift  fast_1p32V_m40C  hold   -0.132    -2.756    94       39969      fail      --
+func   slow_1p08V_125C  setup  0.049     0.000     0        40380      pass      --
+func   slow_1p08V_125C  hold   0.081     0.000     0        40325      pass      --
+func   typ_1p20V_25C    setup  1.782     0.000     0        40380      pass      --
+func   typ_1p20V_25C    hold   0.064     0.000     0        40325      pass      --
+func   fast_1p32V_m40C  setup  2.469     0.000     0        40380      pass      --
+func   fast_1p32V_m40C  hold   0.046     0.000     0        40325      pass      --
+shift  slow_1p08V_125C  setup  6.239     0.000     0        40020      pass      --
+shift  slow_1p08V_125C  hold   0.081     0.000     0        39969      pass      --
+shift  typ_1p20V_25C    setup  7.097     0.000     0        40020      pass      --
+shift  typ_1p20V_25C    hold   0.064     0.000     0        39969      pass      --
+shift  fast_1p32V_m40C  setup  7.570     0.000     0        40020      pass      --
+shift  fast_1p32V_m40C  hold   0.046     0.000     0        39969      pass      --
 =====  ===============  =====  ========  ========  =======  =========  ========  ========
 
 The worst path of each row begins as follows::
 
   setup, func, slow_1p08V_125C
-    Startpoint: u_segstore.staged_group_n[1]$_DFF_PN1_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: u_segstore.source_now[15]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
+    Startpoint: u_regfile.state[4]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: u_linker.u_momentum_ram0.write_data[12]$_SDFFE_PN0P_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.1588   slack (VIOLATED)
+    0.0494   slack (MET)
 
   hold, func, slow_1p08V_125C
-    Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
+    Startpoint: u_frontend.drift_crossing[9]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: u_frontend.g_hitbuf[6].u_hitbuf.entry_crossing[12][9]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.2612   slack (VIOLATED)
+    0.0808   slack (MET)
 
   setup, func, typ_1p20V_25C
     Startpoint: bx_sync (input port clocked by clk_core)
     Endpoint: u_segstore.window_wraps$_DFF_PN1_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    1.7517   slack (MET)
+    1.7817   slack (MET)
 
   hold, func, typ_1p20V_25C
-    Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
+    Startpoint: u_frontend.drift_crossing[9]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: u_frontend.g_hitbuf[6].u_hitbuf.entry_crossing[12][9]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.1525   slack (VIOLATED)
+    0.0641   slack (MET)
 
   setup, func, fast_1p32V_m40C
     Startpoint: bx_sync (input port clocked by clk_core)
     Endpoint: u_segstore.window_wraps$_DFF_PN1_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    2.3971   slack (MET)
+    2.4690   slack (MET)
 
   hold, func, fast_1p32V_m40C
-    Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
+    Startpoint: u_frontend.bus_candidate[23]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: u_frontend.g_fit[1].u_fit.best_delta[12]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.1317   slack (VIOLATED)
+    0.0460   slack (MET)
 
   setup, shift, slow_1p08V_125C
-    Startpoint: response_data[10]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: apb_rdata[10]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_apb)
+    Startpoint: response_data[13]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: apb_rdata[13]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_apb)
     Path Group: path delay
-    6.3303   slack (MET)
+    6.2394   slack (MET)
 
   hold, shift, slow_1p08V_125C
-    Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
+    Startpoint: u_frontend.drift_crossing[9]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: u_frontend.g_hitbuf[6].u_hitbuf.entry_crossing[12][9]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.2612   slack (VIOLATED)
+    0.0808   slack (MET)
 
   setup, shift, typ_1p20V_25C
-    Startpoint: response_data[10]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: apb_rdata[10]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_apb)
+    Startpoint: response_data[13]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: apb_rdata[13]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_apb)
     Path Group: path delay
-    7.1534   slack (MET)
+    7.0973   slack (MET)
 
   hold, shift, typ_1p20V_25C
-    Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
+    Startpoint: u_frontend.drift_crossing[9]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: u_frontend.g_hitbuf[6].u_hitbuf.entry_crossing[12][9]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.1525   slack (VIOLATED)
+    0.0641   slack (MET)
 
   setup, shift, fast_1p32V_m40C
-    Startpoint: response_data[5]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: apb_rdata[5]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_apb)
+    Startpoint: response_data[13]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: apb_rdata[13]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_apb)
     Path Group: path delay
-    7.6018   slack (MET)
+    7.5703   slack (MET)
 
   hold, shift, fast_1p32V_m40C
-    Startpoint: u_frontend.g_drift[0].u_drift.next_superlayer$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-    Endpoint: u_frontend.g_hitbuf[1].u_hitbuf.write_enable$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_core)
+    Startpoint: u_frontend.bus_candidate[23]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: u_frontend.g_fit[1].u_fit.best_delta[12]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
     Path Group: clk_core
-    -0.1317   slack (VIOLATED)
+    0.0460   slack (MET)
 
 2 Port Budgets
 ==============
@@ -121,34 +121,34 @@ sessions on the sign-off parasitics.
 =====  =============  =========  =================  ===========  ================  ===============
 Mode   Group          Direction  Clock              Budget (ns)  Setup slack (ns)  Hold slack (ns)
 =====  =============  =========  =================  ===========  ================  ===============
-func   hit_links      input      clk_core           3.3 / 0      2.111             0.097
-func   bx_sync        input      clk_core           4.5 / 0      0.588             0.192
-func   resets         input      --                 --           7.726             --
-func   apb_inputs     input      clk_apb            9 / 0        8.406             0.088
-func   apb_outputs    output     clk_apb            8 / 0        10.316            0.212
-func   tracks         output     clk_core           3.7 / 0      2.690             0.167
-func   scan_inputs    input      clk_apb, clk_core  2 / 0        3.925             0.104
-func   scan_outputs   output     clk_apb, clk_core  2 / 0        4.327             0.111
+func   hit_links      input      clk_core           3.3 / 0      1.672             0.136
+func   bx_sync        input      clk_core           4.5 / 0      0.619             0.171
+func   resets         input      --                 --           7.813             --
+func   apb_inputs     input      clk_apb            9 / 0        8.026             0.108
+func   apb_outputs    output     clk_apb            8 / 0        10.349            0.200
+func   tracks         output     clk_core           3.7 / 0      2.754             0.259
+func   scan_inputs    input      clk_apb, clk_core  2 / 0        4.302             0.144
+func   scan_outputs   output     clk_apb, clk_core  2 / 0        4.384             0.140
 func   test_controls  input      clk_core           2 / 0        --                --
-shift  hit_links      input      clk_core           3.3 / 0      33.795            0.097
-shift  bx_sync        input      clk_core           4.5 / 0      32.272            0.192
+shift  hit_links      input      clk_core           3.3 / 0      33.356            0.136
+shift  bx_sync        input      clk_core           4.5 / 0      32.303            0.171
 shift  resets         input      --                 --           --                --
-shift  apb_inputs     input      clk_apb            9 / 0        28.406            0.088
-shift  apb_outputs    output     clk_apb            8 / 0        30.316            0.212
-shift  tracks         output     clk_core           3.7 / 0      34.374            0.167
-shift  scan_inputs    input      clk_apb, clk_core  10 / 0       27.609            0.104
-shift  scan_outputs   output     clk_apb, clk_core  10 / 0       28.011            0.111
+shift  apb_inputs     input      clk_apb            9 / 0        28.026            0.108
+shift  apb_outputs    output     clk_apb            8 / 0        30.349            0.200
+shift  tracks         output     clk_core           3.7 / 0      34.438            0.259
+shift  scan_inputs    input      clk_apb, clk_core  10 / 0       27.986            0.144
+shift  scan_outputs   output     clk_apb, clk_core  10 / 0       28.068            0.140
 shift  test_controls  input      --                 --           --                --
 =====  =============  =========  =================  ===========  ================  ===============
 
 Sign-off's port-register skew in ``func`` reads as follows::
 
-  port_skew/func/slow_1p08V_125C/clk_core: fail, 0.60765 ns (at most 0.5), u_frontend.g_drift[1].u_drift.link_data[7]$_DFF_P_/CLK at 2.568, mean 3.176; 32 of 254 port registers over
-  port_skew/func/slow_1p08V_125C/clk_apb: pass, 0.067888 ns (at most 0.6), apb_ready$_DFF_PN0_/CLK at 0.7613, mean 0.8292; 0 of 84 port registers over
-  port_skew/func/typ_1p20V_25C/clk_core: pass, 0.3587 ns (at most 0.5), u_frontend.g_drift[1].u_drift.link_data[7]$_DFF_P_/CLK at 1.62, mean 1.979; 0 of 254 port registers over
-  port_skew/func/typ_1p20V_25C/clk_apb: pass, 0.043892 ns (at most 0.6), apb_ready$_DFF_PN0_/CLK at 0.4731, mean 0.517; 0 of 84 port registers over
-  port_skew/func/fast_1p32V_m40C/clk_core: pass, 0.23902 ns (at most 0.5), u_linker.u_momentum_ram0.write_data[11]$_SDFFE_PN0P_/CLK at 1.078, mean 1.317; 0 of 254 port registers over
-  port_skew/func/fast_1p32V_m40C/clk_apb: pass, 0.024282 ns (at most 0.6), apb_ready$_DFF_PN0_/CLK at 0.3154, mean 0.3397; 0 of 84 port registers over
+  port_skew/func/slow_1p08V_125C/clk_core: pass, 0.4528 ns (at most 0.5), u_frontend.g_drift[1].u_drift.link_valid$_DFF_PN0_/CLK at 3.806, mean 3.353; 0 of 254 port registers over
+  port_skew/func/slow_1p08V_125C/clk_apb: pass, 0.069307 ns (at most 0.6), request$_DFFE_PN0P_/CLK at 0.7604, mean 0.8297; 0 of 84 port registers over
+  port_skew/func/typ_1p20V_25C/clk_core: pass, 0.29579 ns (at most 0.5), u_frontend.g_drift[1].u_drift.link_valid$_DFF_PN0_/CLK at 2.383, mean 2.088; 0 of 254 port registers over
+  port_skew/func/typ_1p20V_25C/clk_apb: pass, 0.043863 ns (at most 0.6), request$_DFFE_PN0P_/CLK at 0.4729, mean 0.5168; 0 of 84 port registers over
+  port_skew/func/fast_1p32V_m40C/clk_core: pass, 0.22738 ns (at most 0.5), u_frontend.g_drift[1].u_drift.link_valid$_DFF_PN0_/CLK at 1.617, mean 1.39; 0 of 254 port registers over
+  port_skew/func/fast_1p32V_m40C/clk_apb: pass, 0.023569 ns (at most 0.6), request$_DFFE_PN0P_/CLK at 0.3161, mean 0.3397; 0 of 84 port registers over
 
 3 Power
 =======
@@ -162,16 +162,16 @@ run, and the idle share takes the gate-level activity files of
 ========================  ==========  ==================================================================================
 Figure                    Power (mW)  Source
 ========================  ==========  ==================================================================================
-workload, total           58.83       sign-off power, 58.83 mW on the run test=workload, mode func, corner typ_1p20V_25C
-workload, internal        40.54       sign-off power
-workload, switching       18.24       sign-off power
+workload, total           58.75       sign-off power, 58.75 mW on the run test=workload, mode func, corner typ_1p20V_25C
+workload, internal        40.48       sign-off power
+workload, switching       18.21       sign-off power
 workload, leakage         0.05        sign-off power
-workload, clock           24.29       sign-off power
+workload, clock           24.27       sign-off power
 workload, sequential      24.74       sign-off power
-workload, combinational   9.79        sign-off power
+workload, combinational   9.73        sign-off power
 workload, macro           0.01        sign-off power
-cells, workload activity  94.19       scripts/idle_power.tcl
-cells, idle activity      11.95       scripts/idle_power.tcl
+cells, workload activity  94.00       scripts/idle_power.tcl
+cells, idle activity      11.98       scripts/idle_power.tcl
 idle share                12.7%       scripts/idle_power.tcl, PASS (limit 15%)
 ========================  ==========  ==================================================================================
 
