@@ -27,6 +27,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 16   ad8fb66    sign-off     +0.201     0            -0.0055   0         0      2.60 mm2 routed, 51.9%; fitted R
 17   f3a83c6    ECO routed   +0.062     0            +0.018    --        0      ECO on run 14; slew and hold pass
 18   805e265    tree         --         --           --        --        --     trial on run 16's tree
+19   805e265    sign-off     +0.049     0            +0.046    0         0      release run; 2.61 mm2, 52.1%
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -36,8 +37,8 @@ Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 on run 08, routed and judged), ``09_eco_trial.rst``, ``10_clock_leaves.rst``, ``11_eco_run10.rst``,
 ``12_routed_repair_run10.rst``, ``13_eco_wire_loads.rst``,
 ``14_release.rst``, ``15_eco_run14_wire_loads.rst``,
-``16_fitted_resistance.rst``, ``17_eco_estimates.rst`` and
-``18_clock_trial.rst``. Overflow is the
+``16_fitted_resistance.rst``, ``17_eco_estimates.rst``,
+``18_clock_trial.rst`` and ``19_release.rst``. Overflow is the
 share of global-placement tiles that overflowed up to run 04, and global
 route overflow from run 05. DRC is the detailed router's count. Run 05's
 timing is the flow's after global-route repair; run 06's is sign-off's
@@ -55,4 +56,5 @@ Run 15 is the ECO with the new nets' wire loads on run 14's base, with
 sign-off's figures (hold with 60 ps). Run 16 is a new base with the
 estimates' resistance fitted to extraction; it is not a clean checkout. Run 17 is the ECO with changed nets estimated
 on run 14's base. Run 18 ran only the steps between the tree and timing
-repair on run 16's tree, and gives no timing.
+repair on run 16's tree, and gives no timing. Run 19 is the second
+release run, one ``make signoff`` from a clean checkout.
