@@ -93,3 +93,73 @@ Read with the ECO's constraints by the ECO session, the base has 1,069
 pins between 0.8 and 1.2 ns at the slow corner, and meets hold with 60 ps
 at fast by +0.026 ns. The session also counts 35 drivers over a fanout of
 8, because it counts antenna diodes as loads, which sign-off leaves aside.
+
+4 ECO Revision
+==============
+
+The ECO read the base with its own extraction (``BASE_PARASITICS=none``,
+as ``make signoff`` sets it) and the ECO's constraints. The table below
+gives the session's own figures before and after repair, with 60 ps of
+hold uncertainty.
+
+==================================  ==============  ==============
+Figure (session)                    Base            After repair
+==================================  ==============  ==============
+Setup, slow                         +0.049 ns       +0.220 ns
+Hold, slow                          +0.061 ns       +0.127 ns
+Hold, fast                          +0.026 ns       +0.080 ns
+Pins over 0.8 ns, slow              1,069           0
+==================================  ==============  ==============
+
+Design repair resized 3,824 cells and added 3,326 buffers in 2,571 nets;
+a second pass found 7 slew violations and resized one cell. Hold repair
+added 10 buffers. 13,352 nets changed. Global routing with antenna repair,
+detailed routing at 8 threads to 0 violations and one antenna round (36
+violations, routed again to 0) left no router or antenna violation.
+
+Sign-off of the ECO (``signoff run signoff/mtf_core_eco.toml -j 12``
+within ``make signoff``, an hour) gave SIGNOFF FAIL. Every check passed
+except two. ``clocks`` failed only because the pending row of the frozen
+tree's port skew matched nothing, and ``record`` failed because
+``runs/signoff.csv`` held run 14's ECO figures and no row for nine others.
+
+==============================  ==============================  ==============================
+Check or figure                 Run 17 (on run 14's base)       Run 19
+==============================  ==============================  ==============================
+Setup, slow (func)              +0.062 ns                       +0.259 ns
+Setup, typical and fast         +1.80, +2.42 ns                 +1.77, +2.46 ns
+Hold with 60 ps, slow           +0.145 ns                       +0.099 ns
+Hold with 60 ps, typical        +0.078 ns                       +0.064 ns
+Hold with 60 ps, fast           +0.018 ns                       +0.038 ns
+Largest transition, slow        0.790 ns                        0.786 ns
+Port registers to mean, slow    0.629 ns, 32 of 254 over        0.438 ns, none over
+Clock-pin slew, typical         pass                            121.9 ps
+Cells added, moved (sign-off)   4,077, 1,510                    3,569, 1,502
+frozen, equiv, rtl, DRC, LVS    pass                            pass
+==============================  ==============================  ==============================
+
+``make eco-check`` (within ``make signoff``) counted 3,780 cells added
+with the antenna diodes (2.45% of the base's instances, limit 4%), 1,502
+moved or removed (0.97%, limit 3%), no flop added and 3.01% of cell area
+in hold buffers, all passing. Utilization is 53.22% of the core, over the
+52% +/- 1 target, so the check failed (run 17: 53.26%).
+Idle power is 11.974 of 94.461 mW (12.7%, pass). ``make handoff-eco``
+wrote the ECO's views within ``make signoff`` (its checks pass), and
+``make excerpts-base`` and ``make excerpts-eco`` with ``RUN="run 19"``
+the committed excerpts.
+
+``make signoff`` ended at 17:30 UTC with exit status 2, because both
+sign-offs failed (on ``record`` and the stale pending rows) and
+``eco-check`` failed on utilization.
+
+5 After the Run
+===============
+
+The pending rows that nothing failed under were removed, and ``signoff
+run signoff/mtf_core.toml --only
+bench,size,placement,power,slack,constrained,exceptions --record`` wrote
+the base's figures of run 19 into ``runs/signoff.csv``, from a checkout of
+a later commit whose build folder is run 19's. The same kind of run for
+the ECO was started beside the base's ``--release`` run and stopped when
+the machine's free memory fell to 5 GB, so the ECO's rows are still run
+14's.
