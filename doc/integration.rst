@@ -11,8 +11,8 @@ inputs, two asynchronous resets and no analog pins. The ports and registers
 are given in the interface specification (``doc/interface.rst``).
 
 Figures that come from a routed database name their run. Those of the
-clocks, power and drop are of run 14, the release run (its record in
-``runs/``); the pins and chains are the same in runs 06 to 14, and the
+clocks, power and drop are of run 19, the release run (its record in
+``runs/``); the pins and chains are the same in runs 06 to 19, and the
 timing views' arcs and the port slack are of the run that the excerpts in
 ``runs/reports_base.rst`` name.
 
@@ -118,24 +118,24 @@ to it. Both run at 25 MHz in scan shift.
 
 Each clock has its own tree inside the block, and its latency from the port
 to the registers is large. The latency at each corner is listed in the table
-below (run 14). The mean arrival is sign-off's, over every register of the
+below (run 19). The mean arrival is sign-off's, over every register of the
 clock, and the range is that of ``scripts/clock_skew.tcl`` over every clock
 pin of the tree.
 
 ============  ======  ===================  ==================
 Clock         Corner  Mean arrival (ns)    Range (ns)
 ============  ======  ===================  ==================
-``clk_core``  slow    3.18                 2.33 to 3.74
-``clk_core``  typ     1.98                 --
-``clk_core``  fast    1.32                 1.01 to 1.59
-``clk_apb``   slow    0.83                 0.74 to 0.84
+``clk_core``  slow    3.35                 2.35 to 3.98
+``clk_core``  typ     2.09                 --
+``clk_core``  fast    1.39                 0.99 to 1.69
+``clk_apb``   slow    0.83                 0.74 to 0.88
 ``clk_apb``   typ     0.52                 --
-``clk_apb``   fast    0.34                 0.31 to 0.35
+``clk_apb``   fast    0.34                 0.31 to 0.37
 ============  ======  ===================  ==================
 
 The timing views include this latency in every arc, as the table below
-shows for the slow view of run 06 (an estimate, from the abstract; run 14's
-mean arrival is 0.4 ns earlier at slow, so its arcs are shorter by about
+shows for the slow view of run 06 (an estimate, from the abstract; run 19's
+mean arrival is 0.2 ns earlier at slow, so its arcs are shorter by about
 that much). Seen
 from the port, an input is captured by a clock edge that arrives late, so
 its setup is negative and its hold long.
@@ -194,10 +194,10 @@ Ports                              Mode   Clock        Max (ns)    Min (ns)
 =================================  =====  ===========  ==========  ==========
 
 The slack that the block leaves inside each budget is in
-``runs/reports_base.rst`` and ``runs/reports_eco.rst``. In run 14 the
-tightest in ``func`` are ``bx_sync`` (0.59 ns of setup at slow), the hit
-links (2.11 ns) and the tracks (2.69 ns); hold at the fast corner leaves
-0.088 ns on the APB inputs, 0.097 ns on the hit links and more on every
+``runs/reports_base.rst`` and ``runs/reports_eco.rst``. In run 19 the
+tightest in ``func`` are ``bx_sync`` (0.62 ns of setup at slow), the hit
+links (1.67 ns) and the tracks (2.75 ns). Hold at the fast corner leaves
+0.108 ns on the APB inputs, 0.136 ns on the hit links and more on every
 other group.
 
 7 Test
@@ -246,17 +246,17 @@ block's grid.
 9 Power and IR Drop
 ===================
 
-The block's static IR drop is at most 0.11% of the 1.2 V supply on each
-rail (1.31 mV on ``VDD``, 0.75 mV on ``VSS``), from sign-off with ideal
-supplies on every TopMetal1 pin shape (run 14). This is the share of the 3%
+The block's static IR drop is at most 0.07% of the 1.2 V supply on each
+rail (0.83 mV on ``VDD``, 0.75 mV on ``VSS``), from sign-off with ideal
+supplies on every TopMetal1 pin shape (run 19). This is the share of the 3%
 limit that the block takes, and the chip's grid, package and TopMetal2
-straps have the remaining 2.89%. The figure holds only while every
+straps have the remaining 2.93%. The figure holds only while every
 TopMetal1 strap is joined from above.
 
-Power at the typical corner is 58.8 mW under the testbench's workload
-(sign-off, run 14), and the standard cells draw 11.9 mW idle (clocked, no
-hits) against 94.2 mW under the project's own workload activity
-(``scripts/idle_power.tcl``, run 14). Both are estimates, from the typical
+Power at the typical corner is 58.7 mW under the testbench's workload
+(sign-off, run 19), and the standard cells draw 12.0 mW idle (clocked, no
+hits) against 94.0 mW under the project's own workload activity
+(``scripts/idle_power.tcl``, run 19). Both are estimates, from the typical
 corner alone with the SRAMs' Liberty models.
 
 10 Link and Software Requirements
@@ -278,20 +278,14 @@ reset is repeated.
 11 Known Limitations
 ====================
 
-The base revision is not signed off. Its misses in run 14, the release
-run, which stand in ``signoff/pending``, are the following.
+Neither revision is signed off yet. In run 19, the release run, both
+passed every sign-off check on timing, clocks, electrical rules and
+layout, and failed only on figures recorded from an earlier run (see the
+README). The ECO revision takes the core to 53.22% utilization, over the
+52% target.
 
-* Setup misses by 0.159 ns at the slow corner in ``func`` on 10 endpoints
-  of the segment store (run 10: 0.265 ns on 17).
-* Hold misses by up to 0.261 ns at the slow corner, 0.152 ns at typical and
-  0.132 ns at the fast corner, on up to 94 endpoints from the drift units
-  into the hit buffers, in both modes (run 10: up to 0.298 ns).
-* Port registers of ``clk_core`` lie up to 0.608 ns from the mean arrival
-  at the slow corner, 32 of 254 beyond 0.5 ns (run 10: 0.493 ns). Input and
-  output budgets at the chip should allow for it.
-
-The ECO revision's figures stand in ``runs/reports_eco.rst`` once its
-sign-off has run. The limitations below follow from how the views are made.
+The ECO revision's figures stand in ``runs/reports_eco.rst``. The
+limitations below follow from how the views are made.
 
 * The timing views are written in ``func``, with ``scan_en`` held at 0.
   Their scan-port arcs are the paths that shift uses, but the case analysis
