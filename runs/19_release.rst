@@ -163,3 +163,8 @@ a later commit whose build folder is run 19's. The same kind of run for
 the ECO was started beside the base's ``--release`` run and stopped when
 the machine's free memory fell to 5 GB, so the ECO's rows are still run
 14's.
+
+``signoff run signoff/mtf_core.toml --release -j 4``, from a checkout of
+``38d87a1`` on run 19's databases, then gave SIGNOFF PASS: 30 checks
+passed, ``record`` among them with 20 of 20 items, and frozen, rebuilt,
+levels and faults not applicable. It took about an hour.

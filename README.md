@@ -10,19 +10,21 @@ port for registers and tables.
 
 ![Routed mtf_core, run 19](runs/mtf_core_run19_routed.png)
 
-Release 1.0 has not been made. Run 19 is one `make signoff NUM_CORES=14`
+The base revision is **signed off**; the ECO revision is not yet, and
+release 1.0 has not been made. Run 19 is one `make signoff NUM_CORES=14`
 from a clean checkout of commit `805e265` with `build/` empty (record
 `runs/19_release.rst`). It rebuilt the base to GDS and judged it with every
 sign-off group, then built the ECO revision on it and judged that with
 every group of its configuration. In both revisions every sign-off check
 passed except `record`, whose figures still were run 14's, and the pending
 rows of the misses that this run closed, which matched nothing any more.
-Those rows have been removed since, and `runs/signoff.csv` holds the
-base's figures of run 19. The project's own checks pass on the base. On
-the ECO they pass except utilization (below). Neither revision has yet
-had the `signoff run --release` that signing off requires, so neither is
-**signed off**. Later commits change only documents, records,
-`signoff/pending` and `runs/signoff.csv`.
+Those rows were removed and the base's figures of run 19 recorded in
+`runs/signoff.csv`. Then `signoff run signoff/mtf_core.toml --release`,
+from a checkout of `38d87a1` (which differs from `805e265` only in
+documents, records, `signoff/pending` and `runs/signoff.csv`) on run 19's
+databases, gave SIGNOFF PASS with 30 checks passed and the release bars
+met. The project's own checks pass on the base. On the ECO they pass except
+utilization (below), and the ECO has had no `--release` run.
 
 ## Targets and results
 
@@ -136,8 +138,9 @@ Open:
   15: 52.66%). The ECO keeps 40% of the slew limit in hand, because with
   30% the reroute took untouched nets over 0.8 ns (run 15), and the cells
   added stay within their budget (2.45% against 4%).
-- Release 1.0: not made. `signoff run --release` has not passed on either
-  configuration (see `runs/19_release.rst`).
+- ECO sign-off: `signoff run signoff/mtf_core_eco.toml --release` has not
+  run; it needs the ECO's figures in `runs/signoff.csv` first.
+- Release 1.0: not made, since the ECO revision is not signed off.
 
 ## Layout
 
