@@ -160,9 +160,10 @@ run signoff/mtf_core.toml --only
 bench,size,placement,power,slack,constrained,exceptions --record`` wrote
 the base's figures of run 19 into ``runs/signoff.csv``, from a checkout of
 a later commit whose build folder is run 19's. The same kind of run for
-the ECO was started beside the base's ``--release`` run and stopped when
-the machine's free memory fell to 5 GB, so the ECO's rows are still run
-14's.
+the ECO, started beside the base's ``--release`` run, was stopped once
+when the machine's free memory fell to 5 GB, and ran again after the ECO
+branch had ended. It wrote 17 of the ECO's figures; its wire length, which
+only the routing group gives, has no row yet.
 
 ``signoff run signoff/mtf_core.toml --release -j 4``, from a checkout of
 ``38d87a1`` on run 19's databases, then gave SIGNOFF PASS: 30 checks

@@ -112,9 +112,9 @@ Closed:
   kit's main rules; the extra rules, which a release of this size leaves
   out, passed on run 06 in 8.1 hours). On the ECO every check passes but
   `record`, frozen and the ECO's budgets included.
-- `runs/signoff.csv`: the base's figures of run 19, written by `signoff
-  run --record` on the groups that give them (the wire length, within 0.9%
-  of run 14's, was not renewed).
+- `runs/signoff.csv`: the figures of run 19 for both configurations,
+  written by `signoff run --record` on the groups that give them (the
+  base's wire length, within 0.9% of run 14's, was not renewed).
 - Hand-off views of both revisions of run 19 (`make handoff-base` and
   `make handoff-eco` within `make signoff`) and their committed report
   excerpts (`runs/reports_base.rst`, `runs/reports_eco.rst`).
@@ -131,15 +131,18 @@ Open:
   the period, and 364 excepted endpoints against 360: the reset ports'
   bound and its hold exception each cover 8 endpoints in `func`, against
   7 on run 16).
-  The base's rows now hold run 19's figures; the ECO's rows are still run
-  14's, and nine of its figures have no row.
+  Both configurations' rows now hold run 19's figures, written by
+  `signoff run --record` on the groups that give them. The ECO's wire
+  length has no row yet, because its routing group (an hour) was not run
+  with `--record`.
 - `eco_utilization` (own check): the ECO takes the core to 53.22%, over
   the 52% +/- 1 target of `scripts/utilization.tcl` (run 17: 53.26%, run
   15: 52.66%). The ECO keeps 40% of the slew limit in hand, because with
   30% the reroute took untouched nets over 0.8 ns (run 15), and the cells
   added stay within their budget (2.45% against 4%).
 - ECO sign-off: `signoff run signoff/mtf_core_eco.toml --release` has not
-  run; it needs the ECO's figures in `runs/signoff.csv` first.
+  run; it needs the ECO's wire length recorded first (`--record` with the
+  routing group).
 - Release 1.0: not made, since the ECO revision is not signed off.
 
 ## Layout
