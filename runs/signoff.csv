@@ -34,3 +34,4 @@ mtf_core_eco,power_mw,58.9981
 mtf_core_eco,setup_slack_ns,0.259287
 mtf_core_eco,synth_cells,153487
 mtf_core_eco,timed_endpoints,85922
+mtf_core_eco,wire_length_um,1.22579e+07
