@@ -169,3 +169,12 @@ only the routing group gives, has no row yet.
 ``38d87a1`` on run 19's databases, then gave SIGNOFF PASS: 30 checks
 passed, ``record`` among them with 20 of 20 items, and frozen, rebuilt,
 levels and faults not applicable. It took about an hour.
+
+For the ECO, ``--only routing --record`` then wrote its wire length (12.26
+million um, 11 minutes at ``-j 8``), and ``signoff run
+signoff/mtf_core_eco.toml --release -j 12``, from a checkout of
+``1252350`` on run 19's databases, gave SIGNOFF PASS: 31 checks passed,
+``record`` among them with 20 of 20 items, and rebuilt, levels and faults
+not applicable. It took 49 minutes. The project's own row
+``eco_utilization`` in ``signoff/pending`` is not a sign-off item and did
+not enter the verdict. The ECO's own utilization check still fails.

@@ -10,21 +10,23 @@ port for registers and tables.
 
 ![Routed mtf_core, run 19](runs/mtf_core_run19_routed.png)
 
-The base revision is **signed off**; the ECO revision is not yet, and
-release 1.0 has not been made. Run 19 is one `make signoff NUM_CORES=14`
-from a clean checkout of commit `805e265` with `build/` empty (record
-`runs/19_release.rst`). It rebuilt the base to GDS and judged it with every
-sign-off group, then built the ECO revision on it and judged that with
-every group of its configuration. In both revisions every sign-off check
-passed except `record`, whose figures still were run 14's, and the pending
-rows of the misses that this run closed, which matched nothing any more.
-Those rows were removed and the base's figures of run 19 recorded in
-`runs/signoff.csv`. Then `signoff run signoff/mtf_core.toml --release`,
-from a checkout of `38d87a1` (which differs from `805e265` only in
-documents, records, `signoff/pending` and `runs/signoff.csv`) on run 19's
-databases, gave SIGNOFF PASS with 30 checks passed and the release bars
-met. The project's own checks pass on the base. On the ECO they pass except
-utilization (below), and the ECO has had no `--release` run.
+The base revision is **signed off**. The ECO revision passes every check
+of the sign-off command but fails the project's own utilization check, so
+it is **not signed off**, and release 1.0 has not been made. Run 19 is one
+`make signoff NUM_CORES=14` from a clean checkout of commit `805e265` with
+`build/` empty (record `runs/19_release.rst`). It rebuilt the base to GDS
+and judged it with every sign-off group, then built the ECO revision on it
+and judged that with every group of its configuration. In both revisions
+every sign-off check passed except `record`, whose figures still were run
+14's, and the pending rows of the misses that this run closed, which
+matched nothing any more. Those rows were removed and the figures of run
+19 recorded in `runs/signoff.csv`. Then `signoff run --release` on run
+19's databases gave SIGNOFF PASS for `signoff/mtf_core.toml` (30 checks,
+from a checkout of `38d87a1`) and for `signoff/mtf_core_eco.toml` (31
+checks, from a checkout of `1252350`). Both commits differ from `805e265`
+only in documents, records, `signoff/pending` and `runs/signoff.csv`. The
+project's own checks pass on the base. On the ECO they pass except
+utilization (below).
 
 ## Targets and results
 
@@ -115,6 +117,8 @@ Closed:
 - `runs/signoff.csv`: the figures of run 19 for both configurations,
   written by `signoff run --record` on the groups that give them (the
   base's wire length, within 0.9% of run 14's, was not renewed).
+- `signoff run --release` on run 19's databases: SIGNOFF PASS for the base
+  (30 checks) and for the ECO (31 checks), `record` passing in both.
 - Hand-off views of both revisions of run 19 (`make handoff-base` and
   `make handoff-eco` within `make signoff`) and their committed report
   excerpts (`runs/reports_base.rst`, `runs/reports_eco.rst`).
@@ -123,27 +127,14 @@ Closed:
   coverage, skew, clock transition, idle power, and the ECO's budgets.
 
 Open:
-- `signoff/pending` holds no sign-off row: the base's slack and clocks
-  rows and the ECO's clocks row were removed after run 19, under which
-  nothing failed.
-- `record` failed in run 19 on both configurations, because
-  `runs/signoff.csv` held run 14's figures (slack moved by more than 2% of
-  the period, and 364 excepted endpoints against 360: the reset ports'
-  bound and its hold exception each cover 8 endpoints in `func`, against
-  7 on run 16).
-  Both configurations' rows now hold run 19's figures, written by
-  `signoff run --record` on the groups that give them. The ECO's wire
-  length has no row yet, because its routing group (an hour) was not run
-  with `--record`.
-- `eco_utilization` (own check): the ECO takes the core to 53.22%, over
+- `eco_utilization` (own check, and the only row of `signoff/pending`):
+  the ECO takes the core to 53.22%, over
   the 52% +/- 1 target of `scripts/utilization.tcl` (run 17: 53.26%, run
   15: 52.66%). The ECO keeps 40% of the slew limit in hand, because with
   30% the reroute took untouched nets over 0.8 ns (run 15), and the cells
   added stay within their budget (2.45% against 4%).
-- ECO sign-off: `signoff run signoff/mtf_core_eco.toml --release` has not
-  run; it needs the ECO's wire length recorded first (`--record` with the
-  routing group).
-- Release 1.0: not made, since the ECO revision is not signed off.
+- Release 1.0: not made, since the ECO revision fails its own utilization
+  check.
 
 ## Layout
 
