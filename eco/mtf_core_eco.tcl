@@ -120,7 +120,14 @@ rr_estimate_from_here
 # ns of transition at the slow corner once routed. Buffer removal and gate
 # cloning stay off, because the base's cells must stay and only buffers
 # may be added.
-set_dont_use sg13g2_buf_1
+#
+# Slew repair uses sg13g2_buf_2 alone. On run 19's base the same repair
+# with every buffer size added 65,962 um2, of which 1,121 sg13g2_buf_8
+# took 26,441 um2, and the ECO ended at 53.22% utilization. With
+# sg13g2_buf_2 alone it met the same 0.48 ns with 4,434 buffers and 2,834
+# resized cells for 49,094 um2, since two small buffers along a long wire
+# take less area than one large one at its driver.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set eco_slew_margin 40
 log_cmd repair_design -slew_margin $eco_slew_margin -cap_margin 20 -verbose
 
