@@ -755,7 +755,11 @@ net, and the loads are taken off before the constraints are written. The
 ECO's design repair keeps 40% of the 0.8 ns limit in hand, because its
 reroute also moves the nets it leaves: on run 15 one of them went from
 0.558 to 0.873 ns with the same cells and pins. Run 17 met setup, hold
-with 60 ps and 0.8 ns with these settings.
+with 60 ps and 0.8 ns with these settings. The ECO's design repair adds
+``sg13g2_buf_2`` alone. On run 19's base, the same repair with every
+buffer size added 65,962 um2 of cells and the ECO ended at 53.22% of the
+core, while with ``sg13g2_buf_2`` alone it added 49,094 um2, and run 20
+ended at 52.95% with no pin over 0.67 ns.
 
 Decoupling cells are placed before detailed routing. The target is a tenth
 of one cycle's supply charge within 60 mV: 57 mA at the typical corner over

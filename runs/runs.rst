@@ -28,6 +28,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 17   f3a83c6    ECO routed   +0.062     0            +0.018    --        0      ECO on run 14; slew and hold pass
 18   805e265    tree         --         --           --        --        --     trial on run 16's tree
 19   805e265    sign-off     +0.049     0            +0.046    0         0      release run; 2.61 mm2, 52.1%
+20   d09bf46    ECO routed   +0.158     0            +0.043    --        0      ECO on run 19 with buf_2; 52.95%
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -38,7 +39,8 @@ on run 08, routed and judged), ``09_eco_trial.rst``, ``10_clock_leaves.rst``, ``
 ``12_routed_repair_run10.rst``, ``13_eco_wire_loads.rst``,
 ``14_release.rst``, ``15_eco_run14_wire_loads.rst``,
 ``16_fitted_resistance.rst``, ``17_eco_estimates.rst``,
-``18_clock_trial.rst`` and ``19_release.rst``. Overflow is the
+``18_clock_trial.rst``, ``19_release.rst`` and
+``20_eco_small_buffers.rst``. Overflow is the
 share of global-placement tiles that overflowed up to run 04, and global
 route overflow from run 05. DRC is the detailed router's count. Run 05's
 timing is the flow's after global-route repair; run 06's is sign-off's
@@ -57,4 +59,6 @@ sign-off's figures (hold with 60 ps). Run 16 is a new base with the
 estimates' resistance fitted to extraction; it is not a clean checkout. Run 17 is the ECO with changed nets estimated
 on run 14's base. Run 18 ran only the steps between the tree and timing
 repair on run 16's tree, and gives no timing. Run 19 is the second
-release run, one ``make signoff`` from a clean checkout.
+release run, one ``make signoff`` from a clean checkout. Run 20 is the
+ECO branch of ``make signoff`` on run 19's base, with sign-off's figures
+(hold with 60 ps).

@@ -10,28 +10,27 @@ port for registers and tables.
 
 ![Routed mtf_core, run 19](runs/mtf_core_run19_routed.png)
 
-The base revision is **signed off**. The ECO revision passes every check
-of the sign-off command but fails the project's own utilization check, so
-it is **not signed off**, and release 1.0 has not been made. Run 19 is one
-`make signoff NUM_CORES=14` from a clean checkout of commit `805e265` with
-`build/` empty (record `runs/19_release.rst`). It rebuilt the base to GDS
-and judged it with every sign-off group, then built the ECO revision on it
-and judged that with every group of its configuration. In both revisions
-every sign-off check passed except `record`, whose figures still were run
-14's, and the pending rows of the misses that this run closed, which
-matched nothing any more. Those rows were removed and the figures of run
-19 recorded in `runs/signoff.csv`. Then `signoff run --release` on run
-19's databases gave SIGNOFF PASS for `signoff/mtf_core.toml` (30 checks,
-from a checkout of `38d87a1`) and for `signoff/mtf_core_eco.toml` (31
-checks, from a checkout of `1252350`). Both commits differ from `805e265`
-only in documents, records, `signoff/pending` and `runs/signoff.csv`. The
-project's own checks pass on the base. On the ECO they pass except
-utilization (below).
+The base revision is **signed off** on run 19, and the ECO revision passes
+sign-off and the project's own checks on run 20. Run 19 is one `make
+signoff NUM_CORES=14` from a clean checkout of commit `805e265` with
+`build/` empty (record `runs/19_release.rst`). In both revisions every
+sign-off check passed there except `record`, whose figures still were run
+14's, and pending rows that matched nothing any more. With those renewed,
+`signoff run signoff/mtf_core.toml --release` on run 19's databases gave
+SIGNOFF PASS (30 checks). Run 19's ECO passed every sign-off check too, but
+took the core to 53.22% utilization, over the own check's 52% +/- 1. Run
+20 is the ECO branch of `make signoff` from a checkout of `d09bf46` on run
+19's base, with the ECO's slew repair using `sg13g2_buf_2` alone (record
+`runs/20_eco_small_buffers.rst`). Its sign-off gave SIGNOFF PASS (31
+checks) and every own check passed, utilization at 52.95%. No single
+`make signoff` of the present ECO script has run from a clean checkout
+yet.
 
 ## Targets and results
 
-The tables give each target against run 19, with the previous release run
-(run 14, commit `1ee8a3e`) beside it. The RTL is frozen at `dd56c89`. The
+The base's table gives each target against run 19, with the previous
+release run (run 14, commit `1ee8a3e`) beside it, and the ECO's against run
+20, with run 19's ECO beside it. The RTL is frozen at `dd56c89`. The
 runs are recorded in `runs/`.
 
 ### Base revision
@@ -66,31 +65,34 @@ Read with the ECO's constraints, the base has 1,069 pins between 0.8 and
 
 ### ECO revision
 
-The ECO revision was built by `make signoff` on run 19's base and judged
-by every group of `signoff/mtf_core_eco.toml`.
+Run 20 is the ECO branch of `make signoff` (`make signoff-eco`, with the
+settings that `make signoff` passes) from a checkout of `d09bf46` on run
+19's routed base. Only the ECO script differs from run 19's, whose ECO is
+beside it.
 
-| Target | Limit | ECO on run 19 | ECO on run 14 | Source |
+| Target | Limit | Run 20 (`d09bf46`) | Run 19 (`805e265`) | Source |
 |---|---|---|---|---|
-| Setup, every mode and corner | WNS >= 0 | +0.259 ns slow func; typical +1.77, fast +2.46 ns; shift +6.50 ns slow | -0.073 ns slow (1 endpoint) | `signoff` slack |
-| Hold with 60 ps | >= 0 | +0.099 slow, +0.064 typical, +0.038 ns fast | -0.003 ns fast (1 endpoint) | `signoff` slack |
-| Max transition, slow | 0.8 ns | no pin over, largest 0.786 ns | 30 pins over, worst 1.196 ns | `signoff` electrical |
-| Clock-pin slew, port registers | 150 ps, 0.5 ns | 121.9 ps; 0.438 ns | 146.3 ps; 0.598 ns, 33 over | `signoff` clocks |
+| Setup, every mode and corner | WNS >= 0 | +0.158 ns slow func; typical +1.79, fast +2.48 ns; shift +6.10 ns slow | +0.259 ns slow; shift +6.50 ns | `signoff` slack |
+| Hold with 60 ps | >= 0 | +0.140 slow, +0.091 typical, +0.043 ns fast | +0.099, +0.064, +0.038 ns | `signoff` slack |
+| Max transition, slow | 0.8 ns | no pin over, largest 0.669 ns | largest 0.786 ns | `signoff` electrical |
+| Clock-pin slew, port registers | 150 ps, 0.5 ns | 134.7 ps; 0.447 ns | 121.9 ps; 0.438 ns | `signoff` clocks |
 | Frozen: logic, clock tree, pins, order, ports, outline | unchanged | pass | pass | `signoff` frozen |
 | rtl, equiv against the base | pass | pass | pass | `signoff` rtl, equiv |
-| Cells added | 4% of the base (6,151) | 3,569 (sign-off); 3,780 with antenna diodes, 2.45% | 2,310 | `signoff` goals, `scripts/eco_budget.tcl` |
-| Cells moved | 3% of the base (4,613) | 1,502, 0.97% | 738 | `signoff` goals, `scripts/eco_budget.tcl` |
+| Cells added | 4% of the base (6,151) | 4,682 (sign-off); 4,890 with antenna diodes, 3.17% | 3,569; 3,780, 2.45% | `signoff` goals, `scripts/eco_budget.tcl` |
+| Cells moved | 3% of the base (4,613) | 1,046, 0.68% | 1,502, 0.97% | `signoff` goals, `scripts/eco_budget.tcl` |
 | New flops | none | none | none | `scripts/eco_budget.tcl` |
-| Utilization | 52% +/- 1 | 53.22%, over the target | 52.65% | `scripts/utilization.tcl` |
-| Hold buffers | < 8% | 3.01% | 3.17% | `scripts/hold_share.tcl` |
-| Idle power | <= 15% | 12.7% (12.0 of 94.5 mW) | 12.7% | `scripts/idle_power.tcl` |
-| Power, IR drop | | 59.0 mW typical; 0.07% | 59.0 mW; 0.11% | `signoff` power, ir |
+| Utilization | 52% +/- 1 | 52.95% | 53.22%, over the target | `scripts/utilization.tcl` |
+| Hold buffers | < 8% | 3.03% | 3.01% | `scripts/hold_share.tcl` |
+| Idle power | <= 15% | 12.7% (12.0 of 94.4 mW) | 12.7% (12.0 of 94.5 mW) | `scripts/idle_power.tcl` |
+| Power, IR drop | | 59.0 mW typical; 0.07% | 59.0 mW; 0.07% | `signoff` power, ir |
 | DRC, LVS, routing, antenna | clean | pass | pass | `signoff` |
 
 The ECO's timing folder carries the ECO's 0.06 ns hold uncertainty and
 0.8 ns maximum transition (`effective.sdc`). Its design repair keeps 40%
 of the slew limit in hand, against the movement of nets that the reroute
-leaves (run 15), and the cells that this costs take utilization over the
-target of the own check.
+leaves (run 15), and adds `sg13g2_buf_2` alone. With every buffer size
+(run 19) the same margin took utilization to 53.22%, over the target of
+the own check (`runs/20_eco_small_buffers.rst`).
 
 ## Status
 
@@ -118,23 +120,23 @@ Closed:
   written by `signoff run --record` on the groups that give them (the
   base's wire length, within 0.9% of run 14's, was not renewed).
 - `signoff run --release` on run 19's databases: SIGNOFF PASS for the base
-  (30 checks) and for the ECO (31 checks), `record` passing in both.
-- Hand-off views of both revisions of run 19 (`make handoff-base` and
-  `make handoff-eco` within `make signoff`) and their committed report
-  excerpts (`runs/reports_base.rst`, `runs/reports_eco.rst`).
+  (30 checks) and for run 19's ECO (31 checks), `record` passing in both.
+- The ECO with `sg13g2_buf_2` alone (run 20, `d09bf46`, on run 19's base):
+  SIGNOFF PASS (31 checks) and every own check, utilization at 52.95%.
+- Hand-off views of the base of run 19 and the ECO of run 20 (`make
+  handoff-base` and `make handoff-eco` within their branches of `make
+  signoff`) and their committed report excerpts (`runs/reports_base.rst`,
+  `runs/reports_eco.rst`).
 - Own checks: four-state reset simulation, scan shift through every chain,
   floorplan and scan rules, utilization, hold-buffer share, clock-gate
   coverage, skew, clock transition, idle power, and the ECO's budgets.
 
 Open:
-- `eco_utilization` (own check, and the only row of `signoff/pending`):
-  the ECO takes the core to 53.22%, over
-  the 52% +/- 1 target of `scripts/utilization.tcl` (run 17: 53.26%, run
-  15: 52.66%). The ECO keeps 40% of the slew limit in hand, because with
-  30% the reroute took untouched nets over 0.8 ns (run 15), and the cells
-  added stay within their budget (2.45% against 4%).
-- Release 1.0: not made, since the ECO revision fails its own utilization
-  check.
+- `signoff/pending` is empty. The ECO's utilization row was removed after
+  run 20, which met it.
+- One `make signoff` from a clean checkout of this commit, which is to
+  repeat run 19's base and run 20's ECO in a single run.
+- Release 1.0: not made yet.
 
 ## Layout
 
