@@ -11,10 +11,11 @@ inputs, two asynchronous resets and no analog pins. The ports and registers
 are given in the interface specification (``doc/interface.rst``).
 
 Figures that come from a routed database name their run. Those of the
-clocks, power and drop are of run 19, the release run (its record in
-``runs/``); the pins and chains are the same in runs 06 to 19, and the
-timing views' arcs and the port slack are of the run that the excerpts in
-``runs/reports_base.rst`` name.
+clocks, power and drop are of the base of run 19, the release run (its
+record in ``runs/``). The ECO revision is that of run 20, built on run 19's
+base. The pins and chains are the same in runs 06 to 20, and the timing
+views' arcs and the port slack are of the runs that the excerpts in
+``runs/reports_base.rst`` and ``runs/reports_eco.rst`` name.
 
 2 Revisions and Hand-off Files
 ==============================
@@ -278,11 +279,9 @@ reset is repeated.
 11 Known Limitations
 ====================
 
-Neither revision is signed off yet. In run 19, the release run, both
-passed every sign-off check on timing, clocks, electrical rules and
-layout, and failed only on figures recorded from an earlier run (see the
-README). The ECO revision takes the core to 53.22% utilization, over the
-52% target.
+The base revision is signed off on run 19, and the ECO revision of run 20
+passed every sign-off check and every check of the project's own (see the
+README). The ECO revision takes the core to 52.95% utilization.
 
 The ECO revision's figures stand in ``runs/reports_eco.rst``. The
 limitations below follow from how the views are made.
