@@ -138,3 +138,20 @@ The largest transition fell from 0.786 to 0.669 ns, although the margin is
 the same. The highest clock-pin slew rose from 121.9 to 134.7 ps on the
 same pin, with the tree's cells and connections unchanged, because the
 reroute draws the clock wires again beside new neighbours.
+6 After the Run
+===============
+
+The pending row ``eco_utilization`` was removed, since its check passes.
+``signoff run signoff/mtf_core_eco.toml --only
+bench,size,placement,power,slack,constrained,exceptions,routing --record
+-j 10`` wrote the ECO's 18 figures of run 20 into ``runs/signoff.csv`` (40
+minutes). ``signoff run signoff/mtf_core_eco.toml --release -j 14``, from a
+checkout of ``627fc94`` on run 20's databases, then gave SIGNOFF PASS: 31
+checks passed, ``record`` among them with 20 of 20 items, and rebuilt,
+levels and faults not applicable. It took 48 minutes.
+
+Not run: one ``make signoff`` from a clean checkout with this ECO script.
+Run 20's ECO session repeated run 19's repair figures up to the change of
+buffers, and the same session with every buffer size repeated run 19's
+3,326 buffers and 3,824 resized cells exactly, so that run is expected to
+give run 19's base and run 20's ECO.

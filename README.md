@@ -10,21 +10,22 @@ port for registers and tables.
 
 ![Routed mtf_core, run 19](runs/mtf_core_run19_routed.png)
 
-The base revision is **signed off** on run 19, and the ECO revision passes
-sign-off and the project's own checks on run 20. Run 19 is one `make
-signoff NUM_CORES=14` from a clean checkout of commit `805e265` with
-`build/` empty (record `runs/19_release.rst`). In both revisions every
-sign-off check passed there except `record`, whose figures still were run
-14's, and pending rows that matched nothing any more. With those renewed,
-`signoff run signoff/mtf_core.toml --release` on run 19's databases gave
-SIGNOFF PASS (30 checks). Run 19's ECO passed every sign-off check too, but
-took the core to 53.22% utilization, over the own check's 52% +/- 1. Run
-20 is the ECO branch of `make signoff` from a checkout of `d09bf46` on run
-19's base, with the ECO's slew repair using `sg13g2_buf_2` alone (record
-`runs/20_eco_small_buffers.rst`). Its sign-off gave SIGNOFF PASS (31
-checks) and every own check passed, utilization at 52.95%. No single
-`make signoff` of the present ECO script has run from a clean checkout
-yet.
+This is **release 1.0**. Both revisions are **signed off** by `signoff run
+--release` on their routed databases, and the project's own checks pass on
+both. The base revision is run 19, one `make signoff NUM_CORES=14` from a
+clean checkout of commit `805e265` with `build/` empty (record
+`runs/19_release.rst`). Every sign-off check passed there except `record`,
+whose figures still were run 14's, and pending rows that matched nothing
+any more. With those renewed, `signoff run signoff/mtf_core.toml --release`
+on run 19's databases gave SIGNOFF PASS (30 checks). Run 19's ECO passed
+every sign-off check too, but took the core to 53.22% utilization, over the
+own check's 52% +/- 1. The ECO revision is run 20, the ECO branch of `make
+signoff` from a checkout of `d09bf46` on run 19's base, with the ECO's slew
+repair using `sg13g2_buf_2` alone (record `runs/20_eco_small_buffers.rst`).
+Its sign-off gave SIGNOFF PASS, every own check passed with utilization at
+52.95%, and `signoff run signoff/mtf_core_eco.toml --release` from a
+checkout of `627fc94` gave SIGNOFF PASS (31 checks). No single `make
+signoff` of the present ECO script has yet run from a clean checkout.
 
 ## Targets and results
 
@@ -116,13 +117,16 @@ Closed:
   kit's main rules; the extra rules, which a release of this size leaves
   out, passed on run 06 in 8.1 hours). On the ECO every check passes but
   `record`, frozen and the ECO's budgets included.
-- `runs/signoff.csv`: the figures of run 19 for both configurations,
-  written by `signoff run --record` on the groups that give them (the
+- `runs/signoff.csv`: the base's figures of run 19 and the ECO's of run
+  20, written by `signoff run --record` on the groups that give them (the
   base's wire length, within 0.9% of run 14's, was not renewed).
 - `signoff run --release` on run 19's databases: SIGNOFF PASS for the base
   (30 checks) and for run 19's ECO (31 checks), `record` passing in both.
 - The ECO with `sg13g2_buf_2` alone (run 20, `d09bf46`, on run 19's base):
-  SIGNOFF PASS (31 checks) and every own check, utilization at 52.95%.
+  SIGNOFF PASS (31 checks) and every own check, utilization at 52.95%, and
+  `signoff run --release` SIGNOFF PASS (31 checks, `record` against run
+  20's figures in `runs/signoff.csv`).
+- Release 1.0: the base of run 19 and the ECO of run 20.
 - Hand-off views of the base of run 19 and the ECO of run 20 (`make
   handoff-base` and `make handoff-eco` within their branches of `make
   signoff`) and their committed report excerpts (`runs/reports_base.rst`,
@@ -135,8 +139,8 @@ Open:
 - `signoff/pending` is empty. The ECO's utilization row was removed after
   run 20, which met it.
 - One `make signoff` from a clean checkout of this commit, which is to
-  repeat run 19's base and run 20's ECO in a single run.
-- Release 1.0: not made yet.
+  repeat run 19's base and run 20's ECO in a single run. Until it has run,
+  the figures above come from two runs on the same base.
 
 ## Layout
 
