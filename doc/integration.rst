@@ -279,9 +279,9 @@ reset is repeated.
 11 Known Limitations
 ====================
 
-The base revision is signed off on run 19, and the ECO revision of run 20
-passed every sign-off check and every check of the project's own (see the
-README). The ECO revision takes the core to 52.95% utilization.
+The base revision of run 19 and the ECO revision of run 20 pass ``signoff
+run --release`` and the project's own checks (see the README). The ECO
+revision takes the core to 52.95% utilization.
 
 The ECO revision's figures stand in ``runs/reports_eco.rst``. The
 limitations below follow from how the views are made.

@@ -10,22 +10,24 @@ port for registers and tables.
 
 ![Routed mtf_core, run 19](runs/mtf_core_run19_routed.png)
 
-This is **release 1.0**. Both revisions are **signed off** by `signoff run
---release` on their routed databases, and the project's own checks pass on
-both. The base revision is run 19, one `make signoff NUM_CORES=14` from a
-clean checkout of commit `805e265` with `build/` empty (record
-`runs/19_release.rst`). Every sign-off check passed there except `record`,
-whose figures still were run 14's, and pending rows that matched nothing
-any more. With those renewed, `signoff run signoff/mtf_core.toml --release`
-on run 19's databases gave SIGNOFF PASS (30 checks). Run 19's ECO passed
-every sign-off check too, but took the core to 53.22% utilization, over the
-own check's 52% +/- 1. The ECO revision is run 20, the ECO branch of `make
-signoff` from a checkout of `d09bf46` on run 19's base, with the ECO's slew
-repair using `sg13g2_buf_2` alone (record `runs/20_eco_small_buffers.rst`).
-Its sign-off gave SIGNOFF PASS, every own check passed with utilization at
-52.95%, and `signoff run signoff/mtf_core_eco.toml --release` from a
-checkout of `627fc94` gave SIGNOFF PASS (31 checks). No single `make
-signoff` of the present ECO script has yet run from a clean checkout.
+This is **release 1.0**. `signoff run --release` gives SIGNOFF PASS on both
+revisions' routed databases, and the project's own checks pass on both. The
+design is **not yet signed off** in the full sense, which needs one `make
+signoff` from a clean checkout to give SIGNOFF PASS on both revisions,
+because the base and the ECO passed in two runs. The base revision is run
+19, one `make signoff NUM_CORES=14` from a clean checkout of commit
+`805e265` with `build/` empty (record `runs/19_release.rst`). Every
+sign-off check passed there except `record`, whose figures still were run
+14's, and pending rows that matched nothing any more. With those renewed,
+`signoff run signoff/mtf_core.toml --release` on run 19's databases gave
+SIGNOFF PASS (30 checks). Run 19's ECO passed every sign-off check too, but
+took the core to 53.22% utilization, over the own check's 52% +/- 1. The
+ECO revision is run 20, the ECO branch of `make signoff` from a checkout of
+`d09bf46` on run 19's base, with the ECO's slew repair using `sg13g2_buf_2`
+alone (record `runs/20_eco_small_buffers.rst`). Its sign-off gave SIGNOFF
+PASS, every own check passed with utilization at 52.95%, and `signoff run
+signoff/mtf_core_eco.toml --release` from a checkout of `627fc94` gave
+SIGNOFF PASS (31 checks).
 
 ## Targets and results
 
