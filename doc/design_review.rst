@@ -52,7 +52,7 @@ R11   A hit stored in phase 2 reaches its        high      Anchor delay counts t
       anchor before a partner with 15.9                    drift stages, partner window covers every    difference in every arrival phase)
       crossings more drift arrives                         phase
 R12   An outline at exactly 52% leaves no room   medium    Outline set so that the routed base reads    utilization script on both revisions
-      for the ECO's 4% of added instances                  52%, ECO keeps the outline                   (52.09% on run 19, 52.95% on run 20)
+      for the ECO's 4% of added instances                  52%, ECO keeps the outline                   (52.09% and 52.95% on run 21)
 R13   The sizing rule could only add fit units   medium    Not accepted as stated: 3 to 6 units are     first synthesis count in ``runs/``
                                                            allowed, ``FIT_UNITS`` set within 4 to 6
                                                            nearest 31,000 cells, nothing padded

@@ -11,9 +11,11 @@ inputs, two asynchronous resets and no analog pins. The ports and registers
 are given in the interface specification (``doc/interface.rst``).
 
 Figures that come from a routed database name their run. Those of the
-clocks, power and drop are of the base of run 19, the release run (its
-record in ``runs/``). The ECO revision is that of run 20, built on run 19's
-base. The pins and chains are the same in runs 06 to 20, and the timing
+clocks, power and drop are of the base of run 19 (its record in
+``runs/``). The ECO revision is that of run 20, built on run 19's base.
+Run 21, the release run, rebuilt both from a clean checkout with the same
+final netlists and the same sign-off figures. The pins and chains are the
+same in runs 06 to 21, and the timing
 views' arcs and the port slack are of the runs that the excerpts in
 ``runs/reports_base.rst`` and ``runs/reports_eco.rst`` name.
 
@@ -279,9 +281,9 @@ reset is repeated.
 11 Known Limitations
 ====================
 
-The base revision of run 19 and the ECO revision of run 20 pass ``signoff
-run --release`` and the project's own checks (see the README). The ECO
-revision takes the core to 52.95% utilization.
+Both revisions pass sign-off and the project's own checks from one ``make
+signoff`` on a clean checkout (run 21, see the README). The ECO revision
+takes the core to 52.95% utilization.
 
 The ECO revision's figures stand in ``runs/reports_eco.rst``. The
 limitations below follow from how the views are made.

@@ -3,7 +3,7 @@ mtf_core Base Revision: Timing and Power Excerpts
 =================================================
 
 The base revision goes to the prototype run. These excerpts come from the
-sign-off output of run 19, on the database
+sign-off output of run 21, on the database
 ``build/mtf_core/results/ihp-sg13g2/mtf_core/base/6_final.odb`` (sha256
 c9bff43b8346), from the hand-off port reports and from the idle-power
 measurement, and are written by ``scripts/report_excerpts.py``. A figure

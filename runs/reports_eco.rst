@@ -3,7 +3,7 @@ mtf_core ECO Revision: Timing and Power Excerpts
 ================================================
 
 The eco revision goes to the production run. These excerpts come from the
-sign-off output of run 20, on the database
+sign-off output of run 21, on the database
 ``build/mtf_core/results/ihp-sg13g2/mtf_core/base/6_final.odb`` (sha256
 c9bff43b8346),
 ``build/mtf_core/results/ihp-sg13g2/mtf_core/eco/6_final.odb`` (sha256

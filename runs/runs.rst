@@ -29,6 +29,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 18   805e265    tree         --         --           --        --        --     trial on run 16's tree
 19   805e265    sign-off     +0.049     0            +0.046    0         0      release run; 2.61 mm2, 52.1%
 20   d09bf46    ECO routed   +0.158     0            +0.043    --        0      ECO on run 19 with buf_2; 52.95%
+21   4c2228b    sign-off     +0.049     0            +0.046    0         0      release run; base 19, ECO 20 again
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -39,8 +40,8 @@ on run 08, routed and judged), ``09_eco_trial.rst``, ``10_clock_leaves.rst``, ``
 ``12_routed_repair_run10.rst``, ``13_eco_wire_loads.rst``,
 ``14_release.rst``, ``15_eco_run14_wire_loads.rst``,
 ``16_fitted_resistance.rst``, ``17_eco_estimates.rst``,
-``18_clock_trial.rst``, ``19_release.rst`` and
-``20_eco_small_buffers.rst``. Overflow is the
+``18_clock_trial.rst``, ``19_release.rst``,
+``20_eco_small_buffers.rst`` and ``21_release.rst``. Overflow is the
 share of global-placement tiles that overflowed up to run 04, and global
 route overflow from run 05. DRC is the detailed router's count. Run 05's
 timing is the flow's after global-route repair; run 06's is sign-off's
@@ -61,4 +62,6 @@ on run 14's base. Run 18 ran only the steps between the tree and timing
 repair on run 16's tree, and gives no timing. Run 19 is the second
 release run, one ``make signoff`` from a clean checkout. Run 20 is the
 ECO branch of ``make signoff`` on run 19's base, with sign-off's figures
-(hold with 60 ps).
+(hold with 60 ps). Run 21 is the third release run, one ``make signoff`` from a
+clean checkout, which gave SIGNOFF PASS on both revisions; its base is run
+19's and its ECO run 20's (setup +0.158 ns, hold +0.043 ns with 60 ps).

@@ -8,37 +8,32 @@ fixed latency of 84 crossings. It runs at 120.24 MHz (three cycles a
 40.08 MHz crossing) in IHP SG13G2 with eight 512x32 SRAMs, and has an APB3
 port for registers and tables.
 
-![Routed mtf_core, run 19](runs/mtf_core_run19_routed.png)
+![Routed mtf_core, run 19 (run 21 has the same layout)](runs/mtf_core_run19_routed.png)
 
-This is **release 1.0**. `signoff run --release` gives SIGNOFF PASS on both
-revisions' routed databases, and the project's own checks pass on both. The
-design is **not yet signed off** in the full sense, which needs one `make
-signoff` from a clean checkout to give SIGNOFF PASS on both revisions,
-because the base and the ECO passed in two runs. The base revision is run
-19, one `make signoff NUM_CORES=14` from a clean checkout of commit
-`805e265` with `build/` empty (record `runs/19_release.rst`). Every
-sign-off check passed there except `record`, whose figures still were run
-14's, and pending rows that matched nothing any more. With those renewed,
-`signoff run signoff/mtf_core.toml --release` on run 19's databases gave
-SIGNOFF PASS (30 checks). Run 19's ECO passed every sign-off check too, but
-took the core to 53.22% utilization, over the own check's 52% +/- 1. The
-ECO revision is run 20, the ECO branch of `make signoff` from a checkout of
-`d09bf46` on run 19's base, with the ECO's slew repair using `sg13g2_buf_2`
-alone (record `runs/20_eco_small_buffers.rst`). Its sign-off gave SIGNOFF
-PASS, every own check passed with utilization at 52.95%, and `signoff run
-signoff/mtf_core_eco.toml --release` from a checkout of `627fc94` gave
-SIGNOFF PASS (31 checks).
+This is **release 1.0**, and both revisions are **signed off**. Run 21,
+one `make signoff NUM_CORES=14` from a clean checkout of commit `4c2228b`
+with `build/` empty, gave SIGNOFF PASS on the base (`signoff/mtf_core.toml`,
+30 checks) and on the ECO (`signoff/mtf_core_eco.toml`, 31 checks), with
+`record` passing in both, and every own check passed on both (record
+`runs/21_release.rst`). `signoff/pending` is empty. Run 21 repeated run 19's
+base and run 20's ECO exactly: the same final netlists, and every sign-off
+figure equal but the simulation time of `rtl`. `signoff run --release`
+gave SIGNOFF PASS on run 19's base (30 checks) and on run 20's ECO (31
+checks), the same databases, from checkouts of `38d87a1` and `627fc94`.
+The base revision goes to the prototype run and the ECO revision to
+production.
 
 ## Targets and results
 
-The base's table gives each target against run 19, with the previous
+The base's table gives each target against run 21, with the previous
 release run (run 14, commit `1ee8a3e`) beside it, and the ECO's against run
-20, with run 19's ECO beside it. The RTL is frozen at `dd56c89`. The
+21, with run 19's ECO (every buffer size) beside it. Run 21's base figures
+are run 19's and its ECO figures run 20's. The RTL is frozen at `dd56c89`. The
 runs are recorded in `runs/`.
 
 ### Base revision
 
-| Target | Limit | Run 19 (`805e265`) | Run 14 | Source |
+| Target | Limit | Run 21 (`4c2228b`) | Run 14 | Source |
 |---|---|---|---|---|
 | Setup, slow corner, func | WNS >= 0 | +0.049 ns | -0.159 ns on 10 endpoints | `signoff` slack |
 | Setup, typical and fast; shift | WNS >= 0 | +1.78, +2.47 ns; shift +6.24 ns slow | +1.75, +2.40; +6.33 | `signoff` slack |
@@ -68,12 +63,10 @@ Read with the ECO's constraints, the base has 1,069 pins between 0.8 and
 
 ### ECO revision
 
-Run 20 is the ECO branch of `make signoff` (`make signoff-eco`, with the
-settings that `make signoff` passes) from a checkout of `d09bf46` on run
-19's routed base. Only the ECO script differs from run 19's, whose ECO is
-beside it.
+Run 21's ECO is the ECO branch of its `make signoff`. Only the ECO script
+differs from run 19's, whose ECO is beside it.
 
-| Target | Limit | Run 20 (`d09bf46`) | Run 19 (`805e265`) | Source |
+| Target | Limit | Run 21 (`4c2228b`) | Run 19 (`805e265`) | Source |
 |---|---|---|---|---|
 | Setup, every mode and corner | WNS >= 0 | +0.158 ns slow func; typical +1.79, fast +2.48 ns; shift +6.10 ns slow | +0.259 ns slow; shift +6.50 ns | `signoff` slack |
 | Hold with 60 ps | >= 0 | +0.140 slow, +0.091 typical, +0.043 ns fast | +0.099, +0.064, +0.038 ns | `signoff` slack |
@@ -113,36 +106,34 @@ Closed:
   wire bound, timing-driven placement, SRAM pin registers at the pins, unit
   clock gates at the root, wide clock leaves split, port registers
   balanced, decap before detailed routing.
-- One `make signoff` from a clean checkout (run 19, `805e265`). On the
-  base every sign-off check passes but `record`, among them slack in both
-  modes at every corner, clocks, electrical, rtl, equiv, DRC and LVS (the
-  kit's main rules; the extra rules, which a release of this size leaves
-  out, passed on run 06 in 8.1 hours). On the ECO every check passes but
-  `record`, frozen and the ECO's budgets included.
+- One `make signoff` from a clean checkout (run 21, `4c2228b`): SIGNOFF
+  PASS on the base (30 checks) and on the ECO (31 checks), `record`
+  passing in both against `runs/signoff.csv`, and every own check passing
+  on both. Among the checks are slack in both modes at every corner,
+  clocks, electrical, rtl, equiv, frozen, the ECO's budgets, DRC and LVS
+  (the kit's main rules; the extra rules, which a release of this size
+  leaves out, passed on run 06 in 8.1 hours).
 - `runs/signoff.csv`: the base's figures of run 19 and the ECO's of run
   20, written by `signoff run --record` on the groups that give them (the
-  base's wire length, within 0.9% of run 14's, was not renewed).
-- `signoff run --release` on run 19's databases: SIGNOFF PASS for the base
-  (30 checks) and for run 19's ECO (31 checks), `record` passing in both.
-- The ECO with `sg13g2_buf_2` alone (run 20, `d09bf46`, on run 19's base):
-  SIGNOFF PASS (31 checks) and every own check, utilization at 52.95%, and
-  `signoff run --release` SIGNOFF PASS (31 checks, `record` against run
-  20's figures in `runs/signoff.csv`).
-- Release 1.0: the base of run 19 and the ECO of run 20.
-- Hand-off views of the base of run 19 and the ECO of run 20 (`make
-  handoff-base` and `make handoff-eco` within their branches of `make
-  signoff`) and their committed report excerpts (`runs/reports_base.rst`,
+  base's wire length, within 0.9% of run 14's, was not renewed). Run 21
+  repeats them.
+- `signoff run --release`: SIGNOFF PASS for run 19's base (30 checks) and
+  run 20's ECO (31 checks), the databases that run 21 rebuilt, `record`
+  passing in both.
+- Release 1.0: the base and the ECO of run 21.
+- Hand-off views of both revisions of run 21 (`make handoff-base` and
+  `make handoff-eco` within their branches of `make signoff`) and their
+  committed report excerpts (`runs/reports_base.rst`,
   `runs/reports_eco.rst`).
 - Own checks: four-state reset simulation, scan shift through every chain,
   floorplan and scan rules, utilization, hold-buffer share, clock-gate
   coverage, skew, clock transition, idle power, and the ECO's budgets.
 
 Open:
-- `signoff/pending` is empty. The ECO's utilization row was removed after
-  run 20, which met it.
-- One `make signoff` from a clean checkout of this commit, which is to
-  repeat run 19's base and run 20's ECO in a single run. Until it has run,
-  the figures above come from two runs on the same base.
+- `signoff/pending` is empty; no sign-off item is open.
+- `signoff run --release` on run 21's own databases: the base's was
+  started after run 21 ended (see `runs/21_release.rst`). The verdicts
+  that stand are those on runs 19 and 20, the same databases.
 
 ## Layout
 
@@ -181,10 +172,10 @@ check's failing case.
 two branches side by side: the base's sign-off, hand-off views and own
 measurements (`make signoff-base`), and the ECO revision on the routed
 base with its sign-off, hand-off views and own checks (`make signoff-eco`).
-Run 19 ran it from a clean checkout with `NUM_CORES=14` for the base
-flow: the base to GDS took 2 hours 40 minutes (global route 34 minutes,
-detailed routing 1 hour 15 minutes), and the ECO branch then took about
-2 hours 50 minutes to the end of its sign-off, its own checks following.
+Run 21 ran it from a clean checkout with `NUM_CORES=14` for the base
+flow: the base to GDS took 2 hours 10 minutes (global route 29 minutes,
+detailed routing 1 hour), and the ECO branch then took about 2 hours 35
+minutes to the end of its sign-off, its own checks following.
 In run 14 two more routing runs beside the two branches made the kernel
 end a sign-off for memory, so nothing else should route beside it. `runs/signoff.csv` is written separately with `signoff run
 signoff/mtf_core.toml --record`. Other targets:
