@@ -149,7 +149,13 @@ that they held; those columns now name run 21.
 ``signoff run --release`` gave SIGNOFF PASS on run 19's base (30 checks,
 from a checkout of ``38d87a1``) and on run 20's ECO (31 checks, from a
 checkout of ``627fc94``), which are the databases that this run rebuilt.
-Started after ``make signoff`` had ended, ``signoff run
-signoff/mtf_core.toml --release -j 10 --out build/signoff/release_base``
-ran from the same checkout of ``4c2228b`` on this run's databases; its
-verdict is added here when it has ended.
+On this run's own databases, from the same checkout of ``4c2228b`` after
+``make signoff`` had ended:
+
+- ``signoff run signoff/mtf_core.toml --release -j 10 --out
+  build/signoff/release_base`` gave SIGNOFF PASS: 30 checks passed,
+  ``record`` among them with 20 of 20 items, and frozen, rebuilt, levels
+  and faults not applicable (04:09 to 04:42 UTC).
+- ``signoff run signoff/mtf_core_eco.toml --release -j 14 --out
+  build/signoff/release_eco`` was started at 04:42 UTC; its verdict is
+  added here when it has ended.

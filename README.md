@@ -18,8 +18,9 @@ with `build/` empty, gave SIGNOFF PASS on the base (`signoff/mtf_core.toml`,
 `runs/21_release.rst`). `signoff/pending` is empty. Run 21 repeated run 19's
 base and run 20's ECO exactly: the same final netlists, and every sign-off
 figure equal but the simulation time of `rtl`. `signoff run --release`
-gave SIGNOFF PASS on run 19's base (30 checks) and on run 20's ECO (31
-checks), the same databases, from checkouts of `38d87a1` and `627fc94`.
+gave SIGNOFF PASS on run 21's base (30 checks) from a checkout of
+`4c2228b`, and on run 20's ECO (31 checks), the same database as run
+21's, from a checkout of `627fc94`.
 The base revision goes to the prototype run and the ECO revision to
 production.
 
@@ -117,9 +118,9 @@ Closed:
   20, written by `signoff run --record` on the groups that give them (the
   base's wire length, within 0.9% of run 14's, was not renewed). Run 21
   repeats them.
-- `signoff run --release`: SIGNOFF PASS for run 19's base (30 checks) and
-  run 20's ECO (31 checks), the databases that run 21 rebuilt, `record`
-  passing in both.
+- `signoff run --release`: SIGNOFF PASS for run 21's base (30 checks,
+  from `4c2228b`) and for run 19's base and run 20's ECO (31 checks), the
+  databases that run 21 rebuilt, `record` passing in each.
 - Release 1.0: the base and the ECO of run 21.
 - Hand-off views of both revisions of run 21 (`make handoff-base` and
   `make handoff-eco` within their branches of `make signoff`) and their
@@ -131,9 +132,10 @@ Closed:
 
 Open:
 - `signoff/pending` is empty; no sign-off item is open.
-- `signoff run --release` on run 21's own databases: the base's was
-  started after run 21 ended (see `runs/21_release.rst`). The verdicts
-  that stand are those on runs 19 and 20, the same databases.
+- `signoff run --release` on run 21's own ECO database, started after
+  the base's gave SIGNOFF PASS (30 checks) on run 21's base (see
+  `runs/21_release.rst`). The ECO's verdict that stands is that on run
+  20, the same database.
 
 ## Layout
 
