@@ -157,5 +157,6 @@ On this run's own databases, from the same checkout of ``4c2228b`` after
   ``record`` among them with 20 of 20 items, and frozen, rebuilt, levels
   and faults not applicable (04:09 to 04:42 UTC).
 - ``signoff run signoff/mtf_core_eco.toml --release -j 14 --out
-  build/signoff/release_eco`` was started at 04:42 UTC; its verdict is
-  added here when it has ended.
+  build/signoff/release_eco`` gave SIGNOFF PASS: 31 checks passed,
+  ``record`` among them with 20 of 20 items, and rebuilt, levels and
+  faults not applicable (04:42 to 05:34 UTC).

@@ -18,9 +18,8 @@ with `build/` empty, gave SIGNOFF PASS on the base (`signoff/mtf_core.toml`,
 `runs/21_release.rst`). `signoff/pending` is empty. Run 21 repeated run 19's
 base and run 20's ECO exactly: the same final netlists, and every sign-off
 figure equal but the simulation time of `rtl`. `signoff run --release`
-gave SIGNOFF PASS on run 21's base (30 checks) from a checkout of
-`4c2228b`, and on run 20's ECO (31 checks), the same database as run
-21's, from a checkout of `627fc94`.
+from a checkout of `4c2228b` on run 21's databases gave SIGNOFF PASS on
+the base (30 checks) and on the ECO (31 checks).
 The base revision goes to the prototype run and the ECO revision to
 production.
 
@@ -118,9 +117,9 @@ Closed:
   20, written by `signoff run --record` on the groups that give them (the
   base's wire length, within 0.9% of run 14's, was not renewed). Run 21
   repeats them.
-- `signoff run --release`: SIGNOFF PASS for run 21's base (30 checks,
-  from `4c2228b`) and for run 19's base and run 20's ECO (31 checks), the
-  databases that run 21 rebuilt, `record` passing in each.
+- `signoff run --release` from `4c2228b` on run 21's databases: SIGNOFF
+  PASS for the base (30 checks) and the ECO (31 checks), `record` passing
+  in both (as before on run 19's base and run 20's ECO).
 - Release 1.0: the base and the ECO of run 21.
 - Hand-off views of both revisions of run 21 (`make handoff-base` and
   `make handoff-eco` within their branches of `make signoff`) and their
@@ -132,10 +131,8 @@ Closed:
 
 Open:
 - `signoff/pending` is empty; no sign-off item is open.
-- `signoff run --release` on run 21's own ECO database, started after
-  the base's gave SIGNOFF PASS (30 checks) on run 21's base (see
-  `runs/21_release.rst`). The ECO's verdict that stands is that on run
-  20, the same database.
+- Nothing else: the known limitations of the block are listed in
+  `doc/integration.rst`.
 
 ## Layout
 
