@@ -163,6 +163,7 @@ module mtf_core #(
   logic                     entry_strobe;
   logic [7:0]               track_valid;
   logic [7:0][3:0]          track_mask;
+  logic [7:0][3:0]          track_index;
   logic [7:0][18:0]         track_position;
   logic [7:0][12:0]         track_slope;
   logic [3:0][31:0]         momentum_data;
@@ -187,6 +188,7 @@ module mtf_core #(
     .entry_strobe    (entry_strobe),
     .track_valid     (track_valid),
     .track_mask      (track_mask),
+    .track_index     (track_index),
     .track_position  (track_position),
     .track_slope     (track_slope),
     .momentum_data   (momentum_data)
@@ -201,6 +203,7 @@ module mtf_core #(
     .entry_strobe    (entry_strobe),
     .track_valid     (track_valid),
     .track_mask      (track_mask),
+    .track_index     (track_index),
     .track_position  (track_position),
     .track_slope     (track_slope),
     .momentum_data   (momentum_data),

@@ -22,6 +22,7 @@ module mtf_linker (
   output logic                             entry_strobe,
   output logic [7:0]                       track_valid,
   output logic [7:0][3:0]                  track_mask,
+  output logic [7:0][3:0]                  track_index,
   output logic [7:0][18:0]                 track_position,
   output logic [7:0][12:0]                 track_slope,
   output logic [3:0][31:0]                 momentum_data
@@ -50,36 +51,24 @@ module mtf_linker (
   // Station segments of the crossing
   // ==========================================================================
 
-  // Numbered 2 * station + index. Station 3 is never a source, so only its
-  // position bins are kept.
+  // Numbered 2 * station + index
   logic [7:0]       held_valid;
-  logic [5:0][18:0] held_position;
-  logic [1:0][4:0]  held_outer_bin;
+  logic [7:0][18:0] held_position;
   logic [7:0][14:0] held_slope;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_valid     <= '0;
-      held_position  <= '0;
-      held_outer_bin <= '0;
-      held_slope     <= '0;
+      held_valid    <= '0;
+      held_position <= '0;
+      held_slope    <= '0;
     end else begin
       for (int n = 0; n < 8; n++) begin
         if (schedule[n%2]) begin
           held_valid[n] <= station_segment[n/2].valid;
           if (station_segment[n/2].valid) begin
-            held_slope[n] <= station_segment[n/2].slope;
+            held_position[n] <= station_segment[n/2].position;
+            held_slope[n]    <= station_segment[n/2].slope;
           end
-        end
-      end
-      for (int n = 0; n < 6; n++) begin
-        if (schedule[n%2] && station_segment[n/2].valid) begin
-          held_position[n] <= station_segment[n/2].position;
-        end
-      end
-      for (int i = 0; i < 2; i++) begin
-        if (schedule[i] && station_segment[3].valid) begin
-          held_outer_bin[i] <= 5'(station_segment[3].position >> 14);
         end
       end
     end
@@ -96,10 +85,9 @@ module mtf_linker (
       bin_position <= '0;
     end else if (schedule[2]) begin
       bin_present <= held_valid;
-      for (int n = 0; n < 6; n++) begin
+      for (int n = 0; n < 8; n++) begin
         bin_position[n] <= 5'(held_position[n] >> 14);
       end
-      bin_position[7:6] <= held_outer_bin;
     end
   end
 
@@ -176,14 +164,12 @@ module mtf_linker (
   // Lanes
   // ==========================================================================
 
-  // Lane 3 reads its window table but has no match logic, because a track is
-  // reported by its innermost station and needs a station above it.
   logic [3:0][31:0] window_data;
   logic [3:0]       momentum_read;
   logic [3:0][8:0]  momentum_address;
-  logic [2:0]       track_found;
+  logic [3:0]       track_found;
 
-  for (genvar s = 0; s < 3; s++) begin : g_lane
+  for (genvar s = 0; s < 4; s++) begin : g_lane
     mtf_linker_lane #(.STATION(s)) u_lane (
       .clk              (lane_clk[s]),
       .rst_n            (rst_n),
@@ -198,16 +184,11 @@ module mtf_linker (
       .momentum_address (momentum_address[s]),
       .track_found      (track_found[s]),
       .track_mask       (track_mask[2*s+1:2*s]),
+      .track_index      (track_index[2*s+1:2*s]),
       .track_position   (track_position[2*s+1:2*s]),
       .track_slope      (track_slope[2*s+1:2*s])
     );
   end
-
-  assign momentum_read[3]    = 1'b0;
-  assign momentum_address[3] = '0;
-  assign track_mask[7:6]     = '0;
-  assign track_position[7:6] = '0;
-  assign track_slope[7:6]    = '0;
 
   // ==========================================================================
   // Track flags
@@ -216,13 +197,13 @@ module mtf_linker (
   // The flags run on the free clock and are written at both matches of every
   // crossing with segments. A lane whose gate stays closed for a crossing
   // would otherwise still show the track of its last busy crossing.
-  logic [5:0] track_flag;
+  logic [7:0] track_flag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       track_flag <= '0;
     end else begin
-      for (int n = 0; n < 6; n++) begin
+      for (int n = 0; n < 8; n++) begin
         if (schedule[3 + n % 2]) begin
           track_flag[n] <= track_found[n/2];
         end
@@ -230,7 +211,7 @@ module mtf_linker (
     end
   end
 
-  assign track_valid = {2'b00, track_flag};
+  assign track_valid = track_flag;
 
   // ==========================================================================
   // Tables

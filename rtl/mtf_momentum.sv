@@ -10,13 +10,11 @@ module mtf_momentum (
   input  logic [11:0]              output_crossing,
   input  logic [1:0]               track_strobe,
   input  logic                     entry_strobe,
-  // Entries 6 and 7 belong to lane 3, which never reports a track
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]               track_valid,
   input  logic [7:0][3:0]          track_mask,
+  input  logic [7:0][3:0]          track_index,
   input  logic [7:0][18:0]         track_position,
   input  logic [7:0][12:0]         track_slope,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0][31:0]         momentum_data,
   output logic                     trk_valid,
   output logic [63:0]              trk_data,
@@ -27,16 +25,16 @@ module mtf_momentum (
   // Tracks of one crossing
   // ==========================================================================
 
-  // Entry 2 * lane + index, so a lower entry wins a tie. Lane 3 never reports
-  // a track, so only lanes 0 to 2 have entries, and each mask is kept as its
-  // class above the lane's own station.
-  localparam int ENTRIES = 6;
+  // Entry 2 * lane + index, which is also the order of copy removal and
+  // of ties in the rank
+  localparam int ENTRIES = 8;
 
   logic [ENTRIES-1:0]       entry_valid;
   logic [ENTRIES-1:0][3:0]  entry_quality;
   logic [ENTRIES-1:0][8:0]  entry_pt;
   logic [ENTRIES-1:0]       entry_charge;
-  logic [ENTRIES-1:0][2:0]  entry_class;
+  logic [ENTRIES-1:0][3:0]  entry_mask;
+  logic [ENTRIES-1:0][3:0]  entry_index;
   logic [ENTRIES-1:0][18:0] entry_position;
   logic [ENTRIES-1:0][12:0] entry_slope;
 
@@ -52,7 +50,8 @@ module mtf_momentum (
         entry_quality[n]  <= '0;
         entry_pt[n]       <= '0;
         entry_charge[n]   <= 1'b0;
-        entry_class[n]    <= '0;
+        entry_mask[n]     <= '0;
+        entry_index[n]    <= '0;
         entry_position[n] <= '0;
         entry_slope[n]    <= '0;
       end else if (track_strobe[n%2]) begin
@@ -61,7 +60,8 @@ module mtf_momentum (
           entry_pt[n]       <= momentum_word[8:0];
           entry_charge[n]   <= momentum_word[9];
           entry_quality[n]  <= momentum_word[13:10];
-          entry_class[n]    <= 3'(track_mask[n] >> (LANE + 1));
+          entry_mask[n]     <= track_mask[n];
+          entry_index[n]    <= track_index[n];
           entry_position[n] <= track_position[n];
           entry_slope[n]    <= track_slope[n];
         end
@@ -70,23 +70,59 @@ module mtf_momentum (
   end
 
   // ==========================================================================
-  // Pairwise order
+  // Copy removal and pairwise order
   // ==========================================================================
 
-  logic               compare_strobe;
-  logic               select_strobe;
-  logic               second_strobe;
+  // Entry a holds entry b when the reporting segment of b, station b / 2
+  // with index b % 2, is in the mask of a. Holding in both directions marks
+  // copies of one muon, holding in one direction a wrong pairing. An entry
+  // with a one-way relation to an earlier entry removes nothing, so a wrong
+  // pairing cannot take out a second muon.
+  logic                       compare_strobe;
+  logic                       select_strobe;
+  logic                       second_strobe;
+  logic [ENTRIES-1:0][ENTRIES-1:0] holds;
+  logic [ENTRIES-1:0]         can_remove;
+  logic [ENTRIES-1:0]         removed;
+  logic [ENTRIES-1:0]         kept;
+  logic [ENTRIES-1:0]         kept_q;
   logic [ENTRIES*ENTRIES-1:0] wins;
   logic [ENTRIES*ENTRIES-1:0] wins_q;
 
-  // Bit 6a + b, a below b: entry a is ranked above entry b
+  always_comb begin
+    for (int a = 0; a < ENTRIES; a++) begin
+      for (int b = 0; b < ENTRIES; b++) begin
+        holds[a][b] = entry_mask[a][b/2] && (entry_index[a][b/2] == 1'(b % 2));
+      end
+    end
+  end
+
+  always_comb begin
+    can_remove = '1;
+    removed    = '0;
+    for (int b = 1; b < ENTRIES; b++) begin
+      for (int a = 0; a < b; a++) begin
+        if (entry_valid[a] && (holds[a][b] != holds[b][a])) begin
+          can_remove[b] = 1'b0;
+        end
+      end
+    end
+    for (int b = 1; b < ENTRIES; b++) begin
+      for (int a = 0; a < b; a++) begin
+        if (entry_valid[a] && can_remove[a] && (holds[a][b] || holds[b][a])) begin
+          removed[b] = 1'b1;
+        end
+      end
+    end
+    kept = entry_valid & ~removed;
+  end
+
+  // Bit 8a + b, a below b: entry a is ranked above entry b
   always_comb begin
     wins = '0;
     for (int a = 0; a < ENTRIES; a++) begin
       for (int b = a + 1; b < ENTRIES; b++) begin
-        wins[ENTRIES*a+b] = entry_valid[a] &&
-                     (!entry_valid[b] ||
-                      ({entry_quality[a], entry_pt[a]} >= {entry_quality[b], entry_pt[b]}));
+        wins[ENTRIES*a+b] = {entry_quality[a], entry_pt[a]} >= {entry_quality[b], entry_pt[b]};
       end
     end
   end
@@ -96,12 +132,14 @@ module mtf_momentum (
       compare_strobe <= 1'b0;
       select_strobe  <= 1'b0;
       second_strobe  <= 1'b0;
+      kept_q         <= '0;
       wins_q         <= '0;
     end else begin
       compare_strobe <= track_strobe[1];
       select_strobe  <= compare_strobe;
       second_strobe  <= select_strobe;
       if (compare_strobe) begin
+        kept_q <= kept;
         wins_q <= wins;
       end
     end
@@ -123,21 +161,19 @@ module mtf_momentum (
     second_word = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       logic [2:0]  losses;
-      logic [3:0]  mask;
       logic [51:0] word;
       losses = '0;
       for (int j = 0; j < ENTRIES; j++) begin
         if (j < i) begin
-          losses = losses + {2'd0, wins_q[ENTRIES*j+i]};
+          losses = losses + {2'd0, kept_q[j] & wins_q[ENTRIES*j+i]};
         end
         if (j > i) begin
-          losses = losses + {2'd0, entry_valid[j] & ~wins_q[ENTRIES*i+j]};
+          losses = losses + {2'd0, kept_q[j] & ~wins_q[ENTRIES*i+j]};
         end
       end
-      mask      = 4'({entry_class[i], 1'b1} << (i / 2));
-      best[i]   = entry_valid[i] && (losses == 3'd0);
-      second[i] = entry_valid[i] && (losses == 3'd1);
-      word = {2'(i / 2), mask, entry_pt[i], entry_charge[i],
+      best[i]   = kept_q[i] && (losses == 3'd0);
+      second[i] = kept_q[i] && (losses == 3'd1);
+      word = {2'(i / 2), entry_mask[i], entry_pt[i], entry_charge[i],
               entry_quality[i], entry_position[i], entry_slope[i]};
       best_word   = best_word   | ({52{best[i]}}   & word);
       second_word = second_word | ({52{second[i]}} & word);
