@@ -90,3 +90,44 @@ S5    A noise hit adjacent to the oldest hit     medium    Hits are marked used 
       forms a 2-layer group, marks it used, and            has three layers or more
       the muon's 3-hit group is lost
 ====  =========================================  ========  ===========================================  ===========================================
+
+3 Review of Release 1.1
+=======================
+
+The change of release 1.1, in which every linker lane reports the track
+that it finds and the momentum unit removes the copies, was reviewed in the
+same way. Each finding was shown with a failing case, and the fix is in the
+specification. Segment j of station t is written t.j, and the track that
+lane s finds for segment s.j is written Ts.j, as in the specification,
+Section 9.3. The findings are listed in the table below.
+
+====  =========================================  ========  ===========================================  ===========================================
+No.   Failing case                               Severity  Fix                                          Covered by
+====  =========================================  ========  ===========================================  ===========================================
+R15   Muons A (0.0, 1.0) and B (0.1, 1.1), lane  high      Tracks related one way or both ways by       case ``pairing_chains`` (both chains, both
+      0's window for 0.1 matching only 1.0.                their reporting segments, copies removed in  muons in the track words), the model's
+      Removal by any shared reporting segment              lane order, a track related one way to an    self-checks
+      lets T1.0 remove T0.1 and T0.1 remove                earlier track removes nothing
+      T1.1, so only A leaves. In the same way
+      B in stations 2 and 3 is lost when lane
+      0 of a three-station muon A takes B's
+      station 2 segment
+R16   The first latency estimate (readout at     medium    The specification's budget holds, and        latency assertions of release 1.0 kept
+      D = 48, words in X + 51) stood beside the            release 1.1 keeps the linker's 8 cycles to   unchanged: SVA in ``mtf_momentum`` and the
+      specification's (D = 80, X + 84), so a               the best word and 9 to the second            exact-cycle comparison of every track word
+      testbench could expect crossing 1051 or
+      1084 for crossing 1000
+R17   Lane 1 with stations 0 and 3 matched: the  medium    Partner is the lowest matched station        case ``partner_below``, the class and
+      nearest station gives partner 0, the                 above the lane, else the highest below,      partner table of the interface
+      lowest above gives 3, and a table loaded             with class bits and bend sign listed for     specification (Section 4.4)
+      for one pair is read for the other                   every lane
+R18   A four-station muon with 8, 9 and 12 GeV   medium    Copies removed in lane order, so lane 0's    case ``lane_pt``
+      from lanes 0, 1 and 2 leaves at 12 GeV               track is kept as in release 1.0, the best
+      if copies are removed by rank                        two then ranked as before
+R19   About 2,000 added cells take the routed    medium    Not accepted as a new outline, because the   utilization script on both revisions of
+      base from 52.1% to about 52.9%, and the              chip's floorplan holds the block's           release 1.1 (run not yet recorded)
+      ECO's 0.9 points take it to about 53.7%              abstract. Area is recovered at its cause,
+                                                           mainly by holding cheap nets of the base
+                                                           under 0.8 ns so that the ECO adds fewer
+                                                           buffers
+====  =========================================  ========  ===========================================  ===========================================

@@ -17,7 +17,10 @@ Run 21, the release run, rebuilt both from a clean checkout with the same
 final netlists and the same sign-off figures. The pins and chains are the
 same in runs 06 to 21, and the timing
 views' arcs and the port slack are of the runs that the excerpts in
-``runs/reports_base.rst`` and ``runs/reports_eco.rst`` name.
+``runs/reports_base.rst`` and ``runs/reports_eco.rst`` name. All of these
+runs are of release 1.0 (Section 12). Release 1.1 keeps the outline, the
+pins, the macros and the clock structure, and no routed run of it is
+recorded yet.
 
 2 Revisions and Hand-off Files
 ==============================
@@ -281,9 +284,10 @@ reset is repeated.
 11 Known Limitations
 ====================
 
-Both revisions pass sign-off and the project's own checks from one ``make
-signoff`` on a clean checkout (run 21, see the README). The ECO revision
-takes the core to 52.95% utilization.
+Both revisions of release 1.0 pass sign-off and the project's own checks
+from one ``make signoff`` on a clean checkout (run 21, see the README), and
+its ECO revision takes the core to 52.95% utilization. No sign-off run of
+release 1.1 is recorded yet, so this document gives no figure of it.
 
 The ECO revision's figures stand in ``runs/reports_eco.rst``. The
 limitations below follow from how the views are made.
@@ -300,9 +304,10 @@ limitations below follow from how the views are made.
 The limitations below follow from the specified function and are not
 faults of the implementation.
 
-* Lane 3 never reports a track, because a track needs two stations and only
-  the lane of the innermost station reports it. Momentum table 3 is read
-  only over APB.
+* Where a lane's window for one muon's segment takes the segment of a
+  second muon in another station, the wrong pairing is a track of its own.
+  If it is kept, the muon leaves with that mask and with the pT and quality
+  of the wrong pair (specification, Section 9.3, case 3).
 * A track that crosses a superlayer exactly halfway between the wires gives
   equal drifts in every layer. Two left/right combinations then have zero
   residual, and the first in the combination order is kept, which can place
@@ -323,3 +328,52 @@ function as stated.
   strobe during an APB table write (no output samples that read), the
   fit-issued event flag without reset (one clock edge in reset clears it),
   and a hit buffer gate's test enable inverted (the gate only stays open).
+
+12 Revision History
+===================
+
+Each release is delivered as a base and an ECO revision. The releases are
+listed in the table below.
+
+=======  ==========  ============================================================
+Release  RTL commit  Change
+=======  ==========  ============================================================
+1.0      dd56c89     first release, both revisions signed off in run 21
+1.1      8c5dad0     every linker lane reports the tracks that it finds, and the
+                     momentum unit removes the copies of one muon
+=======  ==========  ============================================================
+
+Release 1.1 keeps the ports, the register map, the table map, the word
+formats and the latency of release 1.0. Software must allow for the changes
+below.
+
+* All four momentum tables must be loaded. Momentum table 3 is now read by
+  the pipeline, where release 1.0 read it only over APB.
+* Window table 3 now decides which tracks lane 3 finds. In release 1.0 its
+  data was dropped.
+* In lanes 1 to 3, a match in a station below the lane adds that station to
+  the track. In release 1.0 it dropped the lane's track.
+* The class holds the match bits of the three other stations in increasing
+  order (interface specification, Section 4.4). Lane 0's class is
+  unchanged. Lane 1's bits for stations 2 and 3 move from bits 0 and 1 to
+  bits 1 and 2, and lane 2's bit for station 3 moves from bit 0 to bit 2.
+* The partner is the lowest matched station above the lane or, where none
+  above matched, the highest matched station below it. With a partner below,
+  the bend is the lane's slope minus the partner's, so that one charge gives
+  one sign in every lane. With a partner above, the bend is unchanged.
+* Momentum tables of release 1.0 are valid for release 1.1 in lane 0 alone.
+  A word of lane 1 at class c in release 1.0 belongs at class 2c, and one
+  of lane 2 at class 4c. The classes with a station below the lane have no
+  word in release 1.0, and lane 3's table is new, so these words must be
+  made for release 1.1.
+* The station field of a track word can be any lane, 0 to 3, and the mask
+  can hold stations below it. A track is reported by a lane other than its
+  innermost station when the inner lane's window did not match, or when a
+  wrong pairing with another muon removed the inner lane's track.
+* Copies of one muon are removed in lane order (interface specification,
+  Section 3.2), so a muon that lane 0 finds leaves with lane 0's pT, as in
+  release 1.0.
+
+The ``ID`` register reads 0x4D544602 in release 1.1 and read 0x4D544601 in
+release 1.0. Its low byte tells software which table layout the block
+expects.

@@ -71,6 +71,9 @@ delivered later than that can miss its group.
 3 Track Word
 ============
 
+3.1 Fields
+----------
+
 A track word is sent in a cycle in which ``trk_valid`` is 1. Its fields are
 listed in the table below.
 
@@ -78,20 +81,54 @@ listed in the table below.
 Bits     Field         Meaning
 =======  ============  ===================================================
 63:52    crossing      bunch crossing of the track, 0 to 3563
-51:50    station       innermost station, the lane that found the track
-49:46    mask          stations in the track, bit N for station N
-45:37    pt            transverse momentum code from the momentum table
-36       charge        charge from the momentum table
-35:32    quality       quality from the momentum table
-31:13    position      position of the innermost station segment
-12:0     slope         slope of the innermost station segment, signed,
+51:50    station       the lane that found the track, 0 to 3
+49:46    mask          stations in the track, bit N for station N, with
+                       the bit of the station field always set
+45:37    pt            transverse momentum code from the lane's momentum
+                       table
+36       charge        charge from the lane's momentum table
+35:32    quality       quality from the lane's momentum table
+31:13    position      position of the lane's own station segment
+12:0     slope         slope of the lane's own station segment, signed,
                        clamped to -4096 to 4095
 =======  ============  ===================================================
 
+The station field need not be the lowest station of the mask. A higher
+lane's track is sent when the lanes below found no track of that muon, or
+when their tracks were removed (Section 3.2).
+
 The best track of crossing X leaves in phase 0 of crossing X + 84 and the
-second in phase 1 of the same crossing. A crossing with one track sends only
-the first word, and a crossing with none sends nothing. ``trk_valid`` is 0
-in phase 2 and while the timebase is not aligned.
+second in phase 1 of the same crossing. A crossing with one track left
+after the removal of copies (Section 3.2) sends only the first word, and a
+crossing with none sends nothing. ``trk_valid`` is 0 in phase 2 and while
+the timebase is not aligned.
+
+3.2 Selection of the two words
+------------------------------
+
+Station segment j of station t is written t.j. Every lane s can find one
+track for each of its station segments s.0 and s.1, so a crossing has up to
+eight tracks. The track of segment s.j is
+entry 2s + j, and s.j is its reporting segment. The words sent are decided
+in the steps below, and the outcome is fixed for every input.
+
+1. Relation. A track holds segment t.k when bit t of its mask is set and its
+   segment of station t has index k. For a station other than the lane's
+   own, that is the segment that matched (specification, Section 9.1). Two
+   tracks of different lanes are related both ways when each holds the
+   reporting segment of the other, and one way when only one does. Tracks
+   of one lane are never related.
+2. Removal of copies, in entry order. A track can remove others unless an
+   earlier entry is related to it one way. A track is removed when an
+   earlier entry that can remove others is related to it, either way. Both
+   rules look at every earlier entry, whether it is removed or not.
+3. Rank. Of the tracks that are left, the first word carries the one with
+   the highest quality, then the highest pT, then the lowest entry (the
+   lowest lane, then segment 0 before 1). The second word carries the next
+   in that order.
+
+The removed tracks are not counted. The specification, Section 9.3, works
+through cases with two muons in one crossing.
 
 4 Registers
 ===========
@@ -113,7 +150,7 @@ The registers are listed in the table below.
 =======  ====================  ======  ==========  =============================================
 Offset   Name                  Access  Reset       Function
 =======  ====================  ======  ==========  =============================================
-0x000    ``ID``                RO      0x4D544601  block identifier; writes ignored
+0x000    ``ID``                RO      0x4D544602  block identifier; writes ignored
 0x004    ``CONTROL``           RW      0           bit 0 ``ENABLE``: hit words are taken
 0x008    ``STATUS``            RO/W1C  0           bit 0 ``ALIGNED`` (RO), bit 1
                                                    ``SYNC_MISPLACED``, bit 2 ``SYNC_MISSING``
@@ -156,8 +193,38 @@ Base             Table                                       Reset
 
 Table contents are kept through a core reset and are undefined at power-up.
 Software loads every word that the pipeline can read before it sets
-``CONTROL.ENABLE``. The word formats are those of the specification,
-Sections 9.1 and 9.2.
+``CONTROL.ENABLE``. That is every word of the window tables and words 64 to
+511 of the momentum tables. The word formats are those of the
+specification, Sections 9.1 and 9.2.
+
+4.4 Momentum table address
+--------------------------
+
+Lane s reads momentum table s at word ``64 * class + (bend mod 64)``, that
+is ``{class[2:0], bend[5:0]}`` with the bend in two's complement. Each class
+bit stands for one of the three other stations, in increasing order, and is
+1 when that station matched. The partner is the lowest matched station
+above the lane or, where none above matched, the highest matched station
+below it. The class bits and the order in which the partner is chosen are
+listed for each lane in the table below.
+
+====  ===========  ===========  ===========  =========================
+Lane  Class bit 0  Class bit 1  Class bit 2  Partner, first matched of
+====  ===========  ===========  ===========  =========================
+0     station 1    station 2    station 3    1, 2, 3
+1     station 0    station 2    station 3    2, 3, 0
+2     station 0    station 1    station 3    3, 1, 0
+3     station 0    station 1    station 2    2, 1, 0
+====  ===========  ===========  ===========  =========================
+
+The bend is ``clamp((outer - inner) >> 8, -32, 31)``, where outer and inner
+are the slopes of the outer and inner station of the pair, taken from the
+lane's own station segment and the segment that matched in the partner
+station, and the shift rounds towards minus infinity. With the partner
+above the lane it is the partner's slope minus the lane's, and with the
+partner below it is the lane's minus the partner's. A muon of one charge
+therefore gives the same sign in every lane. Class 0 is never read, because
+a track has at least one matched station.
 
 5 Timing of an Access
 =====================
@@ -208,7 +275,11 @@ Candidate past its deadline                   Dropped at the head of the dispatc
 Segment store full or segment late            Dropped, ``CNT_STORE_DROP``.
 More than two segments of one superlayer      The two in the lowest slots are used, the rest
 and crossing at readout                       are dropped, ``CNT_STORE_DROP``.
-More than two tracks in a crossing            The best two are sent, the rest are not counted.
+One muon found by several lanes               The copies are removed in lane order, and the
+                                              track of the lowest lane that found it is kept
+                                              (Section 3.2).
+More than two tracks left in a crossing       The best two are sent, the rest are not counted.
+Two tracks of equal quality and pT            The lower lane, then segment 0, is sent first.
 Two hits of a station in one cycle            Impossible: one link carries one word a cycle.
 ``bx_sync`` misplaced                         The counters realign and ``SYNC_MISPLACED`` is
                                               set. Track words of the next 84 crossings may

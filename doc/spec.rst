@@ -57,9 +57,10 @@ Unit               Count          Function
                                   best, segment
 ``mtf_segstore``   1              32 superlayer segments keyed by crossing,
                                   station segments at readout
-``mtf_linker``     1              four lanes, window and momentum lookups,
-                                  ghost removal
-``mtf_momentum``   1              best two of up to eight tracks, track words
+``mtf_linker``     1              four lanes, window lookup, match, partner
+                                  and bend, momentum lookup
+``mtf_momentum``   1              removal of copies, best two of up to eight
+                                  tracks, track words
 ``mtf_apb``        1              APB slave, crossing of the clocks
 ``mtf_regfile``    1              registers, counters and table access in the
                                   core domain
@@ -80,7 +81,8 @@ of the frozen RTL with the flow's cells (``scripts/unit_size.tcl`` and
 ``scripts/unit_size.py``), which keeps unit boundaries and so holds 110,641
 cells and 19,747 flops, against 105,252 logic cells and 19,679 flops in the
 flat synthesis of run 06. Cells, flops and area are per instance, and the
-totals count every instance.
+totals count every instance. The table is that of release 1.0, and the
+figures of a recorded run of the RTL of release 1.1 will replace it.
 
 =================  =====  =======  ======  ======  ======  =========  ================================
 Unit               Count  Cells    Plan    Flops   Plan    Area um2   Main reason for the difference
@@ -440,10 +442,12 @@ Best track word, phase 0 of crossing X + 84            252
 9.1 Lanes
 ---------
 
-The linker has four lanes, one for each source station s. Station segment 0
-of every station is presented to all lanes in phase 0 of crossing K + 81
-and segment 1 in phase 1. Lane s takes the segments of its station in
-those phases and, for each, reads window table s in the same phase.
+The linker has four lanes, one for each source station s, and every lane
+reports the track that it finds. Segment j of station t is written t.j
+below. Station segment 0 of every station is presented to all lanes in
+phase 0 of crossing K + 81 and segment 1 in phase 1. Lane s takes the
+segments of its station in those phases and, for each segment s.j, reads
+window table s in the same phase.
 
 * Window address: ``{slope_bin[3:0], pos_bin[4:0]}`` with
   ``pos_bin = pos >> 14`` and ``slope_bin = clamp((slope >> 10) + 8, 0,
@@ -453,31 +457,106 @@ those phases and, for each, reads window table s in the same phase.
   and [19:15] those of b, [24:20] and [29:25] those of c. Bits [31:30] are
   ignored.
 * Match: in each other station t, the first of its station segments (0, then
-  1) whose position bin lies in the window of t.
-* Station mask: s and every matched station.
+  1) that is present and whose position bin lies in the window of t. The
+  index of that segment is the track's segment index for t.
+* Track: lane s reports a track for s.j when at least one other station
+  matched.
+* Station mask: s and every matched station. The segment index of s is j.
 
-A track needs at least two stations. It is reported only by the lane of its
-innermost station, so lane s drops it when a station below s matched. This
-removes the copies that other lanes find for the same muon.
+The segment s.j is the track's reporting segment. A muon seen in several
+stations is found by several lanes, and the momentum unit removes the
+copies (Section 9.3).
 
 9.2 Momentum
 ------------
 
-The partner of lane s is the lowest matched station above s. The momentum
-table s is read in phase 0 (segment 0) or 1 (segment 1) of the next crossing
-at ``{class[2:0], bend[5:0]}`` with ``class = mask >> (s + 1)`` (three bits)
-and ``bend = clamp((slope_partner - slope_s) >> 8, -32, 31)``. The momentum
-word holds pT in bits [8:0], the charge in bit 9 and the quality in bits
-[13:10].
+The partner of lane s is the lowest matched station above s. Where no
+station above s matched, it is the highest matched station below s. The
+partner's segment is the one that matched in that station. The bend is the
+slope of the outer station of the pair minus that of the inner one, so a
+muon of one charge gives the same sign in every lane.
 
-9.3 Track words
+* Partner above s: ``bend = clamp((slope_partner - slope_s) >> 8, -32, 31)``.
+* Partner below s: ``bend = clamp((slope_s - slope_partner) >> 8, -32, 31)``.
+
+The class has one bit for each of the three other stations in increasing
+order, bit 0 for the lowest, and a bit is 1 when its station matched. Every
+track therefore has a class from 1 to 7. The interface specification lists
+the stations of the class bits in each lane.
+
+Momentum table s is read in phase 0 (segment 0) or 1 (segment 1) of the next
+crossing at ``{class[2:0], bend[5:0]}``, with the bend in two's complement.
+The momentum word holds pT in bits [8:0], the charge in bit 9 and the
+quality in bits [13:10]. Bits [31:14] are ignored.
+
+9.3 Removal of copies
+---------------------
+
+The momentum unit holds the tracks of one crossing in eight entries. Entry
+2s + j holds the track of lane s and segment s.j, written Ts.j. A track
+holds a segment t.k when its mask has station t and its segment index for t
+is k. Two tracks of different lanes are related when one holds the
+reporting segment of the other. They are related both ways when each holds
+the other's, as copies of one muon are, and one way when only one does, as
+a wrong pairing of two close muons in one station is. Two tracks of one lane
+are never related.
+
+Copies are removed in entry order by the two rules below, so that the copy
+of the lowest lane is kept and the pT sent does not depend on which copy
+measured highest.
+
+1. A track can remove others unless a track before it is related to it one
+   way.
+2. A track is removed when a track before it that can remove others is
+   related to it, either way.
+
+Both rules look at every earlier track, whether it is removed or not. A
+track that is related one way to an earlier one removes nothing, so a wrong
+pairing cannot remove a second muon.
+
+The worked cases are given in the table below. Each track is listed with
+the segments that it holds, its reporting segment first.
+
+====  ===============================  ================================================  ==============
+No.   Case                             Tracks and relations                              Kept
+====  ===============================  ================================================  ==============
+1     One muon in stations 0 to 3,     T0.0, T1.0, T2.0 and T3.0 each hold 0.0, 1.0,     T0.0
+      found by every lane              2.0 and 3.0. All are related both ways, and
+                                       T0.0 removes the others.
+2     One muon in stations 2 and 3.    T3.0 (3.0, 2.0). Lane 2 finds no track.           T3.0
+      Lane 2's window for 2.0 misses
+      3.0.
+3     Muons A (0.0, 1.0) and B (0.1,   T0.0 (0.0, 1.0), T0.1 (0.1, 1.0), T1.0 (1.0,      T0.0 (A) and
+      1.1). Lane 0's window for 0.1    0.0), T1.1 (1.1, 0.1). T0.0 and T1.0 are related  T0.1 (B)
+      matches only 1.0.                both ways. T0.1 is related one way to T1.0 and
+                                       to T1.1, so neither of them can remove. T0.0
+                                       removes T1.0 and T0.1 removes T1.1.
+4     Muons A (0.0, 1.0, 2.1) and B    T0.0 (0.0, 1.0, 2.0), T1.0 (1.0, 0.0, 2.1),       T0.0 (A) and
+      (2.0, 3.0). Lane 0's window      T2.0 (2.0, 3.0), T2.1 (2.1, 0.0, 1.0), T3.0       T3.0 (B)
+      for 0.0 takes B's 2.0 in         (3.0, 2.0). T0.0 is related one way to T2.0 and
+      station 2.                       to T2.1, so neither of them can remove. T0.0
+                                       removes T1.0, T2.0 and T2.1. T3.0 is related
+                                       both ways to T2.0 alone, which cannot remove.
+====  ===============================  ================================================  ==============
+
+In case 3, B leaves as T0.1, so its mask and its momentum come from the
+pairing of 0.1 with 1.0. Without rule 1, T2.0 would remove T3.0 in case 4
+and B would be lost.
+
+9.4 Track words
 ---------------
 
-A crossing gives up to eight tracks. The best two are sent: the highest
-quality, then the highest pT, then the lowest lane, then segment 0 before 1.
-The best leaves in phase 0 of crossing K + 84 and the second in phase 1.
-These are 8 and 9 cycles after the station segment of phase 1 in the linker,
-and the RTL asserts this. The word format is in the interface specification.
+The best two of the kept tracks are sent, ranked by the highest quality,
+then the highest pT, then the lowest lane, then segment 0 before 1. The
+best leaves in phase 0 of crossing K + 84 and the second in phase 1. A
+word's station field is the lane that found the track, its mask holds the
+track's stations, and its position and slope are those of the reporting
+segment. The word format is in the interface specification.
+
+Relations, removal and rank are formed from pairwise terms in the one
+registered stage of the rank, so the latency is that of release 1.0. The
+best word leaves 8 cycles and the second 9 cycles after the station segment
+of phase 1 in the linker, and the RTL asserts this.
 
 10 Memories
 ===========
@@ -494,7 +573,9 @@ momentum s          class, bend                  phases 0 and 1    phase 2
 
 An APB table access is carried out in phase 2 of the first crossing after
 the core takes the request, so a pipeline read in the same crossing sees the
-table as it was before the write. Every SRAM sits behind
+table as it was before the write. Every lane reads both of its tables in
+the pipeline, lane 3 included, and the data of every read can reach a track
+word. Every SRAM sits behind
 ``mtf_sram_512x32``, which ties the BIST inputs to 0, ``A_DLY`` to 1 and the
 bit mask to all ones, and holds the macro disabled while ``scan_en`` is 1.
 Read data is captured in a register next to the macro's pins with no logic
@@ -588,7 +669,10 @@ own register clock. A lane's unit gate also opens for every APB access to
 its SRAMs, so the capture register is clocked. With no hits every unit gate
 is closed. While the core reset is held every unit gate stands open, so the
 flops behind it are clocked and take their reset, and the gates close in the
-first cycle after release.
+first cycle after release. Lane 3's gate works as the other lanes' gates
+do. From release 1.1 it also clocks lane 3's match, bend and momentum
+registers, where in release 1.0 it clocked only the registers of its two
+SRAMs.
 
 A leaf gate drives at most 32 sinks. Synthesis gives one gate to each
 enable, so the flow clones every larger leaf gate after global placement,
@@ -675,6 +759,28 @@ The RTL is frozen at commit ``dd56c89``, whose units met setup at global
 route in run 06. The outline and the pin order are fixed with it. After
 freeze, an RTL change needs a reason from a report, a review or a failing
 test, and the reason is recorded in the commit that makes it.
+
+The changes made after freeze are listed in the table below.
+
+=========  =======  ======================================  ======================================
+Commit     Release  Change                                  Reason
+=========  =======  ======================================  ======================================
+8c5dad0    1.1      Every linker lane reports the track     The review of release 1.0 found that
+                    that it finds, lane 3 included, with    window SRAM 3 and momentum SRAM 3 did
+                    the partner, class and bend of          no work for the trigger. A track was
+                    Section 9.2. The momentum unit holds    reported only by its innermost lane,
+                    eight tracks and removes copies by      so lane 3's window data was dropped
+                    their reporting segments (Section       and momentum SRAM 3 was never read by
+                    9.3). Latency is unchanged.             the pipeline. The requirements give
+                                                            one window SRAM to each source station
+                                                            and four momentum SRAMs addressed by
+                                                            the bend, and every cell must serve
+                                                            the function.
+=========  =======  ======================================  ======================================
+
+Release 1.1 keeps the outline, the pins, the macros, the clock structure
+and the constraints of release 1.0, because the chip's floorplan holds the
+block's abstract.
 
 16 Implementation Margins
 =========================

@@ -41,7 +41,7 @@ module mtf_regfile (
 
   import mtf_pkg::*;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4D544601;
+  localparam logic [31:0] BLOCK_ID = 32'h4D544602;
   localparam int          COUNTERS = 9;
 
   typedef enum logic [2:0] {
