@@ -53,11 +53,14 @@ from mtf_model import (  # noqa: E402
     MtfCore,
 )
 from muon import (  # noqa: E402
+    CLOSED,
     HALF_CELL,
     Muon,
     bin_centre,
+    closed_lanes,
     momentum_word,
     nearest_wire,
+    window_table,
     window_word,
 )
 
@@ -86,6 +89,13 @@ SEEDS = {
     "inverse_velocity":         1202,
     "store_order":              1115,
     "fit_sequence":             1116,
+    "stations_2_3":             1301,
+    "station_pairs":            1302,
+    "lane_pt":                  1303,
+    "two_muons_apart":          1304,
+    "pairing_chains":           1305,
+    "one_way_match":            1306,
+    "partner_below":            1307,
 }
 
 
@@ -115,6 +125,8 @@ class Case:
     hits: list = field(default_factory=list)
     words: dict = field(default_factory=dict)
     late_links: bool = False
+    window_source: object = window_word
+    momentum_source: object = momentum_word
 
     def sync(self, cycle):
         self.syncs.append(cycle)
@@ -177,8 +189,8 @@ def run_model(case, writes, events, sources=False, trace=False):
 
     core = MtfCore(
         writes,
-        window_source=window_word if sources else None,
-        momentum_source=momentum_word if sources else None,
+        window_source=case.window_source if sources else None,
+        momentum_source=case.momentum_source if sources else None,
         trace=trace,
     )
     tracks = []
@@ -288,8 +300,21 @@ def track_fields(word):
         "crossing": word >> 52,
         "station": (word >> 50) & 3,
         "mask": (word >> 46) & 0xF,
+        "pt": (word >> 37) & 0x1FF,
         "quality": (word >> 32) & 0xF,
     }
+
+
+def selection(result, crossing):
+    """Station segments, tracks found and tracks kept of one crossing."""
+    for found, segments, tracks, kept in result.core.selections:
+        if found == crossing % ORBIT_CROSSINGS:
+            return segments, tracks, kept
+    return None, [], []
+
+
+def station_mask(stations):
+    return sum(1 << s for s in stations)
 
 
 # ----------------------------------------------------------------------------
@@ -304,16 +329,26 @@ def case(function):
     return function
 
 
+def workload_lane(position_bin):
+    return (position_bin - 1) // 2 % 4
+
+
 @case
 def workload(rng):
     """Candidates in every superlayer at 0.4 a cycle, every fourth event a
-    muon through all stations."""
+    muon through all stations. The windows of the lanes below a bin's own
+    lane are closed in that bin, so that every lane sends tracks from its
+    own tables."""
     c = Case("workload")
     frame = 12
     c.sync(frame)
     period = 20
     events = 430
     muons = 0
+    fields = {}
+    for position_bin in range(1, 23):
+        fields.update(closed_lanes(position_bin, range(workload_lane(position_bin))))
+    c.window_source = window_table(fields)
     for k in range(events):
         cycle = frame + 60 + period * k
         crossing = cycle // 3 - frame // 3 - 10
@@ -345,6 +380,15 @@ def check_workload(c, result):
         f"all fit units busy in {busy} of {end - start} cycles"
     )
     assert result.tracks and result.counters["buffer_full"] < 20
+
+    # Every lane's own momentum word in a track word
+    lanes = [0] * 4
+    for _, word in result.tracks:
+        f = track_fields(word)
+        assert f["pt"] & 3 == f["station"], f
+        lanes[f["station"]] += 1
+    print(f"  workload: track words from lanes 0 to 3: {lanes}")
+    assert all(lanes)
 
 
 @case
@@ -1416,6 +1460,317 @@ def check_fit_sequence(c, result):
           f"missed {missed}")
     assert bins == c.reached
     assert all(track_of(result, crossing) for crossing in c.expected)
+
+
+# ----------------------------------------------------------------------------
+# Lanes, partners and copies
+# ----------------------------------------------------------------------------
+
+COPY_FRAME = 14
+
+
+def copy_case(name, **settings):
+    c = Case(name, **settings)
+    c.sync(COPY_FRAME)
+    c.expected = []
+    return c
+
+
+def clear_track(rng, position_bin, slope=None):
+    """A line whose drifts mirror about the middle layers fits as well with
+    other hit sides and another slope, so such lines are drawn again."""
+    while True:
+        position, line_slope = random_track(rng, position_bin, slope=slope)
+        drifts, _ = layer_drifts(position, line_slope)
+        if abs(drifts[0] - drifts[3]) + abs(drifts[1] - drifts[2]) > 300:
+            return position, line_slope
+
+
+def add_muon(c, rng, crossing, bins, slopes=None):
+    """Muon with its segment of station s in bins[s], and the crossing that
+    its fit rounds to."""
+    slopes = slopes or {}
+    tracks = {s: clear_track(rng, b, slope=slopes.get(s)) for s, b in bins.items()}
+    time = 32 * crossing + rng.randint(-5, 5)
+    c.muon(Muon(time, tracks), COPY_FRAME)
+    return rounded(time, c.phase)
+
+
+def bend_to(segments, track, partner):
+    """Bend of a track against one matched station, outer minus inner."""
+    own = segments[track.station][track.segment]
+    other = segments[partner][track.index[partner]]
+    difference = other.slope - own.slope if partner > track.station else own.slope - other.slope
+    return max(-32, min(31, difference >> 8))
+
+
+def single_word(result, crossing):
+    words = track_of(result, crossing)
+    assert len(words) == 1, (crossing, [f"{w:016X}" for w in words])
+    return track_fields(words[0])
+
+
+@case
+def stations_2_3(rng):
+    """Muons in stations 2 and 3 alone, found by lanes 2 and 3."""
+    c = copy_case("stations_2_3")
+    for index in range(6):
+        position_bin = 3 + 3 * index
+        c.expected.append(add_muon(c, rng, 30 + 30 * index, {2: position_bin, 3: position_bin}))
+    return c
+
+
+def check_stations_2_3(c, result):
+    for crossing in c.expected:
+        _, tracks, kept = selection(result, crossing)
+        assert [(t.station, t.mask, t.partner) for t in tracks] == [(2, 0b1100, 3), (3, 0b1100, 2)], tracks
+        assert kept == tracks[:1]
+        f = single_word(result, crossing)
+        assert f["station"] == 2 and f["mask"] == 0b1100 and f["pt"] & 3 == 2, f
+
+
+@case
+def station_pairs(rng):
+    """A muon in every station pair, found by both lanes, twice over."""
+    c = copy_case("station_pairs")
+    pairs = [(s, t) for s in range(4) for t in range(s + 1, 4)]
+    for index in range(12):
+        pair = pairs[index % 6]
+        position_bin = 2 + (index * 7) % 20
+        crossing = add_muon(c, rng, 30 + 30 * index, {s: position_bin for s in pair})
+        c.expected.append((crossing, pair))
+    return c
+
+
+def check_station_pairs(c, result):
+    for crossing, (s, t) in c.expected:
+        _, tracks, kept = selection(result, crossing)
+        mask = station_mask((s, t))
+        assert [(x.station, x.mask) for x in tracks] == [(s, mask), (t, mask)], tracks
+        assert kept == tracks[:1]
+        f = single_word(result, crossing)
+        assert f["station"] == s and f["mask"] == mask and f["pt"] & 3 == s, f
+    assert {pair for _, pair in c.expected} == {(s, t) for s in range(4) for t in range(s + 1, 4)}
+
+
+# pT codes of 8, 9, 12 and 20 GeV in half GeV, lanes 0 to 3
+LANE_PT = (16, 18, 24, 40)
+
+
+def lane_pt_word(station, address):
+    charge = address >> 5 & 1
+    return LANE_PT[station] | charge << 9 | 12 << 10
+
+
+@case
+def lane_pt(rng):
+    """Four-station muons whose lanes' tables give different pT at equal
+    quality. The lane 0 copy, with the lowest pT, must leave."""
+    c = copy_case("lane_pt", momentum_source=lane_pt_word)
+    for index in range(6):
+        position_bin = 3 + 3 * index
+        c.expected.append(add_muon(c, rng, 30 + 30 * index, {s: position_bin for s in range(4)}))
+    return c
+
+
+def check_lane_pt(c, result):
+    for crossing in c.expected:
+        _, tracks, kept = selection(result, crossing)
+        assert [(t.station, t.mask, t.pt) for t in tracks] == [(s, 0xF, LANE_PT[s]) for s in range(4)], tracks
+        assert kept == tracks[:1]
+        f = single_word(result, crossing)
+        assert f["station"] == 0 and f["mask"] == 0xF and f["pt"] == LANE_PT[0], f
+
+
+@case
+def two_muons_apart(rng):
+    """Two muons in one crossing, eleven bins apart, each found by every
+    lane that it crosses. The copies of one must not remove the other."""
+    c = copy_case("two_muons_apart")
+    sets = [
+        ((0, 1, 2, 3), (0, 1, 2, 3)),
+        ((0, 1, 2), (1, 2, 3)),
+        ((0, 2), (1, 3)),
+        ((1, 2, 3), (0, 1, 3)),
+        ((2, 3), (0, 1, 2, 3)),
+        ((0, 3), (0, 3)),
+        ((1, 3), (0, 2, 3)),
+        ((0, 1), (2, 3)),
+    ]
+    for index, (first, second) in enumerate(sets):
+        crossing = 30 + 30 * index
+        time = 32 * crossing + rng.randint(-5, 5)
+        for stations, position_bin in ((first, 3 + index), (second, 14 + index)):
+            tracks = {s: clear_track(rng, position_bin) for s in stations}
+            c.muon(Muon(time + rng.randint(-3, 3), tracks), COPY_FRAME)
+        c.expected.append((rounded(time, c.phase), first, second))
+    return c
+
+
+def check_two_muons_apart(c, result):
+    for crossing, first, second in c.expected:
+        _, tracks, kept = selection(result, crossing)
+        masks = sorted((station_mask(first), station_mask(second)))
+        assert len(tracks) == len(first) + len(second), tracks
+        assert sorted(t.mask for t in kept) == masks, kept
+        words = track_of(result, crossing)
+        assert sorted(track_fields(w)["mask"] for w in words) == masks, words
+        for word in words:
+            f = track_fields(word)
+            assert f["station"] == min(s for s in range(4) if f["mask"] >> s & 1), f
+
+
+@case
+def pairing_chains(rng):
+    """Chains of a wrong pairing between close muons, each twice.
+    Chain 1: A = (0.0, 1.0), B = (0.1, 1.1), lane 0 pairs 0.1 with 1.0.
+    Chain 2: A in stations 0 to 2, B in stations 2 and 3, lane 0 reaches
+    two bins below and pairs B's station 2 segment. Chain 3: A in stations
+    0 and 1, B in stations 2 and 3, lane 1 pairs B's station 2 segment, so
+    that a removed copy makes the wrong pairing."""
+    fields = {}
+    c = copy_case("pairing_chains")
+    for index, (low, high, third) in enumerate(((5, 10, 8), (14, 20, 17))):
+        crossing = 30 + 90 * index
+        time = 32 * crossing + rng.randint(-5, 5)
+        c.muon(Muon(time, {s: clear_track(rng, low) for s in (0, 1)}), COPY_FRAME)
+        c.muon(Muon(time + rng.randint(-2, 2), {0: clear_track(rng, low + 1), 1: clear_track(rng, low + 2)}),
+               COPY_FRAME)
+        c.expected.append((1, rounded(time, c.phase)))
+
+        crossing += 30
+        time = 32 * crossing + rng.randint(-5, 5)
+        c.muon(Muon(time, {s: clear_track(rng, high) for s in (0, 1, 2)}), COPY_FRAME)
+        c.muon(Muon(time + rng.randint(-2, 2), {2: clear_track(rng, high - 2), 3: clear_track(rng, high - 3)}),
+               COPY_FRAME)
+        fields[(0, high)] = {2: (high - 2, high + 1)}
+        c.expected.append((2, rounded(time, c.phase)))
+
+        crossing += 30
+        time = 32 * crossing + rng.randint(-5, 5)
+        c.muon(Muon(time, {s: clear_track(rng, third) for s in (0, 1)}), COPY_FRAME)
+        c.muon(Muon(time + rng.randint(-2, 2), {2: clear_track(rng, third - 2), 3: clear_track(rng, third - 3)}),
+               COPY_FRAME)
+        fields[(1, third)] = {2: (third - 2, third + 1)}
+        c.expected.append((3, rounded(time, c.phase)))
+    c.window_source = window_table(fields)
+    return c
+
+
+def check_pairing_chains(c, result):
+    for chain, crossing in c.expected:
+        _, tracks, kept = selection(result, crossing)
+        found = [(t.station, t.segment, t.mask, t.index) for t in tracks]
+        if chain == 1:
+            assert found == [
+                (0, 0, 0b0011, (0, 0, 0, 0)),
+                (0, 1, 0b0011, (1, 0, 0, 0)),
+                (1, 0, 0b0011, (0, 0, 0, 0)),
+                (1, 1, 0b0011, (1, 1, 0, 0)),
+            ], found
+            expected = [(0, 0), (0, 1)]
+        elif chain == 3:
+            assert found == [
+                (0, 0, 0b0011, (0, 0, 0, 0)),
+                (1, 0, 0b0111, (0, 0, 0, 0)),
+                (2, 0, 0b1100, (0, 0, 0, 0)),
+                (3, 0, 0b1100, (0, 0, 0, 0)),
+            ], found
+            expected = [(0, 0), (3, 0)]
+        else:
+            assert found == [
+                (0, 0, 0b0111, (0, 0, 0, 0)),
+                (1, 0, 0b0111, (0, 0, 1, 0)),
+                (2, 0, 0b1100, (0, 0, 0, 0)),
+                (2, 1, 0b0111, (0, 0, 1, 0)),
+                (3, 0, 0b1100, (0, 0, 0, 0)),
+            ], found
+            expected = [(0, 0), (3, 0)]
+        assert [(t.station, t.segment) for t in kept] == expected, kept
+        words = sorted(track_of(result, crossing))
+        assert words == sorted(t.word() for t in kept), words
+
+
+@case
+def one_way_match(rng):
+    """Station pairs whose windows match in one direction only: one lane's
+    field for the other station is closed, so the other lane reports."""
+    pairs = [
+        ((0, 1), 1), ((0, 1), 0), ((1, 2), 1), ((2, 3), 2),
+        ((0, 3), 0), ((1, 3), 3), ((0, 2), 2), ((1, 3), 1),
+    ]
+    fields = {}
+    c = copy_case("one_way_match")
+    for index, ((s, t), closed) in enumerate(pairs):
+        position_bin = 2 + 2 * index
+        crossing = add_muon(c, rng, 30 + 30 * index, {s: position_bin, t: position_bin})
+        fields[(closed, position_bin)] = {t if closed == s else s: CLOSED}
+        c.expected.append((crossing, (s, t), t if closed == s else s))
+    c.window_source = window_table(fields)
+    return c
+
+
+def check_one_way_match(c, result):
+    for crossing, pair, lane in c.expected:
+        _, tracks, kept = selection(result, crossing)
+        assert [t.station for t in tracks] == [lane] and kept == tracks, tracks
+        f = single_word(result, crossing)
+        assert f["station"] == lane and f["mask"] == station_mask(pair) and f["pt"] & 3 == lane, f
+    assert any(lane == 3 for _, _, lane in c.expected)
+
+
+@case
+def partner_below(rng):
+    """Tracks whose partner lies below the lane, found alone by the upper
+    lane, and tracks with matches on both sides of the lane. Slopes are
+    chosen so that the other candidate partner gives another bend."""
+    entries = [
+        # stations, closed windows, reporting lane, partner, slopes
+        ((1, 2), {(1, 2)}, 2, 1, {1: -200, 2: 200}),
+        ((0, 3), {(0, 3)}, 3, 0, {0: -300, 3: 100}),
+        ((0, 1, 3), {(0, 1), (0, 3)}, 1, 3, {0: 300, 1: 120, 3: 300}),
+        ((1, 2, 3), {(1, 2), (1, 3), (2, 1), (2, 3)}, 3, 2, {1: -300, 2: 120, 3: 300}),
+        ((1, 2, 3), {(1, 2), (1, 3)}, 2, 3, {1: 300, 2: 120, 3: 300}),
+        ((0, 1, 2), {(0, 1), (0, 2), (1, 0), (1, 2)}, 2, 1, {0: 300, 1: 120, 2: -300}),
+    ]
+    fields = {}
+    c = copy_case("partner_below")
+    for index, (stations, closed, lane, partner, slopes) in enumerate(entries):
+        position_bin = 3 + 3 * index
+        crossing = add_muon(c, rng, 30 + 30 * index, {s: position_bin for s in stations}, slopes)
+        for own, other in closed:
+            fields.setdefault((own, position_bin), {})[other] = CLOSED
+        c.expected.append((crossing, stations, lane, partner))
+    c.window_source = window_table(fields)
+    return c
+
+
+def check_partner_below(c, result):
+    both_sides = 0
+    for crossing, stations, lane, partner in c.expected:
+        segments, tracks, kept = selection(result, crossing)
+        assert [t.station for t in kept] == [lane], kept
+        track = kept[0]
+        assert track.partner == partner and track.mask == station_mask(stations), track
+        f = single_word(result, crossing)
+        assert f["station"] == lane and f["mask"] == track.mask, f
+
+        # Every other matched station would read another word
+        track_class = track.address >> 6
+        for other in stations:
+            if other in (lane, partner):
+                continue
+            address = track_class << 6 | (bend_to(segments, track, other) & 0x3F)
+            assert momentum_word(lane, address) != momentum_word(lane, track.address), (crossing, other)
+        assert track.address & 0x3F == bend_to(segments, track, partner) & 0x3F
+        others = [t for t in range(4) if t != lane]
+        assert track_class == sum(1 << f for f, t in enumerate(others) if t in stations)
+        below = [s for s in stations if s < lane]
+        above = [s for s in stations if s > lane]
+        both_sides += bool(below and above)
+        assert partner == (min(above) if above else max(below))
+    assert both_sides >= 2
+    assert any(partner < lane for _, _, lane, partner in c.expected)
 
 
 # ----------------------------------------------------------------------------

@@ -211,6 +211,13 @@ class Track:
     quality: int
     position: int
     slope: int
+    index: tuple = (0, 0, 0, 0)
+    partner: int = None
+    address: int = None
+
+    def holds(self, other):
+        """True when the reporting segment of the other track is in this one."""
+        return bool(self.mask >> other.station & 1) and self.index[other.station] == other.segment
 
     def word(self):
         slope = clamp(self.slope, -4096, 4095) & 0x1FFF
@@ -295,6 +302,7 @@ class MtfCore:
         # Store, linker and momentum
         self.store = [[None] * STORE_SLOTS for _ in range(SUPERLAYERS)]
         self.pending_tracks = {}
+        self.selections = []
         self.store_drops = {"late": 0, "full": 0, "readout": 0}
         self.unspecified = {"slope_overflow": 0, "position_tie": 0}
 
@@ -774,7 +782,9 @@ class MtfCore:
                 )
             )
             tracks = self.linker(crossing, station_segments)
-            self.momentum_select(cycle, tracks)
+            kept = self.momentum_select(cycle, tracks)
+            if tracks:
+                self.selections.append((crossing, station_segments, tracks, kept))
 
     # ------------------------------------------------------------------------
     # mtf_linker
@@ -792,28 +802,39 @@ class MtfCore:
                 # Window lookup and match
                 word = self.window[station].read(window_address(own.position, own.slope))
                 matched = {}
-                for index, other in enumerate(others):
-                    low = (word >> (10 * index)) & 0x1F
-                    high = (word >> (10 * index + 5)) & 0x1F
+                for field, other in enumerate(others):
+                    low = (word >> (10 * field)) & 0x1F
+                    high = (word >> (10 * field + 5)) & 0x1F
                     for k in range(2):
                         segment = station_segments[other][k]
                         if segment is not None and low <= (segment.position >> 14) <= high:
                             matched[other] = k
                             break
-                mask = 1 << station
-                for other in matched:
-                    mask |= 1 << other
-
-                # Innermost lane only
-                if not matched or min(matched) < station:
+                if not matched:
                     continue
 
-                # Momentum lookup
-                partner = min(matched)
+                # Mask and segment index
+                mask = 1 << station
+                index = [0] * STATIONS
+                index[station] = j
+                for other, k in matched.items():
+                    mask |= 1 << other
+                    index[other] = k
+
+                # Partner and bend, outer station minus inner
+                above = [t for t in matched if t > station]
+                partner = min(above) if above else max(matched)
                 partner_slope = station_segments[partner][matched[partner]].slope
-                bend = clamp((partner_slope - own.slope) >> 8, -32, 31)
-                track_class = (mask >> (station + 1)) & 7
-                data = self.momentum[station].read((track_class << 6) | (bend & 0x3F))
+                if partner > station:
+                    difference = partner_slope - own.slope
+                else:
+                    difference = own.slope - partner_slope
+                bend = clamp(difference >> 8, -32, 31)
+
+                # Momentum lookup
+                track_class = sum(1 << field for field, other in enumerate(others) if other in matched)
+                address = (track_class << 6) | (bend & 0x3F)
+                data = self.momentum[station].read(address)
                 tracks.append(Track(
                     crossing=crossing,
                     station=station,
@@ -824,6 +845,9 @@ class MtfCore:
                     quality=(data >> 10) & 0xF,
                     position=own.position,
                     slope=own.slope,
+                    index=tuple(index),
+                    partner=partner,
+                    address=address,
                 ))
         return tracks
 
@@ -831,11 +855,41 @@ class MtfCore:
     # mtf_momentum
     # ------------------------------------------------------------------------
 
+    def remove_copies(self, tracks):
+        """Tracks left after copy removal, in entry order 2 * lane + segment."""
+        entries = sorted(tracks, key=lambda t: 2 * t.station + t.segment)
+
+        # A track related one way to any earlier track, removed or not,
+        # removes nothing, so a wrong pairing cannot take out a second muon
+        can_remove = []
+        for b, later in enumerate(entries):
+            one_way = any(earlier.holds(later) != later.holds(earlier) for earlier in entries[:b])
+            can_remove.append(not one_way)
+
+        kept = []
+        for b, later in enumerate(entries):
+            removed = any(
+                can_remove[a] and (earlier.holds(later) or later.holds(earlier))
+                for a, earlier in enumerate(entries[:b])
+            )
+            if not removed:
+                kept.append(later)
+        return entries, kept
+
     def momentum_select(self, cycle, tracks):
-        ranked = sorted(tracks, key=lambda t: (-t.quality, -t.pt, t.station, t.segment))
+        entries, kept = self.remove_copies(tracks)
+        survivors = {id(track) for track in kept}
+        ranked = sorted(kept, key=lambda t: (-t.quality, -t.pt, t.station, t.segment))
+        for track in entries:
+            self.log(
+                f"momentum x{track.crossing} lane {track.station} segment {track.segment} "
+                f"mask {track.mask:X} index {''.join(map(str, track.index))} partner {track.partner} "
+                f"{'kept' if id(track) in survivors else 'removed'}"
+            )
         for rank, track in enumerate(ranked[:2]):
             self.pending_tracks[cycle + TRACK_DELAY + rank] = track.word()
             self.log(f"momentum x{track.crossing} rank {rank} word {track.word():016X}")
+        return kept
 
     def track_output(self, cycle, timebase):
         word = self.pending_tracks.pop(cycle, None)

@@ -14,8 +14,11 @@ units a count at the nominal VDRIFT of 256).
 
 The table contents are functions of the address, so that a case writes
 exactly the words that its pipeline reads. Window words accept the same
-position bin, plus or minus one, in every other station. Momentum words
-depend on the bend, the track class and the station.
+position bin, plus or minus one, in every other station, and a case can
+close or move single fields by lane and position bin. Momentum words depend
+on the bend, the track class and the station, and carry the station in the
+two low bits of the pT, so that a word from another lane's table never
+equals the expected one.
 """
 
 from dataclasses import dataclass, field
@@ -109,14 +112,30 @@ def bin_centre(position_bin, slope=0):
 # Table contents
 # ----------------------------------------------------------------------------
 
-def window_word(station, address):
+# Lowest bin above the highest, so that the field matches nothing
+CLOSED = (31, 0)
+
+
+def window_word(station, address, fields=None):
+    """Fields maps (station, position bin) to {other station: (low, high)}
+    for the fields that differ from plus or minus one bin."""
     position_bin = address & 0x1F
-    low = max(0, position_bin - 1)
-    high = min(31, position_bin + 1)
+    changed = (fields or {}).get((station, position_bin), {})
+    others = [t for t in range(4) if t != station]
     word = 0
-    for index in range(3):
+    for index, other in enumerate(others):
+        low, high = changed.get(other, (max(0, position_bin - 1), min(31, position_bin + 1)))
         word |= (low | (high << 5)) << (10 * index)
     return word
+
+
+def window_table(fields):
+    return lambda station, address: window_word(station, address, fields)
+
+
+def closed_lanes(position_bin, lanes):
+    """Fields that close every window of the given lanes in one bin."""
+    return {(s, position_bin): {t: CLOSED for t in range(4) if t != s} for s in lanes}
 
 
 def momentum_word(station, address):
@@ -124,7 +143,7 @@ def momentum_word(station, address):
     bend = address & 0x3F
     if bend >= 32:
         bend -= 64
-    pt = (480 // (abs(bend) + 1) + 13 * track_class + 5 * station) % 512
+    pt = (4 * (120 // (abs(bend) + 1) + 13 * track_class) + station) % 512
     charge = 1 if bend < 0 else 0
     quality = min(15, 4 * bin(track_class).count("1") + 3 - station)
     return pt | (charge << 9) | (quality << 10)
