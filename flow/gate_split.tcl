@@ -147,5 +147,8 @@ if {$largest > $max_sinks} {
   error "gate_split: a gate still drives $largest sinks"
 }
 
+# Tie cells with the same grouping
+source [file join [file dirname [info script]] tie_share.tcl]
+
 # New gates join VDD and VSS by the grid's own rules
 global_connect
