@@ -14,8 +14,7 @@
 set block      [ord::get_db_block]
 set tie_fanout 8
 
-foreach {tie_master tie_pin} [list \
-    {*}$::env(TIEHI_CELL_AND_PORT) {*}$::env(TIELO_CELL_AND_PORT)] {
+foreach {tie_master tie_pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set ties  {}
   set loads {}
   foreach inst [$block getInsts] {
