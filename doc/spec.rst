@@ -77,34 +77,37 @@ buffers and 19,200 flops (run 02).
 The planned size is therefore 105,000 logic cells, and the sign-off
 ceiling is twice that. The table below gives each unit's size per instance
 against the plan's first estimate. It comes from a hierarchical synthesis
-of the frozen RTL with the flow's cells (``scripts/unit_size.tcl`` and
-``scripts/unit_size.py``), which keeps unit boundaries and so holds 110,641
-cells and 19,747 flops, against 105,252 logic cells and 19,679 flops in the
-flat synthesis of run 06. Cells, flops and area are per instance, and the
-totals count every instance. The table is that of release 1.0, and the
-figures of a recorded run of the RTL of release 1.1 will replace it.
+of the RTL of release 1.1 (commit ``56372d6``) with the flow's cells
+(``scripts/unit_size.tcl`` and ``scripts/unit_size.py``), which keeps unit
+boundaries and so holds 112,749 cells and 20,133 flops, against 107,285
+logic cells and 20,079 flops in the flat synthesis of run 23.
+Cells, flops and area are per instance, and the totals count every
+instance. Release 1.1 adds 1,602 cells to the linker and 1,057 to the
+momentum unit, against 110,641 cells in all for release 1.0.
 
 =================  =====  =======  ======  ======  ======  =========  ================================
 Unit               Count  Cells    Plan    Flops   Plan    Area um2   Main reason for the difference
 =================  =====  =======  ======  ======  ======  =========  ================================
-``mtf_drift``      4      1,123    700     193     60      19,559     drift position over three stages
-``mtf_hitbuf``     8      4,569    1,100   897     450     86,785     registered due compare, stamp
+``mtf_drift``      4      1,123    700     193     60      19,626     drift position over three stages
+``mtf_hitbuf``     8      4,518    1,100   897     450     86,638     registered due compare, stamp
                                                                       copies and partner picks
-``mtf_candbuild``  4      4,416    1,000   770     300     73,181     rebase over two cycles, output
+``mtf_candbuild``  4      4,406    1,000   770     300     73,199     rebase over two cycles, output
                                                                       queue of four instead of two
 ``mtf_dispatch``   1      4,260    1,600   999     880     78,204     deadline compare on every queue
                                                                       entry, registered candidate bus
-``mtf_fit``        4      6,883    2,300   894     350     105,080    six-stage pipeline of carry-save
+``mtf_fit``        4      6,869    2,300   894     350     105,180    six-stage pipeline of carry-save
                                                                       sums for each combination
-``mtf_segstore``   1      11,677   2,200   2,066   1,540   194,718    keyed search over 32 segments,
+``mtf_segstore``   1      11,632   2,200   2,066   1,540   195,996    keyed search over 32 segments,
                                                                       registered readout
-``mtf_linker``     1      4,674    2,000   1,221   600     94,792     SRAM address and capture
-                                                                      registers of eight macros
-``mtf_momentum``   1      1,956    900     430     250     37,782     best two of eight tracks
-``mtf_apb``        1      1,481    1,000   353     350     28,949     register file and crossing
+``mtf_linker``     1      6,276    2,000   1,440   600     118,363    SRAM address and capture
+                                                                      registers of eight macros, bends
+                                                                      to six segments in every lane
+``mtf_momentum``   1      3,013    900     597     250     55,949     copy removal over 28 pairs, best
+                                                                      two of eight tracks
+``mtf_apb``        1      1,484    1,000   353     350     28,994     register file and crossing
 ``mtf_timebase``   1      261      200     54      40      4,543      reset synchronizers
 Top level                 90               20              1,789      clock gates and glue
-Total                     110,641  32,700  19,747  10,100  1,926,333
+Total                     112,749  32,700  20,133  10,100  1,968,961
 =================  =====  =======  ======  ======  ======  =========  ================================
 
 3 Timebase
