@@ -11,7 +11,7 @@ module mtf_core_tb;
   // Constants
   // ==========================================================================
 
-  localparam logic [31:0] ID_VALUE = 32'h4D544601;
+  localparam logic [31:0] ID_VALUE = 32'h4D544602;
 
   localparam logic [15:0] ADDR_ID       = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL  = 16'h0004;
@@ -554,10 +554,105 @@ module mtf_core_tb;
 
   task automatic apply_config();
     arm_watchdog(real'(config_count) * 2000.0 + 100000.0);
+    clear_table_shadows();
     for (int i = 0; i < config_count; i++) begin
       apb_write_word(config_lines[i][47:32], config_lines[i][31:0]);
+      shadow_table_write(config_lines[i][47:32], config_lines[i][31:0]);
     end
   endtask
+
+  // ==========================================================================
+  // Table reads seen in track words
+  // ==========================================================================
+
+  // Table words loaded from the case
+  logic [31:0] window_shadow   [4][512];
+  bit          window_loaded   [4][512];
+  logic [13:0] momentum_shadow [4][512];
+  bit          momentum_loaded [4][512];
+  int          lane_words      [4];
+
+  function automatic void clear_table_shadows();
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < 512; w++) begin
+        window_shadow[s][w]   = '0;
+        window_loaded[s][w]   = 1'b0;
+        momentum_shadow[s][w] = '0;
+        momentum_loaded[s][w] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void shadow_table_write(input logic [15:0] address, input logic [31:0] data);
+    int station;
+    int word;
+    if (address < ADDR_WINDOW || address >= ADDR_MOMENTUM + 16'h2000) return;
+    station = int'(address[12:11]);
+    word    = int'(address[10:2]);
+    if (address < ADDR_MOMENTUM) begin
+      window_shadow[station][word] = data;
+      window_loaded[station][word] = 1'b1;
+    end else begin
+      momentum_shadow[station][word] = data[13:0];
+      momentum_loaded[station][word] = 1'b1;
+    end
+  endfunction
+
+  // A word of lane s shows both tables of the lane read when its mask fits a loaded word of window
+  // table s at its own segment's address and its pT, charge and quality are a loaded word of momentum
+  // table s in its class. The bend is not in the word, so any bend of the class counts.
+  function automatic bit tables_shown(input logic [63:0] word);
+    int          lane;
+    int          field;
+    int          lowest_bin;
+    int          highest_bin;
+    int          slope;
+    logic [4:0]  position_bin;
+    logic [2:0]  track_class;
+    logic [8:0]  address;
+    logic [13:0] momentum;
+    logic [31:0] window;
+    bit          window_fits;
+    bit          momentum_fits;
+
+    lane  = int'(word[51:50]);
+    field = 0;
+    for (int t = 0; t < 4; t++) begin
+      if (t != lane) begin
+        track_class[field] = word[46+t];
+        field++;
+      end
+    end
+    if (!word[46+lane] || track_class == 3'd0) return 1'b0;
+
+    // Momentum table of the lane
+    momentum_fits = 1'b0;
+    for (int bend = 0; bend < 64; bend++) begin
+      address  = {track_class, 6'(bend)};
+      momentum = momentum_shadow[lane][address];
+      if (momentum_loaded[lane][address] && {momentum[8:0], momentum[9], momentum[13:10]} == word[45:32]) begin
+        momentum_fits = 1'b1;
+      end
+    end
+
+    // Window table of the lane. A slope clamped in the word leaves its bin open towards that end.
+    slope        = int'(signed'(word[12:0]));
+    position_bin = 5'(word[31:13] >> 14);
+    lowest_bin   = slope <= -4096 ? 0 : (slope >>> 10) + 8;
+    highest_bin  = slope >= 4095 ? 15 : (slope >>> 10) + 8;
+    window_fits  = 1'b0;
+    for (int bin = lowest_bin; bin <= highest_bin; bin++) begin
+      bit fits;
+      address = {4'(bin), position_bin};
+      window  = window_shadow[lane][address];
+      fits    = window_loaded[lane][address];
+      for (int f = 0; f < 3; f++) begin
+        if (track_class[f] && window[10*f +: 5] > window[10*f+5 +: 5]) fits = 1'b0;
+      end
+      window_fits |= fits;
+    end
+    return window_fits && momentum_fits;
+  endfunction
 
   // ==========================================================================
   // Replay
@@ -567,6 +662,7 @@ module mtf_core_tb;
   bit  replay_allow_charge;
   bit  replay_rewrite_tables;
   bit  replay_measure;
+  bit  replay_lanes;
   bit  replay_skip_config;
   int  replay_apb_reset_cycle;
   int  replay_stop_cycle;
@@ -585,6 +681,7 @@ module mtf_core_tb;
     replay_allow_charge    = 1'b0;
     replay_rewrite_tables  = 1'b0;
     replay_measure         = 1'b0;
+    replay_lanes           = 1'b0;
     replay_skip_config     = 1'b0;
     replay_apb_reset_cycle = -1;
     replay_stop_cycle      = -1;
@@ -788,6 +885,7 @@ module mtf_core_tb;
     measure_done      = 1'b1;
     apb_reset_done    = 1'b1;
     output_mode       = MODE_REPLAY;
+    lane_words        = '{default: 0};
 
     // Workload window from the spread of the hits, past the fill of the pipeline
     if (replay_measure) begin
@@ -852,6 +950,9 @@ module mtf_core_tb;
       end
 
       @(negedge clk_core);
+      if (trk_valid && tables_shown(trk_data)) begin
+        lane_words[trk_data[51:50]]++;
+      end
       if (expect_index < expect_count && int'(expect_lines[expect_index][95:64]) == k) begin
         expected = expect_lines[expect_index][63:0];
         if (!trk_valid) begin
@@ -876,6 +977,18 @@ module mtf_core_tb;
     output_mode   = MODE_FREE;
     if (replay_stop_cycle < 0 && expect_index != expect_count) begin
       report_error($sformatf("case %s: %0d of %0d track words were checked", loaded_case, expect_index, expect_count));
+    end
+
+    // Every window and momentum SRAM read, with its data in a track word
+    $display("case %s: track words that show both tables of lane 0, 1, 2, 3: %0d, %0d, %0d, %0d", loaded_case,
+             lane_words[0], lane_words[1], lane_words[2], lane_words[3]);
+    if (replay_lanes) begin
+      for (int s = 0; s < 4; s++) begin
+        if (lane_words[s] == 0) begin
+          report_error($sformatf("case %s: no track word of lane %0d shows window table %0d and momentum table %0d read",
+                                 loaded_case, s, s, s));
+        end
+      end
     end
     wait (rewrite_done && measure_done && apb_reset_done);
   endtask
@@ -1712,6 +1825,7 @@ module mtf_core_tb;
       end
       "workload": begin
         replay_measure = 1'b1;
+        replay_lanes   = 1'b1;
         replay_case(case_or(0, "workload"), 1'b1);
       end
       "idle": begin
