@@ -94,7 +94,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair at both corners
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 repair_timing_helper
+remove_rebuffer_chains 3
 
 detailed_placement
 check_placement -verbose

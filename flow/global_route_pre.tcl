@@ -13,3 +13,14 @@ source [file join [file dirname [info script]] repair_design.tcl]
 # 0.10 ns and again with 0.05 and 0.10 ns.
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
 set ::env(HOLD_SLACK_MARGIN)  $::env(GRT_HOLD_SLACK_MARGIN)
+
+# The flow's repair after global route is followed by the removal of
+# rebuffer chains, as after the tree.
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+if {[info commands ::repair_timing_helper_stock] eq ""} {
+  rename ::repair_timing_helper ::repair_timing_helper_stock
+}
+proc ::repair_timing_helper {args} {
+  ::repair_timing_helper_stock {*}$args
+  remove_rebuffer_chains 3
+}
