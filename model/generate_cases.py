@@ -34,7 +34,7 @@ import os
 import random
 import shutil
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -44,13 +44,17 @@ from mtf_model import (  # noqa: E402
     ADDRESS_FIT_PHASE,
     ADDRESS_INVERSE_VELOCITY,
     COUNTER_NAMES,
+    FIT_DEADLINE,
     FIT_LATENCY,
+    HITBUF_ENTRIES,
     MOMENTUM_BASE,
+    ORBIT_COUNTS,
     ORBIT_CROSSINGS,
     READOUT_DELAY,
     TABLE_STRIDE,
     WINDOW_BASE,
     MtfCore,
+    clamp,
 )
 from muon import (  # noqa: E402
     CLOSED,
@@ -96,6 +100,10 @@ SEEDS = {
     "pairing_chains":           1305,
     "one_way_match":            1306,
     "partner_below":            1307,
+    "consecutive_crossings":    1401,
+    "store_last_crossing":      1402,
+    "builder_deadline":         1403,
+    "lane_entries":             1404,
 }
 
 
@@ -180,7 +188,7 @@ def register_writes(case):
     ]
 
 
-def run_model(case, writes, events, sources=False, trace=False):
+def run_model(case, writes, events, sources=False, trace=False, watch=None):
     inputs = {}
     for (cycle, station), data in events.items():
         inputs.setdefault(cycle, {})[station] = data
@@ -193,13 +201,19 @@ def run_model(case, writes, events, sources=False, trace=False):
         momentum_source=case.momentum_source if sources else None,
         trace=trace,
     )
+    if watch:
+        watch.attach(core)
     tracks = []
     cycle = 0
     while cycle <= last or not core.idle() or cycle < case.minimum_length:
         words = inputs.get(cycle, {})
         valid = [int(s in words) for s in range(4)]
         data = [words.get(s, 0) for s in range(4)]
+        if watch:
+            watch.before(core, cycle)
         trk_valid, trk_data = core.step(valid, data, int(cycle in syncs))
+        if watch:
+            watch.after(core, cycle)
         if trk_valid:
             tracks.append((cycle, trk_data))
         cycle += 1
@@ -221,7 +235,7 @@ def run_model(case, writes, events, sources=False, trace=False):
     )
 
 
-def build(case, trace=False):
+def build(case, trace=False, watch=None):
     """Runs the model twice: once to find the table words read, once strictly."""
     events = case.schedule()
     first = run_model(case, register_writes(case) + [(ADDRESS_CONTROL, 1)], events, sources=True)
@@ -233,7 +247,7 @@ def build(case, trace=False):
         for address, data in sorted(first.core.momentum[station].recorded.items()):
             tables.append((MOMENTUM_BASE + TABLE_STRIDE * station + 4 * address, data))
     writes = register_writes(case) + tables + [(ADDRESS_CONTROL, 1)]
-    result = run_model(case, writes, events, trace=trace)
+    result = run_model(case, writes, events, trace=trace, watch=watch)
     assert result.tracks == first.tracks
     result.events = events
     return result
@@ -945,7 +959,7 @@ def check_fit_limits(c, result):
 
 def lone_word(c, frame, cycle, station, superlayer, layer, cell):
     """Hit word on its own, sent about four cycles after its TDC time."""
-    tdc = 32 * (cycle - frame - 4) // 3
+    tdc = 32 * (cycle - frame - 4) // 3 % ORBIT_COUNTS
     c.word(cycle, station, (superlayer << 26) | (layer << 24) | (cell << 17) | tdc)
 
 
@@ -1360,8 +1374,8 @@ def fit_targets():
     return {(unit, a, b) for unit in range(4) for a in (3, 4) for b in (3, 4)}
 
 
-def scenario_case(name, muons):
-    c = Case(name)
+def scenario_case(name, muons, settings=None):
+    c = Case(name, **(settings or {}))
     c.sync(SCENARIO_FRAME)
     for muon in muons:
         c.muon(muon, SCENARIO_FRAME)
@@ -1392,8 +1406,8 @@ def search_scenarios(name, rng, scenario, bins_of, targets, limit):
     return kept, reached
 
 
-def scenario_sequence(name, kept):
-    c = Case(name)
+def scenario_sequence(name, kept, settings=None):
+    c = Case(name, **(settings or {}))
     c.sync(SCENARIO_FRAME)
     c.expected = []
     per_orbit = (ORBIT_CROSSINGS - SCENARIO_SPACING) // SCENARIO_SPACING
@@ -1771,6 +1785,439 @@ def check_partner_below(c, result):
         assert partner == (min(above) if above else max(below))
     assert both_sides >= 2
     assert any(partner < lane for _, _, lane, partner in c.expected)
+
+
+# ----------------------------------------------------------------------------
+# Candidate records
+# ----------------------------------------------------------------------------
+
+@dataclass
+class CandidateRecord:
+    candidate: object
+    anchor: tuple = None
+    shift: int = None
+    leave: int = None
+    issue: int = None
+
+
+class Watch:
+    """Follows every candidate of a model run: the entry, layer and position
+    of its anchor, the pop that moved it from the second slot of its builder
+    queue to the head, its move to the dispatch queue and its issue."""
+
+    def __init__(self):
+        self.anchors = {}
+        self.records = {}
+        self.queues = []
+
+    def record(self, candidate):
+        if id(candidate) not in self.records:
+            index = 2 * candidate.station + candidate.superlayer
+            self.records[id(candidate)] = CandidateRecord(
+                candidate, anchor=self.anchors.get((index, candidate.anchor_cycle)))
+        return self.records[id(candidate)]
+
+    def attach(self, core):
+        issue = core.fit_issue
+
+        def fit_issue(cycle, unit, candidate):
+            self.record(candidate).issue = cycle
+            issue(cycle, unit, candidate)
+
+        core.fit_issue = fit_issue
+
+    def before(self, core, cycle):
+        for index, entry in core.anchor_due.get(cycle, []):
+            hit = core.hitbuf[index][entry]
+            self.anchors[(index, cycle)] = (entry, hit.layer, hit.position)
+        self.queues = [list(queue) for queue in core.builder_queues]
+
+    def after(self, core, cycle):
+        for old, new in zip(self.queues, core.builder_queues):
+            if old and all(candidate is not old[0] for candidate in new):
+                self.record(old[0]).leave = cycle
+                if len(old) > 1:
+                    self.record(old[1]).shift = cycle
+
+
+# ----------------------------------------------------------------------------
+# Consecutive crossings
+# ----------------------------------------------------------------------------
+
+@case
+def consecutive_crossings(rng):
+    """Two muons of one station in each of two consecutive crossings, for
+    every lane. The lane's partner station differs between the crossings,
+    so its tracks of the second crossing have other masks, and they are
+    matched before the words of the first crossing leave. Each muon crosses
+    one superlayer a station to keep the link and the builder queue within
+    their limits."""
+    plan = [
+        # lane, partner in the first crossing, partner in the second
+        (0, 1, 2), (0, 3, 1), (1, 2, 3), (1, 3, 0),
+        (2, 3, 1), (2, 3, 0), (3, 2, 1), (3, 2, 0),
+    ]
+    fields = {}
+    c = copy_case("consecutive_crossings")
+    for index, (lane, first, second) in enumerate(plan):
+        crossing = 30 + 40 * index
+        bins = [(3 + index % 4, 13 + index % 4), (7 + index % 4, 18 + index % 4)]
+        crossings = []
+        for step, partner in enumerate((first, second)):
+            time = 32 * (crossing + step) + rng.randint(-5, 5)
+            superlayer = (index + step) % 2
+            for position_bin in bins[step]:
+                tracks = {s: clear_track(rng, position_bin) for s in (lane, partner)}
+                c.muon(Muon(time + rng.randint(-2, 2), tracks, superlayers=(superlayer,)), COPY_FRAME)
+                if step == 0 and partner < lane:
+                    fields[(partner, position_bin)] = {lane: CLOSED}
+            crossings.append(rounded(time, c.phase))
+        c.expected.append((lane, first, second, crossings))
+    c.window_source = window_table(fields)
+    return c
+
+
+def check_consecutive_crossings(c, result):
+    for lane, first, second, (crossing, following) in c.expected:
+        assert following == crossing + 1, (crossing, following)
+        _, tracks, kept = selection(result, crossing)
+        own = [t for t in tracks if t.station == lane]
+        assert [(t.segment, t.mask) for t in own] == [(j, station_mask((lane, first))) for j in range(2)], tracks
+        assert kept == own, kept
+        assert sorted(track_of(result, crossing)) == sorted(t.word() for t in own)
+
+        # The lane's tracks of the next crossing, read out three cycles later
+        _, later, _ = selection(result, following)
+        after = [t for t in later if t.station == lane]
+        assert [(t.segment, t.mask) for t in after] == [(j, station_mask((lane, second))) for j in range(2)], later
+
+
+# ----------------------------------------------------------------------------
+# Segments in the last crossing before their readout
+# ----------------------------------------------------------------------------
+
+# INVERSE_VELOCITY at an eighth of nominal puts the fitted crossing about 30
+# crossings ahead of the muon, so a segment reaches the store about 30
+# cycles before its readout, and a backlog of fits closes that gap.
+LAST_CROSSING_SETTINGS = {"vinv": 32}
+
+
+def aimed_muon(rng, muon, station, superlayer, port):
+    """The muon moved so that its first hit in one superlayer reaches the
+    link in the given cycle, or None."""
+    for _ in range(40):
+        now = first_port_cycle(muon, station, superlayer, SCENARIO_FRAME)
+        if now == port:
+            return muon
+        muon = shifted(muon, 0)
+        muon.time += (32 * (port - now)) // 3 + rng.randint(-1, 1)
+    return None
+
+
+def last_crossing_scenario(rng):
+    """A muon in two stations and one superlayer, the same line in both, and
+    a stream of single-station candidates anchored in the 45 cycles before
+    it, which keeps the fit units behind."""
+    crossing = SCENARIO_CROSSING
+    muon_bin = rng.randint(2, 21)
+    bins = [b for b in range(2, 22) if abs(b - muon_bin) > 2]
+    stations = sorted(rng.sample(range(4), 2))
+    line = clear_track(rng, muon_bin)
+    superlayer = rng.randrange(2)
+    muon = Muon(32 * crossing + rng.randint(0, 31), {s: line for s in stations}, superlayers=(superlayer,))
+    port = first_port_cycle(muon, stations[0], superlayer, SCENARIO_FRAME)
+    muons = [muon]
+    for _ in range(rng.randint(20, 28)):
+        station = rng.randrange(4)
+        other = rng.randrange(2)
+        missing = {(station, other): rng.randrange(4)} if rng.random() < 0.3 else {}
+        filler = Muon(muon.time, {station: random_track(rng, rng.choice(bins))}, superlayers=(other,),
+                      missing=missing)
+        filler = aimed_muon(rng, filler, station, other, port + rng.randint(-45, 0))
+        if filler is None:
+            return None
+        muons.append(filler)
+    muons.append(marker_muon(rng, crossing + 40))
+    return muons
+
+
+def last_crossing_bins(result):
+    """Segments offered in the crossing before their readout that reach a
+    track word, by fit unit, phase of the offer and bit 1 of the crossing."""
+    bins = set()
+    for record in store_history(result.core, SCENARIO_FRAME):
+        margin = record["readout"] - record["cycle"]
+        if record["slot"] is None or not 1 <= margin <= 3:
+            continue
+        station = record["superlayer"] // 2
+        for word in track_of(result, record["crossing"]):
+            mask = track_fields(word)["mask"]
+            if mask >> station & 1 and mask != 1 << station:
+                bins.add((record["unit"], 3 - margin, record["crossing"] >> 1 & 1))
+    return bins
+
+
+def last_crossing_targets():
+    return {(unit, phase, bit) for unit in range(4) for phase in range(3) for bit in range(2)}
+
+
+@case
+def store_last_crossing(rng):
+    """Segments that reach the store in the last crossing before their
+    readout, from every fit unit in every phase, with fitted crossings of
+    either value of bit 1, each paired into a track word."""
+    targets = last_crossing_targets()
+    reached = set()
+    kept = []
+    for _ in range(SCENARIO_ATTEMPTS):
+        if targets <= reached:
+            break
+        muons = last_crossing_scenario(rng)
+        if muons is None:
+            continue
+        try:
+            result = build(scenario_case("store_last_crossing", muons, LAST_CROSSING_SETTINGS), trace=True)
+        except ValueError:
+            continue
+        found = last_crossing_bins(result) - reached
+        if result.core.last_served != 3 or not found & targets:
+            continue
+        reached |= found
+        crossing = min(word >> 52 for _, word in result.tracks)
+        kept.append((muons, crossing, found))
+    c = scenario_sequence("store_last_crossing", kept, LAST_CROSSING_SETTINGS)
+    c.reached = reached
+    return c
+
+
+def check_store_last_crossing(c, result):
+    traced = build(c, trace=True)
+    bins = last_crossing_bins(traced)
+    targets = last_crossing_targets()
+    print(f"  store_last_crossing: {len(c.expected)} scenarios, {len(targets & bins)} of {len(targets)} "
+          f"unit, phase and crossing bins, missed {sorted(targets - bins)}")
+    assert bins == c.reached and targets <= bins
+    assert all(track_of(result, crossing) for crossing in c.expected)
+
+
+# ----------------------------------------------------------------------------
+# Builder queue heads at their deadline
+# ----------------------------------------------------------------------------
+
+# A builder keeps the stamp at which each entry expires. A head that leaves
+# its queue 44 to 59 cycles after its anchor slot goes on to a fit, so an
+# expiry stamp 16 cycles early at the head would drop it instead, and that
+# shows where its segment reaches a track word. Whether bit 4 of the stamp
+# makes the error early or late depends on the stamp at the start of the
+# case, which the model does not know, so every station needs such heads for
+# every stamp offset modulo 32.
+STAMP_SPAN = 32
+
+
+def overload_scenario(rng):
+    """Eight candidates a station within seven crossings, each muon in two
+    stations and one superlayer, which keeps every builder queue full."""
+    crossing = SCENARIO_CROSSING
+    muons = []
+    for k in range(8):
+        for stations in ((0, 1), (2, 3)) if k % 2 == 0 else ((1, 2), (3, 0)):
+            line = random_track(rng, rng.randint(2, 21), low=200, high=1800)
+            superlayer = k // 2 % 2
+            missing = {(s, superlayer): rng.randrange(4) for s in stations if rng.random() < 0.15}
+            muons.append(Muon(32 * crossing + rng.randint(0, 192), {s: line for s in stations},
+                              superlayers=(superlayer,), missing=missing))
+    muons.append(marker_muon(rng, crossing + 60))
+    return muons
+
+
+def deadline_heads(watch, result, shift=0):
+    """Heads that came to the front of a builder queue by a shift at most 42
+    cycles after their anchor slot, left it 44 to 59 cycles after it and
+    were issued, and whose station is in a track word of their segment's
+    crossing, as (station, anchor cycle)."""
+    heads = []
+    for record in watch.records.values():
+        candidate = record.candidate
+        anchor = candidate.anchor_cycle
+        if record.shift is None or record.leave is None or record.issue is None:
+            continue
+        if record.shift > anchor + 42 or not 44 <= record.leave - anchor <= 59:
+            continue
+        segment = result.core.fit(candidate)
+        if segment is None:
+            continue
+        if any(track_fields(word)["mask"] >> candidate.station & 1 for word in track_of(result, segment.crossing)):
+            heads.append((candidate.station, anchor + shift))
+    return heads
+
+
+def stamp_offsets(heads):
+    """Stamp offsets at which some head of each station has bit 4 of its
+    expiry stamp set, so that the error makes it expire early."""
+    offsets = {station: set() for station in range(4)}
+    for station, anchor in heads:
+        for offset in range(STAMP_SPAN):
+            if (anchor + offset + FIT_DEADLINE - 1) >> 4 & 1:
+                offsets[station].add(offset)
+    return offsets
+
+
+def slot_shift(index):
+    per_orbit = (ORBIT_CROSSINGS - SCENARIO_SPACING) // SCENARIO_SPACING
+    return 3 * (index // per_orbit * ORBIT_CROSSINGS + SCENARIO_SPACING * (index % per_orbit))
+
+
+@case
+def builder_deadline(rng):
+    """Bursts that fill every builder queue, so that heads moved up by a
+    shift leave their queue just before their deadline and reach a track
+    word, in every station and for every stamp offset."""
+    heads = []
+    kept = []
+    for _ in range(SCENARIO_ATTEMPTS):
+        reached = stamp_offsets(heads)
+        if all(len(offsets) == STAMP_SPAN for offsets in reached.values()):
+            break
+        muons = overload_scenario(rng)
+        watch = Watch()
+        try:
+            result = build(scenario_case("builder_deadline", muons), watch=watch)
+        except ValueError:
+            continue
+        found = deadline_heads(watch, result, slot_shift(len(kept)))
+        more = stamp_offsets(heads + found)
+        if result.core.last_served != 3 or all(more[s] == reached[s] for s in range(4)):
+            continue
+        heads += found
+        kept.append((muons, SCENARIO_CROSSING, found))
+    c = scenario_sequence("builder_deadline", kept)
+    c.heads = sorted(heads)
+    return c
+
+
+def check_builder_deadline(c, result):
+    watch = Watch()
+    watched = build(c, watch=watch)
+    assert watched.tracks == result.tracks
+    heads = deadline_heads(watch, watched)
+    offsets = stamp_offsets(heads)
+    print(f"  builder_deadline: {len(c.expected)} bursts, {len(heads)} heads issued just before their deadline, "
+          f"stamp offsets reached by station {[len(offsets[s]) for s in range(4)]} of {STAMP_SPAN}")
+    assert sorted(heads) == c.heads
+    assert all(len(offsets[s]) == STAMP_SPAN for s in range(4))
+    assert result.counters["deadline"] > 0 and result.counters["queue_full"] > 0
+
+
+# ----------------------------------------------------------------------------
+# Anchors of lanes 1 to 3 in every buffer entry
+# ----------------------------------------------------------------------------
+
+# Each scenario is a muon in one superlayer of the lane's station and of its
+# partner, behind lone hits that hold the lower entries of the lane's buffer.
+# Lane 1 pairs with station 2, lane 2 with station 3 and lane 3 with station
+# 1, whose window towards station 3 is closed, so the lane's own word leaves
+# with its own segment in it.
+ENTRY_PARTNER = {1: 2, 2: 3, 3: 1}
+ENTRY_SPACING = 70
+ENTRY_FIELDS = {(1, position_bin): {3: CLOSED} for position_bin in range(32)}
+
+
+def entry_scenario(rng, station, superlayer, entry):
+    """Muon whose anchor in the given superlayer of the station should land
+    in the given entry, and the lone hits in front of it, as (cycle, cell)."""
+    partner = ENTRY_PARTNER[station]
+    position_bin = rng.randint(2, 21)
+    tracks = {s: clear_track(rng, position_bin) for s in (station, partner)}
+    muon = Muon(32 * SCENARIO_CROSSING + rng.randint(0, 31), tracks, superlayers=(superlayer,))
+    port = first_port_cycle(muon, station, superlayer, SCENARIO_FRAME)
+    wires = layer_drifts(*tracks[station])[1]
+    cells = [cell for cell in range(96) if min(abs(2 * cell - wire) for wire in wires) > 8]
+    return muon, [(port - 66 + k, cell) for k, cell in enumerate(rng.sample(cells, entry))]
+
+
+def entry_case(name, scenarios):
+    c = Case(name, window_source=window_table(ENTRY_FIELDS))
+    c.sync(SCENARIO_FRAME)
+    per_orbit = (ORBIT_CROSSINGS - ENTRY_SPACING) // ENTRY_SPACING
+    for index, (station, superlayer, muon, lone) in enumerate(scenarios):
+        orbit = index // per_orbit
+        if orbit and index % per_orbit == 0:
+            c.sync(SCENARIO_FRAME + orbit * ORBIT_CYCLES)
+        move = orbit * ORBIT_CROSSINGS + ENTRY_SPACING * (index % per_orbit)
+        c.muon(shifted(muon, move), SCENARIO_FRAME)
+        for cycle, cell in lone:
+            lone_word(c, SCENARIO_FRAME, cycle + 3 * move, station, superlayer, 0, cell)
+    return c
+
+
+def entry_bins(watch, result):
+    """Buffer entry and position bit 4 of every anchor of lanes 1 to 3 whose
+    segment leaves in a word of its own lane, where a change of that bit
+    changes the segment."""
+    core = result.core
+    bins = set()
+    for record in watch.records.values():
+        candidate = record.candidate
+        if candidate.station == 0 or record.issue is None:
+            continue
+        entry, layer, position = record.anchor
+        assert candidate.position[layer] == position
+        segment = core.fit(candidate)
+        positions = list(candidate.position)
+        positions[layer] ^= 16
+        changed = core.fit(replace(candidate, position=positions))
+        if segment is None or changed is None:
+            continue
+        shown = [(s.crossing, s.position, clamp(s.slope, -4096, 4095)) for s in (segment, changed)]
+        if shown[0] == shown[1]:
+            continue
+        for word in track_of(result, segment.crossing):
+            if track_fields(word)["station"] == candidate.station and (word >> 13) & 0x7FFFF == segment.position:
+                bins.add((candidate.station, candidate.superlayer, entry, position >> 4 & 1))
+    return bins
+
+
+def entry_targets():
+    return {(s, b, e, v) for s in range(1, 4) for b in range(2) for e in range(HITBUF_ENTRIES) for v in range(2)}
+
+
+@case
+def lane_entries(rng):
+    """Track words of lanes 1 to 3 whose own segment was anchored in every
+    entry of both buffers of the lane's station, with bit 4 of the anchor's
+    drift position at 0 and at 1."""
+    reached = set()
+    scenarios = []
+    for station, superlayer, entry, bit in sorted(entry_targets()):
+        if (station, superlayer, entry, bit) in reached:
+            continue
+        for _ in range(200):
+            muon, lone = entry_scenario(rng, station, superlayer, entry)
+            c = entry_case("lane_entries", [(station, superlayer, muon, lone)])
+            watch = Watch()
+            try:
+                result = build(c, watch=watch)
+            except ValueError:
+                continue
+            found = entry_bins(watch, result)
+            if (station, superlayer, entry, bit) in found:
+                reached |= found
+                scenarios.append((station, superlayer, muon, lone))
+                break
+    c = entry_case("lane_entries", scenarios)
+    c.reached = reached
+    return c
+
+
+def check_lane_entries(c, result):
+    watch = Watch()
+    watched = build(c, watch=watch)
+    assert watched.tracks == result.tracks
+    bins = entry_bins(watch, watched)
+    targets = entry_targets()
+    print(f"  lane_entries: {len(bins & targets)} of {len(targets)} lane, superlayer, entry and bit bins, "
+          f"missed {sorted(targets - bins)}")
+    assert bins == c.reached and targets <= bins
 
 
 # ----------------------------------------------------------------------------
