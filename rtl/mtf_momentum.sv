@@ -81,7 +81,7 @@ module mtf_momentum (
   logic                       compare_strobe;
   logic                       select_strobe;
   logic                       second_strobe;
-  logic [ENTRIES-1:0][ENTRIES-1:0] holds;
+  logic [ENTRIES*ENTRIES-1:0] holds;
   logic [ENTRIES-1:0]         can_remove;
   logic [ENTRIES-1:0]         removed;
   logic [ENTRIES-1:0]         kept;
@@ -89,10 +89,15 @@ module mtf_momentum (
   logic [ENTRIES*ENTRIES-1:0] wins;
   logic [ENTRIES*ENTRIES-1:0] wins_q;
 
+  // Bit 8a + b: entry a holds the reporting segment of entry b
   always_comb begin
     for (int a = 0; a < ENTRIES; a++) begin
+      logic [3:0] mask;
+      logic [3:0] index;
+      mask  = entry_mask[a];
+      index = entry_index[a];
       for (int b = 0; b < ENTRIES; b++) begin
-        holds[a][b] = entry_mask[a][b/2] && (entry_index[a][b/2] == 1'(b % 2));
+        holds[ENTRIES*a+b] = mask[b/2] && (index[b/2] == 1'(b % 2));
       end
     end
   end
@@ -102,14 +107,14 @@ module mtf_momentum (
     removed    = '0;
     for (int b = 1; b < ENTRIES; b++) begin
       for (int a = 0; a < b; a++) begin
-        if (entry_valid[a] && (holds[a][b] != holds[b][a])) begin
+        if (entry_valid[a] && (holds[ENTRIES*a+b] != holds[ENTRIES*b+a])) begin
           can_remove[b] = 1'b0;
         end
       end
     end
     for (int b = 1; b < ENTRIES; b++) begin
       for (int a = 0; a < b; a++) begin
-        if (entry_valid[a] && can_remove[a] && (holds[a][b] || holds[b][a])) begin
+        if (entry_valid[a] && can_remove[a] && (holds[ENTRIES*a+b] || holds[ENTRIES*b+a])) begin
           removed[b] = 1'b1;
         end
       end

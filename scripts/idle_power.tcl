@@ -10,6 +10,7 @@ source [file dirname [info script]]/measure_setup.tcl
 set limit         [expr {[info exists ::env(LIMIT)] ? $::env(LIMIT) : 15.0}]
 set min_annotated [expr {[info exists ::env(MIN_ANNOTATED)] ? $::env(MIN_ANNOTATED) : 95.0}]
 set scope         [expr {[info exists ::env(SCOPE)] ? $::env(SCOPE) : "mtf_core_tb/dut"}]
+set corner        [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "typ"}]
 
 # Standard-cell power under one activity file, with its annotated share
 proc cell_power {activity} {
@@ -49,7 +50,7 @@ proc cell_power {activity} {
   }
 
   # Groups: total, sequential, combinational, clock, macro, pad
-  set groups [sta::design_power [sta::find_scene typ]]
+  set groups [sta::design_power [sta::find_scene $::corner]]
   if {[llength $groups] != 24} {
     fail "unexpected power result for $activity"
   }
@@ -65,7 +66,7 @@ measure {
   set idle     [required_file IDLE_ACTIVITY]
   set workload [required_file WORKLOAD_ACTIVITY]
 
-  read_corners {typ}
+  read_corners [list $corner]
   read_verilog $netlist
   link_design mtf_core
   set ::clock_tree_built 1

@@ -10,7 +10,11 @@ set corner      [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set source_type [expr {[info exists ::env(SOURCE_TYPE)] ? $::env(SOURCE_TYPE) : "BUMPS"}]
 set out_dir     [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "ir_drop"}]
 set worst_count [expr {[info exists ::env(WORST)] ? $::env(WORST) : 10}]
+set decap       [expr {[info exists ::env(DECAP)] ? $::env(DECAP) : "keep"}]
 set supply      [dict create slow 1.08 typ 1.20 fast 1.32]
+if {[info exists ::env(VOLTAGE)]} {
+  dict set supply $corner $::env(VOLTAGE)
+}
 
 # Worst nodes of one voltage file, sorted by distance from the rail's ideal
 # voltage, as {drop x y layer}
@@ -49,6 +53,22 @@ proc instances_at {x y} {
 
 measure {
   read_database
+
+  # The analysis raises VDD's drop where sg13g2_decap_8 cells stand, though
+  # they draw no current (run 23), so a second reading leaves them out of
+  # the session. The database itself is never written.
+  if {$decap eq "remove"} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    puts "ir_drop: $removed decap cells left out of the session"
+  } elseif {$decap ne "keep"} {
+    fail "DECAP must be keep or remove, not $decap"
+  }
   read_corners [list $corner]
   read_constraints
   file mkdir $out_dir
@@ -68,13 +88,13 @@ measure {
 
   # Both rails, the ground measured as a rise above 0 V
   foreach {net ideal} [list VDD [dict get $supply $corner] VSS 0.0] {
-    set voltage_file $out_dir/${net}_${corner}_[string tolower $source_type].csv
+    set voltage_file $out_dir/${net}_${corner}_[string tolower $source_type]_$decap.csv
     set_pdnsim_net_voltage -net $net -voltage $ideal
     analyze_power_grid -net $net -source_type $source_type -voltage_file $voltage_file
     lassign [worst_nodes $voltage_file $ideal $worst_count] nodes worst
-    puts [format "%s: %d nodes, worst %.2f mV (%.2f%% of %.2f V), sources %s" $net $nodes \
+    puts [format "%s: %d nodes, worst %.2f mV (%.2f%% of %.2f V), sources %s, decap cells %s" $net $nodes \
       [expr {1e3 * [lindex $worst 0 0]}] [expr {100.0 * [lindex $worst 0 0] / [dict get $supply $corner]}] \
-      [dict get $supply $corner] $source_type]
+      [dict get $supply $corner] $source_type $decap]
     foreach node $worst {
       lassign $node drop x y layer
       puts [format "  %7.2f mV  %-10s (%9.2f, %9.2f)  %s" [expr {1e3 * $drop}] $layer $x $y \

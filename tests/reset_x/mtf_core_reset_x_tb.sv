@@ -199,7 +199,7 @@ module mtf_core_reset_x_tb;
       $display("FAIL reset_x: too few samples (%0d core, %0d APB)", core_samples, apb_samples);
     end else if (!id_done) begin
       $display("FAIL reset_x: ID read got no apb_ready within %0d APB cycles", ACCESS_CYCLES);
-    end else if (id_error !== 1'b0 || id_value !== 32'h4D544601) begin
+    end else if (id_error !== 1'b0 || id_value !== 32'h4D544602) begin
       $display("FAIL reset_x: ID read returned 0x%08h with apb_slverr %b", id_value, id_error);
     end else begin
       $display("PASS reset_x: 0 unknown samples of trk_valid, apb_ready, apb_slverr, scan_out in %0d core and %0d APB cycles",
