@@ -104,6 +104,7 @@ SEEDS = {
     "store_last_crossing":      1402,
     "builder_deadline":         1403,
     "lane_entries":             1404,
+    "lane1_wrong_pairing":      1501,
 }
 
 
@@ -1703,6 +1704,89 @@ def check_pairing_chains(c, result):
         assert [(t.station, t.segment) for t in kept] == expected, kept
         words = sorted(track_of(result, crossing))
         assert words == sorted(t.word() for t in kept), words
+
+
+# Crossing layout: bins of the lone muon C in station 1, of A in stations 1
+# and 2, and of B in station 2, and whether lane 2's window for A's station 2
+# segment is closed towards station 1. B lies below A in station 2 in the
+# first four, so its lane 2 copy is T2.0, and above A in the last four, so
+# that copy is T2.1. No bin with a changed window field holds a segment of
+# another crossing in that station.
+LANE1_PAIRINGS = [
+    (3, 10, 10, 8, False),
+    (13, 20, 21, 18, False),
+    (2, 8, 9, 5, True),
+    (9, 16, 16, 13, False),
+    (3, 7, 7, 10, False),
+    (11, 15, 16, 18, False),
+    (1, 4, 4, 6, True),
+    (6, 12, 13, 15, False),
+]
+
+
+@case
+def lane1_wrong_pairing(rng):
+    """Wrong pairings by segment 1 of lane 1. Muon A crosses stations 1 and
+    2, muon B stations 2 and 3, and a muon C seen in station 1 alone lies
+    below A, so that A's station 1 segment is 1.1. Lane 1's window for 1.1
+    takes B's station 2 segment. The lane 2 tracks are then related one
+    way to T1.1 and removed by it, and B's lane 2 copy must not remove
+    T3.0, so A and B both leave."""
+    fields = {}
+    c = copy_case("lane1_wrong_pairing")
+    for index, (lone, first, second, other, closed) in enumerate(LANE1_PAIRINGS):
+        crossing = 30 + 30 * index
+        time = 32 * crossing + rng.randint(-5, 5)
+        below = other < second
+        outer = other - 1 if below else other + 1
+        c.muon(Muon(time, {1: clear_track(rng, first), 2: clear_track(rng, second)}), COPY_FRAME)
+        c.muon(Muon(time + rng.randint(-2, 2), {2: clear_track(rng, other), 3: clear_track(rng, outer)}), COPY_FRAME)
+        c.muon(Muon(time + rng.randint(-2, 2), {1: clear_track(rng, lone)}), COPY_FRAME)
+        fields[(1, first)] = {2: (other, max(other, first) + 1)}
+        if closed:
+            fields[(2, second)] = {1: CLOSED}
+        c.expected.append((rounded(time, c.phase), below, closed))
+    c.window_source = window_table(fields)
+    return c
+
+
+def check_lane1_wrong_pairing(c, result):
+    for crossing, below, closed in c.expected:
+        _, tracks, kept = selection(result, crossing)
+        found = [(t.station, t.segment, t.mask, t.index) for t in tracks]
+        if below:
+            expected = [
+                (1, 1, 0b0110, (0, 1, 0, 0)),
+                (2, 0, 0b1100, (0, 0, 0, 0)),
+                (2, 1, 0b0110, (0, 1, 1, 0)),
+                (3, 0, 0b1100, (0, 0, 0, 0)),
+            ]
+        else:
+            expected = [
+                (1, 1, 0b0110, (0, 1, 1, 0)),
+                (2, 0, 0b0110, (0, 1, 0, 0)),
+                (2, 1, 0b1100, (0, 0, 1, 0)),
+                (3, 0, 0b1100, (0, 0, 1, 0)),
+            ]
+        copy_segment = 0 if below else 1
+        if closed:
+            expected = [e for e in expected if e[0] != 2 or e[1] == copy_segment]
+        assert found == expected, found
+
+        # T1.1 (entry 3) is the only earlier track related one way to B's
+        # lane 2 copy, which alone would remove T3.0
+        wrong, outer = tracks[0], tracks[-1]
+        copy = next(t for t in tracks if t.station == 2 and t.segment == copy_segment)
+        assert 2 * wrong.station + wrong.segment == 3
+        assert wrong.holds(copy) and not copy.holds(wrong)
+        assert copy.holds(outer) and outer.holds(copy)
+        assert not wrong.holds(outer) and not outer.holds(wrong)
+
+        assert [(t.station, t.segment) for t in kept] == [(1, 1), (3, 0)], kept
+        words = sorted(track_of(result, crossing))
+        assert words == sorted(t.word() for t in kept), words
+    layouts = {(below, closed) for _, below, closed in c.expected}
+    assert layouts == {(b, s) for b in (True, False) for s in (True, False)}
 
 
 @case
