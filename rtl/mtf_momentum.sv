@@ -102,18 +102,20 @@ module mtf_momentum (
     end
   end
 
+  // Two tracks of one lane never hold each other's reporting segment, so
+  // each track is compared with the tracks of earlier lanes only.
   always_comb begin
     can_remove = '1;
     removed    = '0;
-    for (int b = 1; b < ENTRIES; b++) begin
-      for (int a = 0; a < b; a++) begin
+    for (int b = 2; b < ENTRIES; b++) begin
+      for (int a = 0; a < 2 * (b / 2); a++) begin
         if (entry_valid[a] && (holds[ENTRIES*a+b] != holds[ENTRIES*b+a])) begin
           can_remove[b] = 1'b0;
         end
       end
     end
-    for (int b = 1; b < ENTRIES; b++) begin
-      for (int a = 0; a < b; a++) begin
+    for (int b = 2; b < ENTRIES; b++) begin
+      for (int a = 0; a < 2 * (b / 2); a++) begin
         if (entry_valid[a] && can_remove[a] && (holds[ENTRIES*a+b] || holds[ENTRIES*b+a])) begin
           removed[b] = 1'b1;
         end
