@@ -106,8 +106,11 @@ proc rr_buffer_slew_nets {label buffer} {
     if {$kind ne "slew" || ![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
       continue
     }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq ""} {
+    # Brackets are escaped in instance names only, since a macro's bus pin
+    # keeps its own (A_BIST_ADDR[0] of an SRAM on run 23's base).
+    set slash [string last / $name]
+    set pin   [get_pins -quiet "[string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]/[string range $name [expr {$slash + 1}] end]"]
+    if {$slash < 0 || $pin eq ""} {
       set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
     }
     if {$pin eq ""} {

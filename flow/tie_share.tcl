@@ -9,10 +9,22 @@
 # of the core (run 22). Once the loads are placed, each kind's loads are
 # grouped by halving their bounding box to at most tie_fanout pins, the
 # cells' fanout limit, and each group is served by one tie cell at its
-# centre. Ties that drive a port are left alone.
+# centre. Ties that drive a port or a macro pin are left alone.
 
 set block      [ord::get_db_block]
 set tie_fanout 8
+
+# An SRAM's tied pins keep a tie each: shared along the pin edge, a tie
+# drove A_BIST_ADDR[0] of a window SRAM at 0.45 ns against the macro's
+# 0.38 ns limit (run 23).
+proc tie_drives_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 foreach {tie_master tie_pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set ties  {}
@@ -22,7 +34,7 @@ foreach {tie_master tie_pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
       continue
     }
     set net [[$inst findITerm $tie_pin] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [tie_drives_macro $net]} {
       continue
     }
     lappend ties $inst
