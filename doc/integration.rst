@@ -19,8 +19,9 @@ same in runs 06 to 21, and the timing
 views' arcs and the port slack are of the runs that the excerpts in
 ``runs/reports_base.rst`` and ``runs/reports_eco.rst`` name. All of these
 runs are of release 1.0 (Section 12). Release 1.1 keeps the outline, the
-pins, the macros and the clock structure, and no routed run of it is
-recorded yet.
+pins, the macros and the clock structure. Its first routed base is run 23,
+a trial that does not yet pass sign-off, and the figures of Section 9 are
+of run 23 where they say so.
 
 2 Revisions and Hand-off Files
 ==============================
@@ -252,18 +253,45 @@ block's grid.
 9 Power and IR Drop
 ===================
 
-The block's static IR drop is at most 0.07% of the 1.2 V supply on each
-rail (0.83 mV on ``VDD``, 0.75 mV on ``VSS``), from sign-off with ideal
-supplies on every TopMetal1 pin shape (run 19). This is the share of the 3%
-limit that the block takes, and the chip's grid, package and TopMetal2
-straps have the remaining 2.93%. The figure holds only while every
-TopMetal1 strap is joined from above.
+The crate budget is set by full load, the saturated part of the
+testbench's workload, in which every fit unit works on a candidate every
+four cycles. The power of run 23's base at full load is listed in the table
+below, for the standard cells and the SRAMs, from the routed netlist and
+its extracted parasitics under the gate-level activity of that window
+(``scripts/power_activity.sh`` and ``scripts/idle_power.tcl``). Each figure
+averages over the 68.2 us of the window. The SRAM figures rest on the
+macros' Liberty models and are estimates.
 
-Power at the typical corner is 58.7 mW under the testbench's workload
-(sign-off, run 19), and the standard cells draw 12.0 mW idle (clocked, no
-hits) against 94.0 mW under the project's own workload activity
-(``scripts/idle_power.tcl``, run 19). Both are estimates, from the typical
-corner alone with the SRAMs' Liberty models.
+============  ====================  ==============  ===============================
+Corner        Standard cells        SRAMs           Idle, standard cells (share)
+============  ====================  ==============  ===============================
+typical       96.5 mW               0.02 mW         12.8 mW (13.2%)
+slow          77.9 mW               0.03 mW         10.2 mW (13.1%)
+fast          120.0 mW              0.03 mW         15.9 mW (13.3%)
+============  ====================  ==============  ===============================
+
+The crate should be budgeted at 120 mW a block, the fast corner at full
+load. Sign-off's own figure, 56.0 mW at the typical corner, averages over
+its whole run of the workload, since the sign-off configuration sets no
+window. That run includes the start and the crossings after the last hits,
+so the figure is lower and is not a full-load figure. Idle power
+averages over the idle run (clocked, no hits) and is the figure for idle
+running between fills. The matching figures of release 1.0 (run 19) were
+94.0 mW and 12.0 mW at the typical corner, and 58.7 mW from sign-off.
+
+The block's static IR drop from sign-off is 0.14% of 1.2 V on ``VDD`` and
+0.07% on ``VSS`` (1.68 and 0.81 mV, run 23), with the workload's power and
+ideal supplies on every TopMetal1 pin shape. The flow's own analysis of the
+same database, vectorless at the slow corner (267 mW) with supplies on a
+grid of bumps over TopMetal1, reads 1.66% on ``VDD`` and 0.55% on ``VSS``
+once the decap cells are left out of it. It reads 3.3% on ``VDD`` with them,
+because it raises the rail where they stand although they draw no current
+(run 23's record). Both analyses put the worst ``VDD`` node at the east edge
+of the core, where the last ``VDD`` strap on TopMetal1 stands 58.8 um inside
+the edge against 21.0 um for ``VSS``. The chip should allow the block 1.7%
+of the 3% limit, the vectorless figure, and keep 1.3% for its own grid,
+package and TopMetal2 straps. The figures hold only while every TopMetal1
+strap is joined from above.
 
 10 Link and Software Requirements
 =================================
@@ -324,10 +352,24 @@ function as stated.
   superlayer and crossing with equal positions is not specified. The model
   refuses to write a case that depends on it, so the testbench never
   checks it.
-* Three mutants of the RTL survive the testbench: a momentum SRAM's read
-  strobe during an APB table write (no output samples that read), the
-  fit-issued event flag without reset (one clock edge in reset clears it),
-  and a hit buffer gate's test enable inverted (the gate only stays open).
+* Mutants of the RTL that the testbench does not catch are listed in the
+  table below, from sign-off's default draw on the RTL of commit
+  ``ca61ffa`` (28 of 30 and 19 of 20 caught). A second draw (seed 2) also
+  leaves two lost resets (``draining``, ``fit_reject_count``) and a phase
+  counter bit that is only decoded at 0 and 2, which no case reaches.
+
+  ====  ============================================  =========================================
+  No.   Mutant                                        Reason it changes no output
+  ====  ============================================  =========================================
+  7     A momentum SRAM's read strobe raised during   No output samples that read. Set aside by
+        an APB table write                            sign-off's rule for idle RAM pins.
+  12    The fit-issued event flag without reset       The specified reset lasts clock edges
+                                                      enough to clear it through its input.
+  14    A hit buffer gate's test enable inverted      The gate only stays open, and the flops
+                                                      behind it hold their values while idle.
+  109   A counter update taken when the increment     It adds zero.
+        is zero
+  ====  ============================================  =========================================
 
 12 Revision History
 ===================

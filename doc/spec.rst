@@ -755,6 +755,15 @@ is within 0.5% of that figure and is kept. The die of 3078.72 by 2063.88 um
 (6,354,109 um2) leaves a margin of 21 sites and 3 rows for the pins. The
 outline is fixed at RTL freeze.
 
+Release 1.1 keeps this outline. Its added logic takes about 0.8 point of
+the core, which is recovered in the tie cells. The kit has no flop without
+a reset pin, so every register without a reset has ``RESET_B`` tied high,
+and the floorplan gives each tied input a cell of its own (15,294 cells
+and 111,000 um2 on run 22). After global placement one tie serves up to
+eight neighbouring loads, the cells' fanout limit, except on macro pins,
+whose ties the SRAM's pin limits keep single. Run 23's routed base reads
+51.71% of the core.
+
 15 RTL Freeze
 =============
 
@@ -779,6 +788,15 @@ Commit     Release  Change                                  Reason
                                                             and four momentum SRAMs addressed by
                                                             the bend, and every cell must serve
                                                             the function.
+958d2d1    1.1      ``ID`` reads 0x4D544602.                The momentum tables of release 1.1
+                                                            have another layout, and software must
+                                                            tell the releases apart.
+db46f01    1.1      The momentum unit's relation terms on   Icarus did not elaborate two variable
+                    one vector. Proved equal to 8c5dad0's.  indices into a packed array, and the
+                                                            four-state reset simulation failed.
+ca61ffa    1.1      Each track is compared with the tracks  Two tracks of one lane never hold each
+                    of earlier lanes only.                  other's reporting segment, so the
+                                                            same-lane terms had no function.
 =========  =======  ======================================  ======================================
 
 Release 1.1 keeps the outline, the pins, the macros, the clock structure
@@ -829,6 +847,17 @@ sign-off read -0.178 ns (one store path) and -0.030 ns (registers on a
 wide clock leaf). The setup margin at global route covers the 0.23 ns
 that the fitted estimate still left between its reading of run 14's store
 path and sign-off's.
+
+Setup repair can string buffers one behind another on a single net and
+then fail on the path it made (run 23: 40 ``rebuffer`` cells, 4.4 ns, on a
+store path after the tree, and -0.54 ns). Chains of more than three are
+removed after each repair. The store's readout path is launched behind a
+gated branch that the tree builder delays to match the free tree, 0.47 ns
+after its capture on run 23, and sign-off read -0.102 ns on one endpoint.
+After the tree, a capture register within 0.30 ns of failing takes one
+``sg13g2_buf_4`` stage more on its clock, about 0.11 ns, where its data
+input keeps 0.25 ns of hold and its onward paths 0.55 ns of setup. Port
+registers and SRAM pin registers keep their clock.
 
 Design repair works with a slew margin of 30% and a load margin of 20%, so
 that data nets are held under 0.84 ns where the limit is 1.2 ns. A wire of

@@ -88,6 +88,12 @@ if {[llength $sram_clock_pins] == 0} {
 }
 set_clock_uncertainty -hold 0.30 $sram_clock_pins
 
+# Capture registers of the slowest paths take a later clock where their
+# hold and onward paths allow it: a stage of about 0.11 ns, counted as
+# 0.15 ns in the checks.
+source [file join [file dirname [info script]] setup_skew.tcl]
+skew_capture_registers sg13g2_buf_4 0.30 0.15 0.10 0.40 2
+
 estimate_parasitics -placement
 report_clock_skew -setup
 report_worst_slack -max

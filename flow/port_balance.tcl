@@ -273,6 +273,25 @@ proc pb_pull_late {late entries mean target} {
   return $moved
 }
 
+# One buffer stage between a clock net and some of its register clock pins,
+# at the registers' centre
+proc pb_insert_stage {net iterms buffer name net_name} {
+  set dbu  [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set pins {}
+  set x    0.0
+  set y    0.0
+  foreach iterm $iterms {
+    lappend pins [pb_pin $iterm]
+    lassign [[$iterm getInst] getLocation] at_x at_y
+    set x [expr {$x + $at_x / $dbu}]
+    set y [expr {$y + $at_y / $dbu}]
+  }
+  set count [llength $iterms]
+  insert_buffer -net $net -load_pins $pins -buffer_cell $buffer \
+    -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+    -buffer_name $name -net_name $net_name
+}
+
 proc balance_port_registers {buffer target rounds} {
   set registers [pb_port_registers]
   if {[llength $registers] == 0} {
@@ -317,22 +336,8 @@ proc balance_port_registers {buffer target rounds} {
       estimate_parasitics -placement
     }
     set pulled_before $pulled
-    set block [ord::get_db_block]
-    set dbu   [expr {double([$block getDbUnitsPerMicron])}]
     dict for {net iterms} $early_nets {
-      set pins {}
-      set x 0.0
-      set y 0.0
-      foreach iterm $iterms {
-        lappend pins [pb_pin $iterm]
-        lassign [[$iterm getInst] getLocation] at_x at_y
-        set x [expr {$x + $at_x / $dbu}]
-        set y [expr {$y + $at_y / $dbu}]
-      }
-      set count [llength $iterms]
-      insert_buffer -net $net -load_pins $pins -buffer_cell $buffer \
-        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-        -buffer_name port_delay_$added -net_name port_delay_net_$added
+      pb_insert_stage $net $iterms $buffer port_delay_$added port_delay_net_$added
       incr added
     }
   }

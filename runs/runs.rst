@@ -30,6 +30,8 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 19   805e265    sign-off     +0.049     0            +0.046    0         0      release run; 2.61 mm2, 52.1%
 20   d09bf46    ECO routed   +0.158     0            +0.043    --        0      ECO on run 19 with buf_2; 52.95%
 21   4c2228b    sign-off     +0.049     0            +0.046    0         0      release run; base 19, ECO 20 again
+22   8c5dad0    placement    --         --           --        --        --     107,421 cells; stopped in GP
+23   e9e7a21    sign-off     -0.102     -0.102       +0.052    0         0      release 1.1 trial; 51.71%
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -41,7 +43,8 @@ on run 08, routed and judged), ``09_eco_trial.rst``, ``10_clock_leaves.rst``, ``
 ``14_release.rst``, ``15_eco_run14_wire_loads.rst``,
 ``16_fitted_resistance.rst``, ``17_eco_estimates.rst``,
 ``18_clock_trial.rst``, ``19_release.rst``,
-``20_eco_small_buffers.rst`` and ``21_release.rst``. Overflow is the
+``20_eco_small_buffers.rst``, ``21_release.rst``,
+``22_revision_1_1_synthesis.rst`` and ``23_revision_1_1_base.rst``. Overflow is the
 share of global-placement tiles that overflowed up to run 04, and global
 route overflow from run 05. DRC is the detailed router's count. Run 05's
 timing is the flow's after global-route repair; run 06's is sign-off's
@@ -65,3 +68,7 @@ ECO branch of ``make signoff`` on run 19's base, with sign-off's figures
 (hold with 60 ps). Run 21 is the third release run, one ``make signoff`` from a
 clean checkout, which gave SIGNOFF PASS on both revisions; its base is run
 19's and its ECO run 20's (setup +0.158 ns, hold +0.043 ns with 60 ps).
+Runs 22 and 23 are the first of release 1.1. Run 22 stopped at global
+placement and gives the synthesis and tie-cell counts. Run 23 is a trial
+base in a work folder of its own, with sign-off's figures; its ECO stopped
+in repair.

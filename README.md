@@ -8,131 +8,84 @@ fixed latency of 84 crossings. It runs at 120.24 MHz (three cycles a
 40.08 MHz crossing) in IHP SG13G2 with eight 512x32 SRAMs, and has an APB3
 port for registers and tables.
 
-![Routed mtf_core, run 19 (run 21 has the same layout)](runs/mtf_core_run19_routed.png)
+![Routed mtf_core, run 23 (release 1.1 trial)](runs/mtf_core_run23_routed.png)
 
-This is **release 1.0**, and both revisions are **signed off**. Run 21,
-one `make signoff NUM_CORES=14` from a clean checkout of commit `4c2228b`
-with `build/` empty, gave SIGNOFF PASS on the base (`signoff/mtf_core.toml`,
-30 checks) and on the ECO (`signoff/mtf_core_eco.toml`, 31 checks), with
-`record` passing in both, and every own check passed on both (record
-`runs/21_release.rst`). `signoff/pending` is empty. Run 21 repeated run 19's
-base and run 20's ECO exactly: the same final netlists, and every sign-off
-figure equal but the simulation time of `rtl`. `signoff run --release`
-from a checkout of `4c2228b` on run 21's databases gave SIGNOFF PASS on
-the base (30 checks) and on the ECO (31 checks).
-The base revision goes to the prototype run and the ECO revision to
-production.
+**Release 1.0** (tag `v1.0`, commit `4c2228b`) is signed off on both
+revisions: run 21, one `make signoff` from a clean checkout, gave SIGNOFF
+PASS on the base (30 checks) and on the ECO (31 checks), and
+`signoff run --release` passed on both.
+
+**Release 1.1 is in progress and not signed off.** In it every linker lane
+reports the track that it finds, so window SRAM 3 and momentum SRAM 3 now
+serve the trigger, and the momentum unit removes the copies of one muon by
+their reporting segments (specification, Section 9). The RTL, model, cases,
+testbench and documents of 1.1 are in place at this commit. Its first
+routed base, run 23 (a trial in a work folder of its own, not a clean
+checkout), fails sign-off on four checks and record, listed in
+`signoff/pending`; its ECO has not been built. Run 24, with the fixes that
+run 23 called for, was started but not finished.
 
 ## Targets and results
 
-The base's table gives each target against run 21, with the previous
-release run (run 14, commit `1ee8a3e`) beside it, and the ECO's against run
-21, with run 19's ECO (every buffer size) beside it. Run 21's base figures
-are run 19's and its ECO figures run 20's. The RTL is frozen at `dd56c89`. The
-runs are recorded in `runs/`.
+The table below gives each target of the base revision against run 23 of
+release 1.1 and run 21 of release 1.0. Run 23 ran the RTL of `94df6dc` with
+the flow of `e9e7a21`; the head differs from it in the momentum unit's
+same-lane terms and in the fixes named in `signoff/pending`.
 
-### Base revision
-
-| Target | Limit | Run 21 (`4c2228b`) | Run 14 | Source |
+| Target | Limit | Release 1.1, run 23 | Release 1.0, run 21 | Source |
 |---|---|---|---|---|
-| Setup, slow corner, func | WNS >= 0 | +0.049 ns | -0.159 ns on 10 endpoints | `signoff` slack |
-| Setup, typical and fast; shift | WNS >= 0 | +1.78, +2.47 ns; shift +6.24 ns slow | +1.75, +2.40; +6.33 | `signoff` slack |
-| Hold, every corner and mode | >= 0 | +0.081 slow, +0.064 typical, +0.046 ns fast | -0.261, -0.152, -0.132 | `signoff` slack |
-| Output hold, fast | >= 0 | +0.140 ns (`scan_out[0]`) | pass | `signoff` slack |
-| Max transition, capacitance, fanout | 1.2 ns, Liberty | pass | pass | `signoff` electrical |
-| Clock-pin slew | 150 ps typical | 120.1 ps | 140.6 ps | `signoff` clocks |
-| Port registers to mean arrival | 0.5 ns | 0.453 ns slow, 0.296 typical, 0.227 fast | 0.608 ns, 32 of 254 over | `signoff` clocks |
+| Setup, slow corner, func | WNS >= 0 | **-0.102 ns on 1 endpoint** (store readout) | +0.049 ns | `signoff` slack |
+| Setup, typical and fast; shift | WNS >= 0 | +1.89, +2.49 ns; shift +6.25 ns | +1.78, +2.47; +6.24 ns | `signoff` slack |
+| Hold, every corner and mode | >= 0 | +0.070 slow, +0.071 typical, +0.052 ns fast | +0.081, +0.064, +0.046 ns | `signoff` slack |
+| Max transition, capacitance, fanout | 1.2 ns, Liberty | **1 SRAM pin over its 0.476 ns** (shared tie) | pass | `signoff` electrical |
+| Clock-pin slew | 150 ps typical | 124.2 ps | 120.1 ps | `signoff` clocks |
+| Port registers to mean arrival | 0.5 ns | **0.623 ns slow**, 3 of 254 over; 0.401 typical | 0.453 ns | `signoff` clocks |
+| RTL against final netlist | pass | **16 registers unmatched** | pass | `signoff` rtl |
 | Sustained fit rate | <= 4.0 cycles a candidate | 3.998 | 3.998 | `signoff` bench |
-| Cells | 105,000 planned, ceiling 210,000 | 105,282 logic cells | same | `signoff` size |
-| Die area | 6,348,000 to 6,360,000 um2 | 6,354,109 um2 | same | `signoff` goals |
-| Utilization | 52% +/- 1 | 52.09% | 51.99% | `scripts/utilization.tcl` |
-| Flops behind clock gates | >= 90% | 97.09% | 97.09% | `scripts/gate_coverage.tcl` |
-| Hold buffers | < 8% of cell area | 2.94% | 2.83% | `scripts/hold_share.tcl` |
-| Clock-net transition | 0.8 ns | 0.596 ns | 0.551 ns | `scripts/clock_transition.tcl` |
-| Clock insertion, clk_core | | 2.35 to 3.98 ns slow, 0.99 to 1.69 ns fast | 2.33 to 3.74, 1.01 to 1.59 | `scripts/clock_skew.tcl` |
-| Idle power | <= 15% of full load | 12.7% (12.0 of 94.0 mW) | 12.7% | `scripts/idle_power.tcl` |
-| Static IR drop | 3% per rail | 0.07% | 0.11% | `signoff` ir |
-| Power, workload | | 58.7 mW (typical corner) | 58.8 mW | `signoff` power |
-| Routing, antenna | clean | pass | pass | `signoff` routing, antenna |
-| DRC, LVS | clean | pass (the kit's main rules) | pass | `signoff` drc, lvs |
-| Scan chains | 8, 7 core + 1 APB | shift simulation passes through all 8 | same | `scripts/scan_shift.sh` |
-| rtl, equiv, structure, crossings, gatesim, bench, coverage, mutants | pass | pass | pass | `signoff` |
-
-Read with the ECO's constraints, the base has 1,069 pins between 0.8 and
-1.2 ns at the slow corner, which the ECO repairs.
-
-### ECO revision
-
-Run 21's ECO is the ECO branch of its `make signoff`. Only the ECO script
-differs from run 19's, whose ECO is beside it.
-
-| Target | Limit | Run 21 (`4c2228b`) | Run 19 (`805e265`) | Source |
-|---|---|---|---|---|
-| Setup, every mode and corner | WNS >= 0 | +0.158 ns slow func; typical +1.79, fast +2.48 ns; shift +6.10 ns slow | +0.259 ns slow; shift +6.50 ns | `signoff` slack |
-| Hold with 60 ps | >= 0 | +0.140 slow, +0.091 typical, +0.043 ns fast | +0.099, +0.064, +0.038 ns | `signoff` slack |
-| Max transition, slow | 0.8 ns | no pin over, largest 0.669 ns | largest 0.786 ns | `signoff` electrical |
-| Clock-pin slew, port registers | 150 ps, 0.5 ns | 134.7 ps; 0.447 ns | 121.9 ps; 0.438 ns | `signoff` clocks |
-| Frozen: logic, clock tree, pins, order, ports, outline | unchanged | pass | pass | `signoff` frozen |
-| rtl, equiv against the base | pass | pass | pass | `signoff` rtl, equiv |
-| Cells added | 4% of the base (6,151) | 4,682 (sign-off); 4,890 with antenna diodes, 3.17% | 3,569; 3,780, 2.45% | `signoff` goals, `scripts/eco_budget.tcl` |
-| Cells moved | 3% of the base (4,613) | 1,046, 0.68% | 1,502, 0.97% | `signoff` goals, `scripts/eco_budget.tcl` |
-| New flops | none | none | none | `scripts/eco_budget.tcl` |
-| Utilization | 52% +/- 1 | 52.95% | 53.22%, over the target | `scripts/utilization.tcl` |
-| Hold buffers | < 8% | 3.03% | 3.01% | `scripts/hold_share.tcl` |
-| Idle power | <= 15% | 12.7% (12.0 of 94.4 mW) | 12.7% (12.0 of 94.5 mW) | `scripts/idle_power.tcl` |
-| Power, IR drop | | 59.0 mW typical; 0.07% | 59.0 mW; 0.07% | `signoff` power, ir |
+| Cells | 105,000 planned, ceiling 210,000 | 107,265 logic cells | 105,282 | `signoff` size |
+| Utilization | 52% +/- 1 | 51.71% | 52.09% | `scripts/utilization.tcl` |
+| Idle power | <= 15% of full load | 13.2% (12.8 of 96.5 mW) | 12.7% | `scripts/idle_power.tcl` |
+| Static IR drop | 3% per rail | 0.14% VDD, 0.07% VSS | 0.07% | `signoff` ir |
+| Power, sign-off workload | | 56.0 mW (typical) | 58.7 mW | `signoff` power |
 | DRC, LVS, routing, antenna | clean | pass | pass | `signoff` |
+| equiv, structure, crossings, gatesim, bench, coverage, mutants | pass | pass | pass | `signoff` |
 
-The ECO's timing folder carries the ECO's 0.06 ns hold uncertainty and
-0.8 ns maximum transition (`effective.sdc`). Its design repair keeps 40%
-of the slew limit in hand, against the movement of nets that the reroute
-leaves (run 15), and adds `sg13g2_buf_2` alone. With every buffer size
-(run 19) the same margin took utilization to 53.22%, over the target of
-the own check (`runs/20_eco_small_buffers.rst`).
+The ECO revision of release 1.1 is not built. Release 1.0's ECO (run 20,
+repeated in run 21) passed with setup +0.158 ns, hold with 60 ps +0.043 ns,
+no pin over 0.8 ns and 52.95% utilization; its figures are in
+`runs/reports_eco.rst`.
 
 ## Status
 
 Closed:
-- Specification, interface, review table and integration notes in `doc/`,
-  with the outline derived for the routed base, RTL freeze at `dd56c89`,
-  the size by unit against the plan and the implementation margins.
-- Bit-true, cycle-exact reference model (`model/`) and the eighteen replay
-  cases that it generates (`tests/cases/`).
-- Full RTL of every unit with `FIT_UNITS` = 4 (`rtl/`).
-- Self-checking testbench of twelve runs (`tb/`). Sign-off's `bench`,
-  `coverage`, `mutants` and `gatesim` pass.
-- SDC for `func` and `shift`, and the flow from synthesis to GDS: layer RC
-  fitted to extraction with sign-off's corner scaling, repair margins and a
-  wire bound, timing-driven placement, SRAM pin registers at the pins, unit
-  clock gates at the root, wide clock leaves split, port registers
-  balanced, decap before detailed routing.
-- One `make signoff` from a clean checkout (run 21, `4c2228b`): SIGNOFF
-  PASS on the base (30 checks) and on the ECO (31 checks), `record`
-  passing in both against `runs/signoff.csv`, and every own check passing
-  on both. Among the checks are slack in both modes at every corner,
-  clocks, electrical, rtl, equiv, frozen, the ECO's budgets, DRC and LVS
-  (the kit's main rules; the extra rules, which a release of this size
-  leaves out, passed on run 06 in 8.1 hours).
-- `runs/signoff.csv`: the base's figures of run 19 and the ECO's of run
-  20, written by `signoff run --record` on the groups that give them (the
-  base's wire length, within 0.9% of run 14's, was not renewed). Run 21
-  repeats them.
-- `signoff run --release` from `4c2228b` on run 21's databases: SIGNOFF
-  PASS for the base (30 checks) and the ECO (31 checks), `record` passing
-  in both (as before on run 19's base and run 20's ECO).
-- Release 1.0: the base and the ECO of run 21.
-- Hand-off views of both revisions of run 21 (`make handoff-base` and
-  `make handoff-eco` within their branches of `make signoff`) and their
-  committed report excerpts (`runs/reports_base.rst`,
-  `runs/reports_eco.rst`).
-- Own checks: four-state reset simulation, scan shift through every chain,
-  floorplan and scan rules, utilization, hold-buffer share, clock-gate
-  coverage, skew, clock transition, idle power, and the ECO's budgets.
+- Release 1.0, both revisions, signed off (run 21). It is rebuilt from its
+  tag with `git checkout v1.0` and `make signoff`.
+- Release 1.1 function: linker lane 3 with match, bend and momentum logic,
+  partner above or below, outer-minus-inner bend, class of the three other
+  stations, copy removal in lane order in the rank's stage (`rtl/`).
+- Model and cases of 1.1: eighteen self-checks, among them both chains of
+  review R15, and thirty replay cases (`make cases`).
+- Testbench of 1.1: the workload run fails unless every lane sends a word
+  from its own window and momentum tables. `bench`, `coverage` (99.58% of
+  lines, 98.71% of branches) and `mutants` (28 of 30, 19 of 20) pass.
+- Documents of 1.1: specification Section 9 and freeze table, interface
+  table addresses, integration notes' revision history, full-load power for
+  the crate budget and IR drop, review rows R15 to R19.
+- Flow: tie cells shared by up to eight loads (1.5 points of core
+  recovered), rebuffer chains removed after repair, capture registers of
+  the slowest paths clocked later where hold allows.
+- The flow's IR-drop asymmetry explained (run 23's record, Section 6).
 
-Open:
-- `signoff/pending` is empty; no sign-off item is open.
-- Nothing else: the known limitations of the block are listed in
-  `doc/integration.rst`.
+Open (`signoff/pending` gives each with its figure):
+- Base of 1.1: setup on the store readout, port-register skew, the SRAM
+  tie pin's transition and the rtl check; record to be written from the
+  closing run.
+- ECO revision of 1.1, its budgets (5,793 added, 4,345 moved, from run 23's
+  base) and utilization.
+- `VDD` rails at the two core edges fed from one side over about 59 um
+  (within the limit; a fix without moving the supply pins is not made).
+- One clean `make signoff` of release 1.1, `--record`, `--release`, hand-off
+  views and excerpts, and the tag `v1.1`.
 
 ## Layout
 
