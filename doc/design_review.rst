@@ -104,10 +104,10 @@ Section 9.3. The findings are listed in the table below.
 ====  =========================================  ========  ===========================================  ===========================================
 No.   Failing case                               Severity  Fix                                          Covered by
 ====  =========================================  ========  ===========================================  ===========================================
-R15   Muons A (0.0, 1.0) and B (0.1, 1.1), lane  high      Tracks related one way or both ways by       case ``pairing_chains`` (both chains, both
-      0's window for 0.1 matching only 1.0.                their reporting segments, copies removed in  muons in the track words), the model's
-      Removal by any shared reporting segment              lane order, a track related one way to an    self-checks
-      lets T1.0 remove T0.1 and T0.1 remove                earlier track removes nothing
+R15   Muons A (0.0, 1.0) and B (0.1, 1.1), lane  high      Tracks related one way or both ways by       cases ``pairing_chains`` (both chains, both
+      0's window for 0.1 matching only 1.0.                their reporting segments, copies removed in  muons in the track words) and
+      Removal by any shared reporting segment              lane order, a track related one way to an    ``lane1_wrong_pairing``, the model's
+      lets T1.0 remove T0.1 and T0.1 remove                earlier track removes nothing                self-checks
       T1.1, so only A leaves. In the same way
       B in stations 2 and 3 is lost when lane
       0 of a three-station muon A takes B's
