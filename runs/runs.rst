@@ -32,6 +32,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 21   4c2228b    sign-off     +0.049     0            +0.046    0         0      release run; base 19, ECO 20 again
 22   8c5dad0    placement    --         --           --        --        --     107,421 cells; stopped in GP
 23   e9e7a21    sign-off     -0.102     -0.102       +0.052    0         0      release 1.1 trial; 51.71%
+24   f9cd808    global rte   +0.12      0            +0.08     0         --     setup skew; 51.56%; not routed
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -44,7 +45,8 @@ on run 08, routed and judged), ``09_eco_trial.rst``, ``10_clock_leaves.rst``, ``
 ``16_fitted_resistance.rst``, ``17_eco_estimates.rst``,
 ``18_clock_trial.rst``, ``19_release.rst``,
 ``20_eco_small_buffers.rst``, ``21_release.rst``,
-``22_revision_1_1_synthesis.rst`` and ``23_revision_1_1_base.rst``. Overflow is the
+``22_revision_1_1_synthesis.rst``, ``23_revision_1_1_base.rst`` and
+``24_setup_skew_trial.rst``. Overflow is the
 share of global-placement tiles that overflowed up to run 04, and global
 route overflow from run 05. DRC is the detailed router's count. Run 05's
 timing is the flow's after global-route repair; run 06's is sign-off's
@@ -71,4 +73,5 @@ clean checkout, which gave SIGNOFF PASS on both revisions; its base is run
 Runs 22 and 23 are the first of release 1.1. Run 22 stopped at global
 placement and gives the synthesis and tie-cell counts. Run 23 is a trial
 base in a work folder of its own, with sign-off's figures; its ECO stopped
-in repair.
+in repair. Run 24 gives the flow's figures at global route (estimate); the
+session ended while it was routed.

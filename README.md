@@ -23,7 +23,9 @@ testbench and documents of 1.1 are in place at this commit. Its first
 routed base, run 23 (a trial in a work folder of its own, not a clean
 checkout), fails sign-off on four checks and record, listed in
 `signoff/pending`; its ECO has not been built. Run 24, with the fixes that
-run 23 called for, was started but not finished.
+run 23 called for, read +0.12 ns of setup and +0.08 ns of hold at global
+route (flow estimate) and 51.56% utilization, and was not routed before
+the session ended (`runs/24_setup_skew_trial.rst`).
 
 ## Targets and results
 
