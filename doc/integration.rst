@@ -288,14 +288,10 @@ once the decap cells are left out of it. It reads 3.3% on ``VDD`` with them,
 because it raises the rail where they stand although they draw no current
 (run 23's record). Both analyses put the worst ``VDD`` node at the east edge
 of the core, where the last ``VDD`` strap on TopMetal1 stands 58.8 um inside
-the edge against 21.0 um for ``VSS``. The grid now has a ``VDD`` strap on
-Metal4 near each core edge (specification, Section 14). With it, the flow's
-analysis of run 23's database with its grid built again reads 0.47% on
-``VDD`` and 0.55% on ``VSS``. No routed run with these straps is recorded
-yet, so the chip should allow the block 1.7% of the 3% limit, the
-vectorless figure of run 23, and keep 1.3% for its own grid, package and
-TopMetal2 straps, until one is. The figures hold only while every
-TopMetal1 strap is joined from above.
+the edge against 21.0 um for ``VSS``. The chip should allow the block 1.7%
+of the 3% limit, the vectorless figure, and keep 1.3% for its own grid,
+package and TopMetal2 straps. The figures hold only while every TopMetal1
+strap is joined from above.
 
 10 Link and Software Requirements
 =================================

@@ -729,12 +729,7 @@ Hit links enter on the west edge, station 0 northmost, tracks leave on the
 east edge, and clocks, APB, ``bx_sync`` and scan are on the south edge.
 Signals use Metal2 to Metal5. The power grid uses Metal1 rails, Metal5
 straps that cross the SRAMs' Metal4 supply pins, and TopMetal1 straps that
-carry the block's supply pins. TopMetal2 is left to the chip. The TopMetal1
-straps alternate at a 75.6 um pitch, so the outermost ``VDD`` straps stand
-51.4 and 58.8 um inside the core edges against 13.6 and 21.0 um for
-``VSS``. A ``VDD`` strap on Metal4, 12 um inside each core edge, joins the
-ends of the rails to the Metal5 straps, so that no rail end is fed from one
-side over more than 21 um. It adds no supply pin.
+carry the block's supply pins. TopMetal2 is left to the chip.
 
 The outline gives 52% utilization on the routed base. It is derived from
 the cell area after scan replacement and ties (the floorplan stage, before

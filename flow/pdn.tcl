@@ -47,22 +47,6 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.2  -pitch $strap_pitch -offs
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# VDD at the core edges
-# The straps alternate, so VDD's outermost TopMetal1 straps stand 51.4 um
-# (west) and 58.8 um (east) inside the core edges against 13.6 and 21.0 um
-# for VSS, and the ends of the VDD rails were fed from one side (run 23:
-# the worst VDD node at the east edge in sign-off and in the flow's
-# analysis). A Metal4 VDD strap near each edge joins the rails to the
-# Metal5 straps without moving the block's supply pins.
-set core_width [expr {[$core dx] / double($dbu)}]
-set edge_inset 12.0
-foreach edge_offset [list $edge_inset [expr {$core_width - $edge_inset - 2.0}]] {
-  add_pdn_stripe -grid core -layer Metal4 -width 2.0 -pitch 100.0 -offset $edge_offset \
-    -number_of_straps 1 -nets VDD
-}
-add_pdn_connect -grid core -layers {Metal1 Metal4}
-add_pdn_connect -grid core -layers {Metal4 Metal5}
-
 # SRAM grid
 # The SRAM supply pins run upright on Metal4: VDD! only in the 39 um next to
 # the signal pins, VDDARRAY! over the array and VSS! full height. Metal5

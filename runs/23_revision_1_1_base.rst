@@ -171,24 +171,10 @@ straps alternate at a 75.6 um pitch, so the last ``VDD`` strap stands 58.8
 um inside the east edge and the first 51.4 um inside the west edge, against
 21.0 and 13.6 um for ``VSS``. The Metal1 rails reach TopMetal1 only where a
 strap crosses them, so the end of each ``VDD`` rail is fed from one side
-over about 59 um. This is within the 3% limit in both analyses.
-
-The fix keeps the block's supply pins: a ``VDD`` strap on Metal4, 12 um
-inside each core edge, joined to the ``VDD`` rails below it and to the
-``VDD`` Metal5 straps above it (``flow/pdn.tcl``). It was tried in a
-session of its own on run 23's routed database, with the grid removed and
-built again by the old and the new script and the decap cells left out of
-the analysis, as the table below shows. No via of the new straps failed.
-
-==============  ================  ================
-Grid            ``VDD``           ``VSS``
-==============  ================  ================
-As run 23       19.95 mV (1.66%)  6.56 mV (0.55%)
-Edge straps     5.70 mV (0.47%)   6.56 mV (0.55%)
-==============  ================  ================
-
-The worst ``VDD`` node then lies inside the core (x = 1543 um). Routing,
-DRC and LVS with the new straps are not yet run.
+over about 59 um. This is within the 3% limit in both analyses. A fix
+without moving the block's supply pins (for example ``VDD`` straps on
+Metal4 at both edges, joined to the rails and to the Metal5 straps) is
+not yet made.
 
 7 Not Checked
 =============
