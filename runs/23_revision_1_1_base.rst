@@ -171,10 +171,27 @@ straps alternate at a 75.6 um pitch, so the last ``VDD`` strap stands 58.8
 um inside the east edge and the first 51.4 um inside the west edge, against
 21.0 and 13.6 um for ``VSS``. The Metal1 rails reach TopMetal1 only where a
 strap crosses them, so the end of each ``VDD`` rail is fed from one side
-over about 59 um. This is within the 3% limit in both analyses. A fix
-without moving the block's supply pins (for example ``VDD`` straps on
-Metal4 at both edges, joined to the rails and to the Metal5 straps) is
-not yet made.
+over about 59 um. This is within the 3% limit in both analyses.
+
+A ``VDD`` strap on Metal4, 12 um inside each core edge and joined to the
+rails and to the Metal5 straps, was tried in a session of its own on run
+23's routed database, with the grid removed and built again by the old and
+the new script and the decap cells left out of the analysis, as the table
+below shows. No via of the new straps failed.
+
+==============  ================  ================
+Grid            ``VDD``           ``VSS``
+==============  ================  ================
+As run 23       19.95 mV (1.66%)  6.56 mV (0.55%)
+Edge straps     5.70 mV (0.47%)   6.56 mV (0.55%)
+==============  ================  ================
+
+The straps were not kept. The requirements give the grid Metal1 rails,
+Metal5 and TopMetal1 alone, and the floorplan check failed on the trial
+(``FAIL: VDD has a special wire on Metal4``). Within those layers only a
+TopMetal1 strap can join the rails near the edges, and an extra ``VDD``
+strap there adds shapes to the block's supply pins, which the chip's
+floorplan holds. That choice is left open.
 
 7 Not Checked
 =============

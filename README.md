@@ -76,7 +76,9 @@ Closed:
 - Flow: tie cells shared by up to eight loads (1.5 points of core
   recovered), rebuffer chains removed after repair, capture registers of
   the slowest paths clocked later where hold allows.
-- The flow's IR-drop asymmetry explained (run 23's record, Section 6).
+- The flow's IR-drop asymmetry explained (run 23's record, Section 6): half
+  of it the analysis's treatment of decap cells, the rest the `VDD` rail
+  ends at the core edges.
 
 Open (`signoff/pending` gives each with its figure):
 - Base of 1.1: setup on the store readout, port-register skew, the SRAM
@@ -84,8 +86,11 @@ Open (`signoff/pending` gives each with its figure):
   closing run.
 - ECO revision of 1.1, its budgets (5,793 added, 4,345 moved, from run 23's
   base) and utilization.
-- `VDD` rails at the two core edges fed from one side over about 59 um
-  (within the limit; a fix without moving the supply pins is not made).
+- The `VDD` rail ends at the two core edges, fed from one side over about
+  59 um (1.66% vectorless, within the 3% limit). Metal4 straps there took
+  it to 0.47% in a trial on run 23's database but break the grid's layer
+  rule; an extra `VDD` strap on TopMetal1 would add supply pin shapes, and
+  that choice is open.
 - One clean `make signoff` of release 1.1, `--record`, `--release`, hand-off
   views and excerpts, and the tag `v1.1`.
 
