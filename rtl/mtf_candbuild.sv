@@ -256,8 +256,15 @@ module mtf_candbuild #(
 
   // The queue shifts towards slot 0 on every pop, so the head, its valid bit
   // and its expiry leave the builder straight from flops.
-  mtf_pkg::candidate_t slot        [DEPTH];
-  logic [6:0]          slot_expiry [DEPTH];
+  //
+  // An entry holds every field of the candidate but the station number,
+  // which is this builder's parameter and joins the head again. Registers
+  // that held it would hold a constant, and synthesis would remove them.
+  localparam int LOW_BITS = $bits(mtf_pkg::candidate_t) - 14;
+
+  logic [11:0]         slot_crossing [DEPTH];
+  logic [LOW_BITS-1:0] slot_fields   [DEPTH];
+  logic [6:0]          slot_expiry   [DEPTH];
   logic [DEPTH-1:0]    slot_old;
   logic                push;
   logic [DEPTH-1:0]    old_now;
@@ -272,7 +279,7 @@ module mtf_candbuild #(
   assign queue_full = rebase_valid & (&slot_valid);
 
   assign head_valid   = slot_valid[0];
-  assign head         = slot[0];
+  assign head         = {slot_crossing[0], STATION, slot_fields[0]};
   assign head_expired = slot_old[0];
 
   // Age flags
@@ -324,11 +331,13 @@ module mtf_candbuild #(
   always_ff @(posedge unit_clk) begin
     for (int q = 0; q < DEPTH; q++) begin
       if (target[q]) begin
-        slot[q]        <= built;
-        slot_expiry[q] <= rebase_stamp + 7'(mtf_pkg::FIT_DEADLINE - 1);
+        slot_crossing[q] <= built.crossing;
+        slot_fields[q]   <= built[LOW_BITS-1:0];
+        slot_expiry[q]   <= rebase_stamp + 7'(mtf_pkg::FIT_DEADLINE - 1);
       end else if (pop && q < DEPTH - 1) begin
-        slot[q]        <= slot[(q + 1) % DEPTH];
-        slot_expiry[q] <= slot_expiry[(q + 1) % DEPTH];
+        slot_crossing[q] <= slot_crossing[(q + 1) % DEPTH];
+        slot_fields[q]   <= slot_fields[(q + 1) % DEPTH];
+        slot_expiry[q]   <= slot_expiry[(q + 1) % DEPTH];
       end
     end
   end
