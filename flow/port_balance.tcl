@@ -10,8 +10,14 @@
 # capture registers of drift unit 1 (west edge) arrived 0.64 ns before the
 # mean at the slow corner, and the track registers 0.46 ns after it.
 #
-# A port register is a register that a port reaches through buffers and
-# inverters alone, or one that drives a port that way. Each round estimates
+# A port register is a register that a port reaches through any logic, or
+# one that drives a port through any logic, as sign-off counts them. Clock
+# gates are not registers here. Until run 23 only buffers and inverters
+# were followed, which found 207 port registers of clk_core where sign-off
+# counted 254: the hit-link valid registers, behind the AND gate of the
+# link enable, were never balanced, and sign-off read one of them 0.623 ns
+# after the mean at the slow corner (the placement estimate on run 23's
+# final database: +0.45 to +0.66 ns for the four). Each round estimates
 # the arrivals, takes the mean over all registers of each clock, and gives
 # each port register that arrives more than the target before it one
 # sg13g2_buf_4 stage more on its clock pin, shared by the early registers of
@@ -33,53 +39,82 @@
 # flow estimate -0.279 to +0.568 ns before and -0.110 to +0.341 ns after,
 # about that mean).
 
-proc pb_through {master} {
-  return [regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master]
+proc pb_is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && [$inst findITerm CLK] ne "NULL"
+                && ![regexp {lgcp} [$master getName]]}]
 }
 
-proc pb_forward {net depth} {
+# Registers whose data inputs the net reaches through logic
+proc pb_forward {net} {
   set found {}
-  if {$depth > 12} {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+  set seen  [dict create]
+  set stack [list $net]
+  while {[llength $stack] > 0} {
+    set net   [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
       continue
     }
-    set inst [$iterm getInst]
-    if {[pb_through [[$inst getMaster] getName]]} {
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        if {[pb_is_register $inst] && [[$iterm getMTerm] getName] ni {CLK RESET_B}} {
+          lappend found $inst
+        }
+        continue
+      }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[pb_forward [$output getNet] [expr {$depth + 1}]]
+          lappend stack [$output getNet]
         }
       }
-    } elseif {[[$inst getMaster] isSequential]} {
-      lappend found $inst
     }
   }
   return $found
 }
 
-proc pb_backward {net depth} {
-  if {$depth > 12} {
-    return {}
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
+# Registers that drive the net through logic
+proc pb_backward {net} {
+  set found {}
+  set seen  [dict create]
+  set stack [list $net]
+  while {[llength $stack] > 0} {
+    set net   [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
       continue
     }
-    set inst [$iterm getInst]
-    if {[pb_through [[$inst getMaster] getName]]} {
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        if {[pb_is_register $inst]} {
+          lappend found $inst
+        }
+        continue
+      }
       foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          return [pb_backward [$input getNet] [expr {$depth + 1}]]
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+          lappend stack [$input getNet]
         }
       }
-    } elseif {[[$inst getMaster] isSequential]} {
-      return [list $inst]
     }
   }
-  return {}
+  return $found
 }
 
 # Port registers, clock, reset and static test ports left out
@@ -92,14 +127,12 @@ proc pb_port_registers {} {
       continue
     }
     if {[$bterm getIoType] eq "INPUT"} {
-      set found [pb_forward $net 0]
+      set found [pb_forward $net]
     } else {
-      set found [pb_backward $net 0]
+      set found [pb_backward $net]
     }
     foreach inst $found {
-      if {[$inst findITerm CLK] ne "NULL"} {
-        dict set registers [$inst getName] $inst
-      }
+      dict set registers [$inst getName] $inst
     }
   }
   return [dict values $registers]
