@@ -797,6 +797,12 @@ db46f01    1.1      The momentum unit's relation terms on   Icarus did not elabo
 ca61ffa    1.1      Each track is compared with the tracks  Two tracks of one lane never hold each
                     of earlier lanes only.                  other's reporting segment, so the
                                                             same-lane terms had no function.
+82e148d    1.1      The builder queue holds every field of  Run 23's rtl check failed on 16
+                    a candidate but the station number,     dispatch queue registers: the queue
+                    which the head takes from the           registers of the station number held
+                    builder's parameter. Function           a constant without a reset, synthesis
+                    unchanged.                              replaced them by constants, and the
+                                                            check found no partner for them.
 =========  =======  ======================================  ======================================
 
 Release 1.1 keeps the outline, the pins, the macros, the clock structure
