@@ -354,22 +354,31 @@ function as stated.
   checks it.
 * Mutants of the RTL that the testbench does not catch are listed in the
   table below, from sign-off's default draw on the RTL of commit
-  ``ca61ffa`` (28 of 30 and 19 of 20 caught). A second draw (seed 2) also
-  leaves two lost resets (``draining``, ``fit_reject_count``) and a phase
-  counter bit that is only decoded at 0 and 2, which no case reaches.
+  ``82e148d`` (27 of 30 and 20 of 20 caught). The testbench sees the block
+  at its ports only, since gate-level simulation runs it on the netlist,
+  so a mutant that changes no port value cannot be caught there. A second
+  draw (seed 2) on the RTL of ``ca61ffa`` also left two lost resets
+  (``draining``, ``fit_reject_count``) and a phase counter bit that is only
+  decoded at 0 and 2, which no case reaches.
 
   ====  ============================================  =========================================
   No.   Mutant                                        Reason it changes no output
   ====  ============================================  =========================================
-  7     A momentum SRAM's read strobe raised during   No output samples that read. Set aside by
-        an APB table write                            sign-off's rule for idle RAM pins.
+  7     A momentum SRAM's read strobe raised during   The macro then writes through to its
+        an APB table write                            output, but no register samples that
+                                                      output after a write: the pipeline and
+                                                      the APB read each sample it only after
+                                                      a read of their own. It costs a read's
+                                                      energy on each table write.
   12    The fit-issued event flag without reset       The specified reset lasts clock edges
                                                       enough to clear it through its input.
   14    A hit buffer gate's test enable inverted      The gate only stays open, and the flops
                                                       behind it hold their values while idle.
-  109   A counter update taken when the increment     It adds zero.
-        is zero
   ====  ============================================  =========================================
+
+  The draw on ``ca61ffa`` (28 of 30 and 19 of 20) also left survivor 109
+  of the control draw, a counter update taken when the increment is zero,
+  which adds zero.
 
 12 Revision History
 ===================
