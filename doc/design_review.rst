@@ -124,9 +124,9 @@ R17   Lane 1 with stations 0 and 3 matched: the  medium    Partner is the lowest
 R18   A four-station muon with 8, 9 and 12 GeV   medium    Copies removed in lane order, so lane 0's    case ``lane_pt``
       from lanes 0, 1 and 2 leaves at 12 GeV               track is kept as in release 1.0, the best
       if copies are removed by rank                        two then ranked as before
-R19   About 2,000 added cells take the routed    medium    Not accepted as a new outline, because the   utilization script: run 23's base 51.71%
-      base from 52.1% to about 52.9%, and the              chip's floorplan holds the block's           (release 1.0: 52.09%); the ECO of release
-      ECO's 0.9 points take it to about 53.7%              abstract. Area is recovered where the base   1.1 is not yet measured
+R19   About 2,000 added cells take the routed    medium    Not accepted as a new outline, because the   utilization script: run 25's base 51.67%
+      base from 52.1% to about 52.9%, and the              chip's floorplan holds the block's           and its ECO 52.56% (release 1.0: 52.09%
+      ECO's 0.9 points take it to about 53.7%              abstract. Area is recovered where the base   and 52.95%)
                                                            wasted it: the floorplan gave every tied
                                                            input a tie cell of its own (15,294 cells,
                                                            1.8% of the core), and one tie now serves

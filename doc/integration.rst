@@ -11,17 +11,16 @@ inputs, two asynchronous resets and no analog pins. The ports and registers
 are given in the interface specification (``doc/interface.rst``).
 
 Figures that come from a routed database name their run. Those of the
-clocks, power and drop are of the base of run 19 (its record in
-``runs/``). The ECO revision is that of run 20, built on run 19's base.
-Run 21, the release run, rebuilt both from a clean checkout with the same
-final netlists and the same sign-off figures. The pins and chains are the
-same in runs 06 to 21, and the timing
-views' arcs and the port slack are of the runs that the excerpts in
-``runs/reports_base.rst`` and ``runs/reports_eco.rst`` name. All of these
-runs are of release 1.0 (Section 12). Release 1.1 keeps the outline, the
-pins, the macros and the clock structure. Its first routed base is run 23,
-a trial that does not yet pass sign-off, and the figures of Section 9 are
-of run 23 where they say so.
+clocks in Sections 3 to 8 are of release 1.0's base of run 19 (its record
+in ``runs/``), whose ECO revision is that of run 20; run 21, the release
+run of 1.0, rebuilt both from a clean checkout with the same final
+netlists and the same sign-off figures. Release 1.1 keeps the outline, the
+pins, the macros and the clock structure. Its closing run is run 25, in a
+work folder of its own, whose figures ``runs/signoff.csv`` holds, and the
+excerpts in ``runs/reports_base.rst`` and ``runs/reports_eco.rst`` (the
+timing views' arcs and the port slack) are of run 25. Release 1.1 is not
+released until one ``make signoff`` from a clean checkout repeats them.
+The figures of Section 9 are of run 25, or of run 23 where they say so.
 
 2 Revisions and Hand-off Files
 ==============================
@@ -255,7 +254,7 @@ block's grid.
 
 The crate budget is set by full load, the saturated part of the
 testbench's workload, in which every fit unit works on a candidate every
-four cycles. The power of run 23's base at full load is listed in the table
+four cycles. The power of run 25's base at full load is listed in the table
 below, for the standard cells and the SRAMs, from the routed netlist and
 its extracted parasitics under the gate-level activity of that window
 (``scripts/power_activity.sh`` and ``scripts/idle_power.tcl``). Each figure
@@ -265,13 +264,13 @@ macros' Liberty models and are estimates.
 ============  ====================  ==============  ===============================
 Corner        Standard cells        SRAMs           Idle, standard cells (share)
 ============  ====================  ==============  ===============================
-typical       96.5 mW               0.02 mW         12.8 mW (13.2%)
-slow          77.9 mW               0.03 mW         10.2 mW (13.1%)
-fast          120.0 mW              0.03 mW         15.9 mW (13.3%)
+typical       95.8 mW               0.02 mW         12.3 mW (12.8%)
+slow          77.3 mW               0.03 mW         9.8 mW (12.7%)
+fast          119.1 mW              0.03 mW         15.3 mW (12.8%)
 ============  ====================  ==============  ===============================
 
 The crate should be budgeted at 120 mW a block, the fast corner at full
-load. Sign-off's own figure, 56.0 mW at the typical corner, averages over
+load. Sign-off's own figure, 55.4 mW at the typical corner, averages over
 its whole run of the workload, since the sign-off configuration sets no
 window. That run includes the start and the crossings after the last hits,
 so the figure is lower and is not a full-load figure. Idle power
@@ -279,16 +278,20 @@ averages over the idle run (clocked, no hits) and is the figure for idle
 running between fills. The matching figures of release 1.0 (run 19) were
 94.0 mW and 12.0 mW at the typical corner, and 58.7 mW from sign-off.
 
-The block's static IR drop from sign-off is 0.14% of 1.2 V on ``VDD`` and
-0.07% on ``VSS`` (1.68 and 0.81 mV, run 23), with the workload's power and
-ideal supplies on every TopMetal1 pin shape. The flow's own analysis of the
-same database, vectorless at the slow corner (267 mW) with supplies on a
-grid of bumps over TopMetal1, reads 1.66% on ``VDD`` and 0.55% on ``VSS``
-once the decap cells are left out of it. It reads 3.3% on ``VDD`` with them,
-because it raises the rail where they stand although they draw no current
-(run 23's record). Both analyses put the worst ``VDD`` node at the east edge
-of the core, where the last ``VDD`` strap on TopMetal1 stands 58.8 um inside
-the edge against 21.0 um for ``VSS``. The chip should allow the block 1.7%
+The block's static IR drop from sign-off is 0.081% of 1.2 V on ``VDD`` and
+0.066% on ``VSS`` (0.97 and 0.80 mV, run 25; 0.14% and 0.07% in run 23),
+with the workload's power and ideal supplies on every TopMetal1 pin shape.
+The flow's own analysis of run 23's database, vectorless at the slow
+corner (267 mW) with supplies on a grid of bumps over TopMetal1, reads
+1.66% on ``VDD`` and 0.55% on ``VSS`` once the decap cells are left out of
+it. It reads 3.3% on ``VDD`` with them, because it raises the rail where
+they stand although they draw no current (run 23's record; run 25's final
+report, with them, read 2.34% and 0.87%). In run 23 both analyses put the
+worst ``VDD`` node at the east edge of the core, where the last ``VDD``
+strap on TopMetal1 stands 58.8 um inside the edge against 21.0 um for
+``VSS``. A ``VDD`` strap nearer the edges would take shapes on the supply
+pins that the chip's floorplan holds, so release 1.1 keeps release 1.0's
+grid. The chip should allow the block 1.7%
 of the 3% limit, the vectorless figure, and keep 1.3% for its own grid,
 package and TopMetal2 straps. The figures hold only while every TopMetal1
 strap is joined from above.
@@ -314,8 +317,9 @@ reset is repeated.
 
 Both revisions of release 1.0 pass sign-off and the project's own checks
 from one ``make signoff`` on a clean checkout (run 21, see the README), and
-its ECO revision takes the core to 52.95% utilization. No sign-off run of
-release 1.1 is recorded yet, so this document gives no figure of it.
+its ECO revision takes the core to 52.95% utilization. Release 1.1's
+closing run (run 25) is recorded, but its release run from a clean
+checkout is still to come.
 
 The ECO revision's figures stand in ``runs/reports_eco.rst``. The
 limitations below follow from how the views are made.

@@ -33,6 +33,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 22   8c5dad0    placement    --         --           --        --        --     107,421 cells; stopped in GP
 23   e9e7a21    sign-off     -0.102     -0.102       +0.052    0         0      release 1.1 trial; 51.71%
 24   f9cd808    global rte   +0.12      0            +0.08     0         --     setup skew; 51.56%; not routed
+25   27db924    sign-off     +0.180     0            +0.028    0         0      release 1.1 closing run; 51.67%
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -45,8 +46,8 @@ on run 08, routed and judged), ``09_eco_trial.rst``, ``10_clock_leaves.rst``, ``
 ``16_fitted_resistance.rst``, ``17_eco_estimates.rst``,
 ``18_clock_trial.rst``, ``19_release.rst``,
 ``20_eco_small_buffers.rst``, ``21_release.rst``,
-``22_revision_1_1_synthesis.rst``, ``23_revision_1_1_base.rst`` and
-``24_setup_skew_trial.rst``. Overflow is the
+``22_revision_1_1_synthesis.rst``, ``23_revision_1_1_base.rst``,
+``24_setup_skew_trial.rst`` and ``25_revision_1_1_closing.rst``. Overflow is the
 share of global-placement tiles that overflowed up to run 04, and global
 route overflow from run 05. DRC is the detailed router's count. Run 05's
 timing is the flow's after global-route repair; run 06's is sign-off's
@@ -74,4 +75,6 @@ Runs 22 and 23 are the first of release 1.1. Run 22 stopped at global
 placement and gives the synthesis and tie-cell counts. Run 23 is a trial
 base in a work folder of its own, with sign-off's figures; its ECO stopped
 in repair. Run 24 gives the flow's figures at global route (estimate); the
-session ended while it was routed.
+session ended while it was routed. Run 25 is the closing run of release 1.1 in a work
+folder of its own: its base passes every check of sign-off, and its
+figures are those of ``runs/signoff.csv``.
