@@ -20,18 +20,18 @@ mtf_core,wire_length_um,1.26501e+07
 mtf_core_eco,bench_candidate_cycles,3.998
 mtf_core_eco,bench_idle_end_ns,94558.1
 mtf_core_eco,bench_idle_start_ns,653.8
-mtf_core_eco,bench_saturated_end_ns,123124
-mtf_core_eco,bench_saturated_start_ns,54884.3
-mtf_core_eco,cell_area_um2,2.66826e+06
+mtf_core_eco,bench_saturated_end_ns,136824
+mtf_core_eco,bench_saturated_start_ns,68584.3
+mtf_core_eco,cell_area_um2,2.64381e+06
 mtf_core_eco,core_area_um2,6.24313e+06
 mtf_core_eco,die_area_um2,6.35411e+06
 mtf_core_eco,excepted_endpoints,364
 mtf_core_eco,exceptions,16
-mtf_core_eco,hold_slack_ns,0.04266
+mtf_core_eco,hold_slack_ns,0.032478
 mtf_core_eco,max_delays_ns,8.316
 mtf_core_eco,period_ns,8.316
-mtf_core_eco,power_mw,58.9868
-mtf_core_eco,setup_slack_ns,0.157726
-mtf_core_eco,synth_cells,153487
-mtf_core_eco,timed_endpoints,85922
-mtf_core_eco,wire_length_um,1.22706e+07
+mtf_core_eco,power_mw,55.5879
+mtf_core_eco,setup_slack_ns,0.300274
+mtf_core_eco,synth_cells,144694
+mtf_core_eco,timed_endpoints,87858
+mtf_core_eco,wire_length_um,1.26955e+07
