@@ -972,6 +972,9 @@ Moved or removed cells, at most 3%           4,470        4,618        4,613    
 Run 23 is the first base of release 1.1. Its tie cells are shared by up to
 eight loads, so it holds about 13,000 logic cells fewer than the bases of
 release 1.0 despite the added linker and momentum logic.
+Run 25 is the closing run of release 1.1, and its ECO added 4,818 cells
+(5,022 with the antenna diodes that the ECO's routing placed) and moved
+1,055 (sign-off's ``goals``, and ``make eco-check``).
 
 The ECO's sign-off configuration bounds ``cells_added`` and ``cells_moved``
 by the last two figures, and these are derived again whenever the base is

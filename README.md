@@ -8,91 +8,100 @@ fixed latency of 84 crossings. It runs at 120.24 MHz (three cycles a
 40.08 MHz crossing) in IHP SG13G2 with eight 512x32 SRAMs, and has an APB3
 port for registers and tables.
 
-![Routed mtf_core, run 23 (release 1.1 trial)](runs/mtf_core_run23_routed.png)
+![Routed mtf_core, run 25 (release 1.1 closing run)](runs/mtf_core_run25_routed.png)
 
 **Release 1.0** (tag `v1.0`, commit `4c2228b`) is signed off on both
 revisions: run 21, one `make signoff` from a clean checkout, gave SIGNOFF
 PASS on the base (30 checks) and on the ECO (31 checks), and
 `signoff run --release` passed on both.
 
-**Release 1.1 is in progress and not signed off.** In it every linker lane
-reports the track that it finds, so window SRAM 3 and momentum SRAM 3 now
-serve the trigger, and the momentum unit removes the copies of one muon by
-their reporting segments (specification, Section 9). The RTL, model, cases,
-testbench and documents of 1.1 are in place at this commit. Its first
-routed base, run 23 (a trial in a work folder of its own, not a clean
-checkout), fails sign-off on four checks and record, listed in
-`signoff/pending`; its ECO has not been built. Run 24, with the fixes that
-run 23 called for, read +0.12 ns of setup and +0.08 ns of hold at global
-route (flow estimate) and 51.56% utilization, and was not routed before
-the session ended (`runs/24_setup_skew_trial.rst`).
+**Release 1.1 is not yet released.** In it every linker lane reports the
+track that it finds, so window SRAM 3 and momentum SRAM 3 now serve the
+trigger, and the momentum unit removes the copies of one muon by their
+reporting segments (specification, Section 9). Its closing run, run 25
+(commit `27db924`, in a work folder of its own, not a clean checkout),
+gives SIGNOFF PASS on both revisions with every own check passing, and
+`runs/signoff.csv` holds its figures. The release run, one `make
+signoff` from a clean checkout, `--release` and the tag `v1.1` are still
+to come, so release 1.1 is not yet signed off as a release.
 
 ## Targets and results
 
-The table below gives each target of the base revision against run 23 of
-release 1.1 and run 21 of release 1.0. Run 23 ran the RTL of `94df6dc` with
-the flow of `e9e7a21`; the head differs from it in the momentum unit's
-same-lane terms and in the fixes named in `signoff/pending`.
+The table below gives each target against run 25 of release 1.1 (RTL and
+flow of `27db924`; later commits change documents, the ECO's budgets and
+the pending list) and run 21 of release 1.0 (`4c2228b`), for both
+revisions.
 
-| Target | Limit | Release 1.1, run 23 | Release 1.0, run 21 | Source |
-|---|---|---|---|---|
-| Setup, slow corner, func | WNS >= 0 | **-0.102 ns on 1 endpoint** (store readout) | +0.049 ns | `signoff` slack |
-| Setup, typical and fast; shift | WNS >= 0 | +1.89, +2.49 ns; shift +6.25 ns | +1.78, +2.47; +6.24 ns | `signoff` slack |
-| Hold, every corner and mode | >= 0 | +0.070 slow, +0.071 typical, +0.052 ns fast | +0.081, +0.064, +0.046 ns | `signoff` slack |
-| Max transition, capacitance, fanout | 1.2 ns, Liberty | **1 SRAM pin over its 0.476 ns** (shared tie) | pass | `signoff` electrical |
-| Clock-pin slew | 150 ps typical | 124.2 ps | 120.1 ps | `signoff` clocks |
-| Port registers to mean arrival | 0.5 ns | **0.623 ns slow**, 3 of 254 over; 0.401 typical | 0.453 ns | `signoff` clocks |
-| RTL against final netlist | pass | **16 registers unmatched** | pass | `signoff` rtl |
-| Sustained fit rate | <= 4.0 cycles a candidate | 3.998 | 3.998 | `signoff` bench |
-| Cells | 105,000 planned, ceiling 210,000 | 107,265 logic cells | 105,282 | `signoff` size |
-| Utilization | 52% +/- 1 | 51.71% | 52.09% | `scripts/utilization.tcl` |
-| Idle power | <= 15% of full load | 13.2% (12.8 of 96.5 mW) | 12.7% | `scripts/idle_power.tcl` |
-| Static IR drop | 3% per rail | 0.14% VDD, 0.07% VSS | 0.07% | `signoff` ir |
-| Power, sign-off workload | | 56.0 mW (typical) | 58.7 mW | `signoff` power |
-| DRC, LVS, routing, antenna | clean | pass | pass | `signoff` |
-| equiv, structure, crossings, gatesim, bench, coverage, mutants | pass | pass | pass | `signoff` |
+| Target | Limit | 1.1 base, run 25 | 1.1 ECO, run 25 | 1.0 base, run 21 | 1.0 ECO, run 21 | Source |
+|---|---|---|---|---|---|---|
+| Setup, slow corner, func | WNS >= 0 | +0.180 ns | +0.300 ns | +0.049 ns | +0.158 ns | `signoff` slack |
+| Setup, typical and fast; shift slow | WNS >= 0 | +1.64, +2.34; +6.02 ns | +1.69, +2.37; +6.06 ns | +1.78, +2.47; +6.24 ns | +1.79, +2.48; +6.10 ns | `signoff` slack |
+| Hold, slow, typical, fast (ECO: with 60 ps) | >= 0 | +0.055, +0.049, +0.028 ns | +0.149, +0.089, +0.032 ns | +0.081, +0.064, +0.046 ns | +0.140, +0.091, +0.043 ns | `signoff` slack |
+| Max transition | 1.2 ns base, 0.8 ns ECO; Liberty | pass | 0.723 ns slow | pass | 0.669 ns | `signoff` electrical |
+| Clock-pin slew, typical | 150 ps | 129.4 ps | 136.7 ps | 120.1 ps | 134.7 ps | `signoff` clocks |
+| Port registers to mean arrival, slow | 0.5 ns | 0.385 ns | 0.405 ns | 0.453 ns | 0.447 ns | `signoff` clocks |
+| RTL and equivalence | pass | pass | pass | pass | pass | `signoff` rtl, equiv |
+| Sustained fit rate | <= 4.0 cycles a candidate | 3.998 | 3.998 | 3.998 | 3.998 | `signoff` bench |
+| Logic cells | 105,000 planned | 107,365 | 108,997 | 105,282 | -- | `signoff` size |
+| ECO cells added, moved | 4% and 3% of the base's instances | -- | 4,818 (limit 5,808), 1,055 (limit 4,356) | -- | 4,682, 1,046 | `signoff` goals |
+| Utilization | 52% +/- 1 | 51.67% | 52.56% | 52.09% | 52.95% | `scripts/utilization.tcl` |
+| Hold buffers | < 8% of cell area | 3.48% | 3.59% | 2.94% | 3.03% | `scripts/hold_share.tcl` |
+| Idle power | <= 15% of full load | 12.8% (12.3 of 95.8 mW) | 12.8% (12.3 of 96.2 mW) | 12.7% | 12.7% | `scripts/idle_power.tcl` |
+| Static IR drop | 3% per rail | 0.081% | 0.080% | 0.07% | 0.07% | `signoff` ir |
+| Power, sign-off workload, typical | | 55.4 mW | 55.6 mW | 58.7 mW | 59.0 mW | `signoff` power |
+| DRC, LVS, routing, antenna, gatesim, crossings | clean, pass | pass | pass | pass | pass | `signoff` |
+| bench, coverage, mutants | pass | pass: 99.58% lines, 98.71% branches; mutants 27 of 30, 20 of 20 | pass | pass | pass | `signoff` |
 
-The ECO revision of release 1.1 is not built. Release 1.0's ECO (run 20,
-repeated in run 21) passed with setup +0.158 ns, hold with 60 ps +0.043 ns,
-no pin over 0.8 ns and 52.95% utilization; its figures are in
-`runs/reports_eco.rst`.
+The full-load power for the crate budget is 119.1 mW at the fast corner
+(standard cells; SRAMs 0.03 mW by their Liberty models), from the
+saturated window of the workload (integration notes, Section 9). The
+figures of run 25 are in `runs/25_revision_1_1_closing.rst`, and its
+report excerpts in `runs/reports_base.rst` and `runs/reports_eco.rst`.
+
+## What changed in 1.1
+
+- Every linker lane reports the track that it finds, lane 3 included, with
+  the partner lowest matched above, else highest below; the bend is the
+  outer station's slope minus the inner one's; the class holds the match
+  bits of the three other stations. The momentum unit holds eight tracks,
+  removes copies in lane order by their reporting segments, and ranks the
+  best two as before. Latency (crossing X + 84) is unchanged.
+- All four momentum tables are read by the pipeline; the `ID` register
+  reads 0x4D544602. The integration notes' revision history (Section 12)
+  gives what software must change.
+- The builder queue no longer stores the builder's constant station number
+  (82e148d), which sign-off's `rtl` check could not match.
+- Flow: tie cells shared by up to eight loads, rebuffer chains removed
+  after repair, later clocks for slow capture registers, and the port
+  balance counts the registers that a port reaches through any logic, as
+  sign-off does.
+
+Release 1.0 is rebuilt from its tag: `git checkout v1.0` and `make
+signoff` (run 21 gives its figures and times).
 
 ## Status
 
 Closed:
-- Release 1.0, both revisions, signed off (run 21). It is rebuilt from its
-  tag with `git checkout v1.0` and `make signoff`.
-- Release 1.1 function: linker lane 3 with match, bend and momentum logic,
-  partner above or below, outer-minus-inner bend, class of the three other
-  stations, copy removal in lane order in the rank's stage (`rtl/`).
-- Model and cases of 1.1: eighteen self-checks, among them both chains of
-  review R15, and thirty replay cases (`make cases`).
-- Testbench of 1.1: the workload run fails unless every lane sends a word
-  from its own window and momentum tables. `bench`, `coverage` (99.58% of
-  lines, 98.71% of branches) and `mutants` (28 of 30, 19 of 20) pass.
-- Documents of 1.1: specification Section 9 and freeze table, interface
-  table addresses, integration notes' revision history, full-load power for
-  the crate budget and IR drop, review rows R15 to R19.
-- Flow: tie cells shared by up to eight loads (1.5 points of core
-  recovered), rebuffer chains removed after repair, capture registers of
-  the slowest paths clocked later where hold allows.
-- The flow's IR-drop asymmetry explained (run 23's record, Section 6): half
-  of it the analysis's treatment of decap cells, the rest the `VDD` rail
-  ends at the core edges.
+- Release 1.0, both revisions, signed off (run 21).
+- Release 1.1 function, model (18 self-checks), 30 replay cases,
+  testbench (every lane sends words from its own window and momentum
+  tables), documents and review rows R15 to R19.
+- Release 1.1 closing run (run 25): SIGNOFF PASS on the base and on the
+  ECO, every own check and `make eco-check` passing, `runs/signoff.csv`
+  recorded from it, ECO budgets (5,808 added, 4,356 moved) from its base.
+- The flow's IR-drop asymmetry explained (run 23's record, Section 6):
+  half the analysis's treatment of decap cells, the rest the `VDD` rail
+  ends at the core edges, fed from one side over about 59 um. The grid is
+  kept: a `VDD` strap nearer the edges would change the supply pins that
+  the chip's floorplan holds, and sign-off reads 0.08% on both rails.
 
-Open (`signoff/pending` gives each with its figure):
-- Base of 1.1: setup on the store readout, port-register skew, the SRAM
-  tie pin's transition and the rtl check; record to be written from the
-  closing run.
-- ECO revision of 1.1, its budgets (5,793 added, 4,345 moved, from run 23's
-  base) and utilization.
-- The `VDD` rail ends at the two core edges, fed from one side over about
-  59 um (1.66% vectorless, within the 3% limit). Metal4 straps there took
-  it to 0.47% in a trial on run 23's database but break the grid's layer
-  rule; an extra `VDD` strap on TopMetal1 would add supply pin shapes, and
-  that choice is open.
-- One clean `make signoff` of release 1.1, `--record`, `--release`, hand-off
-  views and excerpts, and the tag `v1.1`.
+Open:
+- The release run of 1.1: one `make signoff NUM_CORES=12` from a clean
+  checkout with `build/` empty (the thread count of run 25's base, so that
+  the flow repeats it), `signoff run --release` on both configurations, its
+  hand-off views and excerpts, its record in `runs/`, and the tag `v1.1`.
+- Mutant survivors 7, 12 and 14 change no output; integration notes
+  Section 11 gives their reasons.
 
 ## Layout
 
@@ -135,9 +144,13 @@ Run 21 ran it from a clean checkout with `NUM_CORES=14` for the base
 flow: the base to GDS took 2 hours 10 minutes (global route 29 minutes,
 detailed routing 1 hour), and the ECO branch then took about 2 hours 35
 minutes to the end of its sign-off, its own checks following.
-In run 14 two more routing runs beside the two branches made the kernel
-end a sign-off for memory, so nothing else should route beside it. `runs/signoff.csv` is written separately with `signoff run
-signoff/mtf_core.toml --record`. Other targets:
+Run 25 built release 1.1's base at 12 threads in 2 hours 4 minutes, and
+its ECO branch took 1 hour 50 minutes to the ECO's GDS and 53 minutes of
+sign-off. In run 14 two more routing runs beside the two branches made the
+kernel end a sign-off for memory, so nothing else should route beside it.
+`runs/signoff.csv` is written separately with `signoff run
+signoff/mtf_core.toml --record` (and the same for
+`signoff/mtf_core_eco.toml`). Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make final`, `make handoff`, `make eco`, `make eco-check`,
 `make report-timing`, `make check-floorplan`, `make layout-image`,
