@@ -98,8 +98,12 @@ clean-flow:
 # Verification and sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_JOBS ?=
-SIGNOFF = signoff run signoff/mtf_core.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+# SIGNOFF_FLAGS reaches both sign-offs, the base's and the ECO's: a release
+# run gives SIGNOFF_FLAGS=--release, so that the release bars are applied
+# to the very run that the record holds to runs/signoff.csv.
+SIGNOFF_JOBS  ?=
+SIGNOFF_FLAGS ?=
+SIGNOFF = signoff run signoff/mtf_core.toml $(SIGNOFF_FLAGS) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 .PHONY: ci ci-function ci-physical model-check cases reset-x reset-x-bad early signoff
 

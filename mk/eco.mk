@@ -9,7 +9,7 @@ ECO_FINAL       = $(ECO_RESULTS)/6_final
 ECO_SDC         = $(ECO_DIR)/mtf_core_func.sdc $(ECO_DIR)/mtf_core_shift.sdc
 ECO_ORFS        = $(ORFS) FLOW_VARIANT=eco
 ECO_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
-ECO_SIGNOFF     = signoff run signoff/mtf_core_eco.toml $(if $(ECO_SIGNOFF_JOBS),-j $(ECO_SIGNOFF_JOBS))
+ECO_SIGNOFF     = signoff run signoff/mtf_core_eco.toml $(SIGNOFF_FLAGS) $(if $(ECO_SIGNOFF_JOBS),-j $(ECO_SIGNOFF_JOBS))
 BASE_PARASITICS ?= $(abspath $(SIGNOFF_OUT_base))/parasitics
 
 .PHONY: eco eco-sdc eco-check eco-check-bad signoff-eco

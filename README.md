@@ -96,10 +96,11 @@ Closed:
   the chip's floorplan holds, and sign-off reads 0.08% on both rails.
 
 Open:
-- The release run of 1.1: one `make signoff NUM_CORES=12` from a clean
-  checkout with `build/` empty (the thread count of run 25's base, so that
-  the flow repeats it), `signoff run --release` on both configurations, its
-  hand-off views and excerpts, its record in `runs/`, and the tag `v1.1`.
+- The release run of 1.1: one `make signoff NUM_CORES=12
+  SIGNOFF_FLAGS=--release` from a clean checkout with `build/` empty (the
+  thread count of run 25's base, so that the flow repeats it; the flag
+  applies the release bars to both sign-offs of that run), its hand-off
+  views and excerpts, its record in `runs/`, and the tag `v1.1`.
 - Mutant survivors 7, 12 and 14 change no output; integration notes
   Section 11 gives their reasons.
 
@@ -150,7 +151,8 @@ sign-off. In run 14 two more routing runs beside the two branches made the
 kernel end a sign-off for memory, so nothing else should route beside it.
 `runs/signoff.csv` is written separately with `signoff run
 signoff/mtf_core.toml --record` (and the same for
-`signoff/mtf_core_eco.toml`). Other targets:
+`signoff/mtf_core_eco.toml`). `SIGNOFF_FLAGS=--release` passes the
+release bars to both sign-offs of `make signoff`. Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make final`, `make handoff`, `make eco`, `make eco-check`,
 `make report-timing`, `make check-floorplan`, `make layout-image`,
