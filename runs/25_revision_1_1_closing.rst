@@ -182,8 +182,14 @@ sign-off ran.
 =============
 
 * This is not a release run: the work folder is not a clean checkout, the
-  base ran at 12 threads, and ``signoff run --release`` was not run on
-  either revision. The release run must repeat these figures within the
+  base ran at 12 threads, and ``signoff run --release`` has not passed on
+  either revision. A ``--release`` run of each revision (``-j 6`` and
+  ``-j 7``) was started side by side on run 25 once the hand-off views
+  were written; 47 minutes in, the kernel ended a 13.8 GB sign-off process
+  for memory (47 GB machine), and both runs stopped, the base's after
+  ``equiv`` and the ECO's after ``rtl``, with every check that had ended
+  passing. Two sign-offs of this block do not fit side by side on this
+  machine. The release run must repeat these figures within the
   record's tolerance; the flow repeated itself exactly at a fixed thread
   count in runs 19 and 21.
 * The ECO's sign-off ran outside the Makefile's branch (above).

@@ -148,7 +148,8 @@ minutes to the end of its sign-off, its own checks following.
 Run 25 built release 1.1's base at 12 threads in 2 hours 4 minutes, and
 its ECO branch took 1 hour 50 minutes to the ECO's GDS and 53 minutes of
 sign-off. In run 14 two more routing runs beside the two branches made the
-kernel end a sign-off for memory, so nothing else should route beside it.
+kernel end a sign-off for memory, and after run 25 two sign-offs side by
+side did the same, so nothing else should run beside it.
 `runs/signoff.csv` is written separately with `signoff run
 signoff/mtf_core.toml --record` (and the same for
 `signoff/mtf_core_eco.toml`). `SIGNOFF_FLAGS=--release` passes the
