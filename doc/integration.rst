@@ -16,11 +16,13 @@ in ``runs/``), whose ECO revision is that of run 20; run 21, the release
 run of 1.0, rebuilt both from a clean checkout with the same final
 netlists and the same sign-off figures. Release 1.1 keeps the outline, the
 pins, the macros and the clock structure. Its closing run is run 25, in a
-work folder of its own, whose figures ``runs/signoff.csv`` holds, and the
-excerpts in ``runs/reports_base.rst`` and ``runs/reports_eco.rst`` (the
-timing views' arcs and the port slack) are of run 25. Release 1.1 is not
-released until one ``make signoff`` from a clean checkout repeats them.
-The figures of Section 9 are of run 25, or of run 23 where they say so.
+work folder of its own, whose figures ``runs/signoff.csv`` holds. Its
+release run, run 26, one ``make signoff`` from a clean checkout, repeated
+run 25 byte for byte in the routed databases and final netlists of both
+revisions, with the same sign-off figures, and the excerpts in
+``runs/reports_base.rst`` and ``runs/reports_eco.rst`` (the timing views'
+arcs and the port slack) are of run 26. The figures of Section 9 are of run
+25, which run 26 repeats, or of run 23 where they say so.
 
 2 Revisions and Hand-off Files
 ==============================
@@ -315,11 +317,10 @@ reset is repeated.
 11 Known Limitations
 ====================
 
-Both revisions of release 1.0 pass sign-off and the project's own checks
-from one ``make signoff`` on a clean checkout (run 21, see the README), and
-its ECO revision takes the core to 52.95% utilization. Release 1.1's
-closing run (run 25) is recorded, but its release run from a clean
-checkout is still to come.
+Both revisions of release 1.1 pass sign-off under the release bars and the
+project's own checks from one ``make signoff`` on a clean checkout (run 26,
+see the README), and its ECO revision takes the core to 52.56%
+utilization. Release 1.0 did the same in run 21.
 
 The ECO revision's figures stand in ``runs/reports_eco.rst``. The
 limitations below follow from how the views are made.
@@ -358,7 +359,8 @@ function as stated.
   checks it.
 * Mutants of the RTL that the testbench does not catch are listed in the
   table below, from sign-off's default draw on the RTL of commit
-  ``82e148d`` (27 of 30 and 20 of 20 caught). The testbench sees the block
+  ``82e148d`` (27 of 30 and 20 of 20 caught), in run 25 and again in the
+  release run, run 26, with the same survivors. The testbench sees the block
   at its ports only, since gate-level simulation runs it on the netlist,
   so a mutant that changes no port value cannot be caught there. A second
   draw (seed 2) on the RTL of ``ca61ffa`` also left two lost resets
@@ -394,8 +396,9 @@ listed in the table below.
 Release  RTL commit  Change
 =======  ==========  ============================================================
 1.0      dd56c89     first release, both revisions signed off in run 21
-1.1      8c5dad0     every linker lane reports the tracks that it finds, and the
-                     momentum unit removes the copies of one muon
+1.1      82e148d     every linker lane reports the tracks that it finds, and the
+                     momentum unit removes the copies of one muon (first in
+                     8c5dad0); both revisions signed off in run 26
 =======  ==========  ============================================================
 
 Release 1.1 keeps the ports, the register map, the table map, the word

@@ -3,13 +3,14 @@ mtf_core ECO Revision: Timing and Power Excerpts
 ================================================
 
 The eco revision goes to the production run. These excerpts come from the
-sign-off output of run 25, on the database
-``build/r25/results/ihp-sg13g2/mtf_core/base/6_final.odb`` (sha256
-daa89c39f248), ``build/r25/results/ihp-sg13g2/mtf_core/eco/6_final.odb``
-(sha256 0412dee20e4a), from the hand-off port reports and from the
-idle-power measurement, and are written by ``scripts/report_excerpts.py``. A
-figure marked as an estimate rests on the SRAM's Liberty model or on the
-typical corner alone.
+sign-off output of run 26, on the database
+``build/mtf_core/results/ihp-sg13g2/mtf_core/base/6_final.odb`` (sha256
+daa89c39f248),
+``build/mtf_core/results/ihp-sg13g2/mtf_core/eco/6_final.odb`` (sha256
+0412dee20e4a), from the hand-off port reports and from the idle-power
+measurement, and are written by ``scripts/report_excerpts.py``. A figure
+marked as an estimate rests on the SRAM's Liberty model or on the typical
+corner alone.
 
 1 Setup and Hold
 ================

@@ -8,31 +8,32 @@ fixed latency of 84 crossings. It runs at 120.24 MHz (three cycles a
 40.08 MHz crossing) in IHP SG13G2 with eight 512x32 SRAMs, and has an APB3
 port for registers and tables.
 
-![Routed mtf_core, run 25 (release 1.1 closing run)](runs/mtf_core_run25_routed.png)
+![Routed mtf_core, release 1.1 (run 25, which run 26 repeats byte for byte)](runs/mtf_core_run25_routed.png)
+
+**Release 1.1** (tag `v1.1`, commit `9d1ec10`) is signed off on both
+revisions: run 26, one `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release`
+from a clean checkout with `build/` empty, gave SIGNOFF PASS under the
+release bars on the base (30 checks) and on the ECO (31 checks), with
+`record` holding both to `runs/signoff.csv`, and every own check, hand-off
+check and `make eco-check` passed. In release 1.1 every linker lane
+reports the track that it finds, so window SRAM 3 and momentum SRAM 3 now
+serve the trigger, and the momentum unit removes the copies of one muon by
+their reporting segments (specification, Section 9).
 
 **Release 1.0** (tag `v1.0`, commit `4c2228b`) is signed off on both
 revisions: run 21, one `make signoff` from a clean checkout, gave SIGNOFF
 PASS on the base (30 checks) and on the ECO (31 checks), and
 `signoff run --release` passed on both.
 
-**Release 1.1 is not yet released.** In it every linker lane reports the
-track that it finds, so window SRAM 3 and momentum SRAM 3 now serve the
-trigger, and the momentum unit removes the copies of one muon by their
-reporting segments (specification, Section 9). Its closing run, run 25
-(commit `27db924`, in a work folder of its own, not a clean checkout),
-gives SIGNOFF PASS on both revisions with every own check passing, and
-`runs/signoff.csv` holds its figures. The release run, one `make
-signoff` from a clean checkout, `--release` and the tag `v1.1` are still
-to come, so release 1.1 is not yet signed off as a release.
-
 ## Targets and results
 
-The table below gives each target against run 25 of release 1.1 (RTL and
-flow of `27db924`; later commits change documents, the ECO's budgets and
-the pending list) and run 21 of release 1.0 (`4c2228b`), for both
-revisions.
+The table below gives each target against run 26 of release 1.1
+(`9d1ec10`) and run 21 of release 1.0 (`4c2228b`), for both revisions.
+Run 26 repeated run 25, the closing run of release 1.1 (RTL and flow of
+`27db924`), byte for byte in the routed databases and final netlists, and
+its sign-off figures equal run 25's.
 
-| Target | Limit | 1.1 base, run 25 | 1.1 ECO, run 25 | 1.0 base, run 21 | 1.0 ECO, run 21 | Source |
+| Target | Limit | 1.1 base, run 26 | 1.1 ECO, run 26 | 1.0 base, run 21 | 1.0 ECO, run 21 | Source |
 |---|---|---|---|---|---|---|
 | Setup, slow corner, func | WNS >= 0 | +0.180 ns | +0.300 ns | +0.049 ns | +0.158 ns | `signoff` slack |
 | Setup, typical and fast; shift slow | WNS >= 0 | +1.64, +2.34; +6.02 ns | +1.69, +2.37; +6.06 ns | +1.78, +2.47; +6.24 ns | +1.79, +2.48; +6.10 ns | `signoff` slack |
@@ -55,8 +56,9 @@ revisions.
 The full-load power for the crate budget is 119.1 mW at the fast corner
 (standard cells; SRAMs 0.03 mW by their Liberty models), from the
 saturated window of the workload (integration notes, Section 9). The
-figures of run 25 are in `runs/25_revision_1_1_closing.rst`, and its
-report excerpts in `runs/reports_base.rst` and `runs/reports_eco.rst`.
+figures of run 26 are in `runs/26_release_1_1.rst` (and those of run 25,
+which it repeats, in `runs/25_revision_1_1_closing.rst`), and its report
+excerpts in `runs/reports_base.rst` and `runs/reports_eco.rst`.
 
 ## What changed in 1.1
 
@@ -77,18 +79,23 @@ report excerpts in `runs/reports_base.rst` and `runs/reports_eco.rst`.
   sign-off does.
 
 Release 1.0 is rebuilt from its tag: `git checkout v1.0` and `make
-signoff` (run 21 gives its figures and times).
+signoff` (run 21 gives its figures and times). Release 1.1 is rebuilt from
+its tag in the same way: `git checkout v1.1` and `make signoff
+NUM_CORES=12 SIGNOFF_FLAGS=--release` (run 26).
 
 ## Status
 
 Closed:
 - Release 1.0, both revisions, signed off (run 21).
+- Release 1.1, both revisions, signed off (run 26, commit `9d1ec10`,
+  tag `v1.1`): SIGNOFF PASS with `--release` on the base and on the ECO,
+  `record` holding both to `runs/signoff.csv` (written from run 25, the
+  closing run, which run 26 repeats), every own check, the hand-off views
+  of both revisions and `make eco-check` passing, ECO budgets (5,808
+  added, 4,356 moved) from the base's 145,210 instances.
 - Release 1.1 function, model (18 self-checks), 30 replay cases,
   testbench (every lane sends words from its own window and momentum
   tables), documents and review rows R15 to R19.
-- Release 1.1 closing run (run 25): SIGNOFF PASS on the base and on the
-  ECO, every own check and `make eco-check` passing, `runs/signoff.csv`
-  recorded from it, ECO budgets (5,808 added, 4,356 moved) from its base.
 - The flow's IR-drop asymmetry explained (run 23's record, Section 6):
   half the analysis's treatment of decap cells, the rest the `VDD` rail
   ends at the core edges, fed from one side over about 59 um. The grid is
@@ -96,13 +103,10 @@ Closed:
   the chip's floorplan holds, and sign-off reads 0.08% on both rails.
 
 Open:
-- The release run of 1.1: one `make signoff NUM_CORES=12
-  SIGNOFF_FLAGS=--release` from a clean checkout with `build/` empty (the
-  thread count of run 25's base, so that the flow repeats it; the flag
-  applies the release bars to both sign-offs of that run), its hand-off
-  views and excerpts, its record in `runs/`, and the tag `v1.1`.
-- Mutant survivors 7, 12 and 14 change no output; integration notes
-  Section 11 gives their reasons.
+- Mutant survivors 7, 12 and 14 of the design draw (run 26, as in run
+  25) change no output that the testbench can see; integration notes
+  Section 11 gives their reasons. They are listed, not closed.
+- Nothing else is open: `signoff/pending` is empty.
 
 ## Layout
 
@@ -145,9 +149,9 @@ Run 21 ran it from a clean checkout with `NUM_CORES=14` for the base
 flow: the base to GDS took 2 hours 10 minutes (global route 29 minutes,
 detailed routing 1 hour), and the ECO branch then took about 2 hours 35
 minutes to the end of its sign-off, its own checks following.
-Run 25 built release 1.1's base at 12 threads in 2 hours 4 minutes, and
-its ECO branch took 1 hour 50 minutes to the ECO's GDS and 53 minutes of
-sign-off. In run 14 two more routing runs beside the two branches made the
+Run 26, the release run of 1.1, built the base at 12 threads in 2 hours
+20 minutes (run 25: 2 hours 4 minutes, with the same results), and the
+whole run took 6 hours 9 minutes, the ECO's sign-off 66 minutes of it. In run 14 two more routing runs beside the two branches made the
 kernel end a sign-off for memory, and after run 25 two sign-offs side by
 side did the same, so nothing else should run beside it.
 `runs/signoff.csv` is written separately with `signoff run
