@@ -43,7 +43,10 @@ tree, routed and final databases are byte for byte run 25's, and so is the
 final netlist. The global-route database differs only in the paths that
 it stores, and its log differs from run 25's only in paths and times. The
 layout pictures of run 25 (``runs/mtf_core_run25_routed.png`` and
-``runs/mtf_core_run25_units.png``) therefore stand for this run.
+``runs/mtf_core_run25_units.png``) stand for this run: made again from
+this run's routed and placed databases (``make layout-image`` on
+``6_final.odb``, ``make unit-image`` on ``3_place.odb``, after the run had
+ended), both pictures are byte for byte run 25's.
 
 3 Base Revision
 ===============
