@@ -31,14 +31,15 @@ module mtf_apb (
   logic core_running;
   logic acknowledge_seen;
 
-  // Core state, cleared by the core reset alone
-  // The APB reset leaves it as it is, so an access in the first cycle after
-  // that reset sees the core correctly. The core reset clears it at once, so
-  // an access during which the core reset falls ends with apb_slverr.
-  mtf_sync u_core_running (
+  // Core state, without reset
+  // The core reset is synchronized as data, so core_running changes only at
+  // an APB edge and never switches the inputs of the registers below inside
+  // their setup window. The APB reset leaves it as it is, so an access in
+  // the first cycle after that reset sees the core correctly.
+  mtf_sync #(.CLEARED(1'b0)) u_core_running (
     .clk   (clk),
-    .rst_n (core_reset_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (core_reset_n),
     .q     (core_running)
   );
 

@@ -44,7 +44,9 @@ module mtf_core #(
   logic core_rst_n;
   logic apb_rst_n;
 
-  mtf_reset_sync u_core_reset (
+  // The core reset is asserted at a clock edge too, so that a reset during
+  // a table write or an APB answer changes no register between edges.
+  mtf_reset_sync #(.ASYNCHRONOUS_ASSERTION(1'b0)) u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
