@@ -121,21 +121,26 @@ module mtf_core_reset_x_tb;
     apb_write  = 1'b0;
     apb_wdata  = '0;
     scan_en    = 1'b0;
-    test_mode  = 1'b0;
     scan_in    = '0;
   end
 
   // The resets are asserted from the start, with every flop unknown and the
   // clocks running, and released apart, each after more than its minimum of
   // 200 ns.
+  // The core reset synchronizer has no clear, and Icarus runs the first
+  // clk_core edge with its unknown output as if the reset were released, so
+  // a register without reset would look cleared. Test mode therefore holds
+  // the port on the core's clears until the synchronizer holds the reset.
   initial begin
     core_watch = 1'b0;
     apb_watch  = 1'b0;
+    test_mode  = 1'b1;
     rst_core_n = 1'b0;
     rst_apb_n  = 1'b0;
     fork
       begin
         repeat (SETTLE_CYCLES) @(posedge clk_core);
+        test_mode  = 1'b0;
         core_watch = 1'b1;
       end
       begin
