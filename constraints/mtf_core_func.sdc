@@ -106,10 +106,14 @@ set_input_delay  {*}$core_clock -min 0.0 [get_ports {scan_en test_mode}]
 # Resets
 # ----------------------------------------------------------------------------
 
-# Both resets are asserted asynchronously and released through a two-stage
-# synchronizer in their own domain. The paths from the ports are bounded to
-# one core period, so that assertion reaches every register within a cycle,
-# and get no hold check, because release is timed at the synchronizer.
+# rst_apb_n is asserted asynchronously and released through a two-stage
+# synchronizer. rst_core_n reaches only the first stage of a two-stage
+# synchronizer without a clear, so the core reset is asserted and released
+# just after a clk_core edge, and it crosses to the APB side's synchronizer
+# under the bound between the clocks below. The paths from the ports are
+# bounded to one core period, so that the APB reset reaches every register
+# of its domain within a cycle, and get no hold check, because each port is
+# timed from its synchronizer on.
 set reset_ports [get_ports {rst_core_n rst_apb_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

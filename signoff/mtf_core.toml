@@ -99,13 +99,18 @@ reason = "register access handshake: level request and acknowledge, each through
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_core_n", "rst_apb_n"]
-reason = "asynchronous assertion, release through a two-stage synchronizer in each domain"
+from   = ["rst_apb_n"]
+reason = "asynchronous assertion, release through a two-stage synchronizer in the APB domain"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
+from   = ["rst_core_n"]
+reason = "sampled by a two-stage synchronizer without clear, so the core reset is asserted and released just after a clk_core edge"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_core_reset.second_stage"]
-reason = "core reset into the APB domain clears the core-running synchronizer, released after two APB edges"
+reason = "the core reset as the core sees it, through a two-flop synchronizer without reset into the APB domain (core_running)"
 
 [[crossing]]
 scheme = "qualified"
