@@ -117,6 +117,7 @@ ci-function: model-check
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	scripts/reset_x.sh
 	$(MAKE) --no-print-directory reset-x-bad
+	$(MAKE) --no-print-directory reset-race
 
 reset-x:
 	scripts/reset_x.sh
@@ -128,6 +129,13 @@ reset-x-bad:
 	else \
 	  echo "reset_x failed on the design without the trk_valid reset, as it must"; \
 	fi
+
+.PHONY: reset-race
+
+# Two copies of the core whose resets fall on either side of a clock edge,
+# judged on every mix of their registers that a skewed reset could form
+reset-race:
+	scripts/reset_race.sh
 
 early:
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb
