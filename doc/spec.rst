@@ -34,8 +34,10 @@ All arithmetic is on integers. ``>>`` is a shift towards minus infinity
 taken modulo the orbit length of 3564 crossings.
 
 A *port cycle* is the core cycle in which a word is sampled at an input
-port. Every timing rule below is stated in port cycles and crossings of the
-timebase (Section 3), so that it does not depend on the depth of a pipeline.
+port. An output belongs to the port cycle, and so to the phase, of the
+``clk_core`` edge at which it is sampled, as an input does. Every timing
+rule below is stated in port cycles and crossings of the timebase
+(Section 3), so that it does not depend on the depth of a pipeline.
 
 2 Pipeline Overview
 ===================
@@ -458,7 +460,7 @@ window table s in the same phase.
 * Window word: for the three other stations in increasing order, a, b and c,
   bits [4:0] and [9:5] are the lowest and highest position bin of a, [14:10]
   and [19:15] those of b, [24:20] and [29:25] those of c. Bits [31:30] are
-  ignored.
+  ignored. A field whose lowest bin is above its highest matches nothing.
 * Match: in each other station t, the first of its station segments (0, then
   1) that is present and whose position bin lies in the window of t. The
   index of that segment is the track's segment index for t.
