@@ -311,7 +311,7 @@ After a core reset, software loads every word of the window and momentum
 tables that the pipeline can read, writes ``DRIFT_VELOCITY``,
 ``INVERSE_VELOCITY`` and ``FIT_PHASE``, and sets ``CONTROL.ENABLE`` last.
 Table contents are kept through a core reset, so a reload is needed only
-after power-up. An access that ends with ``apb_slverr`` while the core was in
+after power-up and after scan test. An access that ends with ``apb_slverr`` while the core was in
 reset is repeated.
 
 11 Known Limitations

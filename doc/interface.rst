@@ -150,7 +150,8 @@ The registers are listed in the table below.
 =======  ====================  ======  ==========  =============================================
 Offset   Name                  Access  Reset       Function
 =======  ====================  ======  ==========  =============================================
-0x000    ``ID``                RO      0x4D544602  block identifier; writes ignored
+0x000    ``ID``                RO      0x4D544602  block identifier; writes complete without
+                                                   ``apb_slverr`` and change nothing
 0x004    ``CONTROL``           RW      0           bit 0 ``ENABLE``: hit words are taken
 0x008    ``STATUS``            RO/W1C  0           bit 0 ``ALIGNED`` (RO), bit 1
                                                    ``SYNC_MISPLACED``, bit 2 ``SYNC_MISSING``
@@ -161,22 +162,23 @@ Offset   Name                  Access  Reset       Function
                                                    unit times 1024
 0x014    ``FIT_PHASE``         RW      0           bits 4:0 ``PHASE``, crossing boundary in TDC
                                                    counts
-0x020    ``CNT_MALFORMED``     RC      0           malformed hit words
-0x024    ``CNT_WINDOW``        RC      0           hit words outside the time window
-0x028    ``CNT_BUFFER_FULL``   RC      0           hits dropped at a full hit buffer
-0x02C    ``CNT_QUEUE_FULL``    RC      0           candidates dropped at a full builder queue
-0x030    ``CNT_DEADLINE``      RC      0           candidates that missed the fit deadline
-0x034    ``CNT_FIT_REJECT``    RC      0           candidates with no valid combination
-0x038    ``CNT_STORE_DROP``    RC      0           segments dropped by the segment store
-0x03C    ``CNT_TRACKS``        RC      0           track words sent
-0x040    ``CNT_FITS``          RC      0           candidates issued to fit units
+0x020    ``CNT_MALFORMED``     WC      0           malformed hit words
+0x024    ``CNT_WINDOW``        WC      0           hit words outside the time window
+0x028    ``CNT_BUFFER_FULL``   WC      0           hits dropped at a full hit buffer
+0x02C    ``CNT_QUEUE_FULL``    WC      0           candidates dropped at a full builder queue
+0x030    ``CNT_DEADLINE``      WC      0           candidates that missed the fit deadline
+0x034    ``CNT_FIT_REJECT``    WC      0           candidates with no valid combination
+0x038    ``CNT_STORE_DROP``    WC      0           segments dropped by the segment store
+0x03C    ``CNT_TRACKS``        WC      0           track words sent
+0x040    ``CNT_FITS``          WC      0           candidates issued to fit units
 =======  ====================  ======  ==========  =============================================
 
-Counters (RC) are 16 bits in bits 15:0 and stop at 65535. A write of any
-value clears the counter. An event in the same cycle as the clearing write
-is lost. Configuration written while hits flow takes effect for words that
-reach the changed step after the write, so software changes it only while
-``CONTROL.ENABLE`` is 0 and the pipeline is empty (84 crossings).
+Counters (WC) are 16 bits in bits 15:0 and stop at 65535. A write of any
+value clears the counter. Reads do not clear a counter. An event in the same
+cycle as the clearing write is lost. Configuration written while hits flow
+takes effect for words that reach the changed step after the write, so
+software changes it only while ``CONTROL.ENABLE`` is 0 and the pipeline is
+empty (84 crossings).
 
 4.3 Tables
 ----------
@@ -191,11 +193,15 @@ Base             Table                                       Reset
 0xA000 + 0x800s  momentum table of station s, s = 0 to 3     undefined
 ===============  ==========================================  ===========
 
-Table contents are kept through a core reset and are undefined at power-up.
+Table contents are undefined at power-up and are kept through a core reset,
+so a reload is needed only after power-up and after scan test. Scan test
+leaves every flop in any state, and when ``scan_en`` falls with the clocks
+running before the resets are asserted, the table pins can write a word.
 Software loads every word that the pipeline can read before it sets
 ``CONTROL.ENABLE``. That is every word of the window tables and words 64 to
 511 of the momentum tables. The word formats are those of the
-specification, Sections 9.1 and 9.2.
+specification, Sections 9.1 and 9.2. A table word reads back all 32 bits as
+written.
 
 4.4 Momentum table address
 --------------------------
@@ -254,6 +260,9 @@ APB table read and pipeline read of one       Both complete. The APB read return
 SRAM                                          it is in phase 2.
 Counter event and clearing write in one       The counter reads 0 after the write and the
 cycle                                         event is lost.
+``SYNC_MISPLACED`` or ``SYNC_MISSING`` event  The bit stays set.
+in the cycle of the write that clears its
+bit
 ``rst_core_n`` in any cycle of an access      The access completes with ``apb_slverr``. It may
                                               have been carried out in full, never in part.
                                               Software repeats it after the reset.
