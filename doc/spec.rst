@@ -122,8 +122,7 @@ which ``bx_sync`` is 1 is phase 0 of crossing 0.
 The counters are registers that advance by one phase every cycle and wrap
 at the end of the orbit without help. In each port cycle they are compared
 with ``bx_sync`` as the table below gives. An alignment takes effect from the
-next cycle, which is phase 1 of crossing 0, so hit words sampled with the
-pulse itself are taken under the state that the counters had.
+next cycle, which is phase 1 of crossing 0.
 
 ===============================  ====================================================
 Condition in a port cycle        Action
@@ -138,10 +137,33 @@ the counters read phase 0 of
 crossing 0
 ===============================  ====================================================
 
-After a realignment, track words for crossings already in the pipeline
-(84 crossings) may be lost or carry crossing numbers of the old alignment.
-Core reset clears the aligned flag. While it is clear, hit words are
-discarded uncounted and ``trk_valid`` stays 0.
+A realignment flushes the pipeline up to the segment store. Every hit word
+sampled up to and including the port cycle of the pulse is discarded,
+together with all work derived from it, wherever that work is held:
+
+* link registers and drift stages,
+* hit buffers, candidate builders and their queues,
+* the dispatch queue and the candidate bus,
+* fit units, with their combinations in flight and running best,
+* the store's offers, and every slot of the segment store, all 32 of which
+  are freed.
+
+Hit words sampled from the next port cycle on are processed exactly as if
+the pipeline had been empty at the pulse. The flush counts nothing, so work
+that it discards appears in no counter.
+
+Readouts of the store made before the pulse, and the tracks that they give
+in the linker and the momentum unit, are not flushed. In the 84 crossings
+after the pulse, track words can therefore be missing, where the flush
+discarded their work, or carry crossing numbers of the old alignment, where
+they come from those readouts. Every track word leaves in phase 0 or 1
+(Section 9.4). From 84 crossings after the pulse on, every track word comes
+from hits sampled after the pulse.
+
+The first alignment needs no flush, because hit words are discarded while
+the timebase is not aligned. A missing ``bx_sync`` neither realigns nor
+flushes. Core reset clears the aligned flag. While it is clear, hit words
+are discarded uncounted and ``trk_valid`` stays 0.
 
 4 Drift Conversion
 ==================
@@ -406,18 +428,31 @@ Crossing K is read out in phase 0 of crossing ``K + 80``, so D = 80, from
 the slots that were filled before that cycle. For
 every station the store takes the segments with key K in each superlayer,
 at most two a superlayer (the lowest slots), and orders each pair by
-position, lowest first. Every slot with key K is freed. A third or fourth
-segment of one superlayer is dropped and counted in ``CNT_STORE_DROP``.
+position, lowest first. Every slot with key K is freed, and a realignment
+frees every slot (Section 3). A third or fourth segment of one superlayer is
+dropped and counted in ``CNT_STORE_DROP``.
 
-Station segment j (0 and 1) of a station is formed from segment j of each
-superlayer.
+The superlayer segments of a station are paired into its station segments
+0 and 1 as follows.
 
-* Both present: position ``(pos0 + pos1) >> 1``, slope
+* Two segments in one superlayer, a and b with a at the lower position, and
+  one segment c in the other: c is paired with the nearer of a and b, with
+  a on a tie, that is with a when ``2 * pos_c <= pos_a + pos_b``. The other
+  one stands alone. Station segment 0 is then a with c and segment 1 is b,
+  or segment 0 is a and segment 1 is b with c.
+* Every other case: station segment j is formed from segment j of each
+  superlayer.
+
+A station segment is formed from its superlayer segments as below.
+
+* Two, paired: position ``(pos0 + pos1) >> 1``, slope
   ``(slope0 + slope1) >> 1``, quality ``hits0 + hits1``.
-* One present: its position and slope, quality its hit count.
+* One alone: its position and slope, quality its hit count.
 
-Positions of the two station segments are thus ascending within each
-superlayer, so two muons pair consistently.
+The two station segments of a station are thus in ascending position order.
+The pairing sets no limit on the distance of a pair, so one segment in each
+superlayer is paired even when the two come from different muons, and two
+segments in each superlayer are paired by index.
 
 8.3 Latency budget
 ------------------
@@ -506,18 +541,39 @@ the other's, as copies of one muon are, and one way when only one does, as
 a wrong pairing of two close muons in one station is. Two tracks of one lane
 are never related.
 
-Copies are removed in entry order by the two rules below, so that the copy
-of the lowest lane is kept and the pT sent does not depend on which copy
-measured highest.
+Copies are removed in entry order by the three rules below, so that the
+copy of the lowest lane is kept and the pT sent does not depend on which
+copy measured highest.
 
 1. A track can remove others unless a track before it is related to it one
    way.
 2. A track is removed when a track before it that can remove others is
    related to it, either way.
+3. A track I is also removed when it is related both ways to a track R
+   before it, R is removed by rule 2 through a track K (a track before R
+   that can remove others and is related to R), and for that K either of
+   the following holds.
 
-Both rules look at every earlier track, whether it is removed or not. A
-track that is related one way to an earlier one removes nothing, so a wrong
-pairing cannot remove a second muon.
+   a. R holds the reporting segment of K.
+   b. K holds the reporting segment of R, and no track that holds the
+      reporting segment of K holds a segment of R's station other than the
+      reporting segment of R.
+
+Rules 1 and 2 look at every earlier track, whether it is removed or not.
+Rule 3 looks only at removals by rule 2, so a track that rule 3 removes
+passes its removal on to no other track. Rule 3 removes the copy I of a
+removed track R where R and K are taken to be one muon: in (a) R holds
+K's own segment, and in (b) no track that holds K's segment sees any other
+segment in R's station.
+
+A track that is related one way to an earlier one removes no track by
+rule 2. A wrong pairing can still remove a second muon whose track is held
+by an earlier track that can remove others, together with the copies that
+rule 3 removes with that track, because that input is the same as one
+muon seen in all those stations (case 7). In the same way, one muon whose
+tracks the windows link only one way, in a chain, can leave twice, because
+that input is the same as two muons of which one lane pairs wrongly
+(case 8).
 
 The worked cases are given in the table below. Each track is listed with
 the segments that it holds, its reporting segment first.
@@ -542,21 +598,57 @@ No.   Case                             Tracks and relations                     
       station 2.                       to T2.1, so neither of them can remove. T0.0
                                        removes T1.0, T2.0 and T2.1. T3.0 is related
                                        both ways to T2.0 alone, which cannot remove.
+                                       Rule 3 keeps T3.0: T2.0 does not hold 0.0, and
+                                       T1.0 holds 0.0 and 2.1, a segment of station 2
+                                       other than 2.0.
+5     Muons A (0.0, 1.0) and B (0.1,   T0.0 (0.0, 1.0), T0.1 (0.1, 1.0), T1.0 (1.0,      T0.0 (A) and
+      1.1, 2.0). Lane 0's windows for  0.0), T1.1 (1.1, 0.1, 2.0), T2.0 (2.0, 1.1). As   T0.1 (B)
+      0.0 and 0.1 take only 1.0,       in case 3, T0.0 removes T1.0 and T0.1 removes
+      lane 1's for 1.1 takes 0.1 and   T1.1. T2.0 is related both ways to T1.1 alone,
+      2.0, lane 2's for 2.0 takes      and T1.1 holds 0.1, the reporting segment of
+      only 1.1.                        T0.1, so rule 3 (a) removes T2.0.
+6     One muon (0.0, 1.0, 2.0).        T0.0 (0.0, 1.0), T1.0 (1.0, 2.0), T2.0 (2.0,      T0.0
+      Lane 0's window takes only       1.0). T0.0 is related one way to T1.0 and
+      station 1, lane 1's only         removes it. T2.0 is related both ways to T1.0
+      station 2, lane 2's only         alone. T0.0 holds 1.0, and no track that holds
+      station 1.                       0.0 holds another segment of station 1, so rule
+                                       3 (b) removes T2.0.
+7     One muon in stations 0 to 3, or  T0.0 (0.0, 1.0, 2.0), T1.0 (1.0, 0.0), T2.0       T0.0
+      muons A (0.0, 1.0) and B (2.0,   (2.0, 3.0). T0.0 is related both ways to T1.0
+      3.0). Lane 0's window for 0.0    and one way to T2.0, and removes both. One word
+      takes 1.0 and 2.0, lane 1's      is right for one muon, and B is lost if there
+      only 0.0, lane 2's only 3.0,     are two.
+      lane 3's nothing.
+8     One muon in stations 0 to 3, or  T0.0 (0.0, 1.0), T1.0 (1.0, 2.0), T2.0 (2.0,      T0.0, T2.0 and
+      muons A (0.0, 1.0) and B (2.0,   3.0), T3.0 (3.0, 2.0). T1.0 is related one way    T3.0
+      3.0). Lane 0's window takes      to T0.0 and to T2.0, so neither T1.0 nor T2.0
+      only 1.0, lane 1's only 2.0,     can remove. T0.0 removes T1.0. T2.0 and T3.0
+      lane 2's only 3.0, lane 3's      are related both ways, and no earlier track
+      only 2.0.                        that can remove others is related to either.
+                                       Two words are right for two muons, and one
+                                       muon leaves twice.
 ====  ===============================  ================================================  ==============
 
-In case 3, B leaves as T0.1, so its mask and its momentum come from the
-pairing of 0.1 with 1.0. Without rule 1, T2.0 would remove T3.0 in case 4
-and B would be lost.
+In cases 3 and 5, B leaves as T0.1, so its mask and its momentum come from
+the pairing of 0.1 with 1.0. Without rule 1, T2.0 would remove T3.0 in
+case 4 and B would be lost. The condition of rule 3 (b) on the tracks that
+hold K's reporting segment keeps T3.0 in case 4, where A's own 2.1 shows
+that T2.0 belongs to another muon, and removes T2.0 in case 6, where every
+station has one segment.
 
 9.4 Track words
 ---------------
 
 The best two of the kept tracks are sent, ranked by the highest quality,
 then the highest pT, then the lowest lane, then segment 0 before 1. The
-best leaves in phase 0 of crossing K + 84 and the second in phase 1. A
-word's station field is the lane that found the track, its mask holds the
-track's stations, and its position and slope are those of the reporting
-segment. The word format is in the interface specification.
+best leaves in phase 0 of crossing K + 84 and the second in phase 1, 12 and
+13 cycles after the readout. A word is sent only when it is sampled in
+phase 0 or 1. After a realignment, a word whose 12 or 13 cycles end in
+phase 2 of the new alignment is dropped and is not counted in
+``CNT_TRACKS``. A word's station field is the lane that found the track,
+its mask holds the track's stations, and its position and slope are those
+of the reporting segment. The word format is in the interface
+specification.
 
 Relations, removal and rank are formed from pairwise terms in the one
 registered stage of the rank, so the latency is that of release 1.0. The
