@@ -679,11 +679,14 @@ Read data is captured in a register next to the macro's pins with no logic
 in between. The slow-corner clock-to-output of about 6.4 ns leaves under
 1 ns of the 8.316 ns period for wire and skew.
 
-Every flop that drives an SRAM pin, and the enable of the SRAM's clock
-gate, is reset synchronously from the synchronized core reset. An
-asynchronous clear of these flops would change the macro's address and
-enable at an untimed moment, and a write in flight could then land on
-another word.
+The core reset changes only just after a ``clk_core`` edge (Section 11.2),
+so every core register, those that feed the SRAM pins included, is cleared
+at a timed moment, checked for recovery and removal. Every flop that drives an
+SRAM pin, and the enable of the SRAM's clock gate, is in addition reset
+synchronously from the synchronized core reset. Whatever cycle
+``rst_core_n`` falls in, each SRAM pin register therefore holds its old
+value or takes the whole of the access under way, and a table write is
+made on its own word or not at all.
 
 11 Clocks, Resets and Modes
 ===========================
@@ -703,21 +706,46 @@ Clock         Functional (``func``)           Scan (``shift``)
 11.2 Resets
 -----------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. The minimum length of each reset is 200 ns,
-which covers both synchronizers and the withdrawal of an APB request. The
-effect of each reset alone is given in the table below.
+The core reset is asserted and released through a two-stage synchronizer
+in ``clk_core``, so the core sees it change only just after a ``clk_core``
+edge. The APB reset is asserted asynchronously and released through a
+two-stage synchronizer in ``clk_apb``. The minimum length of each reset is
+200 ns, which covers both synchronizers and the withdrawal of an APB
+request. The effect of each reset alone is given in the table below.
 
 ================  ============================================================
 Reset             Effect
 ================  ============================================================
 ``rst_core_n``    Clears the core: registers, counters, buffers, queues,
                   alignment. Hit words are discarded and ``trk_valid`` is 0.
-                  An APB access to any register or table completes at once
-                  with ``apb_slverr``. Table contents are kept.
+                  An APB access to any register or table completes with
+                  ``apb_slverr``. Table contents are kept.
 ``rst_apb_n``     Clears the APB interface. ``apb_ready`` is 0 while it is
                   active. The core keeps running with its configuration.
 ================  ============================================================
+
+The core is cleared from the second ``clk_core`` edge after
+``rst_core_n`` falls, or from the third when the fall is close to an edge.
+Until then it runs on, so ``trk_valid`` sampled at the first three
+``clk_core`` edges after the fall can still be 1, and from the fourth on it
+is 0. Hit words sampled after the fall are discarded with all that the core
+derives from them.
+
+An APB access in progress when ``rst_core_n`` falls completes with
+``apb_slverr`` within four ``clk_apb`` cycles of the fall, or within five
+when it waits for the acknowledge of the previous access to fall. The bound
+covers the core reset's synchronizer, the two ``clk_apb`` stages of the APB
+side's view of it (Section 11.3) and the completing edge, and for an access
+that waits, the acknowledge synchronizer and the drain. An access that
+begins later while ``rst_core_n`` is low completes with ``apb_slverr``
+after one wait state, or by that bound if it is later. An access that the
+core answered before its reset took effect can complete normally, and it
+was carried out in full.
+
+Hit words and ``bx_sync`` sampled at the first two ``clk_core`` edges after
+``rst_core_n`` rises are discarded, those at the third may be, and those
+from the fourth on are taken. The interface specification, Section 6,
+gives the ``clk_apb`` cycles after which an access completes normally.
 
 11.3 Register access across the clocks
 --------------------------------------
@@ -730,15 +758,19 @@ raises the acknowledge with the read data and error. The APB side completes
 the access, lowers the request, and launches no new access until it has seen
 the acknowledge fall.
 
-While the core is in reset, an access completes with ``apb_slverr`` and any
-request standing is withdrawn. The APB side's view of the core reset is a
-flop pair that the core reset clears at once and that is released through
-two ``clk_apb`` stages, and the APB reset leaves it alone. The core's answer
-(read data and error) is held without reset and changes only when an answer
-is loaded, so it crosses with the acknowledge as one word. An access is thus done in full or not at all, whichever reset
-falls in whichever cycle of it. An access that ends with ``apb_slverr``
-because of a core reset may have been carried out in full, and software
-repeats it.
+While the APB side sees the core in reset, an access completes with
+``apb_slverr`` and any request standing is withdrawn. The APB side's view of
+the core reset is a two-stage synchronizer in ``clk_apb`` of the core reset
+as the core sees it, after its synchronizer and the test-mode multiplexer.
+Neither reset clears the view, so an access in the first cycle after an APB
+reset sees the core running, and the view changes only at ``clk_apb``
+edges. At the completing edge every APB register therefore takes the core's
+answer in full or the error answer in full. The core's answer (read data
+and error) is held without reset and changes only when an answer is loaded,
+so it crosses with the acknowledge as one word. An access is thus done in
+full or not at all, whichever reset falls in whichever cycle of it. An
+access that ends with ``apb_slverr`` because of a core reset may have been
+carried out in full, and software repeats it.
 
 11.4 Modes
 ----------
