@@ -63,7 +63,8 @@ is malformed. It is dropped and counted in ``CNT_MALFORMED``. A word whose
 time lies more than 22 crossings before its arrival crossing, or after it,
 is dropped and counted in ``CNT_WINDOW``. Hit words are discarded, and not
 counted, while ``CONTROL.ENABLE`` is 0, while the timebase is not aligned
-and while the core is in reset.
+and while the core is in reset. A misplaced ``bx_sync`` discards, uncounted,
+every hit word sampled up to and including its cycle (Section 6).
 
 The link must deliver each hit within 16 core cycles of its TDC time. A hit
 delivered later than that can miss its group.
@@ -101,7 +102,9 @@ The best track of crossing X leaves in phase 0 of crossing X + 84 and the
 second in phase 1 of the same crossing. A crossing with one track left
 after the removal of copies (Section 3.2) sends only the first word, and a
 crossing with none sends nothing. ``trk_valid`` is 0 in phase 2 and while
-the timebase is not aligned.
+the timebase is not aligned. After a misplaced ``bx_sync``, a word
+that falls due in phase 2 of the new alignment is not sent and is not
+counted in ``CNT_TRACKS`` (specification, Section 9.4).
 
 3.2 Selection of the two words
 ------------------------------
@@ -121,14 +124,21 @@ in the steps below, and the outcome is fixed for every input.
 2. Removal of copies, in entry order. A track can remove others unless an
    earlier entry is related to it one way. A track is removed when an
    earlier entry that can remove others is related to it, either way. Both
-   rules look at every earlier entry, whether it is removed or not.
+   rules look at every earlier entry, whether it is removed or not. A track
+   I is also removed when it is related both ways to an earlier entry R
+   that the second rule removes through an entry K (before R, able to
+   remove others, and related to R), where R holds the reporting segment of
+   K, or where K holds the reporting segment of R and no track that holds
+   the reporting segment of K holds a segment of R's station other than
+   the reporting segment of R. This third rule looks only at removals by
+   the second.
 3. Rank. Of the tracks that are left, the first word carries the one with
    the highest quality, then the highest pT, then the lowest entry (the
    lowest lane, then segment 0 before 1). The second word carries the next
    in that order.
 
 The removed tracks are not counted. The specification, Section 9.3, works
-through cases with two muons in one crossing.
+through cases of one muon and of two muons in one crossing.
 
 4 Registers
 ===========
@@ -263,15 +273,23 @@ cycle                                         event is lost.
 ``SYNC_MISPLACED`` or ``SYNC_MISSING`` event  The bit stays set.
 in the cycle of the write that clears its
 bit
-``rst_core_n`` in any cycle of an access      The access completes with ``apb_slverr``. It may
-                                              have been carried out in full, never in part.
-                                              Software repeats it after the reset.
+``rst_core_n`` in any cycle of an access      The access completes with ``apb_slverr`` within
+                                              four ``clk_apb`` cycles of the fall of
+                                              ``rst_core_n``, or five when it waits for the
+                                              acknowledge of the previous access to fall. It
+                                              may have been carried out in full, never in
+                                              part. Software repeats it after the reset. An
+                                              access that the core answered before its reset
+                                              took effect, at the second or third
+                                              ``clk_core`` edge after the fall, can complete
+                                              normally. It was carried out in full.
 ``rst_apb_n`` in any cycle of an access       The access is lost on the APB side. If the core
                                               had taken the request it is carried out in full,
                                               otherwise not at all.
 Access in the first cycle after               Completes with ``apb_slverr`` until the APB side
-``rst_core_n`` ends                           has seen the core leave reset, within three APB
-                                              cycles. Later accesses complete normally.
+``rst_core_n`` ends                           has seen the core leave reset, within three
+                                              ``clk_apb`` cycles of the rise of
+                                              ``rst_core_n``. Later accesses complete normally.
 Access in the first cycle after               ``apb_ready`` stays 0 until the APB reset
 ``rst_apb_n`` ends                            synchronizer has released, two APB cycles, then
                                               the access completes normally.
@@ -286,13 +304,22 @@ More than two segments of one superlayer      The two in the lowest slots are us
 and crossing at readout                       are dropped, ``CNT_STORE_DROP``.
 One muon found by several lanes               The copies are removed in lane order, and the
                                               track of the lowest lane that found it is kept
-                                              (Section 3.2).
+                                              (Section 3.2). Where the windows link its
+                                              tracks only one way, in a chain, a second copy
+                                              can be kept (specification, Section 9.3,
+                                              case 8).
 More than two tracks left in a crossing       The best two are sent, the rest are not counted.
 Two tracks of equal quality and pT            The lower lane, then segment 0, is sent first.
 Two hits of a station in one cycle            Impossible: one link carries one word a cycle.
 ``bx_sync`` misplaced                         The counters realign and ``SYNC_MISPLACED`` is
-                                              set. Track words of the next 84 crossings may
-                                              be lost or misnumbered.
+                                              set. Every hit word sampled up to and including
+                                              the cycle of the pulse is discarded with all
+                                              work derived from it, and every slot of the
+                                              segment store is freed. Nothing discarded is
+                                              counted. Later hit words are processed as if
+                                              the pipeline had been empty at the pulse. Track
+                                              words of the next 84 crossings may be lost or
+                                              misnumbered, and leave only in phases 0 and 1.
 ``bx_sync`` missing                           The counters keep running and ``SYNC_MISSING``
                                               is set.
 Malformed hit word                            Dropped, ``CNT_MALFORMED``.
