@@ -81,11 +81,12 @@ S3    Eight simultaneous hits at drift 0 and     high      Partner window of 65 
       eight at maximum drift queue on the                  cycles of drift, one of rounding and 16 of
       link; the anchor is processed before the             link queueing, anchor 22 crossings after
       last four arrive                                     its port cycle
-S4    ``rst_core_n`` falls just before the       high      Every flop that drives an SRAM pin or the    run ``+test=reset_sweep_core`` (reset in
-      macro's clock edge during a table write;             enable of the SRAM's clock gate is reset     cycle of a table access, no other word
-      address and write enable clear at                    synchronously from the synchronized core     changed)
-      different times and another word is                  reset
-      overwritten
+S4    ``rst_core_n`` falls just before the       high      Core reset asserted and released through a   run ``+test=reset_sweep_core`` (reset in
+      macro's clock edge during a table write;             two-stage synchronizer, so every register    cycle of a table access, no other word
+      address and write enable clear at                    that feeds an SRAM pin changes only after a  changed), reset race simulation
+      different times and another word is                  ``clk_core`` edge; every flop that drives    ``scripts/reset_race.sh`` (``make
+      overwritten                                          an SRAM pin or the enable of the SRAM's      reset-race``)
+                                                           clock gate also reset synchronously
 S5    A noise hit adjacent to the oldest hit     medium    Hits are marked used only when their group   case ``noise_partner``
       forms a 2-layer group, marks it used, and            has three layers or more
       the muon's 3-hit group is lost
@@ -106,10 +107,10 @@ No.   Failing case                               Severity  Fix                  
 ====  =========================================  ========  ===========================================  ===========================================
 R15   Muons A (0.0, 1.0) and B (0.1, 1.1), lane  high      Tracks related one way or both ways by       cases ``pairing_chains`` (both chains, both
       0's window for 0.1 matching only 1.0.                their reporting segments, copies removed in  muons in the track words) and
-      Removal by any shared reporting segment              lane order, a track related one way to an    ``lane1_wrong_pairing``, the model's
-      lets T1.0 remove T0.1 and T0.1 remove                earlier track removes nothing                self-checks
-      T1.1, so only A leaves. In the same way
-      B in stations 2 and 3 is lost when lane
+      Removal by any shared reporting segment              lane order by the three rules of the         ``lane1_wrong_pairing``, the model's
+      lets T1.0 remove T0.1 and T0.1 remove                specification, Section 9.3; a track related  self-checks
+      T1.1, so only A leaves. In the same way              one way to an earlier track removes none by
+      B in stations 2 and 3 is lost when lane              rule 2
       0 of a three-station muon A takes B's
       station 2 segment
 R16   The first latency estimate (readout at     medium    The specification's budget holds, and        latency assertions of release 1.0 kept
@@ -132,4 +133,53 @@ R19   About 2,000 added cells take the routed    medium    Not accepted as a new
                                                            1.8% of the core), and one tie now serves
                                                            up to eight neighbouring loads. The ECO's
                                                            slew repair is unchanged
+====  =========================================  ========  ===========================================  ===========================================
+
+4 Faults of Release 1.1
+=======================
+
+Release 1.1 carried the faults below, which release 1.2 mends. The first
+four were seen in simulation at the ports. The last two are races of the
+core reset that a zero-delay simulation cannot show, and the simulation
+that covers them delays the asynchronous clear on part of the registers
+concerned. Each fix is in the specification, and segments and tracks are
+written as in Section 3. The faults are listed in the table below.
+
+====  =========================================  ========  ===========================================  ===========================================
+No.   Failing case                               Severity  Fix                                          Covered by
+====  =========================================  ========  ===========================================  ===========================================
+F1    Muons of crossings 100 to 102 wait in the  high      A realignment flushes the pipeline up to     cases ``realign_backward``,
+      segment store when a misplaced                       the segment store and frees every slot,      ``realign_forward``, ``realign_traffic``
+      ``bx_sync`` realigns the counters at                 without counting what it discards; hits
+      crossing 160; a word of old crossing 100             after the pulse are processed as if the
+      leaves about 185 crossings later. After a            pipeline had been empty
+      forward jump the old keys hold every slot
+      of a superlayer for almost an orbit
+F2    One muon in crossing K and a misplaced     medium    A word is sent only when it is sampled in    case ``realign_phase``
+      ``bx_sync`` 1, 4, 7 or 10 cycles after               phase 0 or 1; a word due in phase 2 is
+      its readout; its best word leaves in                 dropped and not counted in ``CNT_TRACKS``
+      phase 2 of the new alignment
+F3    Station 0 holds muons A (bin 4) and B      high      Where one superlayer has two segments and    case ``station_pairing``
+      (bin 14) in superlayer 0 and B alone in              the other one, the lone segment is paired
+      superlayer 1; station segment 0 is the               with the nearer of the two, and the other
+      mean of A's and B's segments, at bin 9,              stands alone
+      and A leaves with its position
+F4    Worked case 3 with B also in station 2;    high      Rule 3: a track related both ways to a       cases ``copies_lane_chain``,
+      T2.0 is related both ways to the removed             track that rule 2 removes is removed too     ``copies_one_muon``, with worked cases 1
+      T1.1 alone and stays, so B leaves twice              when that track and its remover are taken    to 4 unchanged
+      and A not at all. One muon in stations 0             to be one muon (specification, Section
+      to 2 whose windows take one station each             9.3, cases 5 and 6)
+      leaves twice
+F5    ``rst_core_n`` falls just before the       high      Core reset asserted and released through     reset race simulation
+      ``clk_core`` edge that ends step 0 of a              the two-stage synchronizer, so the           ``scripts/reset_race.sh`` (``make
+      table write; the registers that feed the             registers that feed the SRAM pins change     reset-race``)
+      SRAM pin registers clear inside its setup            only after a ``clk_core`` edge
+      window, and the write can land on another
+      word
+F6    ``rst_core_n`` falls just before the       high      The APB side's view of the core reset is a   reset race simulation
+      ``clk_apb`` edge that completes an                   two-stage ``clk_apb`` synchronizer of the    ``scripts/reset_race.sh`` (``make
+      answered read; the APB side's view of the            reset that the core sees, cleared by         reset-race``)
+      core reset switches inside its setup                 neither reset
+      window, and the read can complete without
+      error and with data that never existed
 ====  =========================================  ========  ===========================================  ===========================================
