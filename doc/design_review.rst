@@ -163,7 +163,7 @@ F3    Station 0 holds muons A (bin 4) and B      high      Where one superlayer 
       (bin 14) in superlayer 0 and B alone in              the other one, the lone segment is paired
       superlayer 1; station segment 0 is the               with the nearer of the two, and the other
       mean of A's and B's segments, at bin 9,              stands alone
-      and A leaves with its position
+      and A leaves with that position
 F4    Worked case 3 with B also in station 2;    high      Rule 3: a track related both ways to a       cases ``copies_lane_chain``,
       T2.0 is related both ways to the removed             track that rule 2 removes is removed too     ``copies_one_muon``, with worked cases 1
       T1.1 alone and stays, so B leaves twice              when that track and its remover are taken    to 4 unchanged
