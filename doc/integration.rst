@@ -168,9 +168,12 @@ at the smallest load of the view's tables.
 5 Resets
 ========
 
-``rst_core_n`` and ``rst_apb_n`` are active low, asserted asynchronously and
-released through a two-stage synchronizer in their own domain inside the
-block. Each must be held for at least 200 ns, which covers both
+``rst_core_n`` and ``rst_apb_n`` are active low and asynchronous to every
+clock. ``rst_core_n`` is asserted and released through a two-stage
+synchronizer in ``clk_core``, so the core is cleared from the second or
+third ``clk_core`` edge after it falls. ``rst_apb_n`` is asserted
+asynchronously and released through a two-stage synchronizer in
+``clk_apb``. Each must be held for at least 200 ns, which covers both
 synchronizers and the withdrawal of an APB request. They may be asserted
 and released in any order, and each clears its own domain alone (Section 11.2
 of the specification). The reset ports are bounded to one core period
@@ -307,12 +310,13 @@ time, which covers the queueing of two muons (16 hits) in one station. A
 later hit can miss its group. ``bx_sync`` must be a one-cycle pulse in phase
 0 of crossing 0 of every orbit.
 
-After a core reset, software loads every word of the window and momentum
-tables that the pipeline can read, writes ``DRIFT_VELOCITY``,
+After a core reset, software writes ``DRIFT_VELOCITY``,
 ``INVERSE_VELOCITY`` and ``FIT_PHASE``, and sets ``CONTROL.ENABLE`` last.
 Table contents are kept through a core reset, so a reload is needed only
-after power-up and after scan test. An access that ends with ``apb_slverr`` while the core was in
-reset is repeated.
+after power-up and after scan test. Software then loads every word of the
+window and momentum tables that the pipeline can read before it sets
+``CONTROL.ENABLE``. An access that ends with ``apb_slverr`` while the core
+was in reset is repeated.
 
 11 Known Limitations
 ====================
@@ -341,6 +345,26 @@ faults of the implementation.
   second muon in another station, the wrong pairing is a track of its own.
   If it is kept, the muon leaves with that mask and with the pT and quality
   of the wrong pair (specification, Section 9.3, case 3).
+* A wrong pairing can still remove a second muon whose track is held by
+  an earlier track that can remove others, together with the copies
+  that the third removal rule takes with that track, because that input is
+  the same as one muon seen in all those stations. Muon A with segments
+  0.0 and 1.0 and muon B with 2.0 and 3.0, where lane 0's window for 0.0
+  takes 1.0 and 2.0, lane 1's for 1.0 takes 0.0, lane 2's for 2.0 takes
+  3.0 and lane 3's for 3.0 takes nothing, leave as one word, T0.0
+  (specification, Section 9.3, case 7).
+* One muon whose tracks the windows link only one way, in a chain, can
+  leave twice, because that input is the same as two muons of which one
+  lane pairs wrongly (specification, Section 9.3, case 8).
+* The segment store pairs the superlayer segments of a station without a
+  limit on their distance. One segment in each superlayer is combined even
+  when the two come from different muons, and two segments in each
+  superlayer are paired by index, so a station segment can then lie
+  between two muons (specification, Section 8.2).
+* After a misplaced ``bx_sync``, track words of readouts made before the
+  pulse can still leave, in phases 0 and 1 with crossing numbers of the
+  old alignment, and the words of hits sampled up to the pulse are lost
+  (specification, Section 3).
 * A track that crosses a superlayer exactly halfway between the wires gives
   equal drifts in every layer. Two left/right combinations then have zero
   residual, and the first in the combination order is kept, which can place
@@ -399,6 +423,9 @@ Release  RTL commit  Change
 1.1      82e148d     every linker lane reports the tracks that it finds, and the
                      momentum unit removes the copies of one muon (first in
                      8c5dad0); both revisions signed off in run 26
+1.2                  realignment flush, no track word in phase 2, station
+                     segment pairing by distance, third copy-removal rule, core
+                     reset asserted through its synchronizer
 =======  ==========  ============================================================
 
 Release 1.1 keeps the ports, the register map, the table map, the word
@@ -435,3 +462,33 @@ below.
 The ``ID`` register reads 0x4D544602 in release 1.1 and read 0x4D544601 in
 release 1.0. Its low byte tells software which table layout the block
 expects.
+
+Release 1.2 keeps the ports, the register map, the table map and layout,
+the word formats and the latency of release 1.1. Software and integration
+must allow for the changes below.
+
+* A misplaced ``bx_sync`` flushes the pipeline up to the segment store.
+  Every hit sampled up to and including the pulse is discarded with all
+  work derived from it, nothing discarded is counted, and every store slot
+  is freed, so hits after the pulse are processed as if the pipeline had
+  been empty (specification, Section 3). In release 1.1 segments of the
+  old alignment stayed in the store until their key came round again.
+* No track word is sent in phase 2. After a realignment, a word that falls
+  due in phase 2 of the new alignment is dropped and not counted in
+  ``CNT_TRACKS``.
+* Where one superlayer of a station has two segments and the other one, the
+  lone segment is combined with the nearer of the two, and the other
+  stands alone (specification, Section 8.2). Release 1.1 paired them by
+  index in every case.
+* A third removal rule removes a copy related both ways to a removed copy
+  of the same muon (specification, Section 9.3, cases 5 and 6). In release
+  1.1 such a copy was sent as a second word for its muon, or in place of
+  another muon.
+* The core reset takes effect at the second or third ``clk_core`` edge
+  after ``rst_core_n`` falls, where release 1.1 cleared the core at once.
+  Until then the core runs on, so ``trk_valid`` can be 1 at the first three
+  edges after the fall, and an access that the core answered before its
+  reset took effect completes normally. An access during a core reset
+  completes with ``apb_slverr`` within four ``clk_apb`` cycles of the fall,
+  or five when it waits for the acknowledge of the previous access to fall
+  (specification, Section 11.2). The release is unchanged.
