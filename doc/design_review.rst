@@ -109,8 +109,8 @@ R15   Muons A (0.0, 1.0) and B (0.1, 1.1), lane  high      Tracks related one wa
       0's window for 0.1 matching only 1.0.                their reporting segments, copies removed in  muons in the track words) and
       Removal by any shared reporting segment              lane order by the three rules of the         ``lane1_wrong_pairing``, the model's
       lets T1.0 remove T0.1 and T0.1 remove                specification, Section 9.3; a track related  self-checks
-      T1.1, so only A leaves. In the same way              one way to an earlier track removes none by
-      B in stations 2 and 3 is lost when lane              rule 2
+      T1.1, so only A leaves. In the same way              one way to an earlier track removes no
+      B in stations 2 and 3 is lost when lane              track
       0 of a three-station muon A takes B's
       station 2 segment
 R16   The first latency estimate (readout at     medium    The specification's budget holds, and        latency assertions of release 1.0 kept

@@ -345,14 +345,15 @@ faults of the implementation.
   second muon in another station, the wrong pairing is a track of its own.
   If it is kept, the muon leaves with that mask and with the pT and quality
   of the wrong pair (specification, Section 9.3, case 3).
-* A wrong pairing can still remove a second muon whose track is held by
-  an earlier track that can remove others, together with the copies
-  that the third removal rule takes with that track, because that input is
-  the same as one muon seen in all those stations. Muon A with segments
-  0.0 and 1.0 and muon B with 2.0 and 3.0, where lane 0's window for 0.0
-  takes 1.0 and 2.0, lane 1's for 1.0 takes 0.0, lane 2's for 2.0 takes
-  3.0 and lane 3's for 3.0 takes nothing, leave as one word, T0.0
-  (specification, Section 9.3, case 7).
+* A wrong pairing can still remove a second muon. Its track is removed
+  when an earlier track that can remove others is related to it, either
+  way, and the third removal rule can remove the muon's copies with it.
+  Muon A with segments 0.0 and 1.0 and muon B with 2.0 and 3.0, where lane
+  0's window for 0.0 takes 1.0 and 2.0, lane 1's for 1.0 takes 0.0, lane
+  2's for 2.0 takes 3.0 and lane 3's for 3.0 takes nothing, leave as one
+  word, T0.0. No rule can keep B there, because the same segments and
+  windows come from one muon seen in every station (specification,
+  Section 9.3, case 7).
 * One muon whose tracks the windows link only one way, in a chain, can
   leave twice, because that input is the same as two muons of which one
   lane pairs wrongly (specification, Section 9.3, case 8).

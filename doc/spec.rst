@@ -566,14 +566,14 @@ removed track R where R and K are taken to be one muon: in (a) R holds
 K's own segment, and in (b) no track that holds K's segment sees any other
 segment in R's station.
 
-A track that is related one way to an earlier one removes no track by
-rule 2. A wrong pairing can still remove a second muon whose track is held
-by an earlier track that can remove others, together with the copies that
-rule 3 removes with that track, because that input is the same as one
-muon seen in all those stations (case 7). In the same way, one muon whose
-tracks the windows link only one way, in a chain, can leave twice, because
-that input is the same as two muons of which one lane pairs wrongly
-(case 8).
+A track that is related one way to an earlier one removes no track. A
+wrong pairing can still remove a second muon. Its track is removed by
+rule 2 when an earlier track that can remove others is related to it,
+either way, and rule 3 can remove the muon's copies with it. Where that
+input is the same as one muon seen in every station, as in case 7, no rule
+can keep the second muon. In the same way, one muon whose tracks the
+windows link only one way, in a chain, can leave twice, because that input
+is the same as two muons of which one lane pairs wrongly (case 8).
 
 The worked cases are given in the table below. Each track is listed with
 the segments that it holds, its reporting segment first.
@@ -680,10 +680,10 @@ in between. The slow-corner clock-to-output of about 6.4 ns leaves under
 1 ns of the 8.316 ns period for wire and skew.
 
 The core reset changes only just after a ``clk_core`` edge (Section 11.2),
-so every core register, those that feed the SRAM pins included, is cleared
-at a timed moment, checked for recovery and removal. Every flop that drives an
-SRAM pin, and the enable of the SRAM's clock gate, is in addition reset
-synchronously from the synchronized core reset. Whatever cycle
+so the asynchronous clear of every core register, those that feed the SRAM
+pins included, is timed by recovery and removal checks. Every flop that
+drives an SRAM pin, and the enable of the SRAM's clock gate, is in addition
+reset synchronously from the synchronized core reset. Whatever cycle
 ``rst_core_n`` falls in, each SRAM pin register therefore holds its old
 value or takes the whole of the access under way, and a table write is
 made on its own word or not at all.
