@@ -424,9 +424,10 @@ Release  RTL commit  Change
 1.1      82e148d     every linker lane reports the tracks that it finds, and the
                      momentum unit removes the copies of one muon (first in
                      8c5dad0); both revisions signed off in run 26
-1.2                  realignment flush, no track word in phase 2, station
-                     segment pairing by distance, third copy-removal rule, core
-                     reset asserted through its synchronizer
+1.2                  realignment flush, no track word in phase 2, a lone
+                     superlayer segment paired with the nearer of two, third
+                     copy-removal rule, core reset asserted through its
+                     synchronizer
 =======  ==========  ============================================================
 
 Release 1.1 keeps the ports, the register map, the table map, the word
@@ -481,15 +482,17 @@ must allow for the changes below.
   lone segment is combined with the nearer of the two, and the other
   stands alone (specification, Section 8.2). Release 1.1 paired them by
   index in every case.
-* A third removal rule removes a copy related both ways to a removed copy
-  of the same muon (specification, Section 9.3, cases 5 and 6). In release
-  1.1 such a copy was sent as a second word for its muon, or in place of
-  another muon.
+* A third removal rule removes a copy related both ways to a removed track
+  that it takes to be of the same muon as the track that removed it
+  (specification, Section 9.3, cases 5 and 6). In release 1.1 such a copy
+  was sent as a second word for its muon, or in place of another muon. The
+  rule can also remove the copies of a second muon whose track a wrong
+  pairing removed (Section 11).
 * The core reset takes effect at the second or third ``clk_core`` edge
   after ``rst_core_n`` falls, where release 1.1 cleared the core at once.
   Until then the core runs on, so ``trk_valid`` can be 1 at the first three
   edges after the fall, and an access that the core answered before its
-  reset took effect completes normally. An access during a core reset
+  reset took effect can complete normally. An access during a core reset
   completes with ``apb_slverr`` within four ``clk_apb`` cycles of the fall,
   or five when it waits for the acknowledge of the previous access to fall
   (specification, Section 11.2). The release is unchanged.
