@@ -63,8 +63,8 @@ is malformed. It is dropped and counted in ``CNT_MALFORMED``. A word whose
 time lies more than 22 crossings before its arrival crossing, or after it,
 is dropped and counted in ``CNT_WINDOW``. Hit words are discarded, and not
 counted, while ``CONTROL.ENABLE`` is 0, while the timebase is not aligned
-and while the core is in reset. A misplaced ``bx_sync`` discards, uncounted,
-every hit word sampled up to and including its cycle (Section 6).
+and while the core is in reset, and so are those sampled up to a misplaced
+``bx_sync`` (Section 6).
 
 The link must deliver each hit within 16 core cycles of its TDC time. A hit
 delivered later than that can miss its group.
@@ -128,7 +128,7 @@ in the steps below, and the outcome is fixed for every input.
    I is also removed when it is related both ways to an earlier entry R
    that the second rule removes through an entry K (before R, able to
    remove others, and related to R), where R holds the reporting segment of
-   K, or where K holds the reporting segment of R and no track that holds
+   K, or where K holds the reporting segment of R and no entry that holds
    the reporting segment of K holds a segment of R's station other than
    the reporting segment of R. This third rule looks only at removals by
    the second.
