@@ -493,6 +493,6 @@ must allow for the changes below.
   Until then the core runs on, so ``trk_valid`` can be 1 at the first three
   edges after the fall, and an access that the core answered before its
   reset took effect can complete normally. An access during a core reset
-  completes with ``apb_slverr`` within four ``clk_apb`` cycles of the fall,
-  or five when it waits for the acknowledge of the previous access to fall
-  (specification, Section 11.2). The release is unchanged.
+  completes with ``apb_slverr``, and ``apb_ready`` rises within four
+  ``clk_apb`` cycles of the fall, or five when the access waits for the
+  acknowledge of the previous access to fall (specification, Section 11.2). The release is unchanged.

@@ -273,16 +273,17 @@ cycle                                         event is lost.
 ``SYNC_MISPLACED`` or ``SYNC_MISSING`` event  The bit stays set.
 in the cycle of the write that clears its
 bit
-``rst_core_n`` in any cycle of an access      The access completes with ``apb_slverr`` within
-                                              four ``clk_apb`` cycles of the fall of
-                                              ``rst_core_n``, or five when it waits for the
-                                              acknowledge of the previous access to fall. It
-                                              may have been carried out in full, never in
-                                              part. Software repeats it after the reset. An
-                                              access that the core answered before its reset
-                                              took effect, at the second or third
-                                              ``clk_core`` edge after the fall, can complete
-                                              normally. It was carried out in full.
+``rst_core_n`` in any cycle of an access      The access completes with ``apb_slverr``, and
+                                              ``apb_ready`` rises within four ``clk_apb``
+                                              cycles of the fall of ``rst_core_n``, or five
+                                              when the access waits for the acknowledge of
+                                              the previous access to fall. It may have been
+                                              carried out in full, never in part. Software
+                                              repeats it after the reset. An access that the
+                                              core answered before its reset took effect, at
+                                              the second or third ``clk_core`` edge after the
+                                              fall, can complete normally. It was carried out
+                                              in full.
 ``rst_apb_n`` in any cycle of an access       The access is lost on the APB side. If the core
                                               had taken the request it is carried out in full,
                                               otherwise not at all.

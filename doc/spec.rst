@@ -732,11 +732,12 @@ is 0. Hit words sampled after the fall are discarded with all that the core
 derives from them.
 
 An APB access in progress when ``rst_core_n`` falls completes with
-``apb_slverr`` within four ``clk_apb`` cycles of the fall, or within five
-when it waits for the acknowledge of the previous access to fall. The bound
-covers the core reset's synchronizer, the two ``clk_apb`` stages of the APB
-side's view of it (Section 11.3) and the completing edge, and for an access
-that waits, the acknowledge synchronizer and the drain. An access that
+``apb_slverr``, and ``apb_ready`` rises within four ``clk_apb`` cycles of
+the fall, or within five when the access waits for the acknowledge of the
+previous access to fall. The bound covers the core reset's synchronizer,
+the two ``clk_apb`` stages of the APB side's view of it (Section 11.3) and
+the edge that raises ``apb_ready``, and for an access that waits, the
+acknowledge synchronizer and the drain. An access that
 begins later while ``rst_core_n`` is low completes with ``apb_slverr``
 after one wait state, or by that bound if it is later. An access that the
 core answered before its reset took effect can complete normally, and it
