@@ -198,6 +198,7 @@ module mtf_core #(
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .aligned         (timebase.aligned),
+    .phase           (timebase.phase),
     .output_crossing (output_crossing),
     .track_strobe    (track_strobe),
     .entry_strobe    (entry_strobe),

@@ -7,6 +7,7 @@ module mtf_momentum (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     aligned,
+  input  logic [1:0]               phase,
   input  logic [11:0]              output_crossing,
   input  logic [1:0]               track_strobe,
   input  logic                     entry_strobe,
@@ -191,30 +192,36 @@ module mtf_momentum (
   // Output
   // ==========================================================================
 
+  logic        word_valid;
   logic        second_valid;
   logic [51:0] second_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trk_valid    <= 1'b0;
+      word_valid   <= 1'b0;
       trk_data     <= '0;
       second_valid <= 1'b0;
       second_held  <= '0;
     end else begin
-      trk_valid <= 1'b0;
+      word_valid <= 1'b0;
       if (select_strobe) begin
-        trk_valid    <= (|best) & aligned;
+        word_valid   <= (|best) & aligned;
         trk_data     <= {output_crossing, best_word};
         second_valid <= |second;
         second_held  <= second_word;
       end
       if (second_strobe) begin
-        trk_valid <= second_valid & aligned;
-        trk_data  <= {trk_data[63:52], second_held};
+        word_valid <= second_valid & aligned;
+        trk_data   <= {trk_data[63:52], second_held};
       end
     end
   end
 
+  // The phase counter reads, in each cycle, the phase of the edge that ends
+  // it, which is the edge that samples the word, so the gate follows the
+  // register. Gating at the register would need bx_sync of that edge, and
+  // its port budget has too little slack to reach this unit.
+  assign trk_valid   = word_valid && (phase != 2'd2);
   assign track_event = trk_valid;
 
   // ==========================================================================
