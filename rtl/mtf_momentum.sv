@@ -83,7 +83,9 @@ module mtf_momentum (
   logic                       select_strobe;
   logic                       second_strobe;
   logic [ENTRIES*ENTRIES-1:0] holds;
+  logic [ENTRIES*ENTRIES-1:0] held_together;
   logic [ENTRIES-1:0]         can_remove;
+  logic [ENTRIES-1:0]         passes_on;
   logic [ENTRIES-1:0]         removed;
   logic [ENTRIES-1:0]         kept;
   logic [ENTRIES-1:0]         kept_q;
@@ -103,10 +105,25 @@ module mtf_momentum (
     end
   end
 
+  // Bit 8a + b: a valid entry holds the reporting segments of a and b
+  always_comb begin
+    held_together = '0;
+    for (int h = 0; h < ENTRIES; h++) begin
+      for (int a = 0; a < ENTRIES; a++) begin
+        for (int b = 0; b < ENTRIES; b++) begin
+          if (entry_valid[h] && holds[ENTRIES*h+a] && holds[ENTRIES*h+b]) begin
+            held_together[ENTRIES*a+b] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   // Two tracks of one lane never hold each other's reporting segment, so
   // each track is compared with the tracks of earlier lanes only.
   always_comb begin
     can_remove = '1;
+    passes_on  = '0;
     removed    = '0;
     for (int b = 2; b < ENTRIES; b++) begin
       for (int a = 0; a < 2 * (b / 2); a++) begin
@@ -118,6 +135,28 @@ module mtf_momentum (
     for (int b = 2; b < ENTRIES; b++) begin
       for (int a = 0; a < 2 * (b / 2); a++) begin
         if (entry_valid[a] && can_remove[a] && (holds[ENTRIES*a+b] || holds[ENTRIES*b+a])) begin
+          removed[b] = 1'b1;
+        end
+      end
+    end
+
+    // A removal passes on to the copies related both ways to the removed
+    // track when it came through the muon's own segments: the removed track
+    // holds the remover's reporting segment, or the remover holds its
+    // reporting segment and no track holds both the remover's reporting
+    // segment and the other segment of the removed track's station. A
+    // removal that was passed on passes nothing further.
+    for (int b = 2; b < ENTRIES - 2; b++) begin
+      for (int a = 0; a < 2 * (b / 2); a++) begin
+        if (entry_valid[a] && can_remove[a] && entry_valid[b] &&
+            (holds[ENTRIES*b+a] || (holds[ENTRIES*a+b] && !held_together[ENTRIES*a+(b^1)]))) begin
+          passes_on[b] = 1'b1;
+        end
+      end
+    end
+    for (int b = 4; b < ENTRIES; b++) begin
+      for (int a = 2; a < 2 * (b / 2); a++) begin
+        if (passes_on[a] && holds[ENTRIES*a+b] && holds[ENTRIES*b+a]) begin
           removed[b] = 1'b1;
         end
       end
