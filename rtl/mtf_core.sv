@@ -166,6 +166,7 @@ module mtf_core #(
   logic [7:0][3:0]          track_index;
   logic [7:0][18:0]         track_position;
   logic [7:0][12:0]         track_slope;
+  logic [3:0]               second_present;
   logic [3:0][31:0]         momentum_data;
   logic                     track_event;
 
@@ -191,6 +192,7 @@ module mtf_core #(
     .track_index     (track_index),
     .track_position  (track_position),
     .track_slope     (track_slope),
+    .second_present  (second_present),
     .momentum_data   (momentum_data)
   );
 
@@ -207,6 +209,7 @@ module mtf_core #(
     .track_index     (track_index),
     .track_position  (track_position),
     .track_slope     (track_slope),
+    .second_present  (second_present),
     .momentum_data   (momentum_data),
     .trk_valid       (trk_valid),
     .trk_data        (trk_data),

@@ -25,6 +25,7 @@ module mtf_linker (
   output logic [7:0][3:0]                  track_index,
   output logic [7:0][18:0]                 track_position,
   output logic [7:0][12:0]                 track_slope,
+  output logic [3:0]                       second_present,
   output logic [3:0][31:0]                 momentum_data
 );
 
@@ -212,6 +213,18 @@ module mtf_linker (
   end
 
   assign track_valid = track_flag;
+
+  // Bit t is set when station t has segment 1. It loads with the flags of
+  // segment 1, so it stays in step with the tracks of its crossing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_present <= '0;
+    end else if (schedule[4]) begin
+      for (int t = 0; t < 4; t++) begin
+        second_present[t] <= bin_present[2*t+1];
+      end
+    end
+  end
 
   // ==========================================================================
   // Tables

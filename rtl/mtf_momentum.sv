@@ -16,6 +16,7 @@ module mtf_momentum (
   input  logic [7:0][3:0]          track_index,
   input  logic [7:0][18:0]         track_position,
   input  logic [7:0][12:0]         track_slope,
+  input  logic [3:0]               second_present,
   input  logic [3:0][31:0]         momentum_data,
   output logic                     trk_valid,
   output logic [63:0]              trk_data,
@@ -70,6 +71,17 @@ module mtf_momentum (
     end
   end
 
+  // Stations with segment 1
+  logic [3:0] station_second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      station_second <= '0;
+    end else if (track_strobe[1]) begin
+      station_second <= second_present;
+    end
+  end
+
   // ==========================================================================
   // Copy removal and pairwise order
   // ==========================================================================
@@ -83,10 +95,14 @@ module mtf_momentum (
   logic                       select_strobe;
   logic                       second_strobe;
   logic [ENTRIES*ENTRIES-1:0] holds;
-  logic [ENTRIES*ENTRIES-1:0] held_together;
+  logic [ENTRIES*ENTRIES-1:0] differs;
+  logic [ENTRIES*ENTRIES-1:0] contested;
   logic [ENTRIES-1:0]         can_remove;
-  logic [ENTRIES-1:0]         passes_on;
   logic [ENTRIES-1:0]         removed;
+  logic [ENTRIES-1:0]         passes_on;
+  logic [ENTRIES-1:0]         removed_passed;
+  logic [ENTRIES-1:0]         removes_copies;
+  logic [ENTRIES-1:0]         removed_copy;
   logic [ENTRIES-1:0]         kept;
   logic [ENTRIES-1:0]         kept_q;
   logic [ENTRIES*ENTRIES-1:0] wins;
@@ -105,26 +121,48 @@ module mtf_momentum (
     end
   end
 
-  // Bit 8a + b: a valid entry holds the reporting segments of a and b
+  // Bit 8a + b: entries a and b hold different segments of one station
   always_comb begin
-    held_together = '0;
-    for (int h = 0; h < ENTRIES; h++) begin
-      for (int a = 0; a < ENTRIES; a++) begin
-        for (int b = 0; b < ENTRIES; b++) begin
-          if (entry_valid[h] && holds[ENTRIES*h+a] && holds[ENTRIES*h+b]) begin
-            held_together[ENTRIES*a+b] = 1'b1;
+    for (int a = 0; a < ENTRIES; a++) begin
+      for (int b = 0; b < ENTRIES; b++) begin
+        differs[ENTRIES*a+b] = |(entry_mask[a] & entry_mask[b] & (entry_index[a] ^ entry_index[b]));
+      end
+    end
+  end
+
+  // Bit 8a + b: a valid entry other than a holds the reporting segment of a
+  // and differs from entry b
+  always_comb begin
+    contested = '0;
+    for (int a = 0; a < ENTRIES; a++) begin
+      for (int b = 0; b < ENTRIES; b++) begin
+        for (int m = 0; m < ENTRIES; m++) begin
+          if ((m != a) && entry_valid[m] && holds[ENTRIES*m+a] && differs[ENTRIES*m+b]) begin
+            contested[ENTRIES*a+b] = 1'b1;
           end
         end
       end
     end
   end
 
-  // Two tracks of one lane never hold each other's reporting segment, so
-  // each track is compared with the tracks of earlier lanes only.
+  // A direct removal passes on to the copies of the removed track when it
+  // came through the muon's own segments: the removed track holds the
+  // remover's reporting segment and no other holder of that segment pairs
+  // it differently, or the remover holds the removed track's reporting
+  // segment and that segment is alone in its station. The remover must not
+  // be removed itself. A track that cannot remove others, and that neither
+  // kind of removal takes out, still removes its own copies. Only direct
+  // removals pass on, so the terms keep a fixed depth.
   always_comb begin
-    can_remove = '1;
-    passes_on  = '0;
-    removed    = '0;
+    can_remove     = '1;
+    removed        = '0;
+    passes_on      = '0;
+    removed_passed = '0;
+    removes_copies = '0;
+    removed_copy   = '0;
+
+    // Two tracks of one lane never hold each other's reporting segment, so
+    // each track is compared with the tracks of earlier lanes only.
     for (int b = 2; b < ENTRIES; b++) begin
       for (int a = 0; a < 2 * (b / 2); a++) begin
         if (entry_valid[a] && (holds[ENTRIES*a+b] != holds[ENTRIES*b+a])) begin
@@ -140,16 +178,13 @@ module mtf_momentum (
       end
     end
 
-    // A removal passes on to the copies related both ways to the removed
-    // track when it came through the muon's own segments: the removed track
-    // holds the remover's reporting segment, or the remover holds its
-    // reporting segment and no track holds both the remover's reporting
-    // segment and the other segment of the removed track's station. A
-    // removal that was passed on passes nothing further.
+    // Removal passed on. The station of a track of segment 1 always has its
+    // bit set, so the bit alone tells that a reporting segment is alone.
     for (int b = 2; b < ENTRIES - 2; b++) begin
       for (int a = 0; a < 2 * (b / 2); a++) begin
-        if (entry_valid[a] && can_remove[a] && entry_valid[b] &&
-            (holds[ENTRIES*b+a] || (holds[ENTRIES*a+b] && !held_together[ENTRIES*a+(b^1)]))) begin
+        if (entry_valid[a] && can_remove[a] && !removed[a] && entry_valid[b] &&
+            ((holds[ENTRIES*b+a] && !contested[ENTRIES*a+b]) ||
+             (holds[ENTRIES*a+b] && !station_second[b/2]))) begin
           passes_on[b] = 1'b1;
         end
       end
@@ -157,11 +192,24 @@ module mtf_momentum (
     for (int b = 4; b < ENTRIES; b++) begin
       for (int a = 2; a < 2 * (b / 2); a++) begin
         if (passes_on[a] && holds[ENTRIES*a+b] && holds[ENTRIES*b+a]) begin
-          removed[b] = 1'b1;
+          removed_passed[b] = 1'b1;
         end
       end
     end
-    kept = entry_valid & ~removed;
+
+    // Copies of a kept track that cannot remove
+    for (int a = 2; a < ENTRIES - 2; a++) begin
+      removes_copies[a] = entry_valid[a] && !can_remove[a] && !removed[a] && !removed_passed[a];
+    end
+    for (int b = 4; b < ENTRIES; b++) begin
+      for (int a = 2; a < 2 * (b / 2); a++) begin
+        if (removes_copies[a] && holds[ENTRIES*a+b] && holds[ENTRIES*b+a]) begin
+          removed_copy[b] = 1'b1;
+        end
+      end
+    end
+
+    kept = entry_valid & ~removed & ~removed_passed & ~removed_copy;
   end
 
   // Bit 8a + b, a below b: entry a is ranked above entry b
