@@ -42,13 +42,13 @@ for file in $rtl $models $bench; do
   [ -f "$file" ] || fail "missing $file"
 done
 
-# Bad case: a copy of mtf_momentum.sv without the reset of trk_valid,
-# which must fail
+# Bad case: a copy of mtf_momentum.sv without the reset of word_valid,
+# the register behind trk_valid, which must fail
 if [ $mode = bad ]; then
   altered=$work/mtf_momentum.sv
-  sed '0,/^ *trk_valid *<= *1'"'"'b0;/{/^ *trk_valid *<= *1'"'"'b0;/d}' rtl/mtf_momentum.sv >"$altered"
+  sed '0,/^ *word_valid *<= *1'"'"'b0;/{/^ *word_valid *<= *1'"'"'b0;/d}' rtl/mtf_momentum.sv >"$altered"
   if cmp -s rtl/mtf_momentum.sv "$altered"; then
-    fail "could not remove the reset of trk_valid from the copy"
+    fail "could not remove the reset of word_valid from the copy"
   fi
   rtl=$(echo "$rtl" | sed "s|^rtl/mtf_momentum.sv\$|$altered|")
 fi
