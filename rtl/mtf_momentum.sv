@@ -89,8 +89,8 @@ module mtf_momentum (
   // Entry a holds entry b when the reporting segment of b, station b / 2
   // with index b % 2, is in the mask of a. Holding in both directions marks
   // copies of one muon, holding in one direction a wrong pairing. An entry
-  // with a one-way relation to an earlier entry removes nothing, so a wrong
-  // pairing cannot take out a second muon.
+  // with a one-way relation to an earlier entry removes only its own
+  // copies, so a wrong pairing cannot take out a second muon.
   logic                       compare_strobe;
   logic                       select_strobe;
   logic                       second_strobe;
