@@ -168,6 +168,7 @@ module mtf_core #(
   logic [7:0][3:0]          track_index;
   logic [7:0][18:0]         track_position;
   logic [7:0][12:0]         track_slope;
+  logic [3:0]               second_present;
   logic [3:0][31:0]         momentum_data;
   logic                     track_event;
 
@@ -193,6 +194,7 @@ module mtf_core #(
     .track_index     (track_index),
     .track_position  (track_position),
     .track_slope     (track_slope),
+    .second_present  (second_present),
     .momentum_data   (momentum_data)
   );
 
@@ -200,6 +202,7 @@ module mtf_core #(
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .aligned         (timebase.aligned),
+    .phase           (timebase.phase),
     .output_crossing (output_crossing),
     .track_strobe    (track_strobe),
     .entry_strobe    (entry_strobe),
@@ -208,6 +211,7 @@ module mtf_core #(
     .track_index     (track_index),
     .track_position  (track_position),
     .track_slope     (track_slope),
+    .second_present  (second_present),
     .momentum_data   (momentum_data),
     .trk_valid       (trk_valid),
     .trk_data        (trk_data),
