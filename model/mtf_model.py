@@ -242,6 +242,40 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
+def pair_superlayers(first, second):
+    """Superlayer segments of one station, each list in position order, as
+    the pairs of station segments 0 and 1."""
+    if len(first) == 2 and len(second) == 1:
+        low, high = first
+        single = second[0]
+        if 2 * single.position <= low.position + high.position:
+            return [(low, single), (high, None)]
+        return [(low, None), (high, single)]
+    if len(first) == 1 and len(second) == 2:
+        low, high = second
+        single = first[0]
+        if 2 * single.position <= low.position + high.position:
+            return [(single, low), (None, high)]
+        return [(None, low), (single, high)]
+    return [
+        (first[j] if j < len(first) else None, second[j] if j < len(second) else None)
+        for j in range(2)
+    ]
+
+
+def station_segment(first, second):
+    if first and second:
+        return StationSegment(
+            (first.position + second.position) >> 1,
+            (first.slope + second.slope) >> 1,
+            first.hits + second.hits,
+        )
+    if first or second:
+        one = first or second
+        return StationSegment(one.position, one.slope, one.hits)
+    return None
+
+
 def window_address(position, slope):
     position_bin = position >> 14
     slope_bin = clamp((slope >> 10) + 8, 0, 15)
@@ -280,7 +314,6 @@ class MtfCore:
         self.timebase = Timebase()
         self.sync_misplaced = False
         self.sync_missing = False
-        self.unsafe_realign = False
 
         # Hit buffers and builders
         self.hitbuf = [[None] * HITBUF_ENTRIES for _ in range(SUPERLAYERS)]
@@ -304,9 +337,12 @@ class MtfCore:
         self.pending_tracks = {}
         self.selections = []
         self.store_drops = {"late": 0, "full": 0, "readout": 0}
-        self.unspecified = {"slope_overflow": 0, "position_tie": 0}
+        self.unspecified = {"slope_overflow": 0, "position_tie": 0, "realign_boundary": 0, "realign_rotation": 0}
+        self.readout_found = None
+        self.rotation_open = False
 
         self.count = {name: 0 for name in COUNTER_NAMES}
+        self.last_event = {}
 
     # ------------------------------------------------------------------------
     # Register file
@@ -338,6 +374,7 @@ class MtfCore:
 
     def event(self, name, amount=1):
         self.count[name] = min(COUNTER_MAX, self.count[name] + amount)
+        self.last_event[name] = self.cycle
 
     def log(self, text):
         if self.trace_enabled:
@@ -399,9 +436,8 @@ class MtfCore:
         if bx_sync:
             if current.aligned and not at_orbit_start:
                 self.sync_misplaced = True
-                if not self.idle():
-                    self.unsafe_realign = True
                 self.log("bx_sync misplaced, realign")
+                self.flush()
             self.timebase = Timebase(True, 0, 1)
             return
 
@@ -415,6 +451,38 @@ class MtfCore:
             phase = 0
             crossing = (crossing + 1) % ORBIT_CROSSINGS
         self.timebase = Timebase(current.aligned, crossing, phase)
+
+    def flush(self):
+        """Drops every hit taken up to this cycle and all work made from
+        them, up to and including the store, and counts none of it."""
+        cycle = self.cycle
+
+        # Boundary events whose cycle relative to the flush the specification
+        # does not fix: hit checks still in the link and drift stages, unit
+        # events in the pulse cycle itself, and a readout in the pulse cycle
+        checks = max(self.last_event.get(name, -10) for name in ("malformed", "window"))
+        units = ("buffer_full", "queue_full", "deadline", "fits", "fit_reject", "store_drop")
+        if (
+            checks >= cycle - WRITE_DELAY
+            or any(self.last_event.get(name) == cycle for name in units)
+            or self.readout_found == cycle
+        ):
+            self.unspecified["realign_boundary"] += 1
+
+        self.pending_writes = {}
+        self.hitbuf = [[None] * HITBUF_ENTRIES for _ in range(SUPERLAYERS)]
+        self.anchor_due = {}
+        self.pending_candidates = {}
+        self.builder_queues = [[] for _ in range(STATIONS)]
+        self.dispatch_queue = []
+        self.fit_free_from = [min(free, cycle + 1) for free in self.fit_free_from]
+        self.pending_segments = {}
+        self.store = [[None] * STORE_SLOTS for _ in range(SUPERLAYERS)]
+
+        # The station last served is kept. Whether the flush should reset it
+        # is not fixed, so a first move after it with two builders waiting
+        # is marked as well
+        self.rotation_open = True
 
     # ------------------------------------------------------------------------
     # mtf_drift
@@ -577,6 +645,11 @@ class MtfCore:
         # Move from a builder queue
         moved = None
         if dispatch_length < DISPATCH_QUEUE:
+            waiting = sum(1 for length in builder_lengths if length)
+            if self.rotation_open and waiting:
+                self.rotation_open = False
+                if waiting > 1:
+                    self.unspecified["realign_rotation"] += 1
             for step in range(1, STATIONS + 1):
                 station = (self.last_served + step) % STATIONS
                 if builder_lengths[station]:
@@ -755,25 +828,10 @@ class MtfCore:
                     self.unspecified["position_tie"] += 1
                 pairs.append(sorted(keyed[:2], key=lambda slot: slot.position))
 
-            # Station segments
-            segments = []
-            for j in range(2):
-                first = pairs[0][j] if j < len(pairs[0]) else None
-                second = pairs[1][j] if j < len(pairs[1]) else None
-                if first and second:
-                    segments.append(StationSegment(
-                        (first.position + second.position) >> 1,
-                        (first.slope + second.slope) >> 1,
-                        first.hits + second.hits,
-                    ))
-                elif first or second:
-                    one = first or second
-                    segments.append(StationSegment(one.position, one.slope, one.hits))
-                else:
-                    segments.append(None)
-            station_segments.append(segments)
+            station_segments.append([station_segment(*pair) for pair in pair_superlayers(*pairs)])
 
         if any(segment for segments in station_segments for segment in segments):
+            self.readout_found = cycle
             self.log(
                 f"segstore readout x{crossing}: "
                 + "; ".join(
@@ -866,14 +924,37 @@ class MtfCore:
             one_way = any(earlier.holds(later) != later.holds(earlier) for earlier in entries[:b])
             can_remove.append(not one_way)
 
+        # Removal by an earlier track that can remove
+        removers = []
+        for b, later in enumerate(entries):
+            removers.append([
+                earlier for a, earlier in enumerate(entries[:b])
+                if can_remove[a] and (earlier.holds(later) or later.holds(earlier))
+            ])
+
+        # Removal passed on to a copy of a removed track
+        def passes_on(removed, remover):
+            if removed.holds(remover):
+                return True
+            if not remover.holds(removed):
+                return False
+            station = removed.station
+            return not any(
+                other.holds(remover) and other.mask >> station & 1 and other.index[station] != removed.segment
+                for other in entries
+            )
+
         kept = []
         for b, later in enumerate(entries):
-            removed = any(
-                can_remove[a] and (earlier.holds(later) or later.holds(earlier))
+            if removers[b]:
+                continue
+            if any(
+                later.holds(earlier) and earlier.holds(later)
+                and any(passes_on(earlier, remover) for remover in removers[a])
                 for a, earlier in enumerate(entries[:b])
-            )
-            if not removed:
-                kept.append(later)
+            ):
+                continue
+            kept.append(later)
         return entries, kept
 
     def momentum_select(self, cycle, tracks):
@@ -887,6 +968,7 @@ class MtfCore:
                 f"{'kept' if id(track) in survivors else 'removed'}"
             )
         for rank, track in enumerate(ranked[:2]):
+            assert cycle + TRACK_DELAY + rank not in self.pending_tracks
             self.pending_tracks[cycle + TRACK_DELAY + rank] = track.word()
             self.log(f"momentum x{track.crossing} rank {rank} word {track.word():016X}")
         return kept
@@ -895,6 +977,8 @@ class MtfCore:
         word = self.pending_tracks.pop(cycle, None)
         if word is None:
             return 0, 0
-        assert timebase.aligned and timebase.phase in (0, 1)
+        if not timebase.aligned or timebase.phase == 2:
+            self.log(f"momentum word {word:016X} dropped in phase {timebase.phase}")
+            return 0, 0
         self.event("tracks")
         return 1, word

@@ -26,10 +26,13 @@ from mtf_model import (  # noqa: E402
     WINDOW_BASE,
     Candidate,
     MtfCore,
+    Segment,
     StationSegment,
     Track,
     UnwrittenWord,
+    pair_superlayers,
 )
+from muon import HALF_CELL, Muon  # noqa: E402
 
 CHECKS = []
 
@@ -485,7 +488,9 @@ def removal_by_removed_tracks():
     # T0 {0.0 1.0}, T2 {1.0 0.0 2.0}, T4 {2.0 3.0}, T6 {3.0 2.0}. T2 is a
     # copy of T0, so it is removed but can remove. T2 holds T4 one way, so T4
     # is removed and can remove nothing, although T2 is itself removed. T6
-    # is a copy of T4 alone and stays. Kept: T0 and T6.
+    # is a copy of T4 alone. T2 holds T4's reporting segment, and no track
+    # that holds 1.0 holds another segment of station 2, so T6 goes with
+    # T4. Kept: T0.
     core = MtfCore([])
     tracks = [
         Track(3, 0, 0, 0b0011, 10, 0, 8, 100, 0, (0, 0, 0, 0)),
@@ -494,8 +499,8 @@ def removal_by_removed_tracks():
         Track(3, 3, 0, 0b1100, 40, 0, 8, 200, 0, (0, 0, 0, 0)),
     ]
     kept = core.momentum_select(10, tracks)
-    assert reporting(kept) == [(0, 0), (3, 0)]
-    assert core.pending_tracks == {22: tracks[3].word(), 23: tracks[0].word()}
+    assert reporting(kept) == [(0, 0)]
+    assert core.pending_tracks == {22: tracks[0].word()}
 
 
 @check
@@ -551,6 +556,371 @@ def timebase_rules():
     core.step([0] * 4, [0] * 4, 0)
     assert core.status() == 7
     assert (core.timebase.crossing, core.timebase.phase) == (0, 1)
+
+
+# ----------------------------------------------------------------------------
+# Removal of copies: worked cases and copies of one muon
+# ----------------------------------------------------------------------------
+
+def listed(*entries):
+    """Tracks of one crossing, each given by the segments that it holds, its
+    reporting segment first, as in "1.0 0.0 2.1"."""
+    tracks = []
+    for text in entries:
+        held = [tuple(int(part) for part in item.split(".")) for item in text.split()]
+        station, segment = held[0]
+        mask = 0
+        index = [0] * 4
+        for other, k in held:
+            mask |= 1 << other
+            index[other] = k
+        tracks.append(Track(5, station, segment, mask, 10 + len(tracks), 0, 8, 1000 * len(tracks), 0, tuple(index)))
+    return tracks
+
+
+def kept_of(*entries):
+    core = MtfCore([])
+    tracks = listed(*entries)
+    kept = core.momentum_select(10, tracks)
+    assert sorted(core.pending_tracks.values()) == sorted(t.word() for t in kept[:2])
+    return reporting(kept)
+
+
+@check
+def worked_cases():
+    # Cases 1 to 4 of the removal of copies, each muon kept once
+    assert kept_of(
+        "0.0 1.0 2.0 3.0", "1.0 0.0 2.0 3.0", "2.0 0.0 1.0 3.0", "3.0 0.0 1.0 2.0",
+    ) == [(0, 0)]
+    assert kept_of("3.0 2.0") == [(3, 0)]
+    assert kept_of("0.0 1.0", "0.1 1.0", "1.0 0.0", "1.1 0.1") == [(0, 0), (0, 1)]
+
+    # Case 4: T3.0 is a copy of T2.0 alone, which T0.0 removed, but T1.0
+    # holds 0.0 and A's own station 2 segment 2.1, so T3.0 stays
+    assert kept_of("0.0 1.0 2.0", "1.0 0.0 2.1", "2.0 3.0", "2.1 0.0 1.0", "3.0 2.0") == [(0, 0), (3, 0)]
+
+
+CLOSED_FIELD = (31, 0)
+
+
+def chain_quality(lane, address):
+    bend = address & 0x3F
+    if bend >= 32:
+        bend -= 64
+    quality = 15 if lane == 2 else 10 if lane == 0 and bend <= -4 else 1
+    return 100 | quality << 10
+
+
+@check
+def copies_lane_chain():
+    # Muon A at 0.0 (bin 3) and 1.0 (bin 5), slope bin 8; muon B at 0.1
+    # (bin 10), 1.1 (bin 12) and 2.0 (bin 14), slope bin 10. T0.1 holds 1.0,
+    # and its bend (300 - 2500) >> 8 = -9 gives quality 10. T0.1 removes
+    # T1.1 one way, and T2.0, related both ways to T1.1 alone, goes with it
+    # because T1.1 holds 0.1. Kept: T0.1 (B) first, then T0.0 (A).
+    closed = CLOSED_FIELD
+    writes = [
+        table_write(WINDOW_BASE, 0, 8 << 5 | 3, window_bounds((5, 5), closed, closed)),
+        table_write(WINDOW_BASE, 0, 10 << 5 | 10, window_bounds((5, 5), closed, closed)),
+        table_write(WINDOW_BASE, 1, 8 << 5 | 5, window_bounds((3, 3), closed, closed)),
+        table_write(WINDOW_BASE, 1, 10 << 5 | 12, window_bounds((10, 10), (14, 14), closed)),
+        table_write(WINDOW_BASE, 2, 10 << 5 | 14, window_bounds(closed, (12, 12), closed)),
+    ]
+    core = MtfCore(writes, momentum_source=chain_quality)
+    segments = [
+        [segment_at(3, 300), segment_at(10, 2500)],
+        [segment_at(5, 300), segment_at(12, 2500)],
+        [segment_at(14, 2500), None],
+        [None, None],
+    ]
+    tracks = core.linker(12, segments)
+    assert [(t.station, t.segment, t.mask, t.index) for t in tracks] == [
+        (0, 0, 0b0011, (0, 0, 0, 0)),
+        (0, 1, 0b0011, (1, 0, 0, 0)),
+        (1, 0, 0b0011, (0, 0, 0, 0)),
+        (1, 1, 0b0111, (1, 1, 0, 0)),
+        (2, 0, 0b0110, (0, 1, 0, 0)),
+    ]
+    kept = core.momentum_select(10, tracks)
+    assert reporting(kept) == [(0, 0), (0, 1)]
+    assert core.pending_tracks == {22: tracks[1].word(), 23: tracks[0].word()}
+    assert [t.quality for t in kept] == [1, 10]
+
+
+@check
+def copies_one_muon():
+    # One muon at 0.0, 1.0 and 2.0 (bins 5, 11 and 18). Lane 0 takes station
+    # 1, lane 1 station 2 and lane 2 station 1. T0.0 removes T1.0 one way,
+    # and T2.0 goes with T1.0 because T0.0 holds 1.0 and no track but T0.0
+    # holds 0.0. Kept: T0.0 alone.
+    closed = CLOSED_FIELD
+    writes = [
+        table_write(WINDOW_BASE, 0, 8 << 5 | 5, window_bounds((10, 12), closed, closed)),
+        table_write(WINDOW_BASE, 1, 8 << 5 | 11, window_bounds(closed, (17, 19), closed)),
+        table_write(WINDOW_BASE, 2, 8 << 5 | 18, window_bounds(closed, (10, 12), closed)),
+    ]
+    core = MtfCore(writes, momentum_source=momentum_tag)
+    segments = [[segment_at(5, 300), None], [segment_at(11, 300), None], [segment_at(18, 300), None], [None, None]]
+    tracks = core.linker(13, segments)
+    assert [(t.station, t.mask) for t in tracks] == [(0, 0b0011), (1, 0b0110), (2, 0b0110)]
+    kept = core.momentum_select(10, tracks)
+    assert reporting(kept) == [(0, 0)]
+    assert core.pending_tracks == {22: tracks[0].word()}
+
+
+@check
+def one_muon_as_two():
+    # One muon in all four stations (bins 3, 7, 12 and 16). Lane 0 takes 1.0
+    # and 2.0, lane 1 takes 0.0, lane 2 takes 3.0 and lane 3 nothing. T0.0
+    # removes T1.0 both ways and T2.0 one way. One word, T0.0.
+    closed = CLOSED_FIELD
+    writes = [
+        table_write(WINDOW_BASE, 0, 8 << 5 | 3, window_bounds((7, 7), (12, 12), closed)),
+        table_write(WINDOW_BASE, 1, 8 << 5 | 7, window_bounds((3, 3), closed, closed)),
+        table_write(WINDOW_BASE, 2, 8 << 5 | 12, window_bounds(closed, closed, (16, 16))),
+        table_write(WINDOW_BASE, 3, 8 << 5 | 16, window_bounds(closed, closed, closed)),
+    ]
+    core = MtfCore(writes, momentum_source=momentum_tag)
+    segments = [[segment_at(b, 300), None] for b in (3, 7, 12, 16)]
+    tracks = core.linker(14, segments)
+    assert [(t.station, t.mask) for t in tracks] == [(0, 0b0111), (1, 0b0011), (2, 0b1100)]
+    kept = core.momentum_select(10, tracks)
+    assert reporting(kept) == [(0, 0)]
+    assert core.pending_tracks == {22: tracks[0].word()}
+
+
+# ----------------------------------------------------------------------------
+# Station segments of two muons
+# ----------------------------------------------------------------------------
+
+def stored(core, crossing, station, superlayer, positions):
+    slots = core.store[2 * station + superlayer]
+    for slot, position in enumerate(positions):
+        slots[slot] = Segment(crossing, station, superlayer, position, 200 + position % 7, 4)
+
+
+def wide_window(lane, address):
+    return window_bounds((0, 31), (0, 31), (0, 31))
+
+
+@check
+def station_segment_of_one_muon():
+    # Station 0: A (bin 4) and B (bin 14) in superlayer 0, B alone in
+    # superlayer 1. Station 1: A and B in both. Every window takes every
+    # bin. B's superlayer 1 segment is nearer B's superlayer 0 segment, so
+    # station segment 0 is A's alone and 1 is B's of both superlayers, and
+    # a word carries A's position.
+    core = MtfCore([], window_source=wide_window, momentum_source=momentum_tag)
+    a = 4 * 16384 + 4096
+    b = 14 * 16384 + 4096
+    stored(core, 60, 0, 0, [b, a])
+    stored(core, 60, 0, 1, [b + 300])
+    stored(core, 60, 1, 0, [a + 100, b + 100])
+    stored(core, 60, 1, 1, [a + 200, b + 200])
+    core.segstore_readout(10, 60)
+    _, segments, tracks, kept = core.selections[-1]
+    assert [(g.position, g.quality) for g in segments[0]] == [(a, 4), ((b + b + 300) >> 1, 8)]
+    assert [(g.position, g.quality) for g in segments[1]] == [(a + 150, 8), (b + 150, 8)]
+    assert segments[0][1].slope == ((200 + b % 7) + (200 + (b + 300) % 7)) >> 1
+    assert sorted(word >> 13 & 0x7FFFF for word in core.pending_tracks.values()) == [a, (b + b + 300) >> 1]
+    assert all(slot is None or slot.free_from == 11 for slots in core.store for slot in slots)
+
+    # Two in superlayer 1 and one in superlayer 0: the single one goes with
+    # the nearer, the lower one on a tie (2c = a + b)
+    first = Segment(0, 0, 0, 150000, 0, 3)
+    low = Segment(0, 0, 1, 100000, 0, 4)
+    high = Segment(0, 0, 1, 200000, 0, 4)
+    assert pair_superlayers([first], [low, high]) == [(first, low), (None, high)]
+    first.position = 150001
+    assert pair_superlayers([first], [low, high]) == [(None, low), (first, high)]
+    assert pair_superlayers([low, high], [first]) == [(low, None), (high, first)]
+    first.position = 120000
+    assert pair_superlayers([low, high], [first]) == [(low, first), (high, None)]
+    assert pair_superlayers([low, high], [low, high]) == [(low, low), (high, high)]
+    assert pair_superlayers([], [high]) == [(None, high), (None, None)]
+
+
+# ----------------------------------------------------------------------------
+# Misplaced bx_sync
+# ----------------------------------------------------------------------------
+
+def line(position_bin):
+    """Layer-0 position and slope of a line whose drifts are 700, 1228, 940
+    and 988 in wires 8 * bin + 4 and 8 * bin + 5."""
+    return (HALF_CELL * (8 * position_bin + 4) + 700, 120)
+
+
+def muon(crossing, bins, missing=None):
+    """Muon whose hits reach each station's link about a cycle after those
+    of the station below, so that no two builders offer their first
+    candidate in one cycle."""
+    offsets = {(s, h): 8 * s for s in bins for h in range(2)}
+    return Muon(32 * crossing - 12, {s: line(b) for s, b in bins.items()}, missing=missing or {}, offsets=offsets)
+
+
+def link_words(muons, words=None):
+    """Hit words of (muon, frame) pairs on their links, each in the first
+    free cycle from that of its TDC time."""
+    words = words or {}
+    hits = sorted(
+        ((frame + (3 * hit.tdc) // 32, hit.station, hit.word()) for muon, frame in muons for hit in muon.hits()),
+    )
+    for cycle, station, word in hits:
+        start = cycle
+        while station in words.get(cycle, {}):
+            cycle += 1
+        assert cycle - start <= 16
+        words.setdefault(cycle, {})[station] = word
+    return words
+
+
+def stage_counts(core):
+    cycle = core.cycle
+    return {
+        "link": sum(map(len, core.pending_writes.values())),
+        "buffer": sum(
+            1 for buffer in core.hitbuf for hit in buffer
+            if hit is not None and (hit.free_from is None or hit.free_from > cycle)
+        ),
+        "builder": sum(map(len, core.pending_candidates.values())) + sum(map(len, core.builder_queues)),
+        "dispatch": len(core.dispatch_queue),
+        "fit": sum(1 for free in core.fit_free_from if free > cycle) + sum(map(len, core.pending_segments.values())),
+        "store": sum(1 for slots in core.store for slot in slots if slot is not None and slot.free_from is None),
+    }
+
+
+def realigned(words, syncs, pulse, cycles, window=near_window):
+    """Runs a core through a misplaced pulse and, for reference, one given
+    only the hit words sampled after it. Returns both runs' words and
+    counts, the stages in flight at the pulse and the old words left."""
+    writes = [(ADDRESS_CONTROL, 1)]
+    core = MtfCore(writes, window_source=window, momentum_source=momentum_tag)
+    reference = MtfCore(writes, window_source=window, momentum_source=momentum_tag)
+    after = {cycle: present for cycle, present in words.items() if cycle > pulse}
+    outputs = []
+    expected = []
+    for cycle in range(cycles):
+        present = words.get(cycle, {})
+        valid = [int(s in present) for s in range(4)]
+        data = [present.get(s, 0) for s in range(4)]
+        if cycle == pulse:
+            flight = stage_counts(core)
+        trk_valid, trk_data = core.step(valid, data, int(cycle in syncs))
+        if trk_valid:
+            outputs.append((cycle, trk_data))
+        if cycle == pulse:
+            assert not any(stage_counts(core).values())
+            at_pulse = core.counters()
+            pending = dict(core.pending_tracks)
+        present = after.get(cycle, {})
+        trk_valid, trk_data = reference.step(
+            [int(s in present) for s in range(4)], [present.get(s, 0) for s in range(4)], int(cycle in syncs))
+        if trk_valid:
+            expected.append((cycle, trk_data))
+    assert core.idle() and reference.idle()
+    assert not any(core.unspecified.values()), core.unspecified
+    counts = [total - before for total, before in zip(core.counters(), at_pulse)]
+    return outputs, expected, counts, reference.counters(), flight, pending
+
+
+def words_of(outputs, first):
+    return [(cycle, word) for cycle, word in outputs if cycle >= first]
+
+
+@check
+def realign_backward():
+    # Muons of crossings 100 to 102 (3-hit groups, so that every fit meets
+    # its deadline) are in the store when bx_sync comes in phase 1 of
+    # crossing 160. Their keys would be read at crossings 180 to 182 of the
+    # new alignment, where muons of crossings 100 and 101 now lie. After
+    # the pulse every slot is free and the new muons leave alone.
+    frame = 5
+    pulse = frame + 3 * 160 + 1
+    old = [
+        (muon(100 + k, {s: b for s in range(4)}, {(s, h): (k + s + h) % 4 for s in range(4) for h in range(2)}), frame)
+        for k, b in enumerate((4, 11, 18))
+    ]
+    new = [(muon(30, {s: 8 for s in range(4)}), pulse), (muon(100, {s: 15 for s in range(4)}), pulse)]
+    words = link_words(old + new)
+    outputs, expected, counts, reference, flight, pending = realigned(
+        words, {frame, pulse}, pulse, pulse + 3 * 190, window=wide_window)
+    assert flight == {"link": 0, "buffer": 0, "builder": 0, "dispatch": 0, "fit": 0, "store": 24}
+    assert not pending and outputs == expected
+    assert [(word >> 52, word >> 46 & 0xF, (word >> 13 & 0x7FFFF) >> 14) for _, word in outputs] == [
+        (30, 0xF, 8), (100, 0xF, 15)]
+    assert counts == reference and counts[6] == 0
+
+
+@check
+def realign_forward():
+    # Muons of crossings 3400 to 3409 fill all 32 slots when bx_sync comes
+    # in phase 1 of crossing 3472. Their keys are not read for almost an
+    # orbit, and every slot must still be free for the new muons.
+    frame = 5
+    pulse = frame + 3 * 3472 + 1
+    old = [
+        (muon(3400 + 3 * k, {s: b for s in range(4)}, {(s, h): (k + s + h) % 4 for s in range(4) for h in range(2)}),
+         frame)
+        for k, b in enumerate((3, 8, 13, 18))
+    ]
+    new = [(muon(30, {s: 5 for s in range(4)}), pulse), (muon(60, {s: 16 for s in range(4)}), pulse)]
+    words = link_words(old + new)
+    outputs, expected, counts, reference, flight, pending = realigned(words, {frame, pulse}, pulse, pulse + 3 * 150)
+    assert flight == {"link": 0, "buffer": 0, "builder": 0, "dispatch": 0, "fit": 0, "store": 32}
+    assert not pending and outputs == expected
+    assert [(word >> 52, word >> 46 & 0xF) for _, word in outputs] == [(30, 0xF), (60, 0xF)]
+    assert counts == reference and counts[6] == 0
+
+
+@check
+def realign_traffic():
+    # bx_sync in phase 2 of crossing 100 with hits on the links and in the
+    # buffers, candidates in the builder and dispatch queues, fits running
+    # and segments stored. Crossing 19 was read out five cycles before: its
+    # best word leaves in phase 1, its second would leave in phase 2 and is
+    # dropped. Old hits that arrive after the pulse lie outside the window.
+    # Once the old words have left, words and counts are those of a core
+    # that sees only the hits after the pulse.
+    frame = 5
+    pulse = frame + 3 * 100 + 2
+    pairs = [(0, 1), (2, 3), (0, 2), (1, 3)]
+    old = [(muon(4 + 14 * k, {s: 2 + 5 * k for s in pairs[k]}), frame) for k in range(4) if k != 1]
+    old += [(muon(19, {1: b, 3: b}), frame) for b in (5, 16)]
+    old += [(muon(69, {s: b for s in range(4)}), frame) for b in (7, 18)]
+    old += [(muon(94, {0: 11, 2: 11}), frame)]
+    new = [(muon(2 + 14 * k, {s: 4 + 5 * k % 18 for s in pairs[k % 4]}), pulse) for k in range(7)]
+    words = link_words(old + new)
+    outputs, expected, counts, reference, flight, pending = realigned(words, {frame, pulse}, pulse, pulse + 3 * 200)
+    assert all(flight.values()), flight
+    sent = [(cycle, word) for cycle, word in sorted(pending.items()) if (cycle - pulse) % 3 != 2]
+    assert [(cycle - pulse, word >> 52) for cycle, word in sorted(pending.items())] == [(7, 19), (8, 19)]
+    assert words_of(outputs, pulse + 1)[:1] == sent and len(sent) == 1
+    assert words_of(outputs, pulse + 14) == expected
+    assert len(expected) == 7 and all(word >> 52 == 2 + 14 * k for k, (_, word) in enumerate(expected))
+    counts[7] -= len(sent)
+    assert counts == reference and counts[1] > 0
+
+
+@check
+def words_in_phase_2():
+    # One muon (or two) in stations 0 and 1 of crossing 20, read out in
+    # cycle 305. bx_sync 1, 4, 7 or 10 cycles later puts cycle 317, where
+    # the best word would leave, in phase 2: it is dropped and not counted.
+    # The second word, in cycle 318, is in phase 0 and leaves. With the
+    # pulse 2 cycles after the readout the best word leaves in phase 1 and
+    # the second is dropped, and with 3 both leave.
+    for offset, count, sent in (
+        (1, 1, []), (4, 1, []), (7, 1, []), (10, 1, []),
+        (1, 2, [318]), (10, 2, [318]), (2, 2, [317]), (3, 2, [317, 318]),
+    ):
+        core = MtfCore([(ADDRESS_CONTROL, 1)], window_source=near_window, momentum_source=momentum_tag)
+        for station in (0, 1):
+            stored(core, 20, station, 0, [b * 16384 + 4096 for b in (5, 16)[:count]])
+        outputs = run(core, 330, syncs=(5, 305 + offset))
+        valid = [cycle for cycle, (trk_valid, _) in enumerate(outputs) if trk_valid]
+        assert valid == sent, (offset, count, valid)
+        assert all((cycle - 305 - offset) % 3 != 2 for cycle in valid)
+        assert core.count["tracks"] == len(sent) and core.status() == 3
 
 
 def main():
