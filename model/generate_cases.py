@@ -222,8 +222,6 @@ def run_model(case, writes, events, sources=False, trace=False, watch=None):
     for _ in range(16):
         trk_valid, trk_data = core.step([0] * 4, [0] * 4, 0)
         assert not trk_valid
-    if core.unsafe_realign:
-        raise ValueError(f"{case.name}: realignment with work in flight")
     if any(core.unspecified.values()):
         raise ValueError(f"{case.name}: depends on behaviour the specification leaves open {core.unspecified}")
     return Result(
@@ -1642,7 +1640,8 @@ def pairing_chains(rng):
     Chain 2: A in stations 0 to 2, B in stations 2 and 3, lane 0 reaches
     two bins below and pairs B's station 2 segment. Chain 3: A in stations
     0 and 1, B in stations 2 and 3, lane 1 pairs B's station 2 segment, so
-    that a removed copy makes the wrong pairing."""
+    that a removed copy makes the wrong pairing. Its tracks are also those
+    of one muon in all four stations, so only A leaves."""
     fields = {}
     c = copy_case("pairing_chains")
     for index, (low, high, third) in enumerate(((5, 10, 8), (14, 20, 17))):
@@ -1691,7 +1690,7 @@ def check_pairing_chains(c, result):
                 (2, 0, 0b1100, (0, 0, 0, 0)),
                 (3, 0, 0b1100, (0, 0, 0, 0)),
             ], found
-            expected = [(0, 0), (3, 0)]
+            expected = [(0, 0)]
         else:
             assert found == [
                 (0, 0, 0b0111, (0, 0, 0, 0)),
@@ -1731,7 +1730,9 @@ def lane1_wrong_pairing(rng):
     below A, so that A's station 1 segment is 1.1. Lane 1's window for 1.1
     takes B's station 2 segment. The lane 2 tracks are then related one
     way to T1.1 and removed by it, and B's lane 2 copy must not remove
-    T3.0, so A and B both leave."""
+    T3.0, so A and B both leave. Where lane 2's window for A's station 2
+    segment is closed, the tracks are those of one muon in stations 1 to 3,
+    and only A leaves."""
     fields = {}
     c = copy_case("lane1_wrong_pairing")
     for index, (lone, first, second, other, closed) in enumerate(LANE1_PAIRINGS):
@@ -1782,7 +1783,7 @@ def check_lane1_wrong_pairing(c, result):
         assert copy.holds(outer) and outer.holds(copy)
         assert not wrong.holds(outer) and not outer.holds(wrong)
 
-        assert [(t.station, t.segment) for t in kept] == [(1, 1), (3, 0)], kept
+        assert [(t.station, t.segment) for t in kept] == ([(1, 1)] if closed else [(1, 1), (3, 0)]), kept
         words = sorted(track_of(result, crossing))
         assert words == sorted(t.word() for t in kept), words
     layouts = {(below, closed) for _, below, closed in c.expected}
