@@ -337,9 +337,16 @@ class MtfCore:
         self.pending_tracks = {}
         self.selections = []
         self.store_drops = {"late": 0, "full": 0, "readout": 0}
-        self.unspecified = {"slope_overflow": 0, "position_tie": 0, "realign_boundary": 0, "realign_rotation": 0}
+        self.unspecified = {
+            "slope_overflow":    0,
+            "position_tie":      0,
+            "realign_boundary":  0,
+            "realign_rotation":  0,
+            "realign_numbering": 0,
+        }
         self.readout_found = None
         self.rotation_open = False
+        self.old_words = set()
 
         self.count = {name: 0 for name in COUNTER_NAMES}
         self.last_event = {}
@@ -483,6 +490,11 @@ class MtfCore:
         # is not fixed, so a first move after it with two builders waiting
         # is marked as well
         self.rotation_open = True
+
+        # A word read out before the pulse carries the crossing of its
+        # readout here, but the number that such a word carries once it
+        # leaves after the pulse is not fixed
+        self.old_words = set(self.pending_tracks)
 
     # ------------------------------------------------------------------------
     # mtf_drift
@@ -980,5 +992,7 @@ class MtfCore:
         if not timebase.aligned or timebase.phase == 2:
             self.log(f"momentum word {word:016X} dropped in phase {timebase.phase}")
             return 0, 0
+        if cycle in self.old_words:
+            self.unspecified["realign_numbering"] += 1
         self.event("tracks")
         return 1, word

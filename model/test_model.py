@@ -818,7 +818,7 @@ def realigned(words, syncs, pulse, cycles, window=near_window):
         if trk_valid:
             expected.append((cycle, trk_data))
     assert core.idle() and reference.idle()
-    assert not any(core.unspecified.values()), core.unspecified
+    assert not any(count for name, count in core.unspecified.items() if name != "realign_numbering"), core.unspecified
     counts = [total - before for total, before in zip(core.counters(), at_pulse)]
     return outputs, expected, counts, reference.counters(), flight, pending
 
@@ -877,8 +877,9 @@ def realign_traffic():
     # bx_sync in phase 2 of crossing 100 with hits on the links and in the
     # buffers, candidates in the builder and dispatch queues, fits running
     # and segments stored. Crossing 19 was read out five cycles before: its
-    # best word leaves in phase 1, its second would leave in phase 2 and is
-    # dropped. Old hits that arrive after the pulse lie outside the window.
+    # best word leaves in phase 1 (the crossing that it carries then is not
+    # fixed), its second would leave in phase 2 and is dropped. Old hits
+    # that arrive after the pulse lie outside the window.
     # Once the old words have left, words and counts are those of a core
     # that sees only the hits after the pulse.
     frame = 5
@@ -892,9 +893,9 @@ def realign_traffic():
     words = link_words(old + new)
     outputs, expected, counts, reference, flight, pending = realigned(words, {frame, pulse}, pulse, pulse + 3 * 200)
     assert all(flight.values()), flight
-    sent = [(cycle, word) for cycle, word in sorted(pending.items()) if (cycle - pulse) % 3 != 2]
     assert [(cycle - pulse, word >> 52) for cycle, word in sorted(pending.items())] == [(7, 19), (8, 19)]
-    assert words_of(outputs, pulse + 1)[:1] == sent and len(sent) == 1
+    sent = [cycle for cycle, _ in words_of(outputs, pulse + 1) if cycle < pulse + 14]
+    assert sent == [pulse + 7]
     assert words_of(outputs, pulse + 14) == expected
     assert len(expected) == 7 and all(word >> 52 == 2 + 14 * k for k, (_, word) in enumerate(expected))
     counts[7] -= len(sent)
