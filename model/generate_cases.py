@@ -52,6 +52,7 @@ from mtf_model import (  # noqa: E402
     ORBIT_CROSSINGS,
     READOUT_DELAY,
     TABLE_STRIDE,
+    TRACK_DELAY,
     WINDOW_BASE,
     MtfCore,
     clamp,
@@ -105,6 +106,13 @@ SEEDS = {
     "builder_deadline":         1403,
     "lane_entries":             1404,
     "lane1_wrong_pairing":      1501,
+    "station_pairing":          1601,
+    "copies_lane_chain":        1602,
+    "copies_one_muon":          1603,
+    "realign_backward":         1604,
+    "realign_forward":          1605,
+    "realign_traffic":          1606,
+    "realign_phase":            1607,
 }
 
 
@@ -2303,6 +2311,443 @@ def check_lane_entries(c, result):
     print(f"  lane_entries: {len(bins & targets)} of {len(targets)} lane, superlayer, entry and bit bins, "
           f"missed {sorted(targets - bins)}")
     assert bins == c.reached and targets <= bins
+
+
+# ----------------------------------------------------------------------------
+# Station segments of two muons
+# ----------------------------------------------------------------------------
+
+WIDE = (0, 31)
+
+# Crossing layout: the station whose superlayers hold two segments and one,
+# the superlayer with two, the muon seen in both superlayers, the partner
+# station, the bins of muons A and B, and whether the windows of both
+# stations take every bin. In the first two the single segment is B's, and
+# pairing by index would combine it with A's.
+STATION_PAIRINGS = [
+    (0, 0, "B", 1, 4, 14, True),
+    (2, 1, "B", 3, 6, 16, False),
+    (1, 0, "A", 0, 8, 19, False),
+    (3, 1, "A", 2, 10, 20, False),
+]
+
+
+@case
+def station_pairing(rng):
+    """Two muons A and B in one crossing. One station has both muons in one
+    superlayer and a single muon in the other, and the partner station has
+    both in each superlayer. The single segment must be combined with the
+    segment of its own muon, and the other muon's segment stands alone."""
+    fields = {}
+    c = copy_case("station_pairing")
+    for index, (station, double, single, partner, low, high, wide) in enumerate(STATION_PAIRINGS):
+        crossing = 30 + 30 * index
+        time = 32 * crossing + rng.randint(-4, 4)
+        for muon, position_bin in (("A", low), ("B", high)):
+            superlayers = (0, 1) if muon == single else (double,)
+            c.muon(Muon(time, {station: clear_track(rng, position_bin)}, superlayers=superlayers), COPY_FRAME)
+            c.muon(Muon(time, {partner: clear_track(rng, position_bin)}), COPY_FRAME)
+            if wide:
+                for s in (station, partner):
+                    fields[(s, position_bin)] = {t: WIDE for t in range(4) if t != s}
+        c.expected.append((rounded(time, c.phase), station, single, partner, low, high))
+    c.window_source = window_table(fields)
+    return c
+
+
+def check_station_pairing(c, result):
+    for crossing, station, single, partner, low, high in c.expected:
+        segments, _, _ = selection(result, crossing)
+        assert [g.position >> 14 for g in segments[station]] == [low, high], segments[station]
+        assert [g.quality for g in segments[station]] == ([4, 8] if single == "B" else [8, 4]), segments[station]
+        assert [g.quality for g in segments[partner]] == [8, 8], segments[partner]
+        words = track_of(result, crossing)
+        assert len(words) == 2, words
+        assert sorted((word >> 13 & 0x7FFFF) >> 14 for word in words) == [low, high], words
+        for word in words:
+            assert track_fields(word)["mask"] == station_mask((station, partner)), track_fields(word)
+
+
+# ----------------------------------------------------------------------------
+# Copies whose relations lead only to a removed copy
+# ----------------------------------------------------------------------------
+
+# Line slopes a layer that put a segment in slope bin 8 and slope bin 10
+SLOPE_BIN_8 = 160
+SLOPE_BIN_10 = 848
+
+
+def chosen_window(station, address, fields):
+    """Window word with the fields given by (station, slope bin, position
+    bin) and other station, every other field closed."""
+    changed = fields.get((station, address >> 5, address & 0x1F), {})
+    others = [t for t in range(4) if t != station]
+    word = 0
+    for index, other in enumerate(others):
+        low, high = changed.get(other, CLOSED)
+        word |= (low | (high << 5)) << (10 * index)
+    return word
+
+
+def chain_momentum(station, address):
+    """pT 100, quality 15 in table 2, 10 in table 0 at bends of -4 and
+    below, and 1 elsewhere."""
+    bend = address & 0x3F
+    if bend >= 32:
+        bend -= 64
+    quality = 15 if station == 2 else 10 if station == 0 and bend <= -4 else 1
+    return 100 | (quality << 10)
+
+
+@case
+def copies_lane_chain(rng):
+    """Muons A (0.0, 1.0) and B (0.1, 1.1, 2.0). Lane 0's windows take A's
+    station 1 segment alone, lane 1's window for 1.1 takes 0.1 and 2.0, and
+    lane 2's takes 1.1. T0.1 removes T1.1 one way, and B's lane 2 copy,
+    related both ways to T1.1 alone, must go with it, so A and B leave
+    once each."""
+    fields = {}
+    c = copy_case("copies_lane_chain", momentum_source=chain_momentum)
+    for index, shift in enumerate((0, 6)):
+        crossing = 30 + 30 * index
+        a = {0: 3 + shift, 1: 5 + shift}
+        b = {0: 10 + shift, 1: 12 + shift, 2: 14 + shift}
+        fields[(0, 8, a[0])] = {1: (a[1], a[1])}
+        fields[(0, 10, b[0])] = {1: (a[1], a[1])}
+        fields[(1, 8, a[1])] = {0: (a[0], a[0])}
+        fields[(1, 10, b[1])] = {0: (b[0], b[0]), 2: (b[2], b[2])}
+        fields[(2, 10, b[2])] = {1: (b[1], b[1])}
+        time = 32 * crossing + rng.randint(-4, 4)
+        c.muon(Muon(time, {s: clear_track(rng, a[s], slope=SLOPE_BIN_8) for s in a}), COPY_FRAME)
+        c.muon(Muon(time, {s: clear_track(rng, b[s], slope=SLOPE_BIN_10) for s in b}), COPY_FRAME)
+        c.expected.append(rounded(time, c.phase))
+    c.window_source = lambda station, address: chosen_window(station, address, fields)
+    return c
+
+
+def check_copies_lane_chain(c, result):
+    for crossing in c.expected:
+        _, tracks, kept = selection(result, crossing)
+        found = [(t.station, t.segment, t.mask, t.index) for t in tracks]
+        assert found == [
+            (0, 0, 0b0011, (0, 0, 0, 0)),
+            (0, 1, 0b0011, (1, 0, 0, 0)),
+            (1, 0, 0b0011, (0, 0, 0, 0)),
+            (1, 1, 0b0111, (1, 1, 0, 0)),
+            (2, 0, 0b0110, (0, 1, 0, 0)),
+        ], found
+
+        # B's lane 2 copy is related both ways to T1.1 and to no other track
+        removed, copy = tracks[3], tracks[4]
+        assert copy.holds(removed) and removed.holds(copy)
+        assert not any(copy.holds(t) or t.holds(copy) for t in tracks[:3])
+        assert removed.holds(tracks[1]) and not tracks[1].holds(removed)
+
+        assert [(t.station, t.segment) for t in kept] == [(0, 0), (0, 1)], kept
+        words = track_of(result, crossing)
+        assert [(track_fields(w)["station"], track_fields(w)["mask"], track_fields(w)["quality"]) for w in words] == [
+            (0, 0b0011, 10), (0, 0b0011, 1)], words
+
+
+@case
+def copies_one_muon(rng):
+    """One muon in stations 0 to 2. Lane 0's window takes station 1 alone,
+    lane 1's station 2 alone and lane 2's station 1 alone. T0.0 removes
+    T1.0 one way, and T2.0, related both ways to T1.0 alone, must go with
+    it. Then one muon in all four stations whose lane 0 window takes
+    stations 1 and 2, lane 1's station 0, lane 2's station 3 and lane 3's
+    nothing, which also leaves once."""
+    fields = {}
+    c = copy_case("copies_one_muon")
+    for index, shift in enumerate((0, 3)):
+        crossing = 30 + 30 * index
+        bins = {0: 5 + shift, 1: 11 + shift, 2: 18 + shift}
+        fields[(0, 8, bins[0])] = {1: (bins[1] - 1, bins[1] + 1)}
+        fields[(1, 8, bins[1])] = {2: (bins[2] - 1, bins[2] + 1)}
+        fields[(2, 8, bins[2])] = {1: (bins[1] - 1, bins[1] + 1)}
+        time = 32 * crossing + rng.randint(-4, 4)
+        c.muon(Muon(time, {s: clear_track(rng, bins[s], slope=SLOPE_BIN_8) for s in bins}), COPY_FRAME)
+        c.expected.append((rounded(time, c.phase), 3))
+
+    crossing = 90
+    bins = {0: 3, 1: 7, 2: 12, 3: 16}
+    fields[(0, 8, bins[0])] = {1: (bins[1], bins[1]), 2: (bins[2], bins[2])}
+    fields[(1, 8, bins[1])] = {0: (bins[0], bins[0])}
+    fields[(2, 8, bins[2])] = {3: (bins[3], bins[3])}
+    time = 32 * crossing + rng.randint(-4, 4)
+    c.muon(Muon(time, {s: clear_track(rng, bins[s], slope=SLOPE_BIN_8) for s in bins}), COPY_FRAME)
+    c.expected.append((rounded(time, c.phase), 4))
+    c.window_source = lambda station, address: chosen_window(station, address, fields)
+    return c
+
+
+def check_copies_one_muon(c, result):
+    for crossing, stations in c.expected:
+        _, tracks, kept = selection(result, crossing)
+        found = [(t.station, t.mask) for t in tracks]
+        if stations == 3:
+            assert found == [(0, 0b0011), (1, 0b0110), (2, 0b0110)], found
+            copy, removed = tracks[2], tracks[1]
+            assert copy.holds(removed) and removed.holds(copy)
+            assert not copy.holds(tracks[0]) and not tracks[0].holds(copy)
+        else:
+            assert found == [(0, 0b0111), (1, 0b0011), (2, 0b1100)], found
+        assert kept == tracks[:1], kept
+        f = single_word(result, crossing)
+        assert f["station"] == 0 and f["mask"] == tracks[0].mask, f
+
+
+# ----------------------------------------------------------------------------
+# Misplaced bx_sync
+# ----------------------------------------------------------------------------
+
+REALIGN_FRAME = 15
+
+
+def wide_window(station, address):
+    return sum((WIDE[0] | (WIDE[1] << 5)) << (10 * field) for field in range(3))
+
+
+def frame_muon(c, rng, frame, crossing, bins):
+    """Muon in the stations of bins, timed in the alignment that starts at
+    frame, and the crossing that its fit rounds to."""
+    tracks = {s: clear_track(rng, b) for s, b in bins.items()}
+    time = 32 * crossing + rng.randint(-4, 4)
+    c.muon(Muon(time, tracks), frame)
+    return rounded(time, c.phase)
+
+
+def in_flight(core):
+    """Work of each stage up to the store, by count."""
+    cycle = core.cycle
+    return {
+        "link": sum(len(hits) for hits in core.pending_writes.values()),
+        "buffer": sum(
+            1 for buffer in core.hitbuf for entry in buffer
+            if entry is not None and (entry.free_from is None or entry.free_from > cycle)
+        ),
+        "builder": sum(len(due) for due in core.pending_candidates.values()) + sum(map(len, core.builder_queues)),
+        "dispatch": len(core.dispatch_queue),
+        "fit": sum(1 for free in core.fit_free_from if free > cycle) + sum(map(len, core.pending_segments.values())),
+        "store": sum(1 for slots in core.store for slot in slots if slot is not None and slot.free_from is None),
+    }
+
+
+class PulseWatch:
+    """Pipeline state in the cycle of one bx_sync pulse, before it and
+    after it, and the counts and words standing after it."""
+
+    def __init__(self, pulse):
+        self.pulse = pulse
+
+    def attach(self, core):
+        pass
+
+    def before(self, core, cycle):
+        if cycle == self.pulse:
+            self.flight = in_flight(core)
+
+    def after(self, core, cycle):
+        if cycle == self.pulse:
+            self.counters = dict(zip(COUNTER_NAMES, core.counters()))
+            self.cleared = in_flight(core)
+            self.pending = dict(core.pending_tracks)
+
+
+def realign_reference(c, result):
+    """Words after the pulse against a run without the hits sampled up to
+    the pulse: the same words once the old readouts have left, and the
+    same counts apart from the old words sent. Returns the old words sent
+    and dropped after the pulse."""
+    watch = PulseWatch(c.pulse)
+    watched = run_model(c, result.writes, result.events, watch=watch)
+    assert watched.tracks == result.tracks
+    assert not any(watch.cleared.values()), watch.cleared
+
+    last_old = c.pulse + TRACK_DELAY + 1
+    sent = [(cycle, word) for cycle, word in result.tracks if c.pulse < cycle <= last_old]
+    assert sorted(sent) == sorted(
+        (cycle, word) for cycle, word in watch.pending.items() if (cycle - c.pulse) % 3 != 2
+    ), sent
+    dropped = [cycle for cycle in watch.pending if (cycle - c.pulse) % 3 == 2]
+
+    events = {key: data for key, data in result.events.items() if key[0] > c.pulse}
+    reference = run_model(c, result.writes, events)
+    assert [track for track in result.tracks if track[0] > last_old] == reference.tracks
+    for name in COUNTER_NAMES:
+        after = result.counters[name] - watch.counters[name] - (len(sent) if name == "tracks" else 0)
+        assert after == reference.counters[name], (name, after, reference.counters[name])
+    return watch, sent, dropped
+
+
+@case
+def realign_backward(rng):
+    """Muons of crossings 100 to 102 in the segment store when a misplaced
+    bx_sync in crossing 160 takes the counters back to crossing 0, then
+    muons of the new alignment in crossings 30, 100 and 101, whose
+    readouts would otherwise find the old segments. Every window field
+    takes every bin. The old muons give 3-hit groups, so that all 24 fits
+    meet their deadline."""
+    c = Case("realign_backward", window_source=wide_window)
+    c.sync(REALIGN_FRAME)
+    for index, (crossing, position_bin) in enumerate(((100, 4), (101, 11), (102, 18))):
+        tracks = {s: clear_track(rng, position_bin) for s in range(4)}
+        missing = {(s, b): (index + s + b) % 4 for s in range(4) for b in range(2)}
+        c.muon(Muon(32 * crossing + rng.randint(-4, 4), tracks, missing=missing), REALIGN_FRAME)
+    c.pulse = REALIGN_FRAME + 3 * 160 + 1
+    c.sync(c.pulse)
+    c.expected = []
+    for crossing, position_bin in ((30, 8), (100, 15), (101, 6)):
+        c.expected.append((frame_muon(c, rng, c.pulse, crossing, {s: position_bin for s in range(4)}), position_bin))
+    return c
+
+
+def check_realign_muons(c, result, stored):
+    watch, sent, dropped = realign_reference(c, result)
+    print(f"  {c.name}: in flight at the pulse {watch.flight}")
+    assert watch.flight["store"] == stored and not sent and not dropped
+    assert not any(count for stage, count in watch.flight.items() if stage != "store"), watch.flight
+    for crossing, position_bin in c.expected:
+        f = single_word(result, crossing)
+        assert f["station"] == 0 and f["mask"] == 0xF, f
+    assert sorted((word >> 13 & 0x7FFFF) >> 14 for _, word in result.tracks) == sorted(b for _, b in c.expected)
+    assert result.counters["store_drop"] == 0 and result.status == 3
+
+
+def check_realign_backward(c, result):
+    check_realign_muons(c, result, 24)
+
+
+@case
+def realign_forward(rng):
+    """Four muons in crossings 3400 to 3409 fill every slot of the segment
+    store when a misplaced bx_sync in crossing 3475 takes the counters to
+    crossing 0, an orbit before their keys would be read. Muons of the new
+    alignment must find every slot free. The old muons give 3-hit groups,
+    so that all 32 fits meet their deadline."""
+    c = Case("realign_forward")
+    c.sync(REALIGN_FRAME)
+    for index, (crossing, position_bin) in enumerate(((3400, 3), (3403, 8), (3406, 13), (3409, 18))):
+        tracks = {s: clear_track(rng, position_bin) for s in range(4)}
+        missing = {(s, b): (index + s + b) % 4 for s in range(4) for b in range(2)}
+        c.muon(Muon(32 * crossing + rng.randint(-4, 4), tracks, missing=missing), REALIGN_FRAME)
+    c.pulse = REALIGN_FRAME + 3 * 3475
+    c.sync(c.pulse)
+    c.expected = []
+    for crossing, position_bin in ((30, 5), (31, 16), (60, 10)):
+        c.expected.append((frame_muon(c, rng, c.pulse, crossing, {s: position_bin for s in range(4)}), position_bin))
+    return c
+
+
+def check_realign_forward(c, result):
+    check_realign_muons(c, result, 32)
+
+
+def traffic_case(rng, pulse_crossing):
+    """Muons of two stations every 14 crossings, one in the crossing read
+    out four cycles before the pulse, two through all stations whose
+    candidates still wait for a fit at the pulse, one whose hits arrive on
+    both sides of it, and muons of the new alignment from crossing 2 on.
+    The station pairs rotate and the bins step by 5, so that no two muons
+    meet in a hit buffer and no superlayer holds more than four segments
+    at once."""
+    c = Case("realign_traffic")
+    c.sync(REALIGN_FRAME)
+    c.pulse = REALIGN_FRAME + 3 * pulse_crossing + 1
+    read = pulse_crossing - READOUT_DELAY - 1
+    burst = pulse_crossing - 30
+    for index, crossing in enumerate(range(4, burst - 14, 14)):
+        if abs(crossing - read) > 7:
+            pair = REALIGN_PAIRS[index % len(REALIGN_PAIRS)]
+            frame_muon(c, rng, REALIGN_FRAME, crossing, {s: 2 + (5 * index) % 20 for s in pair})
+    frame_muon(c, rng, REALIGN_FRAME, read, {1: 5, 3: 5})
+    for position_bin in (7, 18):
+        frame_muon(c, rng, REALIGN_FRAME, burst, {s: position_bin for s in range(4)})
+    frame_muon(c, rng, REALIGN_FRAME, pulse_crossing - 6, {0: 11, 2: 11})
+    c.sync(c.pulse)
+    for index, crossing in enumerate(range(2, pulse_crossing, 14)):
+        pair = REALIGN_PAIRS[(index + 3) % len(REALIGN_PAIRS)]
+        frame_muon(c, rng, c.pulse, crossing, {s: 4 + (5 * index) % 18 for s in pair})
+    return c
+
+
+def traffic_reaches(c):
+    """Work in every stage at the pulse, and an old word to be dropped
+    after it."""
+    result = build(c)
+    watch = PulseWatch(c.pulse)
+    run_model(c, result.writes, result.events, watch=watch)
+    return all(watch.flight.values()) and watch.pending
+
+
+@case
+def realign_traffic(rng):
+    """A misplaced bx_sync in phase 1 while hits, candidates, fits and
+    segments of the old alignment are in flight and the word of an old
+    readout, due in phase 2 of the new alignment, is still to leave."""
+    state = rng.getstate()
+    for pulse_crossing in range(100, 130):
+        rng.setstate(state)
+        c = traffic_case(rng, pulse_crossing)
+        try:
+            if traffic_reaches(c):
+                rng.setstate(state)
+                return traffic_case(rng, pulse_crossing)
+        except ValueError:
+            continue
+    raise ValueError("realign_traffic: no pulse crossing reaches every stage")
+
+
+def check_realign_traffic(c, result):
+    watch, sent, dropped = realign_reference(c, result)
+    window = result.counters["window"] - watch.counters["window"]
+    print(f"  realign_traffic: pulse in cycle {c.pulse}, in flight {watch.flight}, old words dropped in phase 2 "
+          f"{len(dropped)}, old hits outside the window after it {window}")
+    assert all(watch.flight.values()) and dropped and not sent
+    assert window > 0 and result.status == 3
+
+
+# Cycles from the readout of a crossing to the misplaced bx_sync, and the
+# stations of its muon. The word would leave 12 cycles after the readout,
+# in phase 2 of the new alignment. A muon read out ten crossings earlier
+# leaves before each pulse. The hits of the second station come about a
+# cycle after those of the first, so that the first dispatch move after a
+# pulse does not depend on the station last served.
+REALIGN_OFFSETS = [(1, (0, 1)), (4, (1, 2)), (7, (2, 3)), (10, (0, 3))]
+REALIGN_PAIRS = [(0, 1), (1, 2), (2, 3), (0, 3), (0, 2), (1, 3)]
+
+
+@case
+def realign_phase(rng):
+    """A misplaced bx_sync 1, 4, 7 and 10 cycles after the readout of a
+    crossing, so that its word would leave in phase 2 of the new
+    alignment. It is dropped there and not counted."""
+    c = Case("realign_phase")
+    c.sync(REALIGN_FRAME)
+    c.expected = []
+    frame = REALIGN_FRAME
+    for index, (offset, pair) in enumerate(REALIGN_OFFSETS):
+        early = 32 * 20 + rng.randint(-4, 4)
+        late = 32 * 30 + rng.randint(-4, 4)
+        later = {(pair[1], superlayer): 10 for superlayer in range(2)}
+        c.muon(Muon(early, {s: clear_track(rng, 4 + index) for s in pair}, offsets=later), frame)
+        c.muon(Muon(late, {s: clear_track(rng, 15 + index) for s in pair}, offsets=later), frame)
+        readout = frame + 3 * (rounded(late, c.phase) + READOUT_DELAY)
+        c.sync(readout + offset)
+        c.expected.append((frame + 3 * (rounded(early, c.phase) + READOUT_DELAY), readout, offset))
+        frame = readout + offset
+    return c
+
+
+def check_realign_phase(c, result):
+    assert [cycle for cycle, _ in result.tracks] == [early + TRACK_DELAY for early, _, _ in c.expected], result.tracks
+    for readout, offset in ((readout, offset) for _, readout, offset in c.expected):
+        assert (TRACK_DELAY - offset) % 3 == 2
+    assert result.counters["tracks"] == len(c.expected) and result.status == 3
+    for cycle, _ in result.tracks:
+        sync = max(s for s in c.syncs if s <= cycle)
+        assert (cycle - sync) % 3 != 2, cycle
+    print(f"  realign_phase: {len(result.tracks)} words sent before the pulses, {len(c.expected)} dropped after them")
 
 
 # ----------------------------------------------------------------------------
