@@ -2622,9 +2622,9 @@ def check_realign_backward(c, result):
 def realign_forward(rng):
     """Four muons in crossings 3400 to 3409 fill every slot of the segment
     store when a misplaced bx_sync in crossing 3475 takes the counters to
-    crossing 0, an orbit before their keys would be read. Muons of the new
-    alignment must find every slot free. The old muons give 3-hit groups,
-    so that all 32 fits meet their deadline."""
+    crossing 0, almost an orbit before their keys come round. Muons of the
+    new alignment must find every slot free. The old muons give 3-hit
+    groups, so that all 32 fits meet their deadline."""
     c = Case("realign_forward")
     c.sync(REALIGN_FRAME)
     for index, (crossing, position_bin) in enumerate(((3400, 3), (3403, 8), (3406, 13), (3409, 18))):
@@ -2741,8 +2741,7 @@ def realign_phase(rng):
 
 def check_realign_phase(c, result):
     assert [cycle for cycle, _ in result.tracks] == [early + TRACK_DELAY for early, _, _ in c.expected], result.tracks
-    for readout, offset in ((readout, offset) for _, readout, offset in c.expected):
-        assert (TRACK_DELAY - offset) % 3 == 2
+    assert all((TRACK_DELAY - offset) % 3 == 2 for _, _, offset in c.expected)
     assert result.counters["tracks"] == len(c.expected) and result.status == 3
     for cycle, _ in result.tracks:
         sync = max(s for s in c.syncs if s <= cycle)
