@@ -48,6 +48,7 @@ FIT_LATENCY       = 16
 STORE_SLOTS       = 4
 READOUT_DELAY     = 80
 TRACK_DELAY       = 12
+TRACK_CROSSINGS   = 84
 HALF_CELL         = 2048
 POSITION_MAX      = 524287
 COUNTER_MAX       = 65535
@@ -219,6 +220,12 @@ class Track:
         """True when the reporting segment of the other track is in this one."""
         return bool(self.mask >> other.station & 1) and self.index[other.station] == other.segment
 
+    def segment_in(self, station):
+        """Index of the segment held in a station, None where none is."""
+        if station == self.station:
+            return self.segment
+        return self.index[station] if self.mask >> station & 1 else None
+
     def word(self):
         slope = clamp(self.slope, -4096, 4095) & 0x1FFF
         return (
@@ -338,15 +345,13 @@ class MtfCore:
         self.selections = []
         self.store_drops = {"late": 0, "full": 0, "readout": 0}
         self.unspecified = {
-            "slope_overflow":    0,
-            "position_tie":      0,
-            "realign_boundary":  0,
-            "realign_rotation":  0,
-            "realign_numbering": 0,
+            "slope_overflow":   0,
+            "position_tie":     0,
+            "realign_boundary": 0,
+            "realign_rotation": 0,
         }
         self.readout_found = None
         self.rotation_open = False
-        self.old_words = set()
 
         self.count = {name: 0 for name in COUNTER_NAMES}
         self.last_event = {}
@@ -490,11 +495,6 @@ class MtfCore:
         # is not fixed, so a first move after it with two builders waiting
         # is marked as well
         self.rotation_open = True
-
-        # A word read out before the pulse carries the crossing of its
-        # readout here, but the number that such a word carries once it
-        # leaves after the pulse is not fixed
-        self.old_words = set(self.pending_tracks)
 
     # ------------------------------------------------------------------------
     # mtf_drift
@@ -852,7 +852,8 @@ class MtfCore:
                 )
             )
             tracks = self.linker(crossing, station_segments)
-            kept = self.momentum_select(cycle, tracks)
+            second_segment = tuple(segments[1] is not None for segments in station_segments)
+            kept = self.momentum_select(cycle, tracks, second_segment)
             if tracks:
                 self.selections.append((crossing, station_segments, tracks, kept))
 
@@ -925,52 +926,79 @@ class MtfCore:
     # mtf_momentum
     # ------------------------------------------------------------------------
 
-    def remove_copies(self, tracks):
-        """Tracks left after copy removal, in entry order 2 * lane + segment."""
+    def remove_copies(self, tracks, second_segment):
+        """Tracks left after copy removal, in entry order 2 * lane + segment.
+        second_segment[t] is True when station t has a station segment 1."""
         entries = sorted(tracks, key=lambda t: 2 * t.station + t.segment)
+
+        def related(a, b):
+            return a.holds(b) or b.holds(a)
+
+        def both_ways(a, b):
+            return a.holds(b) and b.holds(a)
 
         # A track related one way to any earlier track, removed or not,
         # removes nothing, so a wrong pairing cannot take out a second muon
-        can_remove = []
-        for b, later in enumerate(entries):
-            one_way = any(earlier.holds(later) != later.holds(earlier) for earlier in entries[:b])
-            can_remove.append(not one_way)
+        can_remove = [
+            not any(related(earlier, later) and not both_ways(earlier, later) for earlier in entries[:b])
+            for b, later in enumerate(entries)
+        ]
 
         # Removal by an earlier track that can remove
-        removers = []
-        for b, later in enumerate(entries):
-            removers.append([
-                earlier for a, earlier in enumerate(entries[:b])
-                if can_remove[a] and (earlier.holds(later) or later.holds(earlier))
-            ])
+        first_removal = [
+            any(can_remove[a] and related(earlier, later) for a, earlier in enumerate(entries[:b]))
+            for b, later in enumerate(entries)
+        ]
 
-        # Removal passed on to a copy of a removed track
-        def passes_on(removed, remover):
-            if removed.holds(remover):
-                return True
-            if not remover.holds(removed):
-                return False
-            station = removed.station
-            return not any(
-                other.holds(remover) and other.mask >> station & 1 and other.index[station] != removed.segment
-                for other in entries
+        # Removal passed on through a remover that is not removed itself. A
+        # track that holds the remover's segment and differs from the removed
+        # track in a station that both hold belongs to a second muon, and
+        # then the removal is not passed on that way
+        def elsewhere(other, removed):
+            return any(
+                other.segment_in(t) is not None
+                and removed.segment_in(t) is not None
+                and other.segment_in(t) != removed.segment_in(t)
+                for t in range(STATIONS)
             )
 
-        kept = []
-        for b, later in enumerate(entries):
-            if removers[b]:
-                continue
-            if any(
-                later.holds(earlier) and earlier.holds(later)
-                and any(passes_on(earlier, remover) for remover in removers[a])
+        def passes_on(r, k):
+            removed = entries[r]
+            remover = entries[k]
+            if not (can_remove[k] and related(remover, removed) and not first_removal[k]):
+                return False
+            holds_remover = removed.holds(remover) and not any(
+                other is not remover and other.holds(remover) and elsewhere(other, removed)
+                for other in entries
+            )
+            only_segment = remover.holds(removed) and removed.segment == 0 and not second_segment[removed.station]
+            return holds_remover or only_segment
+
+        passed_removal = [
+            any(
+                both_ways(earlier, later) and first_removal[a] and any(passes_on(a, k) for k in range(a))
                 for a, earlier in enumerate(entries[:b])
-            ):
-                continue
-            kept.append(later)
+            )
+            for b, later in enumerate(entries)
+        ]
+
+        # Copy of an earlier track that can remove nothing and stays
+        last_removal = [
+            any(
+                both_ways(earlier, later) and not can_remove[a] and not first_removal[a] and not passed_removal[a]
+                for a, earlier in enumerate(entries[:b])
+            )
+            for b, later in enumerate(entries)
+        ]
+
+        kept = [
+            track for b, track in enumerate(entries)
+            if not (first_removal[b] or passed_removal[b] or last_removal[b])
+        ]
         return entries, kept
 
-    def momentum_select(self, cycle, tracks):
-        entries, kept = self.remove_copies(tracks)
+    def momentum_select(self, cycle, tracks, second_segment):
+        entries, kept = self.remove_copies(tracks, second_segment)
         survivors = {id(track) for track in kept}
         ranked = sorted(kept, key=lambda t: (-t.quality, -t.pt, t.station, t.segment))
         for track in entries:
@@ -992,7 +1020,10 @@ class MtfCore:
         if not timebase.aligned or timebase.phase == 2:
             self.log(f"momentum word {word:016X} dropped in phase {timebase.phase}")
             return 0, 0
-        if cycle in self.old_words:
-            self.unspecified["realign_numbering"] += 1
+
+        # Numbered from the output cycle, so a word read out before a
+        # misplaced bx_sync takes the number of the new alignment
+        crossing = (timebase.crossing - TRACK_CROSSINGS) % ORBIT_CROSSINGS
+        word = word & ((1 << 52) - 1) | crossing << 52
         self.event("tracks")
         return 1, word

@@ -58,6 +58,16 @@ def run(core, cycles, words=None, syncs=(0,)):
     return outputs
 
 
+def second_of(segments):
+    """Stations with a station segment 1, as the linker passes them on."""
+    return tuple(pair[1] is not None for pair in segments)
+
+
+def second_held(tracks):
+    """Stations in which a track holds segment 1."""
+    return tuple(any(track.segment_in(s) == 1 for track in tracks) for s in range(4))
+
+
 # ----------------------------------------------------------------------------
 # Fit
 # ----------------------------------------------------------------------------
@@ -273,7 +283,7 @@ def window_match():
         | (5 * 16384 + 100) << 13 | 300
     )
     assert tracks[0].word() == expected
-    assert core.momentum_select(10, tracks) == [tracks[0]]
+    assert core.momentum_select(10, tracks, second_of(segments)) == [tracks[0]]
     assert core.pending_tracks == {22: expected}
 
     # An unwritten word is an error
@@ -297,7 +307,7 @@ def track_order_and_slope_clamp():
         Track(7, 0, 0, 0b0011, 300, 1, 5, 3000, 0, (0, 1, 0, 0)),
         Track(7, 2, 0, 0b1100, 50, 0, 6, 4000, 0, (0, 0, 0, 0)),
     ]
-    assert len(core.momentum_select(10, tracks)) == 4
+    assert len(core.momentum_select(10, tracks, second_held(tracks))) == 4
     assert core.pending_tracks[22] == tracks[3].word()
     assert core.pending_tracks[23] == tracks[2].word()
     assert 24 not in core.pending_tracks
@@ -351,7 +361,7 @@ def lane_three_one_way():
     segments = [[None, None], [None, None], [segment_at(10, 600), None], [segment_at(10, 2000), None]]
     tracks = core.linker(400, segments)
     assert [(t.station, t.mask, t.partner, t.address) for t in tracks] == [(3, 0b1100, 2, 261)]
-    core.momentum_select(10, tracks)
+    core.momentum_select(10, tracks, second_of(segments))
     assert core.pending_tracks == {22: tracks[0].word()}
     assert (tracks[0].word() >> 32) & 0x3FFF == 11 | 1 << 4 | 77 << 5
     assert (tracks[0].word() >> 50) & 3 == 3
@@ -456,7 +466,7 @@ def chain_wrong_pairing_stations_0_1():
         (1, 0, (0, 0, 0, 0)),
         (1, 1, (1, 1, 0, 0)),
     ]
-    kept = core.momentum_select(10, tracks)
+    kept = core.momentum_select(10, tracks, second_of(segments))
     assert reporting(kept) == [(0, 0), (0, 1)]
     assert sorted(core.pending_tracks) == [22, 23]
     assert {core.pending_tracks[22], core.pending_tracks[23]} == {tracks[0].word(), tracks[1].word()}
@@ -478,7 +488,7 @@ def chain_wrong_pairing_stations_2_3():
         (0, 0, 0b0111), (1, 0, 0b0111), (2, 0, 0b1100), (2, 1, 0b0111), (3, 0, 0b1100),
     ]
     assert tracks[0].index == (0, 0, 0, 0) and tracks[1].index == (0, 0, 1, 0)
-    kept = core.momentum_select(10, tracks)
+    kept = core.momentum_select(10, tracks, second_of(segments))
     assert reporting(kept) == [(0, 0), (3, 0)]
     assert {core.pending_tracks[22], core.pending_tracks[23]} == {tracks[0].word(), tracks[4].word()}
 
@@ -488,9 +498,9 @@ def removal_by_removed_tracks():
     # T0 {0.0 1.0}, T2 {1.0 0.0 2.0}, T4 {2.0 3.0}, T6 {3.0 2.0}. T2 is a
     # copy of T0, so it is removed but can remove. T2 holds T4 one way, so T4
     # is removed and can remove nothing, although T2 is itself removed. T6
-    # is a copy of T4 alone. T2 holds T4's reporting segment, and no track
-    # that holds 1.0 holds another segment of station 2, so T6 goes with
-    # T4. Kept: T0.
+    # is a copy of T4 alone. T4's only remover T2 is removed by rule 2, so
+    # rule 3 passes nothing on, and rule 4 spares T6 because T4 is removed.
+    # Kept: T0 and T6.
     core = MtfCore([])
     tracks = [
         Track(3, 0, 0, 0b0011, 10, 0, 8, 100, 0, (0, 0, 0, 0)),
@@ -498,9 +508,9 @@ def removal_by_removed_tracks():
         Track(3, 2, 0, 0b1100, 30, 0, 8, 200, 0, (0, 0, 0, 0)),
         Track(3, 3, 0, 0b1100, 40, 0, 8, 200, 0, (0, 0, 0, 0)),
     ]
-    kept = core.momentum_select(10, tracks)
-    assert reporting(kept) == [(0, 0)]
-    assert core.pending_tracks == {22: tracks[0].word()}
+    kept = core.momentum_select(10, tracks, second_held(tracks))
+    assert reporting(kept) == [(0, 0), (3, 0)]
+    assert core.pending_tracks == {22: tracks[3].word(), 23: tracks[0].word()}
 
 
 @check
@@ -513,7 +523,7 @@ def lane_order_of_removal():
     segments = [[segment_at(7, 100 * s), None] for s in range(4)]
     tracks = core.linker(11, segments)
     assert [(t.station, t.mask, t.pt) for t in tracks] == [(s, 0b1111, pt[s]) for s in range(4)]
-    kept = core.momentum_select(10, tracks)
+    kept = core.momentum_select(10, tracks, second_of(segments))
     assert reporting(kept) == [(0, 0)]
     assert core.pending_tracks == {22: tracks[0].word()}
 
@@ -527,7 +537,7 @@ def lane_order_of_removal():
         Track(4, 1, 0, 0b0011, 40, 0, 12, 300, 0, (1, 0, 0, 0)),
         Track(4, 1, 1, 0b0011, 40, 0, 12, 700, 0, (0, 1, 0, 0)),
     ]
-    kept = core.momentum_select(10, tracks)
+    kept = core.momentum_select(10, tracks, second_held(tracks))
     assert reporting(kept) == [(0, 0), (0, 1)]
     assert core.pending_tracks == {22: tracks[0].word(), 23: tracks[1].word()}
 
@@ -578,10 +588,13 @@ def listed(*entries):
     return tracks
 
 
-def kept_of(*entries):
+def kept_of(*entries, second=None):
+    """Reporting segments of the tracks kept. second lists the stations
+    with a segment 1, by default those where a track holds one."""
     core = MtfCore([])
     tracks = listed(*entries)
-    kept = core.momentum_select(10, tracks)
+    present = second_held(tracks) if second is None else tuple(s in second for s in range(4))
+    kept = core.momentum_select(10, tracks, present)
     assert sorted(core.pending_tracks.values()) == sorted(t.word() for t in kept[:2])
     return reporting(kept)
 
@@ -595,9 +608,60 @@ def worked_cases():
     assert kept_of("3.0 2.0") == [(3, 0)]
     assert kept_of("0.0 1.0", "0.1 1.0", "1.0 0.0", "1.1 0.1") == [(0, 0), (0, 1)]
 
-    # Case 4: T3.0 is a copy of T2.0 alone, which T0.0 removed, but T1.0
-    # holds 0.0 and A's own station 2 segment 2.1, so T3.0 stays
+    # Case 4: T3.0 is a copy of T2.0 alone, which T0.0 removed. T2.0 does
+    # not hold 0.0, and station 2 has a segment 1, so T3.0 stays
     assert kept_of("0.0 1.0 2.0", "1.0 0.0 2.1", "2.0 3.0", "2.1 0.0 1.0", "3.0 2.0") == [(0, 0), (3, 0)]
+
+
+@check
+def removal_passed_on():
+    # Rule 3 (a): T1.1 holds 0.1 of its remover T0.1, and no other track
+    # holds 0.1, so its copy T2.0 goes with it
+    assert kept_of("0.0 1.0", "0.1 1.0", "1.0 0.0", "1.1 0.1 2.0", "2.0 1.1") == [(0, 0), (0, 1)]
+
+    # Rule 3 (b): T0.0 holds 1.0 of T1.0, the only segment of station 1
+    assert kept_of("0.0 1.0", "1.0 2.0", "2.0 1.0") == [(0, 0)]
+
+    # One muon whose lane 0 window takes 1.0 and 2.0, lane 1's 0.0, lane 2's
+    # 3.0 and lane 3's nothing
+    assert kept_of("0.0 1.0 2.0", "1.0 0.0", "2.0 3.0") == [(0, 0)]
+
+    # Muons A (0.0, 1.0) and B (1.1, 2.0), with 0.0 in lane 1's window for
+    # 1.1. T0.0 removes T1.1, which holds 0.0, but T1.0 also holds 0.0 and
+    # holds 1.0 where T1.1 holds 1.1, so B's copy T2.0 stays
+    assert kept_of("0.0 1.0", "1.0 0.0", "1.1 0.0 2.0", "2.0 1.1") == [(0, 0), (2, 0)]
+
+    # Chain 3 of the wrong pairings: A (0.0, 1.0), B (2.0, 3.0), lane 1
+    # takes 2.0. T2.0's remover T1.0 is removed by rule 2 itself, so
+    # nothing passes on to T3.0
+    assert kept_of("0.0 1.0", "1.0 0.0 2.0", "2.0 3.0", "3.0 2.0") == [(0, 0), (3, 0)]
+
+
+@check
+def lane1_pairing_layouts():
+    # A muon alone in station 1 gives 1.0, so muon A is 1.1 and one of 2.0
+    # and 2.1, muon B the other and 3.0. Lane 1's window for 1.1 takes B's
+    # station 2 segment. T1.1 removes B's lane 2 copy one way, and T3.0
+    # stays in all four layouts, because T1.1 holds B's segment and station
+    # 2 has two. Where lane 2's window for A's segment is closed, A's lane 2
+    # track is missing.
+    second = (1, 2)
+    assert kept_of("1.1 2.0", "2.0 3.0", "2.1 1.1", "3.0 2.0", second=second) == [(1, 1), (3, 0)]
+    assert kept_of("1.1 2.0", "2.0 3.0", "3.0 2.0", second=second) == [(1, 1), (3, 0)]
+    assert kept_of("1.1 2.1", "2.0 1.1", "2.1 3.0", "3.0 2.1", second=second) == [(1, 1), (3, 0)]
+    assert kept_of("1.1 2.1", "2.1 3.0", "3.0 2.1", second=second) == [(1, 1), (3, 0)]
+
+    # The same tracks with one segment in station 2 are one muon in
+    # stations 1 to 3
+    assert kept_of("1.1 2.0", "2.0 3.0", "3.0 2.0", second=(1,)) == [(1, 1)]
+
+
+@check
+def copy_of_lone_track():
+    # Rule 4: windows of lane 0 take 1.0 alone, lane 1 2.0, lane 2 3.0 and
+    # lane 3 2.0. T1.0 holds 2.0 one way, so T2.0 cannot remove, and no
+    # track that can remove is related to it. T3.0, its copy, is removed.
+    assert kept_of("0.0 1.0", "1.0 2.0", "2.0 3.0", "3.0 2.0") == [(0, 0), (2, 0)]
 
 
 CLOSED_FIELD = (31, 0)
@@ -641,7 +705,7 @@ def copies_lane_chain():
         (1, 1, 0b0111, (1, 1, 0, 0)),
         (2, 0, 0b0110, (0, 1, 0, 0)),
     ]
-    kept = core.momentum_select(10, tracks)
+    kept = core.momentum_select(10, tracks, second_of(segments))
     assert reporting(kept) == [(0, 0), (0, 1)]
     assert core.pending_tracks == {22: tracks[1].word(), 23: tracks[0].word()}
     assert [t.quality for t in kept] == [1, 10]
@@ -651,8 +715,8 @@ def copies_lane_chain():
 def copies_one_muon():
     # One muon at 0.0, 1.0 and 2.0 (bins 5, 11 and 18). Lane 0 takes station
     # 1, lane 1 station 2 and lane 2 station 1. T0.0 removes T1.0 one way,
-    # and T2.0 goes with T1.0 because T0.0 holds 1.0 and no track but T0.0
-    # holds 0.0. Kept: T0.0 alone.
+    # and T2.0 goes with T1.0 because T0.0 holds 1.0, the only segment of
+    # station 1. Kept: T0.0 alone.
     closed = CLOSED_FIELD
     writes = [
         table_write(WINDOW_BASE, 0, 8 << 5 | 5, window_bounds((10, 12), closed, closed)),
@@ -663,7 +727,7 @@ def copies_one_muon():
     segments = [[segment_at(5, 300), None], [segment_at(11, 300), None], [segment_at(18, 300), None], [None, None]]
     tracks = core.linker(13, segments)
     assert [(t.station, t.mask) for t in tracks] == [(0, 0b0011), (1, 0b0110), (2, 0b0110)]
-    kept = core.momentum_select(10, tracks)
+    kept = core.momentum_select(10, tracks, second_of(segments))
     assert reporting(kept) == [(0, 0)]
     assert core.pending_tracks == {22: tracks[0].word()}
 
@@ -684,7 +748,7 @@ def one_muon_as_two():
     segments = [[segment_at(b, 300), None] for b in (3, 7, 12, 16)]
     tracks = core.linker(14, segments)
     assert [(t.station, t.mask) for t in tracks] == [(0, 0b0111), (1, 0b0011), (2, 0b1100)]
-    kept = core.momentum_select(10, tracks)
+    kept = core.momentum_select(10, tracks, second_of(segments))
     assert reporting(kept) == [(0, 0)]
     assert core.pending_tracks == {22: tracks[0].word()}
 
@@ -818,7 +882,7 @@ def realigned(words, syncs, pulse, cycles, window=near_window):
         if trk_valid:
             expected.append((cycle, trk_data))
     assert core.idle() and reference.idle()
-    assert not any(count for name, count in core.unspecified.items() if name != "realign_numbering"), core.unspecified
+    assert not any(core.unspecified.values()), core.unspecified
     counts = [total - before for total, before in zip(core.counters(), at_pulse)]
     return outputs, expected, counts, reference.counters(), flight, pending
 
@@ -877,9 +941,10 @@ def realign_traffic():
     # bx_sync in phase 2 of crossing 100 with hits on the links and in the
     # buffers, candidates in the builder and dispatch queues, fits running
     # and segments stored. Crossing 19 was read out five cycles before: its
-    # best word leaves in phase 1 (the crossing that it carries then is not
-    # fixed), its second would leave in phase 2 and is dropped. Old hits
-    # that arrive after the pulse lie outside the window.
+    # best word leaves in phase 1 of crossing 2, numbered 2 - 84 = 3482 as
+    # the new alignment numbers that cycle, and its second would leave in
+    # phase 2 and is dropped. Old hits that arrive after the pulse lie
+    # outside the window.
     # Once the old words have left, words and counts are those of a core
     # that sees only the hits after the pulse.
     frame = 5
@@ -894,8 +959,8 @@ def realign_traffic():
     outputs, expected, counts, reference, flight, pending = realigned(words, {frame, pulse}, pulse, pulse + 3 * 200)
     assert all(flight.values()), flight
     assert [(cycle - pulse, word >> 52) for cycle, word in sorted(pending.items())] == [(7, 19), (8, 19)]
-    sent = [cycle for cycle, _ in words_of(outputs, pulse + 1) if cycle < pulse + 14]
-    assert sent == [pulse + 7]
+    sent = [(cycle, word) for cycle, word in words_of(outputs, pulse + 1) if cycle < pulse + 14]
+    assert sent == [(pulse + 7, pending[pulse + 7] & ((1 << 52) - 1) | 3482 << 52)]
     assert words_of(outputs, pulse + 14) == expected
     assert len(expected) == 7 and all(word >> 52 == 2 + 14 * k for k, (_, word) in enumerate(expected))
     counts[7] -= len(sent)
@@ -909,18 +974,23 @@ def words_in_phase_2():
     # the best word would leave, in phase 2: it is dropped and not counted.
     # The second word, in cycle 318, is in phase 0 and leaves. With the
     # pulse 2 cycles after the readout the best word leaves in phase 1 and
-    # the second is dropped, and with 3 both leave.
+    # the second is dropped, and with 3 both leave. A word that leaves
+    # after the pulse carries the crossing of its cycle less 84: cycle 318
+    # is in crossing 4 of the new alignment after a pulse in cycle 306, so
+    # its word is numbered 3484. With the pulse in cycle 318 both words
+    # leave before it, numbered 20.
     for offset, count, sent in (
-        (1, 1, []), (4, 1, []), (7, 1, []), (10, 1, []),
-        (1, 2, [318]), (10, 2, [318]), (2, 2, [317]), (3, 2, [317, 318]),
+        (1, 1, {}), (4, 1, {}), (7, 1, {}), (10, 1, {}),
+        (1, 2, {318: 3484}), (10, 2, {318: 3481}), (2, 2, {317: 3483}),
+        (3, 2, {317: 3483, 318: 3483}), (13, 2, {317: 20, 318: 20}),
     ):
         core = MtfCore([(ADDRESS_CONTROL, 1)], window_source=near_window, momentum_source=momentum_tag)
         for station in (0, 1):
             stored(core, 20, station, 0, [b * 16384 + 4096 for b in (5, 16)[:count]])
         outputs = run(core, 330, syncs=(5, 305 + offset))
-        valid = [cycle for cycle, (trk_valid, _) in enumerate(outputs) if trk_valid]
-        assert valid == sent, (offset, count, valid)
-        assert all((cycle - 305 - offset) % 3 != 2 for cycle in valid)
+        numbers = {cycle: data >> 52 for cycle, (trk_valid, data) in enumerate(outputs) if trk_valid}
+        assert numbers == sent, (offset, count, numbers)
+        assert all((cycle - 305 - offset) % 3 != 2 for cycle in numbers if cycle > 305 + offset)
         assert core.count["tracks"] == len(sent) and core.status() == 3
 
 
