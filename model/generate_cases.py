@@ -113,6 +113,7 @@ SEEDS = {
     "realign_forward":          1605,
     "realign_traffic":          1606,
     "realign_phase":            1607,
+    "copies_chain_kept":        1608,
 }
 
 
@@ -1648,8 +1649,7 @@ def pairing_chains(rng):
     Chain 2: A in stations 0 to 2, B in stations 2 and 3, lane 0 reaches
     two bins below and pairs B's station 2 segment. Chain 3: A in stations
     0 and 1, B in stations 2 and 3, lane 1 pairs B's station 2 segment, so
-    that a removed copy makes the wrong pairing. Its tracks are also those
-    of one muon in all four stations, so only A leaves."""
+    that a removed copy makes the wrong pairing."""
     fields = {}
     c = copy_case("pairing_chains")
     for index, (low, high, third) in enumerate(((5, 10, 8), (14, 20, 17))):
@@ -1698,7 +1698,7 @@ def check_pairing_chains(c, result):
                 (2, 0, 0b1100, (0, 0, 0, 0)),
                 (3, 0, 0b1100, (0, 0, 0, 0)),
             ], found
-            expected = [(0, 0)]
+            expected = [(0, 0), (3, 0)]
         else:
             assert found == [
                 (0, 0, 0b0111, (0, 0, 0, 0)),
@@ -1738,9 +1738,7 @@ def lane1_wrong_pairing(rng):
     below A, so that A's station 1 segment is 1.1. Lane 1's window for 1.1
     takes B's station 2 segment. The lane 2 tracks are then related one
     way to T1.1 and removed by it, and B's lane 2 copy must not remove
-    T3.0, so A and B both leave. Where lane 2's window for A's station 2
-    segment is closed, the tracks are those of one muon in stations 1 to 3,
-    and only A leaves."""
+    T3.0, so A and B both leave."""
     fields = {}
     c = copy_case("lane1_wrong_pairing")
     for index, (lone, first, second, other, closed) in enumerate(LANE1_PAIRINGS):
@@ -1791,7 +1789,7 @@ def check_lane1_wrong_pairing(c, result):
         assert copy.holds(outer) and outer.holds(copy)
         assert not wrong.holds(outer) and not outer.holds(wrong)
 
-        assert [(t.station, t.segment) for t in kept] == ([(1, 1)] if closed else [(1, 1), (3, 0)]), kept
+        assert [(t.station, t.segment) for t in kept] == [(1, 1), (3, 0)], kept
         words = sorted(track_of(result, crossing))
         assert words == sorted(t.word() for t in kept), words
     layouts = {(below, closed) for _, below, closed in c.expected}
@@ -2495,6 +2493,50 @@ def check_copies_one_muon(c, result):
         assert kept == tracks[:1], kept
         f = single_word(result, crossing)
         assert f["station"] == 0 and f["mask"] == tracks[0].mask, f
+
+
+def lane_quality(station, address):
+    """pT 100, quality 12 in table 3 and 6 elsewhere."""
+    return 100 | ((12 if station == 3 else 6) << 10)
+
+
+@case
+def copies_chain_kept(rng):
+    """One muon in all four stations. Lane 0's window takes station 1
+    alone, lane 1's station 2, lane 2's station 3 and lane 3's station 2.
+    T1.0 holds 2.0 one way, so T2.0 can remove nothing, and no track that
+    can remove is related to it. Its copy T3.0, which has the highest
+    quality, must be removed, and T0.0 and T2.0 leave."""
+    fields = {}
+    c = copy_case("copies_chain_kept", momentum_source=lane_quality)
+    for index, shift in enumerate((0, 4)):
+        crossing = 30 + 30 * index
+        bins = {s: 3 + 5 * s + shift for s in range(4)}
+        fields[(0, 8, bins[0])] = {1: (bins[1], bins[1])}
+        fields[(1, 8, bins[1])] = {2: (bins[2], bins[2])}
+        fields[(2, 8, bins[2])] = {3: (bins[3], bins[3])}
+        fields[(3, 8, bins[3])] = {2: (bins[2], bins[2])}
+        time = 32 * crossing + rng.randint(-4, 4)
+        c.muon(Muon(time, {s: clear_track(rng, bins[s], slope=SLOPE_BIN_8) for s in bins}), COPY_FRAME)
+        c.expected.append(rounded(time, c.phase))
+    c.window_source = lambda station, address: chosen_window(station, address, fields)
+    return c
+
+
+def check_copies_chain_kept(c, result):
+    for crossing in c.expected:
+        _, tracks, kept = selection(result, crossing)
+        found = [(t.station, t.mask) for t in tracks]
+        assert found == [(0, 0b0011), (1, 0b0110), (2, 0b1100), (3, 0b1100)], found
+        first, wrong, lone, copy = tracks
+        assert copy.holds(lone) and lone.holds(copy)
+        assert wrong.holds(lone) and not lone.holds(wrong)
+        assert first.holds(wrong) and not wrong.holds(first)
+        assert not first.holds(lone) and not lone.holds(first)
+        assert [(t.station, t.segment) for t in kept] == [(0, 0), (2, 0)], kept
+        words = track_of(result, crossing)
+        assert [(track_fields(w)["station"], track_fields(w)["quality"]) for w in words] == [(0, 6), (2, 6)], words
+        assert copy.quality == 12
 
 
 # ----------------------------------------------------------------------------
