@@ -2609,7 +2609,8 @@ def realign_reference(c, result):
     last_old = c.pulse + TRACK_DELAY + 1
     sent = [(cycle, word) for cycle, word in result.tracks if c.pulse < cycle <= last_old]
     assert sorted(sent) == sorted(
-        (cycle, word) for cycle, word in watch.pending.items() if (cycle - c.pulse) % 3 != 2
+        (cycle, word & ((1 << 52) - 1) | ((cycle - c.pulse) // 3 - 84) % ORBIT_CROSSINGS << 52)
+        for cycle, word in watch.pending.items() if (cycle - c.pulse) % 3 != 2
     ), sent
     dropped = [cycle for cycle in watch.pending if (cycle - c.pulse) % 3 == 2]
 
@@ -2749,46 +2750,82 @@ def check_realign_traffic(c, result):
     assert window > 0 and result.status == 3
 
 
-# Cycles from the readout of a crossing to the misplaced bx_sync, and the
-# stations of its muon. The word would leave 12 cycles after the readout,
-# in phase 2 of the new alignment. A muon read out ten crossings earlier
-# leaves before each pulse. The hits of the second station come about a
-# cycle after those of the first, so that the first dispatch move after a
-# pulse does not depend on the station last served.
-REALIGN_OFFSETS = [(1, (0, 1)), (4, (1, 2)), (7, (2, 3)), (10, (0, 3))]
+# Cycles from the readout of a crossing to the misplaced bx_sync, the
+# stations of its muons and their number. The best word would leave 12
+# cycles after the readout and the second 13, and a word whose cycle falls
+# in phase 2 of the new alignment is dropped. A muon read out ten crossings
+# earlier leaves before each pulse. The hits of the second station come
+# about a cycle after those of the first, so that the first dispatch move
+# after a pulse does not depend on the station last served.
+REALIGN_OFFSETS = [
+    (1,  (0, 1), 1),
+    (4,  (1, 2), 2),
+    (7,  (2, 3), 1),
+    (10, (0, 3), 2),
+    (3,  (0, 2), 2),
+    (9,  (1, 3), 2),
+]
 REALIGN_PAIRS = [(0, 1), (1, 2), (2, 3), (0, 3), (0, 2), (1, 3)]
 
 
 @case
 def realign_phase(rng):
-    """A misplaced bx_sync 1, 4, 7 and 10 cycles after the readout of a
-    crossing, so that its word would leave in phase 2 of the new
-    alignment. It is dropped there and not counted."""
+    """A misplaced bx_sync 1, 3, 4, 7, 9 and 10 cycles after the readout of
+    a crossing. A word whose cycle falls in phase 2 of the new alignment is
+    dropped there and not counted. A word in phase 0 or 1 is sent and
+    carries the crossing of its cycle in the new alignment less 84."""
     c = Case("realign_phase")
     c.sync(REALIGN_FRAME)
     c.expected = []
     frame = REALIGN_FRAME
-    for index, (offset, pair) in enumerate(REALIGN_OFFSETS):
+    for index, (offset, pair, count) in enumerate(REALIGN_OFFSETS):
         early = 32 * 20 + rng.randint(-4, 4)
         late = 32 * 30 + rng.randint(-4, 4)
         later = {(pair[1], superlayer): 10 for superlayer in range(2)}
         c.muon(Muon(early, {s: clear_track(rng, 4 + index) for s in pair}, offsets=later), frame)
-        c.muon(Muon(late, {s: clear_track(rng, 15 + index) for s in pair}, offsets=later), frame)
+        for position_bin in (15 + index, 10 + index)[:count]:
+            c.muon(Muon(late, {s: clear_track(rng, position_bin) for s in pair}, offsets=later), frame)
         readout = frame + 3 * (rounded(late, c.phase) + READOUT_DELAY)
         c.sync(readout + offset)
-        c.expected.append((frame + 3 * (rounded(early, c.phase) + READOUT_DELAY), readout, offset))
+        c.expected.append((frame + 3 * (rounded(early, c.phase) + READOUT_DELAY), readout, offset, count))
         frame = readout + offset
     return c
 
 
 def check_realign_phase(c, result):
-    assert [cycle for cycle, _ in result.tracks] == [early + TRACK_DELAY for early, _, _ in c.expected], result.tracks
-    assert all((TRACK_DELAY - offset) % 3 == 2 for _, _, offset in c.expected)
-    assert result.counters["tracks"] == len(c.expected) and result.status == 3
+    sent = []
+    dropped = 0
+    for early, readout, offset, count in c.expected:
+        sent.append((early + TRACK_DELAY, None))
+        pulse = readout + offset
+        for cycle in range(readout + TRACK_DELAY, readout + TRACK_DELAY + count):
+            if (cycle - pulse) % 3 == 2:
+                dropped += 1
+            else:
+                sent.append((cycle, ((cycle - pulse) // 3 - 84) % ORBIT_CROSSINGS))
+    assert [cycle for cycle, _ in result.tracks] == [cycle for cycle, _ in sent], result.tracks
+
+    # Numbers of the old words, and their fields against the kept tracks
+    old = 0
+    for (cycle, number), (_, word) in zip(sent, result.tracks):
+        if number is None:
+            continue
+        assert word >> 52 == number != 30, (cycle, f"{word:016X}")
+        old += 1
+    assert old >= 4 and dropped >= 4
+    for index, (early, readout, offset, count) in enumerate(c.expected):
+        _, _, _, kept = result.core.selections[2 * index + 1]
+        assert len(kept) == count
+        words = [word for cycle, word in result.tracks if readout < cycle <= readout + TRACK_DELAY + 1]
+        fields = {t.word() & ((1 << 52) - 1) for t in kept}
+        assert all(word & ((1 << 52) - 1) in fields for word in words), words
+    assert all((TRACK_DELAY - offset) % 3 == 2 for _, _, offset, count in c.expected if count == 1)
+    assert result.counters["tracks"] == len(sent) and result.status == 3
     for cycle, _ in result.tracks:
-        sync = max(s for s in c.syncs if s <= cycle)
-        assert (cycle - sync) % 3 != 2, cycle
-    print(f"  realign_phase: {len(result.tracks)} words sent before the pulses, {len(c.expected)} dropped after them")
+        pulse = max(s for s in c.syncs if s < cycle)
+        assert (cycle - pulse) % 3 != 2, cycle
+    print(f"  realign_phase: {len(c.expected)} words sent before the pulses, {old} old words sent after them "
+          f"in phase 0 or 1, {dropped} dropped in phase 2")
 
 
 # ----------------------------------------------------------------------------
