@@ -52,6 +52,7 @@ from mtf_model import (  # noqa: E402
     ORBIT_CROSSINGS,
     READOUT_DELAY,
     TABLE_STRIDE,
+    TRACK_CROSSINGS,
     TRACK_DELAY,
     WINDOW_BASE,
     MtfCore,
@@ -2596,6 +2597,17 @@ class PulseWatch:
             self.pending = dict(core.pending_tracks)
 
 
+def old_word_number(pulse, readout_crossing, best):
+    """Number of a word read out before a misplaced pulse: the output
+    crossing counter in the cycle before its best word. The counter holds
+    the readout crossing up to the pulse and restarts at 3481, which is
+    0 - 83, in the cycle after it."""
+    load = best - 1
+    if load <= pulse:
+        return readout_crossing
+    return ((load - pulse) // 3 - (TRACK_CROSSINGS - 1)) % ORBIT_CROSSINGS
+
+
 def realign_reference(c, result):
     """Words after the pulse against a run without the hits sampled up to
     the pulse: the same words once the old readouts have left, and the
@@ -2606,10 +2618,18 @@ def realign_reference(c, result):
     assert watched.tracks == result.tracks
     assert not any(watch.cleared.values()), watch.cleared
 
+    # Readouts of the old alignment fall in its phase 0
+    previous = max(s for s in c.syncs if s < c.pulse)
+
+    def numbered(cycle, word):
+        best = cycle if (cycle - TRACK_DELAY - previous) % 3 == 0 else cycle - 1
+        number = old_word_number(c.pulse, word >> 52, best)
+        return word & ((1 << 52) - 1) | number << 52
+
     last_old = c.pulse + TRACK_DELAY + 1
     sent = [(cycle, word) for cycle, word in result.tracks if c.pulse < cycle <= last_old]
     assert sorted(sent) == sorted(
-        (cycle, word & ((1 << 52) - 1) | ((cycle - c.pulse) // 3 - 84) % ORBIT_CROSSINGS << 52)
+        (cycle, numbered(cycle, word))
         for cycle, word in watch.pending.items() if (cycle - c.pulse) % 3 != 2
     ), sent
     dropped = [cycle for cycle in watch.pending if (cycle - c.pulse) % 3 == 2]
@@ -2773,7 +2793,8 @@ def realign_phase(rng):
     """A misplaced bx_sync 1, 3, 4, 7, 9 and 10 cycles after the readout of
     a crossing. A word whose cycle falls in phase 2 of the new alignment is
     dropped there and not counted. A word in phase 0 or 1 is sent and
-    carries the crossing of its cycle in the new alignment less 84."""
+    carries the output crossing counter of the cycle before its best word,
+    which restarts with the timebase at the pulse."""
     c = Case("realign_phase")
     c.sync(REALIGN_FRAME)
     c.expected = []
@@ -2785,9 +2806,10 @@ def realign_phase(rng):
         c.muon(Muon(early, {s: clear_track(rng, 4 + index) for s in pair}, offsets=later), frame)
         for position_bin in (15 + index, 10 + index)[:count]:
             c.muon(Muon(late, {s: clear_track(rng, position_bin) for s in pair}, offsets=later), frame)
-        readout = frame + 3 * (rounded(late, c.phase) + READOUT_DELAY)
+        crossing = rounded(late, c.phase)
+        readout = frame + 3 * (crossing + READOUT_DELAY)
         c.sync(readout + offset)
-        c.expected.append((frame + 3 * (rounded(early, c.phase) + READOUT_DELAY), readout, offset, count))
+        c.expected.append((frame + 3 * (rounded(early, c.phase) + READOUT_DELAY), readout, crossing, offset, count))
         frame = readout + offset
     return c
 
@@ -2795,31 +2817,40 @@ def realign_phase(rng):
 def check_realign_phase(c, result):
     sent = []
     dropped = 0
-    for early, readout, offset, count in c.expected:
-        sent.append((early + TRACK_DELAY, None))
+    for early, readout, crossing, offset, count in c.expected:
+        sent.append((early + TRACK_DELAY, None, None))
         pulse = readout + offset
+        number = old_word_number(pulse, crossing, readout + TRACK_DELAY)
         for cycle in range(readout + TRACK_DELAY, readout + TRACK_DELAY + count):
             if (cycle - pulse) % 3 == 2:
                 dropped += 1
             else:
-                sent.append((cycle, ((cycle - pulse) // 3 - 84) % ORBIT_CROSSINGS))
-    assert [cycle for cycle, _ in result.tracks] == [cycle for cycle, _ in sent], result.tracks
+                sent.append((cycle, number, offset))
+    assert [cycle for cycle, _ in result.tracks] == [cycle for cycle, _, _ in sent], result.tracks
 
-    # Numbers of the old words, and their fields against the kept tracks
+    # Numbers of the old words. A best word sent in phase 1 after the pulse
+    # is the one whose number is not the crossing of its own cycle less 84
     old = 0
-    for (cycle, number), (_, word) in zip(sent, result.tracks):
+    apart = set()
+    for (cycle, number, offset), (_, word) in zip(sent, result.tracks):
         if number is None:
             continue
-        assert word >> 52 == number != 30, (cycle, f"{word:016X}")
+        assert word >> 52 == number, (cycle, f"{word:016X}")
         old += 1
+        pulse = max(s for s in c.syncs if s < cycle)
+        if number != ((cycle - pulse) // 3 - TRACK_CROSSINGS) % ORBIT_CROSSINGS:
+            apart.add(offset)
     assert old >= 4 and dropped >= 4
-    for index, (early, readout, offset, count) in enumerate(c.expected):
+    assert apart == {offset for _, _, _, offset, _ in c.expected if (TRACK_DELAY - offset) % 3 == 1}, apart
+
+    # Fields against the kept tracks
+    for index, (early, readout, crossing, offset, count) in enumerate(c.expected):
         _, _, _, kept = result.core.selections[2 * index + 1]
         assert len(kept) == count
         words = [word for cycle, word in result.tracks if readout < cycle <= readout + TRACK_DELAY + 1]
         fields = {t.word() & ((1 << 52) - 1) for t in kept}
         assert all(word & ((1 << 52) - 1) in fields for word in words), words
-    assert all((TRACK_DELAY - offset) % 3 == 2 for _, _, offset, count in c.expected if count == 1)
+    assert all((TRACK_DELAY - offset) % 3 == 2 for _, _, _, offset, count in c.expected if count == 1)
     assert result.counters["tracks"] == len(sent) and result.status == 3
     for cycle, _ in result.tracks:
         pulse = max(s for s in c.syncs if s < cycle)

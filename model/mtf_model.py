@@ -49,6 +49,7 @@ STORE_SLOTS       = 4
 READOUT_DELAY     = 80
 TRACK_DELAY       = 12
 TRACK_CROSSINGS   = 84
+OUTPUT_ORIGIN     = ORBIT_CROSSINGS - (TRACK_CROSSINGS - 1)
 HALF_CELL         = 2048
 POSITION_MAX      = 524287
 COUNTER_MAX       = 65535
@@ -152,6 +153,7 @@ class Timebase:
     aligned: bool = False
     crossing: int = 0
     phase: int = 0
+    output_crossing: int = OUTPUT_ORIGIN
 
 
 @dataclass
@@ -342,6 +344,8 @@ class MtfCore:
         # Store, linker and momentum
         self.store = [[None] * STORE_SLOTS for _ in range(SUPERLAYERS)]
         self.pending_tracks = {}
+        self.number_loads = set()
+        self.track_crossing = 0
         self.selections = []
         self.store_drops = {"late": 0, "full": 0, "readout": 0}
         self.unspecified = {
@@ -450,7 +454,7 @@ class MtfCore:
                 self.sync_misplaced = True
                 self.log("bx_sync misplaced, realign")
                 self.flush()
-            self.timebase = Timebase(True, 0, 1)
+            self.timebase = Timebase(True, 0, 1, OUTPUT_ORIGIN)
             return
 
         if current.aligned and at_orbit_start:
@@ -459,10 +463,12 @@ class MtfCore:
 
         phase = current.phase + 1
         crossing = current.crossing
+        output_crossing = current.output_crossing
         if phase == 3:
             phase = 0
             crossing = (crossing + 1) % ORBIT_CROSSINGS
-        self.timebase = Timebase(current.aligned, crossing, phase)
+            output_crossing = (output_crossing + 1) % ORBIT_CROSSINGS
+        self.timebase = Timebase(current.aligned, crossing, phase, output_crossing)
 
     def flush(self):
         """Drops every hit taken up to this cycle and all work made from
@@ -1011,19 +1017,27 @@ class MtfCore:
             assert cycle + TRACK_DELAY + rank not in self.pending_tracks
             self.pending_tracks[cycle + TRACK_DELAY + rank] = track.word()
             self.log(f"momentum x{track.crossing} rank {rank} word {track.word():016X}")
+        if ranked:
+            self.number_loads.add(cycle + TRACK_DELAY - 1)
         return kept
 
     def track_output(self, cycle, timebase):
         word = self.pending_tracks.pop(cycle, None)
+        number = self.track_crossing
+
+        # The number is loaded from the output crossing counter in the cycle
+        # before the best word and kept for the second, so after a misplaced
+        # bx_sync it need not be the crossing of the word's own cycle less 84
+        if cycle in self.number_loads:
+            self.number_loads.discard(cycle)
+            self.track_crossing = timebase.output_crossing
+
         if word is None:
             return 0, 0
         if not timebase.aligned or timebase.phase == 2:
             self.log(f"momentum word {word:016X} dropped in phase {timebase.phase}")
             return 0, 0
 
-        # Numbered from the output cycle, so a word read out before a
-        # misplaced bx_sync takes the number of the new alignment
-        crossing = (timebase.crossing - TRACK_CROSSINGS) % ORBIT_CROSSINGS
-        word = word & ((1 << 52) - 1) | crossing << 52
+        word = word & ((1 << 52) - 1) | number << 52
         self.event("tracks")
         return 1, word

@@ -941,10 +941,10 @@ def realign_traffic():
     # bx_sync in phase 2 of crossing 100 with hits on the links and in the
     # buffers, candidates in the builder and dispatch queues, fits running
     # and segments stored. Crossing 19 was read out five cycles before: its
-    # best word leaves in phase 1 of crossing 2, numbered 2 - 84 = 3482 as
-    # the new alignment numbers that cycle, and its second would leave in
-    # phase 2 and is dropped. Old hits that arrive after the pulse lie
-    # outside the window.
+    # best word leaves in phase 1 of crossing 2 with 3483, the output
+    # crossing counter of the cycle before (phase 0 of crossing 2, 2 - 83),
+    # and its second would leave in phase 2 and is dropped. Old hits that
+    # arrive after the pulse lie outside the window.
     # Once the old words have left, words and counts are those of a core
     # that sees only the hits after the pulse.
     frame = 5
@@ -960,7 +960,7 @@ def realign_traffic():
     assert all(flight.values()), flight
     assert [(cycle - pulse, word >> 52) for cycle, word in sorted(pending.items())] == [(7, 19), (8, 19)]
     sent = [(cycle, word) for cycle, word in words_of(outputs, pulse + 1) if cycle < pulse + 14]
-    assert sent == [(pulse + 7, pending[pulse + 7] & ((1 << 52) - 1) | 3482 << 52)]
+    assert sent == [(pulse + 7, pending[pulse + 7] & ((1 << 52) - 1) | 3483 << 52)]
     assert words_of(outputs, pulse + 14) == expected
     assert len(expected) == 7 and all(word >> 52 == 2 + 14 * k for k, (_, word) in enumerate(expected))
     counts[7] -= len(sent)
@@ -973,16 +973,18 @@ def words_in_phase_2():
     # cycle 305. bx_sync 1, 4, 7 or 10 cycles later puts cycle 317, where
     # the best word would leave, in phase 2: it is dropped and not counted.
     # The second word, in cycle 318, is in phase 0 and leaves. With the
-    # pulse 2 cycles after the readout the best word leaves in phase 1 and
-    # the second is dropped, and with 3 both leave. A word that leaves
-    # after the pulse carries the crossing of its cycle less 84: cycle 318
-    # is in crossing 4 of the new alignment after a pulse in cycle 306, so
-    # its word is numbered 3484. With the pulse in cycle 318 both words
-    # leave before it, numbered 20.
+    # pulse 2, 5, 8 or 11 cycles after the readout the best word leaves in
+    # phase 1 and the second is dropped, and with 3 both leave.
+    # Both words carry the output crossing counter of cycle 316, which
+    # restarts at 3481 in the cycle after a pulse and counts on after each
+    # phase 2. A pulse in cycle 306 or 307 gives 3484, 308 or 310 gives
+    # 3483, 313 gives 3482 and 315 gives 3481. A pulse from cycle 316 on
+    # leaves the number at 20, also for a second word sent after it.
     for offset, count, sent in (
         (1, 1, {}), (4, 1, {}), (7, 1, {}), (10, 1, {}),
-        (1, 2, {318: 3484}), (10, 2, {318: 3481}), (2, 2, {317: 3483}),
-        (3, 2, {317: 3483, 318: 3483}), (13, 2, {317: 20, 318: 20}),
+        (1, 2, {318: 3484}), (2, 2, {317: 3484}), (3, 2, {317: 3483, 318: 3483}),
+        (5, 2, {317: 3483}), (8, 2, {317: 3482}), (10, 2, {318: 3481}),
+        (11, 2, {317: 20}), (12, 2, {317: 20, 318: 20}), (13, 2, {317: 20, 318: 20}),
     ):
         core = MtfCore([(ADDRESS_CONTROL, 1)], window_source=near_window, momentum_source=momentum_tag)
         for station in (0, 1):
