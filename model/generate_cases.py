@@ -2773,10 +2773,14 @@ def check_realign_traffic(c, result):
 # Cycles from the readout of a crossing to the misplaced bx_sync, the
 # stations of its muons and their number. The best word would leave 12
 # cycles after the readout and the second 13, and a word whose cycle falls
-# in phase 2 of the new alignment is dropped. A muon read out ten crossings
-# earlier leaves before each pulse. The hits of the second station come
-# about a cycle after those of the first, so that the first dispatch move
-# after a pulse does not depend on the station last served.
+# in phase 2 of the new alignment is dropped. After a pulse 2, 5, 8 or 11
+# cycles after the readout the best word leaves in phase 1 and its number
+# is not the crossing of its own cycle less 84. A muon read out ten
+# crossings earlier leaves before each pulse. The hits of its second
+# station come about a cycle after those of the first, and it is drawn
+# again until the first hits of the two stations reach the port in
+# different cycles, so that the first dispatch move after a pulse does not
+# depend on the station last served.
 REALIGN_OFFSETS = [
     (1,  (0, 1), 1),
     (4,  (1, 2), 2),
@@ -2784,13 +2788,17 @@ REALIGN_OFFSETS = [
     (10, (0, 3), 2),
     (3,  (0, 2), 2),
     (9,  (1, 3), 2),
+    (2,  (0, 1), 2),
+    (5,  (1, 2), 2),
+    (8,  (2, 3), 2),
+    (11, (0, 3), 2),
 ]
 REALIGN_PAIRS = [(0, 1), (1, 2), (2, 3), (0, 3), (0, 2), (1, 3)]
 
 
 @case
 def realign_phase(rng):
-    """A misplaced bx_sync 1, 3, 4, 7, 9 and 10 cycles after the readout of
+    """A misplaced bx_sync 1 to 5 and 7 to 11 cycles after the readout of
     a crossing. A word whose cycle falls in phase 2 of the new alignment is
     dropped there and not counted. A word in phase 0 or 1 is sent and
     carries the output crossing counter of the cycle before its best word,
@@ -2800,11 +2808,16 @@ def realign_phase(rng):
     c.expected = []
     frame = REALIGN_FRAME
     for index, (offset, pair, count) in enumerate(REALIGN_OFFSETS):
-        early = 32 * 20 + rng.randint(-4, 4)
-        late = 32 * 30 + rng.randint(-4, 4)
         later = {(pair[1], superlayer): 10 for superlayer in range(2)}
-        c.muon(Muon(early, {s: clear_track(rng, 4 + index) for s in pair}, offsets=later), frame)
-        for position_bin in (15 + index, 10 + index)[:count]:
+        while True:
+            early = 32 * 20 + rng.randint(-4, 4)
+            late = 32 * 30 + rng.randint(-4, 4)
+            first = Muon(early, {s: clear_track(rng, 4 + index) for s in pair}, offsets=later)
+            ports = [min(first_port_cycle(first, s, superlayer, frame) for superlayer in range(2)) for s in pair]
+            if ports[0] != ports[1]:
+                break
+        c.muon(first, frame)
+        for position_bin in (15 + index % 6, 10 + index % 6)[:count]:
             c.muon(Muon(late, {s: clear_track(rng, position_bin) for s in pair}, offsets=later), frame)
         crossing = rounded(late, c.phase)
         readout = frame + 3 * (crossing + READOUT_DELAY)
