@@ -48,6 +48,8 @@ FIT_LATENCY       = 16
 STORE_SLOTS       = 4
 READOUT_DELAY     = 80
 TRACK_DELAY       = 12
+TRACK_CROSSINGS   = 84
+OUTPUT_ORIGIN     = ORBIT_CROSSINGS - (TRACK_CROSSINGS - 1)
 HALF_CELL         = 2048
 POSITION_MAX      = 524287
 COUNTER_MAX       = 65535
@@ -151,6 +153,7 @@ class Timebase:
     aligned: bool = False
     crossing: int = 0
     phase: int = 0
+    output_crossing: int = OUTPUT_ORIGIN
 
 
 @dataclass
@@ -219,6 +222,12 @@ class Track:
         """True when the reporting segment of the other track is in this one."""
         return bool(self.mask >> other.station & 1) and self.index[other.station] == other.segment
 
+    def segment_in(self, station):
+        """Index of the segment held in a station, None where none is."""
+        if station == self.station:
+            return self.segment
+        return self.index[station] if self.mask >> station & 1 else None
+
     def word(self):
         slope = clamp(self.slope, -4096, 4095) & 0x1FFF
         return (
@@ -240,6 +249,40 @@ def clamp(value, low, high):
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def pair_superlayers(first, second):
+    """Superlayer segments of one station, each list in position order, as
+    the pairs of station segments 0 and 1."""
+    if len(first) == 2 and len(second) == 1:
+        low, high = first
+        single = second[0]
+        if 2 * single.position <= low.position + high.position:
+            return [(low, single), (high, None)]
+        return [(low, None), (high, single)]
+    if len(first) == 1 and len(second) == 2:
+        low, high = second
+        single = first[0]
+        if 2 * single.position <= low.position + high.position:
+            return [(single, low), (None, high)]
+        return [(None, low), (single, high)]
+    return [
+        (first[j] if j < len(first) else None, second[j] if j < len(second) else None)
+        for j in range(2)
+    ]
+
+
+def station_segment(first, second):
+    if first and second:
+        return StationSegment(
+            (first.position + second.position) >> 1,
+            (first.slope + second.slope) >> 1,
+            first.hits + second.hits,
+        )
+    if first or second:
+        one = first or second
+        return StationSegment(one.position, one.slope, one.hits)
+    return None
 
 
 def window_address(position, slope):
@@ -280,7 +323,6 @@ class MtfCore:
         self.timebase = Timebase()
         self.sync_misplaced = False
         self.sync_missing = False
-        self.unsafe_realign = False
 
         # Hit buffers and builders
         self.hitbuf = [[None] * HITBUF_ENTRIES for _ in range(SUPERLAYERS)]
@@ -302,11 +344,21 @@ class MtfCore:
         # Store, linker and momentum
         self.store = [[None] * STORE_SLOTS for _ in range(SUPERLAYERS)]
         self.pending_tracks = {}
+        self.number_loads = set()
+        self.track_crossing = 0
         self.selections = []
         self.store_drops = {"late": 0, "full": 0, "readout": 0}
-        self.unspecified = {"slope_overflow": 0, "position_tie": 0}
+        self.unspecified = {
+            "slope_overflow":   0,
+            "position_tie":     0,
+            "realign_boundary": 0,
+            "realign_rotation": 0,
+        }
+        self.readout_found = None
+        self.rotation_open = False
 
         self.count = {name: 0 for name in COUNTER_NAMES}
+        self.last_event = {}
 
     # ------------------------------------------------------------------------
     # Register file
@@ -338,6 +390,7 @@ class MtfCore:
 
     def event(self, name, amount=1):
         self.count[name] = min(COUNTER_MAX, self.count[name] + amount)
+        self.last_event[name] = self.cycle
 
     def log(self, text):
         if self.trace_enabled:
@@ -399,10 +452,9 @@ class MtfCore:
         if bx_sync:
             if current.aligned and not at_orbit_start:
                 self.sync_misplaced = True
-                if not self.idle():
-                    self.unsafe_realign = True
                 self.log("bx_sync misplaced, realign")
-            self.timebase = Timebase(True, 0, 1)
+                self.flush()
+            self.timebase = Timebase(True, 0, 1, OUTPUT_ORIGIN)
             return
 
         if current.aligned and at_orbit_start:
@@ -411,10 +463,44 @@ class MtfCore:
 
         phase = current.phase + 1
         crossing = current.crossing
+        output_crossing = current.output_crossing
         if phase == 3:
             phase = 0
             crossing = (crossing + 1) % ORBIT_CROSSINGS
-        self.timebase = Timebase(current.aligned, crossing, phase)
+            output_crossing = (output_crossing + 1) % ORBIT_CROSSINGS
+        self.timebase = Timebase(current.aligned, crossing, phase, output_crossing)
+
+    def flush(self):
+        """Drops every hit taken up to this cycle and all work made from
+        them, up to and including the store, and counts none of it."""
+        cycle = self.cycle
+
+        # Boundary events whose cycle relative to the flush the specification
+        # does not fix: hit checks still in the link and drift stages, unit
+        # events in the pulse cycle itself, and a readout in the pulse cycle
+        checks = max(self.last_event.get(name, -10) for name in ("malformed", "window"))
+        units = ("buffer_full", "queue_full", "deadline", "fits", "fit_reject", "store_drop")
+        if (
+            checks >= cycle - WRITE_DELAY
+            or any(self.last_event.get(name) == cycle for name in units)
+            or self.readout_found == cycle
+        ):
+            self.unspecified["realign_boundary"] += 1
+
+        self.pending_writes = {}
+        self.hitbuf = [[None] * HITBUF_ENTRIES for _ in range(SUPERLAYERS)]
+        self.anchor_due = {}
+        self.pending_candidates = {}
+        self.builder_queues = [[] for _ in range(STATIONS)]
+        self.dispatch_queue = []
+        self.fit_free_from = [min(free, cycle + 1) for free in self.fit_free_from]
+        self.pending_segments = {}
+        self.store = [[None] * STORE_SLOTS for _ in range(SUPERLAYERS)]
+
+        # The station last served is kept. Whether the flush should reset it
+        # is not fixed, so a first move after it with two builders waiting
+        # is marked as well
+        self.rotation_open = True
 
     # ------------------------------------------------------------------------
     # mtf_drift
@@ -577,6 +663,11 @@ class MtfCore:
         # Move from a builder queue
         moved = None
         if dispatch_length < DISPATCH_QUEUE:
+            waiting = sum(1 for length in builder_lengths if length)
+            if self.rotation_open and waiting:
+                self.rotation_open = False
+                if waiting > 1:
+                    self.unspecified["realign_rotation"] += 1
             for step in range(1, STATIONS + 1):
                 station = (self.last_served + step) % STATIONS
                 if builder_lengths[station]:
@@ -755,25 +846,10 @@ class MtfCore:
                     self.unspecified["position_tie"] += 1
                 pairs.append(sorted(keyed[:2], key=lambda slot: slot.position))
 
-            # Station segments
-            segments = []
-            for j in range(2):
-                first = pairs[0][j] if j < len(pairs[0]) else None
-                second = pairs[1][j] if j < len(pairs[1]) else None
-                if first and second:
-                    segments.append(StationSegment(
-                        (first.position + second.position) >> 1,
-                        (first.slope + second.slope) >> 1,
-                        first.hits + second.hits,
-                    ))
-                elif first or second:
-                    one = first or second
-                    segments.append(StationSegment(one.position, one.slope, one.hits))
-                else:
-                    segments.append(None)
-            station_segments.append(segments)
+            station_segments.append([station_segment(*pair) for pair in pair_superlayers(*pairs)])
 
         if any(segment for segments in station_segments for segment in segments):
+            self.readout_found = cycle
             self.log(
                 f"segstore readout x{crossing}: "
                 + "; ".join(
@@ -782,7 +858,8 @@ class MtfCore:
                 )
             )
             tracks = self.linker(crossing, station_segments)
-            kept = self.momentum_select(cycle, tracks)
+            second_segment = tuple(segments[1] is not None for segments in station_segments)
+            kept = self.momentum_select(cycle, tracks, second_segment)
             if tracks:
                 self.selections.append((crossing, station_segments, tracks, kept))
 
@@ -855,29 +932,79 @@ class MtfCore:
     # mtf_momentum
     # ------------------------------------------------------------------------
 
-    def remove_copies(self, tracks):
-        """Tracks left after copy removal, in entry order 2 * lane + segment."""
+    def remove_copies(self, tracks, second_segment):
+        """Tracks left after copy removal, in entry order 2 * lane + segment.
+        second_segment[t] is True when station t has a station segment 1."""
         entries = sorted(tracks, key=lambda t: 2 * t.station + t.segment)
+
+        def related(a, b):
+            return a.holds(b) or b.holds(a)
+
+        def both_ways(a, b):
+            return a.holds(b) and b.holds(a)
 
         # A track related one way to any earlier track, removed or not,
         # removes nothing, so a wrong pairing cannot take out a second muon
-        can_remove = []
-        for b, later in enumerate(entries):
-            one_way = any(earlier.holds(later) != later.holds(earlier) for earlier in entries[:b])
-            can_remove.append(not one_way)
+        can_remove = [
+            not any(related(earlier, later) and not both_ways(earlier, later) for earlier in entries[:b])
+            for b, later in enumerate(entries)
+        ]
 
-        kept = []
-        for b, later in enumerate(entries):
-            removed = any(
-                can_remove[a] and (earlier.holds(later) or later.holds(earlier))
+        # Removal by an earlier track that can remove
+        first_removal = [
+            any(can_remove[a] and related(earlier, later) for a, earlier in enumerate(entries[:b]))
+            for b, later in enumerate(entries)
+        ]
+
+        # Removal passed on through a remover that is not removed itself. A
+        # track that holds the remover's segment and differs from the removed
+        # track in a station that both hold belongs to a second muon, and
+        # then the removal is not passed on that way
+        def elsewhere(other, removed):
+            return any(
+                other.segment_in(t) is not None
+                and removed.segment_in(t) is not None
+                and other.segment_in(t) != removed.segment_in(t)
+                for t in range(STATIONS)
+            )
+
+        def passes_on(r, k):
+            removed = entries[r]
+            remover = entries[k]
+            if not (can_remove[k] and related(remover, removed) and not first_removal[k]):
+                return False
+            holds_remover = removed.holds(remover) and not any(
+                other is not remover and other.holds(remover) and elsewhere(other, removed)
+                for other in entries
+            )
+            only_segment = remover.holds(removed) and removed.segment == 0 and not second_segment[removed.station]
+            return holds_remover or only_segment
+
+        passed_removal = [
+            any(
+                both_ways(earlier, later) and first_removal[a] and any(passes_on(a, k) for k in range(a))
                 for a, earlier in enumerate(entries[:b])
             )
-            if not removed:
-                kept.append(later)
+            for b, later in enumerate(entries)
+        ]
+
+        # Copy of an earlier track that can remove nothing and stays
+        last_removal = [
+            any(
+                both_ways(earlier, later) and not can_remove[a] and not first_removal[a] and not passed_removal[a]
+                for a, earlier in enumerate(entries[:b])
+            )
+            for b, later in enumerate(entries)
+        ]
+
+        kept = [
+            track for b, track in enumerate(entries)
+            if not (first_removal[b] or passed_removal[b] or last_removal[b])
+        ]
         return entries, kept
 
-    def momentum_select(self, cycle, tracks):
-        entries, kept = self.remove_copies(tracks)
+    def momentum_select(self, cycle, tracks, second_segment):
+        entries, kept = self.remove_copies(tracks, second_segment)
         survivors = {id(track) for track in kept}
         ranked = sorted(kept, key=lambda t: (-t.quality, -t.pt, t.station, t.segment))
         for track in entries:
@@ -887,14 +1014,30 @@ class MtfCore:
                 f"{'kept' if id(track) in survivors else 'removed'}"
             )
         for rank, track in enumerate(ranked[:2]):
+            assert cycle + TRACK_DELAY + rank not in self.pending_tracks
             self.pending_tracks[cycle + TRACK_DELAY + rank] = track.word()
             self.log(f"momentum x{track.crossing} rank {rank} word {track.word():016X}")
+        if ranked:
+            self.number_loads.add(cycle + TRACK_DELAY - 1)
         return kept
 
     def track_output(self, cycle, timebase):
         word = self.pending_tracks.pop(cycle, None)
+        number = self.track_crossing
+
+        # The number is loaded from the output crossing counter in the cycle
+        # before the best word and kept for the second, so after a misplaced
+        # bx_sync it need not be the crossing of the word's own cycle less 84
+        if cycle in self.number_loads:
+            self.number_loads.discard(cycle)
+            self.track_crossing = timebase.output_crossing
+
         if word is None:
             return 0, 0
-        assert timebase.aligned and timebase.phase in (0, 1)
+        if not timebase.aligned or timebase.phase == 2:
+            self.log(f"momentum word {word:016X} dropped in phase {timebase.phase}")
+            return 0, 0
+
+        word = word & ((1 << 52) - 1) | number << 52
         self.event("tracks")
         return 1, word

@@ -26,10 +26,13 @@ from mtf_model import (  # noqa: E402
     WINDOW_BASE,
     Candidate,
     MtfCore,
+    Segment,
     StationSegment,
     Track,
     UnwrittenWord,
+    pair_superlayers,
 )
+from muon import HALF_CELL, Muon  # noqa: E402
 
 CHECKS = []
 
@@ -53,6 +56,16 @@ def run(core, cycles, words=None, syncs=(0,)):
         data = [present.get(s, 0) for s in range(4)]
         outputs.append(core.step(valid, data, int(cycle in syncs)))
     return outputs
+
+
+def second_of(segments):
+    """Stations with a station segment 1, as the linker passes them on."""
+    return tuple(pair[1] is not None for pair in segments)
+
+
+def second_held(tracks):
+    """Stations in which a track holds segment 1."""
+    return tuple(any(track.segment_in(s) == 1 for track in tracks) for s in range(4))
 
 
 # ----------------------------------------------------------------------------
@@ -270,7 +283,7 @@ def window_match():
         | (5 * 16384 + 100) << 13 | 300
     )
     assert tracks[0].word() == expected
-    assert core.momentum_select(10, tracks) == [tracks[0]]
+    assert core.momentum_select(10, tracks, second_of(segments)) == [tracks[0]]
     assert core.pending_tracks == {22: expected}
 
     # An unwritten word is an error
@@ -294,7 +307,7 @@ def track_order_and_slope_clamp():
         Track(7, 0, 0, 0b0011, 300, 1, 5, 3000, 0, (0, 1, 0, 0)),
         Track(7, 2, 0, 0b1100, 50, 0, 6, 4000, 0, (0, 0, 0, 0)),
     ]
-    assert len(core.momentum_select(10, tracks)) == 4
+    assert len(core.momentum_select(10, tracks, second_held(tracks))) == 4
     assert core.pending_tracks[22] == tracks[3].word()
     assert core.pending_tracks[23] == tracks[2].word()
     assert 24 not in core.pending_tracks
@@ -348,7 +361,7 @@ def lane_three_one_way():
     segments = [[None, None], [None, None], [segment_at(10, 600), None], [segment_at(10, 2000), None]]
     tracks = core.linker(400, segments)
     assert [(t.station, t.mask, t.partner, t.address) for t in tracks] == [(3, 0b1100, 2, 261)]
-    core.momentum_select(10, tracks)
+    core.momentum_select(10, tracks, second_of(segments))
     assert core.pending_tracks == {22: tracks[0].word()}
     assert (tracks[0].word() >> 32) & 0x3FFF == 11 | 1 << 4 | 77 << 5
     assert (tracks[0].word() >> 50) & 3 == 3
@@ -453,7 +466,7 @@ def chain_wrong_pairing_stations_0_1():
         (1, 0, (0, 0, 0, 0)),
         (1, 1, (1, 1, 0, 0)),
     ]
-    kept = core.momentum_select(10, tracks)
+    kept = core.momentum_select(10, tracks, second_of(segments))
     assert reporting(kept) == [(0, 0), (0, 1)]
     assert sorted(core.pending_tracks) == [22, 23]
     assert {core.pending_tracks[22], core.pending_tracks[23]} == {tracks[0].word(), tracks[1].word()}
@@ -475,7 +488,7 @@ def chain_wrong_pairing_stations_2_3():
         (0, 0, 0b0111), (1, 0, 0b0111), (2, 0, 0b1100), (2, 1, 0b0111), (3, 0, 0b1100),
     ]
     assert tracks[0].index == (0, 0, 0, 0) and tracks[1].index == (0, 0, 1, 0)
-    kept = core.momentum_select(10, tracks)
+    kept = core.momentum_select(10, tracks, second_of(segments))
     assert reporting(kept) == [(0, 0), (3, 0)]
     assert {core.pending_tracks[22], core.pending_tracks[23]} == {tracks[0].word(), tracks[4].word()}
 
@@ -485,7 +498,9 @@ def removal_by_removed_tracks():
     # T0 {0.0 1.0}, T2 {1.0 0.0 2.0}, T4 {2.0 3.0}, T6 {3.0 2.0}. T2 is a
     # copy of T0, so it is removed but can remove. T2 holds T4 one way, so T4
     # is removed and can remove nothing, although T2 is itself removed. T6
-    # is a copy of T4 alone and stays. Kept: T0 and T6.
+    # is a copy of T4 alone. T4's only remover T2 is removed by rule 2, so
+    # rule 3 passes nothing on, and rule 4 spares T6 because T4 is removed.
+    # Kept: T0 and T6.
     core = MtfCore([])
     tracks = [
         Track(3, 0, 0, 0b0011, 10, 0, 8, 100, 0, (0, 0, 0, 0)),
@@ -493,7 +508,7 @@ def removal_by_removed_tracks():
         Track(3, 2, 0, 0b1100, 30, 0, 8, 200, 0, (0, 0, 0, 0)),
         Track(3, 3, 0, 0b1100, 40, 0, 8, 200, 0, (0, 0, 0, 0)),
     ]
-    kept = core.momentum_select(10, tracks)
+    kept = core.momentum_select(10, tracks, second_held(tracks))
     assert reporting(kept) == [(0, 0), (3, 0)]
     assert core.pending_tracks == {22: tracks[3].word(), 23: tracks[0].word()}
 
@@ -508,7 +523,7 @@ def lane_order_of_removal():
     segments = [[segment_at(7, 100 * s), None] for s in range(4)]
     tracks = core.linker(11, segments)
     assert [(t.station, t.mask, t.pt) for t in tracks] == [(s, 0b1111, pt[s]) for s in range(4)]
-    kept = core.momentum_select(10, tracks)
+    kept = core.momentum_select(10, tracks, second_of(segments))
     assert reporting(kept) == [(0, 0)]
     assert core.pending_tracks == {22: tracks[0].word()}
 
@@ -522,7 +537,7 @@ def lane_order_of_removal():
         Track(4, 1, 0, 0b0011, 40, 0, 12, 300, 0, (1, 0, 0, 0)),
         Track(4, 1, 1, 0b0011, 40, 0, 12, 700, 0, (0, 1, 0, 0)),
     ]
-    kept = core.momentum_select(10, tracks)
+    kept = core.momentum_select(10, tracks, second_held(tracks))
     assert reporting(kept) == [(0, 0), (0, 1)]
     assert core.pending_tracks == {22: tracks[0].word(), 23: tracks[1].word()}
 
@@ -551,6 +566,434 @@ def timebase_rules():
     core.step([0] * 4, [0] * 4, 0)
     assert core.status() == 7
     assert (core.timebase.crossing, core.timebase.phase) == (0, 1)
+
+
+# ----------------------------------------------------------------------------
+# Removal of copies: worked cases and copies of one muon
+# ----------------------------------------------------------------------------
+
+def listed(*entries):
+    """Tracks of one crossing, each given by the segments that it holds, its
+    reporting segment first, as in "1.0 0.0 2.1"."""
+    tracks = []
+    for text in entries:
+        held = [tuple(int(part) for part in item.split(".")) for item in text.split()]
+        station, segment = held[0]
+        mask = 0
+        index = [0] * 4
+        for other, k in held:
+            mask |= 1 << other
+            index[other] = k
+        tracks.append(Track(5, station, segment, mask, 10 + len(tracks), 0, 8, 1000 * len(tracks), 0, tuple(index)))
+    return tracks
+
+
+def kept_of(*entries, second=None):
+    """Reporting segments of the tracks kept. second lists the stations
+    with a segment 1, by default those where a track holds one."""
+    core = MtfCore([])
+    tracks = listed(*entries)
+    present = second_held(tracks) if second is None else tuple(s in second for s in range(4))
+    kept = core.momentum_select(10, tracks, present)
+    assert sorted(core.pending_tracks.values()) == sorted(t.word() for t in kept[:2])
+    return reporting(kept)
+
+
+@check
+def worked_cases():
+    # Cases 1 to 4 of the removal of copies, each muon kept once
+    assert kept_of(
+        "0.0 1.0 2.0 3.0", "1.0 0.0 2.0 3.0", "2.0 0.0 1.0 3.0", "3.0 0.0 1.0 2.0",
+    ) == [(0, 0)]
+    assert kept_of("3.0 2.0") == [(3, 0)]
+    assert kept_of("0.0 1.0", "0.1 1.0", "1.0 0.0", "1.1 0.1") == [(0, 0), (0, 1)]
+
+    # Case 4: T3.0 is a copy of T2.0 alone, which T0.0 removed. T2.0 does
+    # not hold 0.0, and station 2 has a segment 1, so T3.0 stays
+    assert kept_of("0.0 1.0 2.0", "1.0 0.0 2.1", "2.0 3.0", "2.1 0.0 1.0", "3.0 2.0") == [(0, 0), (3, 0)]
+
+
+@check
+def removal_passed_on():
+    # Rule 3 (a): T1.1 holds 0.1 of its remover T0.1, and no other track
+    # holds 0.1, so its copy T2.0 goes with it
+    assert kept_of("0.0 1.0", "0.1 1.0", "1.0 0.0", "1.1 0.1 2.0", "2.0 1.1") == [(0, 0), (0, 1)]
+
+    # Rule 3 (b): T0.0 holds 1.0 of T1.0, the only segment of station 1
+    assert kept_of("0.0 1.0", "1.0 2.0", "2.0 1.0") == [(0, 0)]
+
+    # One muon whose lane 0 window takes 1.0 and 2.0, lane 1's 0.0, lane 2's
+    # 3.0 and lane 3's nothing
+    assert kept_of("0.0 1.0 2.0", "1.0 0.0", "2.0 3.0") == [(0, 0)]
+
+    # Muons A (0.0, 1.0) and B (1.1, 2.0), with 0.0 in lane 1's window for
+    # 1.1. T0.0 removes T1.1, which holds 0.0, but T1.0 also holds 0.0 and
+    # holds 1.0 where T1.1 holds 1.1, so B's copy T2.0 stays
+    assert kept_of("0.0 1.0", "1.0 0.0", "1.1 0.0 2.0", "2.0 1.1") == [(0, 0), (2, 0)]
+
+    # Chain 3 of the wrong pairings: A (0.0, 1.0), B (2.0, 3.0), lane 1
+    # takes 2.0. T2.0's remover T1.0 is removed by rule 2 itself, so
+    # nothing passes on to T3.0
+    assert kept_of("0.0 1.0", "1.0 0.0 2.0", "2.0 3.0", "3.0 2.0") == [(0, 0), (3, 0)]
+
+
+@check
+def lane1_pairing_layouts():
+    # A muon alone in station 1 gives 1.0, so muon A is 1.1 and one of 2.0
+    # and 2.1, muon B the other and 3.0. Lane 1's window for 1.1 takes B's
+    # station 2 segment. T1.1 removes B's lane 2 copy one way, and T3.0
+    # stays in all four layouts, because T1.1 holds B's segment and station
+    # 2 has two. Where lane 2's window for A's segment is closed, A's lane 2
+    # track is missing.
+    second = (1, 2)
+    assert kept_of("1.1 2.0", "2.0 3.0", "2.1 1.1", "3.0 2.0", second=second) == [(1, 1), (3, 0)]
+    assert kept_of("1.1 2.0", "2.0 3.0", "3.0 2.0", second=second) == [(1, 1), (3, 0)]
+    assert kept_of("1.1 2.1", "2.0 1.1", "2.1 3.0", "3.0 2.1", second=second) == [(1, 1), (3, 0)]
+    assert kept_of("1.1 2.1", "2.1 3.0", "3.0 2.1", second=second) == [(1, 1), (3, 0)]
+
+    # The same tracks with one segment in station 2 are one muon in
+    # stations 1 to 3
+    assert kept_of("1.1 2.0", "2.0 3.0", "3.0 2.0", second=(1,)) == [(1, 1)]
+
+
+@check
+def copy_of_lone_track():
+    # Rule 4: windows of lane 0 take 1.0 alone, lane 1 2.0, lane 2 3.0 and
+    # lane 3 2.0. T1.0 holds 2.0 one way, so T2.0 cannot remove, and no
+    # track that can remove is related to it. T3.0, its copy, is removed.
+    assert kept_of("0.0 1.0", "1.0 2.0", "2.0 3.0", "3.0 2.0") == [(0, 0), (2, 0)]
+
+
+CLOSED_FIELD = (31, 0)
+
+
+def chain_quality(lane, address):
+    bend = address & 0x3F
+    if bend >= 32:
+        bend -= 64
+    quality = 15 if lane == 2 else 10 if lane == 0 and bend <= -4 else 1
+    return 100 | quality << 10
+
+
+@check
+def copies_lane_chain():
+    # Muon A at 0.0 (bin 3) and 1.0 (bin 5), slope bin 8; muon B at 0.1
+    # (bin 10), 1.1 (bin 12) and 2.0 (bin 14), slope bin 10. T0.1 holds 1.0,
+    # and its bend (300 - 2500) >> 8 = -9 gives quality 10. T0.1 removes
+    # T1.1 one way, and T2.0, related both ways to T1.1 alone, goes with it
+    # because T1.1 holds 0.1. Kept: T0.1 (B) first, then T0.0 (A).
+    closed = CLOSED_FIELD
+    writes = [
+        table_write(WINDOW_BASE, 0, 8 << 5 | 3, window_bounds((5, 5), closed, closed)),
+        table_write(WINDOW_BASE, 0, 10 << 5 | 10, window_bounds((5, 5), closed, closed)),
+        table_write(WINDOW_BASE, 1, 8 << 5 | 5, window_bounds((3, 3), closed, closed)),
+        table_write(WINDOW_BASE, 1, 10 << 5 | 12, window_bounds((10, 10), (14, 14), closed)),
+        table_write(WINDOW_BASE, 2, 10 << 5 | 14, window_bounds(closed, (12, 12), closed)),
+    ]
+    core = MtfCore(writes, momentum_source=chain_quality)
+    segments = [
+        [segment_at(3, 300), segment_at(10, 2500)],
+        [segment_at(5, 300), segment_at(12, 2500)],
+        [segment_at(14, 2500), None],
+        [None, None],
+    ]
+    tracks = core.linker(12, segments)
+    assert [(t.station, t.segment, t.mask, t.index) for t in tracks] == [
+        (0, 0, 0b0011, (0, 0, 0, 0)),
+        (0, 1, 0b0011, (1, 0, 0, 0)),
+        (1, 0, 0b0011, (0, 0, 0, 0)),
+        (1, 1, 0b0111, (1, 1, 0, 0)),
+        (2, 0, 0b0110, (0, 1, 0, 0)),
+    ]
+    kept = core.momentum_select(10, tracks, second_of(segments))
+    assert reporting(kept) == [(0, 0), (0, 1)]
+    assert core.pending_tracks == {22: tracks[1].word(), 23: tracks[0].word()}
+    assert [t.quality for t in kept] == [1, 10]
+
+
+@check
+def copies_one_muon():
+    # One muon at 0.0, 1.0 and 2.0 (bins 5, 11 and 18). Lane 0 takes station
+    # 1, lane 1 station 2 and lane 2 station 1. T0.0 removes T1.0 one way,
+    # and T2.0 goes with T1.0 because T0.0 holds 1.0, the only segment of
+    # station 1. Kept: T0.0 alone.
+    closed = CLOSED_FIELD
+    writes = [
+        table_write(WINDOW_BASE, 0, 8 << 5 | 5, window_bounds((10, 12), closed, closed)),
+        table_write(WINDOW_BASE, 1, 8 << 5 | 11, window_bounds(closed, (17, 19), closed)),
+        table_write(WINDOW_BASE, 2, 8 << 5 | 18, window_bounds(closed, (10, 12), closed)),
+    ]
+    core = MtfCore(writes, momentum_source=momentum_tag)
+    segments = [[segment_at(5, 300), None], [segment_at(11, 300), None], [segment_at(18, 300), None], [None, None]]
+    tracks = core.linker(13, segments)
+    assert [(t.station, t.mask) for t in tracks] == [(0, 0b0011), (1, 0b0110), (2, 0b0110)]
+    kept = core.momentum_select(10, tracks, second_of(segments))
+    assert reporting(kept) == [(0, 0)]
+    assert core.pending_tracks == {22: tracks[0].word()}
+
+
+@check
+def one_muon_as_two():
+    # One muon in all four stations (bins 3, 7, 12 and 16). Lane 0 takes 1.0
+    # and 2.0, lane 1 takes 0.0, lane 2 takes 3.0 and lane 3 nothing. T0.0
+    # removes T1.0 both ways and T2.0 one way. One word, T0.0.
+    closed = CLOSED_FIELD
+    writes = [
+        table_write(WINDOW_BASE, 0, 8 << 5 | 3, window_bounds((7, 7), (12, 12), closed)),
+        table_write(WINDOW_BASE, 1, 8 << 5 | 7, window_bounds((3, 3), closed, closed)),
+        table_write(WINDOW_BASE, 2, 8 << 5 | 12, window_bounds(closed, closed, (16, 16))),
+        table_write(WINDOW_BASE, 3, 8 << 5 | 16, window_bounds(closed, closed, closed)),
+    ]
+    core = MtfCore(writes, momentum_source=momentum_tag)
+    segments = [[segment_at(b, 300), None] for b in (3, 7, 12, 16)]
+    tracks = core.linker(14, segments)
+    assert [(t.station, t.mask) for t in tracks] == [(0, 0b0111), (1, 0b0011), (2, 0b1100)]
+    kept = core.momentum_select(10, tracks, second_of(segments))
+    assert reporting(kept) == [(0, 0)]
+    assert core.pending_tracks == {22: tracks[0].word()}
+
+
+# ----------------------------------------------------------------------------
+# Station segments of two muons
+# ----------------------------------------------------------------------------
+
+def stored(core, crossing, station, superlayer, positions):
+    slots = core.store[2 * station + superlayer]
+    for slot, position in enumerate(positions):
+        slots[slot] = Segment(crossing, station, superlayer, position, 200 + position % 7, 4)
+
+
+def wide_window(lane, address):
+    return window_bounds((0, 31), (0, 31), (0, 31))
+
+
+@check
+def station_segment_of_one_muon():
+    # Station 0: A (bin 4) and B (bin 14) in superlayer 0, B alone in
+    # superlayer 1. Station 1: A and B in both. Every window takes every
+    # bin. B's superlayer 1 segment is nearer B's superlayer 0 segment, so
+    # station segment 0 is A's alone and 1 is B's of both superlayers, and
+    # a word carries A's position.
+    core = MtfCore([], window_source=wide_window, momentum_source=momentum_tag)
+    a = 4 * 16384 + 4096
+    b = 14 * 16384 + 4096
+    stored(core, 60, 0, 0, [b, a])
+    stored(core, 60, 0, 1, [b + 300])
+    stored(core, 60, 1, 0, [a + 100, b + 100])
+    stored(core, 60, 1, 1, [a + 200, b + 200])
+    core.segstore_readout(10, 60)
+    _, segments, tracks, kept = core.selections[-1]
+    assert [(g.position, g.quality) for g in segments[0]] == [(a, 4), ((b + b + 300) >> 1, 8)]
+    assert [(g.position, g.quality) for g in segments[1]] == [(a + 150, 8), (b + 150, 8)]
+    assert segments[0][1].slope == ((200 + b % 7) + (200 + (b + 300) % 7)) >> 1
+    assert sorted(word >> 13 & 0x7FFFF for word in core.pending_tracks.values()) == [a, (b + b + 300) >> 1]
+    assert all(slot is None or slot.free_from == 11 for slots in core.store for slot in slots)
+
+    # Two in superlayer 1 and one in superlayer 0: the single one goes with
+    # the nearer, the lower one on a tie (2c = a + b)
+    first = Segment(0, 0, 0, 150000, 0, 3)
+    low = Segment(0, 0, 1, 100000, 0, 4)
+    high = Segment(0, 0, 1, 200000, 0, 4)
+    assert pair_superlayers([first], [low, high]) == [(first, low), (None, high)]
+    first.position = 150001
+    assert pair_superlayers([first], [low, high]) == [(None, low), (first, high)]
+    assert pair_superlayers([low, high], [first]) == [(low, None), (high, first)]
+    first.position = 120000
+    assert pair_superlayers([low, high], [first]) == [(low, first), (high, None)]
+    assert pair_superlayers([low, high], [low, high]) == [(low, low), (high, high)]
+    assert pair_superlayers([], [high]) == [(None, high), (None, None)]
+
+
+# ----------------------------------------------------------------------------
+# Misplaced bx_sync
+# ----------------------------------------------------------------------------
+
+def line(position_bin):
+    """Layer-0 position and slope of a line whose drifts are 700, 1228, 940
+    and 988 in wires 8 * bin + 4 and 8 * bin + 5."""
+    return (HALF_CELL * (8 * position_bin + 4) + 700, 120)
+
+
+def muon(crossing, bins, missing=None):
+    """Muon whose hits reach each station's link about a cycle after those
+    of the station below, so that no two builders offer their first
+    candidate in one cycle."""
+    offsets = {(s, h): 8 * s for s in bins for h in range(2)}
+    return Muon(32 * crossing - 12, {s: line(b) for s, b in bins.items()}, missing=missing or {}, offsets=offsets)
+
+
+def link_words(muons, words=None):
+    """Hit words of (muon, frame) pairs on their links, each in the first
+    free cycle from that of its TDC time."""
+    words = words or {}
+    hits = sorted(
+        ((frame + (3 * hit.tdc) // 32, hit.station, hit.word()) for muon, frame in muons for hit in muon.hits()),
+    )
+    for cycle, station, word in hits:
+        start = cycle
+        while station in words.get(cycle, {}):
+            cycle += 1
+        assert cycle - start <= 16
+        words.setdefault(cycle, {})[station] = word
+    return words
+
+
+def stage_counts(core):
+    cycle = core.cycle
+    return {
+        "link": sum(map(len, core.pending_writes.values())),
+        "buffer": sum(
+            1 for buffer in core.hitbuf for hit in buffer
+            if hit is not None and (hit.free_from is None or hit.free_from > cycle)
+        ),
+        "builder": sum(map(len, core.pending_candidates.values())) + sum(map(len, core.builder_queues)),
+        "dispatch": len(core.dispatch_queue),
+        "fit": sum(1 for free in core.fit_free_from if free > cycle) + sum(map(len, core.pending_segments.values())),
+        "store": sum(1 for slots in core.store for slot in slots if slot is not None and slot.free_from is None),
+    }
+
+
+def realigned(words, syncs, pulse, cycles, window=near_window):
+    """Runs a core through a misplaced pulse and, for reference, one given
+    only the hit words sampled after it. Returns both runs' words and
+    counts, the stages in flight at the pulse and the old words left."""
+    writes = [(ADDRESS_CONTROL, 1)]
+    core = MtfCore(writes, window_source=window, momentum_source=momentum_tag)
+    reference = MtfCore(writes, window_source=window, momentum_source=momentum_tag)
+    after = {cycle: present for cycle, present in words.items() if cycle > pulse}
+    outputs = []
+    expected = []
+    for cycle in range(cycles):
+        present = words.get(cycle, {})
+        valid = [int(s in present) for s in range(4)]
+        data = [present.get(s, 0) for s in range(4)]
+        if cycle == pulse:
+            flight = stage_counts(core)
+        trk_valid, trk_data = core.step(valid, data, int(cycle in syncs))
+        if trk_valid:
+            outputs.append((cycle, trk_data))
+        if cycle == pulse:
+            assert not any(stage_counts(core).values())
+            at_pulse = core.counters()
+            pending = dict(core.pending_tracks)
+        present = after.get(cycle, {})
+        trk_valid, trk_data = reference.step(
+            [int(s in present) for s in range(4)], [present.get(s, 0) for s in range(4)], int(cycle in syncs))
+        if trk_valid:
+            expected.append((cycle, trk_data))
+    assert core.idle() and reference.idle()
+    assert not any(core.unspecified.values()), core.unspecified
+    counts = [total - before for total, before in zip(core.counters(), at_pulse)]
+    return outputs, expected, counts, reference.counters(), flight, pending
+
+
+def words_of(outputs, first):
+    return [(cycle, word) for cycle, word in outputs if cycle >= first]
+
+
+@check
+def realign_backward():
+    # Muons of crossings 100 to 102 (3-hit groups, so that every fit meets
+    # its deadline) are in the store when bx_sync comes in phase 1 of
+    # crossing 160. Their keys would be read at crossings 180 to 182 of the
+    # new alignment, where muons of crossings 100 and 101 now lie. After
+    # the pulse every slot is free and the new muons leave alone.
+    frame = 5
+    pulse = frame + 3 * 160 + 1
+    old = [
+        (muon(100 + k, {s: b for s in range(4)}, {(s, h): (k + s + h) % 4 for s in range(4) for h in range(2)}), frame)
+        for k, b in enumerate((4, 11, 18))
+    ]
+    new = [(muon(30, {s: 8 for s in range(4)}), pulse), (muon(100, {s: 15 for s in range(4)}), pulse)]
+    words = link_words(old + new)
+    outputs, expected, counts, reference, flight, pending = realigned(
+        words, {frame, pulse}, pulse, pulse + 3 * 190, window=wide_window)
+    assert flight == {"link": 0, "buffer": 0, "builder": 0, "dispatch": 0, "fit": 0, "store": 24}
+    assert not pending and outputs == expected
+    assert [(word >> 52, word >> 46 & 0xF, (word >> 13 & 0x7FFFF) >> 14) for _, word in outputs] == [
+        (30, 0xF, 8), (100, 0xF, 15)]
+    assert counts == reference and counts[6] == 0
+
+
+@check
+def realign_forward():
+    # Muons of crossings 3400 to 3409 fill all 32 slots when bx_sync comes
+    # in phase 1 of crossing 3472. Their keys are not read for almost an
+    # orbit, and every slot must still be free for the new muons.
+    frame = 5
+    pulse = frame + 3 * 3472 + 1
+    old = [
+        (muon(3400 + 3 * k, {s: b for s in range(4)}, {(s, h): (k + s + h) % 4 for s in range(4) for h in range(2)}),
+         frame)
+        for k, b in enumerate((3, 8, 13, 18))
+    ]
+    new = [(muon(30, {s: 5 for s in range(4)}), pulse), (muon(60, {s: 16 for s in range(4)}), pulse)]
+    words = link_words(old + new)
+    outputs, expected, counts, reference, flight, pending = realigned(words, {frame, pulse}, pulse, pulse + 3 * 150)
+    assert flight == {"link": 0, "buffer": 0, "builder": 0, "dispatch": 0, "fit": 0, "store": 32}
+    assert not pending and outputs == expected
+    assert [(word >> 52, word >> 46 & 0xF) for _, word in outputs] == [(30, 0xF), (60, 0xF)]
+    assert counts == reference and counts[6] == 0
+
+
+@check
+def realign_traffic():
+    # bx_sync in phase 2 of crossing 100 with hits on the links and in the
+    # buffers, candidates in the builder and dispatch queues, fits running
+    # and segments stored. Crossing 19 was read out five cycles before: its
+    # best word leaves in phase 1 of crossing 2 with 3483, the output
+    # crossing counter of the cycle before (phase 0 of crossing 2, 2 - 83),
+    # and its second would leave in phase 2 and is dropped. Old hits that
+    # arrive after the pulse lie outside the window.
+    # Once the old words have left, words and counts are those of a core
+    # that sees only the hits after the pulse.
+    frame = 5
+    pulse = frame + 3 * 100 + 2
+    pairs = [(0, 1), (2, 3), (0, 2), (1, 3)]
+    old = [(muon(4 + 14 * k, {s: 2 + 5 * k for s in pairs[k]}), frame) for k in range(4) if k != 1]
+    old += [(muon(19, {1: b, 3: b}), frame) for b in (5, 16)]
+    old += [(muon(69, {s: b for s in range(4)}), frame) for b in (7, 18)]
+    old += [(muon(94, {0: 11, 2: 11}), frame)]
+    new = [(muon(2 + 14 * k, {s: 4 + 5 * k % 18 for s in pairs[k % 4]}), pulse) for k in range(7)]
+    words = link_words(old + new)
+    outputs, expected, counts, reference, flight, pending = realigned(words, {frame, pulse}, pulse, pulse + 3 * 200)
+    assert all(flight.values()), flight
+    assert [(cycle - pulse, word >> 52) for cycle, word in sorted(pending.items())] == [(7, 19), (8, 19)]
+    sent = [(cycle, word) for cycle, word in words_of(outputs, pulse + 1) if cycle < pulse + 14]
+    assert sent == [(pulse + 7, pending[pulse + 7] & ((1 << 52) - 1) | 3483 << 52)]
+    assert words_of(outputs, pulse + 14) == expected
+    assert len(expected) == 7 and all(word >> 52 == 2 + 14 * k for k, (_, word) in enumerate(expected))
+    counts[7] -= len(sent)
+    assert counts == reference and counts[1] > 0
+
+
+@check
+def words_in_phase_2():
+    # One muon (or two) in stations 0 and 1 of crossing 20, read out in
+    # cycle 305. bx_sync 1, 4, 7 or 10 cycles later puts cycle 317, where
+    # the best word would leave, in phase 2: it is dropped and not counted.
+    # The second word, in cycle 318, is in phase 0 and leaves. With the
+    # pulse 2, 5, 8 or 11 cycles after the readout the best word leaves in
+    # phase 1 and the second is dropped, and with 3 both leave.
+    # Both words carry the output crossing counter of cycle 316, which
+    # restarts at 3481 in the cycle after a pulse and counts on after each
+    # phase 2. A pulse in cycle 306 or 307 gives 3484, 308 or 310 gives
+    # 3483, 313 gives 3482 and 315 gives 3481. A pulse from cycle 316 on
+    # leaves the number at 20, also for a second word sent after it.
+    for offset, count, sent in (
+        (1, 1, {}), (4, 1, {}), (7, 1, {}), (10, 1, {}),
+        (1, 2, {318: 3484}), (2, 2, {317: 3484}), (3, 2, {317: 3483, 318: 3483}),
+        (5, 2, {317: 3483}), (8, 2, {317: 3482}), (10, 2, {318: 3481}),
+        (11, 2, {317: 20}), (12, 2, {317: 20, 318: 20}), (13, 2, {317: 20, 318: 20}),
+    ):
+        core = MtfCore([(ADDRESS_CONTROL, 1)], window_source=near_window, momentum_source=momentum_tag)
+        for station in (0, 1):
+            stored(core, 20, station, 0, [b * 16384 + 4096 for b in (5, 16)[:count]])
+        outputs = run(core, 330, syncs=(5, 305 + offset))
+        numbers = {cycle: data >> 52 for cycle, (trk_valid, data) in enumerate(outputs) if trk_valid}
+        assert numbers == sent, (offset, count, numbers)
+        assert all((cycle - 305 - offset) % 3 != 2 for cycle in numbers if cycle > 305 + offset)
+        assert core.count["tracks"] == len(sent) and core.status() == 3
 
 
 def main():
