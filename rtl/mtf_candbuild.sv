@@ -9,6 +9,7 @@ module mtf_candbuild #(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       scan_en,
+  input  logic                       realign,
   input  logic [6:0]                 stamp,
   input  logic [9:0]                 vdrift,
   input  logic [1:0]                 anchor_next,
@@ -30,6 +31,25 @@ module mtf_candbuild #(
 );
 
   localparam int DEPTH = mtf_pkg::BUILDER_QUEUE;
+
+  // ==========================================================================
+  // Realignment flush
+  // ==========================================================================
+
+  // The copy is 1 two cycles after a misplaced pulse. Every anchor, group and
+  // queue entry then comes from hits taken up to the pulse, and all of them
+  // are dropped. The unit gate is open in that cycle whenever one of them is
+  // held. The keep attribute stops synthesis from merging the copies.
+  logic flush;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= realign;
+    end
+  end
 
   // ==========================================================================
   // Unit clock gate
@@ -86,7 +106,7 @@ module mtf_candbuild #(
     if (!rst_n) begin
       select_valid <= 1'b0;
     end else begin
-      select_valid <= |form;
+      select_valid <= ~flush & (|form);
       assert (!(anchor_valid[0] && anchor_valid[1]));
       assert (anchor_valid[0] || (found[0] == '0 && anchor_wire[0] == '0 && read_position[0] == '0));
       assert (anchor_valid[1] || (found[1] == '0 && anchor_wire[1] == '0 && read_position[1] == '0));
@@ -206,7 +226,7 @@ module mtf_candbuild #(
     if (!rst_n) begin
       rebase_valid <= 1'b0;
     end else begin
-      rebase_valid <= select_valid;
+      rebase_valid <= select_valid & ~flush;
     end
   end
 
@@ -317,7 +337,10 @@ module mtf_candbuild #(
       slot_valid <= '0;
       slot_old   <= '0;
     end else begin
-      if (pop) begin
+      if (flush) begin
+        slot_valid <= '0;
+        slot_old   <= '0;
+      end else if (pop) begin
         slot_valid <= valid_above | target_pop;
         slot_old   <= old_above & ~target_pop;
       end else begin

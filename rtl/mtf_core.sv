@@ -65,6 +65,7 @@ module mtf_core #(
   timebase_t   timebase;
   logic        sync_misplaced;
   logic        sync_missing;
+  logic        realign;
   logic        clear_misplaced;
   logic        clear_missing;
   logic [11:0] store_crossing;
@@ -82,6 +83,7 @@ module mtf_core #(
     .timebase         (timebase),
     .sync_misplaced   (sync_misplaced),
     .sync_missing     (sync_missing),
+    .realign          (realign),
     .store_crossing   (store_crossing),
     .oldest_crossing  (oldest_crossing),
     .readout_phase    (readout_phase),
@@ -108,6 +110,7 @@ module mtf_core #(
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
+    .realign           (realign),
     .hit_data          ({hit3_data, hit2_data, hit1_data, hit0_data}),
     .hit_valid         ({hit3_valid, hit2_valid, hit1_valid, hit0_valid}),
     .timebase          (timebase),
@@ -135,6 +138,7 @@ module mtf_core #(
   mtf_segstore #(.FIT_UNITS(FIT_UNITS)) u_segstore (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .realign          (realign),
     .crossing         (store_crossing),
     .oldest_crossing  (oldest_crossing),
     .window_wraps     (window_wraps),

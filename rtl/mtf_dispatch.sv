@@ -8,6 +8,7 @@ module mtf_dispatch #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           realign,
   input  logic [6:0]                     stamp,
   input  logic [3:0]                     builder_valid,
   input  mtf_pkg::candidate_t [3:0]      builder_head,
@@ -20,6 +21,26 @@ module mtf_dispatch #(
 );
 
   localparam int DEPTH = mtf_pkg::DISPATCH_QUEUE;
+
+  // ==========================================================================
+  // Realignment flush
+  // ==========================================================================
+
+  // The copy is 1 two cycles after a misplaced pulse. The queue and the bus
+  // then hold only candidates of hits taken up to the pulse, and both are
+  // emptied. Moves in the cycle of the strobe and of the copy carry the same
+  // candidates, so they leave the rotation as it was at the pulse. The keep
+  // attribute stops synthesis from merging the copies of the units.
+  logic flush;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= realign;
+    end
+  end
 
   // ==========================================================================
   // Station rotation
@@ -133,13 +154,20 @@ module mtf_dispatch #(
           queue_expired[q] <= queue_valid[q] & expire_next[q];
         end
       end
-      queue_valid   <= valid_next;
-      write_pointer <= write_next;
-      if (move) begin
+      if (move && !realign && !flush) begin
         last_served <= serve;
       end
-      read_pointer <= read_pointer + pop_count;
-      write_slot   <= (&valid_next) ? '0 : DEPTH'(1) << write_next;
+      if (flush) begin
+        queue_valid   <= '0;
+        write_pointer <= '0;
+        read_pointer  <= '0;
+        write_slot    <= DEPTH'(1);
+      end else begin
+        queue_valid   <= valid_next;
+        write_pointer <= write_next;
+        read_pointer  <= read_pointer + pop_count;
+        write_slot    <= (&valid_next) ? '0 : DEPTH'(1) << write_next;
+      end
     end
   end
 
@@ -256,7 +284,7 @@ module mtf_dispatch #(
           busy_count[u] <= busy_count[u] - 4'd1;
         end
       end
-      bus_valid <= issue;
+      bus_valid <= flush ? '0 : issue;
     end
   end
 

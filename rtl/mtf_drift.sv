@@ -6,6 +6,7 @@
 module mtf_drift (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               realign,
   input  logic [31:0]        hit_data,
   input  logic               hit_valid,
   // verilator lint_off UNUSEDSIGNAL
@@ -117,6 +118,26 @@ module mtf_drift (
   end
 
   // ==========================================================================
+  // Realignment flush
+  // ==========================================================================
+
+  // The copy is 1 two cycles after a misplaced pulse. The check and scaling
+  // stages then hold words taken up to the pulse and the link register the
+  // first word taken after it, so the scaling and output stages load nothing
+  // and the check stage loads as usual. The keep attribute stops synthesis
+  // from merging the copies of the units.
+  logic flush;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= realign;
+    end
+  end
+
+  // ==========================================================================
   // Drift position, multiplier over two stages
   // ==========================================================================
 
@@ -132,7 +153,7 @@ module mtf_drift (
     if (!rst_n) begin
       scale_valid <= 1'b0;
     end else begin
-      scale_valid <= check_valid;
+      scale_valid <= check_valid & ~flush;
     end
   end
 
@@ -163,7 +184,7 @@ module mtf_drift (
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= scale_valid;
+      out_valid <= scale_valid & ~flush;
     end
   end
 

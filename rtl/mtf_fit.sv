@@ -7,6 +7,7 @@ module mtf_fit (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
+  input  logic                realign,
   // verilator lint_off UNUSEDSIGNAL
   input  mtf_pkg::config_t    cfg,
   // verilator lint_on UNUSEDSIGNAL
@@ -274,6 +275,28 @@ module mtf_fit (
   endfunction
 
   // ==========================================================================
+  // Realignment flush
+  // ==========================================================================
+
+  // The copy is 1 two cycles after a misplaced pulse, when the unit holds a
+  // candidate of hits taken up to the pulse or none. The combinations in
+  // flight and the segment or rejection about to be offered are dropped. The
+  // running best is left alone, to keep the compare loop as it is, since the
+  // first combination of the next candidate replaces it. The unit gate is open
+  // in that cycle whenever one of the cleared flops is set. The keep attribute
+  // stops synthesis from merging the copies of the units.
+  logic flush;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= realign;
+    end
+  end
+
+  // ==========================================================================
   // Unit clock gate
   // ==========================================================================
 
@@ -323,7 +346,9 @@ module mtf_fit (
       active <= 1'b0;
       index  <= '0;
     end else begin
-      if (bus_valid) begin
+      if (flush) begin
+        active <= 1'b0;
+      end else if (bus_valid) begin
         active <= 1'b1;
         index  <= '0;
       end else if (active) begin
@@ -924,7 +949,7 @@ module mtf_fit (
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[4:0], active};
+      stage_valid <= flush ? '0 : {stage_valid[4:0], active};
     end
   end
 
@@ -990,9 +1015,9 @@ module mtf_fit (
       segment_valid <= 1'b0;
       fit_reject    <= 1'b0;
     end else begin
-      finish        <= {finish[6:0], stage_valid[5] & stage6_last};
-      segment_valid <= finish[7] & result_found;
-      fit_reject    <= finish[7] & ~result_found;
+      finish        <= flush ? '0 : {finish[6:0], stage_valid[5] & stage6_last};
+      segment_valid <= ~flush & finish[7] & result_found;
+      fit_reject    <= ~flush & finish[7] & ~result_found;
       if (finish[0]) begin
         result_found <= best_found;
       end

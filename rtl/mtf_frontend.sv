@@ -9,6 +9,7 @@ module mtf_frontend #(
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
+  input  logic                              realign,
   input  logic [3:0][31:0]                  hit_data,
   input  logic [3:0]                        hit_valid,
   input  mtf_pkg::timebase_t                timebase,
@@ -47,6 +48,7 @@ module mtf_frontend #(
     mtf_drift u_drift (
       .clk             (clk),
       .rst_n           (rst_n),
+      .realign         (realign),
       .hit_data        (hit_data[s]),
       .hit_valid       (hit_valid[s]),
       .timebase        (timebase),
@@ -89,6 +91,7 @@ module mtf_frontend #(
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_en         (scan_en),
+      .realign         (realign),
       .stamp           (timebase.stamp),
       .next_valid      (next_valid[b / 2]),
       .next_superlayer (next_superlayer[b / 2]),
@@ -131,6 +134,7 @@ module mtf_frontend #(
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_en         (scan_en),
+      .realign         (realign),
       .stamp           (timebase.stamp),
       .vdrift          (cfg.vdrift),
       .anchor_next     (anchor_next[2 * s +: 2]),
@@ -166,6 +170,7 @@ module mtf_frontend #(
   ) u_dispatch (
     .clk             (clk),
     .rst_n           (rst_n),
+    .realign         (realign),
     .stamp           (timebase.stamp),
     .builder_valid   (builder_valid),
     .builder_head    (builder_head),
@@ -188,6 +193,7 @@ module mtf_frontend #(
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
+      .realign       (realign),
       .cfg           (cfg),
       .issue         (issue[u]),
       .bus_valid     (bus_valid[u]),
@@ -211,6 +217,24 @@ module mtf_frontend #(
     return total[2:0];
   endfunction
 
+  // Events in the cycle of the realignment strobe and the next belong to work
+  // that the units drop, so they are not counted. Malformed and window counts
+  // stay, since they belong to the port cycles of their words. The keep
+  // attribute stops synthesis from merging this copy with those of the units.
+  logic flush;
+  logic dropped;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= realign;
+    end
+  end
+
+  assign dropped = realign | flush;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       malformed_count   <= '0;
@@ -223,11 +247,11 @@ module mtf_frontend #(
     end else begin
       malformed_count   <= ones(8'(malformed));
       window_count      <= ones(8'(window_miss));
-      buffer_full_count <= ones(full_drop);
-      queue_full_count  <= ones(8'(queue_full));
-      fit_reject_count  <= ones(8'(fit_reject));
-      deadline_count    <= deadline_drop;
-      fit_issued_event  <= |issue;
+      buffer_full_count <= dropped ? '0 : ones(full_drop);
+      queue_full_count  <= dropped ? '0 : ones(8'(queue_full));
+      fit_reject_count  <= dropped ? '0 : ones(8'(fit_reject));
+      deadline_count    <= dropped ? '0 : deadline_drop;
+      fit_issued_event  <= ~dropped & (|issue);
     end
   end
 

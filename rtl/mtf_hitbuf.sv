@@ -9,6 +9,7 @@ module mtf_hitbuf #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
+  input  logic                  realign,
   input  logic [6:0]            stamp,
   input  logic                  next_valid,
   input  logic                  next_superlayer,
@@ -44,6 +45,26 @@ module mtf_hitbuf #(
   logic [6:0]         entry_stamp    [ENTRIES];
 
   // ==========================================================================
+  // Realignment flush
+  // ==========================================================================
+
+  // The copy is 1 two cycles after a misplaced pulse, when every entry and
+  // every write still holds a hit taken up to the pulse. The buffer then
+  // empties as after a reset and the anchor pipeline drops its anchors. The
+  // unit gate is open in that cycle whenever one of the cleared flops is set.
+  // The keep attribute stops synthesis from merging the copies of the units.
+  logic flush;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= realign;
+    end
+  end
+
+  // ==========================================================================
   // Unit clock gate
   // ==========================================================================
 
@@ -65,7 +86,7 @@ module mtf_hitbuf #(
       write_enable <= 1'b0;
       gate_enable  <= 1'b1;
     end else begin
-      write_enable <= write_next;
+      write_enable <= write_next & ~flush;
       gate_enable  <= (|entry_valid) | write_enable | write_next;
       assert (write_enable == (write_valid & (write_superlayer == SUPERLAYER)));
     end
@@ -240,7 +261,7 @@ module mtf_hitbuf #(
 
   assign release_select = anchor_valid ? anchor_select : '0;
   assign kept           = entry_valid & ~release_select;
-  assign valid_next     = kept | write_here;
+  assign valid_next     = flush ? '0 : (kept | write_here);
   assign used_next      = (entry_used | mark) & ~write_here;
 
   // Lowest free entry of the next cycle
@@ -280,7 +301,7 @@ module mtf_hitbuf #(
     logic [ENTRIES-1:0] layer_match;
     logic [ENTRIES-1:0] stored_pick;
 
-    assign wanted = (|due_q) & (due_layer != 2'(l));
+    assign wanted = (|due_q) & ~flush & (due_layer != 2'(l));
 
     always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -325,14 +346,14 @@ module mtf_hitbuf #(
       found           <= '0;
       form            <= 1'b0;
     end else begin
-      early_q         <= early_d;
-      due_q           <= early_q;
-      due_layer       <= due_layer_d;
+      early_q         <= flush ? '0 : early_d;
+      due_q           <= flush ? '0 : early_q;
+      due_layer       <= flush ? '0 : due_layer_d;
       window_low      <= window_low_d;
       window_next     <= window_next_d;
-      anchor_select   <= due_q;
-      anchor_valid    <= |due_q;
-      anchor_layer    <= due_layer;
+      anchor_select   <= flush ? '0 : due_q;
+      anchor_valid    <= ~flush & (|due_q);
+      anchor_layer    <= flush ? '0 : due_layer;
       partner_pick    <= pick_d;
       found           <= found_d;
       form            <= form_d;

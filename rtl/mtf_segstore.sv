@@ -8,6 +8,7 @@ module mtf_segstore #(
 ) (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      realign,
   input  logic [11:0]                               crossing,
   input  logic [11:0]                               oldest_crossing,
   input  logic                                      window_wraps,
@@ -22,8 +23,9 @@ module mtf_segstore #(
 
   import mtf_pkg::*;
 
-  // The key keeps the whole crossing. A shorter key would alias the slots
-  // left behind by a realignment before their crossing comes round again.
+  // The key keeps the whole crossing. A slot is freed by the readout of its
+  // key, or with every other slot by a realignment, so no key is held longer
+  // than the 80 crossings of the acceptance window.
   localparam int KEY_BITS  = 12;
   localparam int UNIT_BITS = $clog2(FIT_UNITS + 1);
 
@@ -35,6 +37,27 @@ module mtf_segstore #(
   logic [31:0][KEY_BITS-1:0] slot_key;
   logic [31:0][18:0]         slot_position;
   logic [31:0][14:0]         slot_slope;
+
+  // ==========================================================================
+  // Realignment flush
+  // ==========================================================================
+
+  // The copy is 1 two cycles after a misplaced pulse. The offer of that
+  // cycle, the staged offer and every slot then hold segments of hits taken
+  // up to the pulse, and all of them are dropped without a count. The
+  // readout pipeline is left alone, so a readout made before the pulse still
+  // forms its station segments. The keep attribute stops synthesis from
+  // merging the copies of the units.
+  logic flush;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= realign;
+    end
+  end
 
   // ==========================================================================
   // Offer, in its own cycle
@@ -115,7 +138,7 @@ module mtf_segstore #(
     if (!rst_n) begin
       staged_count <= '0;
     end else begin
-      staged_count <= offered_count;
+      staged_count <= flush ? '0 : offered_count;
     end
   end
 
@@ -162,8 +185,8 @@ module mtf_segstore #(
         lowest       = free & ~(free - 4'd1);
         above_lowest = free & ~lowest;
         next_lowest  = above_lowest & ~(above_lowest - 4'd1);
-        first_here   = port_accepted[0] & port_group[0][g];
-        second_here  = port_accepted[1] & port_group[1][g];
+        first_here   = port_accepted[0] & ~flush & port_group[0][g];
+        second_here  = port_accepted[1] & ~flush & port_group[1][g];
         write_first[4*g +: 4]  <= {4{first_here}} & lowest;
         write_second[4*g +: 4] <= {4{second_here}} & (first_here ? next_lowest : lowest);
       end
@@ -193,7 +216,7 @@ module mtf_segstore #(
     if (!rst_n) begin
       slot_valid <= '0;
     end else begin
-      slot_valid <= (slot_valid | write_first | write_second) & ~match;
+      slot_valid <= flush ? '0 : (slot_valid | write_first | write_second) & ~match;
     end
   end
 
@@ -489,7 +512,7 @@ module mtf_segstore #(
       drop_count   <= '0;
     end else begin
       extra_drop_q <= extra_drop;
-      drop_count   <= 5'(write_drop) + extra_total;
+      drop_count   <= (flush ? 5'd0 : 5'(write_drop)) + extra_total;
     end
   end
 

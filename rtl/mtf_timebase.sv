@@ -12,6 +12,7 @@ module mtf_timebase (
   output mtf_pkg::timebase_t  timebase,
   output logic                sync_misplaced,
   output logic                sync_missing,
+  output logic                realign,
   output logic [11:0]         store_crossing,
   output logic [11:0]         oldest_crossing,
   output logic                readout_phase,
@@ -104,12 +105,16 @@ module mtf_timebase (
   assign store_crossing = store_copy;
 
   // Sticky sync errors
+  logic misplaced;
+
+  assign misplaced = aligned & bx_sync & ~at_origin;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_misplaced <= 1'b0;
       sync_missing   <= 1'b0;
     end else begin
-      if (aligned && bx_sync && !at_origin) begin
+      if (misplaced) begin
         sync_misplaced <= 1'b1;
       end else if (clear_misplaced) begin
         sync_misplaced <= 1'b0;
@@ -119,6 +124,17 @@ module mtf_timebase (
       end else if (clear_missing) begin
         sync_missing <= 1'b0;
       end
+    end
+  end
+
+  // Realignment strobe
+  // It is 1 in the cycle after a misplaced pulse. The units register their
+  // own copies of it, so their clears fan out from flops beside them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      realign <= 1'b0;
+    end else begin
+      realign <= misplaced;
     end
   end
 
