@@ -390,6 +390,8 @@ module mtf_segstore #(
   logic [3:0]        both_now;
   logic [3:0]        both_later;
   logic [3:0]        forming;
+  logic [3:0]        lone_later;
+  logic [31:0]       lone_kept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -412,9 +414,9 @@ module mtf_segstore #(
           both_later[s]    <= select_valid[4*s+1] & select_valid[4*s+3];
         end
       end else if (pair_loaded) begin
-        source_now  <= source_later;
+        source_now  <= source_later | (source_now & lone_kept);
         present_now <= present_later;
-        both_now    <= both_later;
+        both_now    <= both_later | lone_later;
       end
     end
   end
@@ -452,11 +454,25 @@ module mtf_segstore #(
 
   // An absent superlayer segment reads as zero, so the sum is the lone
   // segment itself and is halved only when both are present.
+  //
+  // Where one superlayer has two segments a <= b and the other one segment
+  // c, c pairs with a when 2c <= a + b and with b otherwise. The test is a
+  // three-input sum in the cycle of index 0, beside the adder of the pair
+  // and fed by the same position selects, because the readout cycle before
+  // it holds the longest path of the store. When c pairs with b, index 0
+  // takes a alone and c keeps its source for index 1.
   for (genvar s = 0; s < 4; s++) begin : g_station
-    logic [1:0][18:0] position;
-    logic [1:0][14:0] slope;
-    logic [19:0]      position_sum;
-    logic [15:0]      slope_sum;
+    logic [1:0][18:0]   position;
+    logic [1:0][14:0]   slope;
+    logic [19:0]        position_sum;
+    logic [15:0]        slope_sum;
+    logic [18:0]        later_position;
+    logic               lone;
+    logic               pair_low;
+    logic [18:0]        pair_position;
+    logic [14:0]        pair_slope;
+    logic [18:0]        single_position;
+    logic signed [20:0] margin;
 
     always_comb begin
       for (int i = 0; i < 2; i++) begin
@@ -474,12 +490,35 @@ module mtf_segstore #(
     assign position_sum = {1'b0, position[0]} + {1'b0, position[1]};
     assign slope_sum    = {slope[0][14], slope[0]} + {slope[1][14], slope[1]};
 
+    // Lone segment test, index 0 only
+    always_comb begin
+      later_position = '0;
+      for (int t = 0; t < 8; t++) begin
+        if (source_later[8*s+t]) begin
+          later_position = later_position | slot_position[8*s+t];
+        end
+      end
+    end
+
+    assign lone                = pair_loaded & both_now[s] & present_later[s] & ~both_later[s];
+    assign pair_low            = |source_later[8*s +: 4];
+    assign pair_position       = pair_low ? position[0] : position[1];
+    assign pair_slope          = pair_low ? slope[0] : slope[1];
+    assign single_position     = pair_low ? position[1] : position[0];
+    assign margin              = $signed({2'b00, pair_position}) + $signed({2'b00, later_position})
+                               - $signed({1'b0, single_position, 1'b0});
+    assign lone_later[s]       = lone & (margin < 0);
+    assign lone_kept[8*s +: 8] = {{4{lone_later[s] & pair_low}}, {4{lone_later[s] & ~pair_low}}};
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         station_segment[s] <= '0;
       end else begin
         station_segment[s].valid <= forming[s] & present_now[s];
-        if (forming[s]) begin
+        if (forming[s] && lone_later[s]) begin
+          station_segment[s].position <= pair_position;
+          station_segment[s].slope    <= pair_slope;
+        end else if (forming[s]) begin
           station_segment[s].position <= both_now[s] ? position_sum[19:1] : position_sum[18:0];
           station_segment[s].slope    <= both_now[s] ? slope_sum[15:1] : slope_sum[14:0];
         end
