@@ -348,12 +348,12 @@ module mtf_hitbuf #(
     end else begin
       early_q         <= flush ? '0 : early_d;
       due_q           <= flush ? '0 : early_q;
-      due_layer       <= flush ? '0 : due_layer_d;
+      due_layer       <= due_layer_d;
       window_low      <= window_low_d;
       window_next     <= window_next_d;
       anchor_select   <= flush ? '0 : due_q;
       anchor_valid    <= ~flush & (|due_q);
-      anchor_layer    <= flush ? '0 : due_layer;
+      anchor_layer    <= due_layer;
       partner_pick    <= pick_d;
       found           <= found_d;
       form            <= form_d;
