@@ -137,28 +137,36 @@ the counters read phase 0 of
 crossing 0
 ===============================  ====================================================
 
-A realignment flushes the pipeline up to the segment store. Every hit word
-sampled up to and including the port cycle of the pulse is discarded,
-together with all work derived from it, wherever that work is held:
+A realignment flushes the pipeline up to the segment store. With P the port
+cycle that samples the misplaced ``bx_sync``, every hit word sampled up to
+and including P, and all work made of it up to the store, is dropped at the
+edge that ends P + 2, wherever that work is held:
 
-* link registers and drift stages,
+* drift stages,
 * hit buffers, candidate builders and their queues,
 * the dispatch queue and the candidate bus,
 * fit units, with their combinations in flight and running best,
-* the store's offers, and every slot of the segment store, all 32 of which
-  are freed.
+* the store's offers, and all 32 slots of the segment store.
 
-Hit words sampled from the next port cycle on are processed exactly as if
-the pipeline had been empty at the pulse. The flush counts nothing, so work
-that it discards appears in no counter.
+Hit words sampled from P + 1 on are processed exactly as if the pipeline had
+been empty at the pulse. The station rotation of the dispatch keeps its
+place.
 
-Readouts of the store made before the pulse, and the tracks that they give
-in the linker and the momentum unit, are not flushed. In the 84 crossings
-after the pulse, track words can therefore be missing, where the flush
-discarded their work, or carry crossing numbers of the old alignment, where
-they come from those readouts. Every track word leaves in phase 0 or 1
-(Section 9.4). From 84 crossings after the pulse on, every track word comes
-from hits sampled after the pulse.
+The format and window checks still count every word sampled up to P in
+``CNT_MALFORMED`` and ``CNT_WINDOW``. The events of the units in cycles
+P + 1 and P + 2 are not counted: hits dropped at a full buffer, candidates
+dropped at a full queue or at the deadline, fit rejects, fits issued, and
+store drops of the segments offered in those cycles. Nothing that the flush
+drops is counted as a drop.
+
+A readout made in P or earlier still completes, and the tracks that it
+gives in the linker and the momentum unit are not flushed. Their words
+leave only in phase 0 or 1, and they are numbered by the new alignment, or
+by the old one when the best word is presented in the cycle right after the
+pulse (Section 9.4). In the 84 crossings after the pulse, track words can
+therefore be missing, where the flush dropped their work, or misnumbered.
+From 84 crossings after the pulse on, every track word comes from hits
+sampled after the pulse.
 
 The first alignment needs no flush, because hit words are discarded while
 the timebase is not aligned. A missing ``bx_sync`` neither realigns nor
@@ -428,9 +436,14 @@ Crossing K is read out in phase 0 of crossing ``K + 80``, so D = 80, from
 the slots that were filled before that cycle. For
 every station the store takes the segments with key K in each superlayer,
 at most two a superlayer (the lowest slots), and orders each pair by
-position, lowest first. Every slot with key K is freed, and a realignment
-frees every slot (Section 3). A third or fourth segment of one superlayer is
-dropped and counted in ``CNT_STORE_DROP``.
+position, lowest first. Every slot with key K is freed. A third or fourth
+segment of one superlayer is dropped and counted in ``CNT_STORE_DROP``.
+
+A realignment frees all 32 slots and drops the store's offers at the edge
+that ends P + 2, P being the port cycle of the misplaced ``bx_sync``
+(Section 3). A readout made in P or earlier still forms its station
+segments, and the next readout, in phase 0 of crossing 1 of the new
+alignment, finds the store empty.
 
 The superlayer segments of a station are paired into its station segments
 0 and 1 as follows.
@@ -541,37 +554,48 @@ the other's, as copies of one muon are, and one way when only one does, as
 a wrong pairing of two close muons in one station is. Two tracks of one lane
 are never related.
 
-Copies are removed in entry order by the three rules below, so that the
-copy of the lowest lane is kept and the pT sent does not depend on which
-copy measured highest.
+A track's segment in station t is its reporting segment when its lane is
+t, else the segment that matched in t, when its mask has t. Copies are
+removed in entry order by the four rules below, so that the copy of the
+lowest lane is kept and the pT sent does not depend on which copy measured
+highest.
 
 1. A track can remove others unless a track before it is related to it one
    way.
 2. A track is removed when a track before it that can remove others is
    related to it, either way.
 3. A track I is also removed when it is related both ways to a track R
-   before it, R is removed by rule 2 through a track K (a track before R
-   that can remove others and is related to R), and for that K either of
-   the following holds.
+   before it, and R is removed by rule 2 through a track K that rule 2 does
+   not remove (K is before R, can remove others, is related to R and is not
+   itself removed by rule 2), where either of the following holds. One such
+   K is enough.
 
-   a. R holds the reporting segment of K.
-   b. K holds the reporting segment of R, and no track that holds the
-      reporting segment of K holds a segment of R's station other than the
-      reporting segment of R.
+   a. R holds K's reporting segment, and no track other than K that holds
+      K's reporting segment holds, in a station where R also holds a
+      segment, a segment other than R's.
+   b. K holds R's reporting segment, and that segment is the only segment
+      of its station in the crossing (R is Tt.0 and station t has no
+      segment 1).
+
+4. A track I is also removed when it is related both ways to a track R
+   before it that cannot remove others and that rules 2 and 3 do not
+   remove.
 
 Rules 1 and 2 look at every earlier track, whether it is removed or not.
-Rule 3 looks only at removals by rule 2, so a track that rule 3 removes
-passes its removal on to no other track. Rule 3 removes the copy I of a
-removed track R where R and K are taken to be one muon: in (a) R holds
-K's own segment, and in (b) no track that holds K's segment sees any other
-segment in R's station.
+Rules 3 and 4 look only at the removals of rules 2 and 3, one step deep, so
+a track that rule 3 or 4 removes passes its removal on to no other track.
+Rule 3 removes the copy I of a removed track R where the segments tie R to
+K as one muon: in (a) R holds K's own segment and no other track that holds
+it pairs it differently, and in (b) K holds the one segment of R's station.
+Rule 4 removes the copies of a track that stays although it cannot remove
+others.
 
-A track that is related one way to an earlier one removes no track. A
-wrong pairing can still remove a second muon. Its track is removed by
-rule 2 when an earlier track that can remove others is related to it,
-either way, and rule 3 can remove the muon's copies with it. Where that
-input is the same as one muon seen in every station, as in case 7, no rule
-can keep the second muon. In the same way, one muon whose tracks the
+A track that is related one way to an earlier one removes nothing by rule
+2, but it still removes its own copies by rule 4. A wrong pairing can still
+remove a second muon whose only track is held by an earlier track that can
+remove others, because that input is the same as one muon seen in every
+station (case 7). Rule 3 can also remove a second muon where its tracks are
+the same as those of one muon. In the same way, one muon whose tracks the
 windows link only one way, in a chain, can leave twice, because that input
 is the same as two muons of which one lane pairs wrongly (case 8).
 
@@ -598,43 +622,46 @@ No.   Case                             Tracks and relations                     
       station 2.                       to T2.1, so neither of them can remove. T0.0
                                        removes T1.0, T2.0 and T2.1. T3.0 is related
                                        both ways to T2.0 alone, which cannot remove.
-                                       Rule 3 keeps T3.0: T2.0 does not hold 0.0, and
-                                       T1.0 holds 0.0 and 2.1, a segment of station 2
-                                       other than 2.0.
+                                       Rules 3 and 4 keep T3.0: T2.0 does not hold
+                                       0.0, station 2 has a segment 1, and rule 2
+                                       removes T2.0.
 5     Muons A (0.0, 1.0) and B (0.1,   T0.0 (0.0, 1.0), T0.1 (0.1, 1.0), T1.0 (1.0,      T0.0 (A) and
       1.1, 2.0). Lane 0's windows for  0.0), T1.1 (1.1, 0.1, 2.0), T2.0 (2.0, 1.1). As   T0.1 (B)
       0.0 and 0.1 take only 1.0,       in case 3, T0.0 removes T1.0 and T0.1 removes
       lane 1's for 1.1 takes 0.1 and   T1.1. T2.0 is related both ways to T1.1 alone,
       2.0, lane 2's for 2.0 takes      and T1.1 holds 0.1, the reporting segment of
-      only 1.1.                        T0.1, so rule 3 (a) removes T2.0.
+      only 1.1.                        T0.1, which no other track holds, so rule 3 (a)
+                                       removes T2.0.
 6     One muon (0.0, 1.0, 2.0).        T0.0 (0.0, 1.0), T1.0 (1.0, 2.0), T2.0 (2.0,      T0.0
       Lane 0's window takes only       1.0). T0.0 is related one way to T1.0 and
       station 1, lane 1's only         removes it. T2.0 is related both ways to T1.0
-      station 2, lane 2's only         alone. T0.0 holds 1.0, and no track that holds
-      station 1.                       0.0 holds another segment of station 1, so rule
-                                       3 (b) removes T2.0.
+      station 2, lane 2's only         alone. T0.0 holds 1.0, the only segment of
+      station 1.                       station 1, so rule 3 (b) removes T2.0.
 7     One muon in stations 0 to 3, or  T0.0 (0.0, 1.0, 2.0), T1.0 (1.0, 0.0), T2.0       T0.0
       muons A (0.0, 1.0) and B (2.0,   (2.0, 3.0). T0.0 is related both ways to T1.0
       3.0). Lane 0's window for 0.0    and one way to T2.0, and removes both. One word
       takes 1.0 and 2.0, lane 1's      is right for one muon, and B is lost if there
       only 0.0, lane 2's only 3.0,     are two.
       lane 3's nothing.
-8     One muon in stations 0 to 3, or  T0.0 (0.0, 1.0), T1.0 (1.0, 2.0), T2.0 (2.0,      T0.0, T2.0 and
-      muons A (0.0, 1.0) and B (2.0,   3.0), T3.0 (3.0, 2.0). T1.0 is related one way    T3.0
+8     One muon in stations 0 to 3, or  T0.0 (0.0, 1.0), T1.0 (1.0, 2.0), T2.0 (2.0,      T0.0 and T2.0
+      muons A (0.0, 1.0) and B (2.0,   3.0), T3.0 (3.0, 2.0). T1.0 is related one way
       3.0). Lane 0's window takes      to T0.0 and to T2.0, so neither T1.0 nor T2.0
-      only 1.0, lane 1's only 2.0,     can remove. T0.0 removes T1.0. T2.0 and T3.0
-      lane 2's only 3.0, lane 3's      are related both ways, and no earlier track
-      only 2.0.                        that can remove others is related to either.
-                                       Two words are right for two muons, and one
-                                       muon leaves twice.
+      only 1.0, lane 1's only 2.0,     can remove. T0.0 removes T1.0. No track that
+      lane 2's only 3.0, lane 3's      can remove others is related to T2.0, so it
+      only 2.0.                        stays. T3.0 is related both ways to T2.0, and
+                                       rule 4 removes it. Two words are right for two
+                                       muons, and one muon leaves twice.
 ====  ===============================  ================================================  ==============
 
 In cases 3 and 5, B leaves as T0.1, so its mask and its momentum come from
 the pairing of 0.1 with 1.0. Without rule 1, T2.0 would remove T3.0 in
-case 4 and B would be lost. The condition of rule 3 (b) on the tracks that
-hold K's reporting segment keeps T3.0 in case 4, where A's own 2.1 shows
-that T2.0 belongs to another muon, and removes T2.0 in case 6, where every
-station has one segment.
+case 4 and B would be lost. Rule 3 keeps T3.0 in case 4, where A's own 2.1
+shows that station 2 holds a second muon, and removes T2.0 in case 6, where
+every station has one segment. The condition of rule 3 (a) on the other
+tracks that hold K's reporting segment keeps a second muon whose track holds
+that segment through a wrong pairing. With muons A (0.0, 1.0) and B (1.1,
+2.0), where lane 1's window for 1.1 also takes 0.0, T1.0 holds 0.0 and 1.0
+where T1.1 holds 1.1, so rule 3 does not remove T2.0 and B leaves.
 
 9.4 Track words
 ---------------
@@ -649,6 +676,15 @@ phase 2 of the new alignment is dropped and is not counted in
 its mask holds the track's stations, and its position and slope are those
 of the reporting segment. The word format is in the interface
 specification.
+
+The output crossing counter of the timebase reads ``(C - 83) mod 3564`` in
+every cycle of crossing C. A track word carries the crossing number that
+this counter holds in the cycle before the best word of its crossing is
+presented, and the second word carries the same number. In normal
+operation that is X for the words of crossing X. After a misplaced
+``bx_sync``, a word of a readout before the pulse that still leaves is
+therefore numbered by the new alignment, or by the old one when its best
+word is presented in the cycle right after the pulse.
 
 Relations, removal and rank are formed from pairwise terms in the one
 registered stage of the rank, so the latency is that of release 1.0. The
@@ -725,23 +761,30 @@ Reset             Effect
 ================  ============================================================
 
 The core is cleared from the second ``clk_core`` edge after
-``rst_core_n`` falls, or from the third when the fall is close to an edge.
-Until then it runs on, so ``trk_valid`` sampled at the first three
-``clk_core`` edges after the fall can still be 1, and from the fourth on it
-is 0. Hit words sampled after the fall are discarded with all that the core
-derives from them.
+``rst_core_n`` falls, or from the third when the fall lies within about
+0.5 ns before an edge. Until then it runs on, so ``trk_valid`` sampled at
+the first three ``clk_core`` edges after the fall can still be 1, and from
+the fourth on it is 0. Hit words sampled after the fall are discarded with
+all that the core derives from them.
 
-An APB access in progress when ``rst_core_n`` falls completes with
-``apb_slverr``, and ``apb_ready`` rises within four ``clk_apb`` cycles of
-the fall, or within five when the access waits for the acknowledge of the
-previous access to fall. The bound covers the core reset's synchronizer,
-the two ``clk_apb`` stages of the APB side's view of it (Section 11.3) and
-the edge that raises ``apb_ready``, and for an access that waits, the
-acknowledge synchronizer and the drain. An access that
-begins later while ``rst_core_n`` is low completes with ``apb_slverr``
-after one wait state, or by that bound if it is later. An access that the
-core answered before its reset took effect can complete normally, and it
-was carried out in full.
+The APB side sees the core in reset (Section 11.3) from the second
+``clk_apb`` edge after the core's reset takes effect, or from the third
+when that lies close to a ``clk_apb`` edge. The bounds below were measured
+in RTL simulation at the nominal clocks, over a sweep of the fall of
+``rst_core_n`` in 0.1 ns steps over 16,000 points, with zero delay and with
+the first stages of the synchronizers resolving 0.5 ns late.
+
+An APB access in progress when ``rst_core_n`` falls completes by the fifth
+``clk_apb`` edge after the fall, with ``apb_slverr``, or normally when the
+core answered it before its reset took effect. An access that waits for the
+acknowledge of the previous access to fall completes with ``apb_slverr`` by
+the seventh ``clk_apb`` edge after the fall. An access that begins later
+while ``rst_core_n`` is low completes with ``apb_slverr`` after one wait
+state, or by these bounds if they are later. An access that the core had
+already answered when ``rst_core_n`` fell can complete normally. It was
+carried out in full. An access that the core answers in the ``clk_core``
+edges before its reset takes effect can also complete normally, and it was
+carried out in full.
 
 Hit words and ``bx_sync`` sampled at the first two ``clk_core`` edges after
 ``rst_core_n`` rises are discarded, those at the third may be, and those
