@@ -63,8 +63,8 @@ is malformed. It is dropped and counted in ``CNT_MALFORMED``. A word whose
 time lies more than 22 crossings before its arrival crossing, or after it,
 is dropped and counted in ``CNT_WINDOW``. Hit words are discarded, and not
 counted, while ``CONTROL.ENABLE`` is 0, while the timebase is not aligned
-and while the core is in reset, and so are those sampled up to a misplaced
-``bx_sync`` (Section 6).
+and while the core is in reset. Those sampled up to a misplaced
+``bx_sync`` are discarded after these two checks (Section 6).
 
 The link must deliver each hit within 16 core cycles of its TDC time. A hit
 delivered later than that can miss its group.
@@ -106,6 +106,15 @@ the timebase is not aligned. After a misplaced ``bx_sync``, a word
 that falls due in phase 2 of the new alignment is not sent and is not
 counted in ``CNT_TRACKS`` (specification, Section 9.4).
 
+The output crossing counter of the timebase reads ``(C - 83) mod 3564`` in
+every cycle of crossing C. A track word carries in its crossing field the
+number that this counter holds in the cycle before the best word of its
+crossing is presented, and the second word carries the same number. In
+normal operation that is X for the words of crossing X. After a misplaced
+``bx_sync``, a word of a readout before the pulse that still leaves is
+therefore numbered by the new alignment, or by the old one when its best
+word is presented in the cycle right after the pulse.
+
 3.2 Selection of the two words
 ------------------------------
 
@@ -121,17 +130,32 @@ in the steps below, and the outcome is fixed for every input.
    tracks of different lanes are related both ways when each holds the
    reporting segment of the other, and one way when only one does. Tracks
    of one lane are never related.
-2. Removal of copies, in entry order. A track can remove others unless an
-   earlier entry is related to it one way. A track is removed when an
-   earlier entry that can remove others is related to it, either way. Both
-   rules look at every earlier entry, whether it is removed or not. A track
-   I is also removed when it is related both ways to an earlier entry R
-   that the second rule removes through an entry K (before R, able to
-   remove others, and related to R), where R holds the reporting segment of
-   K, or where K holds the reporting segment of R and no entry that holds
-   the reporting segment of K holds a segment of R's station other than
-   the reporting segment of R. This third rule looks only at removals by
-   the second.
+2. Removal of copies, in entry order, by rules 1 to 4 below.
+
+   1. A track can remove others unless an earlier entry is related to it one
+      way.
+   2. A track is removed when an earlier entry that can remove others is
+      related to it, either way.
+   3. A track I is also removed when it is related both ways to an earlier
+      entry R, and R is removed by rule 2 through an entry K that rule 2
+      does not remove (K is before R, can remove others, is related to R
+      and is not itself removed by rule 2), where either of the following
+      holds. One such K is enough.
+
+      a. R holds the reporting segment of K, and no entry other than K
+         that holds the reporting segment of K holds, in a station where R
+         also holds a segment, a segment other than R's.
+      b. K holds the reporting segment of R, and that segment is the only
+         segment of its station in the crossing (R is the track of t.0 and
+         station t has no segment 1).
+
+   4. A track I is also removed when it is related both ways to an earlier
+      entry R that cannot remove others and that rules 2 and 3 do not
+      remove.
+
+   Rules 1 and 2 look at every earlier entry, whether it is removed or not.
+   Rules 3 and 4 look only at the removals of rules 2 and 3, one step deep.
+
 3. Rank. Of the tracks that are left, the first word carries the one with
    the highest quality, then the highest pT, then the lowest entry (the
    lowest lane, then segment 0 before 1). The second word carries the next
@@ -273,17 +297,21 @@ cycle                                         event is lost.
 ``SYNC_MISPLACED`` or ``SYNC_MISSING`` event  The bit stays set.
 in the cycle of the write that clears its
 bit
-``rst_core_n`` in any cycle of an access      The access completes with ``apb_slverr``, and
-                                              ``apb_ready`` rises within four ``clk_apb``
-                                              cycles of the fall of ``rst_core_n``, or five
-                                              when the access waits for the acknowledge of
-                                              the previous access to fall. It may have been
+``rst_core_n`` in any cycle of an access      The access completes by the fifth ``clk_apb``
+                                              edge after the fall of ``rst_core_n``, or by the
+                                              seventh when it waits for the acknowledge of the
+                                              previous access to fall (measured at the nominal
+                                              clocks, specification, Section 11.2). It
+                                              completes with ``apb_slverr`` and may have been
                                               carried out in full, never in part. Software
                                               repeats it after the reset. An access that the
-                                              core answered before its reset took effect, at
-                                              the second or third ``clk_core`` edge after the
-                                              fall, can complete normally. It was carried out
-                                              in full.
+                                              core had already answered when ``rst_core_n``
+                                              fell can complete normally. It was carried out
+                                              in full. An access that the core answers in the
+                                              ``clk_core`` edges before its reset takes
+                                              effect, at the second or third after the fall,
+                                              can also complete normally, and it was carried
+                                              out in full.
 ``rst_apb_n`` in any cycle of an access       The access is lost on the APB side. If the core
                                               had taken the request it is carried out in full,
                                               otherwise not at all.
@@ -313,14 +341,25 @@ More than two tracks left in a crossing       The best two are sent, the rest ar
 Two tracks of equal quality and pT            The lower lane, then segment 0, is sent first.
 Two hits of a station in one cycle            Impossible: one link carries one word a cycle.
 ``bx_sync`` misplaced                         The counters realign and ``SYNC_MISPLACED`` is
-                                              set. Every hit word sampled up to and including
-                                              the cycle of the pulse is discarded with all
-                                              work derived from it, and every slot of the
-                                              segment store is freed. Nothing discarded is
-                                              counted. Later hit words are processed as if
-                                              the pipeline had been empty at the pulse. Track
+                                              set. With P the port cycle of the pulse, every
+                                              hit word sampled up to and including P and all
+                                              work made of it up to the segment store, all 32
+                                              store slots included, is dropped at the edge
+                                              that ends P + 2. Hit words from P + 1 on are
+                                              processed exactly as if the pipeline had been
+                                              empty at the pulse, and the station rotation of
+                                              the dispatch keeps its place. ``CNT_MALFORMED``
+                                              and ``CNT_WINDOW`` still count the words sampled
+                                              up to P. In P + 1 and P + 2, hits dropped at a
+                                              full buffer, candidates dropped at a full queue
+                                              or at the deadline, fit rejects, fits issued and
+                                              store drops of the segments offered are not
+                                              counted. Nothing that is dropped is counted as a
+                                              drop. A readout made in P or earlier still
+                                              completes, and its words leave only in phases 0
+                                              and 1, numbered as Section 3.1 gives. Track
                                               words of the next 84 crossings may be lost or
-                                              misnumbered, and leave only in phases 0 and 1.
+                                              misnumbered.
 ``bx_sync`` missing                           The counters keep running and ``SYNC_MISSING``
                                               is set.
 Malformed hit word                            Dropped, ``CNT_MALFORMED``.
