@@ -345,26 +345,36 @@ faults of the implementation.
   second muon in another station, the wrong pairing is a track of its own.
   If it is kept, the muon leaves with that mask and with the pT and quality
   of the wrong pair (specification, Section 9.3, case 3).
-* A wrong pairing can still remove a second muon. Its track is removed
-  when an earlier track that can remove others is related to it, either
-  way, and the third removal rule can remove the muon's copies with it.
-  Muon A with segments 0.0 and 1.0 and muon B with 2.0 and 3.0, where lane
-  0's window for 0.0 takes 1.0 and 2.0, lane 1's for 1.0 takes 0.0, lane
-  2's for 2.0 takes 3.0 and lane 3's for 3.0 takes nothing, leave as one
-  word, T0.0. No rule can keep B there, because the same segments and
-  windows come from one muon seen in every station (specification,
-  Section 9.3, case 7).
+* A wrong pairing can still remove a second muon whose only track is held
+  by an earlier track that can remove others, because that input is the
+  same as one muon seen in every station. Muon A with segments 0.0 and 1.0
+  and muon B with 2.0 and 3.0, where lane 0's window for 0.0 takes 1.0 and
+  2.0, lane 1's for 1.0 takes 0.0, lane 2's for 2.0 takes 3.0 and lane 3's
+  for 3.0 takes nothing, leave as one word, T0.0 (specification, Section
+  9.3, case 7).
+* Removal rule 3 can remove a second muon whose tracks are the same as
+  those of one muon. It does so where the track that removed the muon's
+  track holds the only segment of that track's station, as in case 6, and
+  where the muon's removed track holds the reporting segment of its remover
+  and no other track that holds that segment pairs it differently, as in
+  case 5 (specification, Section 9.3).
+* Rules 3 and 4 look only at the removals of rules 2 and 3, without
+  recursion. A copy whose only relation is a two-way one to a track that
+  cannot remove others and that rule 3 removes is kept, so its muon can
+  leave twice.
 * One muon whose tracks the windows link only one way, in a chain, can
   leave twice, because that input is the same as two muons of which one
-  lane pairs wrongly (specification, Section 9.3, case 8).
+  lane pairs wrongly (specification, Section 9.3, case 8, which keeps T0.0
+  and T2.0).
 * The segment store pairs the superlayer segments of a station without a
   limit on their distance. One segment in each superlayer is combined even
   when the two come from different muons, and two segments in each
   superlayer are paired by index, so a station segment can then lie
   between two muons (specification, Section 8.2).
 * After a misplaced ``bx_sync``, track words of readouts made before the
-  pulse can still leave, in phases 0 and 1 with crossing numbers of the
-  old alignment, and the words of hits sampled up to the pulse are lost
+  pulse can still leave, in phases 0 and 1, numbered by the new alignment
+  or, when the best word is presented in the cycle right after the pulse,
+  by the old one. The words of hits sampled up to the pulse are lost
   (specification, Section 3).
 * A track that crosses a superlayer exactly halfway between the wires gives
   equal drifts in every layer. Two left/right combinations then have zero
@@ -384,32 +394,35 @@ function as stated.
   checks it.
 * Mutants of the RTL that the testbench does not catch are listed in the
   table below, from sign-off's default draw on the RTL of commit
-  ``82e148d`` (27 of 30 and 20 of 20 caught), in run 25 and again in the
-  release run, run 26, with the same survivors. The testbench sees the block
-  at its ports only, since gate-level simulation runs it on the netlist,
-  so a mutant that changes no port value cannot be caught there. A second
-  draw (seed 2) on the RTL of ``ca61ffa`` also left two lost resets
-  (``draining``, ``fit_reject_count``) and a phase counter bit that is only
-  decoded at 0 and 2, which no case reaches.
+  ``a9c73b7`` (27 of 30 and 19 of 20 caught), a run of the ``lock``,
+  ``design``, ``bench``, ``coverage`` and ``mutants`` groups that passed
+  each of them. Survivors 7, 13 and 14 are of the draw over all modules and
+  109 of the draw in control logic. The testbench sees the block at its
+  ports only, since gate-level simulation runs it on the netlist, so a
+  mutant that changes no port value cannot be caught there.
 
   ====  ============================================  =========================================
   No.   Mutant                                        Reason it changes no output
   ====  ============================================  =========================================
-  7     A momentum SRAM's read strobe raised during   The macro then writes through to its
-        an APB table write                            output, but no register samples that
-                                                      output after a write: the pipeline and
-                                                      the APB read each sample it only after
-                                                      a read of their own. It costs a read's
-                                                      energy on each table write.
-  12    The fit-issued event flag without reset       The specified reset lasts clock edges
+  7     A term of ``read_strobe`` in                  The macro then writes through to its
+        ``rtl/mtf_sram_512x32.sv`` stuck at 1, so     output, but nothing uses that output
+        the read strobe is raised during an APB       after a write: the pipeline and the APB
+        table write                                   read each take it only after a read of
+                                                      their own. It costs a read's energy on
+                                                      each table write.
+  13    A clock gate's test enable inverted at its    The gate only stays open, and the flops
+        ``SCE`` pin                                   behind it hold their values while idle.
+  14    ``u_frontend.fit_issued_event`` never reset   The specified reset lasts clock edges
                                                       enough to clear it through its input.
-  14    A hit buffer gate's test enable inverted      The gate only stays open, and the flops
-                                                      behind it hold their values while idle.
+  109   In ``rtl/mtf_regfile.sv``, the condition      Adding an increment of zero leaves the
+        ``increment[c] != 5'd0`` of the counter       counter as it is, so the mutant is
+        update stuck at 1                             equivalent to the design and no test at
+                                                      the ports can tell it apart.
   ====  ============================================  =========================================
 
-  The draw on ``ca61ffa`` (28 of 30 and 19 of 20) also left survivor 109
-  of the control draw, a counter update taken when the increment is zero,
-  which adds zero.
+* Sign-off's bench builds the testbench without assertions, so the
+  assertions in the RTL, the latency checks of the momentum unit among
+  them, run only in the project's own assertion run, ``make bench-assert``.
 
 12 Revision History
 ===================
@@ -426,8 +439,8 @@ Release  RTL commit  Change
                      8c5dad0); both revisions signed off in run 26
 1.2                  realignment flush, no track word in phase 2, a lone
                      superlayer segment paired with the nearer of two, third
-                     copy-removal rule, core reset asserted through its
-                     synchronizer
+                     and fourth copy-removal rules, core reset asserted
+                     through its synchronizer
 =======  ==========  ============================================================
 
 Release 1.1 keeps the ports, the register map, the table map, the word
@@ -470,11 +483,13 @@ the word formats and the latency of release 1.1. Software and integration
 must allow for the changes below.
 
 * A misplaced ``bx_sync`` flushes the pipeline up to the segment store.
-  Every hit sampled up to and including the pulse is discarded with all
-  work derived from it, nothing discarded is counted, and every store slot
-  is freed, so hits after the pulse are processed as if the pipeline had
-  been empty (specification, Section 3). In release 1.1 segments of the
-  old alignment stayed in the store until their key came round again.
+  Every hit sampled up to and including the pulse is dropped with all work
+  made of it up to the store, all 32 store slots included, at the edge
+  that ends the second cycle after the pulse, and nothing that is dropped
+  is counted as a drop. Hits after the pulse are processed exactly as if
+  the pipeline had been empty (specification, Section 3). In release 1.1
+  segments of the old alignment stayed in the store until their key came
+  round again.
 * No track word is sent in phase 2. After a realignment, a word that falls
   due in phase 2 of the new alignment is dropped and not counted in
   ``CNT_TRACKS``.
@@ -482,17 +497,20 @@ must allow for the changes below.
   lone segment is combined with the nearer of the two, and the other
   stands alone (specification, Section 8.2). Release 1.1 paired them by
   index in every case.
-* A third removal rule removes a copy related both ways to a removed track
-  that it takes to be of the same muon as the track that removed it
-  (specification, Section 9.3, cases 5 and 6). In release 1.1 such a copy
-  was sent as a second word for its muon, or in place of another muon. The
-  rule can also remove the copies of a second muon whose track a wrong
-  pairing removed (Section 11).
+* Two copy-removal rules are added (specification, Section 9.3). Rule 3
+  removes a copy related both ways to a track that rule 2 removes, where
+  the segments tie that track to its remover as one muon (cases 5 and 6).
+  Rule 4 removes a copy related both ways to an earlier track that cannot
+  remove others and stays (case 8). In release 1.1 such a copy was sent as
+  a second word for its muon, or in place of another muon. Rule 3 can also
+  remove a second muon whose tracks are the same as those of one muon
+  (Section 11).
 * The core reset takes effect at the second or third ``clk_core`` edge
   after ``rst_core_n`` falls, where release 1.1 cleared the core at once.
   Until then the core runs on, so ``trk_valid`` can be 1 at the first three
-  edges after the fall, and an access that the core answered before its
-  reset took effect can complete normally. An access during a core reset
-  completes with ``apb_slverr``, and ``apb_ready`` rises within four
-  ``clk_apb`` cycles of the fall, or five when the access waits for the
-  acknowledge of the previous access to fall (specification, Section 11.2). The release is unchanged.
+  edges after the fall, and an access that the core answers before its
+  reset takes effect can complete normally. An access in progress during a
+  core reset completes by the fifth ``clk_apb`` edge after the fall, or by
+  the seventh when it waits for the acknowledge of the previous access to
+  fall, as measured at the nominal clocks (specification, Section 11.2).
+  The release of the core reset is unchanged.

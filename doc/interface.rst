@@ -154,7 +154,8 @@ in the steps below, and the outcome is fixed for every input.
       remove.
 
    Rules 1 and 2 look at every earlier entry, whether it is removed or not.
-   Rules 3 and 4 look only at the removals of rules 2 and 3, one step deep.
+   Rules 3 and 4 look only at the removals of rules 2 and 3, without
+   recursion.
 
 3. Rank. Of the tracks that are left, the first word carries the one with
    the highest quality, then the highest pT, then the lowest entry (the

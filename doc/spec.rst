@@ -582,22 +582,24 @@ highest.
    remove.
 
 Rules 1 and 2 look at every earlier track, whether it is removed or not.
-Rules 3 and 4 look only at the removals of rules 2 and 3, one step deep, so
-a track that rule 3 or 4 removes passes its removal on to no other track.
-Rule 3 removes the copy I of a removed track R where the segments tie R to
-K as one muon: in (a) R holds K's own segment and no other track that holds
-it pairs it differently, and in (b) K holds the one segment of R's station.
+Rules 3 and 4 look only at the removals of rules 2 and 3, without
+recursion. A copy whose only relation is a two-way one to a track that
+cannot remove others and that rule 3 removes is therefore kept. Rule 3
+removes the copy I of a removed track R where the segments tie R to K as
+one muon: in (a) R holds K's own segment and no other track that holds it
+pairs it differently, and in (b) K holds the one segment of R's station.
 Rule 4 removes the copies of a track that stays although it cannot remove
 others.
 
 A track that is related one way to an earlier one removes nothing by rule
-2, but it still removes its own copies by rule 4. A wrong pairing can still
-remove a second muon whose only track is held by an earlier track that can
-remove others, because that input is the same as one muon seen in every
-station (case 7). Rule 3 can also remove a second muon where its tracks are
-the same as those of one muon. In the same way, one muon whose tracks the
-windows link only one way, in a chain, can leave twice, because that input
-is the same as two muons of which one lane pairs wrongly (case 8).
+2. Unless rule 2 or 3 removes it, it still removes its own copies by rule
+4. A wrong pairing can still remove a second muon whose only track is held
+by an earlier track that can remove others, because that input is the same
+as one muon seen in every station (case 7). Rule 3 can also remove a second
+muon where its tracks are the same as those of one muon. In the same way,
+one muon whose tracks the windows link only one way, in a chain, can leave
+twice, because that input is the same as two muons of which one lane pairs
+wrongly (case 8).
 
 The worked cases are given in the table below. Each track is listed with
 the segments that it holds, its reporting segment first.
