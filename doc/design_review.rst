@@ -29,9 +29,9 @@ R3    Hits stored in crossings 1002 and 1010     high      Builder rebases each 
 R4    A 3-hit group has zero chi-square for six  medium    Combinations with drift outside the cell     case ``three_hit`` (every left/right
       combinations, a wrong one shifts the time            rejected, the fitted time nearest the        pattern)
       by about 10 crossings                                programmed crossing boundary kept
-R5    Second track word 10 cycles after the      medium    Best word 8 cycles and second 9 cycles       exact-cycle comparison of every track
-      segment, over the limit of 9                         after the station segment of phase 1         word in every replayed case; SVA in
-                                                                                                        ``mtf_momentum``
+R5    Second track word 10 cycles after the      medium    Best word 8 cycles and second 9 cycles       exact-cycle comparison of every track word
+      segment, over the limit of 9                         after the station segment of phase 1         in every replayed case; SVA in
+                                                                                                        ``mtf_momentum`` (``make bench-assert``)
 R6    Three hits of a station with equal         high      Hits ordered by port cycle, one anchor a     case ``one_candidate`` (hits in
       arrival crossing give no candidate or                cycle in its own phase, partners are later   consecutive cycles of one crossing)
       three                                                hits
@@ -107,16 +107,16 @@ No.   Failing case                               Severity  Fix                  
 ====  =========================================  ========  ===========================================  ===========================================
 R15   Muons A (0.0, 1.0) and B (0.1, 1.1), lane  high      Tracks related one way or both ways by       cases ``pairing_chains`` (both chains, both
       0's window for 0.1 matching only 1.0.                their reporting segments, copies removed in  muons in the track words) and
-      Removal by any shared reporting segment              lane order by the three rules of the         ``lane1_wrong_pairing``, the model's
+      Removal by any shared reporting segment              lane order by the rules of the               ``lane1_wrong_pairing``, the model's
       lets T1.0 remove T0.1 and T0.1 remove                specification, Section 9.3; a track related  self-checks
-      T1.1, so only A leaves. In the same way              one way to an earlier track removes no
-      B in stations 2 and 3 is lost when lane              track
+      T1.1, so only A leaves. In the same way              one way to an earlier track removes only
+      B in stations 2 and 3 is lost when lane              its own copies
       0 of a three-station muon A takes B's
       station 2 segment
 R16   The first latency estimate (readout at     medium    The specification's budget holds, and        latency assertions of release 1.0 kept
-      D = 48, words in X + 51) stood beside the            release 1.1 keeps the linker's 8 cycles to   unchanged: SVA in ``mtf_momentum`` and the
-      specification's (D = 80, X + 84), so a               the best word and 9 to the second            exact-cycle comparison of every track word
-      testbench could expect crossing 1051 or
+      D = 48, words in X + 51) stood beside the            release 1.1 keeps the linker's 8 cycles to   unchanged: SVA in ``mtf_momentum``
+      specification's (D = 80, X + 84), so a               the best word and 9 to the second            (``make bench-assert``) and the exact-cycle
+      testbench could expect crossing 1051 or                                                           comparison of every track word
       1084 for crossing 1000
 R17   Lane 1 with stations 0 and 3 matched: the  medium    Partner is the lowest matched station        case ``partner_below``, the class and
       nearest station gives partner 0, the                 above the lane, else the highest below,      partner table of the interface
@@ -149,14 +149,14 @@ written as in Section 3. The faults are listed in the table below.
 No.   Failing case                               Severity  Fix                                          Covered by
 ====  =========================================  ========  ===========================================  ===========================================
 F1    Muons of crossings 100 to 102 wait in the  high      A realignment flushes the pipeline up to     cases ``realign_backward``,
-      segment store when a misplaced                       the segment store and frees every slot,      ``realign_forward``, ``realign_traffic``
-      ``bx_sync`` realigns the counters at                 without counting what it discards; hits
-      crossing 160; a word of old crossing 100             after the pulse are processed as if the
-      leaves about 185 crossings later. After a            pipeline had been empty
-      forward jump the old keys hold every slot
+      segment store when a misplaced                       the segment store and frees every slot two   ``realign_forward``, ``realign_traffic``,
+      ``bx_sync`` realigns the counters at                 cycles after the pulse, without counting     ``realign_phase``
+      crossing 160; a word of old crossing 100             what it drops; hits after the pulse are
+      leaves about 185 crossings later. After a            processed exactly as if the pipeline had
+      forward jump the old keys hold every slot            been empty
       of a superlayer for almost an orbit
-F2    One muon in crossing K and a misplaced     medium    A word is sent only when it is sampled in    case ``realign_phase``
-      ``bx_sync`` 1, 4, 7 or 10 cycles after               phase 0 or 1; a word due in phase 2 is
+F2    One muon in crossing K and a misplaced     medium    A word is sent only when it is sampled in    cases ``realign_phase``,
+      ``bx_sync`` 1, 4, 7 or 10 cycles after               phase 0 or 1; a word due in phase 2 is       ``realign_traffic``
       its readout; its best word leaves in                 dropped and not counted in ``CNT_TRACKS``
       phase 2 of the new alignment
 F3    Station 0 holds muons A (bin 4) and B      high      Where one superlayer has two segments and    case ``station_pairing``
@@ -164,21 +164,22 @@ F3    Station 0 holds muons A (bin 4) and B      high      Where one superlayer 
       superlayer 1; station segment 0 is the               with the nearer of the two, and the other
       mean of A's and B's segments, at bin 9,              stands alone
       and A leaves with that position
-F4    Worked case 3 with B also in station 2;    high      Rule 3: a track related both ways to a       cases ``copies_lane_chain``,
-      T2.0 is related both ways to the removed             track that rule 2 removes is removed too     ``copies_one_muon``, with worked cases 1
-      T1.1 alone and stays, so B leaves twice              when that track and its remover are taken    to 4 unchanged
-      and A not at all. One muon in stations 0             to be one muon (specification, Section
-      to 2 whose windows take one station each             9.3, cases 5 and 6)
-      leaves twice
+F4    Worked case 3 with B also in station 2;    high      Rules 3 and 4 of the specification, Section  cases ``copies_lane_chain``,
+      T2.0 is related both ways to the removed             9.3: a copy of a track that rule 2 removes   ``copies_one_muon``, ``copies_chain_kept``,
+      T1.1 alone and stays, so B leaves twice              goes too where the segments tie that track   the model's self-checks
+      and A not at all. One muon in stations 0             to its remover as one muon (cases 5 and 6),
+      to 2 whose windows take one station each             and a copy of a track that cannot remove
+      leaves twice                                         others and stays goes (case 8); worked
+                                                           cases 1 to 4 keep their tracks
 F5    ``rst_core_n`` falls just before the       high      Core reset asserted and released through     reset race simulation
-      ``clk_core`` edge that ends step 0 of a              the two-stage synchronizer, so the           ``scripts/reset_race.sh`` (``make
-      table write; the registers that feed the             registers that feed the SRAM pins change     reset-race``)
+      ``clk_core`` edge that ends step 0 of a              the two-stage synchronizer, so the           ``scripts/reset_race.sh``, run by
+      table write; the registers that feed the             registers that feed the SRAM pins change     ``make reset-race``
       SRAM pin registers clear inside its setup            only after a ``clk_core`` edge
       window, and the write can land on another
       word
 F6    ``rst_core_n`` falls just before the       high      The APB side's view of the core reset is a   reset race simulation
-      ``clk_apb`` edge that completes an                   two-stage ``clk_apb`` synchronizer of the    ``scripts/reset_race.sh`` (``make
-      answered read; the APB side's view of the            reset that the core sees, cleared by         reset-race``)
+      ``clk_apb`` edge that completes an                   two-stage ``clk_apb`` synchronizer of the    ``scripts/reset_race.sh``, run by
+      answered read; the APB side's view of the            reset that the core sees, cleared by         ``make reset-race``
       core reset switches inside its setup                 neither reset
       window, and the read can complete without
       error and with data that never existed
