@@ -394,10 +394,10 @@ function as stated.
   checks it.
 * Mutants of the RTL that the testbench does not catch are listed in the
   table below, from sign-off's default draw on the RTL of commit
-  ``a9c73b7`` (27 of 30 and 19 of 20 caught), a run of the ``lock``,
-  ``design``, ``bench``, ``coverage`` and ``mutants`` groups that passed
-  each of them. Survivors 7, 13 and 14 are of the draw over all modules and
-  109 of the draw in control logic. The testbench sees the block at its
+  ``a9c73b7`` (27 of 30 and 19 of 20 caught), in a run of the ``lock``,
+  ``design``, ``bench``, ``coverage`` and ``mutants`` groups, all of which
+  passed. Survivors 7, 13 and 14 are of the draw over all modules and 109
+  of the draw in control logic. The testbench sees the block at its
   ports only, since gate-level simulation runs it on the netlist, so a
   mutant that changes no port value cannot be caught there.
 

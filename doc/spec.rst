@@ -591,15 +591,15 @@ pairs it differently, and in (b) K holds the one segment of R's station.
 Rule 4 removes the copies of a track that stays although it cannot remove
 others.
 
-A track that is related one way to an earlier one removes nothing by rule
-2. Unless rule 2 or 3 removes it, it still removes its own copies by rule
-4. A wrong pairing can still remove a second muon whose only track is held
-by an earlier track that can remove others, because that input is the same
-as one muon seen in every station (case 7). Rule 3 can also remove a second
-muon where its tracks are the same as those of one muon. In the same way,
-one muon whose tracks the windows link only one way, in a chain, can leave
-twice, because that input is the same as two muons of which one lane pairs
-wrongly (case 8).
+A track that is related one way to an earlier one removes nothing by
+rule 2. Unless rule 2 or 3 removes it, it still removes its own copies by
+rule 4. A wrong pairing can still remove a second muon whose only track is
+held by an earlier track that can remove others, because that input is the
+same as one muon seen in every station (case 7). Rule 3 can also remove a
+second muon where its tracks are the same as those of one muon. In the same
+way, one muon whose tracks the windows link only one way, in a chain, can
+leave twice, because that input is the same as two muons of which one lane
+pairs wrongly (case 8).
 
 The worked cases are given in the table below. Each track is listed with
 the segments that it holds, its reporting segment first.
