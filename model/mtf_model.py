@@ -944,7 +944,7 @@ class MtfCore:
             return a.holds(b) and b.holds(a)
 
         # A track related one way to any earlier track, removed or not,
-        # removes nothing, so a wrong pairing cannot take out a second muon
+        # cannot remove others by rule 2
         can_remove = [
             not any(related(earlier, later) and not both_ways(earlier, later) for earlier in entries[:b])
             for b, later in enumerate(entries)

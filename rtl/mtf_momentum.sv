@@ -90,7 +90,7 @@ module mtf_momentum (
   // with index b % 2, is in the mask of a. Holding in both directions marks
   // copies of one muon, holding in one direction a wrong pairing. An entry
   // with a one-way relation to an earlier entry removes only its own
-  // copies, so a wrong pairing cannot take out a second muon.
+  // copies.
   logic                       compare_strobe;
   logic                       select_strobe;
   logic                       second_strobe;
