@@ -118,6 +118,7 @@ ci-function: model-check
 	scripts/reset_x.sh
 	$(MAKE) --no-print-directory reset-x-bad
 	$(MAKE) --no-print-directory reset-race
+	$(MAKE) --no-print-directory reset-race-bad
 
 reset-x:
 	scripts/reset_x.sh
@@ -130,12 +131,38 @@ reset-x-bad:
 	  echo "reset_x failed on the design without the trk_valid reset, as it must"; \
 	fi
 
-.PHONY: reset-race
+.PHONY: reset-race reset-race-bad
 
 # Two copies of the core whose resets fall on either side of a clock edge,
 # judged on every mix of their registers that a skewed reset could form
 reset-race:
 	scripts/reset_race.sh
+
+RACE_BAD   = build/checks/reset_race_bad
+RACE_SRAM  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+RACE_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# The race simulation must fail with a defparam setting the core reset back to asynchronous assertion.
+reset-race-bad:
+	rm -rf $(RACE_BAD)
+	mkdir -p $(RACE_BAD)/runs
+	iverilog -g2012 -DFUNCTIONAL -s mtf_core_reset_race_tb -s mtf_core_reset_race_asynchronous \
+	  -o $(RACE_BAD)/reset_race.vvp \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  $(RACE_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(RACE_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(RACE_CELLS)/sg13g2_stdcell.v $(RACE_CELLS)/sg13g2_udp.v \
+	  tests/reset_race/mtf_core_reset_race_tb.sv tests/reset_race/mtf_core_reset_race_asynchronous.sv \
+	  >$(RACE_BAD)/compile.log 2>&1 \
+	  || { grep -v "sorry:" $(RACE_BAD)/compile.log | head -20; exit 1; }
+	python3 tests/reset_race/reset_race.py --vvp $(RACE_BAD)/reset_race.vvp --work $(RACE_BAD)/runs \
+	  >$(RACE_BAD)/report.log 2>&1; \
+	status=$$?; \
+	cat $(RACE_BAD)/report.log; \
+	if [ $$status -ne 0 ] && grep "^FAIL reset_race" $(RACE_BAD)/report.log | grep -qv "cannot judge\|findings in"; then \
+	  echo "reset_race failed with the core reset asserted asynchronously, as it must"; \
+	else \
+	  echo "reset_race passed, or could not judge, with the core reset asserted asynchronously"; exit 1; \
+	fi
 
 early:
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb
