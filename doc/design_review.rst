@@ -31,7 +31,7 @@ R4    A 3-hit group has zero chi-square for six  medium    Combinations with dri
       by about 10 crossings                                programmed crossing boundary kept
 R5    Second track word 10 cycles after the      medium    Best word 8 cycles and second 9 cycles       exact-cycle comparison of every track word
       segment, over the limit of 9                         after the station segment of phase 1         in every replayed case; SVA in
-                                                                                                        ``mtf_momentum`` (``make bench-assert``)
+                                                                                                        ``mtf_momentum``, run by the bench
 R6    Three hits of a station with equal         high      Hits ordered by port cycle, one anchor a     case ``one_candidate`` (hits in
       arrival crossing give no candidate or                cycle in its own phase, partners are later   consecutive cycles of one crossing)
       three                                                hits
@@ -115,7 +115,7 @@ R15   Muons A (0.0, 1.0) and B (0.1, 1.1), lane  high      Tracks related one wa
       station 2 segment
 R16   The first latency estimate (readout at     medium    The specification's budget holds, and        latency assertions of release 1.0 kept
       D = 48, words in X + 51) stood beside the            release 1.1 keeps the linker's 8 cycles to   unchanged: SVA in ``mtf_momentum``
-      specification's (D = 80, X + 84), so a               the best word and 9 to the second            (``make bench-assert``) and the exact-cycle
+      specification's (D = 80, X + 84), so a               the best word and 9 to the second            (run by the bench) and the exact-cycle
       testbench could expect crossing 1051 or                                                           comparison of every track word
       1084 for crossing 1000
 R17   Lane 1 with stations 0 and 3 matched: the  medium    Partner is the lowest matched station        case ``partner_below``, the class and

@@ -420,9 +420,12 @@ function as stated.
                                                       the ports can tell it apart.
   ====  ============================================  =========================================
 
-* Sign-off's bench builds the testbench without assertions, so the
-  assertions in the RTL, the latency checks of the momentum unit among
-  them, run only in the project's own assertion run, ``make bench-assert``.
+* The RTL's immediate assertions, the latency checks of the momentum unit
+  among them, run in every run of sign-off's bench, since the installed
+  Verilator (5.046) evaluates them without ``--assert``. A copy with the
+  best word's latency assertion inverted failed 9 of the 12 bench runs.
+  The workload run sends no second track word, so the second word's
+  latency assertion is exercised only by the replay and reset runs.
 
 12 Revision History
 ===================
