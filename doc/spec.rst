@@ -975,11 +975,29 @@ ca61ffa    1.1      Each track is compared with the tracks  Two tracks of one la
                     builder's parameter. Function           a constant without a reset, synthesis
                     unchanged.                              replaced them by constants, and the
                                                             check found no partner for them.
+a49e0e2    1.2      The core reset is asserted and          A core reset falling inside the setup
+                    released through the two-stage          window of an edge cleared the
+                    synchronizer, and the APB side          registers that feed the SRAM pin
+                    synchronizes the core reset as data     registers between edges, and switched
+                    (Sections 10 and 11).                   the inputs of the APB answer
+                                                            registers, so a table write could
+                                                            land on another word and a read could
+                                                            complete with a mixed answer (reset
+                                                            race simulation).
+b75a2e4    1.2      Track words sampled in phase 2 are      After a misplaced ``bx_sync`` a word
+                    dropped. Removal rules 3 and 4          could leave in phase 2, and one muon
+                    (Section 9.3), with each station's      could leave twice or crowd out
+                    segment 1 presence from the linker.     another (replay cases).
+a9c73b7    1.2      A realignment flushes the pipeline      Words of the old alignment left long
+                    up to the store (Section 3). A lone     after a misplaced ``bx_sync``, a
+                    superlayer segment joins the nearer     forward jump blocked the store for an
+                    of two (Section 8.2).                   orbit, and a station segment could
+                                                            average two muons (replay cases).
 =========  =======  ======================================  ======================================
 
-Release 1.1 keeps the outline, the pins, the macros, the clock structure
-and the constraints of release 1.0, because the chip's floorplan holds the
-block's abstract.
+Releases 1.1 and 1.2 keep the outline, the pins, the macros, the clock
+structure and the constraints of release 1.0, because the chip's floorplan
+holds the block's abstract.
 
 16 Implementation Margins
 =========================
