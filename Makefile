@@ -186,13 +186,13 @@ MEASURE = DATABASE=$(FINAL).odb SPEF=$(FINAL).spef PROJECT_DIR=$(CURDIR) FLOW_HO
           openroad -no_splash -exit -threads $(NUM_CORES)
 POWER   = $(WORK_HOME)/power
 
-.PHONY: measure handoff-check signoff-base
+.PHONY: measure reset-paths-bad handoff-check signoff-base
 
 # Every script runs, and the target fails if any of them fails.
 measure:
 	mkdir -p $(dir $(IDLE_POWER_LOG_base))
 	status=0; \
-	for check in utilization hold_share gate_coverage clock_skew clock_transition; do \
+	for check in utilization hold_share gate_coverage clock_skew clock_transition reset_paths; do \
 	  $(MEASURE) scripts/$$check.tcl || status=1; \
 	done; \
 	BUILD_DIR=$(WORK_HOME)/checks scripts/scan_shift.sh $(FINAL).odb || status=1; \
@@ -216,11 +216,21 @@ signoff:
 	$(MAKE) --no-print-directory -j2 -k signoff-base signoff-eco BASE_PARASITICS=none \
 	  SIGNOFF_JOBS=6 ECO_SIGNOFF_JOBS=12 NUM_CORES=8
 
+# The reset path check must fail when every path must keep a whole period
+# of slack.
+reset-paths-bad:
+	if MARGIN=8.316 $(MEASURE) scripts/reset_paths.tcl; then \
+	  echo "reset_paths passed with a margin of one period"; exit 1; \
+	else \
+	  echo "reset_paths failed with a margin of one period, as it must"; \
+	fi
+
 signoff-base:
 	$(SIGNOFF) --out $(SIGNOFF_OUT_base); \
 	status=$$?; \
 	$(MAKE) --no-print-directory handoff-base || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
+	$(MAKE) --no-print-directory reset-paths-bad || status=1; \
 	exit $$status
 
 # Timing summary of a stage: make report-timing DATABASE=... STAGE_SDC=...

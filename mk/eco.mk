@@ -58,7 +58,7 @@ ECO_IDLE    = NETLIST=$(ECO_FINAL).v SPEF=$(ECO_FINAL).spef PROJECT_DIR=$(CURDIR
 eco-check:
 	status=0; \
 	BASE_DATABASE=$(FINAL).odb $(call eco_measure,$(ECO_FINAL).odb) scripts/eco_budget.tcl || status=1; \
-	for check in utilization hold_share; do \
+	for check in utilization hold_share reset_paths; do \
 	  $(call eco_measure,$(ECO_FINAL).odb) scripts/$$check.tcl || status=1; \
 	done; \
 	scripts/power_activity.sh $(ECO_FINAL).v $(ECO_POWER) || status=1; \

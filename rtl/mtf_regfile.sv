@@ -76,7 +76,11 @@ module mtf_regfile (
   assign held_table = (request_address[15:14] == 2'b10) && (request_address[1:0] == 2'b00);
 
   // Copy at first sight
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The access registers and the sequence below take a synchronous reset,
+  // because they feed the SRAM pin registers. Cleared asynchronously, over
+  // the spread of the reset tree and the logic behind them, they could
+  // present a write enable with a partly cleared address at the next edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_address <= '0;
       access_write   <= 1'b0;
@@ -196,7 +200,7 @@ module mtf_regfile (
   assign register_answer = (state == REGISTER);
   assign table_answer    = (state == TABLE_RUN) && (table_step == 2'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= IDLE;
       table_step  <= 2'd0;

@@ -116,7 +116,7 @@ Open:
 | `tb/` | top-level testbench |
 | `model/` | reference model and case generator |
 | `tests/cases/` | generated replay cases |
-| `tests/reset_x/`, `tests/scan_shift/`, `tests/power/` | benches of the own checks |
+| `tests/reset_x/`, `tests/reset_race/`, `tests/scan_shift/`, `tests/power/` | benches of the own checks |
 | `constraints/` | SDC by mode |
 | `flow/` | flow settings and hook scripts |
 | `scripts/` | own checks and measurements |
@@ -137,7 +137,8 @@ The test command, which CI runs, is:
 
 It runs the model's self-checks, `signoff run signoff/mtf_core.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset simulation and its
-failing case, and side by side the flow through global placement with its
+failing case, the reset race simulation (`make reset-race`) and its failing
+case, and side by side the flow through global placement with its
 checks, `signoff run --early` on the placed database and the floorplan
 check's failing case.
 
