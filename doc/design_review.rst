@@ -82,11 +82,11 @@ S3    Eight simultaneous hits at drift 0 and     high      Partner window of 65 
       link; the anchor is processed before the             link queueing, anchor 22 crossings after
       last four arrive                                     its port cycle
 S4    ``rst_core_n`` falls just before the       high      Core reset asserted and released through a   run ``+test=reset_sweep_core`` (reset in
-      macro's clock edge during a table write;             two-stage synchronizer, so every register    cycle of a table access, no other word
-      address and write enable clear at                    that feeds an SRAM pin changes only after a  changed), reset race simulation
-      different times and another word is                  ``clk_core`` edge; every flop that drives    ``scripts/reset_race.sh`` (``make
-      overwritten                                          an SRAM pin or the enable of the SRAM's      reset-race``)
-                                                           clock gate also reset synchronously
+      macro's clock edge during a table write;             two-stage synchronizer; every flop that      cycle of a table access, no other word
+      address and write enable clear at                    drives an SRAM pin, the enable of the        changed), reset race simulation
+      different times and another word is                  SRAM's clock gate and the register file's    ``scripts/reset_race.sh`` (``make
+      overwritten                                          access sequence reset synchronously          reset-race``), ``scripts/reset_paths.tcl``
+                                                                                                        on the routed database
 S5    A noise hit adjacent to the oldest hit     medium    Hits are marked used only when their group   case ``noise_partner``
       forms a 2-layer group, marks it used, and            has three layers or more
       the muon's 3-hit group is lost
@@ -172,11 +172,12 @@ F4    Worked case 3 with B also in station 2;    high      Rules 3 and 4 of the 
       leaves twice                                         others and stays goes (case 8); worked
                                                            cases 1 to 4 keep their tracks
 F5    ``rst_core_n`` falls just before the       high      Core reset asserted and released through     reset race simulation
-      ``clk_core`` edge that ends step 0 of a              the two-stage synchronizer, so the           ``scripts/reset_race.sh``, run by
-      table write; the registers that feed the             registers that feed the SRAM pins change     ``make reset-race``
-      SRAM pin registers clear inside its setup            only after a ``clk_core`` edge
-      window, and the write can land on another
-      word
+      ``clk_core`` edge that ends step 0 of a              the two-stage synchronizer, and the          ``scripts/reset_race.sh``, run by
+      table write; the registers that feed the             register file's access sequence reset        ``make reset-race``;
+      SRAM pin registers clear inside its setup            synchronously, so no SRAM write enable is    ``scripts/reset_paths.tcl`` on the routed
+      window, and the write can land on another            reached through a register that the core     database (run 27, before the access
+      word                                                 reset clears                                 sequence's synchronous reset: 1.59 ns
+                                                                                                        late at a write enable)
 F6    ``rst_core_n`` falls just before the       high      The APB side's view of the core reset is a   reset race simulation
       ``clk_apb`` edge that completes an                   two-stage ``clk_apb`` synchronizer of the    ``scripts/reset_race.sh``, run by
       answered read; the APB side's view of the            reset that the core sees, cleared by         ``make reset-race``

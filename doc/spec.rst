@@ -718,13 +718,18 @@ in between. The slow-corner clock-to-output of about 6.4 ns leaves under
 1 ns of the 8.316 ns period for wire and skew.
 
 The core reset changes only just after a ``clk_core`` edge (Section 11.2),
-so the asynchronous clear of every core register, those that feed the SRAM
-pins included, is timed by recovery and removal checks. Every flop that
-drives an SRAM pin, and the enable of the SRAM's clock gate, is in addition
-reset synchronously from the synchronized core reset. Whatever cycle
-``rst_core_n`` falls in, each SRAM pin register therefore holds its old
-value or takes the whole of the access under way, and a table write is
-made on its own word or not at all.
+so the asynchronous clear of every core register is timed by recovery and
+removal checks. The clear itself and the logic behind a cleared register
+can still take longer than a cycle over the whole die, so the registers
+that decide a table write do not take it. Every flop that drives an SRAM
+pin, the enable of the SRAM's clock gate, and the register file's access
+sequence (state, step, address, direction and data) are reset
+synchronously from the synchronized core reset. A write enable of an SRAM
+pin register is then reached by no path through a register that the core
+reset clears, and ``scripts/reset_paths.tcl`` checks this on the routed
+database. Whatever cycle ``rst_core_n`` falls in, each SRAM pin register
+therefore holds its old value or takes the whole of the access under way,
+and a table write is made on its own word or not at all.
 
 11 Clocks, Resets and Modes
 ===========================
@@ -993,6 +998,11 @@ a9c73b7    1.2      A realignment flushes the pipeline      Words of the old ali
                     superlayer segment joins the nearer     forward jump blocked the store for an
                     of two (Section 8.2).                   orbit, and a station segment could
                                                             average two muons (replay cases).
+47dc407    1.2      The register file's access sequence     On run 27's routed base the core
+                    takes a synchronous reset (Section      reset reached the SRAM write enables
+                    10).                                    through cleared registers 1.59 ns
+                                                            after the next edge (own check
+                                                            ``reset_paths``).
 =========  =======  ======================================  ======================================
 
 Releases 1.1 and 1.2 keep the outline, the pins, the macros, the clock
