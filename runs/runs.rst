@@ -35,6 +35,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 24   f9cd808    global rte   +0.12      0            +0.08     0         --     setup skew; 51.56%; not routed
 25   27db924    sign-off     +0.180     0            +0.028    0         0      release 1.1 closing run; 51.67%
 26   9d1ec10    sign-off     +0.180     0            +0.028    0         0      release run 1.1; run 25 again
+27   a9c73b7    global rte   +0.040     0            +0.100    0         0      release 1.2 first base; 52.59%
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -48,8 +49,8 @@ on run 08, routed and judged), ``09_eco_trial.rst``, ``10_clock_leaves.rst``, ``
 ``18_clock_trial.rst``, ``19_release.rst``,
 ``20_eco_small_buffers.rst``, ``21_release.rst``,
 ``22_revision_1_1_synthesis.rst``, ``23_revision_1_1_base.rst``,
-``24_setup_skew_trial.rst``, ``25_revision_1_1_closing.rst`` and
-``26_release_1_1.rst``. Overflow is the
+``24_setup_skew_trial.rst``, ``25_revision_1_1_closing.rst``,
+``26_release_1_1.rst`` and ``27_revision_1_2_base.rst``. Overflow is the
 share of global-placement tiles that overflowed up to run 04, and global
 route overflow from run 05. DRC is the detailed router's count. Run 05's
 timing is the flow's after global-route repair; run 06's is sign-off's
@@ -82,4 +83,8 @@ folder of its own: its base passes every check of sign-off, and its
 figures are those of ``runs/signoff.csv``. Run 26 is the release run of 1.1, one ``make
 signoff`` from a clean checkout with ``--release`` on both sign-offs; it
 repeats run 25 byte for byte in the routed databases and final netlists,
-and both revisions give SIGNOFF PASS.
+and both revisions give SIGNOFF PASS. Run 27 is the first
+base of release 1.2 (RTL ``a9c73b7``), routed to 0 violations; its
+figures are the flow's at global route after repair, with the flow's hold
+margin, since the working session ended during its sign-off. The own
+check ``reset_paths`` failed on it and led to ``47dc407``.

@@ -20,6 +20,18 @@ reports the track that it finds, so window SRAM 3 and momentum SRAM 3 now
 serve the trigger, and the momentum unit removes the copies of one muon by
 their reporting segments (specification, Section 9).
 
+**The main branch is not signed off.** It holds the RTL of release 1.2,
+which mends six faults of release 1.1 in function and reset (see below).
+Its function checks pass (sign-off's lock, design, bench, coverage and
+mutants groups, the model's self-checks, the four-state reset simulation
+and the reset race simulation, each with its failing case). Its first
+base, run 27 of RTL `a9c73b7`, routed to 0 violations, but the project's
+own `reset_paths` check found there that the core reset still reached the
+SRAM write enables through cleared registers after the next edge, and
+commit `47dc407` mends that. A new base, the ECO on it and both sign-offs
+are still to be run; until then the figures below are those of releases
+1.1 and 1.0.
+
 **Release 1.0** (tag `v1.0`, commit `4c2228b`) is signed off on both
 revisions: run 21, one `make signoff` from a clean checkout, gave SIGNOFF
 PASS on the base (30 checks) and on the ECO (31 checks), and
@@ -59,6 +71,34 @@ saturated window of the workload (integration notes, Section 9). The
 figures of run 26 are in `runs/26_release_1_1.rst` (and those of run 25,
 which it repeats, in `runs/25_revision_1_1_closing.rst`), and its report
 excerpts in `runs/reports_base.rst` and `runs/reports_eco.rst`.
+
+## What changed after 1.1
+
+The main branch holds the RTL of the next release, 1.2, with six faults
+of release 1.1 mended (integration notes, Section 12, gives what software
+and integration must know):
+
+- A misplaced `bx_sync` flushes the pipeline up to the segment store:
+  every hit word sampled up to the pulse, and all work made of it, is
+  dropped uncounted, and every store slot is freed. Hits from the next
+  port cycle on are processed as if the pipeline had been empty.
+- Track words sampled in phase 2 are dropped, and `CNT_TRACKS` counts only
+  the words sent.
+- With two segments in one superlayer and one in the other, the lone
+  segment is averaged with the nearer of the two.
+- Copy removal has two more rules (specification, Section 9.3), so a copy
+  whose relations lead only to a removed copy, or to a kept track that
+  cannot remove others, is removed. Latency is unchanged.
+- The core reset is asserted, as it is released, through its two-stage
+  synchronizer, so it takes effect at the second or third `clk_core` edge
+  after `rst_core_n` falls and a table write in flight lands whole or not
+  at all. The register file's access sequence takes a synchronous reset,
+  so no SRAM write enable is reached through a register that the core
+  reset clears. The APB side synchronizes the core reset as data, so an
+  access ends with the core's answer or the error answer in full.
+- Own checks: the reset race simulation (`make reset-race`) and the paths
+  of the core reset through cleared registers (`scripts/reset_paths.tcl`,
+  in `make measure` and `make eco-check`).
 
 ## What changed in 1.1
 
@@ -102,11 +142,29 @@ Closed:
   kept: a `VDD` strap nearer the edges would change the supply pins that
   the chip's floorplan holds, and sign-off reads 0.08% on both rails.
 
+- Release 1.2 function (commit `47dc407` and later): the realignment
+  flush, phase-2 words, station segment pairing, removal rules 3 and 4,
+  and the core reset's synchronous assertion with the register file's
+  synchronous access sequence and the APB side's synchronized view, with
+  replay cases that fail on release 1.1 (`realign_backward`,
+  `realign_forward`, `realign_traffic`, `realign_phase`,
+  `station_pairing`, `copies_lane_chain`, `copies_one_muon`,
+  `copies_chain_kept`), 30 model self-checks, the reset race simulation,
+  the documents and review rows F1 to F6.
+
 Open:
-- Mutant survivors 7, 12 and 14 of the design draw (run 26, as in run
-  25) change no output that the testbench can see; integration notes
-  Section 11 gives their reasons. They are listed, not closed.
-- Nothing else is open: `signoff/pending` is empty.
+- Release 1.2 layout: a base of the present RTL, the ECO on it, both
+  sign-offs, the hand-off views, the own checks (`reset_paths` must pass
+  on the new base) and `runs/signoff.csv` recorded from them. Run 27's
+  base (RTL `a9c73b7`) reached 52.59% utilization against 51.67% for
+  release 1.1, with 6,544 hold buffers (4.04% of cell area); the ECO added
+  0.89 points in release 1.1, so the ECO revision may exceed the 53%
+  bound of the utilization target unless the base comes out smaller.
+- Mutants of the function checks at `a9c73b7`: survivors 7, 13 and 14 of
+  the design draw (the earlier 7, 14 and 12) and 109 of the control draw,
+  an equivalent mutant (integration notes, Section 11).
+- `signoff/pending` is empty; no layout sign-off of release 1.2 has been
+  run to fill it.
 
 ## Layout
 
