@@ -48,8 +48,22 @@ if {$mode eq "shift"} {
 estimate_parasitics -placement
 
 # The resets are asynchronous and bounded by set_max_delay instead of an
-# input delay.
+# input delay. The timer counts the first stage of the core reset's
+# synchronizer, which samples rst_core_n as data, as unconstrained for the
+# same reason, so an endpoint whose every startpoint is a reset port passes.
 set asynchronous {rst_core_n rst_apb_n}
+proc reset_only {name} {
+  set starts [get_fanin -to [original_get_pins $name] -startpoints_only -flat]
+  if {[llength $starts] == 0} {
+    return 0
+  }
+  foreach start $starts {
+    if {[get_full_name $start] ni $::asynchronous} {
+      return 0
+    }
+  }
+  return 1
+}
 set errors [sta::check_timing_cmd 1 1 1 1 1 1 1]
 foreach error $errors {
   set objects [lrange $error 1 end]
@@ -61,6 +75,15 @@ foreach error $errors {
       }
     }
     set objects $synchronous
+  }
+  if {[string match "*unconstrained endpoint*" [lindex $error 0]]} {
+    set constrained {}
+    foreach name $objects {
+      if {![reset_only $name]} {
+        lappend constrained $name
+      }
+    }
+    set objects $constrained
   }
   if {[llength $objects] > 0 || [llength $error] == 1} {
     fail "$mode: [lindex $error 0] [lrange $objects 0 9]"
