@@ -399,22 +399,18 @@ function as stated.
   checks it.
 * Mutants of the RTL that the testbench does not catch are listed in the
   table below, from sign-off's default draw on the RTL of commit
-  ``a9c73b7`` (27 of 30 and 19 of 20 caught), in a run of the ``lock``,
+  ``d7e34ad`` (28 of 30 and 19 of 20 caught), in a run of the ``lock``,
   ``design``, ``bench``, ``coverage`` and ``mutants`` groups, all of which
-  passed. Survivors 7, 13 and 14 are of the draw over all modules and 109
-  of the draw in control logic. The testbench sees the block at its
+  passed. Survivors 13 and 14 are of the draw over all modules and 109 of
+  the draw in control logic. Survivor 7 of the same draw on ``a9c73b7``,
+  before the register file's access sequence took a synchronous reset, is
+  caught on ``d7e34ad``. The testbench sees the block at its
   ports only, since gate-level simulation runs it on the netlist, so a
   mutant that changes no port value cannot be caught there.
 
   ====  ============================================  =========================================
   No.   Mutant                                        Reason it changes no output
   ====  ============================================  =========================================
-  7     A term of ``read_strobe`` in                  The macro then writes through to its
-        ``rtl/mtf_sram_512x32.sv`` stuck at 1, so     output, but nothing uses that output
-        the read strobe is raised during an APB       after a write: the pipeline and the APB
-        table write                                   read each take it only after a read of
-                                                      their own. It costs a read's energy on
-                                                      each table write.
   13    A clock gate's test enable inverted at its    The gate only stays open, and the flops
         ``SCE`` pin                                   behind it hold their values while idle.
   14    ``u_frontend.fit_issued_event`` never reset   The specified reset lasts clock edges

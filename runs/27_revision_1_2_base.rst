@@ -11,8 +11,9 @@ removal rules 3 and 4, synchronous assertion of the core reset, the APB
 side's synchronized view of it), ran ``make signoff NUM_CORES=12`` from
 13:44 UTC, with ``build/`` linked to an empty folder under ``/var/cache``.
 The base reached its GDS at 16:24 UTC. The base's sign-off and the ECO
-branch then ran side by side, as the Makefile sets them, until the end of
-the working session stopped both (Section 5).
+branch then ran side by side, as the Makefile sets them; the sign-off
+ended at 17:10 UTC, and the run was stopped by hand at 17:11 UTC, before
+the end of the working session (Section 5).
 
 2 Base Flow
 ===========
@@ -89,5 +90,55 @@ passing.
 4 Base Sign-off
 ===============
 
+Sign-off of the base (``signoff run signoff/mtf_core.toml -j 6`` within
+``make signoff``, 16:24 to 17:10 UTC) gave SIGNOFF FAIL on ``record``
+alone: 29 checks passed, frozen, rebuilt, levels and faults were not
+applicable, and ``record`` passed 15 of its 20 items. The five that fail
+are figures that the mends move, against release 1.1's record:
+
+=====================  ==================  ==================  ===========
+Figure                 Run 27              Recorded (run 25)   Allowed
+=====================  ==================  ==================  ===========
+Cell area              2,645,212 um2       2,587,777 um2       +/- 2%
+Synthesis cells        230,320             222,942             +/- 2%
+Wire length            13.44 million um    12.65 million um    +/- 2%
+Power                  57.08 mW            55.36 mW            +/- 2%
+Excepted endpoints     358                 364                 +/- 0.02
+=====================  ==================  ==================  ===========
+
+The record is not written from this run, because the RTL has changed
+since (``47dc407``). The other figures against run 25's sign-off:
+
+==============================  ======================  ======================
+Check or figure                 Run 25 (release 1.1)    Run 27
+==============================  ======================  ======================
+Setup, func slow                +0.180 ns               +0.189 ns
+Setup, func typical and fast    +1.64, +2.34 ns         +1.71, +2.37 ns
+Setup, shift slow               +6.02 ns                +6.02 ns
+Hold, func slow, typ, fast      +0.055, +0.049,         +0.166, +0.089,
+                                +0.028 ns               +0.021 ns
+Clock-pin slew, typical         129.4 ps                142.3 ps (limit 150)
+Port registers to mean          0.385 ns                0.393 ns (limit 0.5)
+Logic cells, registers          107,365, 20,063         110,895, 20,107
+Utilization (sign-off)          51.67%                  52.59%
+IR drop                         0.081%                  0.069%
+Coverage, lines and branches    99.58%, 98.71%          99.61%, 98.85%
+Mutants, design and control     27 of 30, 20 of 20      27 of 30, 19 of 20
+==============================  ======================  ======================
+
 5 Not Run or Not Checked
 ========================
+
+The run was stopped by hand at 17:11 UTC, while the base's hand-off views
+were written and the ECO session routed its repairs, so the base's hand-off
+views and the own checks of ``make measure`` other than ``utilization``,
+``hold_share`` and ``reset_paths`` (run by hand on the final database:
+gate coverage, clock skew and transition, scan shift and idle power were
+not) were not run on this base, and the ECO revision and its sign-off
+were not reached. The ECO session had added 4,736 buffers in 3,836 nets
+and 19 hold buffers, and was in its second pass of detailed routing.
+The base's utilization of 52.59% leaves 0.41 points to the bound of the
+target, and release 1.1's ECO added 0.89, so the ECO of a base of this
+size would miss it. Most of the growth over release 1.1 is hold buffers
+(6,544 against 5,509, 4.04% against 3.48% of cell area), which follow the
+96 setup-skew stages of the tree step; the logic grew by 3,530 cells.

@@ -35,7 +35,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 24   f9cd808    global rte   +0.12      0            +0.08     0         --     setup skew; 51.56%; not routed
 25   27db924    sign-off     +0.180     0            +0.028    0         0      release 1.1 closing run; 51.67%
 26   9d1ec10    sign-off     +0.180     0            +0.028    0         0      release run 1.1; run 25 again
-27   a9c73b7    global rte   +0.040     0            +0.100    0         0      release 1.2 first base; 52.59%
+27   a9c73b7    sign-off     +0.189     0            +0.021    0         0      release 1.2 first base; 52.59%
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -84,7 +84,7 @@ figures are those of ``runs/signoff.csv``. Run 26 is the release run of 1.1, one
 signoff`` from a clean checkout with ``--release`` on both sign-offs; it
 repeats run 25 byte for byte in the routed databases and final netlists,
 and both revisions give SIGNOFF PASS. Run 27 is the first
-base of release 1.2 (RTL ``a9c73b7``), routed to 0 violations; its
-figures are the flow's at global route after repair, with the flow's hold
-margin, since the working session ended during its sign-off. The own
-check ``reset_paths`` failed on it and led to ``47dc407``.
+base of release 1.2 (RTL ``a9c73b7``), with sign-off's figures: every
+check passed but ``record``, whose figures the mends move. The own check
+``reset_paths`` failed on it and led to ``47dc407``; its ECO was not
+reached.

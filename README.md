@@ -25,10 +25,11 @@ which mends six faults of release 1.1 in function and reset (see below).
 Its function checks pass (sign-off's lock, design, bench, coverage and
 mutants groups, the model's self-checks, the four-state reset simulation
 and the reset race simulation, each with its failing case). Its first
-base, run 27 of RTL `a9c73b7`, routed to 0 violations, but the project's
-own `reset_paths` check found there that the core reset still reached the
-SRAM write enables through cleared registers after the next edge, and
-commit `47dc407` mends that. A new base, the ECO on it and both sign-offs
+base, run 27 of RTL `a9c73b7`, routed to 0 violations and passed every
+check of sign-off but `record` (setup +0.189 ns, hold +0.021 ns), but the
+project's own `reset_paths` check found there that the core reset still
+reached the SRAM write enables through cleared registers after the next
+edge, and commit `47dc407` mends that. A new base, the ECO on it and both sign-offs
 are still to be run; until then the figures below are those of releases
 1.1 and 1.0.
 
@@ -160,9 +161,10 @@ Open:
   release 1.1, with 6,544 hold buffers (4.04% of cell area); the ECO added
   0.89 points in release 1.1, so the ECO revision may exceed the 53%
   bound of the utilization target unless the base comes out smaller.
-- Mutants of the function checks at `a9c73b7`: survivors 7, 13 and 14 of
-  the design draw (the earlier 7, 14 and 12) and 109 of the control draw,
-  an equivalent mutant (integration notes, Section 11).
+- Mutants of the function checks at `d7e34ad` (28 of 30 and 19 of 20
+  caught): survivors 13 and 14 of the design draw (release 1.1's 14 and
+  12) and 109 of the control draw, an equivalent mutant (integration
+  notes, Section 11).
 - `signoff/pending` is empty; no layout sign-off of release 1.2 has been
   run to fill it.
 
