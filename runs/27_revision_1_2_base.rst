@@ -12,8 +12,8 @@ side's synchronized view of it), ran ``make signoff NUM_CORES=12`` from
 13:44 UTC, with ``build/`` linked to an empty folder under ``/var/cache``.
 The base reached its GDS at 16:24 UTC. The base's sign-off and the ECO
 branch then ran side by side, as the Makefile sets them; the sign-off
-ended at 17:10 UTC, and the run was stopped by hand at 17:11 UTC, before
-the end of the working session (Section 5).
+ended at 17:10 UTC, and the run was stopped by hand at 17:11 UTC
+(Section 5).
 
 2 Base Flow
 ===========
