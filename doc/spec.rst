@@ -889,11 +889,7 @@ There are eight chains, seven in ``clk_core`` and one in ``clk_apb``,
 balanced within each domain, with ``scan_in[i]`` and ``scan_out[i]``. Chain 7
 is the APB chain. No chain ends on a synchronizer's first stage. The RTL
 ties ``scan_out`` low and the flow stitches the chains after global
-placement. Each chain takes a vertical stripe of its domain's flops and
-runs through it in rows 20 um high, taking the flops of one unit in one
-sweep of a row. A change of unit is a change of clock subtree or gate, and
-the skew between two subtrees needs hold buffers on the scan input, so the
-chains change unit as seldom as the rows allow.
+placement.
 
 14 Floorplan
 ============
