@@ -52,54 +52,18 @@ proc clock_source {iterm} {
   return ""
 }
 
-# Unit of a flop, from its hierarchical name
-proc unit_of {flop} {
-  set path [split [string map {\\ {}} [$flop getName]] .]
-  if {[llength $path] < 2} {
-    return top
-  }
-  return [join [lrange $path 0 end-1] .]
-}
-
-# Serpentine through rows of buckets, upwards or downwards. Within a row the
-# flops of one unit are taken in one sweep, so that the chain changes unit
-# as seldom as it can. Each change of unit crosses from one clock subtree or
-# gate to another, and the skew between them cost one or two hold buffers on
-# a third of such scan inputs (run 27); a sweep adds at most a row's width of
-# scan wire.
+# Serpentine through rows of buckets, upwards or downwards
 proc serpentine {flops bucket_height upwards} {
-  set rows [dict create]
+  set keyed {}
   foreach flop $flops {
     lassign [$flop getLocation] x y
     set bucket [expr {$y / $bucket_height}]
     set along [expr {$bucket % 2 ? -$x : $x}]
-    dict lappend rows $bucket [list $along [unit_of $flop] $flop]
+    lappend keyed [list [expr {$upwards ? $bucket : -$bucket}] $along $flop]
   }
-  set order [expr {$upwards ? "-increasing" : "-decreasing"}]
   set ordered {}
-  set last_unit ""
-  foreach bucket [lsort -integer $order [dict keys $rows]] {
-    set members [dict create]
-    foreach item [lsort -integer -index 0 [dict get $rows $bucket]] {
-      dict lappend members [lindex $item 1] $item
-    }
-
-    # Units by their mean position along the row, the previous row's last unit first
-    set units {}
-    dict for {unit items} $members {
-      set sum 0.0
-      foreach item $items {
-        set sum [expr {$sum + [lindex $item 0]}]
-      }
-      set mean [expr {$unit eq $last_unit ? -1e18 : $sum / [llength $items]}]
-      lappend units [list $mean $unit]
-    }
-    foreach entry [lsort -real -index 0 $units] {
-      set last_unit [lindex $entry 1]
-      foreach item [dict get $members $last_unit] {
-        lappend ordered [lindex $item 2]
-      }
-    }
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
   }
   return $ordered
 }
