@@ -94,6 +94,11 @@ set_clock_uncertainty -hold 0.30 $sram_clock_pins
 source [file join [file dirname [info script]] setup_skew.tcl]
 skew_capture_registers sg13g2_buf_4 0.30 0.15 0.10 0.40 2
 
+# Scan chains taken again in windows of 32 flops, with the tree's arrivals
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+reorder_scan_chains 8 32
+
 estimate_parasitics -placement
 report_clock_skew -setup
 report_worst_slack -max
