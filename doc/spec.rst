@@ -889,7 +889,13 @@ There are eight chains, seven in ``clk_core`` and one in ``clk_apb``,
 balanced within each domain, with ``scan_in[i]`` and ``scan_out[i]``. Chain 7
 is the APB chain. No chain ends on a synchronizer's first stage. The RTL
 ties ``scan_out`` low and the flow stitches the chains after global
-placement.
+placement, each through a vertical stripe of its domain's flops in rows
+20 um high. Once the clock tree is built, each window of 32 consecutive
+flops of a chain is taken again one unit at a time, the units in order of
+falling mean clock arrival (``flow/scan_reorder.tcl``). A change of unit is
+a change of clock subtree, and a scan input clocked later than its
+predecessor needs hold buffers, so this order saves most of them. No cell
+moves, and the first and last flop of each chain stay.
 
 14 Floorplan
 ============
