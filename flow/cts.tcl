@@ -88,10 +88,13 @@ if {[llength $sram_clock_pins] == 0} {
 }
 set_clock_uncertainty -hold 0.30 $sram_clock_pins
 
-# Capture registers of the slowest paths take a later clock where their
-# hold and onward paths allow it: a stage of about 0.11 ns, counted as
-# 0.15 ns in the checks.
+# Launch registers of the slowest paths that arrive late take an earlier
+# clock, and then capture registers a later one, where their other paths
+# allow it. A capture stage is about 0.11 ns, counted as 0.15 ns in the
+# checks.
 source [file join [file dirname [info script]] setup_skew.tcl]
+pull_late_launch_registers 0.30 0.30 0.30 0.10
+estimate_parasitics -placement
 skew_capture_registers sg13g2_buf_4 0.30 0.15 0.10 0.40 2
 
 # Scan chains taken again in windows of 32 flops, with the tree's arrivals

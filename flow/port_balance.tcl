@@ -282,28 +282,31 @@ proc pb_pull_late {late entries mean target} {
     $input connect [$parent_input getNet]
     incr moved
     puts [format "port_balance: %s hung %.3f ns earlier, above %s" $name $shift [$parent getName]]
-    # Remove buffers left without a load, up the old path
-    set net $old_net
-    while {$net ne "NULL"} {
-      set loads 0
-      set driver {}
-      foreach candidate [$net getITerms] {
-        if {[$candidate isInputSignal]} {
-          incr loads
-        } elseif {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$loads > 0 || $driver eq {} || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
-        break
-      }
-      set next [[$driver findITerm A] getNet]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-      set net $next
-    }
+    pb_remove_unloaded $old_net
   }
   return $moved
+}
+
+# Buffers left without a load, removed up a clock path
+proc pb_remove_unloaded {net} {
+  while {$net ne "NULL"} {
+    set loads 0
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isInputSignal]} {
+        incr loads
+      } elseif {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$loads > 0 || $driver eq {} || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
 }
 
 # One buffer stage between a clock net and some of its register clock pins,
