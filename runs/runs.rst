@@ -37,6 +37,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 26   9d1ec10    sign-off     +0.180     0            +0.028    0         0      release run 1.1; run 25 again
 27   a9c73b7    sign-off     +0.189     0            +0.021    0         0      release 1.2 first base; 52.59%
 28   af75610    tree         -1.04      -47.5        +0.09     --        --     after repair; chains by unit
+29   b5b9ebf    global rt.   -0.672     -31.2        --        0         --     after repair; stopped
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -51,8 +52,8 @@ on run 08, routed and judged), ``09_eco_trial.rst``, ``10_clock_leaves.rst``, ``
 ``20_eco_small_buffers.rst``, ``21_release.rst``,
 ``22_revision_1_1_synthesis.rst``, ``23_revision_1_1_base.rst``,
 ``24_setup_skew_trial.rst``, ``25_revision_1_1_closing.rst``,
-``26_release_1_1.rst``, ``27_revision_1_2_base.rst`` and
-``28_stitch_trial.rst``. Overflow is the
+``26_release_1_1.rst``, ``27_revision_1_2_base.rst``,
+``28_stitch_trial.rst`` and ``29_revision_1_2_tree.rst``. Overflow is the
 share of global-placement tiles that overflowed up to run 04, and global
 route overflow from run 05. DRC is the detailed router's count. Run 05's
 timing is the flow's after global-route repair; run 06's is sign-off's
@@ -91,4 +92,7 @@ check passed but ``record``, whose figures the mends move. The own check
 ``reset_paths`` failed on it and led to ``47dc407``; its ECO was not
 reached. Run 28 changed the order of the scan
 chains and was stopped after the tree, with setup after repair at -1.04
-ns (estimate); its stitch was taken back.
+ns (estimate); its stitch was taken back. Run 29 is a base of the present
+RTL with run 27's flow, stopped in global route at -0.672 ns after repair
+(estimate); its record also gives six trials of the tree step on its
+placement.
