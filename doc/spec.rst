@@ -882,6 +882,18 @@ pin, and the clock gate above a group that arrives later is hung on an
 earlier net of its own clock path, skipping tree buffers
 (``flow/port_balance.tcl``).
 
+The slowest paths come next (``flow/setup_skew.tcl``). A launch register
+of a path with less than 0.30 ns of setup slack that arrives more than
+0.30 ns after the mean has its clock gate, or else its leaf buffer, hung
+on an earlier net in the same way, so long as every register below that
+node keeps the shift plus 0.10 ns of setup slack on its data inputs and
+none comes more than 0.30 ns before the mean. Then a capture register of
+such a path whose hold and onward paths allow it takes one
+``sg13g2_buf_4`` stage more on its clock pin. The tree builder balances
+gated branches against the free tree only coarsely, and the store's
+readout, about 30 gates from a slot register to the source select, cannot
+be shortened by repair.
+
 13 Scan
 =======
 
