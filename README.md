@@ -100,6 +100,11 @@ and integration must know):
 - Own checks: the reset race simulation (`make reset-race`) and the paths
   of the core reset through cleared registers (`scripts/reset_paths.tcl`,
   in `make measure` and `make eco-check`).
+- Flow, in the clock tree step: the clock gate or leaf buffer above a late
+  launch register of the slowest paths is hung earlier where the
+  registers below it allow (`flow/setup_skew.tcl`), and the scan chains
+  are reordered in windows of 32 flops by clock arrival, which saves hold
+  buffers (`flow/scan_reorder.tcl`). Runs 28 and 29 give the reasons.
 
 ## What changed in 1.1
 
