@@ -264,6 +264,9 @@ proc pb_pull_late {late entries mean target} {
       if {![regexp {^sg13g2_buf_} [[$parent getMaster] getName]]} {
         break
       }
+      if {![pb_has_room [$parent_input getNet]]} {
+        continue
+      }
       set shift [expr {$here - [get_property [pb_pin $parent_input] arrival_max_rise]}]
       if {$earliest - $shift < $mean - $target} {
         break
@@ -285,6 +288,19 @@ proc pb_pull_late {late entries mean target} {
     pb_remove_unloaded $old_net
   }
   return $moved
+}
+
+# A clock net takes one more load only below the Liberty fanout limit of
+# 8. Run 30 hung nodes of both steps above one buffer until it drove 10
+# loads, which sign-off's fanout check failed.
+proc pb_has_room {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads + [llength [$net getBTerms]] < 8}]
 }
 
 # Buffers left without a load, removed up a clock path

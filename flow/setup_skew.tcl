@@ -250,6 +250,9 @@ proc pull_late_launch_registers {setup_limit late_margin target slack_margin} {
         if {![regexp {^sg13g2_buf_} [[$parent getMaster] getName]]} {
           break
         }
+        if {![pb_has_room [$parent_input getNet]]} {
+          continue
+        }
         set shift [expr {$here - [get_property [pb_pin $parent_input] arrival_max_rise]}]
         if {$earliest - $shift < $mean - $target} {
           break
