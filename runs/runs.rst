@@ -38,6 +38,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 27   a9c73b7    sign-off     +0.189     0            +0.021    0         0      release 1.2 first base; 52.59%
 28   af75610    tree         -1.04      -47.5        +0.09     --        --     after repair; chains by unit
 29   b5b9ebf    global rt.   -0.672     -31.2        --        0         --     after repair; stopped
+30   4a55e4c    sign-off     -0.185     -0.632       +0.005    0         0      late launch, scan order; 52.41%
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -53,7 +54,8 @@ on run 08, routed and judged), ``09_eco_trial.rst``, ``10_clock_leaves.rst``, ``
 ``22_revision_1_1_synthesis.rst``, ``23_revision_1_1_base.rst``,
 ``24_setup_skew_trial.rst``, ``25_revision_1_1_closing.rst``,
 ``26_release_1_1.rst``, ``27_revision_1_2_base.rst``,
-``28_stitch_trial.rst`` and ``29_revision_1_2_tree.rst``. Overflow is the
+``28_stitch_trial.rst``, ``29_revision_1_2_tree.rst`` and
+``30_revision_1_2_late_launch.rst``. Overflow is the
 share of global-placement tiles that overflowed up to run 04, and global
 route overflow from run 05. DRC is the detailed router's count. Run 05's
 timing is the flow's after global-route repair; run 06's is sign-off's
@@ -95,4 +97,6 @@ chains and was stopped after the tree, with setup after repair at -1.04
 ns (estimate); its stitch was taken back. Run 29 is a base of the present
 RTL with run 27's flow, stopped in global route at -0.672 ns after repair
 (estimate); its record also gives six trials of the tree step on its
-placement.
+placement. Run 30 is a base with the late launch step and the
+scan order of the tree stage, on run 29's placement (not a clean
+checkout), with sign-off's figures.

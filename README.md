@@ -24,14 +24,16 @@ their reporting segments (specification, Section 9).
 which mends six faults of release 1.1 in function and reset (see below).
 Its function checks pass (sign-off's lock, design, bench, coverage and
 mutants groups, the model's self-checks, the four-state reset simulation
-and the reset race simulation, each with its failing case). Its first
-base, run 27 of RTL `a9c73b7`, routed to 0 violations and passed every
-check of sign-off but `record` (setup +0.189 ns, hold +0.021 ns), but the
-project's own `reset_paths` check found there that the core reset still
-reached the SRAM write enables through cleared registers after the next
-edge, and commit `47dc407` mends that. A new base, the ECO on it and both sign-offs
-are still to be run; until then the figures below are those of releases
-1.1 and 1.0.
+and the reset race simulation, each with its failing case). Its layout
+does not close yet. Run 27 (RTL `a9c73b7`) routed and passed every check
+of sign-off but `record`, but the project's own `reset_paths` check found
+the core reset reaching the SRAM write enables through cleared registers,
+which `47dc407` mends. On the present RTL the store's readout misses
+setup: run 29, with run 27's flow, stood at -0.672 ns at global route,
+and run 30 (`4a55e4c`), with two new steps in the clock tree stage, routed
+to 0 violations and reads -0.185 ns at sign-off on six endpoints, with
+a fanout and a clock-pin slew miss of the tree step. The figures below
+are still those of releases 1.1 and 1.0.
 
 **Release 1.0** (tag `v1.0`, commit `4c2228b`) is signed off on both
 revisions: run 21, one `make signoff` from a clean checkout, gave SIGNOFF
@@ -159,19 +161,24 @@ Closed:
   the documents and review rows F1 to F6.
 
 Open:
-- Release 1.2 layout: a base of the present RTL, the ECO on it, both
-  sign-offs, the hand-off views, the own checks (`reset_paths` must pass
-  on the new base) and `runs/signoff.csv` recorded from them. Run 27's
-  base (RTL `a9c73b7`) reached 52.59% utilization against 51.67% for
-  release 1.1, with 6,544 hold buffers (4.04% of cell area); the ECO added
-  0.89 points in release 1.1, so the ECO revision may exceed the 53%
-  bound of the utilization target unless the base comes out smaller.
+- Release 1.2 layout. Run 30's base (`4a55e4c`, `runs/30_revision_1_2_late_launch.rst`)
+  misses setup at the slow corner by 0.185 ns on six endpoints of the
+  store's readout (slot and staged registers through the position compare
+  and the source select into `source_now` and `source_later`), with hold
+  at +0.005 ns. Its ECO, both sign-offs, the hand-off views, the own
+  checks and `runs/signoff.csv` are still to be done on a base that meets
+  timing. Its utilization is 52.41% at sign-off (run 27: 52.59%), and its
+  ECO's design repair added 5,120 buffers where release 1.1's added 4,505
+  for 0.89 points, so the ECO revision is likely to exceed the 53% bound
+  of the utilization target.
 - Mutants of the function checks at `d7e34ad` (28 of 30 and 19 of 20
   caught): survivors 13 and 14 of the design draw (release 1.1's 14 and
   12) and 109 of the control draw, an equivalent mutant (integration
   notes, Section 11).
-- `signoff/pending` is empty; no layout sign-off of release 1.2 has been
-  run to fill it.
+- `signoff/pending` lists run 30's misses: setup (-0.185 ns), the fanout
+  of one clock buffer (10 against 8, mended in `750425f` and not yet
+  run), clock-pin slew (152.9 ps on 2 pins, limit 150 ps) and the record,
+  which holds release 1.1's figures.
 
 ## Layout
 
