@@ -100,7 +100,36 @@ Power, sign-off workload        57.08 mW                58.14 mW
 Wire length                     13.44 million um        13.85 million um
 ==============================  ======================  ======================
 
-4 ECO Branch and Not Run
+4 Own Checks and the Fanout Mend
+================================
+
+The own checks of ``make measure`` that had ended when this record was
+written read:
+
+=================  ==========================================================
+Script             Result
+=================  ==========================================================
+utilization        52.41% of the core (target 52 +/- 1), pass
+hold_share         3.18% of cell area in hold buffers (run 27: 4.04%), pass
+gate_coverage      19,474 of 20,107 flops behind clock gates, 96.85%, pass
+clock_skew         pass
+clock_transition   0.694 ns at ``clkbuf_leaf_22_clk_core_free72243_regs/A``,
+                   a leaf buffer hung earlier (limit 0.80 ns), pass
+reset_paths        pass: clear pins +1.342 ns setup and +0.543 ns hold, the
+                   one write enable reached through a cleared register
+                   +1.544 ns setup (run 27: -1.590 ns on eight)
+=================  ==========================================================
+
+So the register file's synchronous access sequence (``47dc407``) closes
+the path that run 27 showed in the layout.
+
+The tree step of ``750425f``, with the fanout bound, ran again on the same
+placement in a work folder of its own (CTS stage alone, five threads). It
+moved 26 nodes again, and no clock buffer of its tree drives more than 8
+loads (run 30's tree: one with 10). Setup at the end of the step read
+-0.03 ns against run 30's -0.01 ns, with 4,845 hold buffers.
+
+5 ECO Branch and Not Run
 ========================
 
 The ECO branch started beside the base's sign-off. Its design repair added

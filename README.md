@@ -28,7 +28,8 @@ and the reset race simulation, each with its failing case). Its layout
 does not close yet. Run 27 (RTL `a9c73b7`) routed and passed every check
 of sign-off but `record`, but the project's own `reset_paths` check found
 the core reset reaching the SRAM write enables through cleared registers,
-which `47dc407` mends. On the present RTL the store's readout misses
+which `47dc407` mends: on run 30 `reset_paths` passes (+1.544 ns on the
+one write enable such a path reaches). On the present RTL the store's readout misses
 setup: run 29, with run 27's flow, stood at -0.672 ns at global route,
 and run 30 (`4a55e4c`), with two new steps in the clock tree stage, routed
 to 0 violations and reads -0.185 ns at sign-off on six endpoints, with
@@ -176,8 +177,8 @@ Open:
   12) and 109 of the control draw, an equivalent mutant (integration
   notes, Section 11).
 - `signoff/pending` lists run 30's misses: setup (-0.185 ns), the fanout
-  of one clock buffer (10 against 8, mended in `750425f` and not yet
-  run), clock-pin slew (152.9 ps on 2 pins, limit 150 ps) and the record,
+  of one clock buffer (10 against 8, mended in `750425f`, whose tree step
+  on the same placement leaves none over 8, not yet routed), clock-pin slew (152.9 ps on 2 pins, limit 150 ps) and the record,
   which holds release 1.1's figures.
 
 ## Layout
