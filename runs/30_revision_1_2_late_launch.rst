@@ -118,6 +118,9 @@ clock_transition   0.694 ns at ``clkbuf_leaf_22_clk_core_free72243_regs/A``,
 reset_paths        pass: clear pins +1.342 ns setup and +0.543 ns hold, the
                    one write enable reached through a cleared register
                    +1.544 ns setup (run 27: -1.590 ns on eight)
+scan_shift         a pattern through all 8 chains of the routed netlist in
+                   exactly their lengths (2,859 to 2,860 and 91), so the
+                   reordered chains shift, pass
 =================  ==========================================================
 
 So the register file's synchronous access sequence (``47dc407``) closes
@@ -136,8 +139,7 @@ The ECO branch started beside the base's sign-off. Its design repair added
 5,120 buffers in 4,125 nets and resized 3,555 cells (run 27's: 4,735 and
 3,328), and hold repair 81 buffers. Since the base misses setup, that ECO
 is not a candidate for release, and its sign-off had not started when
-this record was written. Nor had the base's hand-off views and the own
-measurements of ``make measure`` finished, so none of them is reported
-here. Why the hold buffers of the
+this record was written. The idle power measurement of ``make measure``
+had not ended either, and is not reported here. Why the hold buffers of the
 tree step fell less than in the trials, and why the shift mode's setup
 fell from +6.02 to +5.33 ns, was not looked into.
