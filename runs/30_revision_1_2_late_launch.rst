@@ -121,6 +121,8 @@ reset_paths        pass: clear pins +1.342 ns setup and +0.543 ns hold, the
 scan_shift         a pattern through all 8 chains of the routed netlist in
                    exactly their lengths (2,859 to 2,860 and 91), so the
                    reordered chains shift, pass
+idle_power         idle cells 14.02 mW, 14.1% of the workload's 99.62 mW
+                   (limit 15%), pass
 =================  ==========================================================
 
 So the register file's synchronous access sequence (``47dc407``) closes
@@ -139,7 +141,18 @@ The ECO branch started beside the base's sign-off. Its design repair added
 5,120 buffers in 4,125 nets and resized 3,555 cells (run 27's: 4,735 and
 3,328), and hold repair 81 buffers. Since the base misses setup, that ECO
 is not a candidate for release, and its sign-off had not started when
-this record was written. The idle power measurement of ``make measure``
-had not ended either, and is not reported here. Why the hold buffers of the
+this record was written. On its filled database (``6_1_fill.odb``, before
+the final report) the own scripts, run by hand, read:
+
+::
+
+  FAIL utilization: 53.43% of the core (target 52.0% +/- 1.0)
+  PASS eco_budget: added: 5719 cells, 3.78% of the base's instances (limit 4.0%)
+  PASS eco_budget: moved: 1299 cells moved or removed, 0.86% of the base's cells (limit 3.0%)
+  PASS eco_budget: flops: 0 added
+
+The ECO adds 1.02 points of utilization to a base of 52.41%, so it misses
+the bound of the target by 0.43 points. Release 1.1's ECO added 0.89
+points to 51.67%. Why the hold buffers of the
 tree step fell less than in the trials, and why the shift mode's setup
 fell from +6.02 to +5.33 ns, was not looked into.

@@ -168,18 +168,20 @@ Open:
   and the source select into `source_now` and `source_later`), with hold
   at +0.005 ns. Its ECO, both sign-offs, the hand-off views, the own
   checks and `runs/signoff.csv` are still to be done on a base that meets
-  timing. Its utilization is 52.41% at sign-off (run 27: 52.59%), and its
-  ECO's design repair added 5,120 buffers where release 1.1's added 4,505
-  for 0.89 points, so the ECO revision is likely to exceed the 53% bound
-  of the utilization target.
+  timing. Its utilization is 52.41% at sign-off (run 27: 52.59%). Its ECO
+  added 5,719 cells (3.78% of the base's instances) and reaches 53.43% of
+  the core, above the 53% bound of the utilization target
+  (`scripts/utilization.tcl` on the ECO's filled database, before its
+  sign-off).
 - Mutants of the function checks at `d7e34ad` (28 of 30 and 19 of 20
   caught): survivors 13 and 14 of the design draw (release 1.1's 14 and
   12) and 109 of the control draw, an equivalent mutant (integration
   notes, Section 11).
 - `signoff/pending` lists run 30's misses: setup (-0.185 ns), the fanout
   of one clock buffer (10 against 8, mended in `750425f`, whose tree step
-  on the same placement leaves none over 8, not yet routed), clock-pin slew (152.9 ps on 2 pins, limit 150 ps) and the record,
-  which holds release 1.1's figures.
+  on the same placement leaves none over 8, not yet routed), clock-pin
+  slew (152.9 ps on 2 pins, limit 150 ps), the record, which holds
+  release 1.1's figures, and the ECO revision's utilization (53.43%).
 
 ## Layout
 
