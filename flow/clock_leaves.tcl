@@ -24,6 +24,16 @@
 # register on a net under 1,000 um read over 114 ps. Splitting every
 # net over 150 um added 2,923 buffers and 0.5 ns to the mean arrival (trial
 # on run 08's placement), so only wide nets are split.
+#
+# A narrow net can still carry long wires when the tree builder leaves its
+# buffer away from its registers. On run 30 the two clock pins over 150 ps
+# at the typical corner hung on a leaf of six registers whose sg13g2_buf_8
+# stood 240 um from their centre, 1,613 um of wires in all. Where the
+# wires of a buffer that drives only registers sum to more than the star
+# limit, the buffer is moved to the centre of its registers, since a split
+# there would add buffers to a net that needs none (a trial on run 30's
+# placement split 300 such nets with 478 buffers, and setup after the tree
+# step fell from 0.00 to -0.11 ns).
 
 proc cl_span {sinks} {
   set xs {}
@@ -64,6 +74,34 @@ proc cl_centre {group} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+# A leaf buffer that drives only registers (and the tree's dummy loads),
+# whose wires to them sum to more than the star limit
+proc cl_far_driver {net driver sinks star_limit} {
+  if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $driver || ![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    if {![string match clkload* [$inst getName]]} {
+      return 0
+    }
+  }
+  set block [ord::get_db_block]
+  set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+  lassign [$driver getLocation] x y
+  set reach 0.0
+  foreach sink $sinks {
+    set reach [expr {$reach + abs([lindex $sink 1] - $x / $dbu) + abs([lindex $sink 2] - $y / $dbu)}]
+  }
+  return [expr {$reach > $star_limit}]
+}
+
 proc cl_pin {iterm} {
   set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
   return [get_pins [string map {[ \\[ ] \\]} $name]]
@@ -87,6 +125,7 @@ proc split_clock_leaves {split_span span limit buffer star_limit} {
 
   set split   0
   set added   0
+  set moved   0
   set widest  0.0
   foreach entry $nets {
     lassign $entry net driver
@@ -118,6 +157,11 @@ proc split_clock_leaves {split_span span limit buffer star_limit} {
     }
     set widest [expr {max($widest, $width + $height)}]
     if {$width + $height <= $split_span && $farthest <= $split_span} {
+      if {[cl_far_driver $net $driver $sinks $star_limit]} {
+        lassign [cl_centre $sinks] x y
+        $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        incr moved
+      }
       continue
     }
 
@@ -157,5 +201,6 @@ proc split_clock_leaves {split_span span limit buffer star_limit} {
   }
   puts [format "clock_leaves: %d of %d clock nets split, %d leaf buffers added (widest net spanned %.0f um)" \
     $split [llength $nets] $added $widest]
+  puts "clock_leaves: $moved leaf buffers moved to the centre of their registers"
   return $added
 }

@@ -3,22 +3,22 @@
 # Scan chain order within windows, from the built tree
 # ============================================================================
 
-# The chains are stitched before placement by location alone. Where a chain
-# passes from one unit to another it crosses between clock subtrees, and a
-# scan input clocked later than its predecessor needs hold buffers: on run
-# 27's base, 2,832 of the 3,696 hold buffers on scan inputs sat at such
-# changes. Once the tree is built, each window of consecutive flops of a
-# chain is taken again one unit at a time, the units in order of falling
-# mean clock arrival, so that a change of unit within a window goes from a
-# later clock to an earlier one. Each flop passes its scan data on the net
-# that its old successor read, so no net gains a load, and the first and
-# last flop of each chain stay. Cells do not move.
+# The chains are stitched before placement by location alone, and a scan
+# input clocked later than its predecessor needs hold buffers: on run 27's
+# base, 2,832 of the 3,696 hold buffers on scan inputs sat where a chain
+# passed from one unit to another. Once the tree is built, each window of
+# consecutive flops of a chain is taken again one clock net at a time, the
+# nets in order of falling mean arrival, so that within a window each step
+# stays on one clock net or goes to a net of earlier mean arrival. Each
+# flop passes its scan data on the net that its old successor read, so no
+# net gains a load, and the first and last flop of each chain stay. Cells
+# do not move.
 #
-# On run 29's placement and tree, windows of 32 flops cut the changes of
-# unit from 5,307 to 1,622, and the tree step's hold repair from 5,351
-# endpoints and 6,103 buffers to 4,025 and 4,598, with setup unchanged.
-# Windows from the placed rows of 20 um gave 4,369 changes and 5,585
-# buffers, since the flops have moved since the stitch.
+# On run 29's placement, windows of 32 flops ordered by unit cut the tree
+# step's hold buffers from 6,103 to 4,598. On run 30's placement, ordering
+# by clock net instead cut the steps to a clock more than 50 ps later from
+# 4,905 (as stitched) to 628, and the hold buffers of the tree step from
+# 4,840 (run 30, by unit) to 4,160.
 
 proc sr_fail {message} {
   utl::error FLW 981 "scan_reorder: $message"
@@ -117,24 +117,25 @@ proc sr_arrival {flop} {
   return $arrival
 }
 
-# One window of a chain: units by falling mean clock arrival, each in its old order
+# One window of a chain: clock nets by falling mean arrival, each net's
+# flops in their old order
 proc sr_order_window {flops} {
   set members [dict create]
   set sums    [dict create]
   foreach flop $flops {
-    set unit [sr_unit $flop]
-    dict lappend members $unit $flop
-    if {![dict exists $sums $unit]} {
-      dict set sums $unit 0.0
+    set net [[[$flop findITerm CLK] getNet] getName]
+    dict lappend members $net $flop
+    if {![dict exists $sums $net]} {
+      dict set sums $net 0.0
     }
-    dict set sums $unit [expr {[dict get $sums $unit] + [sr_arrival $flop]}]
+    dict set sums $net [expr {[dict get $sums $net] + [sr_arrival $flop]}]
   }
-  set units {}
-  dict for {unit list} $members {
-    lappend units [list [expr {[dict get $sums $unit] / [llength $list]}] $unit]
+  set nets {}
+  dict for {net list} $members {
+    lappend nets [list [expr {[dict get $sums $net] / [llength $list]}] $net]
   }
   set ordered {}
-  foreach entry [lsort -real -decreasing -index 0 $units] {
+  foreach entry [lsort -real -decreasing -index 0 $nets] {
     lappend ordered {*}[dict get $members [lindex $entry 1]]
   }
   return $ordered
@@ -150,9 +151,22 @@ proc sr_changes {flops} {
   return $changes
 }
 
+# Steps of a chain to a flop clocked more than 50 ps after its predecessor
+proc sr_rises {flops} {
+  set rises 0
+  for {set i 1} {$i < [llength $flops]} {incr i} {
+    if {[sr_arrival [lindex $flops $i]] > [sr_arrival [lindex $flops [expr {$i - 1}]]] + 0.05} {
+      incr rises
+    }
+  }
+  return $rises
+}
+
 proc reorder_scan_chains {chains window} {
   set before 0
   set after  0
+  set rises_before 0
+  set rises_after  0
   for {set k 0} {$k < $chains} {incr k} {
     lassign [sr_trace $k] flops taps
     set count [llength $flops]
@@ -197,6 +211,9 @@ proc reorder_scan_chains {chains window} {
     }
     incr before [sr_changes $flops]
     incr after  [sr_changes $order]
+    incr rises_before [sr_rises $flops]
+    incr rises_after  [sr_rises $order]
   }
   puts "scan_reorder: changes of unit in the chains from $before to $after"
+  puts "scan_reorder: steps to a later clock from $rises_before to $rises_after"
 }

@@ -107,7 +107,8 @@ proc skew_capture_registers {buffer setup_limit stage hold_need onward_need roun
 # last bound, leaf buffers hung earlier on run 29's tree took the worst
 # slack from -0.69 to -1.01 ns before repair. With it, on the same tree,
 # 26 nodes moved and setup after the tree's repair went from -0.43 to
-# -0.02 ns.
+# -0.02 ns. The paths are read 20,000 at a time, 20 for each endpoint,
+# since 5,000 held the launch registers of 250 endpoints only.
 proc ss_registers_below {inst} {
   set registers {}
   set output [$inst findITerm GCLK]
@@ -184,7 +185,7 @@ proc pull_late_launch_registers {setup_limit late_margin target slack_margin} {
   # an endpoint before repair often starts elsewhere: a slack query below
   # frees the path objects.
   set starts {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 20 \
+  foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 20 \
                   -unique_paths_to_endpoint -slack_max $setup_limit] {
     lappend starts [get_property $path startpoint]
   }
