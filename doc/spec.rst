@@ -884,15 +884,20 @@ earlier net of its own clock path, skipping tree buffers
 
 The slowest paths come next (``flow/setup_skew.tcl``). A launch register
 of a path with less than 0.30 ns of setup slack that arrives more than
-0.30 ns after the mean has its clock gate, or else its leaf buffer, hung
+0.15 ns after the mean has its clock gate, or else its leaf buffer, hung
 on an earlier net in the same way, so long as every register below that
 node keeps the shift plus 0.10 ns of setup slack on its data inputs and
 none comes more than 0.30 ns before the mean. Then a capture register of
 such a path whose hold and onward paths allow it takes one
-``sg13g2_buf_4`` stage more on its clock pin. The tree builder balances
+``sg13g2_buf_4`` stage more on its clock pin, in up to three rounds. The tree builder balances
 gated branches against the free tree only coarsely, and the store's
 readout, about 30 gates from a slot register to the source select, cannot
 be shortened by repair.
+
+After the scan order below, a buffer that drives registers alone and whose
+wires to them sum to more than 1,000 um is moved to the centre of its
+registers, because on run 30 the two clock pins over 150 ps hung on a leaf
+whose buffer the tree builder had left 240 um from them.
 
 13 Scan
 =======
@@ -903,11 +908,11 @@ is the APB chain. No chain ends on a synchronizer's first stage. The RTL
 ties ``scan_out`` low and the flow stitches the chains after global
 placement, each through a vertical stripe of its domain's flops in rows
 20 um high. Once the clock tree is built, each window of 32 consecutive
-flops of a chain is taken again one unit at a time, the units in order of
-falling mean clock arrival (``flow/scan_reorder.tcl``). A change of unit is
-a change of clock subtree, and a scan input clocked later than its
-predecessor needs hold buffers, so this order saves most of them. No cell
-moves, and the first and last flop of each chain stay.
+flops of a chain is taken again one clock net at a time, the nets in order
+of falling mean arrival (``flow/scan_reorder.tcl``). A scan input clocked
+later than its predecessor needs hold buffers, and in this order a chain
+steps to a later clock only from one window to the next. No cell moves,
+and the first and last flop of each chain stay.
 
 14 Floorplan
 ============

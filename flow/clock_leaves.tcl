@@ -74,34 +74,6 @@ proc cl_centre {group} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-# A leaf buffer that drives only registers (and the tree's dummy loads),
-# whose wires to them sum to more than the star limit
-proc cl_far_driver {net driver sinks star_limit} {
-  if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {$inst eq $driver || ![$iterm isInputSignal]} {
-      continue
-    }
-    if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
-      continue
-    }
-    if {![string match clkload* [$inst getName]]} {
-      return 0
-    }
-  }
-  set block [ord::get_db_block]
-  set dbu   [expr {double([$block getDbUnitsPerMicron])}]
-  lassign [$driver getLocation] x y
-  set reach 0.0
-  foreach sink $sinks {
-    set reach [expr {$reach + abs([lindex $sink 1] - $x / $dbu) + abs([lindex $sink 2] - $y / $dbu)}]
-  }
-  return [expr {$reach > $star_limit}]
-}
-
 proc cl_pin {iterm} {
   set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
   return [get_pins [string map {[ \\[ ] \\]} $name]]
@@ -125,7 +97,6 @@ proc split_clock_leaves {split_span span limit buffer star_limit} {
 
   set split   0
   set added   0
-  set moved   0
   set widest  0.0
   foreach entry $nets {
     lassign $entry net driver
@@ -157,11 +128,6 @@ proc split_clock_leaves {split_span span limit buffer star_limit} {
     }
     set widest [expr {max($widest, $width + $height)}]
     if {$width + $height <= $split_span && $farthest <= $split_span} {
-      if {[cl_far_driver $net $driver $sinks $star_limit]} {
-        lassign [cl_centre $sinks] x y
-        $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        incr moved
-      }
       continue
     }
 
@@ -201,6 +167,61 @@ proc split_clock_leaves {split_span span limit buffer star_limit} {
   }
   puts [format "clock_leaves: %d of %d clock nets split, %d leaf buffers added (widest net spanned %.0f um)" \
     $split [llength $nets] $added $widest]
-  puts "clock_leaves: $moved leaf buffers moved to the centre of their registers"
   return $added
+}
+
+# Leaf buffers far from their registers
+# This runs after the late launch and capture steps. On run 31 it ran
+# before them, they hung fewer store gates earlier, and the tree step
+# ended at -0.56 ns against 0.00 ns without the move (trial on the same
+# placement).
+proc move_far_leaf_buffers {split_span star_limit} {
+  set block [ord::get_db_block]
+  set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach driver [$block getInsts] {
+    if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set net [[$driver findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks {}
+    set other 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $driver || ![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [$inst getLocation] x y
+        }
+        lappend sinks [list $iterm [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      } elseif {![string match clkload* [$inst getName]]} {
+        set other 1
+      }
+    }
+    if {$other || [llength $sinks] == 0} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set driver_x [expr {$driver_x / $dbu}]
+    set driver_y [expr {$driver_y / $dbu}]
+    lassign [cl_span $sinks] width height
+    set reach 0.0
+    foreach sink $sinks {
+      set reach [expr {$reach + abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)}]
+    }
+    if {$width + $height > $split_span || $reach <= $star_limit} {
+      continue
+    }
+    lassign [cl_centre $sinks] x y
+    $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    incr moved
+  }
+  puts "clock_leaves: $moved leaf buffers moved to the centre of their registers"
+  return $moved
 }

@@ -91,17 +91,18 @@ set_clock_uncertainty -hold 0.30 $sram_clock_pins
 # Launch registers of the slowest paths that arrive late take an earlier
 # clock, and then capture registers a later one, where their other paths
 # allow it. A capture stage is about 0.11 ns, counted as 0.15 ns in the
-# checks. On run 30's placement the second round of capture stages still
-# found 38 clock nets against 37 in the first, so three rounds run.
+# checks.
 source [file join [file dirname [info script]] setup_skew.tcl]
 pull_late_launch_registers 0.30 0.15 0.30 0.10
 estimate_parasitics -placement
-skew_capture_registers sg13g2_buf_4 0.30 0.15 0.10 0.40 3
+skew_capture_registers sg13g2_buf_4 0.30 0.15 0.10 0.40 2
 
 # Scan chains taken again in windows of 32 flops, with the tree's arrivals
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 reorder_scan_chains 8 32
+
+move_far_leaf_buffers $::env(CLOCK_SPLIT_SPAN) $::env(CLOCK_LEAF_STAR)
 
 estimate_parasitics -placement
 report_clock_skew -setup

@@ -105,9 +105,11 @@ and integration must know):
   in `make measure` and `make eco-check`).
 - Flow, in the clock tree step: the clock gate or leaf buffer above a late
   launch register of the slowest paths is hung earlier where the
-  registers below it allow (`flow/setup_skew.tcl`), and the scan chains
-  are reordered in windows of 32 flops by clock arrival, which saves hold
-  buffers (`flow/scan_reorder.tcl`). Runs 28 and 29 give the reasons.
+  registers below it allow (`flow/setup_skew.tcl`), the scan chains
+  are reordered in windows of 32 flops by clock net and arrival, which
+  saves hold buffers (`flow/scan_reorder.tcl`), and a leaf buffer left far
+  from its registers is moved to their centre (`flow/clock_leaves.tcl`).
+  Runs 28 to 31 give the reasons.
 
 ## What changed in 1.1
 
