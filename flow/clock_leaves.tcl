@@ -172,9 +172,9 @@ proc split_clock_leaves {split_span span limit buffer star_limit} {
 
 # Leaf buffers far from their registers
 # This runs after the late launch and capture steps. On run 31 it ran
-# before them, they hung fewer store gates earlier, and the tree step
-# ended at -0.56 ns against 0.00 ns without the move (trial on the same
-# placement).
+# before them (with a third round of capture stages), fewer store gates
+# were hung earlier, and the tree step ended at -0.56 ns against 0.00 ns
+# without the move and the third round (trial on the same placement).
 proc move_far_leaf_buffers {split_span star_limit} {
   set block [ord::get_db_block]
   set dbu   [expr {double([$block getDbUnitsPerMicron])}]
