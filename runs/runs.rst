@@ -39,6 +39,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 28   af75610    tree         -1.04      -47.5        +0.09     --        --     after repair; chains by unit
 29   b5b9ebf    global rt.   -0.672     -31.2        --        0         --     after repair; stopped
 30   4a55e4c    sign-off     -0.185     -0.632       +0.005    0         0      late launch, scan order; 52.41%
+31   c448aad    tree         -0.56      -8.94        +0.08     --        --     after repair; far leaves moved first
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -54,8 +55,8 @@ on run 08, routed and judged), ``09_eco_trial.rst``, ``10_clock_leaves.rst``, ``
 ``22_revision_1_1_synthesis.rst``, ``23_revision_1_1_base.rst``,
 ``24_setup_skew_trial.rst``, ``25_revision_1_1_closing.rst``,
 ``26_release_1_1.rst``, ``27_revision_1_2_base.rst``,
-``28_stitch_trial.rst``, ``29_revision_1_2_tree.rst`` and
-``30_revision_1_2_late_launch.rst``. Overflow is the
+``28_stitch_trial.rst``, ``29_revision_1_2_tree.rst``,
+``30_revision_1_2_late_launch.rst`` and ``31_tree_trials.rst``. Overflow is the
 share of global-placement tiles that overflowed up to run 04, and global
 route overflow from run 05. DRC is the detailed router's count. Run 05's
 timing is the flow's after global-route repair; run 06's is sign-off's
