@@ -449,12 +449,25 @@ The superlayer segments of a station are paired into its station segments
 0 and 1 as follows.
 
 * Two segments in one superlayer, a and b with a at the lower position, and
-  one segment c in the other: c is paired with the nearer of a and b, with
+  one segment c in the other: c is taken with the nearer of a and b, with
   a on a tie, that is with a when ``2 * pos_c <= pos_a + pos_b``. The other
   one stands alone. Station segment 0 is then a with c and segment 1 is b,
   or segment 0 is a and segment 1 is b with c.
 * Every other case: station segment j is formed from segment j of each
   superlayer.
+
+Two superlayer segments taken together form one station segment only when
+their positions differ by less than 32768 (two position bins). Both
+superlayers of a station see one straight line of a muon, so the segments of
+one muon differ by the fit's error alone, well under a bin, and segments two
+bins or more apart come from two muons. A pair that fails this test is
+split as below.
+
+* One segment in each superlayer: station segment 0 is the superlayer-0
+  segment alone and segment 1 the superlayer-1 segment alone.
+* Otherwise: the superlayer-0 segment of the pair stands alone in its
+  station segment, and the superlayer-1 segment is dropped and counted in
+  ``CNT_STORE_DROP``.
 
 A station segment is formed from its superlayer segments as below.
 
@@ -462,10 +475,9 @@ A station segment is formed from its superlayer segments as below.
   ``(slope0 + slope1) >> 1``, quality ``hits0 + hits1``.
 * One alone: its position and slope, quality its hit count.
 
-The two station segments of a station are thus in ascending position order.
-The pairing sets no limit on the distance of a pair, so one segment in each
-superlayer is paired even when the two come from different muons, and two
-segments in each superlayer are paired by index.
+The two station segments of a station are in ascending position order,
+except for a split of one segment in each superlayer, which keeps the
+superlayer order.
 
 8.3 Latency budget
 ------------------
