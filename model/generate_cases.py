@@ -791,7 +791,7 @@ def check_drops(c, result):
     print(f"  drops: store drops {core.store_drops}, counters {result.counters}")
     for name in ("buffer_full", "queue_full", "deadline", "store_drop"):
         assert result.counters[name] > 0, name
-    assert all(core.store_drops.values())
+    assert all(core.store_drops[reason] for reason in ("late", "full", "readout"))
 
 
 def sync_muon(rng, c, crossing, frame, position_bin, stations):

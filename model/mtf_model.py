@@ -51,6 +51,7 @@ TRACK_DELAY       = 12
 TRACK_CROSSINGS   = 84
 OUTPUT_ORIGIN     = ORBIT_CROSSINGS - (TRACK_CROSSINGS - 1)
 HALF_CELL         = 2048
+PAIR_LIMIT        = 32768
 POSITION_MAX      = 524287
 COUNTER_MAX       = 65535
 
@@ -272,6 +273,29 @@ def pair_superlayers(first, second):
     ]
 
 
+def split_pairs(first, second):
+    """The pairs of pair_superlayers with every pair PAIR_LIMIT or more
+    apart split, and the superlayer-1 segments that the splits drop."""
+    pairs = pair_superlayers(first, second)
+    far = [
+        one is not None and other is not None and abs(one.position - other.position) >= PAIR_LIMIT
+        for one, other in pairs
+    ]
+    if len(first) == 1 and len(second) == 1:
+        if far[0]:
+            return [(first[0], None), (None, second[0])], []
+        return pairs, []
+    split = []
+    dropped = []
+    for (one, other), apart in zip(pairs, far):
+        if apart:
+            split.append((one, None))
+            dropped.append(other)
+        else:
+            split.append((one, other))
+    return split, dropped
+
+
 def station_segment(first, second):
     if first and second:
         return StationSegment(
@@ -347,10 +371,11 @@ class MtfCore:
         self.number_loads = set()
         self.track_crossing = 0
         self.selections = []
-        self.store_drops = {"late": 0, "full": 0, "readout": 0}
+        self.store_drops = {"late": 0, "full": 0, "readout": 0, "pairing": 0}
         self.unspecified = {
             "slope_overflow":   0,
             "position_tie":     0,
+            "station_order":    0,
             "realign_boundary": 0,
             "realign_rotation": 0,
         }
@@ -846,7 +871,21 @@ class MtfCore:
                     self.unspecified["position_tie"] += 1
                 pairs.append(sorted(keyed[:2], key=lambda slot: slot.position))
 
-            station_segments.append([station_segment(*pair) for pair in pair_superlayers(*pairs)])
+            split, dropped = split_pairs(*pairs)
+            if dropped:
+                self.event("store_drop", len(dropped))
+                self.store_drops["pairing"] += len(dropped)
+                self.log(f"segstore station {station} readout x{crossing} pairing drops {len(dropped)}")
+            segments = [station_segment(*pair) for pair in split]
+
+            # With two segments in each superlayer, a split pair next to an
+            # averaged one can leave segment 1 below segment 0, and the
+            # ascending order stated for a station's segments then no
+            # longer follows from the pairing
+            crossed = all(segments) and segments[1].position < segments[0].position
+            if crossed and not (len(pairs[0]) == 1 and len(pairs[1]) == 1):
+                self.unspecified["station_order"] += 1
+            station_segments.append(segments)
 
         if any(segment for segments in station_segments for segment in segments):
             self.readout_found = cycle

@@ -804,6 +804,93 @@ def station_segment_of_one_muon():
     assert pair_superlayers([], [high]) == [(None, high), (None, None)]
 
 
+def read_station(first, second):
+    """Station 0 read out with superlayer segments at the given positions,
+    beside one segment in station 1 so that every station segment gives a
+    track. Position and quality of station 0's segments, and the core."""
+    core = MtfCore([], window_source=wide_window, momentum_source=momentum_tag)
+    stored(core, 60, 0, 0, first)
+    stored(core, 60, 0, 1, second)
+    stored(core, 60, 1, 0, [300000])
+    core.segstore_readout(10, 60)
+    _, segments, _, _ = core.selections[-1]
+    return [g and (g.position, g.quality) for g in segments[0]], core
+
+
+def pairing_drops(core):
+    assert core.count["store_drop"] == core.store_drops["pairing"]
+    assert not any(core.unspecified.values()), core.unspecified
+    return core.store_drops["pairing"]
+
+
+@check
+def pairing_distance():
+    # Positions 32767 apart are averaged and 32768 apart split, either way
+    # round. A split of one segment in each superlayer keeps superlayer 0
+    # in station segment 0, also where superlayer 1 lies lower.
+    a = 10 * 16384 + 4096
+    assert read_station([a], [a + 300])[0] == [(a + 150, 8), None]
+    assert read_station([a], [a + 32767])[0] == [((2 * a + 32767) >> 1, 8), None]
+    assert read_station([a + 32767], [a])[0] == [((2 * a + 32767) >> 1, 8), None]
+    segments, core = read_station([a], [a + 32768])
+    assert segments == [(a, 4), (a + 32768, 4)] and pairing_drops(core) == 0
+    segments, core = read_station([a], [a - 32768])
+    assert segments == [(a, 4), (a - 32768, 4)] and pairing_drops(core) == 0
+    _, _, tracks, _ = core.selections[-1]
+    assert [(t.station, t.segment, t.position, t.slope) for t in tracks][:2] == [
+        (0, 0, a, 200 + a % 7), (0, 1, a - 32768, 200 + (a - 32768) % 7)]
+
+
+@check
+def pairing_split_two_each():
+    # Superlayer 0 holds A (bin 4) and B (bin 10), superlayer 1 A and C
+    # (bin 20). A's pair is averaged, and B stands alone while C is dropped
+    # and counted.
+    a = 4 * 16384 + 4096
+    b = 10 * 16384 + 4096
+    c = 20 * 16384 + 4096
+    segments, core = read_station([a, b], [a + 200, c])
+    assert segments == [(a + 100, 8), (b, 4)] and pairing_drops(core) == 1
+
+    # Superlayer 1 holds C (bin 1) and A: both pairs fail, and A and B stand
+    # alone with both superlayer-1 segments dropped
+    c = 1 * 16384 + 4096
+    segments, core = read_station([a, b], [c, a + 200])
+    assert segments == [(a, 4), (b, 4)] and pairing_drops(core) == 2
+
+    # An averaged pair above the split one's superlayer-0 segment would
+    # leave the two out of position order, which is marked as open
+    core = MtfCore([], window_source=wide_window, momentum_source=momentum_tag)
+    stored(core, 60, 0, 0, [100000, 101000])
+    stored(core, 60, 0, 1, [120000, 200000])
+    core.segstore_readout(10, 60)
+    assert core.unspecified["station_order"] == 1 and core.store_drops["pairing"] == 1
+
+
+@check
+def pairing_split_lone():
+    # Two segments in one superlayer, A (bin 4) and B (bin 10), and the lone
+    # segment C of a third muon in the other. C is taken with the nearer of
+    # A and B, the pair fails, and the superlayer-0 segment of the pair
+    # stands alone in its station segment while the superlayer-1 one goes.
+    a = 4 * 16384 + 4096
+    b = 10 * 16384 + 4096
+    high = 20 * 16384 + 4096
+    low = 1 * 16384 + 4096
+    segments, core = read_station([a, b], [high])
+    assert segments == [(a, 4), (b, 4)] and pairing_drops(core) == 1
+    segments, core = read_station([a, b], [low])
+    assert segments == [(a, 4), (b, 4)] and pairing_drops(core) == 1
+    segments, core = read_station([high], [a, b])
+    assert segments == [(a, 4), (high, 4)] and pairing_drops(core) == 1
+    segments, core = read_station([low], [a, b])
+    assert segments == [(low, 4), (b, 4)] and pairing_drops(core) == 1
+
+    # The lone segment of one of the two muons is still averaged with its own
+    segments, core = read_station([b + 500], [a, b])
+    assert segments == [(a, 4), (b + 250, 8)] and pairing_drops(core) == 0
+
+
 # ----------------------------------------------------------------------------
 # Misplaced bx_sync
 # ----------------------------------------------------------------------------
