@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle +cases=idle +test_mode_case=two_muons",
-      "+test=replay +cases=two_muons,single_muon_all_stations,drift_spans,one_candidate,three_hit,stations_2_3,station_pairs,lane_pt,lane_entries,station_pairing,copies_one_muon,copies_chain_kept",
+      "+test=replay +cases=two_muons,single_muon_all_stations,drift_spans,one_candidate,three_hit,stations_2_3,station_pairs,lane_pt,lane_entries,station_pairing,pairing_split_single,pairing_split_double,pairing_split_lone,copies_one_muon,copies_chain_kept",
       "+test=replay +cases=boundary_phase,link_queue,noise_partner,fit_limits,partner_edges,fit_sequence,two_muons_apart,pairing_chains,consecutive_crossings,store_last_crossing,lane1_wrong_pairing,copies_lane_chain,realign_traffic,realign_phase",
       "+test=replay +cases=drops,sync_errors,malformed,inverse_velocity,store_order,one_way_match,partner_below,builder_deadline,realign_backward,realign_forward",
       "+test=registers",

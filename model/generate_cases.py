@@ -115,6 +115,9 @@ SEEDS = {
     "realign_traffic":          1606,
     "realign_phase":            1607,
     "copies_chain_kept":        1608,
+    "pairing_split_single":     1701,
+    "pairing_split_double":     1702,
+    "pairing_split_lone":       1703,
 }
 
 
@@ -2365,6 +2368,153 @@ def check_station_pairing(c, result):
         assert sorted((word >> 13 & 0x7FFFF) >> 14 for word in words) == [low, high], words
         for word in words:
             assert track_fields(word)["mask"] == station_mask((station, partner)), track_fields(word)
+
+
+# ----------------------------------------------------------------------------
+# Superlayer segments two bins or more apart
+# ----------------------------------------------------------------------------
+
+# Crossing layout: the station with one segment in each superlayer, the
+# partner station with both muons in both superlayers, and the position
+# bins of the superlayer-0 and superlayer-1 segments. Where superlayer 1
+# lies lower, station segment 0 still holds the superlayer-0 segment.
+SPLIT_SINGLES = [
+    (0, 1, 4, 17),
+    (2, 3, 18, 5),
+    (3, 1, 7, 20),
+    (1, 2, 21, 3),
+]
+
+# Line slopes a layer of the superlayer-0 and superlayer-1 muons, both in
+# slope bin 8. They differ by over one bend step, so that a segment
+# averaged from both muons changes the momentum word even where the
+# partner's lane reports the track.
+SPLIT_SLOPES = (40, 300)
+
+
+@case
+def pairing_split_single(rng):
+    """Muon A alone in one superlayer of a station and muon B alone in the
+    other, both muons in both superlayers of a partner station, and every
+    window field taking every bin. The two segments are too far apart to
+    be averaged, so each stands alone and both muons leave, each with its
+    own position."""
+    c = copy_case("pairing_split_single", window_source=wide_window)
+    for index, (station, partner, first, second) in enumerate(SPLIT_SINGLES):
+        crossing = 30 + 30 * index
+        time = 32 * crossing + rng.randint(-4, 4)
+        for superlayer, position_bin in enumerate((first, second)):
+            slope = SPLIT_SLOPES[superlayer]
+            line = clear_track(rng, position_bin, slope=slope)
+            c.muon(Muon(time, {station: line}, superlayers=(superlayer,)), COPY_FRAME)
+            c.muon(Muon(time, {partner: clear_track(rng, position_bin, slope=slope)}), COPY_FRAME)
+        c.expected.append((rounded(time, c.phase), station, partner, first, second))
+    return c
+
+
+def check_pairing_split_single(c, result):
+    for crossing, station, partner, first, second in c.expected:
+        segments, _, _ = selection(result, crossing)
+        assert [(g.position >> 14, g.quality) for g in segments[station]] == [(first, 4), (second, 4)], segments
+        assert [(g.position >> 14, g.quality) for g in segments[partner]] == sorted([(first, 8), (second, 8)])
+        lane = min(station, partner)
+        words = track_of(result, crossing)
+        assert sorted(word >> 13 & 0x7FFFF for word in words) == sorted(g.position for g in segments[lane]), words
+        for word in words:
+            fields = track_fields(word)
+            assert fields["mask"] == station_mask((station, partner)) and fields["station"] == lane, fields
+    assert result.counters["store_drop"] == 0 and result.core.store_drops["pairing"] == 0
+
+
+# Crossing layout: the station with two segments in each superlayer, the
+# partner station that muons A and B cross in both superlayers, the station
+# that muon C crosses in both, the bins of A, B and C, the muons of
+# superlayers 0 and 1, the bins and qualities of the station's two
+# segments, and the number of superlayer-1 segments dropped.
+SPLIT_DOUBLES = [
+    (0, 1, 2, {"A": 4, "B": 10, "C": 18}, "AB", "AC", [(4, 8), (10, 4)], 1),
+    (2, 3, 0, {"A": 8, "B": 16, "C": 2}, "AB", "BC", [(8, 4), (16, 8)], 1),
+    (1, 0, 3, {"A": 6, "B": 20, "C": 12}, "AC", "AB", [(6, 8), (12, 4)], 1),
+    (3, 2, 1, {"A": 9, "B": 15, "C": 3}, "AB", "AC", [(9, 4), (15, 4)], 2),
+]
+
+
+def split_case(name, rng, layouts):
+    c = copy_case(name)
+    for index, (station, partner, third, bins, first, second, _, _) in enumerate(layouts):
+        crossing = 30 + 30 * index
+        time = 32 * crossing + rng.randint(-4, 4)
+        for muon, position_bin in bins.items():
+            superlayers = tuple(b for b, held in enumerate((first, second)) if muon in held)
+            other = third if muon == "C" else partner
+            c.muon(Muon(time, {station: clear_track(rng, position_bin)}, superlayers=superlayers), COPY_FRAME)
+            c.muon(Muon(time, {other: clear_track(rng, position_bin)}), COPY_FRAME)
+        c.expected.append(rounded(time, c.phase))
+    return c
+
+
+def check_split(c, result, layouts):
+    """Station segments, drops and track words of the split layouts. Every
+    muon that keeps a segment of its own in the station leaves once, with
+    the position of its segment in the lower of its two stations."""
+    dropped = 0
+    for crossing, (station, partner, third, bins, _, _, kept, drops) in zip(c.expected, layouts):
+        segments, _, _ = selection(result, crossing)
+        assert [(g.position >> 14, g.quality) for g in segments[station]] == kept, segments[station]
+        assert [(g.position >> 14, g.quality) for g in segments[partner]] == [(bins["A"], 8), (bins["B"], 8)]
+        assert [(g.position >> 14, g.quality) for g in segments[third] if g] == [(bins["C"], 8)]
+
+        expected = []
+        for muon, position_bin in bins.items():
+            other = third if muon == "C" else partner
+            lane = min(station, other)
+            if position_bin in [b for b, _ in kept]:
+                position = next(g.position for g in segments[lane] if g.position >> 14 == position_bin)
+                expected.append((lane, station_mask((station, other)), position))
+        seen = []
+        for word in track_of(result, crossing):
+            fields = track_fields(word)
+            seen.append((fields["station"], fields["mask"], word >> 13 & 0x7FFFF))
+        assert sorted(seen) == sorted(expected), (seen, expected)
+        dropped += drops
+    assert result.counters["store_drop"] == dropped == result.core.store_drops["pairing"], result.counters
+
+
+@case
+def pairing_split_double(rng):
+    """Two segments in each superlayer of a station, where each superlayer
+    lacks a different one of three muons. Pairs by index that fall two
+    bins or more apart are split: the superlayer-0 segment stands alone
+    and the superlayer-1 segment is dropped and counted."""
+    return split_case("pairing_split_double", rng, SPLIT_DOUBLES)
+
+
+def check_pairing_split_double(c, result):
+    check_split(c, result, SPLIT_DOUBLES)
+
+
+# Crossing layout as above, with muons A and B in one superlayer and the
+# lone segment of muon C in the other, at least three bins from both. C is
+# taken with the nearer of A and B. Where C is in superlayer 0, it stands
+# alone and the segment of A or B that it was taken with is dropped.
+SPLIT_LONES = [
+    (0, 1, 3, {"A": 4, "B": 10, "C": 20}, "AB", "C", [(4, 4), (10, 4)], 1),
+    (2, 3, 1, {"A": 8, "B": 14, "C": 2}, "C", "AB", [(2, 4), (14, 4)], 1),
+    (1, 0, 2, {"A": 5, "B": 11, "C": 19}, "C", "AB", [(5, 4), (19, 4)], 1),
+    (3, 2, 0, {"A": 12, "B": 18, "C": 3}, "AB", "C", [(12, 4), (18, 4)], 1),
+]
+
+
+@case
+def pairing_split_lone(rng):
+    """Muons A and B in one superlayer of a station and the lone segment of
+    a third muon C in the other. The pair that the nearer choice forms is
+    split."""
+    return split_case("pairing_split_lone", rng, SPLIT_LONES)
+
+
+def check_pairing_split_lone(c, result):
+    check_split(c, result, SPLIT_LONES)
 
 
 # ----------------------------------------------------------------------------
