@@ -392,6 +392,8 @@ module mtf_segstore #(
   logic [3:0]        forming;
   logic [3:0]        lone_later;
   logic [31:0]       lone_kept;
+  logic [3:0]        split;
+  logic [3:0]        unpaired_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -415,7 +417,7 @@ module mtf_segstore #(
         end
       end else if (pair_loaded) begin
         source_now  <= source_later | (source_now & lone_kept);
-        present_now <= present_later;
+        present_now <= present_later | split;
         both_now    <= both_later | lone_later;
       end
     end
@@ -461,6 +463,10 @@ module mtf_segstore #(
   // and fed by the same position selects, because the readout cycle before
   // it holds the longest path of the store. When c pairs with b, index 0
   // takes a alone and c keeps its source for index 1.
+  //
+  // A pair two position bins or more apart comes from two muons. Its
+  // superlayer-0 segment stands alone, and the superlayer-1 segment moves
+  // to index 1 when that is free, or is dropped.
   for (genvar s = 0; s < 4; s++) begin : g_station
     logic [1:0][18:0]   position;
     logic [1:0][14:0]   slope;
@@ -473,6 +479,8 @@ module mtf_segstore #(
     logic [14:0]        pair_slope;
     logic [18:0]        single_position;
     logic signed [20:0] margin;
+    logic signed [19:0] distance;
+    logic               unpaired;
 
     always_comb begin
       for (int i = 0; i < 2; i++) begin
@@ -508,7 +516,14 @@ module mtf_segstore #(
     assign margin              = $signed({2'b00, pair_position}) + $signed({2'b00, later_position})
                                - $signed({1'b0, single_position, 1'b0});
     assign lone_later[s]       = lone & (margin < 0);
-    assign lone_kept[8*s +: 8] = {{4{lone_later[s] & pair_low}}, {4{lone_later[s] & ~pair_low}}};
+    assign lone_kept[8*s +: 8] = {{4{(lone_later[s] & pair_low) | split[s]}}, {4{lone_later[s] & ~pair_low}}};
+
+    // Pair distance test
+    assign distance         = $signed({1'b0, position[0]}) - $signed({1'b0, position[1]});
+    assign unpaired         = forming[s] & both_now[s] & ~lone_later[s]
+                            & ((distance <= -20'sd32768) | (distance >= 20'sd32768));
+    assign split[s]         = unpaired & pair_loaded & ~present_later[s];
+    assign unpaired_drop[s] = unpaired & ~split[s];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -518,6 +533,9 @@ module mtf_segstore #(
         if (forming[s] && lone_later[s]) begin
           station_segment[s].position <= pair_position;
           station_segment[s].slope    <= pair_slope;
+        end else if (unpaired) begin
+          station_segment[s].position <= position[0];
+          station_segment[s].slope    <= slope[0];
         end else if (forming[s]) begin
           station_segment[s].position <= both_now[s] ? position_sum[19:1] : position_sum[18:0];
           station_segment[s].slope    <= both_now[s] ? slope_sum[15:1] : slope_sum[14:0];
@@ -535,6 +553,7 @@ module mtf_segstore #(
   logic [UNIT_BITS-1:0] write_drop;
   logic [7:0][1:0]      extra_drop_q;
   logic [4:0]           extra_total;
+  logic [2:0]           unpaired_total;
 
   assign write_drop = staged_count - UNIT_BITS'(|write_first) - UNIT_BITS'(|write_second);
 
@@ -542,6 +561,10 @@ module mtf_segstore #(
     extra_total = '0;
     for (int g = 0; g < 8; g++) begin
       extra_total = extra_total + 5'(extra_drop_q[g]);
+    end
+    unpaired_total = '0;
+    for (int s = 0; s < 4; s++) begin
+      unpaired_total = unpaired_total + 3'(unpaired_drop[s]);
     end
   end
 
@@ -551,7 +574,7 @@ module mtf_segstore #(
       drop_count   <= '0;
     end else begin
       extra_drop_q <= extra_drop;
-      drop_count   <= (flush ? 5'd0 : 5'(write_drop)) + extra_total;
+      drop_count   <= (flush ? 5'd0 : 5'(write_drop)) + extra_total + 5'(unpaired_total);
     end
   end
 
