@@ -371,6 +371,14 @@ faults of the implementation.
   leave twice, because that input is the same as two muons of which one
   lane pairs wrongly (specification, Section 9.3, case 8, which keeps T0.0
   and T2.0).
+* One muon can leave twice where two of its tracks share only a segment
+  that is the reporting segment of neither, since the removal rules relate
+  tracks through reporting segments alone. With one segment in each of
+  stations 0, 1 and 2, lane 0's window for 0.0 and lane 1's for 1.0 taking
+  only station 2 and lane 2's for 2.0 taking nothing, T0.0 (0.0, 2.0) and
+  T1.0 (1.0, 2.0) both leave, with masks 0x5 and 0x6. The same segments and
+  windows come from two muons, one of which has no segment in station 2
+  and is paired with the other's.
 * The segment store pairs the superlayer segments of a station without a
   limit on their distance. One segment in each superlayer is combined even
   when the two come from different muons, and two segments in each

@@ -332,12 +332,15 @@ Candidate past its deadline                   Dropped at the head of the dispatc
 Segment store full or segment late            Dropped, ``CNT_STORE_DROP``.
 More than two segments of one superlayer      The two in the lowest slots are used, the rest
 and crossing at readout                       are dropped, ``CNT_STORE_DROP``.
-One muon found by several lanes               The copies are removed in lane order, and the
-                                              track of the lowest lane that found it is kept
-                                              (Section 3.2). Where the windows link its
-                                              tracks only one way, in a chain, a second copy
-                                              can be kept (specification, Section 9.3,
-                                              case 8).
+One muon found by several lanes               The copies are removed by the rules of Section
+                                              3.2, in lane order, so that the track of the
+                                              lowest lane that found the muon is kept. A
+                                              track of the muon that no rule removes also
+                                              leaves, for example one of two tracks that
+                                              share only a segment that is the reporting
+                                              segment of neither, or a track that the
+                                              windows link to the others one way, in a chain
+                                              (specification, Section 9.3, case 8).
 More than two tracks left in a crossing       The best two are sent, the rest are not counted.
 Two tracks of equal quality and pT            The lower lane, then segment 0, is sent first.
 Two hits of a station in one cycle            Impossible: one link carries one word a cycle.
