@@ -138,8 +138,8 @@ R19   About 2,000 added cells take the routed    medium    Not accepted as a new
 4 Faults of Release 1.1
 =======================
 
-Release 1.1 carried the faults below, which release 1.2 mends. The first
-four were seen in simulation at the ports. The last two are races of the
+Release 1.1 carried the faults below, which release 1.2 mends. F1 to F4
+and F7 were seen in simulation at the ports. F5 and F6 are races of the
 core reset that a zero-delay simulation cannot show, and the simulation
 that covers them delays the asynchronous clear on part of the registers
 concerned. Each fix is in the specification, and segments and tracks are
@@ -184,4 +184,12 @@ F6    ``rst_core_n`` falls just before the       high      The APB side's view o
       core reset switches inside its setup                 neither reset
       window, and the read can complete without
       error and with data that never existed
+F7    Station 0 holds muon A alone in            high      Superlayer segments are taken together only  cases ``pairing_split_single``,
+      superlayer 0 and muon B alone in                     when they lie less than two position bins    ``pairing_split_double``,
+      superlayer 1, 13 bins apart; station                 apart; a failing pair is split into          ``pairing_split_lone``, the model's
+      segment 0 is their mean, at bin 11, and              station segments 0 and 1 when each           self-checks
+      one word leaves with that position. Two              superlayer has one segment, and otherwise
+      segments in each superlayer, or a lone               its superlayer-1 segment is dropped and
+      segment of a third muon, average two                 counted in ``CNT_STORE_DROP``
+      muons as well
 ====  =========================================  ========  ===========================================  ===========================================

@@ -88,8 +88,10 @@ and integration must know):
   port cycle on are processed as if the pipeline had been empty.
 - Track words sampled in phase 2 are dropped, and `CNT_TRACKS` counts only
   the words sent.
-- With two segments in one superlayer and one in the other, the lone
-  segment is averaged with the nearer of the two.
+- Superlayer segments are averaged into one station segment only when
+  they lie less than two position bins apart. With two segments in one
+  superlayer and one in the other, the lone segment is taken with the
+  nearer of the two.
 - Copy removal has two more rules (specification, Section 9.3), so a copy
   whose relations lead only to a removed copy, or to a kept track that
   cannot remove others, is removed. Latency is unchanged.
