@@ -383,8 +383,9 @@ faults of the implementation.
   apart as one muon, so segments of two muons that close are averaged into
   one station segment. Where a pair two bins or more apart is not the only
   segment of each superlayer, its superlayer-1 segment is dropped and
-  counted, and that muon's station segment, if any, comes from its
-  superlayer-0 segment alone (specification, Section 8.2).
+  counted, whichever muon left it, so that muon has no station segment
+  there unless its superlayer-0 segment is in the other pair
+  (specification, Section 8.2).
 * After a misplaced ``bx_sync``, track words of readouts made before the
   pulse can still leave, in phases 0 and 1, numbered by the new alignment
   or, when the best word is presented in the cycle right after the pulse,

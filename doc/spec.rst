@@ -475,9 +475,8 @@ A station segment is formed from its superlayer segments as below.
   ``(slope0 + slope1) >> 1``, quality ``hits0 + hits1``.
 * One alone: its position and slope, quality its hit count.
 
-The two station segments of a station are in ascending position order,
-except for a split of one segment in each superlayer, which keeps the
-superlayer order.
+Station segments 0 and 1 follow the order of the pairs above, so they are
+in ascending position order unless a pair is split.
 
 8.3 Latency budget
 ------------------
