@@ -40,6 +40,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 29   b5b9ebf    global rt.   -0.672     -31.2        --        0         --     after repair; stopped
 30   4a55e4c    sign-off     -0.185     -0.632       +0.005    0         0      late launch, scan order; 52.41%
 31   c448aad    tree         -0.56      -8.94        +0.08     --        --     after repair; far leaves moved first
+32   23155e6    global rt.   -0.242     -13.3        --        0         --     after repair; stopped by session end
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -100,4 +101,6 @@ RTL with run 27's flow, stopped in global route at -0.672 ns after repair
 (estimate); its record also gives six trials of the tree step on its
 placement. Run 30 is a base with the late launch step and the
 scan order of the tree stage, on run 29's placement (not a clean
-checkout), with sign-off's figures.
+checkout), with sign-off's figures. Runs 31 and 32 are trials of the
+tree step on run 30's placement; run 32 was stopped in detailed routing
+by the end of a session, and its last figures are from global route.
