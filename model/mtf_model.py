@@ -51,7 +51,7 @@ TRACK_DELAY       = 12
 TRACK_CROSSINGS   = 84
 OUTPUT_ORIGIN     = ORBIT_CROSSINGS - (TRACK_CROSSINGS - 1)
 HALF_CELL         = 2048
-PAIR_LIMIT        = 32768
+PAIR_BINS         = 2
 POSITION_MAX      = 524287
 COUNTER_MAX       = 65535
 
@@ -274,11 +274,13 @@ def pair_superlayers(first, second):
 
 
 def split_pairs(first, second):
-    """The pairs of pair_superlayers with every pair PAIR_LIMIT or more
-    apart split, and the superlayer-1 segments that the splits drop."""
+    """The pairs of pair_superlayers with every pair whose position bins
+    differ by PAIR_BINS or more split, and the superlayer-1 segments that
+    the splits drop."""
     pairs = pair_superlayers(first, second)
     far = [
-        one is not None and other is not None and abs(one.position - other.position) >= PAIR_LIMIT
+        one is not None and other is not None
+        and abs((one.position >> 14) - (other.position >> 14)) >= PAIR_BINS
         for one, other in pairs
     ]
     if len(first) == 1 and len(second) == 1:

@@ -825,20 +825,25 @@ def pairing_drops(core):
 
 @check
 def pairing_distance():
-    # Positions 32767 apart are averaged and 32768 apart split, either way
+    # Positions in adjacent bins are averaged, 32767 apart at most, and
+    # positions two bins apart split, 16385 apart at least, either way
     # round. A split of one segment in each superlayer keeps superlayer 0
     # in station segment 0, also where superlayer 1 lies lower.
     a = 10 * 16384 + 4096
     assert read_station([a], [a + 300])[0] == [(a + 150, 8), None]
-    assert read_station([a], [a + 32767])[0] == [((2 * a + 32767) >> 1, 8), None]
-    assert read_station([a + 32767], [a])[0] == [((2 * a + 32767) >> 1, 8), None]
-    segments, core = read_station([a], [a + 32768])
-    assert segments == [(a, 4), (a + 32768, 4)] and pairing_drops(core) == 0
-    segments, core = read_station([a], [a - 32768])
-    assert segments == [(a, 4), (a - 32768, 4)] and pairing_drops(core) == 0
+    low = 10 * 16384
+    high = 11 * 16384 + 16383
+    assert read_station([low], [high])[0] == [((low + high) >> 1, 8), None]
+    assert read_station([high], [low])[0] == [((low + high) >> 1, 8), None]
+    low = 10 * 16384 + 16383
+    high = 12 * 16384
+    segments, core = read_station([low], [high])
+    assert segments == [(low, 4), (high, 4)] and pairing_drops(core) == 0
+    segments, core = read_station([high], [low])
+    assert segments == [(high, 4), (low, 4)] and pairing_drops(core) == 0
     _, _, tracks, _ = core.selections[-1]
     assert [(t.station, t.segment, t.position, t.slope) for t in tracks][:2] == [
-        (0, 0, a, 200 + a % 7), (0, 1, a - 32768, 200 + (a - 32768) % 7)]
+        (0, 0, high, 200 + high % 7), (0, 1, low, 200 + low % 7)]
 
 
 @check

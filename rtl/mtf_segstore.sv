@@ -464,9 +464,11 @@ module mtf_segstore #(
   // it holds the longest path of the store. When c pairs with b, index 0
   // takes a alone and c keeps its source for index 1.
   //
-  // A pair two position bins or more apart comes from two muons. Its
-  // superlayer-0 segment stands alone, and the superlayer-1 segment moves
-  // to index 1 when that is free, or is dropped.
+  // A pair whose position bins differ by two or more comes from two muons.
+  // Its superlayer-0 segment stands alone, and the superlayer-1 segment
+  // moves to index 1 when that is free, or is dropped. The test takes the
+  // bins alone, so that it adds no carry chain to the cycle, and the drop
+  // is counted a cycle later, off the path of the lone segment test.
   for (genvar s = 0; s < 4; s++) begin : g_station
     logic [1:0][18:0]   position;
     logic [1:0][14:0]   slope;
@@ -479,8 +481,8 @@ module mtf_segstore #(
     logic [14:0]        pair_slope;
     logic [18:0]        single_position;
     logic signed [20:0] margin;
-    logic signed [19:0] distance;
-    logic               unpaired;
+    logic signed [5:0]  bin_distance;
+    logic               far;
 
     always_comb begin
       for (int i = 0; i < 2; i++) begin
@@ -519,11 +521,10 @@ module mtf_segstore #(
     assign lone_kept[8*s +: 8] = {{4{(lone_later[s] & pair_low) | split[s]}}, {4{lone_later[s] & ~pair_low}}};
 
     // Pair distance test
-    assign distance         = $signed({1'b0, position[0]}) - $signed({1'b0, position[1]});
-    assign unpaired         = forming[s] & both_now[s] & ~lone_later[s]
-                            & ((distance <= -20'sd32768) | (distance >= 20'sd32768));
-    assign split[s]         = unpaired & pair_loaded & ~present_later[s];
-    assign unpaired_drop[s] = unpaired & ~split[s];
+    assign bin_distance     = $signed({1'b0, position[0][18:14]}) - $signed({1'b0, position[1][18:14]});
+    assign far              = forming[s] & both_now[s] & ((bin_distance > 6'sd1) | (bin_distance < -6'sd1));
+    assign split[s]         = far & pair_loaded & ~present_later[s];
+    assign unpaired_drop[s] = far & ~lone_later[s] & ~split[s];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -533,7 +534,7 @@ module mtf_segstore #(
         if (forming[s] && lone_later[s]) begin
           station_segment[s].position <= pair_position;
           station_segment[s].slope    <= pair_slope;
-        end else if (unpaired) begin
+        end else if (far) begin
           station_segment[s].position <= position[0];
           station_segment[s].slope    <= slope[0];
         end else if (forming[s]) begin
@@ -553,6 +554,7 @@ module mtf_segstore #(
   logic [UNIT_BITS-1:0] write_drop;
   logic [7:0][1:0]      extra_drop_q;
   logic [4:0]           extra_total;
+  logic [3:0]           unpaired_drop_q;
   logic [2:0]           unpaired_total;
 
   assign write_drop = staged_count - UNIT_BITS'(|write_first) - UNIT_BITS'(|write_second);
@@ -564,17 +566,19 @@ module mtf_segstore #(
     end
     unpaired_total = '0;
     for (int s = 0; s < 4; s++) begin
-      unpaired_total = unpaired_total + 3'(unpaired_drop[s]);
+      unpaired_total = unpaired_total + 3'(unpaired_drop_q[s]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      extra_drop_q <= '0;
-      drop_count   <= '0;
+      extra_drop_q    <= '0;
+      unpaired_drop_q <= '0;
+      drop_count      <= '0;
     end else begin
-      extra_drop_q <= extra_drop;
-      drop_count   <= (flush ? 5'd0 : 5'(write_drop)) + extra_total + 5'(unpaired_total);
+      extra_drop_q    <= extra_drop;
+      unpaired_drop_q <= unpaired_drop;
+      drop_count      <= (flush ? 5'd0 : 5'(write_drop)) + extra_total + 5'(unpaired_total);
     end
   end
 
