@@ -185,8 +185,8 @@ F6    ``rst_core_n`` falls just before the       high      The APB side's view o
       window, and the read can complete without
       error and with data that never existed
 F7    Station 0 holds muon A alone in            high      Superlayer segments are taken together only  cases ``pairing_split_single``,
-      superlayer 0 and muon B alone in                     when they lie less than two position bins    ``pairing_split_double``,
-      superlayer 1, 13 bins apart; station                 apart; a failing pair is split into          ``pairing_split_lone``, the model's
+      superlayer 0 and muon B alone in                     when their position bins differ by one at    ``pairing_split_double``,
+      superlayer 1, 13 bins apart; station                 most; a failing pair is split into           ``pairing_split_lone``, the model's
       segment 0 is their mean, at bin 11, and              station segments 0 and 1 when each           self-checks
       one word leaves with that position. Two              superlayer has one segment, and otherwise
       segments in each superlayer, or a lone               its superlayer-1 segment is dropped and

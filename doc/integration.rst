@@ -379,13 +379,13 @@ faults of the implementation.
   T1.0 (1.0, 2.0) both leave, with masks 0x5 and 0x6. The same segments and
   windows come from two muons, one of which has no segment in station 2
   and is paired with the other's.
-* The segment store takes superlayer segments less than two position bins
-  apart as one muon, so segments of two muons that close are averaged into
-  one station segment. Where a pair two bins or more apart is not the only
-  segment of each superlayer, its superlayer-1 segment is dropped and
-  counted, whichever muon left it, so that muon has no station segment
-  there unless its superlayer-0 segment is in the other pair
-  (specification, Section 8.2).
+* The segment store takes superlayer segments in one position bin or in
+  adjacent bins as one muon, so segments of two muons that close (up to
+  32767 apart) are averaged into one station segment. Where a pair whose
+  bins differ by two or more is not the only segment of each superlayer, its
+  superlayer-1 segment is dropped and counted, whichever muon left it, so
+  that muon has no station segment there unless its superlayer-0 segment is
+  in the other pair (specification, Section 8.2).
 * After a misplaced ``bx_sync``, track words of readouts made before the
   pulse can still leave, in phases 0 and 1, numbered by the new alignment
   or, when the best word is presented in the cycle right after the pulse,
@@ -453,7 +453,7 @@ Release  RTL commit  Change
                      8c5dad0); both revisions signed off in run 26
 1.2                  realignment flush, no track word in phase 2, a lone
                      superlayer segment paired with the nearer of two and no
-                     pair two position bins or more apart, third and fourth
+                     pair whose position bins differ by two, third and fourth
                      copy-removal rules, core reset asserted through its
                      synchronizer
 =======  ==========  ============================================================
@@ -508,14 +508,14 @@ must allow for the changes below.
 * No track word is sent in phase 2. After a realignment, a word that falls
   due in phase 2 of the new alignment is dropped and not counted in
   ``CNT_TRACKS``.
-* Superlayer segments are combined into one station segment only when
-  they lie less than two position bins apart (specification, Section 8.2).
-  Where one superlayer of a station has two segments and the other one, the
-  lone segment is taken with the nearer of the two, and the other stands
-  alone. A pair two bins or more apart is split into station segments 0
-  and 1 where each superlayer has one segment, and otherwise its
-  superlayer-1 segment is dropped and counted in ``CNT_STORE_DROP``.
-  Release 1.1 paired them by index in every case, whatever their distance.
+* Superlayer segments are combined into one station segment only when their
+  position bins differ by one at most (specification, Section 8.2). Where
+  one superlayer of a station has two segments and the other one, the lone
+  segment is taken with the nearer of the two, and the other stands alone. A
+  pair whose bins differ by two or more is split into station segments 0 and
+  1 where each superlayer has one segment, and otherwise its superlayer-1
+  segment is dropped and counted in ``CNT_STORE_DROP``. Release 1.1 paired
+  them by index in every case, whatever their distance.
 * Two copy-removal rules are added (specification, Section 9.3). Rule 3
   removes a copy related both ways to a track that rule 2 removes, where
   the segments tie that track to its remover as one muon (cases 5 and 6).

@@ -332,8 +332,8 @@ Candidate past its deadline                   Dropped at the head of the dispatc
 Segment store full or segment late            Dropped, ``CNT_STORE_DROP``.
 More than two segments of one superlayer      The two in the lowest slots are used, the rest
 and crossing at readout                       are dropped, ``CNT_STORE_DROP``.
-Superlayer segments of a station two          Not combined. The superlayer-1 segment becomes
-position bins or more apart                   station segment 1 where each superlayer has one
+Superlayer segments of a station whose        Not combined. The superlayer-1 segment becomes
+position bins differ by two or more           station segment 1 where each superlayer has one
                                               segment, and is otherwise dropped,
                                               ``CNT_STORE_DROP``.
 One muon found by several lanes               The copies are removed by the rules of Section

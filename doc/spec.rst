@@ -457,11 +457,13 @@ The superlayer segments of a station are paired into its station segments
   superlayer.
 
 Two superlayer segments taken together form one station segment only when
-their positions differ by less than 32768 (two position bins). Both
-superlayers of a station see one straight line of a muon, so the segments of
-one muon differ by the fit's error alone, well under a bin, and segments two
-bins or more apart come from two muons. A pair that fails this test is
-split as below.
+their position bins (``pos >> 14``) differ by one at most. Both superlayers
+of a station see one straight line of a muon, so the segments of one muon
+differ by the fit's error alone, well under a bin, and fall in one bin or
+in adjacent ones. Segments whose bins differ by two or more lie at least
+16385 apart and come from two muons. A pair that fails this test is split
+as below, and a superlayer-1 segment dropped by the split is counted one
+cycle after the station segments are formed.
 
 * One segment in each superlayer: station segment 0 is the superlayer-0
   segment alone and segment 1 the superlayer-1 segment alone.

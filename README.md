@@ -89,7 +89,7 @@ and integration must know):
 - Track words sampled in phase 2 are dropped, and `CNT_TRACKS` counts only
   the words sent.
 - Superlayer segments are averaged into one station segment only when
-  they lie less than two position bins apart. With two segments in one
+  their position bins differ by one at most. With two segments in one
   superlayer and one in the other, the lone segment is taken with the
   nearer of the two.
 - Copy removal has two more rules (specification, Section 9.3), so a copy
