@@ -41,6 +41,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 30   4a55e4c    sign-off     -0.185     -0.632       +0.005    0         0      late launch, scan order; 52.41%
 31   c448aad    tree         -0.56      -8.94        +0.08     --        --     after repair; far leaves moved first
 32   23155e6    global rt.   -0.242     -13.3        --        0         --     after repair; stopped by session end
+33   cf3a99f    tree         -2.13      -98.0        +0.10     --        --     after repair; 20-bit pairing test
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -104,3 +105,6 @@ scan order of the tree stage, on run 29's placement (not a clean
 checkout), with sign-off's figures. Runs 31 and 32 are trials of the
 tree step on run 30's placement; run 32 was stopped in detailed routing
 by the end of a session, and its last figures are from global route.
+Run 33 built the first form of the pairing limit of the segment store and
+was stopped after the tree, where the limit's carry chain stood at -2.13
+ns.
