@@ -20,21 +20,19 @@ reports the track that it finds, so window SRAM 3 and momentum SRAM 3 now
 serve the trigger, and the momentum unit removes the copies of one muon by
 their reporting segments (specification, Section 9).
 
-**The main branch is not signed off.** It holds the RTL of release 1.2,
-which mends six faults of release 1.1 in function and reset (see below).
-Its function checks pass (sign-off's lock, design, bench, coverage and
-mutants groups, the model's self-checks, the four-state reset simulation
-and the reset race simulation, each with its failing case). Its layout
-does not close yet. Run 27 (RTL `a9c73b7`) routed and passed every check
-of sign-off but `record`, but the project's own `reset_paths` check found
-the core reset reaching the SRAM write enables through cleared registers,
-which `47dc407` mends: on run 30 `reset_paths` passes (+1.544 ns on the
-one write enable such a path reaches). On the present RTL the store's readout misses
-setup: run 29, with run 27's flow, stood at -0.672 ns at global route,
-and run 30 (`4a55e4c`), with two new steps in the clock tree stage, routed
-to 0 violations and reads -0.185 ns at sign-off on six endpoints, with
-a fanout and a clock-pin slew miss of the tree step. The figures below
-are still those of releases 1.1 and 1.0.
+**The main branch is not signed off.** It holds the RTL of release 1.2
+(RTL commit `3687eb7`), which mends six faults of release 1.1 in function
+and reset and a seventh, station segments averaged from two muons (see
+below). Its function checks pass at `9fb4cc5` (sign-off's lock, design,
+bench, coverage and mutants groups, the model's self-checks, the
+four-state reset simulation and the reset race simulation, each with its
+failing case). Its layout is not closed. Run 34 (`9ccf72b`) is the first
+base of the present RTL: after the repair at global route it reads
++0.118 ns of setup with no overflow (runs 29 to 32, on the RTL before the
+pairing limit, read -0.23 to -0.67 ns there), and its routing and
+sign-off are recorded in `runs/34_revision_1_2_base.rst`. The ECO on it,
+both sign-offs of a release run and `runs/signoff.csv` are still to be
+done. The figures below are still those of releases 1.1 and 1.0.
 
 **Release 1.0** (tag `v1.0`, commit `4c2228b`) is signed off on both
 revisions: run 21, one `make signoff` from a clean checkout, gave SIGNOFF
@@ -91,7 +89,8 @@ and integration must know):
 - Superlayer segments are averaged into one station segment only when
   their position bins differ by one at most. With two segments in one
   superlayer and one in the other, the lone segment is taken with the
-  nearer of the two.
+  nearer of the two. A pair that fails the test is split into station
+  segments 0 and 1, or its superlayer-1 segment is dropped and counted.
 - Copy removal has two more rules (specification, Section 9.3), so a copy
   whose relations lead only to a removed copy, or to a kept track that
   cannot remove others, is removed. Latency is unchanged.
@@ -111,7 +110,10 @@ and integration must know):
   are reordered in windows of 32 flops by clock net and arrival, which
   saves hold buffers (`flow/scan_reorder.tcl`), and a leaf buffer left far
   from its registers is moved to their centre (`flow/clock_leaves.tcl`).
-  Runs 28 to 31 give the reasons.
+  Runs 28 to 32 give the reasons.
+- Flow, after placement resizing: rebuffer chains that setup repair leaves
+  are removed and the paths repaired once more, as after the tree and
+  global route (run 33).
 
 ## What changed in 1.1
 
@@ -164,6 +166,15 @@ Closed:
   `station_pairing`, `copies_lane_chain`, `copies_one_muon`,
   `copies_chain_kept`), 30 model self-checks, the reset race simulation,
   the documents and review rows F1 to F6.
+- Release 1.2 pairing limit (RTL commit `3687eb7`): superlayer segments
+  whose position bins differ by two or more are split, with replay cases
+  `pairing_split_single`, `pairing_split_double` and `pairing_split_lone`
+  that fail on the RTL before the limit, three more model self-checks and
+  review row F7. Four cases whose scenarios or expected words the limit
+  changes were generated again (`fit_sequence`, `store_order`,
+  `store_last_crossing`, `builder_deadline`).
+- The interface specification's row on one muon found by several lanes,
+  with the second example in the integration notes' limitations.
 
 Open:
 - Release 1.2 layout. Run 30's base (`4a55e4c`, `runs/30_revision_1_2_late_launch.rst`)
@@ -177,10 +188,14 @@ Open:
   the core, above the 53% bound of the utilization target
   (`scripts/utilization.tcl` on the ECO's filled database, before its
   sign-off).
-- Mutants of the function checks at `d7e34ad` (28 of 30 and 19 of 20
-  caught): survivors 13 and 14 of the design draw (release 1.1's 14 and
-  12) and 109 of the control draw, an equivalent mutant (integration
-  notes, Section 11).
+- Mutants of the function checks at `9fb4cc5` (27 of 30 and 19 of 20
+  caught, within the bars): survivors 13 and 14 of the design draw
+  (release 1.1's 14 and 12), 109 of the control draw, an equivalent
+  mutant (integration notes, Section 11), and 7 of the design draw, the
+  read strobe of momentum SRAM 0 held at 1. That mutant only adds a read
+  to each table write, whose write-through output no stage reads before
+  the next read replaces it; at `d7e34ad` the tool set it aside, and this
+  time its analysis did not. No test catches it, and no proof was run.
 - `signoff/pending` lists run 30's misses: setup (-0.185 ns), the fanout
   of one clock buffer (10 against 8, mended in `750425f`, whose tree step
   on the same placement leaves none over 8, not yet routed), clock-pin
