@@ -194,8 +194,9 @@ Open:
   mutant (integration notes, Section 11), and 7 of the design draw, the
   read strobe of momentum SRAM 0 held at 1. That mutant only adds a read
   to each table write, whose write-through output no stage reads before
-  the next read replaces it; at `d7e34ad` the tool set it aside, and this
-  time its analysis did not. No test catches it, and no proof was run.
+  the next read replaces it. The run at `cf3a99f` listed only 13 and 14,
+  with one mutant set aside by the tool's rule, whose number was not kept.
+  No test catches mutant 7, and no proof was run.
 - `signoff/pending` lists run 30's misses: setup (-0.185 ns), the fanout
   of one clock buffer (10 against 8, mended in `750425f`, whose tree step
   on the same placement leaves none over 8, not yet routed), clock-pin
