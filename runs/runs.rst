@@ -42,6 +42,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 31   c448aad    tree         -0.56      -8.94        +0.08     --        --     after repair; far leaves moved first
 32   23155e6    global rt.   -0.242     -13.3        --        0         --     after repair; stopped by session end
 33   cf3a99f    tree         -2.13      -98.0        +0.10     --        --     after repair; 20-bit pairing test
+34   9ccf72b    global rt.   +0.118     0.0          +0.100    0         --     after repair; 1.2 RTL, bin test
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -107,4 +108,5 @@ tree step on run 30's placement; run 32 was stopped in detailed routing
 by the end of a session, and its last figures are from global route.
 Run 33 built the first form of the pairing limit of the segment store and
 was stopped after the tree, where the limit's carry chain stood at -2.13
-ns.
+ns. Run 34 is the first base of the present RTL, from a clean clone
+with ``make signoff``.
