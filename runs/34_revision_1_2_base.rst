@@ -54,3 +54,32 @@ and an incremental pass, and the check then found none. The GDS was
 written at 08:03 UTC, 3 hours 10 minutes after the start.
 
 .. image:: mtf_core_run34_routed.png
+
+4 Sign-off
+==========
+
+The base's sign-off (``signoff run signoff/mtf_core.toml -j 6``) started at
+08:04 UTC beside the ECO branch of ``make signoff``. When the session
+ended at 08:55 UTC it had not finished: the checks below had reported, and
+slack, electrical, record and the rest had not printed their own lines.
+
+* Passed: lock, design, bench, size, structure, coverage, antenna, equiv,
+  crossings, placement, gatesim, grid, parasitics, corners, macros,
+  mutants, power, drc, lvs, rtl, exceptions, constrained, sdc, ir.
+* ``clocks`` failed only on its pending row: the clock-pin slew of run 30
+  is gone, so the row ``mtf_core:clocks`` is removed.
+* Lines printed ahead of the slack and electrical checks:
+
+::
+
+    fail slew/func/slow_1p08V_125C: 3 pins over; worst
+      u_frontend.g_build[3].u_build.select_read_position[21]$_DFF_P_/D 1.301 ns (at most 1.2),
+      ANTENNA_57/A 1.301 ns (at most 1.2)
+    fail hold/func/fast_1p32V_m40C: -0.030667 ns (at least 0),
+      u_frontend.g_fit[1].u_fit.position_low[1]$_DFF_P_/Q to
+      u_frontend.u_dispatch.queue[3][71]$_DFF_P_/SCD; 9 of 41244 endpoints miss, by 0.1378 ns in all
+
+No setup miss was printed. The slew miss sits on a net whose antenna
+diode the router's repair added after the last timing repair, and the hold
+misses on scan inputs of the dispatch queue. Neither was traced further,
+and the own checks (``make measure``) had not run.

@@ -177,17 +177,17 @@ Closed:
   with the second example in the integration notes' limitations.
 
 Open:
-- Release 1.2 layout. Run 30's base (`4a55e4c`, `runs/30_revision_1_2_late_launch.rst`)
-  misses setup at the slow corner by 0.185 ns on six endpoints of the
-  store's readout (slot and staged registers through the position compare
-  and the source select into `source_now` and `source_later`), with hold
-  at +0.005 ns. Its ECO, both sign-offs, the hand-off views, the own
-  checks and `runs/signoff.csv` are still to be done on a base that meets
-  timing. Its utilization is 52.41% at sign-off (run 27: 52.59%). Its ECO
-  added 5,719 cells (3.78% of the base's instances) and reaches 53.43% of
-  the core, above the 53% bound of the utilization target
-  (`scripts/utilization.tcl` on the ECO's filled database, before its
-  sign-off).
+- Release 1.2 layout. Run 34 (`9ccf72b`, `runs/34_revision_1_2_base.rst`),
+  the first base of the present RTL, met setup at global route (+0.118
+  ns, no overflow) and routed to 0 violations. Its sign-off had not ended
+  when the session stopped: 24 checks had passed, and the lines printed
+  give a hold miss of -0.031 ns on 9 scan inputs of the dispatch queue at
+  the fast corner and a slew of 1.301 ns on 3 pins of one net (limit 1.2
+  ns); no setup miss was printed. Its own checks, the ECO on it, both
+  sign-offs of a release run, the hand-off views and `runs/signoff.csv`
+  are still to be done. Run 30's ECO (on the RTL before the pairing limit)
+  reached 53.43% of the core, above the 53% bound of the utilization
+  target.
 - Mutants of the function checks at `9fb4cc5` (27 of 30 and 19 of 20
   caught, within the bars): survivors 13 and 14 of the design draw
   (release 1.1's 14 and 12), 109 of the control draw, an equivalent
@@ -197,11 +197,9 @@ Open:
   the next read replaces it. The run at `cf3a99f` listed only 13 and 14,
   with one mutant set aside by the tool's rule, whose number was not kept.
   No test catches mutant 7, and no proof was run.
-- `signoff/pending` lists run 30's misses: setup (-0.185 ns), the fanout
-  of one clock buffer (10 against 8, mended in `750425f`, whose tree step
-  on the same placement leaves none over 8, not yet routed), clock-pin
-  slew (152.9 ps on 2 pins, limit 150 ps), the record, which holds
-  release 1.1's figures, and the ECO revision's utilization (53.43%).
+- `signoff/pending` lists run 34's hold and slew misses, the record,
+  which holds release 1.1's figures, and run 30's ECO utilization
+  (53.43%).
 
 ## Layout
 
