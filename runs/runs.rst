@@ -43,6 +43,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 32   23155e6    global rt.   -0.242     -13.3        --        0         --     after repair; stopped by session end
 33   cf3a99f    tree         -2.13      -98.0        +0.10     --        --     after repair; 20-bit pairing test
 34   9ccf72b    global rt.   +0.118     0.0          +0.100    0         --     after repair; 1.2 RTL, bin test
+35   4646aca    repair       +0.015     0            +0.030    --        --     on run 34; detailed route stopped
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -59,8 +60,10 @@ on run 08, routed and judged), ``09_eco_trial.rst``, ``10_clock_leaves.rst``, ``
 ``24_setup_skew_trial.rst``, ``25_revision_1_1_closing.rst``,
 ``26_release_1_1.rst``, ``27_revision_1_2_base.rst``,
 ``28_stitch_trial.rst``, ``29_revision_1_2_tree.rst``,
-``30_revision_1_2_late_launch.rst`` and ``31_tree_trials.rst``. Overflow is the
-share of global-placement tiles that overflowed up to run 04, and global
+``30_revision_1_2_late_launch.rst``, ``31_tree_trials.rst``,
+``32_far_leaves_after.rst``, ``33_pairing_distance_tree.rst``,
+``34_revision_1_2_base.rst`` and ``35_post_route_repair.rst``. Overflow
+is the share of global-placement tiles that overflowed up to run 04, and global
 route overflow from run 05. DRC is the detailed router's count. Run 05's
 timing is the flow's after global-route repair; run 06's is sign-off's
 with extracted parasitics (the flow read +0.033 ns). Runs 07 and 09 give
@@ -109,4 +112,6 @@ by the end of a session, and its last figures are from global route.
 Run 33 built the first form of the pairing limit of the segment store and
 was stopped after the tree, where the limit's carry chain stood at -2.13
 ns. Run 34 is the first base of the present RTL, from a clean clone
-with ``make signoff``.
+with ``make signoff``. Run 35 repaired run 34's routed database on its
+own extraction (the session's figures after repair) with scripts that were
+not committed, and its detailed route of the changed nets was stopped.
