@@ -123,17 +123,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
 
-# Run 08 read +0.072 ns of setup and +0.080 ns of hold at global route,
-# and sign-off -0.178 ns (one store path of long, weakly driven nets) and
-# -0.030 ns (hit-buffer registers on a wide clock leaf), so repair after
-# the tree keeps 0.20 ns of setup and 0.10 ns of hold in hand. Repair at
-# global route keeps 0.20 ns of setup and 0.10 ns of hold
-# (GRT_SETUP_SLACK_MARGIN and GRT_HOLD_SLACK_MARGIN, global_route_pre.tcl):
-# on run 14's global routes the estimate with the fitted resistance
-# (parasitics.tcl) read the store path at +0.075 ns where sign-off read
-# -0.159 ns, and the worst hold path at -0.197 ns where sign-off read
-# -0.261 ns. Run 16 kept 0.08 ns of hold there and sign-off read one
-# fast-corner endpoint at -0.0055 ns.
+# Run 08 read +0.072 ns of setup and +0.080 ns of hold at global route, and
+# sign-off -0.178 ns (one store path of long, weakly driven nets) and -0.030
+# ns (hit-buffer registers on a wide clock leaf), so repair after the tree
+# keeps 0.20 ns of setup and 0.10 ns of hold in hand. Repair at global route
+# has margins of its own (GRT_SETUP_SLACK_MARGIN and GRT_HOLD_SLACK_MARGIN,
+# global_route_pre.tcl): on run 14's global routes the estimate with the
+# fitted resistance (parasitics.tcl) read the store path at +0.075 ns where
+# sign-off read -0.159 ns, and the worst hold path at -0.197 ns where
+# sign-off read -0.261 ns. Run 16 kept 0.08 ns of hold there and sign-off
+# read one fast-corner endpoint at -0.0055 ns.
 export SETUP_SLACK_MARGIN     = 0.20
 export HOLD_SLACK_MARGIN      = 0.10
 
@@ -174,8 +173,12 @@ export PRE_FILLCELL_TCL    = $(if $(filter 1,$(ROUTED_REPAIR)),$(FLOW_DIR)/route
 # ns between the session's estimate and sign-off.
 export ROUTED_SETUP_MARGIN = 0.10
 export ROUTED_HOLD_MARGIN  = 0.08
+# Run 34 read the scan inputs of the dispatch queue at no less than +0.10
+# ns of hold after repair at global route and sign-off at -0.031 ns, so
+# repair there keeps 0.15 ns.
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/global_route_post.tcl
 export GRT_SETUP_SLACK_MARGIN       = 0.20
-export GRT_HOLD_SLACK_MARGIN        = 0.10
+export GRT_HOLD_SLACK_MARGIN        = 0.15
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_REPORT_METRICS = 1
