@@ -1082,8 +1082,9 @@ error over 0.123 ns (standard deviation) with the platform's values and
 over 0.077 ns with the fitted ones.
 
 Timing repair after the tree keeps 0.20 ns of setup and 0.10 ns of hold
-in hand, and repair at global route 0.20 ns of setup and 0.10 ns of hold
-(0.08 ns on run 16 left one fast-corner endpoint at -0.0055 ns).
+in hand, and repair at global route 0.20 ns of setup and 0.15 ns of hold
+(0.08 ns on run 16 left one fast-corner endpoint at -0.0055 ns, and 0.10
+ns on run 34 left nine scan inputs at -0.031 ns).
 On run 08 the flow read +0.072 ns and +0.080 ns at global route where
 sign-off read -0.178 ns (one store path) and -0.030 ns (registers on a
 wide clock leaf). The setup margin at global route covers the 0.23 ns
@@ -1102,7 +1103,16 @@ input keeps 0.25 ns of hold and its onward paths 0.55 ns of setup. Port
 registers and SRAM pin registers keep their clock.
 
 Design repair works with a slew margin of 30% and a load margin of 20%, so
-that data nets are held under 0.84 ns where the limit is 1.2 ns. A wire of
+that data nets are held under 0.84 ns where the limit is 1.2 ns. At global
+route a second design repair follows the antenna repair with a slew
+margin of 40% (0.72 ns), because run 34's one slew miss (1.30 ns) was a
+net of 407 um whose extracted load was 2.6 times the estimate for that
+length. The timer counts antenna diodes as loads against the fanout
+limit of 8 (sign-off's electrical check counts them as capacitance only),
+so this repair also buffers the nets that diodes put over it (run 34: 23
+drivers in sign-off's timing reports), and the timing repair and the
+antenna repair run again after it. Nets that the last diodes put over the limit are buffered
+in further rounds until none is. A wire of
 length L on the platform's average signal RC (2.07 ohm and 0.173 fF per
 um) adds about 1.1 r c L^2 of transition, 0.3 ns at 800 um, so longer nets
 are buffered; with the fitted 1.49 ohm a micron the same bound gives about

@@ -3,8 +3,8 @@
 # Repair of nets that antenna diodes put over the fanout limit
 # ============================================================================
 
-# The last antenna repair can put a net over the limit again (run 36: 15
-# diodes left 5 nets with 9 loads). Such nets are buffered and their new
+# The last antenna repair can put a net over the limit again in the
+# timer's count (run 36: 15 diodes left 5 nets with 9 loads). Such nets are buffered and their new
 # nets checked for antennas, for at most three rounds, and any net still
 # over the limit goes to the log by name.
 proc ::fanout_over_limit {} {

@@ -3,12 +3,13 @@
 # Repair once more after the antenna diodes
 # ============================================================================
 
-# Antenna diodes are loads of their nets, so the fanout limit of 8 counts
-# them. On run 34 the diodes put 22 nets over the limit after the last
-# repair, with up to 6 diodes on a net of 6 gates. Nets within 20% of the
-# antenna ratio take their diodes here, since diodes of the detailed routes
-# come after the last repair. Design and timing repair then run with the
-# diodes in place, and antennas once more on the nets that repair changed.
+# The timer counts antenna diodes as loads against the cells' fanout
+# limit of 8. On run 34 the diodes put 22 nets over it after the last
+# repair, with up to 6 diodes on a net of 6 gates (sign-off's electrical
+# check counts diodes as capacitance only). Nets within 20% of the antenna
+# ratio take their diodes here, since diodes of the detailed routes come
+# after the last repair. Design and timing repair then run with the diodes
+# in place, and antennas once more on the nets that repair changed.
 log_cmd repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 20
 
 # Run 34's one slew miss at sign-off (1.30 ns) was a net of 407 um that

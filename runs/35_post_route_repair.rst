@@ -17,8 +17,9 @@ earlier stages copied from run 34. Its scripts were never committed.
 ========
 
 The session's extraction read run 34's sign-off figures: setup +0.015 ns
-(slow corner, ``clk_core``), hold -0.031 ns (fast corner), 3 pins over
-the slew limit and 28 drivers over the fanout limit of 8.
+(slow corner, ``clk_core``), hold -0.031 ns (fast corner) and 3 pins over
+the slew limit. The timer also reported 28 drivers over the fanout limit
+of 8, counting antenna diodes as loads (section 4).
 
 =============================  ==============  ==============
 Figure                         Before repair   After repair
@@ -52,8 +53,11 @@ meet its limits at global route.
 4 Cause of the Fanout Misses
 ============================
 
-Every driver over the fanout limit drives antenna diodes, which count as
-loads. Run 34's global-route database already held 22 such nets, with up
-to 6 diodes on a net of 6 gates, since antenna repair comes after the last
-design repair there. Detailed routing added 82 diodes on its own. Run 36
+Every driver over the fanout limit drives antenna diodes, which the timer
+counts as loads. Run 34's global-route database already held 22 such
+nets, with up to 6 diodes on a net of 6 gates, since antenna repair comes
+after the last design repair there. Detailed routing added 82 diodes on
+its own. Sign-off's electrical check counts diodes as capacitance and not
+as fanout (its note on run 36), so these drivers were misses of the
+timer's reports and of this session's repair, not of sign-off. Run 36
 repairs again after the antenna repair of global route.
