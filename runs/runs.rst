@@ -44,6 +44,8 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 33   cf3a99f    tree         -2.13      -98.0        +0.10     --        --     after repair; 20-bit pairing test
 34   9ccf72b    global rt.   +0.118     0.0          +0.100    0         --     after repair; 1.2 RTL, bin test
 35   4646aca    repair       +0.015     0            +0.030    --        --     on run 34; detailed route stopped
+36   bbd44c3    sign-off     +0.119     0            +0.090    0         0      run 34 tree; 52.10%; fails record only
+37   4646aca    ECO, repair  --         --           +0.080    --        223    on run 34; stopped in detailed route
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -62,7 +64,8 @@ on run 08, routed and judged), ``09_eco_trial.rst``, ``10_clock_leaves.rst``, ``
 ``28_stitch_trial.rst``, ``29_revision_1_2_tree.rst``,
 ``30_revision_1_2_late_launch.rst``, ``31_tree_trials.rst``,
 ``32_far_leaves_after.rst``, ``33_pairing_distance_tree.rst``,
-``34_revision_1_2_base.rst`` and ``35_post_route_repair.rst``. Overflow
+``34_revision_1_2_base.rst``, ``35_post_route_repair.rst``,
+``36_repair_after_antennas.rst`` and ``37_eco_kept_routes.rst``. Overflow
 is the share of global-placement tiles that overflowed up to run 04, and global
 route overflow from run 05. DRC is the detailed router's count. Run 05's
 timing is the flow's after global-route repair; run 06's is sign-off's
@@ -114,4 +117,8 @@ was stopped after the tree, where the limit's carry chain stood at -2.13
 ns. Run 34 is the first base of the present RTL, from a clean clone
 with ``make signoff``. Run 35 repaired run 34's routed database on its
 own extraction (the session's figures after repair) with scripts that were
-not committed, and its detailed route of the changed nets was stopped.
+not committed, and its detailed route of the changed nets was stopped. Run 36 is a base with the global-route stage of ``bbd44c3`` on run
+34's tree, with sign-off's figures. Run 37 is the ECO with a slew margin
+of 35% and kept global routes on run 34's base, with the session's hold
+after repair (60 ps) and the router's count when it was stopped; its
+scripts were not committed.

@@ -26,13 +26,18 @@ and reset and a seventh, station segments averaged from two muons (see
 below). Its function checks pass at `9fb4cc5` (sign-off's lock, design,
 bench, coverage and mutants groups, the model's self-checks, the
 four-state reset simulation and the reset race simulation, each with its
-failing case). Its layout is not closed. Run 34 (`9ccf72b`) is the first
-base of the present RTL: after the repair at global route it reads
-+0.118 ns of setup with no overflow (runs 29 to 32, on the RTL before the
-pairing limit, read -0.23 to -0.67 ns there), and its routing and
-sign-off are recorded in `runs/34_revision_1_2_base.rst`. The ECO on it,
-both sign-offs of a release run and `runs/signoff.csv` are still to be
-done. The figures below are still those of releases 1.1 and 1.0.
+failing case). Its layout is not closed. Run 36 (flow of `bbd44c3`, on
+run 34's placement and tree) is a base of the present RTL whose
+sign-off fails only on `record`, which still holds release 1.1's figures:
+setup +0.119 ns at the slow corner, hold +0.090 ns at the fast corner,
+no slew or fanout miss, DRC and LVS clean, utilization 52.10%
+(`runs/36_repair_after_antennas.rst`). No ECO of release 1.2 has been
+routed: on run 34's base the ECO's repair added more cells than its
+budget of 4% of the base's instances, and run 37, with a smaller slew
+margin, did not finish its detailed route (`runs/37_eco_kept_routes.rst`).
+A release run, both sign-offs with `runs/signoff.csv` and the tag are
+still to be done. The figures below are still those of releases 1.1 and
+1.0.
 
 **Release 1.0** (tag `v1.0`, commit `4c2228b`) is signed off on both
 revisions: run 21, one `make signoff` from a clean checkout, gave SIGNOFF
@@ -114,6 +119,10 @@ and integration must know):
 - Flow, after placement resizing: rebuffer chains that setup repair leaves
   are removed and the paths repaired once more, as after the tree and
   global route (run 33).
+- Flow, at global route: hold repair keeps 0.15 ns, and design and timing
+  repair run again after the antenna repair, since antenna diodes count
+  as loads against the fanout limit of 8 (`flow/global_route_post.tcl`,
+  `flow/fanout_diodes.tcl`, run 36).
 
 ## What changed in 1.1
 
@@ -177,17 +186,18 @@ Closed:
   with the second example in the integration notes' limitations.
 
 Open:
-- Release 1.2 layout. Run 34 (`9ccf72b`, `runs/34_revision_1_2_base.rst`),
-  the first base of the present RTL, met setup at global route (+0.118
-  ns, no overflow) and routed to 0 violations. Its sign-off had not ended
-  when the session stopped: 24 checks had passed, and the lines printed
-  give a hold miss of -0.031 ns on 9 scan inputs of the dispatch queue at
-  the fast corner and a slew of 1.301 ns on 3 pins of one net (limit 1.2
-  ns); no setup miss was printed. Its own checks, the ECO on it, both
-  sign-offs of a release run, the hand-off views and `runs/signoff.csv`
-  are still to be done. Run 30's ECO (on the RTL before the pairing limit)
-  reached 53.43% of the core, above the 53% bound of the utilization
-  target.
+- Release 1.2 layout. Run 36 (`runs/36_repair_after_antennas.rst`) is
+  a base that passes every check of sign-off but `record`, made by the
+  global-route stage of `bbd44c3` on run 34's placement and tree, not
+  from a clean checkout. Its own checks are in its record. The ECO is
+  open: on run 34's base its repair at a slew margin of 40% added 6,352
+  cells against the budget of 6,051, and 35% added 4,534 buffers in its
+  first pass, but run 37 (35%, with the global routes of untouched nets
+  kept) converged too slowly in detailed routing and was stopped at 223
+  violations, so its slews after routing are unknown. The ECO adds about
+  1 point of utilization to a base of 52.10%, against the bound of 53%.
+  The release run, both sign-offs, the hand-off views, `runs/signoff.csv`
+  and the tag are still to be done.
 - Mutants of the function checks at `9fb4cc5` (27 of 30 and 19 of 20
   caught, within the bars): survivors 13 and 14 of the design draw
   (release 1.1's 14 and 12), 109 of the control draw, an equivalent
@@ -197,9 +207,8 @@ Open:
   the next read replaces it. The run at `cf3a99f` listed only 13 and 14,
   with one mutant set aside by the tool's rule, whose number was not kept.
   No test catches mutant 7, and no proof was run.
-- `signoff/pending` lists run 34's hold and slew misses, the record,
-  which holds release 1.1's figures, and run 30's ECO utilization
-  (53.43%).
+- `signoff/pending` lists the base's record, which holds release 1.1's
+  figures, and the ECO's cell budget.
 
 ## Layout
 
