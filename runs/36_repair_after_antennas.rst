@@ -93,4 +93,13 @@ Run 34's setup figure is run 35's session's, whose extraction read run
 hold-buffer share are ``scripts/utilization.tcl`` and
 ``scripts/hold_share.tcl`` on ``6_final.odb``.
 
+The own checks of ``make signoff-base`` that had reported when this
+record was written passed: ``check_handoff`` on the base's views (107
+clock-to-output arcs fall from slow to typical to fast), utilization
+52.10%, hold buffers 2.91%, gate coverage 96.83%, clock skew and
+insertion, largest clock transition 0.500 ns (limit 0.80), and
+``reset_paths``, and the scan shift through all 8 chains in exactly their
+lengths (longest 2,860). The idle power check and ``reset-paths-bad`` had
+not reported when the session ended, so they are unchecked on run 36.
+
 .. image:: mtf_core_run36_routed.png
