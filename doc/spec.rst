@@ -1200,32 +1200,29 @@ Cells can be resized, buffers can be added up to 4% of the base's
 instances, and at most 3% of the base's cells can move. Both budgets count
 every instance of the base other than filler and decap cells, which the ECO
 removes and places again. A cell that is removed counts as moved, and so
-does a resized cell that the legalizer has to move. The counts of the bases
-of runs 06, 10, 14, 23, 25 and 30 are given in the table below.
+does a resized cell that the legalizer has to move. The table below gives
+the counts of the closing base of release 1.1 (run 25) and of the base of
+release 1.2 (run 38).
 
-===========================================  ===========  ===========  ===========  ===========  ===========  ===========
-Item                                         Run 06 base  Run 10 base  Run 14 base  Run 23 base  Run 25 base  Run 30 base
-===========================================  ===========  ===========  ===========  ===========  ===========  ===========
-Logic cells                                  148,023      153,426      153,250      144,287      144,694      150,687
-Antenna diodes                               990          520          535          549          508          596
-SRAMs                                        8            8            8            8            8            8
-Instances counted                            149,021      153,954      153,793      144,844      145,210      151,291
-Filler and decap cells, not counted          810,112      742,604      743,323      746,273      747,198      735,073
-Added cells, at most 4%                      5,960        6,158        6,151        5,793        5,808        6,051
-Moved or removed cells, at most 3%           4,470        4,618        4,613        4,345        4,356        4,538
-===========================================  ===========  ===========  ===========  ===========  ===========  ===========
+===========================================  ===========  ===========
+Item                                         Run 25 base  Run 38 base
+===========================================  ===========  ===========
+Logic cells                                  144,694      149,171
+Antenna diodes                               508          635
+SRAMs                                        8            8
+Instances counted                            145,210      149,814
+Filler and decap cells, not counted          747,198      740,179
+Added cells, at most 4%                      5,808        5,992
+Moved or removed cells, at most 3%           4,356        4,494
+===========================================  ===========  ===========
 
-Run 23 is the first base of release 1.1. Its tie cells are shared by up to
-eight loads, so it holds about 13,000 logic cells fewer than the bases of
-release 1.0 despite the added linker and momentum logic.
-Run 25 is the closing run of release 1.1, and its ECO added 4,818 cells
-(5,022 with the antenna diodes that the ECO's routing placed) and moved
-1,055 (sign-off's ``goals``, and ``make eco-check``).
-Run 30 is a base of release 1.2.
+Run 25's ECO added 4,818 cells (5,022 with the antenna diodes that the
+ECO's routing placed) and moved 1,055 (sign-off's ``goals``, and ``make
+eco-check``).
 
 The ECO's sign-off configuration bounds ``cells_added`` and ``cells_moved``
-by the last two figures, and these are derived again whenever the base is
-rebuilt.
+by the last two figures of the present base, run 38's, and these are
+derived again whenever the base is rebuilt.
 
 17.3 Procedure
 --------------
