@@ -1227,8 +1227,11 @@ derived again whenever the base is rebuilt.
 17.3 Procedure
 --------------
 
-One round of the ECO reads the base's routed database with sign-off's
-parasitics of the base for each corner, takes out the plain fillers and
+One round of the ECO reads the base's routed database with its extracted
+parasitics (sign-off's for each corner where they are newer than the
+base, else an extraction of its own with the kit's rules, as in ``make
+signoff``, where both sign-offs run side by side), takes out the plain
+fillers and
 repairs slew, setup (margin 0.15 ns) and hold (margin 0.08 ns) with the
 ECO's constraints, with the wire loads on new nets of section 16. The
 clock tree's
