@@ -24,9 +24,9 @@ revisions, with the same sign-off figures, and the excerpts in
 arcs and the port slack) are of run 26. The figures of Section 9 are of run
 25, which run 26 repeats, or of run 23 where they say so.
 
-The RTL of release 1.2 has no signed-off layout yet. Its first base, run
-27, was routed from an earlier commit and is not delivered, so every
-figure of a routed database in these notes is of release 1.0 or 1.1.
+The RTL of release 1.2 has no signed-off layout yet. None of its routed
+bases (runs 27 to 39) is delivered, so every figure of a routed database
+in these notes is of release 1.0 or 1.1.
 Section 12 lists what release 1.2 changes.
 
 2 Revisions and Hand-off Files

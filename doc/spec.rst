@@ -1111,8 +1111,12 @@ length. The timer counts antenna diodes as loads against the fanout
 limit of 8 (sign-off's electrical check counts them as capacitance only),
 so this repair also buffers the nets that diodes put over it (run 34: 23
 drivers in sign-off's timing reports), and the timing repair and the
-antenna repair run again after it. Nets that the last diodes put over the limit are buffered
-in further rounds until none is. A wire of
+antenna repair run again after it. The stage ends with rounds of design
+repair at the 40% margin, legalization and antenna repair, until no net
+is over the fanout limit and the worst slew in the estimate is within 70%
+of its limit, since the antenna rounds and their incremental routes can
+lengthen a net after the last repair (run 38: one scan enable net at 1.78
+ns in the estimate and 1.60 ns at sign-off). A wire of
 length L on the platform's average signal RC (2.07 ohm and 0.173 fF per
 um) adds about 1.1 r c L^2 of transition, 0.3 ns at 800 um, so longer nets
 are buffered; with the fitted 1.49 ohm a micron the same bound gives about

@@ -46,6 +46,9 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 35   4646aca    repair       +0.015     0            +0.030    --        --     on run 34; detailed route stopped
 36   bbd44c3    sign-off     +0.119     0            +0.090    0         0      run 34 tree; 52.10%; fails record only
 37   4646aca    ECO, repair  --         --           +0.080    --        223    on run 34; stopped in detailed route
+38   1c8ef32    sign-off     +0.062     0            +0.082    0         0      clean clone; 52.11%; 17 pins over slew
+38   1c8ef32    ECO routed   +0.280     --           +0.080    --        0      5,527 added; 53.06%; sign-off ended (memory)
+39   eba32b9    routed       +0.140     --           +0.060    0         0      on run 38; no pin over slew; session figures
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -65,7 +68,8 @@ on run 08, routed and judged), ``09_eco_trial.rst``, ``10_clock_leaves.rst``, ``
 ``30_revision_1_2_late_launch.rst``, ``31_tree_trials.rst``,
 ``32_far_leaves_after.rst``, ``33_pairing_distance_tree.rst``,
 ``34_revision_1_2_base.rst``, ``35_post_route_repair.rst``,
-``36_repair_after_antennas.rst`` and ``37_eco_kept_routes.rst``. Overflow
+``36_repair_after_antennas.rst``, ``37_eco_kept_routes.rst``,
+``38_revision_1_2_clean_base.rst`` and ``39_slew_after_antennas.rst``. Overflow
 is the share of global-placement tiles that overflowed up to run 04, and global
 route overflow from run 05. DRC is the detailed router's count. Run 05's
 timing is the flow's after global-route repair; run 06's is sign-off's
@@ -121,4 +125,9 @@ not committed, and its detailed route of the changed nets was stopped. Run 36 is
 34's tree, with sign-off's figures. Run 37 is the ECO with a slew margin
 of 35% and kept global routes on run 34's base, with the session's hold
 after repair (60 ps) and the router's count when it was stopped; its
-scripts were not committed.
+scripts were not committed. Run 38 is the base of ``1c8ef32`` from a clean clone with
+``make final`` and the two branches of ``make signoff``, with sign-off's
+figures for the base; its ECO row gives the ECO session's figures after
+repair, since the ECO's sign-off was ended by the kernel for memory. Run
+39 is ``eba32b9``'s end of global route on run 38's database, routed,
+with the figures of a session's extraction.

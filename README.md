@@ -26,18 +26,19 @@ and reset and a seventh, station segments averaged from two muons (see
 below). Its function checks pass at `9fb4cc5` (sign-off's lock, design,
 bench, coverage and mutants groups, the model's self-checks, the
 four-state reset simulation and the reset race simulation, each with its
-failing case). Its layout is not closed. Run 36 (flow of `bbd44c3`, on
-run 34's placement and tree) is a base of the present RTL whose
-sign-off fails only on `record`, which still holds release 1.1's figures:
-setup +0.119 ns at the slow corner, hold +0.090 ns at the fast corner,
-no slew or fanout miss, DRC and LVS clean, utilization 52.10%
-(`runs/36_repair_after_antennas.rst`). No ECO of release 1.2 has been
-routed: on run 34's base the ECO's repair added more cells than its
-budget of 4% of the base's instances, and run 37, with a smaller slew
-margin, did not finish its detailed route (`runs/37_eco_kept_routes.rst`).
-A release run, both sign-offs with `runs/signoff.csv` and the tag are
-still to be done. The figures below are still those of releases 1.1 and
-1.0.
+failing case). Its layout is not closed, and the last finished and
+signed-off layout is that of release 1.1 (`9d1ec10`). The best routed
+base of the release 1.2 RTL is run 36 (flow of `bbd44c3`, on run 34's
+placement and tree): its sign-off fails only on `record`, which holds
+release 1.1's figures (`runs/36_repair_after_antennas.rst`). Run 38, the
+base built from a clean clone of `1c8ef32`, fails sign-off on `record`
+and on 17 pins of one scan enable net at 1.60 ns (limit 1.2), a net that
+the global-route stage had lengthened after its last design repair; its
+ECO meets its cell budget and misses the utilization target by 0.06
+points (`runs/38_revision_1_2_clean_base.rst`). `eba32b9` repairs such
+nets at the end of global route: on run 38's global routes, routed again,
+an extraction reads no pin over the limit (run 39, not signed off). No
+release run, record or tag of 1.2 exists. The figures below are those of release 1.1 and of run 38.
 
 **Release 1.0** (tag `v1.0`, commit `4c2228b`) is signed off on both
 revisions: run 21, one `make signoff` from a clean checkout, gave SIGNOFF
@@ -47,30 +48,33 @@ PASS on the base (30 checks) and on the ECO (31 checks), and
 ## Targets and results
 
 The table below gives each target against run 26 of release 1.1
-(`9d1ec10`) and run 21 of release 1.0 (`4c2228b`), for both revisions.
-Run 26 repeated run 25, the closing run of release 1.1 (RTL and flow of
-`27db924`), byte for byte in the routed databases and final netlists, and
-its sign-off figures equal run 25's.
+(`9d1ec10`), signed off, and run 38 of the release 1.2 RTL (`1c8ef32`),
+not signed off. Run 26 repeated run 25, the closing run of release 1.1
+(RTL and flow of `27db924`), byte for byte in the routed databases and
+final netlists, and its sign-off figures equal run 25's. Run 38's ECO
+figures are those of the own checks on its final database; its sign-off
+was ended by the kernel for memory before it reported the others. Release
+1.0's figures are in `runs/21_release.rst`.
 
-| Target | Limit | 1.1 base, run 26 | 1.1 ECO, run 26 | 1.0 base, run 21 | 1.0 ECO, run 21 | Source |
+| Target | Limit | 1.1 base, run 26 | 1.1 ECO, run 26 | 1.2 base, run 38 | 1.2 ECO, run 38 | Source |
 |---|---|---|---|---|---|---|
-| Setup, slow corner, func | WNS >= 0 | +0.180 ns | +0.300 ns | +0.049 ns | +0.158 ns | `signoff` slack |
-| Setup, typical and fast; shift slow | WNS >= 0 | +1.64, +2.34; +6.02 ns | +1.69, +2.37; +6.06 ns | +1.78, +2.47; +6.24 ns | +1.79, +2.48; +6.10 ns | `signoff` slack |
-| Hold, slow, typical, fast (ECO: with 60 ps) | >= 0 | +0.055, +0.049, +0.028 ns | +0.149, +0.089, +0.032 ns | +0.081, +0.064, +0.046 ns | +0.140, +0.091, +0.043 ns | `signoff` slack |
-| Max transition | 1.2 ns base, 0.8 ns ECO; Liberty | pass | 0.723 ns slow | pass | 0.669 ns | `signoff` electrical |
-| Clock-pin slew, typical | 150 ps | 129.4 ps | 136.7 ps | 120.1 ps | 134.7 ps | `signoff` clocks |
-| Port registers to mean arrival, slow | 0.5 ns | 0.385 ns | 0.405 ns | 0.453 ns | 0.447 ns | `signoff` clocks |
-| RTL and equivalence | pass | pass | pass | pass | pass | `signoff` rtl, equiv |
+| Setup, slow corner, func | WNS >= 0 | +0.180 ns | +0.300 ns | +0.062 ns | -- | `signoff` slack |
+| Setup, typical and fast; shift slow | WNS >= 0 | +1.64, +2.34; +6.02 ns | +1.69, +2.37; +6.06 ns | +1.77, +2.44; +5.74 ns | -- | `signoff` slack |
+| Hold, slow, typical, fast (ECO: with 60 ps) | >= 0 | +0.055, +0.049, +0.028 ns | +0.149, +0.089, +0.032 ns | +0.315, +0.179, +0.082 ns | -- | `signoff` slack |
+| Max transition | 1.2 ns base, 0.8 ns ECO; Liberty | pass | 0.723 ns slow | **fail: 1.60 ns, 17 pins** | -- | `signoff` electrical |
+| Clock-pin slew, typical | 150 ps | 129.4 ps | 136.7 ps | 134.8 ps | -- | `signoff` clocks |
+| Port registers to mean arrival, slow | 0.5 ns | 0.385 ns | 0.405 ns | 0.451 ns | -- | `signoff` clocks |
+| RTL and equivalence | pass | pass | pass | pass | pass (equivalence) | `signoff` rtl, equiv |
 | Sustained fit rate | <= 4.0 cycles a candidate | 3.998 | 3.998 | 3.998 | 3.998 | `signoff` bench |
-| Logic cells | 105,000 planned | 107,365 | 108,997 | 105,282 | -- | `signoff` size |
-| ECO cells added, moved | 4% and 3% of the base's instances | -- | 4,818 (limit 5,808), 1,055 (limit 4,356) | -- | 4,682, 1,046 | `signoff` goals |
-| Utilization | 52% +/- 1 | 51.67% | 52.56% | 52.09% | 52.95% | `scripts/utilization.tcl` |
-| Hold buffers | < 8% of cell area | 3.48% | 3.59% | 2.94% | 3.03% | `scripts/hold_share.tcl` |
-| Idle power | <= 15% of full load | 12.8% (12.3 of 95.8 mW) | 12.8% (12.3 of 96.2 mW) | 12.7% | 12.7% | `scripts/idle_power.tcl` |
-| Static IR drop | 3% per rail | 0.081% | 0.080% | 0.07% | 0.07% | `signoff` ir |
-| Power, sign-off workload, typical | | 55.4 mW | 55.6 mW | 58.7 mW | 59.0 mW | `signoff` power |
-| DRC, LVS, routing, antenna, gatesim, crossings | clean, pass | pass | pass | pass | pass | `signoff` |
-| bench, coverage, mutants | pass | pass: 99.58% lines, 98.71% branches; mutants 27 of 30, 20 of 20 | pass | pass | pass | `signoff` |
+| Logic cells | 105,000 planned | 107,365 | 108,997 | 111,491 | -- | `signoff` size |
+| ECO cells added, moved | 4% and 3% of the base's instances | -- | 4,818 (limit 5,808), 1,055 (limit 4,356) | -- | 5,527 with 225 diodes (limit 5,992), 1,171 (limit 4,494) | `scripts/eco_budget.tcl` |
+| Utilization | 52% +/- 1 | 51.67% | 52.56% | 52.11% | **53.06%** | `scripts/utilization.tcl` |
+| Hold buffers | < 8% of cell area | 3.48% | 3.59% | 2.91% | -- | `scripts/hold_share.tcl` |
+| Idle power | <= 15% of full load | 12.8% (12.3 of 95.8 mW) | 12.8% (12.3 of 96.2 mW) | 14.1% (13.6 of 96.5 mW) | -- | `scripts/idle_power.tcl` |
+| Static IR drop | 3% per rail | 0.081% | 0.080% | 0.093% | -- | `signoff` ir |
+| Power, sign-off workload, typical | | 55.4 mW | 55.6 mW | 56.4 mW | -- | `signoff` power |
+| DRC, LVS, routing, antenna, gatesim, crossings | clean, pass | pass | pass | pass | antenna, gatesim pass | `signoff` |
+| bench, coverage, mutants | pass | pass: 99.58% lines, 98.71% branches; mutants 27 of 30, 20 of 20 | pass | pass: 99.61% lines, 98.86% branches; mutants 27 of 30, 19 of 20 | pass | `signoff` |
 
 The full-load power for the crate budget is 119.1 mW at the fast corner
 (standard cells; SRAMs 0.03 mW by their Liberty models), from the
@@ -122,7 +126,9 @@ and integration must know):
 - Flow, at global route: hold repair keeps 0.15 ns, and design and timing
   repair run again after the antenna repair, since antenna diodes count
   as loads against the fanout limit of 8 (`flow/global_route_post.tcl`,
-  `flow/fanout_diodes.tcl`, run 36).
+  run 36). Rounds at the end of the stage repair fanout and slew until
+  no net is over the fanout limit and the worst slew is within 70% of its
+  limit (`flow/fanout_diodes.tcl`, runs 38 and 39).
 
 ## What changed in 1.1
 
@@ -186,18 +192,21 @@ Closed:
   with the second example in the integration notes' limitations.
 
 Open:
-- Release 1.2 layout. Run 36 (`runs/36_repair_after_antennas.rst`) is
-  a base that passes every check of sign-off but `record`, made by the
-  global-route stage of `bbd44c3` on run 34's placement and tree, not
-  from a clean checkout. Its own checks are in its record. The ECO is
-  open: on run 34's base its repair at a slew margin of 40% added 6,352
-  cells against the budget of 6,051, and 35% added 4,534 buffers in its
-  first pass, but run 37 (35%, with the global routes of untouched nets
-  kept) converged too slowly in detailed routing and was stopped at 223
-  violations, so its slews after routing are unknown. The ECO adds about
-  1 point of utilization to a base of 52.10%, against the bound of 53%.
-  The release run, both sign-offs, the hand-off views, `runs/signoff.csv`
-  and the tag are still to be done.
+- Release 1.2 layout. Run 38, the base from a clean clone, fails sign-off
+  on 17 pins over the slew limit (1.60 ns, one scan enable net lengthened
+  after the last repair of global route) and on `record`, which holds
+  release 1.1's figures; every own check passes on it. `eba32b9` repairs
+  slew at the end of global route: run 39 (`runs/39_slew_after_antennas.rst`)
+  routed run 38's global routes with it, and a session's extraction reads
+  no pin over the limit (worst 0.73 ns); no base with it has been built
+  from a clean checkout or signed off. Run 38's ECO meets its budget (5,527 cells added with diodes,
+  limit 5,992) but reaches 53.06% utilization against the bound of 53%.
+  Run 36 (`bbd44c3`, run 34's placement and tree) remains the best routed
+  base: its sign-off fails only on `record`.
+- The record of 1.2: `signoff` writes `runs/signoff.csv` only in a run of
+  its own (`--record` is refused together with `--release`), so a closing
+  run with `--record` on both revisions must come before the release run
+  (`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release`) and the tag.
 - Mutants of the function checks at `9fb4cc5` (27 of 30 and 19 of 20
   caught, within the bars): survivors 13 and 14 of the design draw
   (release 1.1's 14 and 12), 109 of the control draw, an equivalent
@@ -207,8 +216,8 @@ Open:
   the next read replaces it. The run at `cf3a99f` listed only 13 and 14,
   with one mutant set aside by the tool's rule, whose number was not kept.
   No test catches mutant 7, and no proof was run.
-- `signoff/pending` lists the base's record, which holds release 1.1's
-  figures, and the ECO's cell budget.
+- `signoff/pending` lists the base's slew and record misses and the ECO's
+  utilization, each with run 38's figure.
 
 ## Layout
 
