@@ -1146,10 +1146,12 @@ half-perimeter that brings it to the 90th percentile of run 11's
 extracted new nets (0.26 fF/um with the slow corner's 12%, of which the
 estimate gives 0.175). Design repair runs again until it makes no new
 net, and the loads are taken off before the constraints are written. The
-ECO's design repair keeps 40% of the 0.8 ns limit in hand, because its
-reroute also moves the nets it leaves: on run 15 one of them went from
-0.558 to 0.873 ns with the same cells and pins. Run 17 met setup, hold
-with 60 ps and 0.8 ns with these settings. The ECO's design repair adds
+ECO's design repair keeps 35% of the 0.8 ns limit in hand (0.52 ns),
+because its reroute also moves the nets it leaves: with these estimates
+the largest transition after the reroute stood 0.19 to 0.24 ns above the
+repair's target of 0.48 ns on runs 20 and 25, so 0.52 ns leaves 0.28 ns
+for the reroute. A margin of 40% inserted 5,222 buffers on run 38's base
+and took the ECO revision to 53.06% of the core. The ECO's design repair adds
 ``sg13g2_buf_2`` alone. On run 19's base, the same repair with every
 buffer size added 65,962 um2 of cells and the ECO ended at 53.22% of the
 core, while with ``sg13g2_buf_2`` alone it added 49,094 um2, and run 20

@@ -109,26 +109,26 @@ source $::env(FASTROUTE_TCL)
 rr_record
 rr_estimate_from_here
 
-# New nets have no extracted parasitics until they are routed, and every
-# net is routed again, which moves the nets that the ECO leaves too: on
-# run 15 the untouched net _013323_ (an sg13g2_a221oi_1 into a buffer) read
-# 0.558 ns of transition before the reroute and 0.873 ns after it, with
-# the same cells and pins, and four other pins rose over 0.8 ns alike. So
-# design repair keeps 40% of the slew limit in hand (0.48 ns) and 20% of
-# the load, and the weakest buffer is kept out of use: on run 08's routed
-# ECO, 264 of the new buffers were sg13g2_buf_1, and one of them drove 1.49
-# ns of transition at the slow corner once routed. Buffer removal and gate
-# cloning stay off, because the base's cells must stay and only buffers
-# may be added.
+# Every net is routed again, which moves the nets that the ECO leaves as
+# well as the new ones. With changed and new nets estimated from their
+# placement (rr_load_new_nets), the largest transition after the reroute
+# has stood 0.19 to 0.24 ns above the repair's target (runs 20 and 25,
+# target 0.48 ns). Design repair keeps 35% of the 0.8 ns limit in hand
+# (0.52 ns), which leaves 0.28 ns for the reroute, and 20% of the load; a
+# margin of 40% inserted 5,222 buffers on run 38's base and took the ECO
+# revision over the 52% +/- 1 utilization target. The weakest buffer is
+# kept out of use, since one sg13g2_buf_1 drove 1.49 ns once routed (run
+# 08). Buffer removal and gate cloning stay off, because the base's cells
+# must stay and only buffers may be added.
 #
 # Slew repair uses sg13g2_buf_2 alone. On run 19's base the same repair
 # with every buffer size added 65,962 um2, of which 1,121 sg13g2_buf_8
 # took 26,441 um2, and the ECO ended at 53.22% utilization. With
-# sg13g2_buf_2 alone it met the same 0.48 ns with 4,434 buffers and 2,834
+# sg13g2_buf_2 alone it met 0.48 ns with 4,434 buffers and 2,834
 # resized cells for 49,094 um2, since two small buffers along a long wire
 # take less area than one large one at its driver.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set eco_slew_margin 40
+set eco_slew_margin 35
 log_cmd repair_design -slew_margin $eco_slew_margin -cap_margin 20 -verbose
 
 # The nets that repair made are given a wire load (rr_load_new_nets says
