@@ -1207,19 +1207,19 @@ instances, and at most 3% of the base's cells can move. Both budgets count
 every instance of the base other than filler and decap cells, which the ECO
 removes and places again. A cell that is removed counts as moved, and so
 does a resized cell that the legalizer has to move. The table below gives
-the counts of the closing base of release 1.1 (run 25) and of the base of
-release 1.2 (run 38).
+the counts of the closing base of release 1.1 (run 25) and of the closing
+base of release 1.2 (run 40).
 
 ===========================================  ===========  ===========
-Item                                         Run 25 base  Run 38 base
+Item                                         Run 25 base  Run 40 base
 ===========================================  ===========  ===========
-Logic cells                                  144,694      149,171
-Antenna diodes                               508          635
+Logic cells                                  144,694      149,194
+Antenna diodes                               508          639
 SRAMs                                        8            8
-Instances counted                            145,210      149,814
-Filler and decap cells, not counted          747,198      740,179
-Added cells, at most 4%                      5,808        5,992
-Moved or removed cells, at most 3%           4,356        4,494
+Instances counted                            145,210      149,841
+Filler and decap cells, not counted          747,198      740,010
+Added cells, at most 4%                      5,808        5,993
+Moved or removed cells, at most 3%           4,356        4,495
 ===========================================  ===========  ===========
 
 Run 25's ECO added 4,818 cells (5,022 with the antenna diodes that the
@@ -1227,7 +1227,7 @@ ECO's routing placed) and moved 1,055 (sign-off's ``goals``, and ``make
 eco-check``).
 
 The ECO's sign-off configuration bounds ``cells_added`` and ``cells_moved``
-by the last two figures of the present base, run 38's, and these are
+by the last two figures of the present base, run 40's, and these are
 derived again whenever the base is rebuilt.
 
 17.3 Procedure

@@ -40,14 +40,14 @@ start  = "$work/results/ihp-sg13g2/mtf_core/base/6_final.odb"
 keep   = ["logic", "clock_tree", "pins", "pin_order", "ports", "outline"]
 reason = "the ECO may resize cells, add buffers and move the new and resized cells; function, clock tree, macros and pins are those of the base"
 
-# Budgets from the base's instances, run 38 (specification, ECO revision)
+# Budgets from the base's instances, run 40 (specification, ECO revision)
 [[goal]]
 figure = "cells_added"
-max    = 5992
+max    = 5993
 
 [[goal]]
 figure = "cells_moved"
-max    = 4494
+max    = 4495
 
 # ----------------------------------------------------------------------------
 # Modes, from the ECO patch of the base's SDC
