@@ -25,7 +25,7 @@ arcs and the port slack) are of run 26. The figures of Section 9 are of run
 25, which run 26 repeats, or of run 23 where they say so.
 
 The RTL of release 1.2 has no signed-off layout yet. None of its routed
-bases (runs 27 to 39) is delivered, so every figure of a routed database
+bases (runs 27 to 40) is delivered, so every figure of a routed database
 in these notes is of release 1.0 or 1.1.
 Section 12 lists what release 1.2 changes.
 

@@ -49,6 +49,8 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 38   1c8ef32    sign-off     +0.062     0            +0.082    0         0      clean clone; 52.11%; 17 pins over slew
 38   1c8ef32    ECO routed   +0.280     --           +0.080    --        0      5,527 added; 53.06%; sign-off ended (memory)
 39   eba32b9    routed       +0.140     --           +0.060    0         0      on run 38; no pin over slew; session figures
+40   ab80745    sign-off     +0.104     0            +0.099    0         0      closing base 1.2; 52.11%; record written
+40   9c7f636    ECO routed   +0.328     --           +0.082    --        0      3,838 added; 52.77%; session after repair
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -69,7 +71,8 @@ on run 08, routed and judged), ``09_eco_trial.rst``, ``10_clock_leaves.rst``, ``
 ``32_far_leaves_after.rst``, ``33_pairing_distance_tree.rst``,
 ``34_revision_1_2_base.rst``, ``35_post_route_repair.rst``,
 ``36_repair_after_antennas.rst``, ``37_eco_kept_routes.rst``,
-``38_revision_1_2_clean_base.rst`` and ``39_slew_after_antennas.rst``. Overflow
+``38_revision_1_2_clean_base.rst``, ``39_slew_after_antennas.rst`` and
+``40_revision_1_2_closing.rst``. Overflow
 is the share of global-placement tiles that overflowed up to run 04, and global
 route overflow from run 05. DRC is the detailed router's count. Run 05's
 timing is the flow's after global-route repair; run 06's is sign-off's
@@ -130,4 +133,6 @@ scripts were not committed. Run 38 is the base of ``1c8ef32`` from a clean clone
 figures for the base; its ECO row gives the ECO session's figures after
 repair, since the ECO's sign-off was ended by the kernel for memory. Run
 39 is ``eba32b9``'s end of global route on run 38's database, routed,
-with the figures of a session's extraction.
+with the figures of a session's extraction. Run 40 is the closing run of
+release 1.2, base from a clean clone of ``ab80745`` with sign-off's
+figures, ECO (``9c7f636``) with the session's figures after repair.

@@ -26,19 +26,15 @@ and reset and a seventh, station segments averaged from two muons (see
 below). Its function checks pass at `9fb4cc5` (sign-off's lock, design,
 bench, coverage and mutants groups, the model's self-checks, the
 four-state reset simulation and the reset race simulation, each with its
-failing case). Its layout is not closed, and the last finished and
-signed-off layout is that of release 1.1 (`9d1ec10`). The best routed
-base of the release 1.2 RTL is run 36 (flow of `bbd44c3`, on run 34's
-placement and tree): its sign-off fails only on `record`, which holds
-release 1.1's figures (`runs/36_repair_after_antennas.rst`). Run 38, the
-base built from a clean clone of `1c8ef32`, fails sign-off on `record`
-and on 17 pins of one scan enable net at 1.60 ns (limit 1.2), a net that
-the global-route stage had lengthened after its last design repair; its
-ECO meets its cell budget and misses the utilization target by 0.06
-points (`runs/38_revision_1_2_clean_base.rst`). `eba32b9` repairs such
-nets at the end of global route: on run 38's global routes, routed again,
-an extraction reads no pin over the limit (run 39, not signed off). No
-release run, record or tag of 1.2 exists. The figures below are those of release 1.1 and of run 38.
+failing case). The last finished and signed-off layout is that of release
+1.1 (`9d1ec10`). Run 40 (`runs/40_revision_1_2_closing.rst`) is the
+closing run of release 1.2 and its best routed base: the base built from
+a clean clone of `ab80745`, whose sign-off with `--record` failed only on
+two rows of `signoff/pending` under which nothing failed (removed in
+`376deea`), with every own check passing, and the ECO of `9c7f636` on it,
+within its budgets and at 52.77% utilization. The ECO's sign-off had not
+ended when these figures were written. `runs/signoff.csv` holds run 40's
+base figures. No release run or tag of 1.2 exists.
 
 **Release 1.0** (tag `v1.0`, commit `4c2228b`) is signed off on both
 revisions: run 21, one `make signoff` from a clean checkout, gave SIGNOFF
@@ -48,33 +44,33 @@ PASS on the base (30 checks) and on the ECO (31 checks), and
 ## Targets and results
 
 The table below gives each target against run 26 of release 1.1
-(`9d1ec10`), signed off, and run 38 of the release 1.2 RTL (`1c8ef32`),
-not signed off. Run 26 repeated run 25, the closing run of release 1.1
-(RTL and flow of `27db924`), byte for byte in the routed databases and
-final netlists, and its sign-off figures equal run 25's. Run 38's ECO
-figures are those of the own checks on its final database; its sign-off
-was ended by the kernel for memory before it reported the others. Release
-1.0's figures are in `runs/21_release.rst`.
+(`9d1ec10`), signed off, and run 40 of the release 1.2 RTL (base
+`ab80745`, ECO `9c7f636`), not signed off. Run 26 repeated run 25, the
+closing run of release 1.1 (RTL and flow of `27db924`), byte for byte in
+the routed databases and final netlists, and its sign-off figures equal
+run 25's. Run 40's ECO figures are those of the own checks on its final
+database and of the ECO session after repair (marked); its sign-off had
+not ended. Release 1.0's figures are in `runs/21_release.rst`.
 
-| Target | Limit | 1.1 base, run 26 | 1.1 ECO, run 26 | 1.2 base, run 38 | 1.2 ECO, run 38 | Source |
+| Target | Limit | 1.1 base, run 26 | 1.1 ECO, run 26 | 1.2 base, run 40 | 1.2 ECO, run 40 | Source |
 |---|---|---|---|---|---|---|
-| Setup, slow corner, func | WNS >= 0 | +0.180 ns | +0.300 ns | +0.062 ns | -- | `signoff` slack |
-| Setup, typical and fast; shift slow | WNS >= 0 | +1.64, +2.34; +6.02 ns | +1.69, +2.37; +6.06 ns | +1.77, +2.44; +5.74 ns | -- | `signoff` slack |
-| Hold, slow, typical, fast (ECO: with 60 ps) | >= 0 | +0.055, +0.049, +0.028 ns | +0.149, +0.089, +0.032 ns | +0.315, +0.179, +0.082 ns | -- | `signoff` slack |
-| Max transition | 1.2 ns base, 0.8 ns ECO; Liberty | pass | 0.723 ns slow | **fail: 1.60 ns, 17 pins** | -- | `signoff` electrical |
-| Clock-pin slew, typical | 150 ps | 129.4 ps | 136.7 ps | 134.8 ps | -- | `signoff` clocks |
-| Port registers to mean arrival, slow | 0.5 ns | 0.385 ns | 0.405 ns | 0.451 ns | -- | `signoff` clocks |
-| RTL and equivalence | pass | pass | pass | pass | pass (equivalence) | `signoff` rtl, equiv |
-| Sustained fit rate | <= 4.0 cycles a candidate | 3.998 | 3.998 | 3.998 | 3.998 | `signoff` bench |
+| Setup, slow corner, func | WNS >= 0 | +0.180 ns | +0.300 ns | +0.104 ns | +0.328 ns (session) | `signoff` slack |
+| Setup, typical and fast; shift slow | WNS >= 0 | +1.64, +2.34; +6.02 ns | +1.69, +2.37; +6.06 ns | +1.66, +2.37; +5.78 ns | -- | `signoff` slack |
+| Hold, slow, typical, fast (ECO: with 60 ps) | >= 0 | +0.055, +0.049, +0.028 ns | +0.149, +0.089, +0.032 ns | +0.313, +0.175, +0.099 ns | +0.245, --, +0.082 ns (session) | `signoff` slack |
+| Max transition | 1.2 ns base, 0.8 ns ECO; Liberty | pass | 0.723 ns slow | 1.132 ns slow | -- | `signoff` electrical |
+| Clock-pin slew, typical | 150 ps | 129.4 ps | 136.7 ps | 134.7 ps | -- | `signoff` clocks |
+| Port registers to mean arrival, slow | 0.5 ns | 0.385 ns | 0.405 ns | 0.454 ns | -- | `signoff` clocks |
+| RTL and equivalence | pass | pass | pass | pass | -- | `signoff` rtl, equiv |
+| Sustained fit rate | <= 4.0 cycles a candidate | 3.998 | 3.998 | 3.998 | -- | `signoff` bench |
 | Logic cells | 105,000 planned | 107,365 | 108,997 | 111,491 | -- | `signoff` size |
-| ECO cells added, moved | 4% and 3% of the base's instances | -- | 4,818 (limit 5,808), 1,055 (limit 4,356) | -- | 5,527 with 225 diodes (limit 5,992), 1,171 (limit 4,494) | `scripts/eco_budget.tcl` |
-| Utilization | 52% +/- 1 | 51.67% | 52.56% | 52.11% | **53.06%** | `scripts/utilization.tcl` |
+| ECO cells added, moved | 4% and 3% of the base's instances | -- | 4,818 (limit 5,808), 1,055 (limit 4,356) | -- | 3,838 (limit 5,993), 831 (limit 4,495) | `scripts/eco_budget.tcl` |
+| Utilization | 52% +/- 1 | 51.67% | 52.56% | 52.11% | 52.77% | `scripts/utilization.tcl` |
 | Hold buffers | < 8% of cell area | 3.48% | 3.59% | 2.91% | -- | `scripts/hold_share.tcl` |
 | Idle power | <= 15% of full load | 12.8% (12.3 of 95.8 mW) | 12.8% (12.3 of 96.2 mW) | 14.1% (13.6 of 96.5 mW) | -- | `scripts/idle_power.tcl` |
 | Static IR drop | 3% per rail | 0.081% | 0.080% | 0.093% | -- | `signoff` ir |
 | Power, sign-off workload, typical | | 55.4 mW | 55.6 mW | 56.4 mW | -- | `signoff` power |
-| DRC, LVS, routing, antenna, gatesim, crossings | clean, pass | pass | pass | pass | antenna, gatesim pass | `signoff` |
-| bench, coverage, mutants | pass | pass: 99.58% lines, 98.71% branches; mutants 27 of 30, 20 of 20 | pass | pass: 99.61% lines, 98.86% branches; mutants 27 of 30, 19 of 20 | pass | `signoff` |
+| DRC, LVS, routing, antenna, gatesim, crossings | clean, pass | pass | pass | pass | -- | `signoff` |
+| bench, coverage, mutants | pass | pass: 99.58% lines, 98.71% branches; mutants 27 of 30, 20 of 20 | pass | pass: 99.61% lines, 98.86% branches; mutants 27 of 30, 19 of 20 | -- | `signoff` |
 
 The full-load power for the crate budget is 119.1 mW at the fast corner
 (standard cells; SRAMs 0.03 mW by their Liberty models), from the
@@ -129,6 +125,9 @@ and integration must know):
   run 36). Rounds at the end of the stage repair fanout and slew until
   no net is over the fanout limit and the worst slew is within 70% of its
   limit (`flow/fanout_diodes.tcl`, runs 38 and 39).
+- ECO: design repair keeps 35% of the 0.8 ns slew limit in hand (0.52
+  ns) instead of 40%, which took the ECO revision to 53.06% of the core on
+  run 38 (specification, Section 16).
 
 ## What changed in 1.1
 
@@ -192,21 +191,21 @@ Closed:
   with the second example in the integration notes' limitations.
 
 Open:
-- Release 1.2 layout. Run 38, the base from a clean clone, fails sign-off
-  on 17 pins over the slew limit (1.60 ns, one scan enable net lengthened
-  after the last repair of global route) and on `record`, which holds
-  release 1.1's figures; every own check passes on it. `eba32b9` repairs
-  slew at the end of global route: run 39 (`runs/39_slew_after_antennas.rst`)
-  routed run 38's global routes with it, and a session's extraction reads
-  no pin over the limit (worst 0.73 ns); no base with it has been built
-  from a clean checkout or signed off. Run 38's ECO meets its budget (5,527 cells added with diodes,
-  limit 5,992) but reaches 53.06% utilization against the bound of 53%.
-  Run 36 (`bbd44c3`, run 34's placement and tree) remains the best routed
-  base: its sign-off fails only on `record`.
-- The record of 1.2: `signoff` writes `runs/signoff.csv` only in a run of
-  its own (`--record` is refused together with `--release`), so a closing
-  run with `--record` on both revisions must come before the release run
-  (`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release`) and the tag.
+- Release 1.2 layout. Run 40 (`runs/40_revision_1_2_closing.rst`) is
+  its closing run: the base from a clean clone of `ab80745` passes every
+  check of its sign-off but the two stale rows of `signoff/pending` (since
+  removed), and every own check; the ECO of `9c7f636` (slew margin 35%)
+  meets its budgets and utilization (52.77%). The ECO's sign-off, its
+  hand-off views and the rest of `make eco-check` had not ended when these
+  figures were written, so the ECO's slews after its reroute are not yet
+  judged. The end of global route (`flow/fanout_diodes.tcl`) ended its
+  third round above its 70% aim (0.94 of the limit in the estimate); sign-off read
+  1.132 ns against 1.2.
+- The release of 1.2: `runs/signoff.csv` holds run 40's base figures
+  (`--record`); the ECO's are written when its sign-off with `--record`
+  ends. Then one release run (`make signoff NUM_CORES=12
+  SIGNOFF_FLAGS=--release`, `--record` being refused together with
+  `--release`) from a clean checkout, and the tag.
 - Mutants of the function checks at `9fb4cc5` (27 of 30 and 19 of 20
   caught, within the bars): survivors 13 and 14 of the design draw
   (release 1.1's 14 and 12), 109 of the control draw, an equivalent
@@ -216,8 +215,7 @@ Open:
   the next read replaces it. The run at `cf3a99f` listed only 13 and 14,
   with one mutant set aside by the tool's rule, whose number was not kept.
   No test catches mutant 7, and no proof was run.
-- `signoff/pending` lists the base's slew and record misses and the ECO's
-  utilization, each with run 38's figure.
+- `signoff/pending` is empty.
 
 ## Layout
 
