@@ -138,3 +138,49 @@ Cells moved or removed      831 (0.55%), 2,346      4,495 (3%)
 Flops added                 0                       0
 Utilization                 52.77%                  52% +/- 1
 ==========================  ======================  ==========================
+
+5 Sign-off of the ECO
+=====================
+
+The ECO's sign-off (``--record -j 12``) started at about 14:23 UTC. Its
+timing and electrical checks read:
+
+::
+
+    fail slew/func/slow_1p08V_125C: 16 pins over; worst _238289_/B 1.28 ns (at most 0.8), _238319_/A_N 1.28 ns (at most 0.8)
+    fail slew/shift/slow_1p08V_125C: 16 pins over; worst _238289_/B 1.28 ns (at most 0.8), _238319_/A_N 1.28 ns (at most 0.8)
+
+The 16 pins lie on four nets of the base that the ECO did not change (none is in its list of 11,718 changed nets),
+each driven by a buffer of placement repair (driver, loads,
+half-perimeter, worst slew): ``net53221``
+(``place53230``, ``sg13g2_buf_1``, 3 loads, 346 um, 1.28
+ns), ``net54706`` (``place54715``, ``sg13g2_buf_1``, 1 load, 453 um,
+1.17 ns), ``net54990`` (``place54999``, ``sg13g2_buf_2``, 5 loads, 533
+um, 0.97 ns) and ``net55060`` (``place55069``, ``sg13g2_buf_2``, 3
+loads, 480 um, 0.88 ns). The ECO session read no pin over 0.8 ns on its
+extraction of the base after repair, and the base's sign-off read no pin
+over 1.132 ns, so the first net at least rose after the ECO's full
+reroute; whether the others rose in the reroute or differ between the two
+extractions was not traced. The disturbance of 0.19 to 0.24 ns on which
+the 35% margin rests (runs 20 and 25) does not cover a rise of this
+size, and the 40% margin of run 38 was never judged after its reroute.
+
+Slack passed. Figures from sign-off's timing tables (hold with the ECO's
+60 ps):
+
+================================  ==========  ==========
+Figure                            Run 26 ECO  Run 40 ECO
+================================  ==========  ==========
+Setup, slow corner, ``func``      +0.300 ns   +0.049 ns
+Setup, typical corner             +1.69 ns    +1.420 ns
+Setup, fast corner                +2.37 ns    +2.198 ns
+Setup, ``shift``, slow corner     +6.06 ns    +5.768 ns
+Hold, slow corner                 +0.149 ns   +0.193 ns
+Hold, typical corner              +0.089 ns   +0.108 ns
+Hold, fast corner                 +0.032 ns   +0.059 ns
+Largest transition                0.723 ns    **1.28 ns**
+================================  ==========  ==========
+
+Lock, design, bench, size, coverage, structure, antenna, placement,
+equivalence, mutants, gatesim, frozen, rtl, power, LVS, crossings, DRC,
+parasitics and corners passed.

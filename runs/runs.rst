@@ -50,7 +50,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)     Hold      Overflow  DRC    
 38   1c8ef32    ECO routed   +0.280     --           +0.080    --        0      5,527 added; 53.06%; sign-off ended (memory)
 39   eba32b9    routed       +0.140     --           +0.060    0         0      on run 38; no pin over slew; session figures
 40   ab80745    sign-off     +0.104     0            +0.099    0         0      closing base 1.2; 52.11%; record written
-40   9c7f636    ECO routed   +0.328     --           +0.082    --        0      3,838 added; 52.77%; session after repair
+40   9c7f636    sign-off     +0.049     0            +0.059    --        0      ECO; 3,838 added; 52.77%; 1.28 ns slew
 ===  =========  ===========  =========  ===========  ========  ========  =====  ==========================
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -135,4 +135,4 @@ repair, since the ECO's sign-off was ended by the kernel for memory. Run
 39 is ``eba32b9``'s end of global route on run 38's database, routed,
 with the figures of a session's extraction. Run 40 is the closing run of
 release 1.2, base from a clean clone of ``ab80745`` with sign-off's
-figures, ECO (``9c7f636``) with the session's figures after repair.
+figures, and its ECO (``9c7f636``) with sign-off's, hold with 60 ps.

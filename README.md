@@ -32,9 +32,9 @@ closing run of release 1.2 and its best routed base: the base built from
 a clean clone of `ab80745`, whose sign-off with `--record` failed only on
 two rows of `signoff/pending` under which nothing failed (removed in
 `376deea`), with every own check passing, and the ECO of `9c7f636` on it,
-within its budgets and at 52.77% utilization. The ECO's sign-off had not
-ended when these figures were written. `runs/signoff.csv` holds run 40's
-base figures. No release run or tag of 1.2 exists.
+within its budgets and at 52.77% utilization, whose sign-off fails on
+16 pins over the ECO's 0.8 ns slew limit (worst 1.28 ns). `runs/signoff.csv`
+holds run 40's figures. No release run or tag of 1.2 exists.
 
 **Release 1.0** (tag `v1.0`, commit `4c2228b`) is signed off on both
 revisions: run 21, one `make signoff` from a clean checkout, gave SIGNOFF
@@ -48,16 +48,16 @@ The table below gives each target against run 26 of release 1.1
 `ab80745`, ECO `9c7f636`), not signed off. Run 26 repeated run 25, the
 closing run of release 1.1 (RTL and flow of `27db924`), byte for byte in
 the routed databases and final netlists, and its sign-off figures equal
-run 25's. Run 40's ECO figures are those of the own checks on its final
-database and of the ECO session after repair (marked); its sign-off had
-not ended. Release 1.0's figures are in `runs/21_release.rst`.
+run 25's. Run 40's ECO figures are those of its sign-off with
+`--record` and of the own checks on its final database; figures marked
+`--` had not reported when this table was written. Release 1.0's figures are in `runs/21_release.rst`.
 
 | Target | Limit | 1.1 base, run 26 | 1.1 ECO, run 26 | 1.2 base, run 40 | 1.2 ECO, run 40 | Source |
 |---|---|---|---|---|---|---|
-| Setup, slow corner, func | WNS >= 0 | +0.180 ns | +0.300 ns | +0.104 ns | +0.328 ns (session) | `signoff` slack |
-| Setup, typical and fast; shift slow | WNS >= 0 | +1.64, +2.34; +6.02 ns | +1.69, +2.37; +6.06 ns | +1.66, +2.37; +5.78 ns | -- | `signoff` slack |
-| Hold, slow, typical, fast (ECO: with 60 ps) | >= 0 | +0.055, +0.049, +0.028 ns | +0.149, +0.089, +0.032 ns | +0.313, +0.175, +0.099 ns | +0.245, --, +0.082 ns (session) | `signoff` slack |
-| Max transition | 1.2 ns base, 0.8 ns ECO; Liberty | pass | 0.723 ns slow | 1.132 ns slow | -- | `signoff` electrical |
+| Setup, slow corner, func | WNS >= 0 | +0.180 ns | +0.300 ns | +0.104 ns | +0.049 ns | `signoff` slack |
+| Setup, typical and fast; shift slow | WNS >= 0 | +1.64, +2.34; +6.02 ns | +1.69, +2.37; +6.06 ns | +1.66, +2.37; +5.78 ns | +1.42, +2.20; +5.77 ns | `signoff` slack |
+| Hold, slow, typical, fast (ECO: with 60 ps) | >= 0 | +0.055, +0.049, +0.028 ns | +0.149, +0.089, +0.032 ns | +0.313, +0.175, +0.099 ns | +0.193, +0.108, +0.059 ns | `signoff` slack |
+| Max transition | 1.2 ns base, 0.8 ns ECO; Liberty | pass | 0.723 ns slow | 1.132 ns slow | **fail: 1.28 ns, 16 pins** | `signoff` electrical |
 | Clock-pin slew, typical | 150 ps | 129.4 ps | 136.7 ps | 134.7 ps | -- | `signoff` clocks |
 | Port registers to mean arrival, slow | 0.5 ns | 0.385 ns | 0.405 ns | 0.454 ns | -- | `signoff` clocks |
 | RTL and equivalence | pass | pass | pass | pass | -- | `signoff` rtl, equiv |
@@ -195,12 +195,15 @@ Open:
   its closing run: the base from a clean clone of `ab80745` passes every
   check of its sign-off but the two stale rows of `signoff/pending` (since
   removed), and every own check; the ECO of `9c7f636` (slew margin 35%)
-  meets its budgets and utilization (52.77%). The ECO's sign-off, its
-  hand-off views and the rest of `make eco-check` had not ended when these
-  figures were written, so the ECO's slews after its reroute are not yet
-  judged. The end of global route (`flow/fanout_diodes.tcl`) ended its
-  third round above its 70% aim (0.94 of the limit in the estimate); sign-off read
-  1.132 ns against 1.2.
+  meets its budgets and utilization (52.77%), setup (+0.049 ns) and hold
+  with 60 ps (+0.059 ns fast), but **its sign-off fails electrical**: 16
+  pins over 0.8 ns, worst 1.28 ns, on four nets of the base that the ECO
+  left untouched, driven by placement buffers (`sg13g2_buf_1` and
+  `sg13g2_buf_2`) over 345 to 533 um (`mtf_core_eco:electrical` in
+  `signoff/pending`). The ECO revision of 1.2 is therefore not signed off;
+  the cause is not yet traced. The end of global route
+  (`flow/fanout_diodes.tcl`) ended its third round above its 70% aim
+  (0.94 of the limit in the estimate); sign-off read 1.132 ns against 1.2.
 - The release of 1.2: `runs/signoff.csv` holds run 40's base figures
   (`--record`); the ECO's are written when its sign-off with `--record`
   ends. Then one release run (`make signoff NUM_CORES=12
@@ -215,7 +218,7 @@ Open:
   the next read replaces it. The run at `cf3a99f` listed only 13 and 14,
   with one mutant set aside by the tool's rule, whose number was not kept.
   No test catches mutant 7, and no proof was run.
-- `signoff/pending` is empty.
+- `signoff/pending` lists the ECO's slew miss of run 40.
 
 ## Layout
 
