@@ -157,13 +157,26 @@ half-perimeter, worst slew): ``net53221``
 ns), ``net54706`` (``place54715``, ``sg13g2_buf_1``, 1 load, 453 um,
 1.17 ns), ``net54990`` (``place54999``, ``sg13g2_buf_2``, 5 loads, 533
 um, 0.97 ns) and ``net55060`` (``place55069``, ``sg13g2_buf_2``, 3
-loads, 480 um, 0.88 ns). The ECO session read no pin over 0.8 ns on its
-extraction of the base after repair, and the base's sign-off read no pin
-over 1.132 ns, so the first net at least rose after the ECO's full
-reroute; whether the others rose in the reroute or differ between the two
-extractions was not traced. The disturbance of 0.19 to 0.24 ns on which
-the 35% margin rests (runs 20 and 25) does not cover a rise of this
-size, and the 40% margin of run 38 was never judged after its reroute.
+loads, 480 um, 0.88 ns). Sign-off's own extractions at the slow corner
+give their total capacitance before and after the ECO's full reroute:
+
+===========  ==========  ==========
+Net          Base        ECO
+===========  ==========  ==========
+net53221     58.8 fF     171.6 fF
+net54706     68.4 fF     163.5 fF
+net54990     112.7 fF    247.0 fF
+net55060     110.3 fF    232.6 fF
+===========  ==========  ==========
+
+With the same pins, the reroute gave these nets 2.1 to 2.9 times their
+base capacitance, so their routes were lengthened by detours: the ECO
+session, which saw the base's routes, read no pin over 0.8 ns after
+repair. The disturbance of 0.19 to 0.24 ns on which the 35% margin rests
+(runs 20 and 25) does not cover a rise of this size on a weak driver, and
+no margin bounds it, since an untouched net that the reroute detours is
+not repaired at all. The 40% margin of run 38 was never judged after its
+reroute.
 
 Slack passed. Figures from sign-off's timing tables (hold with the ECO's
 60 ps):

@@ -200,8 +200,10 @@ Open:
   pins over 0.8 ns, worst 1.28 ns, on four nets of the base that the ECO
   left untouched, driven by placement buffers (`sg13g2_buf_1` and
   `sg13g2_buf_2`) over 345 to 533 um (`mtf_core_eco:electrical` in
-  `signoff/pending`). The ECO revision of 1.2 is therefore not signed off;
-  the cause is not yet traced. The end of global route
+  `signoff/pending`). Their extracted capacitance is 2.1 to 2.9 times the
+  base's: the ECO's full reroute detoured them after its repair, which
+  no slew margin covers. The ECO revision of 1.2 is therefore not signed
+  off. The end of global route
   (`flow/fanout_diodes.tcl`) ended its third round above its 70% aim
   (0.94 of the limit in the estimate); sign-off read 1.132 ns against 1.2.
 - The release of 1.2: `runs/signoff.csv` holds run 40's base figures
