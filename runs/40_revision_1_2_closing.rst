@@ -194,6 +194,13 @@ Hold, fast corner                 +0.032 ns   +0.059 ns
 Largest transition                0.723 ns    **1.28 ns**
 ================================  ==========  ==========
 
-Lock, design, bench, size, coverage, structure, antenna, placement,
-equivalence, mutants, gatesim, frozen, rtl, power, LVS, crossings, DRC,
-parasitics and corners passed.
+The verdict was ``SIGNOFF FAIL mtf_core_eco (not signed off): 29 passed;
+failed: electrical``, with ``goals`` 5 of 5 (the ECO's budgets among
+them) and ``record`` writing 18 figures to ``runs/signoff.csv``. Every
+other check passed: lock, design, bench, size, coverage, structure,
+antenna, placement, equivalence, mutants, gatesim, frozen, rtl, power,
+LVS, crossings, DRC, parasitics, slack, corners, grid, exceptions,
+constrained, clocks, SDC, IR, macros and routing. The sign-off ended at
+15:22 UTC. The ECO's hand-off views, idle power, hold share and
+``reset_paths`` (``make eco-check``) were still running when this record
+was written and are not reported here.

@@ -49,8 +49,9 @@ The table below gives each target against run 26 of release 1.1
 closing run of release 1.1 (RTL and flow of `27db924`), byte for byte in
 the routed databases and final netlists, and its sign-off figures equal
 run 25's. Run 40's ECO figures are those of its sign-off with
-`--record` and of the own checks on its final database; figures marked
-`--` had not reported when this table was written. Release 1.0's figures are in `runs/21_release.rst`.
+`--record` (SIGNOFF FAIL on electrical alone, 29 checks passed) and of
+the own checks on its final database; figures marked `--` had not been
+read out when this table was written. Release 1.0's figures are in `runs/21_release.rst`.
 
 | Target | Limit | 1.1 base, run 26 | 1.1 ECO, run 26 | 1.2 base, run 40 | 1.2 ECO, run 40 | Source |
 |---|---|---|---|---|---|---|
@@ -58,19 +59,19 @@ run 25's. Run 40's ECO figures are those of its sign-off with
 | Setup, typical and fast; shift slow | WNS >= 0 | +1.64, +2.34; +6.02 ns | +1.69, +2.37; +6.06 ns | +1.66, +2.37; +5.78 ns | +1.42, +2.20; +5.77 ns | `signoff` slack |
 | Hold, slow, typical, fast (ECO: with 60 ps) | >= 0 | +0.055, +0.049, +0.028 ns | +0.149, +0.089, +0.032 ns | +0.313, +0.175, +0.099 ns | +0.193, +0.108, +0.059 ns | `signoff` slack |
 | Max transition | 1.2 ns base, 0.8 ns ECO; Liberty | pass | 0.723 ns slow | 1.132 ns slow | **fail: 1.28 ns, 16 pins** | `signoff` electrical |
-| Clock-pin slew, typical | 150 ps | 129.4 ps | 136.7 ps | 134.7 ps | -- | `signoff` clocks |
-| Port registers to mean arrival, slow | 0.5 ns | 0.385 ns | 0.405 ns | 0.454 ns | -- | `signoff` clocks |
-| RTL and equivalence | pass | pass | pass | pass | -- | `signoff` rtl, equiv |
-| Sustained fit rate | <= 4.0 cycles a candidate | 3.998 | 3.998 | 3.998 | -- | `signoff` bench |
-| Logic cells | 105,000 planned | 107,365 | 108,997 | 111,491 | -- | `signoff` size |
+| Clock-pin slew, typical | 150 ps | 129.4 ps | 136.7 ps | 134.7 ps | 131.1 ps | `signoff` clocks |
+| Port registers to mean arrival, slow | 0.5 ns | 0.385 ns | 0.405 ns | 0.454 ns | 0.439 ns | `signoff` clocks |
+| RTL and equivalence | pass | pass | pass | pass | pass | `signoff` rtl, equiv |
+| Sustained fit rate | <= 4.0 cycles a candidate | 3.998 | 3.998 | 3.998 | 3.998 | `signoff` bench |
+| Logic cells | 105,000 planned | 107,365 | 108,997 | 111,491 | 113,095 | `signoff` size |
 | ECO cells added, moved | 4% and 3% of the base's instances | -- | 4,818 (limit 5,808), 1,055 (limit 4,356) | -- | 3,838 (limit 5,993), 831 (limit 4,495) | `scripts/eco_budget.tcl` |
 | Utilization | 52% +/- 1 | 51.67% | 52.56% | 52.11% | 52.77% | `scripts/utilization.tcl` |
 | Hold buffers | < 8% of cell area | 3.48% | 3.59% | 2.91% | -- | `scripts/hold_share.tcl` |
 | Idle power | <= 15% of full load | 12.8% (12.3 of 95.8 mW) | 12.8% (12.3 of 96.2 mW) | 14.1% (13.6 of 96.5 mW) | -- | `scripts/idle_power.tcl` |
-| Static IR drop | 3% per rail | 0.081% | 0.080% | 0.093% | -- | `signoff` ir |
-| Power, sign-off workload, typical | | 55.4 mW | 55.6 mW | 56.4 mW | -- | `signoff` power |
-| DRC, LVS, routing, antenna, gatesim, crossings | clean, pass | pass | pass | pass | -- | `signoff` |
-| bench, coverage, mutants | pass | pass: 99.58% lines, 98.71% branches; mutants 27 of 30, 20 of 20 | pass | pass: 99.61% lines, 98.86% branches; mutants 27 of 30, 19 of 20 | -- | `signoff` |
+| Static IR drop | 3% per rail | 0.081% | 0.080% | 0.093% | 0.093% | `signoff` ir |
+| Power, sign-off workload, typical | | 55.4 mW | 55.6 mW | 56.4 mW | 56.5 mW | `signoff` power |
+| DRC, LVS, routing, antenna, gatesim, crossings | clean, pass | pass | pass | pass | pass | `signoff` |
+| bench, coverage, mutants | pass | pass: 99.58% lines, 98.71% branches; mutants 27 of 30, 20 of 20 | pass | pass: 99.61% lines, 98.86% branches; mutants 27 of 30, 19 of 20 | pass | `signoff` |
 
 The full-load power for the crate budget is 119.1 mW at the fast corner
 (standard cells; SRAMs 0.03 mW by their Liberty models), from the
@@ -206,9 +207,9 @@ Open:
   off. The end of global route
   (`flow/fanout_diodes.tcl`) ended its third round above its 70% aim
   (0.94 of the limit in the estimate); sign-off read 1.132 ns against 1.2.
-- The release of 1.2: `runs/signoff.csv` holds run 40's base figures
-  (`--record`); the ECO's are written when its sign-off with `--record`
-  ends. Then one release run (`make signoff NUM_CORES=12
+- The release of 1.2: `runs/signoff.csv` holds run 40's figures of both
+  revisions (`--record`). After the ECO's slew miss is mended, one release
+  run (`make signoff NUM_CORES=12
   SIGNOFF_FLAGS=--release`, `--record` being refused together with
   `--release`) from a clean checkout, and the tag.
 - Mutants of the function checks at `9fb4cc5` (27 of 30 and 19 of 20
